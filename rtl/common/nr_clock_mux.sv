@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// nr_clock_mux.sv: clock root multiplexer for scan shift
+// ----------------------------------------------------------------------------
+module nr_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule

@@ -1,0 +1,17 @@
+// ----------------------------------------------------------------------------
+// nr_pkg.sv: shared sizes of the net relay
+// ----------------------------------------------------------------------------
+package nr_pkg;
+
+  // Slot word
+  localparam int WORD_W      = 64;
+  localparam int STAMP_W     = 16;
+  localparam int DOMAINS     = 8;
+  localparam int PORTS       = 8;
+
+  // Buffers
+  localparam int FIFO_DEPTH  = 16;
+  localparam int IG_DEPTH    = 6;
+  localparam int QUEUE_DEPTH = 16;
+
+endpackage

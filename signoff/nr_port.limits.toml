@@ -1,0 +1,40 @@
+# Elazig-NR port partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the planned 22,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # this level's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 0.94            # longest bound on a crossing: one core_clk period
+
+# Functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "tx_clk"
+modes = ["func"]
+period_ns = 1.28
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.2798             # 781.25 MHz + 100 ppm
+uncertainty_ns = [0.008, 0.040]
+
+# Scan shift: scan_clk drives every tree
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
