@@ -1,0 +1,625 @@
+===========================
+Elazig-NR specification
+===========================
+
+1 Design
+========
+
+Elazig-NR is one of the two net relays of an FPGA-prototyping interconnect chip, built on ASAP7 with a
+1.0625 GHz core clock. It serves eight FPGA links. Each link carries 64-bit slot words, made of 48 net bits
+(``word[47:0]``) and a 16-bit timestamp (``word[63:48]``), with a 3-bit domain number and a 3-bit output-port
+number beside each word. A domain is a user clock domain of the prototype and is known to the relay only by its
+number and its timestamps.
+
+The relay writes each received word into the buffer of its domain, queued by output port, and sends it on its
+output link in a slot that the route table of that port gives to the domain. Each link moves one word per
+tx_clk cycle in each direction, so the eight links carry 400 Gb/s (8 x 64 bits x 781.25 MHz).
+
+The design has two levels. Their ports and registers are listed in the interface specification.
+
+The hierarchy is given in the following table.
+
+============  ===========================  ==================  ====================================================
+Level         Module                       Cells (est.)        Contents
+============  ===========================  ==================  ====================================================
+partition     ``nr_port`` (``u_port0`` to  22,000 each         receive path, transmit path, receive and transmit
+              ``u_port7``)                                     elastic FIFOs, port registers
+top           ``elazig_nr``                16,000              ingress buffers and write arbiters, 8 domain
+                                                               buffers, egress arbiter, 8 route tables, register
+                                                               port
+============  ===========================  ==================  ====================================================
+
+The shared sizes are held in the package ``nr_pkg`` and are listed in the next table.
+
+===============  =======  ============================================================================
+Constant         Value    Meaning
+===============  =======  ============================================================================
+``FIFO_DEPTH``   16       entries of each elastic FIFO, any even number from 16 to 24
+``IG_DEPTH``     6        words held at the top per input port, head and next word included
+``QUEUE_DEPTH``  16       entries of each (domain, output port) queue
+``WORD_W``       64       bits of a slot word
+``DOMAINS``      8        domains
+``PORTS``        8        link ports
+===============  =======  ============================================================================
+
+``FIFO_DEPTH`` starts at 16. After the first synthesis it is set within 16 to 24 to bring the partition
+nearest 22,000 cells. A depth under 16 is not allowed, because the transmit credit loop is about 9 tx_clk cycles
+(est.) and an 8-way read collision can hold a port for 7 core cycles.
+
+2 Line format
+=============
+
+2.1 Line words and lanes
+------------------------
+
+One 80-bit line word is sent in each tx_clk cycle on two 40-bit lanes. Lane bit 0 is first in time. Each lane
+is aligned separately, so each lane carries a separate unscrambled 2-bit sync header in bits [1:0]. Bits [39:2]
+are 38 payload bits ``p[37:0]``, scrambled per lane.
+
+The header values are given in the following table, written as ``{bit1, bit0}``.
+
+===========  ===========================================
+Header       Meaning
+===========  ===========================================
+``2'b01``    data slot
+``2'b10``    idle slot (scheduled or underrun)
+others       header error
+===========  ===========================================
+
+The payload fields of each lane before scrambling are given in the next table.
+
+=============  ===============  ===============================
+Payload bits   Lane 0           Lane 1
+=============  ===============  ===============================
+``p[31:0]``    ``word[31:0]``   ``word[63:32]``
+``p[34:32]``   domain           output port
+``p[35]``      frame start      frame start
+``p[37:36]``   CRC bits         CRC bits
+=============  ===============  ===============================
+
+Idle slots carry word, domain and port as zeros, with frame start and CRC bits as in any other line word.
+Words sent by the relay carry port field 0, because the relay does not choose the next hop and endpoints ignore
+the field.
+
+2.2 Frames and CRC
+------------------
+
+The framer numbers line words with a free-running 8-bit counter that advances in each tx_clk cycle,
+underrun idles included. A frame is 256 line words. Line word 0 of each frame has frame start set on both
+lanes, and all other line words have it clear. The frame is independent of the route-table frame and of
+``SCHED_LEN``.
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF at line word 0, no reflection and no
+final inversion. Each line word contributes the 71 bits ``{data_flag, port[2:0], domain[2:0], word[63:0]}``, fed
+most significant bit first. The flag is 1 for a data slot. An idle slot contributes 71 zeros. The side bits
+(frame start and CRC bits) are not covered.
+
+The CRC of frame F is sent in line words 1 to 8 of frame F+1, four bits per line word, as the next table shows
+for line word k. CRC bits are 0 in all other line words.
+
+======  ==============================  ==============================
+Lane    Payload bits                    CRC bits carried in line word k
+======  ==============================  ==============================
+0       ``p[37:36]``                    ``crc[4(k-1)+1 : 4(k-1)]``
+1       ``p[37:36]``                    ``crc[4(k-1)+3 : 4(k-1)+2]``
+======  ==============================  ==============================
+
+2.3 Scrambling
+--------------
+
+Each lane has a separate self-synchronizing scrambler, x^58 + x^39 + 1, over its 38 payload bits in time order
+(lane bit 2 first). The scrambled bit is ``s[n] = p[n] ^ s[n-39] ^ s[n-58]``. The state is the last 58
+scrambled bits of the lane and resets to all ones. The descrambler computes ``p[n] = s[n] ^ s[n-39] ^ s[n-58]``.
+Headers are neither scrambled nor part of the state. Because the shortest tap (39) is longer than the 38
+payload bits of a line word, no bit of a line word depends on another bit of the same word, and each lane is
+scrambled in one cycle without a chain through the word.
+
+Frame start and CRC bits are per lane and readable after each lane is descrambled alone, so the lanes can be
+deskewed after descrambling.
+
+3 Receive path
+==============
+
+The receive path runs on rx_clk. It is a pipeline of input registers, a per-lane barrel shifter and header lock
+machine, a per-lane descrambler, lane deskew, frame lock and CRC check, and the slot parser, which writes the
+receive FIFO.
+
+3.1 Alignment and header lock
+-----------------------------
+
+Each lane has a 40-position barrel shifter over the current and previous input words and a lock machine.
+While unlocked, the machine counts consecutive good headers (``01`` or ``10``). A bad header slips the bit offset
+by one (modulo 40) and clears the count, and headers are ignored for 2 cycles after a slip while the pipeline
+refills. After 64 consecutive good headers the lane is locked. While locked, bad headers are counted in
+consecutive windows of 64 headers, and 16 or more bad headers in one window unlock the lane.
+
+3.2 Deskew and frame lock
+-------------------------
+
+Each lane is descrambled alone and then passes a delay line of up to 3 line words. Using the frame-start bits
+of the two lanes, the earlier lane is delayed until both frame-start bits arrive in the same line word. A skew
+of up to 3 words either way is corrected.
+
+Frame lock is gained when frame start is seen on both lanes in the same line word at 256-word spacing three
+times in a row. It is lost when frame start is missing where expected, or is seen elsewhere, twice in a row.
+Deskew is searched again while frame lock is lost.
+
+3.3 CRC check and slot parser
+-----------------------------
+
+The receiver computes the CRC of each frame as the framer does and compares it with the CRC carried in line
+words 1 to 8 of the next frame. The comparison is made only when frame lock held over the whole frame and over
+those 8 words. A mismatch adds one to ``CRC_ERRORS``. Words are not held back for the CRC, which arrives a frame
+later.
+
+While frame locked, a line word with header ``01`` on both lanes is a data slot. The slot parser writes
+``{port, domain, word}`` (70 bits) into the receive FIFO. A line word whose lanes carry different headers is
+dropped and adds one to ``HEADER_ERRORS``. Data slots that arrive while frame lock is lost are dropped without a
+count.
+
+3.4 Drops and error counts
+--------------------------
+
+A word that arrives while the receive FIFO is full is dropped and adds one to ``RX_DROPS``, because a link
+cannot be held back. ``HEADER_ERRORS`` adds one for each line word in which a locked lane has a bad header or,
+while frame locked, the lanes carry different headers. It adds at most one per line word. ``RX_DROPS``,
+``CRC_ERRORS`` and ``HEADER_ERRORS`` are counted at rx_clk.
+
+4 Transmit path
+===============
+
+In each tx_clk cycle the framer pops one slot ``{data_flag, domain, word}`` from the transmit FIFO if the FIFO is
+not empty and sends it, with header ``01`` for a data slot and ``10`` for a scheduled idle slot. If the FIFO is
+empty it sends an underrun idle (header ``10``) and adds one to ``TX_UNDERRUNS``, counted at tx_clk. The line-word
+counter sets frame start and the CRC positions, and each lane is then scrambled. ``tx_lane0`` and ``tx_lane1``
+come straight from registers. While the transmit side is in reset both lanes are driven to zero.
+
+An underrun idle is not a slot of the route table. The schedule slips by one slot, and no word is lost. The
+frame and CRC are not affected, because they follow the line-word counter.
+
+5 Elastic FIFOs
+===============
+
+5.1 Structure
+-------------
+
+Each partition has two elastic FIFOs of ``FIFO_DEPTH`` entries, listed in the next table.
+
+=========  ======================  =======  ================================================
+FIFO       Writer to reader        Width    Entry
+=========  ======================  =======  ================================================
+receive    rx_clk to core_clk      70       ``{port[2:0], domain[2:0], word[63:0]}``
+transmit   core_clk to tx_clk      68       ``{data_flag, domain[2:0], word[63:0]}``
+=========  ======================  =======  ================================================
+
+Storage flops hold payload only and are not reset. Each entry has a clock gate.
+
+5.2 Pointer code
+----------------
+
+Pointers count ``i = 0 .. 2*FIFO_DEPTH-1``. They cross in a cyclic code that changes one bit per step at each even
+depth from 16 to 24. The code is ``code(i) = gray(i + 32 - FIFO_DEPTH)``, 6 bits wide, where
+``gray(n) = n ^ (n >> 1)``. This is a symmetric slice of the 64-value reflected Gray code, so the wrap from the last
+value to the first changes only bit 5.
+A plain Gray counter is not used, because at depth 24 it changes three bits at its wrap. The entry address is
+``i mod FIFO_DEPTH``. The FIFO holds ``(wptr - rptr) mod 2*FIFO_DEPTH`` entries.
+
+5.3 Alive levels and synchronizers
+----------------------------------
+
+Each side sends its alive level to the other. The alive level of a side is the output of that domain's reset
+synchronizer, which clears without a clock, so a stopped clock still reads as not alive on the other side.
+Alive levels cross through 2-stage synchronizers and pointers through 3-stage synchronizers, so a pointer path
+is one stage longer than the alive path beside it and a pointer reset never reaches the other side before the
+fall of alive.
+
+A side is used only once it sees the other side alive and has seen the other side's pointer at its first value
+(code(0)). A side whose clock was stopped in reset can show alive a cycle before its cleared pointer arrives, and
+the old pointer must not count as reads or writes.
+
+The rewind rules are as follows:
+
+* When the reader sees the writer not alive, it treats the FIFO as empty and rewinds its read pointer to 0.
+* When the writer sees the reader not alive, it rewinds its write pointer to 0 and drops what it is given.
+
+5.4 Transmit credits
+--------------------
+
+The top sends a slot to a partition only with an egress credit. The core side of the transmit FIFO keeps a count of
+credits owed to the top. The count adds one for each read seen through the pointer synchronizer, one for each slot
+dropped while the reader is not alive, and, in the cycle in which the reader's synchronized alive level falls, the
+number of outstanding entries (``wptr - rptr_sync``). ``eg_credit`` is 1 in each cycle in which the count is not zero,
+and the count then falls by one. Each slot that the top sends thus gets one credit back, across any number of
+retrains.
+
+Slots dropped while the transmit side is not alive add one to ``TX_DROPS`` (core_clk), data and idle slots alike.
+Entries flushed at the fall of alive are credited but not counted.
+
+5.5 Receive credits
+-------------------
+
+The receive FIFO's read side feeds the ``ig_`` interface. The partition starts with ``IG_DEPTH`` credits after reset,
+sends a word only with a credit, and gains one credit in each cycle in which its captured ``ig_credit`` is 1. When
+``PORT_CTRL.RX_EN`` is 0 the read side still reads the FIFO but discards the words, which do not reach the top and are
+not counted in ``RX_WORDS``.
+
+6 Ingress arbitration
+=====================
+
+6.1 Input buffers
+-----------------
+
+For each input port the top holds a buffer of ``IG_DEPTH`` words. The oldest word is the head and the second
+oldest is the next word. The buffer is the top's first register on the ``ig_`` path and captures the ``ig_``
+inputs at edge 1 of the latency plan (section 10). A separate input register in front of it would add a cycle
+and break the 8-cycle latency. ``ig_credit`` pulses once for each word popped, whether granted or dropped.
+
+6.2 Age order
+-------------
+
+In each cycle and for each domain d, the requesters are the ports whose head is ready, has domain d, and whose
+queue (d, head port) is not full. The winner is the oldest requester. Age is a total order:
+
+* The distance of a word is ``dist = (timestamp - ref_d) mod 2^16``, and a smaller distance is older.
+* ``ref_d = (last timestamp written into domain d - 2^15) mod 2^16``. Its reset value is 0x8000, as if the last
+  written timestamp were 0.
+* Among requesters of equal distance (equal timestamps), the winner is the first port at or after the domain's
+  round-robin pointer, in port order. The pointer moves to the port after the winner at each grant of the domain, and
+  starts at port 0 after reset.
+
+A domain with at least one requester therefore grants in each cycle, whatever the timestamps.
+
+6.3 Precomputed comparisons
+---------------------------
+
+For each pair of ports, the comparisons head against head, head against next, next against head and next
+against next are computed a cycle ahead and registered. Each uses the reference of the cycle in which it was
+computed, so all comparisons behind one grant use one reference. A granted port's next word becomes its head
+at the grant edge with its comparisons already made, so a port can be granted in each cycle. A word that
+arrives into an empty port buffer has no comparisons yet and becomes ready one cycle later. The grant and the
+write-pointer update complete in one cycle. The write request ``{port, wptr}`` and the word are registered at
+the grant edge, and the buffer is written at the next edge.
+
+6.4 Drops and order
+-------------------
+
+A ready head whose queue is full is dropped (popped) and adds one to ``INGRESS_DROPS`` of its input port. A full
+queue therefore does not hold up the other domains of that input port.
+
+The order of the words written into a queue is guaranteed as follows:
+
+* Words from one input port keep their order within each queue.
+* Among the heads present in one cycle, the oldest is written first, with equal timestamps served round robin.
+* Words from different input ports that reach the top in different cycles are written in arrival order.
+  Timestamp order across ports is not guaranteed in that case.
+
+7 Domain buffers
+================
+
+Each domain has one two-port ``fakeregfile_128x64`` macro with both clocks on core_clk and the write mask tied to
+all ones. It is divided into eight static queues of ``QUEUE_DEPTH`` = 16 entries, one per output port, at
+address ``{port[2:0], index[3:0]}``. Each queue has a 5-bit write pointer and read pointer. A queue is full at
+16 entries and empty at 0.
+
+A word is written at least one edge before its entry can be read, because the egress sees the new write pointer
+only after the grant edge. An entry is freed at the read grant edge and rewritten at least one edge after it is
+read. A write and a read of one entry do not fall on the same edge.
+
+8 Egress
+========
+
+8.1 Route tables
+----------------
+
+Each output port has a route table in one single-port ``fakeram7_256x32`` macro. The fields of an entry are given
+in the next table.
+
+=========  =========  ====================================================
+Bits       Field      Meaning
+=========  =========  ====================================================
+[3]        enable     1 gives the slot to the domain, 0 makes it idle
+[2:0]      domain     domain served in the slot
+[31:4]     (none)     stored and read back, not used
+=========  =========  ====================================================
+
+``SCHED_LEN`` is the last slot index of the route-table frame, common to all tables, so a frame has ``SCHED_LEN + 1``
+slots.
+
+8.2 Slot sequence
+-----------------
+
+For each output port a slot counter runs from 0 to ``SCHED_LEN`` and wraps to 0. Entries are read ahead into a
+2-entry prefetch buffer. Slots are taken in order, each when the port has an egress credit:
+
+* If the entry is disabled, or queue (d, p) is empty, the slot is a scheduled idle slot, with no buffer read.
+* Otherwise the port requests the read port of domain d. Each domain grants one port per cycle, round robin
+  (the first requesting port at or after the pointer, which moves past the winner), and updates the read
+  pointer in the same cycle. A port that loses requests again in the next cycle, and the schedule keeps its
+  order.
+
+The read address is registered, the buffer is read, the egress multiplexer selects the word and the ``eg_``
+register launches it. Idle slots pass through the same stages, so order is kept.
+
+The egress credit counter of each port starts at ``FIFO_DEPTH``, falls by one for each slot sent and rises by one
+for each captured ``eg_credit``. ``CTRL.EGRESS_EN`` = 0 stops the egress. Slots already granted complete, the
+prefetch buffers are emptied and the slot counters return to 0, so the egress starts again at slot 0 when the bit
+is set. The bit resets to 0 because the route tables power up unknown.
+
+A new ``SCHED_LEN`` applies from each port's next route-table read. The slot after one at or past the last slot is
+slot 0.
+
+8.3 Idle slots, underruns and dead links
+----------------------------------------
+
+A scheduled idle slot is sent as an idle slot and is not counted. When a transmit FIFO runs empty the framer
+adds an underrun idle outside the table (section 4). A port whose link is in reset keeps consuming its schedule,
+because the partition drops its slots and returns their credits (section 5.4), so a dead link does not fill the
+domain buffers. Its due words are lost and counted in ``TX_DROPS``.
+
+9 Full-rate conditions
+======================
+
+9.1 Arbiter capacity
+--------------------
+
+One head per port and one write per domain per cycle form an input-queued 8 x 8 arbiter. core_clk is 1.36 times
+tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per core cycle at the ingress and one read per slot at
+the egress. The relay sustains 400 Gb/s when the traffic follows route-table schedules that meet the rules of
+section 9.2 and each queue meets the margin of section 9.3.
+
+With domains drawn independently at random for each word, head-of-line blocking limits the ingress to about
+0.62 words per port per core cycle, about 336 Gb/s in all (est., until the cycle model measures it). The excess is
+dropped at the receive FIFOs and counted in ``RX_DROPS``.
+
+9.2 Route-table rules
+---------------------
+
+Route tables of the relay and of the upstream relays must follow these rules:
+
+* All tables use the same ``SCHED_LEN``.
+* Within each table, the slots of one domain are evenly spaced around the frame. The distances between
+  successive slots of a domain, cyclically, differ by at most one.
+* Summed over the eight tables, a domain holds at most 1.25 x (``SCHED_LEN`` + 1) slots (320 slots when the frame
+  has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 absorbs the
+  collisions of eight ports that run at independent phases.
+
+When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
+collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
+``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for a full queue are dropped at the
+ingress and counted in ``INGRESS_DROPS``. No word is reordered.
+
+9.3 Per-queue margin
+--------------------
+
+rx_clk may run 100 ppm faster than tx_clk. For each (domain, output port) queue, arrivals must stay at least one
+in 4,096 below its scheduled slots. In any interval in which table p gives domain d 4,096 slots, at most 4,095
+words may arrive for queue (d, p). One in 4,096 is 244 ppm, which covers the 100 ppm offset. This is stronger
+than the link-level rule that a partner leaves one idle slot in 4,096, because the idle slots of a link may all
+fall in the traffic of other queues.
+
+When the margin is broken, queue (d, p) fills and its words are dropped at the ingress as heads of their input
+ports and counted in ``INGRESS_DROPS``. Other queues and other domains are not affected, and no word is reordered.
+
+9.4 Known limit of static queues
+--------------------------------
+
+The queues are static, 16 entries each. Sections 9.2 and 9.3 bound rates, not bursts, so traffic that meets
+them can still lose words when a link sends a burst for one output port in one domain faster than that port's
+table serves the domain, and the queue gains more than 16 words. Those words are dropped at the ingress and
+counted in ``INGRESS_DROPS``. The cycle model measures this loss. Shared per-domain queues built from linked lists
+and a free list would remove it, and they are not built.
+
+10 Latency
+==========
+
+A word takes at most 8 core cycles from the partition's ``ig_`` output register to the destination partition's
+``eg_`` input register, without contention. The edges are counted from the launch at the ``ig_`` register, as the
+next table shows.
+
+======  ===============================================================================
+Edge    Stage
+======  ===============================================================================
+0       partition ``ig_`` output register launches
+1       word written into the top's input buffer (head register)
+2       age comparisons registered
+3       final grant, write-pointer update, write request registered
+4       domain buffer write, egress request registered
+5       read grant and read-pointer update, read address registered
+6       domain buffer read
+7       egress multiplexer, ``eg_`` output register
+8       partition ``eg_`` input register
+======  ===============================================================================
+
+Each signal between a partition and the top is registered on both sides, with no logic between. Flow control
+is credit based in both directions and sized for the round trip.
+
+11 Clocking
+===========
+
+11.1 Clocks
+-----------
+
+All clocks are asynchronous to one another, and each has a separate tree. The clocks are given in the next table.
+
+==================  ===================================  =====================  ===========  =================================
+Clock               Source                               Period                 Setup/hold   Insertion cap
+                                                                                uncertainty
+==================  ===================================  =====================  ===========  =================================
+``core_clk``        top pin, west edge                   941 ps (1.0625 GHz)    30 / 8 ps    595 ps, top pin to any sink
+``tx_clk``          top pin, west edge, shared           1280 ps (781.25 MHz)   40 / 8 ps    350 ps from the partition pin
+``pN_rx_clk``       top pin at partition N's outer edge  1279.8 ps (+100 ppm)   40 / 8 ps    350 ps from the partition pin
+``cfg_clk``         top pin, west edge                   10 ns                  40 / 8 ps    none
+``scan_clk``        top pin, west edge                   10 ns                  40 / 8 ps    balanced to core_clk at the
+                                                                                             partition pins
+==================  ===================================  =====================  ===========  =================================
+
+The roots of ``core_clk``, ``tx_clk`` and ``cfg_clk`` at the top each have a clock multiplexer that selects
+``scan_clk`` when ``scan_mode`` is 1. The partitions receive the multiplexed core and transmit clocks, so in shift
+mode ``scan_clk`` reaches them through the functional trees. Each partition has one multiplexer, on
+``rx_clk``, fed from its ``scan_clk`` pin. The top delivers ``scan_clk`` to that pin at the arrival of the core
+tree at the partition's ``core_clk`` pin.
+
+11.2 Insertion and skew budgets
+-------------------------------
+
+The core_clk cap of 595 ps is split as 300 ps for the top tree to the partition pin, 250 ps inside the partition,
+and 45 ps of margin. The top balances its sinks to the arrival at the partition registers, about 550 ps.
+Skew is held to 80 ps within a partition and to 100 ps for core_clk across the hierarchy.
+
+The scan flop has an unconditional hold check on D, so all paths between trees and across the boundary are timed
+in shift mode as well. To keep those paths balanced, the tx_clk arrival at the partition pins and the scan_clk
+arrival at the partition pin both target the core arrival of 300 ps, and the tx and rx trees inside a partition
+target 250 ps, within their 350 ps cap. In shift mode all sinks of the relay then lie near 550 ps.
+
+11.3 Timing budgets
+-------------------
+
+The budgets derived from the clocks and port delays are given in the next table. Lane budgets are counted from
+the mean clock arrival at the lane registers. SRAM figures rest on typical-only macro models.
+
+==============================================  ==========================================================
+Path                                            Budget
+==============================================  ==========================================================
+core_clk, within one level                      941 - 30 = 911 ps, less skew
+``ig_``, ``eg_`` and ``reg_`` boundary          941 - 30 - 100 = 811 ps for clock to Q, wire and setup
+receive lanes (input delay 576 ps)              1279.8 - 576 - 40 = 664 ps from the pin to the register
+transmit lanes (output delay 512 ps)            1280 - 512 - 40 = 728 ps from the register to the pin
+register port (5 ns each way)                   10 - 5 - 0.04 = 4.96 ns
+clock-domain crossings                          0.94 ns maximum data-path delay (one core_clk period)
+domain buffer read to ``eg_`` register          218 ps access, about 480 ps of the 911 ps in all (est.)
+egress request and read grant loop              about 850 ps of 911 ps (est.)
+SRAM setup and hold                             50 ps each (est.), hold absorbed by early-tapped SRAM
+                                                clocks within the 100 ps core skew
+==============================================  ==========================================================
+
+No crossing is declared a false path. Each is bounded by the maximum delay above.
+
+12 Resets
+=========
+
+12.1 Reset domains
+------------------
+
+Three resets are inputs of the top. Each is asserted asynchronously and released through a reset synchronizer
+in each clock domain that it resets, two edges of that domain's clock after it rises. The resets are given in the
+next table.
+
+===================  ============================================================  ==============================
+Reset                Resets                                                        Synchronizer input
+===================  ============================================================  ==============================
+``rst_n``            all domains                                                   ``rst_n``
+``cfg_rst_n``        the cfg_clk side of the register bridge                       ``rst_n & cfg_rst_n``
+``pN_link_rst_n``    the rx_clk and tx_clk logic of port N (``link_rst_n`` in      ``rst_n & link_rst_n``
+                     the partition)
+===================  ============================================================  ==============================
+
+Only the reset synchronizer flops have an asynchronous reset. Control flops use a synchronous reset from the
+synchronized reset of their domain, and payload flops have none. A clock may be stopped while its reset is
+asserted. The core_clk logic of the partitions and of the top is reset by ``rst_n`` alone.
+
+12.2 Each reset alone
+---------------------
+
+``rst_n`` clears the whole relay. Afterwards all registers hold their reset values, the route tables hold unknown
+values, ``CTRL.EGRESS_EN`` is 0, and all links start unlocked. With the egress stopped, each transmit side
+whose link reset is released sends underrun idles, which are counted in ``TX_UNDERRUNS``.
+
+``cfg_rst_n`` alone resets the cfg_clk side of the register bridge. ``cfg_ack`` falls, and the core side finishes
+an access already started and then clears its acknowledge level. Registers, route tables and traffic are not
+affected.
+
+``pN_link_rst_n`` alone resets the receive and transmit sides of port N. Its lanes are driven to zero, its locks
+are lost, and its rx_clk and tx_clk counters (``RX_DROPS``, ``CRC_ERRORS``, ``HEADER_ERRORS``, ``TX_UNDERRUNS``)
+restart at 0. The core copies of those counters hold their last value while the side is not alive. The core side
+of port N and the rest of the relay keep running. Words for output port N are still taken from its queues and
+dropped in the partition (section 8.3), and words already at the top from input port N are delivered.
+
+12.3 Transfers during reset
+---------------------------
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* The receive lanes are ignored while the receive side is in reset.
+* The transmit lanes are driven to zero while the transmit side is in reset.
+* ``eg_`` slots are written into the transmit FIFO only while the transmit side is seen alive. Otherwise they are
+  dropped with their credit returned.
+* ``ig_valid``, ``eg_valid``, ``reg_req`` and ``reg_ack`` are 0 while the core side that drives them is in reset.
+* ``cfg_ack`` is 0 and no request is captured while the cfg side is in reset, and the cfg side starts a request
+  only after it has seen the core side's acknowledge level at 0.
+
+The outcome of each transfer that meets a reset is given in the interface specification.
+
+13 Floorplan
+============
+
+13.1 Sizes
+----------
+
+The outline follows the stated utilization, 58% of standard-cell area over the core in a partition, and 52% of
+standard-cell and SRAM area over the spine at the top. The spine is the rectangle between the two partition rows.
+The channels between partitions hold no cells. The sizes are derived in the next table.
+
+===========================  ==================================================================  ================
+Item                         Derivation                                                          Size (est.)
+===========================  ==================================================================  ================
+partition cells              22,000 cells                                                        2,600 um2
+partition outline            2,600 / 0.58 = 4,483 um2 at 2:1                                     47.5 x 95 um
+domain buffer macro          ``fakeregfile_128x64``, pins on one long edge (M4)                  8.36 x 33.6 um
+route table macro            ``fakeram7_256x32``, pins on one long edge (M4)                     8.36 x 42.0 um
+SRAM area                    8 x 280.9 + 8 x 351.1 um2                                           5,056 um2
+spine cells                  16,000 cells                                                        1,900 um2
+spine width                  4 x 47.5 + 3 channels x 6 um                                        208 um
+spine height                 (1,900 + 5,056) / 0.52 = 13,377 um2, over 208 um                    64.5 um
+die                          208 + 2 x 1 um by 2 x 95 + 64.5 + 2 x 1 um                          210 x 256.5 um
+===========================  ==================================================================  ================
+
+The spine then sits at 51.8% and each partition at 57.6%. Channels between partitions are 6 um wide, at most 12.
+Die edge margins are 1 um. Each macro keeps a 2 um halo free of cells. Sizes are rounded to the 0.27 um row
+height and the 0.054 um site width when the floorplan is made.
+
+13.2 Placement and pins
+-----------------------
+
+Ports 0 to 3 sit on the north edge, west to east, and ports 4 to 7 on the south edge, mirrored. Each partition
+stands with its short side on the die edge. Inside it, receive runs from the outer edge to the inner edge in one
+half and transmit runs back in the other, with the lane registers at the pins.
+
+The domain buffers stand in the middle of the spine as back-to-back pairs, their pins facing the channels where
+the write multiplexers and arbiters sit. The route tables stand at the west and east ends of the spine, each
+beside the egress logic of its port (ports 0, 1, 4 and 5 west, ports 2, 3, 6 and 7 east). All macros stand with
+their long side vertical, so their M4 pins leave horizontally. The register port, the clock roots and the test
+ports are at the west edge.
+
+The pin sides are given in the next table.
+
+============================  ====================================================================  ========
+Pins                          Side                                                                  Count
+============================  ====================================================================  ========
+partition link pins           outer short edge (lanes, ``rx_clk``, ``link_rst_n``)                  162
+partition core pins           inner short edge (``ig_``, ``eg_``, ``reg_``, clocks, resets, test)   226
+top link pins of port N       die edge beside partition N's outer edge                              162
+top register port             west edge                                                             83
+top clocks, resets, test      west edge                                                             30
+============================  ====================================================================  ========
+
+A partition's inner edge has about 989 M5 tracks (47.5 um at 0.048 um), so its 226 pins fit on one layer.
+
+14 Power
+========
+
+The layers and supply of each level are given in the next table.
+
+===========  ===============  ====================================================================  ==============
+Level        Signal layers    Supply                                                                IR budget
+===========  ===============  ====================================================================  ==============
+partition    M1 to M6         M1 and M2 rails, M5 straps, M6 straps that are the supply pins        1.0% (7 mV)
+top          M1 to M7         M1 and M2 rails, M5 and M6 straps in the spine, M8 and M9 mesh over   2.0% (14 mV)
+                              the die, vias from M8 down to the partitions' M6 pins
+===========  ===============  ====================================================================  ==============
+
+The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V).
+Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
+2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine's 0.0134 mm2 that is 3.6 W/mm2 from the
+macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its integration, whose
+pattern the integration notes state, and never over every strap. The partition budget is likely to be mostly
+unused.
