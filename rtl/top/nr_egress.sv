@@ -1,0 +1,97 @@
+// ----------------------------------------------------------------------------
+// nr_egress.sv: egress arbiter of the eight output ports
+// ----------------------------------------------------------------------------
+module nr_egress
+  import nr_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              egress_enable,
+  input  logic [7:0]                        schedule_length,
+
+  // Queue pointers [domain][port]
+  input  logic [DOMAINS-1:0][PORTS-1:0][4:0] write_pointer,
+  output logic [DOMAINS-1:0][PORTS-1:0][4:0] read_pointer,
+
+  // Domain buffer read ports
+  output logic [DOMAINS-1:0]                buffer_read,
+  output logic [DOMAINS-1:0][6:0]           buffer_address,
+  input  logic [DOMAINS-1:0][63:0]          buffer_data,
+
+  // Route tables
+  output logic [PORTS-1:0]                  route_request,
+  output logic [PORTS-1:0][7:0]             route_address,
+  input  logic [PORTS-1:0]                  route_granted,
+  input  logic [PORTS-1:0]                  route_replaced,
+  input  logic [PORTS-1:0][31:0]            route_data,
+
+  // Partition egress
+  output logic [PORTS-1:0]                  eg_valid,
+  output logic [PORTS-1:0]                  eg_data,
+  output logic [PORTS-1:0][2:0]             eg_domain,
+  output logic [PORTS-1:0][63:0]            eg_word,
+  input  logic [PORTS-1:0]                  eg_credit
+);
+
+  // Per-port views [port][domain]
+  logic [PORTS-1:0][DOMAINS-1:0][4:0] port_write_pointer;
+  logic [PORTS-1:0][DOMAINS-1:0][4:0] port_read_pointer;
+  logic [PORTS-1:0][DOMAINS-1:0]      port_request;
+  logic [PORTS-1:0][DOMAINS-1:0]      port_grant;
+
+  // Per-domain views [domain][port]
+  logic [DOMAINS-1:0][PORTS-1:0]      domain_request;
+  logic [DOMAINS-1:0][PORTS-1:0]      domain_grant;
+  logic [DOMAINS-1:0][PORTS-1:0][3:0] domain_index;
+
+  always_comb begin
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_write_pointer[port][domain] = write_pointer[domain][port];
+        read_pointer[domain][port] = port_read_pointer[port][domain];
+        domain_request[domain][port] = port_request[port][domain];
+        port_grant[port][domain] = domain_grant[domain][port];
+        domain_index[domain][port] = port_read_pointer[port][domain][3:0];
+      end
+    end
+  end
+
+  // Output ports
+  for (genvar port = 0; port < PORTS; port++) begin : gen_port
+    nr_egress_port u_port (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .egress_enable   (egress_enable),
+      .schedule_length (schedule_length),
+      .write_pointer   (port_write_pointer[port]),
+      .read_pointer    (port_read_pointer[port]),
+      .request         (port_request[port]),
+      .grant           (port_grant[port]),
+      .buffer_data     (buffer_data),
+      .route_request   (route_request[port]),
+      .route_address   (route_address[port]),
+      .route_granted   (route_granted[port]),
+      .route_replaced  (route_replaced[port]),
+      .route_entry     (route_data[port][3:0]),
+      .eg_valid        (eg_valid[port]),
+      .eg_data         (eg_data[port]),
+      .eg_domain       (eg_domain[port]),
+      .eg_word         (eg_word[port]),
+      .eg_credit       (eg_credit[port])
+    );
+  end
+
+  // Domain read ports
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_domain
+    nr_read_arbiter u_arbiter (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .request      (domain_request[domain]),
+      .read_index   (domain_index[domain]),
+      .grant        (domain_grant[domain]),
+      .read_enable  (buffer_read[domain]),
+      .read_address (buffer_address[domain])
+    );
+  end
+
+endmodule

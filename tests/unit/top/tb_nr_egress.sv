@@ -1,0 +1,700 @@
+// ----------------------------------------------------------------------------
+// tb_nr_egress.sv: egress arbiter against a queue and schedule model
+// ----------------------------------------------------------------------------
+`timescale 1ps/1ps
+
+module tb_nr_egress;
+  import nr_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and design
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always begin
+    #470 clk = 1'b1;
+    #471 clk = 1'b0;
+  end
+
+  logic                               egress_enable = 1'b0;
+  logic [7:0]                         schedule_length = 8'd15;
+  logic [DOMAINS-1:0][PORTS-1:0][4:0] write_pointer = '0;
+  logic [DOMAINS-1:0][PORTS-1:0][4:0] read_pointer;
+  logic [DOMAINS-1:0]                 buffer_read;
+  logic [DOMAINS-1:0][6:0]            buffer_address;
+  logic [DOMAINS-1:0][63:0]           buffer_data;
+  logic [DOMAINS-1:0]                 buffer_write = '0;
+  logic [DOMAINS-1:0][6:0]            buffer_write_address = '0;
+  logic [DOMAINS-1:0][63:0]           buffer_write_data = '0;
+  logic [PORTS-1:0]                   fetch_request;
+  logic [PORTS-1:0][7:0]              fetch_address;
+  logic [PORTS-1:0]                   fetch_granted;
+  logic [PORTS-1:0]                   fetch_replaced;
+  logic [PORTS-1:0][31:0]             route_data;
+  logic [PORTS-1:0]                   register_enable = '0;
+  logic [PORTS-1:0]                   register_write = '0;
+  logic [PORTS-1:0][7:0]              register_address = '0;
+  logic [PORTS-1:0][31:0]             register_data = '0;
+  logic [PORTS-1:0]                   eg_valid;
+  logic [PORTS-1:0]                   eg_data;
+  logic [PORTS-1:0][2:0]              eg_domain;
+  logic [PORTS-1:0][63:0]             eg_word;
+  logic [PORTS-1:0]                   eg_credit = '0;
+
+  nr_egress dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .egress_enable   (egress_enable),
+    .schedule_length (schedule_length),
+    .write_pointer   (write_pointer),
+    .read_pointer    (read_pointer),
+    .buffer_read     (buffer_read),
+    .buffer_address  (buffer_address),
+    .buffer_data     (buffer_data),
+    .route_request   (fetch_request),
+    .route_address   (fetch_address),
+    .route_granted   (fetch_granted),
+    .route_replaced  (fetch_replaced),
+    .route_data      (route_data),
+    .eg_valid        (eg_valid),
+    .eg_data         (eg_data),
+    .eg_domain       (eg_domain),
+    .eg_word         (eg_word),
+    .eg_credit       (eg_credit)
+  );
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_buffer
+    nr_domain_ram u_buffer (
+      .clk           (clk),
+      .write_enable  (buffer_write[domain]),
+      .write_address (buffer_write_address[domain]),
+      .write_data    (buffer_write_data[domain]),
+      .read_enable   (buffer_read[domain]),
+      .read_address  (buffer_address[domain]),
+      .read_data     (buffer_data[domain])
+    );
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_route
+    nr_route_table u_route (
+      .clk              (clk),
+      .register_enable  (register_enable[port]),
+      .register_write   (register_write[port]),
+      .register_address (register_address[port]),
+      .register_data    (register_data[port]),
+      .fetch_request    (fetch_request[port]),
+      .fetch_address    (fetch_address[port]),
+      .fetch_granted    (fetch_granted[port]),
+      .fetch_replaced   (fetch_replaced[port]),
+      .read_data        (route_data[port])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Model state
+  // ---------------------------------------------------------------------------
+
+  int unsigned      cycle;
+  int unsigned      errors;
+  logic [63:0]      queue_model [DOMAINS][PORTS][$];
+  int unsigned      last_empty [DOMAINS][PORTS];
+  logic [31:0]      table_model [PORTS][32];
+  logic [31:0]      table_old [PORTS][32];
+  int unsigned      table_old_limit [PORTS][32];
+  int               candidate [PORTS][$];
+  int unsigned      length_window [PORTS];
+  logic [7:0]       length_old;
+  int unsigned      slots_seen [PORTS];
+  int unsigned      sequence_number;
+
+  // Stimulus controls
+  bit               push_on;
+  int unsigned      push_percent;
+  bit               push_fill;
+  bit               register_traffic;
+  bit [PORTS-1:0]   drain_on;
+  int unsigned      drain_percent = 74;
+  bit               served [DOMAINS][PORTS];
+
+  // Latency of the last word pushed into queue (0, 0)
+  int unsigned      push_cycle;
+  int unsigned      latency;
+
+  // Credit return, a fixed delay behind the modelled transmit FIFO
+  int unsigned      tx_level [PORTS];
+  int               outstanding [PORTS];
+  int unsigned      peak_outstanding [PORTS];
+  logic [PORTS-1:0] credit_pipe [6];
+
+  // Register writes asked for by the test sequence
+  int               load_slot = 32;
+  int               rewrite_port = -1;
+  int               rewrite_slot;
+  int               probe_port = -1;
+  int               probe_slot;
+  int unsigned      probe_reads;
+
+  // Coverage counters
+  int unsigned      collisions;
+  int unsigned      contended_cycles;
+  int unsigned      idle_enabled;
+  int unsigned      idle_disabled;
+  int unsigned      wait_count [DOMAINS][PORTS];
+
+  // ---------------------------------------------------------------------------
+  // Checker of one output slot
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [7:0] next_index(int index, logic [7:0] length);
+    return (index >= int'(length)) ? 8'd0 : 8'(index + 1);
+  endfunction
+
+  function automatic bit entry_matches(int port, logic [31:0] entry);
+    int domain;
+    domain = int'(entry[2:0]);
+    if (!entry[3]) begin
+      return !eg_data[port];
+    end
+    if (eg_data[port]) begin
+      if (eg_domain[port] != entry[2:0]) begin
+        return 1'b0;
+      end
+      if (queue_model[domain][port].size() == 0) begin
+        return 1'b0;
+      end
+      return eg_word[port] == queue_model[domain][port][0];
+    end
+    return (cycle - last_empty[domain][port]) <= 4;
+  endfunction
+
+  function automatic bit slot_matches(int port, int index);
+    if (entry_matches(port, table_model[port][index])) begin
+      return 1'b1;
+    end
+    if (slots_seen[port] <= table_old_limit[port][index]) begin
+      return entry_matches(port, table_old[port][index]);
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_slot(int port);
+    int matched [$];
+    int following [$];
+    int domain;
+    for (int i = 0; i < candidate[port].size(); i++) begin
+      if (slot_matches(port, candidate[port][i])) begin
+        matched.push_back(candidate[port][i]);
+      end
+    end
+    if (matched.size() == 0) begin
+      $error("port %0d cycle %0d: slot data=%0d domain=%0d word=%h fits no schedule entry (candidates %p)",
+             port, cycle, eg_data[port], eg_domain[port], eg_word[port], candidate[port]);
+      errors++;
+      matched = candidate[port];
+    end
+    if (eg_data[port]) begin
+      domain = int'(eg_domain[port]);
+      if (domain == 0 && port == 0) begin
+        latency = cycle - push_cycle;
+      end
+      if (queue_model[domain][port].size() > 0) begin
+        void'(queue_model[domain][port].pop_front());
+      end
+    end else begin
+      if (eg_domain[port] != 3'd0 || eg_word[port] != 64'd0) begin
+        $error("port %0d cycle %0d: idle slot with domain or word set", port, cycle);
+        errors++;
+      end
+      if (table_model[port][matched[0]][3]) begin
+        idle_enabled++;
+      end else begin
+        idle_disabled++;
+      end
+    end
+    foreach (matched[i]) begin
+      following.push_back(int'(next_index(matched[i], schedule_length)));
+      if (length_window[port] > 0) begin
+        following.push_back(int'(next_index(matched[i], length_old)));
+      end
+    end
+    candidate[port] = following.unique();
+    slots_seen[port]++;
+    if (length_window[port] > 0) begin
+      length_window[port]--;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Per-cycle model, all at the falling edge
+  // ---------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      cycle++;
+
+      // Output slots
+      for (int port = 0; port < PORTS; port++) begin
+        if (eg_valid[port]) begin
+          check_slot(port);
+          tx_level[port]++;
+          outstanding[port]++;
+        end
+        if (eg_credit[port]) begin
+          outstanding[port]--;
+        end
+        if (outstanding[port] > FIFO_DEPTH) begin
+          $error("port %0d cycle %0d: %0d slots outstanding, over the credit", port, cycle, outstanding[port]);
+          errors++;
+        end
+        if (outstanding[port] > int'(peak_outstanding[port])) begin
+          peak_outstanding[port] = outstanding[port];
+        end
+      end
+
+      // Read grants: round robin bounds every wait to seven cycles
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if ($countones(dut.domain_request[domain]) > 1) begin
+          contended_cycles++;
+        end
+        if ($countones(dut.domain_grant[domain]) > 1) begin
+          $error("domain %0d cycle %0d: several grants", domain, cycle);
+          errors++;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+          if (dut.domain_request[domain][port] && !dut.domain_grant[domain][port]) begin
+            wait_count[domain][port]++;
+            if (wait_count[domain][port] > PORTS - 1) begin
+              $error("domain %0d port %0d cycle %0d: request waits too long", domain, port, cycle);
+              errors++;
+            end
+          end else begin
+            wait_count[domain][port] = 0;
+          end
+        end
+      end
+
+      // Register reads of the route tables, driven last cycle, show now
+      for (int port = 0; port < PORTS; port++) begin
+        if (register_enable[port] && !register_write[port]) begin
+          if (route_data[port] != table_model[port][register_address[port]]) begin
+            $error("table %0d slot %0d: read %h, expected %h", port, register_address[port],
+                   route_data[port], table_model[port][register_address[port]]);
+            errors++;
+          end
+        end
+        if (register_enable[port] && fetch_request[port]) begin
+          collisions++;
+        end
+      end
+
+      // Queue history for the idle check, as the egress sees the pointers
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (write_pointer[domain][port] == read_pointer[domain][port]) begin
+            last_empty[domain][port] = cycle;
+          end
+        end
+      end
+
+      // Pushes, at most one per domain. As at the ingress, the write pointer
+      // moves at one edge and the buffer is written at the next.
+      buffer_write = '0;
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        int choice;
+        int best;
+        choice = -1;
+        best = QUEUE_DEPTH;
+        if (push_on && ($urandom_range(99) < push_percent)) begin
+          for (int step = 0; step < PORTS; step++) begin
+            int port;
+            int level;
+            port = push_fill ? step : int'($urandom_range(PORTS - 1));
+            level = int'(5'(write_pointer[domain][port] - read_pointer[domain][port]));
+            if (served[domain][port] && level < best) begin
+              best = level;
+              choice = port;
+              if (!push_fill) begin
+                break;
+              end
+            end
+          end
+        end
+        if (choice >= 0) begin
+          logic [63:0] word;
+          sequence_number++;
+          word = {8'(choice), 8'(domain), 48'(sequence_number)};
+          queue_model[domain][choice].push_back(word);
+          buffer_write[domain] = 1'b1;
+          buffer_write_address[domain] = {3'(choice), write_pointer[domain][choice][3:0]};
+          buffer_write_data[domain] = word;
+          if (domain == 0 && choice == 0) begin
+            push_cycle = cycle;
+          end
+          write_pointer[domain][choice] = write_pointer[domain][choice] + 5'd1;
+        end
+      end
+
+      // Route table loads, one rewrite, and traffic that rewrites the same values
+      register_enable = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (load_slot < 32) begin
+          register_enable[port] = 1'b1;
+          register_write[port] = 1'b1;
+          register_address[port] = 8'(load_slot);
+          register_data[port] = table_model[port][load_slot];
+        end else if (probe_port == port) begin
+          register_enable[port] = 1'b1;
+          register_write[port] = 1'b0;
+          register_address[port] = 8'(probe_slot);
+          probe_port = -1;
+          probe_reads++;
+        end else if (rewrite_port == port) begin
+          register_enable[port] = 1'b1;
+          register_write[port] = 1'b1;
+          register_address[port] = 8'(rewrite_slot);
+          register_data[port] = table_model[port][rewrite_slot];
+          rewrite_port = -1;
+        end else if (register_traffic && ($urandom_range(99) < 20)) begin
+          int slot;
+          slot = int'($urandom_range(31));
+          register_enable[port] = 1'b1;
+          register_write[port] = $urandom_range(1);
+          register_address[port] = 8'(slot);
+          register_data[port] = table_model[port][slot];
+        end
+      end
+
+      // Transmit FIFO drain at about the tx_clk share of core cycles
+      for (int stage = 5; stage > 0; stage--) begin
+        credit_pipe[stage] = credit_pipe[stage-1];
+      end
+      credit_pipe[0] = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (drain_on[port] && tx_level[port] > 0 && ($urandom_range(99) < drain_percent)) begin
+          tx_level[port]--;
+          credit_pipe[0][port] = 1'b1;
+        end
+      end
+      eg_credit = credit_pipe[5];
+      if (load_slot < 32) begin
+        load_slot++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic tick();
+    @(posedge clk);
+    #100;
+  endtask
+
+  task automatic write_tables(input int length);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_old_limit[port][slot] = 0;
+      end
+    end
+    load_slot = 0;
+    while (load_slot < 32) begin
+      tick();
+    end
+    tick();
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        served[domain][port] = 1'b0;
+        for (int slot = 0; slot <= length; slot++) begin
+          if (table_model[port][slot][3] && int'(table_model[port][slot][2:0]) == domain) begin
+            served[domain][port] = 1'b1;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic start_egress();
+    tick();
+    for (int port = 0; port < PORTS; port++) begin
+      candidate[port].delete();
+      candidate[port].push_back(0);
+      length_window[port] = 0;
+    end
+    egress_enable = 1'b1;
+  endtask
+
+  task automatic stop_egress();
+    tick();
+    egress_enable = 1'b0;
+    repeat (12) tick();
+  endtask
+
+  task automatic drain(input string phase);
+    int left;
+    push_on = 1'b0;
+    for (int step = 0; step < 4000; step++) begin
+      tick();
+      left = 0;
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          left += queue_model[domain][port].size();
+        end
+      end
+      if (left == 0) begin
+        break;
+      end
+    end
+    if (left != 0) begin
+      $error("%s: %0d words never left their queues", phase, left);
+      errors++;
+    end
+  endtask
+
+  task automatic change_length(input logic [7:0] length);
+    tick();
+    length_old = schedule_length;
+    schedule_length = length;
+    for (int port = 0; port < PORTS; port++) begin
+      length_window[port] = 8;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int base_idle;
+    int base_contended;
+    logic [31:0] table_old_first;
+    int unsigned base_slots [PORTS];
+
+    drain_on = '1;
+    for (int stage = 0; stage < 6; stage++) begin
+      credit_pipe[stage] = '0;
+    end
+    repeat (4) tick();
+    rst_n = 1'b1;
+
+    // Mixed schedule with disabled entries and empty queues
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {16'($urandom_range(65535)), 12'h000, 1'((slot % 5) != 4), 3'(((slot / 2) * 3 + port) % 8)};
+      end
+    end
+    write_tables(15);
+    schedule_length = 8'd15;
+    push_on = 1'b1;
+    push_percent = 45;
+    push_fill = 1'b0;
+    register_traffic = 1'b1;
+    start_egress();
+    repeat (300) tick();
+
+    // A real rewrite of one slot, taken from the next fetch of that slot
+    tick();
+    table_old_first = table_model[1][6];
+    table_old[1][6] = table_model[1][6];
+    table_old_limit[1][6] = slots_seen[1] + 8;
+    table_model[1][6] = {16'h0, 12'h000, 1'b1, 3'd7};
+    served[7][1] = 1'b1;
+    rewrite_slot = 6;
+    rewrite_port = 1;
+    repeat (200) tick();
+
+    // Back to the first value, so that queue (3, 1) drains
+    table_old[1][6] = table_model[1][6];
+    table_old_limit[1][6] = slots_seen[1] + 8;
+    table_model[1][6] = table_old_first;
+    rewrite_slot = 6;
+    rewrite_port = 1;
+    repeat (200) tick();
+    register_traffic = 1'b0;
+    drain("mixed");
+    if (idle_enabled == 0 || idle_disabled == 0) begin
+      $error("mixed: idle slots not covered (empty queue %0d, disabled %0d)", idle_enabled, idle_disabled);
+      errors++;
+    end
+    if (collisions == 0) begin
+      $error("mixed: no register access met an egress fetch");
+      errors++;
+    end
+    stop_egress();
+
+    // Every port on domain 3 in even slots, then a credit stall on two ports
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, (slot % 2 == 0) ? 3'd3 : 3'(port)};
+      end
+    end
+    write_tables(7);
+    schedule_length = 8'd7;
+    push_on = 1'b1;
+    push_percent = 100;
+    push_fill = 1'b1;
+    repeat (140) tick();
+    base_contended = contended_cycles;
+    start_egress();
+    repeat (200) tick();
+    if (contended_cycles - base_contended < 20) begin
+      $error("contention: only %0d cycles with several requests on one domain", contended_cycles - base_contended);
+      errors++;
+    end
+    drain_on[2] = 1'b0;
+    drain_on[5] = 1'b0;
+    repeat (150) tick();
+    if (outstanding[2] != FIFO_DEPTH || outstanding[5] != FIFO_DEPTH) begin
+      $error("credit stall: ports 2 and 5 hold %0d and %0d slots, expected %0d", outstanding[2], outstanding[5], FIFO_DEPTH);
+      errors++;
+    end
+    drain_on = '1;
+    repeat (200) tick();
+    drain("contention");
+    stop_egress();
+
+    // Schedule length changes while running
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, 3'(slot % 8)};
+      end
+    end
+    write_tables(7);
+    schedule_length = 8'd7;
+    push_on = 1'b1;
+    push_percent = 100;
+    push_fill = 1'b1;
+    repeat (140) tick();
+    base_idle = idle_enabled;
+    start_egress();
+    repeat (120) tick();
+    change_length(8'd3);
+    repeat (120) tick();
+    change_length(8'd5);
+    repeat (120) tick();
+    change_length(8'd7);
+    repeat (60) tick();
+    if (idle_enabled != base_idle) begin
+      $error("length change: %0d idle slots with full queues", idle_enabled - base_idle);
+      errors++;
+    end
+    drain("length change");
+    stop_egress();
+
+    // Staggered domains and a fast drain: one slot per cycle on every port
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, 3'((slot + port) % 8)};
+      end
+    end
+    write_tables(7);
+    push_on = 1'b1;
+    push_percent = 100;
+    push_fill = 1'b1;
+    repeat (140) tick();
+    drain_percent = 100;
+    start_egress();
+    repeat (40) tick();
+    for (int port = 0; port < PORTS; port++) begin
+      base_slots[port] = slots_seen[port];
+    end
+    repeat (200) tick();
+    for (int port = 0; port < PORTS; port++) begin
+      if (slots_seen[port] - base_slots[port] < 195) begin
+        $error("rate: port %0d sent %0d slots in 200 cycles", port, slots_seen[port] - base_slots[port]);
+        errors++;
+      end
+    end
+    drain_percent = 74;
+    drain("rate");
+    stop_egress();
+
+    // Latency: a word whose write pointer moves at edge 3 leaves at edge 7
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, 3'd0};
+      end
+    end
+    write_tables(7);
+    drain_percent = 100;
+    start_egress();
+    repeat (40) tick();
+    for (int trial = 0; trial < 5; trial++) begin
+      push_on = 1'b1;
+      push_percent = 100;
+      push_fill = 1'b1;
+      tick();
+      push_on = 1'b0;
+      repeat (12) tick();
+      if (latency != 4) begin
+        $error("latency: %0d cycles from write pointer to eg_ output, expected 4", latency);
+        errors++;
+      end
+    end
+    drain_percent = 74;
+    drain("latency");
+    stop_egress();
+
+    // rst_n in mid-traffic, then a table read in the first cycle after it
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'((slot % 3) != 2), 3'((slot + 2 * port) % 8)};
+      end
+    end
+    write_tables(11);
+    schedule_length = 8'd11;
+    push_on = 1'b1;
+    push_percent = 60;
+    push_fill = 1'b0;
+    start_egress();
+    repeat (150) tick();
+    rst_n = 1'b0;
+    egress_enable = 1'b0;
+    push_on = 1'b0;
+    repeat (3) tick();
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        queue_model[domain][port].delete();
+      end
+    end
+    write_pointer = '0;
+    buffer_write = '0;
+    eg_credit = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      tx_level[port] = 0;
+      outstanding[port] = 0;
+    end
+    for (int stage = 0; stage < 6; stage++) begin
+      credit_pipe[stage] = '0;
+    end
+    rst_n = 1'b1;
+    probe_slot = 5;
+    probe_port = 3;
+    tick();
+    if (eg_valid !== '0 || read_pointer !== '0 || fetch_request !== '0 || buffer_read !== '0) begin
+      $error("reset: egress not idle after rst_n");
+      errors++;
+    end
+    if (probe_reads == 0) begin
+      $error("reset: no table read in the first cycle after rst_n");
+      errors++;
+    end
+    push_on = 1'b1;
+    start_egress();
+    repeat (200) tick();
+    drain("reset");
+    stop_egress();
+
+    $display("cycles %0d, collisions %0d, contended %0d, idle (empty %0d, disabled %0d), peak credit use %p",
+             cycle, collisions, contended_cycles, idle_enabled, idle_disabled, peak_outstanding);
+    if (errors == 0) begin
+      $display("PASS tb_nr_egress");
+    end else begin
+      $error("FAIL tb_nr_egress: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
