@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# macros.tcl: partitions, domain buffers, route tables and keep-outs
+# ----------------------------------------------------------------------------
+# Sourced by floorplan.tcl, which sets the spine and partition sizes.
+
+# The lower left corner goes to (x, y), x rounded up to the M5 track pitch, so
+# that the pins on the macro's top and bottom edges stay on the top's tracks.
+proc place_fixed {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round(0.048 * $dbu)}]
+  $inst setOrient $orientation
+  $inst setLocation [expr {int(ceil(round($x * $dbu) / double($pitch))) * $pitch}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc blockage {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# Instances of one master, keyed by the number in their name (u_port3,
+# u_buffer3.u_macro, u_route3.u_ram.u_macro)
+proc instances_by_number {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      regexp {^u_[a-z]+(\d+)} [$inst getName] -> number
+      dict set found $number $inst
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Partitions
+# ============================================================================
+# Ports 0 to 3 form the north row, west to east, and stand as drawn, with
+# their link pins up. Ports 4 to 7 form the south row, mirrored about the x
+# axis, so their link pins face the south edge. Every partition's inner edge
+# touches the spine.
+set partition_pitch [expr {$partition_width + $channel}]
+dict for {port inst} [instances_by_number nr_port] {
+  set column [expr {$port % $per_row}]
+  set x [expr {$spine_x1 + $column * $partition_pitch}]
+  if {$port < $per_row} {
+    place_fixed $inst $x $spine_y2 R0
+  } else {
+    place_fixed $inst $x [expr {$spine_y1 - $partition_height}] MX
+  }
+}
+
+# The channels between partitions hold no cells
+for {set column 1} {$column < $per_row} {incr column} {
+  set x1 [expr {$spine_x1 + $column * $partition_pitch - $channel}]
+  set x2 [expr {$x1 + $channel}]
+  blockage $x1 [expr {$spine_y1 - $partition_height}] $x2 $spine_y1
+  blockage $x1 $spine_y2 $x2 [expr {$spine_y2 + $partition_height}]
+}
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+# The SRAMs stand in one row across the spine, in back-to-back pairs, long
+# side vertical. The left macro of a pair keeps its pins on its west edge
+# and the right one is flipped (MY), so every pin edge faces a channel of
+# logic between pairs. Route tables of the western partition columns form
+# the west pairs, each pair shared by a north and a south port of one column
+# (0 and 4, then 1 and 5); the eastern columns form the east pairs. The
+# domain buffers pair up in the middle, where the write multiplexers and
+# the arbiters sit. Each stands centred in the spine's height, its y on the
+# M4 track pitch for the pins on its side edge.
+set buffers [instances_by_number fakeregfile_128x64]
+set routes [instances_by_number fakeram7_256x32]
+
+set west_pairs {}
+set east_pairs {}
+for {set column 0} {$column < $per_row} {incr column} {
+  set pair [list [dict get $routes $column] [dict get $routes [expr {$column + $per_row}]]]
+  if {$column < $per_row / 2} {
+    lappend west_pairs $pair
+  } else {
+    lappend east_pairs $pair
+  }
+}
+set middle_pairs {}
+for {set domain 0} {$domain < [dict size $buffers]} {incr domain 2} {
+  lappend middle_pairs [list [dict get $buffers $domain] [dict get $buffers [expr {$domain + 1}]]]
+}
+set pairs [concat $west_pairs $middle_pairs $east_pairs]
+
+# A channel between two pairs serves two pin edges and gets twice the width
+# of a channel at either end of the spine, which serves one.
+set memory_width 0.0
+foreach pair $pairs {
+  foreach inst $pair {
+    set memory_width [expr {$memory_width + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
+set spine_length [expr {$spine_x2 - $spine_x1}]
+set end_gap [expr {($spine_length - $memory_width) / (2 * [llength $pairs])}]
+set gap [expr {2 * $end_gap}]
+puts [format "macros: %d SRAM pairs, channels of %.2f um between them and %.2f um at the ends" \
+  [llength $pairs] $gap $end_gap]
+
+set halo 2.0
+set x [expr {$spine_x1 + $end_gap}]
+foreach pair $pairs {
+  foreach inst $pair orientation {R0 MY} {
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [snap_up [expr {$spine_y1 + ($spine_height - $height) / 2.0}] 0.048]
+    place_fixed $inst $x $y $orientation
+    set x [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  }
+  set x [expr {$x + $gap}]
+}
+
+# Halos keep cells off each SRAM's edges, the pin edge included, which
+# leaves room for the pin access and the hold buffers at the pins.
+foreach pair $pairs {
+  foreach inst $pair {
+    set box [$inst getBBox]
+    blockage [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+             [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]
+  }
+}
