@@ -1,0 +1,159 @@
+// ----------------------------------------------------------------------------
+// nr_ingress.sv: ingress buffers and domain write arbiters
+// ----------------------------------------------------------------------------
+module nr_ingress
+  import nr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [7:0]             ig_valid,
+  input  logic [7:0][69:0]       ig_slot,
+  output logic [7:0]             ig_credit,
+  input  logic [7:0][7:0][4:0]   read_pointer,
+  output logic [7:0][7:0][4:0]   write_pointer,
+  output logic [7:0]             buffer_write,
+  output logic [7:0][6:0]        buffer_address,
+  output logic [7:0][63:0]       buffer_data,
+  output logic [7:0][15:0]       drop_count
+);
+
+  // Input registers
+  logic [7:0]       input_valid;
+  logic [7:0][69:0] input_slot;
+
+  // Port buffers
+  logic [7:0]       head_ready;
+  logic [7:0][69:0] head_slot;
+  logic [7:0][7:0]  head_domain_select;
+  logic [7:0][7:0]  head_port_select;
+  logic [7:0]       pop;
+
+  // Age comparison
+  logic [7:0][15:0] compare_head_stamp;
+  logic [7:0][2:0]  compare_head_domain;
+  logic [7:0][15:0] compare_next_stamp;
+  logic [7:0][2:0]  compare_next_domain;
+  logic [7:0][15:0] reference;
+  logic [7:0][7:0]  older;
+  logic [7:0][7:0]  older_or_same;
+
+  // Arbiters, indexed [domain][port]
+  logic [7:0][7:0]  grant;
+  logic [7:0][7:0]  drop;
+  logic [7:0]       port_grant;
+  logic [7:0]       port_drop;
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+    end else begin
+      input_valid <= ig_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_slot <= ig_slot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port buffers
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    nr_ingress_buffer #(
+      .DEPTH (IG_DEPTH)
+    ) u_buffer (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .push                (input_valid[p]),
+      .push_slot           (input_slot[p]),
+      .pop                 (pop[p]),
+      .head_ready          (head_ready[p]),
+      .head_slot           (head_slot[p]),
+      .head_domain_select  (head_domain_select[p]),
+      .head_port_select    (head_port_select[p]),
+      .compare_head_stamp  (compare_head_stamp[p]),
+      .compare_head_domain (compare_head_domain[p]),
+      .compare_next_stamp  (compare_next_stamp[p]),
+      .compare_next_domain (compare_next_domain[p]),
+      .credit              (ig_credit[p])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Age comparison
+  // ---------------------------------------------------------------------------
+
+  nr_age_compare u_age_compare (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .head_stamp    (compare_head_stamp),
+    .head_domain   (compare_head_domain),
+    .next_stamp    (compare_next_stamp),
+    .next_domain   (compare_next_domain),
+    .reference     (reference),
+    .replace       (pop),
+    .older         (older),
+    .older_or_same (older_or_same)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Domain write arbiters
+  // ---------------------------------------------------------------------------
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
+    nr_write_arbiter #(
+      .DOMAIN (d)
+    ) u_arbiter (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .head_ready         (head_ready),
+      .head_domain_select (head_domain_select),
+      .head_port_select   (head_port_select),
+      .head_slot          (head_slot),
+      .older              (older),
+      .older_or_same      (older_or_same),
+      .read_pointer       (read_pointer[d]),
+      .grant              (grant[d]),
+      .drop               (drop[d]),
+      .write_pointer      (write_pointer[d]),
+      .reference          (reference[d]),
+      .buffer_write       (buffer_write[d]),
+      .buffer_address     (buffer_address[d]),
+      .buffer_data        (buffer_data[d])
+    );
+  end
+
+  // A head belongs to one domain, so at most one arbiter grants or drops it.
+  always_comb begin
+    port_grant = '0;
+    port_drop  = '0;
+    for (int d = 0; d < DOMAINS; d++) begin
+      port_grant = port_grant | grant[d];
+      port_drop  = port_drop | drop[d];
+    end
+  end
+
+  assign pop = port_grant | port_drop;
+
+  // ---------------------------------------------------------------------------
+  // Drop counters
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_drop[p]) begin
+          drop_count[p] <= drop_count[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

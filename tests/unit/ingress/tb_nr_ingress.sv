@@ -1,0 +1,731 @@
+// ----------------------------------------------------------------------------
+// tb_nr_ingress.sv: ingress testbench against a cycle queue model
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_nr_ingress;
+  import nr_pkg::*;
+
+  localparam int MAX_WORDS = 256;
+  localparam int MAX_LOG   = 2048;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and device under test
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n;
+
+  always #0.5 clk = ~clk;
+
+  logic [7:0]           ig_valid;
+  logic [7:0][69:0]     ig_slot;
+  logic [7:0]           ig_credit;
+  logic [7:0][7:0][4:0] read_pointer;
+  logic [7:0][7:0][4:0] write_pointer;
+  logic [7:0]           buffer_write;
+  logic [7:0][6:0]      buffer_address;
+  logic [7:0][63:0]     buffer_data;
+  logic [7:0][15:0]     drop_count;
+
+  nr_ingress u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ig_valid       (ig_valid),
+    .ig_slot        (ig_slot),
+    .ig_credit      (ig_credit),
+    .read_pointer   (read_pointer),
+    .write_pointer  (write_pointer),
+    .buffer_write   (buffer_write),
+    .buffer_address (buffer_address),
+    .buffer_data    (buffer_data),
+    .drop_count     (drop_count)
+  );
+
+  int cycle;
+  int errors;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word format used by the tests
+  // ---------------------------------------------------------------------------
+
+  // Net bits carry the input port and a sequence number for the scoreboard.
+  function automatic logic [69:0] make_slot(int out_port, int domain, int stamp, int in_port, int serial);
+    logic [63:0] word;
+    word = '0;
+    word[63:48] = 16'(stamp);
+    word[47:40] = 8'(in_port);
+    word[39:24] = 16'(serial);
+    word[23:0]  = 24'($urandom);
+    return {3'(out_port), 3'(domain), word};
+  endfunction
+
+  function automatic int word_port(logic [63:0] word);
+    return int'(word[47:40]);
+  endfunction
+
+  function automatic int word_sequence(logic [63:0] word);
+    return int'(word[39:24]);
+  endfunction
+
+  function automatic int word_stamp(logic [63:0] word);
+    return int'(word[63:48]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sources with the partition credit rule
+  // ---------------------------------------------------------------------------
+
+  logic [69:0] source_slot [PORTS][MAX_WORDS];
+  int          source_launch [PORTS][MAX_WORDS];
+  int          source_count [PORTS];
+  int          source_index [PORTS];
+  int          source_credit [PORTS];
+  logic [7:0]  credit_seen;
+  bit          source_enable [PORTS];
+  int          send_percent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ig_valid    <= '0;
+      credit_seen <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        source_index[p]  = 0;
+        source_credit[p] = IG_DEPTH;
+      end
+    end else begin
+      credit_seen <= ig_credit;
+      for (int p = 0; p < PORTS; p++) begin
+        source_credit[p] = source_credit[p] + int'(credit_seen[p]);
+        if (source_enable[p] && source_credit[p] > 0 && source_index[p] < source_count[p] && ($urandom_range(99) < send_percent)) begin
+          ig_valid[p]      <= 1'b1;
+          ig_slot[p]       <= source_slot[p][source_index[p]];
+          source_launch[p][source_index[p]] = cycle;
+          source_index[p]  = source_index[p] + 1;
+          source_credit[p] = source_credit[p] - 1;
+        end else begin
+          ig_valid[p] <= 1'b0;
+          ig_slot[p]  <= {70{1'bx}};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress side: read pointers
+  // ---------------------------------------------------------------------------
+
+  bit hold_queue [DOMAINS][PORTS];
+  int drain_percent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        for (int o = 0; o < PORTS; o++) begin
+          if (!hold_queue[d][o] && read_pointer[d][o] != write_pointer[d][o] && $urandom_range(99) < drain_percent) begin
+            read_pointer[d][o] <= read_pointer[d][o] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue model
+  // ---------------------------------------------------------------------------
+
+  // Words in each port buffer, head first, and the input register in front.
+  // A word is compared while it waits in the input register, so every head
+  // in the buffer can be granted.
+  logic [69:0] model_buffer [PORTS][IG_DEPTH];
+  int          model_count [PORTS];
+  bit          model_input_valid [PORTS];
+  logic [69:0] model_input_slot [PORTS];
+  logic [15:0] model_reference [DOMAINS];
+  // A grant uses the reference of the cycle before, in which its rows were made.
+  logic [15:0] model_reference_used [DOMAINS];
+  int          model_pointer [DOMAINS];
+  logic [4:0]  model_write_pointer [DOMAINS][PORTS];
+  logic [15:0] model_drops [PORTS];
+
+  // Outputs expected after the edge
+  logic [7:0]       expect_write;
+  logic [7:0][6:0]  expect_address;
+  logic [7:0][63:0] expect_data;
+  logic [7:0]       expect_credit;
+  bit               model_valid;
+
+  always @(posedge clk) begin
+    int          winner [DOMAINS];
+    logic [15:0] winner_distance [DOMAINS];
+    int          winner_rank [DOMAINS];
+    bit          pop [PORTS];
+    bit          dropped [PORTS];
+    logic [69:0] slot;
+    int          d;
+    int          o;
+    int          rank;
+    logic [15:0] distance;
+    logic [4:0]  occupancy;
+
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        model_count[p]       = 0;
+        model_input_valid[p] = 0;
+        model_drops[p]       = '0;
+      end
+      for (int i = 0; i < DOMAINS; i++) begin
+        model_reference[i]      = 16'h8000;
+        model_reference_used[i] = 16'h8000;
+        model_pointer[i]        = 0;
+        for (int j = 0; j < PORTS; j++) begin
+          model_write_pointer[i][j] = '0;
+        end
+      end
+      expect_write  = '0;
+      expect_credit = '0;
+      model_valid   = 1'b1;
+    end else begin
+      // Drops and requests of the ending cycle
+      for (int i = 0; i < DOMAINS; i++) begin
+        winner[i] = -1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        pop[p]     = 0;
+        dropped[p] = 0;
+        if (model_count[p] > 0) begin
+          slot      = model_buffer[p][0];
+          d         = int'(slot[66:64]);
+          o         = int'(slot[69:67]);
+          occupancy = model_write_pointer[d][o] - read_pointer[d][o];
+          if (occupancy == 5'd16) begin
+            dropped[p] = 1;
+          end else begin
+            distance = slot[63:48] - model_reference_used[d];
+            rank     = (p - model_pointer[d]) & 7;
+            if (winner[d] < 0 || distance < winner_distance[d] || (distance == winner_distance[d] && rank < winner_rank[d])) begin
+              winner[d]          = p;
+              winner_distance[d] = distance;
+              winner_rank[d]     = rank;
+            end
+          end
+        end
+      end
+
+      // Writes and pointers
+      for (int i = 0; i < DOMAINS; i++) begin
+        model_reference_used[i] = model_reference[i];
+        expect_write[i]         = (winner[i] >= 0);
+        if (winner[i] >= 0) begin
+          slot                         = model_buffer[winner[i]][0];
+          o                            = int'(slot[69:67]);
+          expect_address[i]            = {3'(o), model_write_pointer[i][o][3:0]};
+          expect_data[i]               = slot[63:0];
+          model_write_pointer[i][o]    = model_write_pointer[i][o] + 1'b1;
+          model_reference[i]           = slot[63:48] ^ 16'h8000;
+          model_pointer[i]             = (winner[i] + 1) & 7;
+          pop[winner[i]]               = 1;
+        end
+      end
+
+      // Port buffers and input registers
+      for (int p = 0; p < PORTS; p++) begin
+        if (dropped[p]) begin
+          pop[p]         = 1;
+          model_drops[p] = model_drops[p] + 1'b1;
+        end
+        expect_credit[p] = pop[p];
+        if (pop[p]) begin
+          for (int i = 1; i < IG_DEPTH; i++) begin
+            model_buffer[p][i-1] = model_buffer[p][i];
+          end
+          model_count[p] = model_count[p] - 1;
+        end
+        if (model_input_valid[p]) begin
+          if (model_count[p] >= IG_DEPTH) begin
+            fail($sformatf("port %0d buffer overflow in the model", p));
+          end else begin
+            model_buffer[p][model_count[p]] = model_input_slot[p];
+            model_count[p]                  = model_count[p] + 1;
+          end
+        end
+        model_input_valid[p] = ig_valid[p];
+        model_input_slot[p]  = ig_slot[p];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Comparison with the model and write log
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] log_word [DOMAINS][MAX_LOG];
+  logic [6:0]  log_address [DOMAINS][MAX_LOG];
+  int          log_cycle [DOMAINS][MAX_LOG];
+  int          log_count [DOMAINS];
+  int          write_gaps [DOMAINS];
+  int          credit_pairs [PORTS];
+  logic [7:0]  credit_before;
+
+  // Only the first mismatches are printed, the final line gives the count.
+  task automatic fail(string message);
+    errors = errors + 1;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  int model_checks;
+
+  always @(negedge clk) begin
+    if (rst_n && model_valid) begin
+      model_checks = model_checks + 1;
+      if (buffer_write !== expect_write) begin
+        fail($sformatf("buffer_write %b, model %b", buffer_write, expect_write));
+      end
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (expect_write[d] && buffer_write[d]) begin
+          if (buffer_address[d] !== expect_address[d] || buffer_data[d] !== expect_data[d]) begin
+            fail($sformatf("domain %0d write %h at %h, model %h at %h", d, buffer_data[d], buffer_address[d], expect_data[d], expect_address[d]));
+          end
+        end
+        for (int o = 0; o < PORTS; o++) begin
+          if (write_pointer[d][o] !== model_write_pointer[d][o]) begin
+            fail($sformatf("write pointer (%0d, %0d) %0d, model %0d", d, o, write_pointer[d][o], model_write_pointer[d][o]));
+          end
+        end
+      end
+      if (ig_credit !== expect_credit) begin
+        fail($sformatf("ig_credit %b, model %b", ig_credit, expect_credit));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (drop_count[p] !== model_drops[p]) begin
+          fail($sformatf("drop count of port %0d is %0d, model %0d", p, drop_count[p], model_drops[p]));
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      credit_before = '0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        log_count[d]  = 0;
+        write_gaps[d] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        credit_pairs[p] = 0;
+      end
+    end else begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (buffer_write[d] === 1'b1) begin
+          if (log_count[d] > 0 && log_cycle[d][log_count[d]-1] != cycle - 1) begin
+            write_gaps[d] = write_gaps[d] + 1;
+          end
+          if (log_count[d] < MAX_LOG) begin
+            log_word[d][log_count[d]]    = buffer_data[d];
+            log_address[d][log_count[d]] = buffer_address[d];
+            log_cycle[d][log_count[d]]   = cycle;
+            log_count[d]                 = log_count[d] + 1;
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (ig_credit[p] === 1'b1 && credit_before[p] === 1'b1) begin
+          credit_pairs[p] = credit_pairs[p] + 1;
+        end
+      end
+      credit_before = ig_credit;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+  // ---------------------------------------------------------------------------
+
+  int sent_to [DOMAINS][PORTS];
+
+  // Reset changes at the falling edge, away from the sampling edge.
+  task automatic start_test(string name);
+    $display("test %s", name);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      source_count[p]  = 0;
+      source_enable[p] = 0;
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        hold_queue[d][o] = 0;
+        sent_to[d][o]    = 0;
+      end
+    end
+    send_percent  = 100;
+    drain_percent = 100;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic add_word(int in_port, int out_port, int domain, int stamp);
+    source_slot[in_port][source_count[in_port]] = make_slot(out_port, domain, stamp, in_port, source_count[in_port]);
+    source_count[in_port]                        = source_count[in_port] + 1;
+    sent_to[domain][out_port]                    = sent_to[domain][out_port] + 1;
+  endtask
+
+  task automatic enable_ports(logic [7:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        source_enable[p] = 1;
+      end
+    end
+  endtask
+
+  // Waits until every source is empty and the model holds no word.
+  task automatic wait_idle(int limit);
+    int  quiet;
+    bit  busy;
+    quiet = 0;
+    for (int i = 0; i < limit && quiet < 8; i++) begin
+      @(posedge clk);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if ((source_enable[p] && source_index[p] < source_count[p]) || model_count[p] != 0 || model_input_valid[p] || ig_valid[p]) begin
+          busy = 1;
+        end
+      end
+      quiet = busy ? 0 : quiet + 1;
+    end
+    if (quiet < 8) begin
+      fail("traffic did not drain");
+    end
+    @(negedge clk);
+  endtask
+
+  // Every word sent was written or dropped, in order per input port and queue.
+  task automatic check_accounting();
+    int written;
+    int dropped;
+    int sent;
+    int last_sequence [PORTS][DOMAINS][PORTS];
+    int in_port;
+    int out_port;
+    written = 0;
+    dropped = 0;
+    sent    = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      sent    = sent + source_count[p];
+      dropped = dropped + int'(drop_count[p]);
+      for (int d = 0; d < DOMAINS; d++) begin
+        for (int o = 0; o < PORTS; o++) begin
+          last_sequence[p][d][o] = -1;
+        end
+      end
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      written = written + log_count[d];
+      for (int i = 0; i < log_count[d]; i++) begin
+        in_port  = word_port(log_word[d][i]);
+        out_port = int'(log_address[d][i][6:4]);
+        if (source_slot[in_port][word_sequence(log_word[d][i])][63:0] !== log_word[d][i]) begin
+          fail($sformatf("domain %0d wrote a word that was never sent: %h", d, log_word[d][i]));
+        end else if (source_slot[in_port][word_sequence(log_word[d][i])][69:64] !== {3'(out_port), 3'(d)}) begin
+          fail($sformatf("domain %0d wrote %h into the wrong queue (%0d, %0d)", d, log_word[d][i], d, out_port));
+        end
+        if (word_sequence(log_word[d][i]) <= last_sequence[in_port][d][out_port]) begin
+          fail($sformatf("queue (%0d, %0d) out of order for input port %0d", d, out_port, in_port));
+        end
+        last_sequence[in_port][d][out_port] = word_sequence(log_word[d][i]);
+      end
+    end
+    $display("  %0d words sent, %0d written, %0d dropped, %0d model checks", sent, written, dropped, model_checks);
+    if (written + dropped != sent) begin
+      fail($sformatf("%0d words sent, %0d written, %0d dropped", sent, written, dropped));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // Back-to-back words on every port into one domain, two oldest per port in turn
+  task automatic test_contended();
+    start_test("contended");
+    for (int k = 0; k < 32; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        add_word(p, (p + k) % PORTS, 3, 1000 + 16 * (k / 2) + 2 * p + (k % 2));
+      end
+    end
+    enable_ports(8'hff);
+    wait_idle(2000);
+    check_accounting();
+    if (log_count[3] != 256 || write_gaps[3] != 0) begin
+      fail($sformatf("domain 3 wrote %0d words with %0d gaps", log_count[3], write_gaps[3]));
+    end
+    for (int i = 1; i < log_count[3]; i++) begin
+      if (word_stamp(log_word[3][i]) <= word_stamp(log_word[3][i-1])) begin
+        fail($sformatf("domain 3 write %0d has stamp %0d after %0d", i, word_stamp(log_word[3][i]), word_stamp(log_word[3][i-1])));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (credit_pairs[p] < 8) begin
+        fail($sformatf("port %0d was granted in consecutive cycles only %0d times", p, credit_pairs[p]));
+      end
+    end
+  endtask
+
+  // Stamps 1000, 1010 and 33773 have no oldest under a plain modular compare.
+  task automatic test_three_stamps();
+    start_test("three_stamps");
+    for (int k = 0; k < 4; k++) begin
+      add_word(0, 0, 4, 1000 + k);
+      add_word(1, 1, 4, 1010 + k);
+      add_word(2, 2, 4, 33773 + k);
+    end
+    enable_ports(8'h07);
+    wait_idle(500);
+    check_accounting();
+    if (log_count[4] != 12 || write_gaps[4] != 0) begin
+      fail($sformatf("domain 4 wrote %0d words with %0d gaps", log_count[4], write_gaps[4]));
+    end
+    if (word_stamp(log_word[4][0]) != 33773) begin
+      fail($sformatf("domain 4 wrote stamp %0d first", word_stamp(log_word[4][0])));
+    end
+  endtask
+
+  // Two heads exactly 0x8000 apart
+  task automatic test_half_range();
+    start_test("half_range");
+    add_word(0, 1, 6, 16'h0123);
+    add_word(1, 2, 6, 16'h8123);
+    add_word(2, 3, 7, 16'h4000);
+    add_word(3, 4, 7, 16'hc000);
+    enable_ports(8'h0f);
+    wait_idle(500);
+    check_accounting();
+    if (log_count[6] != 2 || word_stamp(log_word[6][0]) != 16'h8123 || write_gaps[6] != 0) begin
+      fail("domain 6 did not write 0x8123 then 0x0123");
+    end
+    if (log_count[7] != 2 || word_stamp(log_word[7][0]) != 16'hc000 || write_gaps[7] != 0) begin
+      fail("domain 7 did not write 0xc000 then 0x4000");
+    end
+  endtask
+
+  // A late word 99 after 100 was written beats 101.
+  task automatic test_late_word();
+    start_test("late_word");
+    add_word(0, 0, 2, 100);
+    enable_ports(8'h01);
+    wait_idle(200);
+    add_word(1, 1, 2, 101);
+    add_word(2, 2, 2, 99);
+    enable_ports(8'h06);
+    wait_idle(200);
+    check_accounting();
+    if (log_count[2] != 3 || word_stamp(log_word[2][1]) != 99 || word_stamp(log_word[2][2]) != 101) begin
+      fail("domain 2 did not write 100, 99, 101");
+    end
+  endtask
+
+  // Equal stamps from every port are served round robin.
+  task automatic test_equal_stamps();
+    int seen;
+    start_test("equal_stamps");
+    for (int k = 0; k < 12; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        add_word(p, k % PORTS, 5, 500);
+      end
+    end
+    enable_ports(8'hff);
+    wait_idle(1000);
+    check_accounting();
+    if (log_count[5] != 96 || write_gaps[5] != 0) begin
+      fail($sformatf("domain 5 wrote %0d words with %0d gaps", log_count[5], write_gaps[5]));
+    end
+    for (int i = 0; i + PORTS <= log_count[5]; i++) begin
+      seen = 0;
+      for (int j = i; j < i + PORTS; j++) begin
+        seen = seen | (1 << word_port(log_word[5][j]));
+      end
+      if (seen != 8'hff) begin
+        fail($sformatf("domain 5 writes %0d to %0d skip a port (%b)", i, i + PORTS - 1, 8'(seen)));
+      end
+    end
+  endtask
+
+  // A full queue drops only its own words and counts them per input port.
+  task automatic test_full_queue();
+    int expected;
+    start_test("full_queue");
+    hold_queue[1][4] = 1;
+    for (int k = 0; k < 20; k++) begin
+      add_word(0, 4, 1, 2000 + 4 * k);
+      add_word(0, 3, 1, 2001 + 4 * k);
+      add_word(1, 3, 1, 2002 + 4 * k);
+      add_word(2, 4, 2, 2003 + 4 * k);
+    end
+    for (int k = 0; k < 6; k++) begin
+      add_word(5, 4, 1, 2100 + k);
+      add_word(5, 4, 0, 2100 + k);
+    end
+    enable_ports(8'h27);
+    wait_idle(2000);
+    check_accounting();
+    expected = sent_to[1][4] - QUEUE_DEPTH;
+    if (int'(drop_count[0]) + int'(drop_count[5]) != expected) begin
+      fail($sformatf("queue (1, 4) dropped %0d + %0d words, expected %0d", drop_count[0], drop_count[5], expected));
+    end
+    if (drop_count[0] == 0 || drop_count[5] == 0) begin
+      fail("drops not counted on both input ports");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 0 && p != 5 && drop_count[p] != 0) begin
+        fail($sformatf("port %0d dropped words", p));
+      end
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (!(d == 1 && o == 4) && write_pointer[d][o] != 5'(sent_to[d][o])) begin
+          fail($sformatf("queue (%0d, %0d) took %0d of %0d words", d, o, write_pointer[d][o], sent_to[d][o]));
+        end
+      end
+    end
+  endtask
+
+  // Stamps run through 0xffff into 0x0000.
+  task automatic test_wrap();
+    int step;
+    start_test("wrap");
+    for (int k = 0; k < 24; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        add_word(p, p, 0, (16'hffe0 + 4 * k + p) & 16'hffff);
+      end
+    end
+    enable_ports(8'h0f);
+    wait_idle(1000);
+    check_accounting();
+    if (log_count[0] != 96) begin
+      fail($sformatf("domain 0 wrote %0d words", log_count[0]));
+    end
+    for (int i = 1; i < log_count[0]; i++) begin
+      step = (word_stamp(log_word[0][i]) - word_stamp(log_word[0][i-1])) & 16'hffff;
+      if (step == 0 || step > 16) begin
+        fail($sformatf("domain 0 write %0d steps by %0d", i, step));
+      end
+    end
+  endtask
+
+  // One port alone streams a word per cycle through the credit loop.
+  task automatic test_stream();
+    start_test("stream");
+    for (int k = 0; k < 40; k++) begin
+      add_word(6, k % PORTS, 2, 7000 + k);
+    end
+    enable_ports(8'h40);
+    wait_idle(500);
+    check_accounting();
+    if (log_count[2] != 40 || write_gaps[2] != 0) begin
+      fail($sformatf("domain 2 wrote %0d words with %0d gaps", log_count[2], write_gaps[2]));
+    end
+  endtask
+
+  // One word without contention: write request registered 3 edges after launch
+  task automatic test_latency();
+    start_test("latency");
+    add_word(3, 6, 1, 4321);
+    enable_ports(8'h08);
+    wait_idle(100);
+    check_accounting();
+    if (log_count[1] != 1 || log_cycle[1][0] - source_launch[3][0] != 4) begin
+      fail($sformatf("write request %0d cycles after launch", log_cycle[1][0] - source_launch[3][0] - 1));
+    end
+  endtask
+
+  // Random words, mostly of domain 0, with a few corrupted stamps
+  task automatic add_random_words(int count);
+    int base [PORTS];
+    int stamp;
+    int domain;
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = $urandom_range(65535);
+    end
+    for (int k = 0; k < count; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        base[p] = base[p] + $urandom_range(40);
+        stamp   = ($urandom_range(99) < 3) ? $urandom_range(65535) : base[p];
+        domain  = ($urandom_range(99) < 40) ? 0 : $urandom_range(7);
+        add_word(p, $urandom_range(7), domain, stamp & 16'hffff);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    start_test("random");
+    send_percent     = 80;
+    drain_percent    = 60;
+    hold_queue[6][2] = 1;
+    hold_queue[0][5] = 1;
+    add_random_words(200);
+    enable_ports(8'hff);
+    wait_idle(20000);
+    check_accounting();
+  endtask
+
+  // Reset in mid-traffic, then every source sends again from its first word
+  // in the first cycle after the reset.
+  task automatic test_reset();
+    start_test("reset");
+    drain_percent = 70;
+    add_random_words(60);
+    enable_ports(8'hff);
+    repeat (40) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (ig_valid !== 8'hff) begin
+      fail("sources did not send in the first cycle after reset");
+    end
+    wait_idle(5000);
+    check_accounting();
+  endtask
+
+  initial begin
+    errors       = 0;
+    cycle        = 0;
+    model_checks = 0;
+    model_valid  = 1'b0;
+    rst_n        = 1'b0;
+    ig_valid     = '0;
+    read_pointer = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      source_count[p]  = 0;
+      source_enable[p] = 0;
+    end
+    repeat (2) @(posedge clk);
+    test_contended();
+    test_three_stamps();
+    test_half_range();
+    test_late_word();
+    test_equal_stamps();
+    test_full_queue();
+    test_wrap();
+    test_latency();
+    test_stream();
+    test_random();
+    test_reset();
+    if (errors == 0) begin
+      $display("PASS tb_nr_ingress");
+    end else begin
+      $error("FAIL tb_nr_ingress: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
