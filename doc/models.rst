@@ -1,0 +1,318 @@
+Elazig-NR reference and protocol models
+=======================================
+
+The relay has four models besides the RTL. A Python reference model gives the
+slot-level behaviour that the testbench compares against. A Python cycle model
+measures the throughput of the ingress and egress arbiters at core-cycle level.
+Two Murphi models check the ordering, credit and reset rules (message model)
+and the grant and read pipeline (pipeline model). The figures below were
+produced with the commands given in each section, seed 1 unless stated.
+
+1 Reference model
+-----------------
+
+``model/nr_reference.py`` follows the specification at slot level. It contains
+the line format (lane payload packing, CRC-32 over the 71-bit fields of each
+line word, the per-lane x^58 + x^39 + 1 scrambler and descrambler, frames of
+256 line words with the frame start in word 0 and the previous frame's CRC in
+words 1 to 8), the receive path (header lock with bit slip, lane deskew of up
+to 3 words, frame lock, CRC check and slot parser), the ingress ordering rule,
+the static queues and the egress schedule.
+
+The ingress rule is the one used by every model. For domain d the distance of a
+head is (timestamp - ref_d) mod 2^16, where ref_d is the last timestamp written
+into domain d minus 2^15 (0x8000 after reset). The smallest distance wins and
+equal distances go round robin. Because every head is measured against the same
+reference, the order is total: three heads at 1000, 1010 and 33773 still give a
+winner, and so do two heads exactly 0x8000 apart.
+
+The tests in ``model/tests/test_reference.py`` check the items in the table
+below.
+
+.. list-table:: Reference model tests
+   :header-rows: 1
+
+   * - Area
+     - Check
+   * - CRC-32
+     - check value 0x0376E6E7 for "123456789", and 2,000 random 71-bit fields
+       against a bitwise reference
+   * - Scrambler
+     - round trip, self-synchronization within two words, no bit of a line word
+       depends on another bit of the same word, reset state all ones
+   * - Framer
+     - frame start only in word 0, CRC nibbles in words 1 to 8, idle fields zero,
+       port field 0, underruns counted
+   * - Receive
+     - lock and error-free delivery at lane offsets (0, 0), (0, 17), (39, 5) and
+       (21, 1) with skews up to 3 words, one CRC error for one flipped bit, rx
+       FIFO drops
+   * - Ordering
+     - 1000, 1010, 33773; heads 0x8000 apart; a late word 99 after 100 beats 101;
+       reset reference; round robin on equal timestamps
+   * - Queues
+     - wrap of the 5-bit pointers, drop at a full queue, oldest head written
+       first, egress schedule with disabled entries and SCHED_LEN
+
+2 Cycle model
+-------------
+
+``model/cycle_model.py`` runs the eight ports at core-cycle level with the
+clocks of the specification: core_clk 941 ps, tx_clk 1280 ps shared by all
+ports, and each rx_clk at 1280 ps with its own phase and an offset drawn from
+-100 to +100 ppm. A pointer or read crossing becomes visible at the third edge
+of the receiving clock. The delays used are listed in the table below.
+
+.. list-table:: Cycle model delays
+   :header-rows: 1
+
+   * - Path
+     - Delay
+   * - rx FIFO read to top buffer
+     - 2 core cycles
+   * - buffer arrival to grant (head arrived into an empty buffer)
+     - 1 core cycle
+   * - pop to usable partition ingress credit
+     - 3 core cycles
+   * - egress read grant to transmit FIFO write
+     - 5 core cycles
+   * - transmit read seen at the partition to usable top credit
+     - 3 core cycles plus the 3-stage synchronizer
+
+The top holds IG_DEPTH = 6 words per port, each domain grants one port per
+cycle, and queues hold 16 words. The egress reads route table entries ahead,
+sends an idle slot for a disabled entry or an empty queue, and each domain's
+read port grants one output port per cycle round robin. A port that loses keeps
+its entry. Every transmit FIFO holds FIFO_DEPTH = 16 slots and the credit loop
+is about 10 tx_clk cycles.
+
+The scenarios are run with ``python3 model/cycle_model.py --scenario NAME
+--cycles N --seed S``. Without options all five run at their default sizes
+(150,000 measured cycles for scheduled, 120,000 for fast, 60,000 for the
+others) in 106 s. The results of the default run are given in the table below.
+
+.. list-table:: Cycle model results (default sizes, seed 1)
+   :header-rows: 1
+
+   * - Scenario
+     - Traffic
+     - Figure
+     - Bar
+     - Result
+   * - scheduled
+     - domain (k + L) mod 8 on link L, output port rotating, tables rotated per
+       port, fast links idle one slot in 4,096
+     - 0.7351 grants per port per core cycle, 399.9 Gb/s, no drop, no underrun
+     - at least 0.735 grants per port per core cycle, no drop
+     - PASS
+   * - random
+     - domain and output port drawn at random for every word
+     - 0.618 words per port per core cycle (336 Gb/s), 56,062 words dropped at rx FIFOs and 214 at full queues, of 352,837
+     - about 0.62 words per port per core cycle
+     - PASS
+   * - blocks
+     - as scheduled, tables give slots 32d to 32d + 31 to domain d
+     - 767 underruns per port in 172 frames, 243 Gb/s, 138,059 words dropped at full queues, none lost or reordered after the write
+     - underruns counted, no word lost or reordered after the write
+     - PASS
+   * - burst
+     - each domain every eighth slot, 4 consecutive words per output port
+     - 249 Gb/s, 37.7% of words dropped at full queues
+     - none (open limit)
+     - reported
+   * - fast
+     - link 0 at +100 ppm sends every domain to port 0, idles replace domain 7
+       words only, or are spread over the domains
+     - queue (0, 0) grows 9,741 words/s (9,766 expected) and is full after 1.6 ms; with spread idles it peaks at 2 words and nothing is dropped
+     - growth when idles hit domain 7 only, no drop when spread
+     - PASS
+
+The burst case is a known limit of 16-entry static queues. A queue fed in bursts
+of 4 words by eight links fills long before its slot comes round, and the
+excess is dropped at the ingress. With block tables the port schedules slip
+apart under read-port collisions during the first frames, which is where the
+underruns come from, and then settle into a staggered pattern with few
+collisions. The queues still overflow between their blocks.
+
+The fast scenario is measured at 2000 ppm with one idle in 205 slots, 20 times
+the stated offset and idle rate, so that the growth shows within a short run.
+The growth is then scaled back. A third run at +100 ppm with spread idles
+confirms that no word is dropped.
+
+``model/tests/test_cycle_model.py`` runs the scheduled case for 60,000 cycles
+and the random case for 20,000 cycles and asserts their bars.
+
+3 Message model
+---------------
+
+``model/murphi/nr_messages.m`` models two ports, each both an input and an
+output, two domains and both elastic FIFOs of every port. Every step is one
+message or one synchronizer update, interleaved in any order. The sizes are
+given in the table below.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - ports, domains
+     - 2, 2
+   * - queues (domain, output port)
+     - 4 queues of 2 entries
+   * - rx and tx elastic FIFOs
+     - 2 entries, pointers modulo 4
+   * - words at the top per port (IG_DEPTH)
+     - 2
+   * - words sent
+     - 2 by port 0, 1 by port 1
+   * - link resets
+     - one rx-side and one tx-side reset of port 0, at any step
+
+Port 0 has every crossing as a separate lagging step and takes the resets. The
+crossings and credit returns of port 1 complete within the step that causes
+them, so its word only adds collisions at the top and at the egress. Timestamps
+are free, so any requesting head may be the oldest, and the model lets any
+requester win. The reference rule is checked in the pipeline model. Each read
+FIFO entry is left undefined, so a read of a stale entry is reported.
+
+A side leaves reset only after the other side has seen its alive level fall.
+This is the timing assumption of the specification (alive low for at least
+two cycles of the slower clock) written as a guard. When the alive level is
+seen high again, the pointer synchronizer holds a value from after the reset,
+because its path is one stage longer.
+
+The model checks the following properties. A message that reaches a side which
+does not expect it (a word at a full buffer, a slot at a full FIFO, a credit
+at a full counter) is an error.
+
+.. list-table:: Message model properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - ingress credits plus returns plus buffered words equal IG_DEPTH; egress
+       credits plus returns plus owed credits plus outstanding FIFO entries
+       equal FIFO_DEPTH, across resets; a reader owns only entries that its
+       writer has written
+   * - data
+     - a word sent on a link was sent by a link partner, to that port
+   * - order
+     - per input port and queue, words leave in the order sent, with no
+       duplicate after a reset
+   * - deadlock
+     - every state without an enabled rule has all words delivered or dropped,
+       every credit returned and both sides alive
+
+Three deliberate faults were used to confirm that these checks fire. Leaving
+out the outstanding entries from the owed credits when the tx side's alive
+level falls breaks egress credit conservation after 7 steps. Withholding
+credit returns after a retrain ends in a deadlock. Letting a side leave reset
+before the other side has seen it gives the counterexample of section 6.
+
+``make model-messages`` runs it. The result was no error in 4,715,573 states
+(66 s with 4 threads).
+
+4 Pipeline model
+----------------
+
+``model/murphi/nr_pipeline.m`` steps the top one core cycle at a time. Each
+input port holds a head and a next word. The comparisons of every head and next
+word against every other (head-head, head-next, next-head, next-next) are
+registered with the reference of the cycle in which they were computed. At the
+grant edge a popped head is replaced by its next word, and the next cycle
+selects the comparison row by the registered pops. A head that arrived into an
+empty buffer has no row and waits one cycle. The grant and the write pointer
+update share one cycle, and the buffer write follows one edge later. The egress
+reads its route table entry, checks the queue with the write pointers of the
+cycle start, asks the domain's read port, and updates the read pointer in the
+grant cycle. The read follows two edges later.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - input ports, output ports, domains
+     - 2, 2, 2
+   * - queue depth
+     - 1
+   * - timestamp modulus
+     - 4 (domain 0); domain 1 words carry stamp 0
+   * - route tables
+     - 2 slots, domain 0 then domain 1 on both output ports
+   * - depth explored
+     - 5 core cycles from reset (``--bound``)
+
+Every cycle each input receives a new word or none, chosen freely. Input i
+feeds output i mod 2. The model checks that a domain with requesters grants,
+that the grant is the head with the smallest distance under the reference of
+the comparison cycle, that every comparison used equals a fresh comparison of
+the heads present (no stale row, and no row read for a word that had none),
+that a queue entry is never written while unread nor read before it is
+written, that write and read pointers never pass each other, and that an
+egress port loses a read port at most once in a row. Two deliberate faults
+were used to confirm that these checks fire: selecting the head-head row after
+a pop, and granting a head that arrived into an empty buffer. Both are
+reported within 5 cycles.
+
+``make model-pipeline`` runs it. The result was no error in 2,058,048 states
+to a depth of 5 cycles (126 s with 4 threads).
+
+5 What the models leave out
+---------------------------
+
+The message model covers one retrain of each side of one port, three words and
+two ports. Longer sequences, a third port and idle slots (which take the same
+FIFO and credit path as data slots) are left out. The pipeline model has two
+input ports rather than three, so the three-way timestamp contest is covered
+only by the reference tests of the total order, and it is explored to a fixed
+depth because the full state space did not finish in five minutes. It has
+no transmit credit stalls and no register-port accesses to the route table.
+The cycle model uses fixed pipeline delays, takes no metastability into
+account beyond the synchronizer depth, and does not model the register port.
+
+6 Rules found by the models
+---------------------------
+
+The following rules were found or confirmed by the models and are part of the
+specification. Each has a testbench test. All models are run by ``make model``
+(outside CI), and the Python tests by ``make model-test``.
+
+.. list-table:: Rules from the models
+   :header-rows: 1
+
+   * - Rule
+     - Found by
+     - Test
+   * - A link reset must hold the side's alive level low until the other side
+       has seen it. If the rx side leaves reset before the core side has seen
+       alive fall, the reader keeps its old pointer against the rewound writer
+       and owns entries the writer will overwrite.
+     - message model without the guard (invariant "receive reader owns only
+       written entries" fails after 5 steps)
+     - link reset pulses of the minimum length in mid-traffic
+   * - Comparison rows are selected by the pops of the previous cycle, and a
+       head without a row (arrived into an empty buffer) never requests.
+     - pipeline model, both deliberate faults
+     - back-to-back words on two ports into one domain
+   * - A port whose heads are younger than those of the other ports loses every
+       collision in its domain. The full-rate figure holds for timestamps taken
+       from the domain's user clock, common to all links. With timestamps that
+       ran ahead on a fast link, that link fell below line rate and dropped
+       words at its rx FIFO.
+     - cycle model
+     - workload run with one link at +100 ppm and timestamps from the domain
+       clock
+   * - With block-structured tables the port schedules slip apart under
+       read-port collisions and then settle. Underruns are counted only in
+       that transient, and queues overflow between their blocks.
+     - cycle model, blocks scenario
+     - hot-spot schedule run: underruns counted, no word lost or reordered
+       after the write
+   * - A fast partner must spread its compensation idles over the domains (at
+       least one idle in 4,096 of each queue's own words). Idles that always
+       replace one domain let every other queue of that link grow.
+     - cycle model, fast scenario
+     - scaled-offset run with idles on one domain: drops counted on that
+       link's queues only

@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# cycle_model.py: core-cycle model of ingress and egress arbitration
+# ----------------------------------------------------------------------------
+import argparse
+import random
+import sys
+import time
+from collections import deque
+
+# ----------------------------------------------------------------------------
+# Sizes and clocks
+# ----------------------------------------------------------------------------
+PORTS = 8
+DOMAINS = 8
+IG_DEPTH = 6
+QUEUE_DEPTH = 16
+FIFO_DEPTH = 16
+FRAME_LENGTH = 256
+
+CORE_PERIOD = 941.0
+TX_PERIOD = 1280.0
+RX_PERIOD = 1280.0
+SYNC_STAGES = 3
+
+# pipeline delays in core cycles
+IG_ARRIVAL = 2          # rx FIFO read to top buffer write
+IG_CREDIT_RETURN = 3    # pop to usable partition credit
+EG_DELIVERY = 5         # read grant to transmit FIFO write
+EG_CREDIT_RETURN = 3    # read seen at the partition to usable top credit
+
+WORD_GBPS = 64 * 1.0625 * PORTS
+
+
+# ----------------------------------------------------------------------------
+# Elastic FIFO with pointer synchronizers
+# ----------------------------------------------------------------------------
+class ElasticFifo:
+
+    def __init__(self, depth, write_period, read_period):
+        self.depth = depth
+        self.entries = deque()
+        self.unseen_reads = deque()
+        self.write_window = (SYNC_STAGES - 1) * write_period
+        self.read_window = (SYNC_STAGES - 1) * read_period
+
+    def writer_full(self, now):
+        while self.unseen_reads and self.unseen_reads[0] < now - self.write_window:
+            self.unseen_reads.popleft()
+        return len(self.entries) + len(self.unseen_reads) >= self.depth
+
+    def write(self, now, payload):
+        self.entries.append((now, payload))
+
+    def reader_ready(self, now):
+        return bool(self.entries) and self.entries[0][0] < now - self.read_window
+
+    def read(self, now):
+        self.unseen_reads.append(now)
+        return self.entries.popleft()[1]
+
+    def take_seen_reads(self, now):
+        count = 0
+        while self.unseen_reads and self.unseen_reads[0] < now - self.write_window:
+            self.unseen_reads.popleft()
+            count += 1
+        return count
+
+
+# ----------------------------------------------------------------------------
+# Traffic of the link partners
+# ----------------------------------------------------------------------------
+class Traffic:
+    """Returns (domain, output port) or None for an idle slot, per line slot k."""
+
+    def __init__(self, kind, link, ppm, rng, idle_interval=4096, margin=False):
+        self.kind = kind
+        self.link = link
+        self.rng = rng
+        self.fast = ppm > 0
+        self.idle_interval = idle_interval
+        self.margin = margin
+        self.idle_due = 0
+        self.idles = 0
+
+    def slot(self, k):
+        link = self.link
+        if self.kind == "fast":
+            return self.fast_slot(k)
+        if self.fast and k % self.idle_interval == self.idle_interval - 1:
+            return None
+        if self.kind == "random":
+            return self.rng.randrange(DOMAINS), self.rng.randrange(PORTS)
+        domain = (k + link) % DOMAINS
+        if self.kind == "burst":
+            return domain, (k // DOMAINS // 4) % PORTS
+        return domain, (k // DOMAINS + link) % PORTS
+
+    def fast_slot(self, k):
+        domain = (k + self.link) % DOMAINS
+        if self.link == 0:
+            port = 0
+        else:
+            port = 1 + (k // DOMAINS + self.link) % (PORTS - 1)
+        if self.fast and k % self.idle_interval == self.idle_interval - 1:
+            self.idle_due += 1
+        if self.idle_due:
+            victim = self.idles % DOMAINS if self.margin else DOMAINS - 1
+            if domain == victim:
+                self.idle_due -= 1
+                self.idles += 1
+                return None
+        return domain, port
+
+
+# ----------------------------------------------------------------------------
+# Relay
+# ----------------------------------------------------------------------------
+class Relay:
+
+    def __init__(self, traffic, route, ppms, rng, watch_queue=None):
+        self.traffic = traffic
+        self.route = route
+        self.rng = rng
+        self.rx_period = [RX_PERIOD / (1 + ppm * 1e-6) for ppm in ppms]
+        self.rx_next = [rng.uniform(0, period) for period in self.rx_period]
+        self.rx_slot = [0] * PORTS
+        self.tx_next = rng.uniform(0, TX_PERIOD)
+        self.core_phase = rng.uniform(0, CORE_PERIOD)
+        self.rx_fifo = [ElasticFifo(FIFO_DEPTH, self.rx_period[port], CORE_PERIOD) for port in range(PORTS)]
+        self.tx_fifo = [ElasticFifo(FIFO_DEPTH, CORE_PERIOD, TX_PERIOD) for port in range(PORTS)]
+        self.sequence = [0] * PORTS
+
+        # ingress
+        self.ig_credit = [IG_DEPTH] * PORTS
+        self.ig_pipe = deque()
+        self.credit_pipe = deque()
+        self.buffer = [deque() for _ in range(PORTS)]
+        self.reference = [0x8000] * DOMAINS
+        self.write_rr = [0] * DOMAINS
+        self.queue = [[deque() for _ in range(PORTS)] for _ in range(DOMAINS)]
+
+        # egress
+        self.eg_credit = [FIFO_DEPTH] * PORTS
+        self.eg_pipe = deque()
+        self.eg_credit_pipe = deque()
+        self.owed = [0] * PORTS
+        self.slot = [0] * PORTS
+        self.waiting = [None] * PORTS
+        self.read_rr = [0] * DOMAINS
+        self.last_sent = {}
+        self.watch_queue = watch_queue
+        self.watch_peak = 0
+
+        self.counters = dict.fromkeys(
+            ("generated", "rx_drops", "ig_drops", "grants", "tx_data", "underruns", "reorders",
+             "watch_in", "watch_out", "watch_drops", "tx_slots"), 0)
+
+    # link partners
+    def receive_edges(self, now):
+        for port in range(PORTS):
+            while self.rx_next[port] <= now:
+                edge = self.rx_next[port]
+                self.rx_next[port] += self.rx_period[port]
+                slot = self.traffic[port].slot(self.rx_slot[port])
+                stamp = int(edge / (DOMAINS * RX_PERIOD)) & 0xFFFF
+                self.rx_slot[port] += 1
+                if slot is None:
+                    continue
+                domain, target = slot
+                self.counters["generated"] += 1
+                fifo = self.rx_fifo[port]
+                if fifo.writer_full(edge):
+                    self.counters["rx_drops"] += 1
+                    continue
+                fifo.write(edge, (domain, target, stamp, port, self.sequence[port]))
+                self.sequence[port] += 1
+
+    # framers
+    def transmit_edges(self, now):
+        while self.tx_next <= now:
+            edge = self.tx_next
+            self.tx_next += TX_PERIOD
+            for port in range(PORTS):
+                fifo = self.tx_fifo[port]
+                self.counters["tx_slots"] += 1
+                if not fifo.reader_ready(edge):
+                    self.counters["underruns"] += 1
+                    continue
+                slot = fifo.read(edge)
+                if slot is None:
+                    continue
+                domain, target, stamp, link, sequence = slot
+                self.counters["tx_data"] += 1
+                key = (link, domain, port)
+                if self.last_sent.get(key, -1) >= sequence:
+                    self.counters["reorders"] += 1
+                self.last_sent[key] = sequence
+
+    def core_cycle(self, cycle, egress_on=True):
+        now = self.core_phase + cycle * CORE_PERIOD
+        self.receive_edges(now)
+        self.transmit_edges(now)
+        start_count = [[len(self.queue[d][p]) for p in range(PORTS)] for d in range(DOMAINS)]
+
+        # returned credits
+        while self.credit_pipe and self.credit_pipe[0][0] <= cycle:
+            self.ig_credit[self.credit_pipe.popleft()[1]] += 1
+        while self.eg_credit_pipe and self.eg_credit_pipe[0][0] <= cycle:
+            self.eg_credit[self.eg_credit_pipe.popleft()[1]] += 1
+        while self.eg_pipe and self.eg_pipe[0][0] <= cycle:
+            _, port, slot = self.eg_pipe.popleft()
+            self.tx_fifo[port].write(now, slot)
+        while self.ig_pipe and self.ig_pipe[0][0] <= cycle:
+            _, port, word = self.ig_pipe.popleft()
+            self.buffer[port].append((word, cycle))
+            assert len(self.buffer[port]) <= IG_DEPTH
+
+        # egress credit from the transmit side
+        for port in range(PORTS):
+            fifo = self.tx_fifo[port]
+            self.owed[port] += fifo.take_seen_reads(now)
+            if self.owed[port]:
+                self.owed[port] -= 1
+                self.eg_credit_pipe.append((cycle + EG_CREDIT_RETURN, port))
+
+        # egress requests and read grants
+        requests = [[] for _ in range(DOMAINS)]
+        if egress_on:
+            for port in range(PORTS):
+                if self.eg_credit[port] == 0:
+                    continue
+                if self.waiting[port] is None:
+                    enable, domain = self.route[port][self.slot[port]]
+                    self.slot[port] = (self.slot[port] + 1) % FRAME_LENGTH
+                    if not enable or not self.queue[domain][port]:
+                        self.eg_credit[port] -= 1
+                        self.eg_pipe.append((cycle + EG_DELIVERY, port, None))
+                        continue
+                    self.waiting[port] = domain
+                requests[self.waiting[port]].append(port)
+        for domain in range(DOMAINS):
+            if not requests[domain]:
+                continue
+            port = min(requests[domain], key=lambda p: (p - self.read_rr[domain]) % PORTS)
+            self.read_rr[domain] = (port + 1) % PORTS
+            word = self.queue[domain][port].popleft()
+            if (domain, port) == self.watch_queue:
+                self.counters["watch_out"] += 1
+            self.eg_credit[port] -= 1
+            self.waiting[port] = None
+            self.eg_pipe.append((cycle + EG_DELIVERY, port, word))
+
+        # ingress drops and write grants
+        writers = [[] for _ in range(DOMAINS)]
+        for port in range(PORTS):
+            if not self.buffer[port]:
+                continue
+            word, arrival = self.buffer[port][0]
+            if arrival >= cycle:
+                continue
+            domain, target = word[0], word[1]
+            if start_count[domain][target] >= QUEUE_DEPTH:
+                self.buffer[port].popleft()
+                self.counters["ig_drops"] += 1
+                if (domain, target) == self.watch_queue:
+                    self.counters["watch_drops"] += 1
+                self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
+                continue
+            writers[domain].append(port)
+        for domain in range(DOMAINS):
+            if not writers[domain]:
+                continue
+            reference = self.reference[domain]
+            port = min(writers[domain], key=lambda p: (((self.buffer[p][0][0][2] - reference) & 0xFFFF),
+                                                       (p - self.write_rr[domain]) % PORTS))
+            self.write_rr[domain] = (port + 1) % PORTS
+            word = self.buffer[port].popleft()[0]
+            self.reference[domain] = (word[2] - 0x8000) & 0xFFFF
+            self.queue[domain][word[1]].append(word)
+            if (domain, word[1]) == self.watch_queue:
+                self.counters["watch_in"] += 1
+                self.watch_peak = max(self.watch_peak, len(self.queue[domain][word[1]]))
+            self.counters["grants"] += 1
+            self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
+
+        # partitions send words to the top under the ingress credit
+        for port in range(PORTS):
+            fifo = self.rx_fifo[port]
+            if self.ig_credit[port] and fifo.reader_ready(now):
+                self.ig_credit[port] -= 1
+                self.ig_pipe.append((cycle + IG_ARRIVAL, port, fifo.read(now)))
+
+
+# ----------------------------------------------------------------------------
+# Route tables
+# ----------------------------------------------------------------------------
+def rotated_tables():
+    return [[(1, (slot + port) % DOMAINS) for slot in range(FRAME_LENGTH)] for port in range(PORTS)]
+
+
+def block_tables():
+    return [[(1, slot // 32) for slot in range(FRAME_LENGTH)] for _ in range(PORTS)]
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def run(relay, cycles, warm, drain=0):
+    for cycle in range(warm):
+        relay.core_cycle(cycle)
+    start = dict(relay.counters)
+    for cycle in range(warm, warm + cycles):
+        relay.core_cycle(cycle)
+    window = {key: relay.counters[key] - start[key] for key in start}
+    if drain:
+        for link in relay.traffic:
+            link.slot = lambda k: None
+        for cycle in range(warm + cycles, warm + cycles + drain):
+            relay.core_cycle(cycle)
+    return window
+
+
+def report(name, figure, passed, details):
+    verdict = "PASS" if passed else "FAIL"
+    print(f"{name:<10} {figure:<48} {verdict}")
+    for line in details:
+        print(f"{'':<10} {line}")
+    return passed
+
+
+def scenario_scheduled(cycles, seed):
+    rng = random.Random(seed)
+    ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
+    traffic = [Traffic("scheduled", link, ppms[link], rng) for link in range(PORTS)]
+    relay = Relay(traffic, rotated_tables(), ppms, rng)
+    window = run(relay, cycles, warm=cycles // 10)
+    grants = window["grants"] / PORTS / cycles
+    drops = window["rx_drops"] + window["ig_drops"]
+    passed = grants >= 0.735 and drops == 0 and window["reorders"] == 0
+    return report("scheduled", f"{grants:.4f} grants per port per core cycle", passed, [
+        f"bar: at least 0.735 and no drop; drops {drops}, underruns {window['underruns']}, "
+        f"egress {window['tx_data'] * 64 / (cycles * CORE_PERIOD / 1000):.1f} Gb/s",
+        "link offsets (ppm): " + " ".join(f"{ppm:+.0f}" for ppm in ppms)]), grants
+
+
+def scenario_random(cycles, seed):
+    rng = random.Random(seed)
+    ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
+    traffic = [Traffic("random", link, ppms[link], rng) for link in range(PORTS)]
+    relay = Relay(traffic, rotated_tables(), ppms, rng)
+    window = run(relay, cycles, warm=cycles // 10)
+    grants = window["grants"] / PORTS / cycles
+    passed = 0.58 <= grants <= 0.66 and window["reorders"] == 0
+    return report("random", f"{grants:.4f} words per port per core cycle ({grants * WORD_GBPS:.0f} Gb/s)", passed, [
+        "bar: about 0.62 (0.58 to 0.66), order kept; "
+        f"rx drops {window['rx_drops']}, ingress drops {window['ig_drops']} of {window['generated']} words"]), grants
+
+
+def scenario_blocks(cycles, seed):
+    rng = random.Random(seed)
+    ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
+    traffic = [Traffic("scheduled", link, ppms[link], rng) for link in range(PORTS)]
+    relay = Relay(traffic, block_tables(), ppms, rng)
+    window = run(relay, cycles, warm=100, drain=4000)
+    queued = sum(len(queue) for row in relay.queue for queue in row)
+    queued += sum(1 for entry in relay.eg_pipe if entry[2] is not None)
+    queued += sum(1 for fifo in relay.tx_fifo for entry in fifo.entries if entry[1] is not None)
+    lost = relay.counters["grants"] - relay.counters["tx_data"] - queued
+    frames = window["tx_slots"] / PORTS / FRAME_LENGTH
+    passed = lost == 0 and relay.counters["reorders"] == 0 and window["underruns"] > 0
+    return report("blocks", f"{window['underruns'] / PORTS:.0f} underruns per port in {frames:.0f} frames", passed, [
+        f"bar: underruns counted, no word lost or reordered after the write; lost {lost}, "
+        f"reordered {relay.counters['reorders']}",
+        "underruns come while the port schedules slip apart, then stop; "
+        f"ingress drops {window['ig_drops']} of {window['generated']} words (queues fill outside their block), "
+        f"egress {window['tx_data'] * 64 / (cycles * CORE_PERIOD / 1000):.1f} Gb/s"]), window["underruns"]
+
+
+def scenario_burst(cycles, seed):
+    rng = random.Random(seed)
+    ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
+    traffic = [Traffic("burst", link, ppms[link], rng) for link in range(PORTS)]
+    relay = Relay(traffic, rotated_tables(), ppms, rng)
+    window = run(relay, cycles, warm=cycles // 10)
+    gbps = window["tx_data"] * 64 / (cycles * CORE_PERIOD / 1000)
+    share = window["ig_drops"] / max(window["generated"], 1)
+    return report("burst", f"egress {gbps:.0f} Gb/s, {100 * share:.1f}% of words dropped", True, [
+        "known open limit of 16-entry static queues (no bar); "
+        f"ingress drops {window['ig_drops']}, rx drops {window['rx_drops']}, reordered {window['reorders']}"]), gbps
+
+
+def fast_run(cycles, seed, ppm, idle_interval, margin):
+    rng = random.Random(seed)
+    ppms = [ppm] + [rng.uniform(-100, 0) for _ in range(PORTS - 1)]
+    traffic = [Traffic("fast", link, ppms[link], rng, idle_interval, margin) for link in range(PORTS)]
+    relay = Relay(traffic, rotated_tables(), ppms, rng, watch_queue=(0, 0))
+    window = run(relay, cycles, warm=cycles // 10)
+    seconds = cycles * CORE_PERIOD * 1e-12
+    growth = (window["watch_in"] + window["watch_drops"] - window["watch_out"]) / seconds
+    return growth, window["ig_drops"] + window["rx_drops"], relay.watch_peak
+
+
+def scenario_fast(cycles, seed):
+    # The offset is scaled 20 times (2000 ppm, one idle in 205) so that the growth
+    # shows above the queue's own jitter within a short run.
+    scale = 20
+    growth, drops, _ = fast_run(cycles, seed, 100 * scale, 4096 // scale, False)
+    _, kept_drops, kept_peak = fast_run(cycles, seed, 100 * scale, 4096 // scale, True)
+    _, nominal_drops, _ = fast_run(cycles, seed, 100, 4096, True)
+    expected = 1e-4 / DOMAINS / (TX_PERIOD * 1e-12)
+    passed = growth > 0 and kept_drops == 0 and nominal_drops == 0
+    return report("fast", f"queue (0,0) grows {growth / scale:.0f} words/s at +100 ppm", passed, [
+        f"idles always on domain 7: {growth:.0f} words/s at {100 * scale} ppm, scaled {growth / scale:.0f} "
+        f"(expected {expected:.0f}), 16 entries fill in {16 * scale / growth * 1e3:.1f} ms; drops {drops}",
+        f"idles spread over domains (per-queue margin kept): queue (0,0) peaks at {kept_peak} words at "
+        f"{100 * scale} ppm, drops {kept_drops}; at 100 ppm drops {nominal_drops}"]), growth
+
+
+SCENARIOS = {
+    "scheduled": (scenario_scheduled, 150000),
+    "random": (scenario_random, 60000),
+    "blocks": (scenario_blocks, 60000),
+    "burst": (scenario_burst, 60000),
+    "fast": (scenario_fast, 120000),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Core-cycle model of the relay arbiters")
+    parser.add_argument("--scenario", choices=list(SCENARIOS) + ["all"], default="all")
+    parser.add_argument("--cycles", type=int, default=0, help="measured core cycles (0: scenario default)")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    names = list(SCENARIOS) if arguments.scenario == "all" else [arguments.scenario]
+    passed = True
+    for name in names:
+        function, default_cycles = SCENARIOS[name]
+        started = time.time()
+        result, _ = function(arguments.cycles or default_cycles, arguments.seed)
+        print(f"{'':<10} {arguments.cycles or default_cycles} cycles, seed {arguments.seed}, "
+              f"{time.time() - started:.0f} s")
+        passed &= result
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

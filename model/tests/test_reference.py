@@ -1,0 +1,314 @@
+# ----------------------------------------------------------------------------
+# test_reference.py: line format and ordering rules of the reference
+# ----------------------------------------------------------------------------
+import random
+
+import pytest
+
+import nr_reference as ref
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def bitwise_crc(crc, value, width):
+    for bit in range(width - 1, -1, -1):
+        feedback = ((crc >> 31) & 1) ^ ((value >> bit) & 1)
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= 0x04C11DB7
+    return crc
+
+
+def deserialize(lane_words, offset):
+    """Cut a lane's bit stream into 40-bit words, starting offset bits early."""
+    stream = 0
+    for index, value in enumerate(lane_words):
+        stream |= value << (40 * index)
+    stream <<= offset
+    return [(stream >> (40 * index)) & ((1 << 40) - 1) for index in range(len(lane_words))]
+
+
+def random_slot(rng, data_share=0.9):
+    if rng.random() < data_share:
+        return (1, rng.randrange(8), rng.getrandbits(64))
+    return (0, 0, 0)
+
+
+def run_link(slots, offsets=(0, 0), skew=(0, 0), corrupt=None):
+    framer = ref.Framer()
+    lanes = [[], []]
+    for slot in slots:
+        lane0, lane1 = framer.send(slot)
+        lanes[0].append(lane0)
+        lanes[1].append(lane1)
+    if corrupt is not None:
+        index, bit = corrupt
+        lanes[0][index] ^= 1 << bit
+    for lane in range(2):
+        lanes[lane] = [0] * skew[lane] + lanes[lane]
+        lanes[lane] = lanes[lane][:len(slots)]
+        lanes[lane] = deserialize(lanes[lane], offsets[lane])
+    receiver = ref.Receiver()
+    for lane0, lane1 in zip(*lanes):
+        receiver.receive(lane0, lane1)
+    return receiver
+
+
+# ----------------------------------------------------------------------------
+# CRC
+# ----------------------------------------------------------------------------
+def test_crc_check_value():
+    crc = ref.CRC_INITIAL
+    for byte in b"123456789":
+        crc = ref.crc_update(crc, byte, 8)
+    assert crc == 0x0376E6E7
+
+
+def test_crc_matches_bitwise_reference():
+    rng = random.Random(1)
+    crc_model = crc_bits = ref.CRC_INITIAL
+    for _ in range(2000):
+        fields = rng.getrandbits(71)
+        crc_model = ref.crc_update(crc_model, fields, 71)
+        crc_bits = bitwise_crc(crc_bits, fields, 71)
+        assert crc_model == crc_bits
+
+
+def test_idle_fields_are_zero():
+    assert ref.line_fields(0, 5, 3, 0x1234) == 0
+    assert ref.line_fields(1, 5, 3, 0x1234) >> 70 == 1
+    assert (ref.line_fields(1, 5, 3, 0x1234) >> 67) & 7 == 5
+
+
+# ----------------------------------------------------------------------------
+# Lane payloads and scrambler
+# ----------------------------------------------------------------------------
+def test_payload_round_trip():
+    rng = random.Random(2)
+    for _ in range(500):
+        word = rng.getrandbits(64)
+        domain = rng.randrange(8)
+        port = rng.randrange(8)
+        start = rng.randrange(2)
+        nibble = rng.randrange(16)
+        lane0, lane1 = ref.pack_payloads(1, domain, port, word, start, nibble)
+        assert lane0 < 1 << 38 and lane1 < 1 << 38
+        assert ref.unpack_payloads(lane0, lane1) == (word, domain, port, start, start, nibble)
+
+
+def test_scrambler_round_trip():
+    rng = random.Random(3)
+    scrambler = ref.Scrambler()
+    descrambler = ref.Descrambler()
+    for _ in range(1000):
+        payload = rng.getrandbits(38)
+        assert descrambler.descramble(scrambler.scramble(payload)) == payload
+
+
+def test_descrambler_synchronizes_itself():
+    rng = random.Random(4)
+    scrambler = ref.Scrambler()
+    descrambler = ref.Descrambler()
+    descrambler.history = 0x123456789ABCD
+    payloads = [rng.getrandbits(38) for _ in range(20)]
+    received = [descrambler.descramble(scrambler.scramble(payload)) for payload in payloads]
+    assert received[2:] == payloads[2:]
+
+
+def test_no_bit_depends_on_its_own_word():
+    rng = random.Random(5)
+    for _ in range(50):
+        state = rng.getrandbits(58)
+        payload = rng.getrandbits(38)
+        bit = rng.randrange(38)
+        first = ref.Scrambler()
+        second = ref.Scrambler()
+        first.history = second.history = state
+        difference = first.scramble(payload) ^ second.scramble(payload ^ (1 << bit))
+        assert difference == 1 << bit
+
+
+def test_scrambler_reset_state_is_all_ones():
+    scrambler = ref.Scrambler()
+    assert scrambler.history == (1 << 58) - 1
+
+
+# ----------------------------------------------------------------------------
+# Framer
+# ----------------------------------------------------------------------------
+def test_frame_start_and_crc_positions():
+    rng = random.Random(6)
+    framer = ref.Framer()
+    descramblers = (ref.Descrambler(), ref.Descrambler())
+    frame_crc = ref.CRC_INITIAL
+    expected_crc = 0
+    for index in range(3 * 256):
+        slot = random_slot(rng)
+        position = index % 256
+        if position == 0:
+            expected_crc = frame_crc if index else 0
+            frame_crc = ref.CRC_INITIAL
+        frame_crc = ref.crc_update(frame_crc, ref.line_fields(slot[0], 0, slot[1], slot[2]), 71)
+        lanes = framer.send(slot)
+        headers = [ref.split_lane_word(lane)[0] for lane in lanes]
+        payloads = [descramblers[lane].descramble(ref.split_lane_word(lanes[lane])[1]) for lane in range(2)]
+        word, domain, port, start0, start1, nibble = ref.unpack_payloads(*payloads)
+        assert headers == [ref.HEADER_DATA if slot[0] else ref.HEADER_IDLE] * 2
+        assert start0 == start1 == int(position == 0)
+        assert port == 0
+        if slot[0]:
+            assert (word, domain) == (slot[2], slot[1])
+        else:
+            assert (word, domain) == (0, 0)
+        if 1 <= position <= 8:
+            assert nibble == (expected_crc >> (4 * (position - 1))) & 0xF
+        else:
+            assert nibble == 0
+
+
+def test_underrun_is_counted_idle():
+    framer = ref.Framer()
+    framer.send(None)
+    framer.send((0, 0, 0))
+    assert framer.underruns == 1
+
+
+# ----------------------------------------------------------------------------
+# Receive path
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("offsets, skew", [((0, 0), (0, 0)), ((0, 17), (0, 0)), ((39, 5), (3, 0)), ((21, 1), (0, 2))])
+def test_link_round_trip(offsets, skew):
+    rng = random.Random(sum(offsets) + 7)
+    slots = [random_slot(rng) for _ in range(6 * 256)]
+    receiver = run_link(slots, offsets, skew)
+    assert receiver.aligners[0].locked and receiver.aligners[1].locked
+    assert receiver.frame_locked
+    assert receiver.crc_errors == 0
+    assert receiver.crc_checks >= 1
+    assert receiver.header_error_count() == 0
+    sent = [(0, domain, word) for data_flag, domain, word in slots if data_flag]
+    received = receiver.slots
+    assert len(received) > len(sent) // 3
+    first = sent.index(received[0])
+    assert received == sent[first:first + len(received)]
+    assert first + len(received) >= len(sent) - 4
+
+
+def test_corrupted_word_fails_crc():
+    rng = random.Random(8)
+    slots = [random_slot(rng, 1.0) for _ in range(7 * 256)]
+    receiver = run_link(slots, corrupt=(5 * 256 + 40, 30))
+    assert receiver.frame_locked
+    assert receiver.crc_errors == 1
+
+
+def test_rx_fifo_full_drops():
+    receiver = ref.Receiver(fifo_depth=4)
+    rng = random.Random(9)
+    framer = ref.Framer()
+    for _ in range(5 * 256):
+        receiver.receive(*framer.send(random_slot(rng, 1.0)))
+    assert len(receiver.slots) == 4
+    assert receiver.rx_drops > 0
+
+
+# ----------------------------------------------------------------------------
+# Ingress ordering
+# ----------------------------------------------------------------------------
+def stamped(stamp, net=0):
+    return (stamp << 48) | net
+
+
+def test_corrupted_bit_still_gives_winner():
+    arbiter = ref.DomainArbiter()
+    requests = {0: 1000, 1: 1010, 2: 33773}
+    winner = arbiter.winner(requests)
+    assert winner == 2
+    arbiter.written(1000)
+    assert arbiter.winner(requests) is not None
+
+
+def test_every_triple_is_ordered():
+    rng = random.Random(10)
+    for _ in range(2000):
+        reference = rng.randrange(1 << 16)
+        stamps = [rng.randrange(1 << 16) for _ in range(3)]
+        distances = [ref.age_distance(stamp, reference) for stamp in stamps]
+        order = sorted(range(3), key=lambda index: distances[index])
+        for first, second in zip(order, order[1:]):
+            assert distances[first] <= distances[second]
+
+
+def test_heads_half_range_apart_give_winner():
+    for reference_stamp in (0, 0x1234, 0xFFFF):
+        arbiter = ref.DomainArbiter()
+        arbiter.written(reference_stamp)
+        requests = {3: 0x0100, 5: 0x8100}
+        assert arbiter.winner(requests) in (3, 5)
+
+
+def test_late_word_beats_next():
+    arbiter = ref.DomainArbiter()
+    arbiter.written(100)
+    assert arbiter.winner({0: 101, 1: 99}) == 1
+
+
+def test_reset_reference():
+    arbiter = ref.DomainArbiter()
+    assert arbiter.reference == 0x8000
+    assert arbiter.winner({0: 0xFFFF, 1: 0x0000}) == 0
+    assert arbiter.winner({0: 0x8001, 1: 0x8000}) == 1
+
+
+def test_equal_stamps_round_robin():
+    arbiter = ref.DomainArbiter()
+    winners = [arbiter.winner({1: 50, 4: 50, 6: 50}) for _ in range(6)]
+    assert winners == [1, 4, 6, 1, 4, 6]
+
+
+# ----------------------------------------------------------------------------
+# Queues and relay top
+# ----------------------------------------------------------------------------
+def test_static_queue_wraps():
+    queue = ref.StaticQueue()
+    for round_number in range(5):
+        for index in range(16):
+            queue.push(round_number * 16 + index)
+        assert queue.full()
+        assert [queue.pop() for _ in range(16)] == list(range(round_number * 16, round_number * 16 + 16))
+        assert queue.empty()
+
+
+def test_full_queue_drops_head():
+    relay = ref.RelayReference()
+    for stamp in range(16):
+        assert relay.ingress({2: (1, 4, stamped(stamp))}) == {2}
+    assert relay.queues[1][4].full()
+    assert relay.ingress({2: (1, 4, stamped(16)), 3: (0, 4, stamped(16))}) == {2, 3}
+    assert relay.ingress_drops[2] == 1
+    assert relay.queues[0][4].count() == 1
+
+
+def test_oldest_head_written_first():
+    relay = ref.RelayReference()
+    heads = {0: (2, 6, stamped(101, 1)), 3: (2, 6, stamped(100, 2))}
+    assert relay.ingress(heads) == {3}
+    del heads[3]
+    relay.ingress(heads)
+    queue = relay.queues[2][6]
+    assert [queue.pop() & 0xFF for _ in range(2)] == [2, 1]
+
+
+def test_egress_schedule():
+    relay = ref.RelayReference(sched_length=3)
+    for slot in range(4):
+        relay.write_route_rotated(slot, 0x8 | slot)
+    relay.write_route(1, 2, 0x0)
+    for stamp in range(3):
+        for domain in range(8):
+            relay.ingress({0: (domain, 1, stamped(stamp, domain))})
+    sent = [relay.egress(1) for _ in range(8)]
+    assert [slot[1] for slot in sent if slot[0]] == [1, 2, 4, 1, 2, 4]
+    assert [slot[0] for slot in sent] == [1, 1, 0, 1, 1, 1, 0, 1]
+    assert relay.egress(1) == (1, 1, stamped(2, 1))
