@@ -5,10 +5,10 @@ Elazig-NR integration notes
 1 Design
 ========
 
-Elazig-NR is a hard block of about 210 x 256.5 um (est.) with eight link partitions on its north and south edges
-and a spine between them. Each link's lanes, ``pN_rx_clk`` and ``pN_link_rst_n`` are on the die edge beside its
-partition. The register port, the clock pins, the chip resets and the scan ports are on the west edge. Ports and
-registers are listed in the interface specification, and the design is described in the specification.
+Elazig-NR is a hard block of 212.544 x 293.220 um (top floorplan) with eight link partitions on its north and south
+edges and a spine between them. Each link's lanes, ``pN_rx_clk`` and ``pN_link_rst_n`` are on the die edge beside
+its partition. The register port, the clock pins, the chip resets and the scan ports are on the west edge. Ports
+and registers are listed in the interface specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, scan control, traffic that
 meets the full-rate rules, and the reset sequence.
@@ -18,14 +18,15 @@ meets the full-rate rules, and the reset sequence.
 
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
 lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
-is VDD where i + j is even and VSS where it is odd. On a 210 x 256.5 um die that gives 5 columns and 6 rows,
-15 VDD and 15 VSS bumps, of which the rows at 100 um and 140 um (10 bumps) lie over the spine. Under each bump
-column the top has a VDD and a VSS strap on M9, and each bump feeds the strap of its net.
+is VDD where i + j is even and VSS where it is odd. On the 212.544 x 293.220 um die that gives 5 columns and 7
+rows, 18 VDD and 17 VSS bumps, of which the rows at 100, 140 and 180 um (15 bumps) lie over the spine. Under each
+bump column the top has a VDD and a VSS strap on M9, centred on the column, and each bump feeds the strap of its
+net.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
-and the partition analysis uses those pins as its sources. The two analyses share the 3% per rail as the specification
-states (1.0% partition, 2.0% top). A bump pattern of the chip that is sparser than this one must be analysed
-again before the block is accepted.
+and the partition analysis uses those pins as its sources. The two analyses share the 3% per rail as the
+specification states (1.0% partition, 2.0% top). A bump pattern of the chip that is sparser than this one must be
+analysed again before the block is accepted.
 
 3 Clock arrivals
 ================
@@ -77,26 +78,30 @@ following table. The specification, section 9, gives what is dropped and counted
        1.25 x (``SCHED_LEN`` + 1) slots. Upstream relays send schedules that follow the same rules.
    * - Clock offset
      - A link partner may run up to 100 ppm fast. At full data rate it leaves at least one idle slot in each
-       4,096 line words.
+       4,096 line words, spread over the domains so that each queue gets at least one idle in 4,096 of its own
+       words.
    * - Per-queue margin
      - In any interval in which the table of port p gives domain d 4,096 slots, at most 4,095 words arrive for
        queue (d, p). The link-level idle slots do not meet this rule by themselves, because they may all fall in
        the traffic of other queues.
+   * - Timestamps
+     - All links stamp the words of a domain from the domain's common user clock. A link whose timestamps run
+       ahead of the others loses every collision in its domain and drops words at its receive FIFO.
    * - Bursts
      - A queue holds 16 words. A burst for one output port in one domain that gains more than 16 words on the
        port's schedule loses the excess at the ingress, counted in ``INGRESS_DROPS``, even when the rates above
        are met.
    * - Random domains
-     - Traffic whose domains are drawn at random for each word is carried at about 336 Gb/s (est.). The excess is
-       dropped at the receive FIFOs and counted in ``RX_DROPS``.
+     - Traffic whose domains are drawn at random for each word is carried below full rate (specification, section
+       9.1). The excess is dropped at the receive FIFOs and counted in ``RX_DROPS``.
 
 6 Reset sequence
 ================
 
 The block is brought up in the following order:
 
-1. Assert ``rst_n`` for at least 10 ns. No clock needs to run while it is asserted, because each domain is cleared
-   by the two edges of that domain's clock that release its reset synchronizer.
+1. Assert ``rst_n`` for at least 10 ns (specification, section 12.4). No clock needs to run while it is asserted,
+   because each domain is cleared by the two edges of that domain's clock that release its reset synchronizer.
 2. Run ``core_clk``, ``tx_clk`` and ``cfg_clk``, and release ``rst_n``. Keep ``pN_link_rst_n`` low for each link
    whose partner is not yet running.
 3. Read ``ID`` over the register port. The first access waits until the bridge sees the core side's acknowledge
@@ -110,6 +115,7 @@ The block is brought up in the following order:
    idles from the release of their reset until the egress sends slots.
 
 A link is retrained by asserting its ``pN_link_rst_n`` for at least 10 ns while the rest of the relay runs, and
-then following step 6 for it. The register controller may assert ``cfg_rst_n`` at any time. An access under way
+then following step 6 for it. A shorter link reset can corrupt the receive FIFO. The register controller may assert
+``cfg_rst_n`` at any time, for at least 3 core_clk cycles. An access under way
 at that moment may or may not have been performed, so the controller repeats it after the release.
 ``SCHED_LEN`` is best changed while ``CTRL.EGRESS_EN`` is 0.

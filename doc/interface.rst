@@ -6,8 +6,8 @@ Elazig-NR interface specification
 =================
 
 The partition ``nr_port`` is placed eight times. Its ports are listed in the following table. Each output of the
-``ig_``, ``eg_`` and ``reg_`` groups comes straight from a flop, and each input of those groups is captured in a flop
-first, so each signal between a partition and the top is registered on both sides.
+``ig_``, ``eg_`` and ``reg_`` groups comes straight from a flop, and each input of those groups is captured in a
+flop first, so each signal between a partition and the top is registered on both sides.
 
 ==============  =====  =====  ==========  ==========================================================================
 Name            Width  Dir    Clock       Description
@@ -33,8 +33,8 @@ Name            Width  Dir    Clock       Description
 ``ig_credit``   1      in     core_clk    one word slot freed at the top
 ``eg_valid``    1      in     core_clk    a slot is presented in this cycle
 ``eg_data``     1      in     core_clk    1 data slot, 0 scheduled idle slot
-``eg_domain``   3      in     core_clk    domain of the word, ignored in an idle slot
-``eg_word``     64     in     core_clk    the word, ignored in an idle slot
+``eg_domain``   3      in     core_clk    domain of the word, 0 in an idle slot
+``eg_word``     64     in     core_clk    the word, 0 in an idle slot
 ``eg_credit``   1      out    core_clk    one slot credit returned to the top
 ``reg_req``     1      in     core_clk    one-cycle request pulse
 ``reg_we``      1      in     core_clk    1 write, 0 read, valid with ``reg_req``
@@ -94,7 +94,7 @@ Top chain      Contents                                                         
 =============  ======================================================================  =========================
 
 In RTL the partition chains are wired in series as stated, the top's flops are left out, and ``scan_out[1]``
-is tied low. All flops except the reset synchronizers becomes a scan flop after synthesis.
+is tied low. All flops except the reset synchronizers become scan flops after synthesis.
 
 4 Flow control at the partition boundary
 ========================================
@@ -118,6 +118,9 @@ slot, whether the slot was written into the transmit FIFO or dropped, and at mos
 
 The top issues at most one ``reg_`` access at a time. ``reg_ack`` is 1 in exactly the second core cycle after the
 cycle in which ``reg_req`` is 1 at the partition pin. ``reg_rdata`` is defined only with ``reg_ack`` after a read.
+It is loaded at every request, so a write returns the old value of the register, and it has no reset. At the top,
+``reg_we``, ``reg_addr`` and ``reg_wdata`` come from one set of flops shared by all partitions, and ``reg_req`` has
+one flop per partition.
 
 5 Register port
 ===============
@@ -135,6 +138,9 @@ crosses to core_clk through a 3-stage synchronizer beside the 2-stage alive leve
 enable and data cross as held payload and are captured when the synchronized request rises. The core side's
 acknowledge level returns through a synchronizer whose reset value is 1, and the cfg side starts a request only
 after it has seen that synchronizer at 0.
+
+The cfg_clk input registers also hold the payload that crosses. They hold while ``cfg_req`` is 1 and while
+``cfg_rst_n`` is asserted. ``cfg_rdata`` is payload without a reset and is unknown until the first read.
 
 6 Top registers
 ===============
@@ -162,7 +168,18 @@ Address                    Name                  Access  Reset           Fields
 
 N and P run from 0 to 7 and S from 0 to 255. The write-only addresses read 0, and the upper half of each port
 window (W from 32 to 63) is unmapped. ``ROUTE_ALL`` and ``ROUTE_ROT`` write all eight tables in the same core
-cycle.
+cycle, and ``ROUTE_ROT`` changes only bits [2:0].
+
+The core side completes an access a fixed number of core cycles after the request pulse, as the next table
+shows.
+
+=============================================================  ========================
+Access                                                         Complete after
+=============================================================  ========================
+local register read, unmapped address, and every write         1 core cycle
+route-table read                                               3 core cycles
+port-window read                                               5 core cycles
+=============================================================  ========================
 
 6.2 Route-table entry
 ---------------------
@@ -184,7 +201,7 @@ The tables power up unknown. All entries up to ``SCHED_LEN`` must be written bef
 
 Each partition has the registers in the following table, reached at ``PORT[N][W]`` with ``reg_addr`` = W.
 Counters are 16 bits wide, wrap, and read 0 in bits [31:16]. Other indexes read 0 and ignore writes, and writes
-to read-only registers are ignored.
+to read-only registers are ignored. Only bit 0 of ``PORT_CTRL`` is stored.
 
 =====  =================  ======  ========  ====================================================================
 W      Name               Access  Reset     Fields
@@ -192,19 +209,22 @@ W      Name               Access  Reset     Fields
 0      ``PORT_CTRL``      RW      0x1       [0] ``RX_EN``, 0 discards received words before the top
 1      ``PORT_STATUS``    RO      0x0       [0] lane 0 header lock, [1] lane 1 header lock, [2] frame lock,
                                             [3] receive side alive, [4] transmit side alive
-2      ``RX_DROPS``       RO      0x0       [15:0] words dropped at a full receive FIFO (rx_clk)
+2      ``RX_DROPS``       RO      0x0       [15:0] words dropped at a full receive FIFO or while the core side
+                                            is not usable (rx_clk)
 3      ``CRC_ERRORS``     RO      0x0       [15:0] frames whose CRC did not match (rx_clk)
 4      ``HEADER_ERRORS``  RO      0x0       [15:0] line words with a bad header while locked or with lane
                                             headers that disagree (rx_clk)
 5      ``TX_UNDERRUNS``   RO      0x0       [15:0] underrun idles sent (tx_clk)
-6      ``TX_DROPS``       RO      0x0       [15:0] slots dropped while the transmit side was not alive (core_clk)
+6      ``TX_DROPS``       RO      0x0       [15:0] data and idle slots dropped while the transmit side was not
+                                            alive (core_clk)
 7      ``RX_WORDS``       RO      0x0       [15:0] words sent to the top (core_clk)
 =====  =================  ======  ========  ====================================================================
 
 Counters marked rx_clk or tx_clk are kept in that domain and reset with it (link reset or ``rst_n``). They cross
 to core_clk in Gray code through 3-stage synchronizers, so a read returns a value a few core cycles old. While
 their side is not alive, the core copy holds its last value. Status bits cross through 2-stage synchronizers.
-Bits [2:0] of ``PORT_STATUS`` are meaningful only while bit 3 is 1, because a stopped rx_clk leaves them unchanged.
+Bits [2:0] of ``PORT_STATUS`` read 0 while the receive side is not alive. Counter events are registered before
+they are counted.
 
 7 Meeting requests
 ==================
@@ -239,21 +259,23 @@ The outcome wherever two requests meet on one address or resource is given in th
        has been read.
    * - Register access and egress read on one route table in one cycle
      - The register access takes the table in that cycle. The egress reads the entry in a later cycle, covered by
-       its prefetch buffer, and the schedule is not disturbed.
+       its prefetch, and the schedule is not disturbed. A read drops the entry waiting at the table output, and
+       the egress fetches it again (specification, section 8.2).
    * - Register write and egress read of the same route-table slot
-     - The write takes effect from the next time the egress reads slot S. The egress may already hold slot S in
-       its prefetch buffer, so whether the current frame or the next one uses the new value is free.
+     - The write takes effect from the next time the egress reads slot S. Up to three entries already fetched
+       can miss it, so whether the current frame or the next one uses the new value is free.
    * - ``ROUTE_ALL`` or ``ROUTE_ROT`` write
      - All eight tables are written in one core cycle. Each port's egress defers its table read, as for any
        register access.
    * - ``SCHED_LEN`` changed mid-frame
-     - Each port applies the new value from its next route-table read, and the slot after one at or past the new
-       last slot is slot 0. Entries already in the prefetch buffer are used as read, so the frame in progress
-       ends at the old or the new last slot (free, per port). No word is lost or reordered, and the line frames
+     - Each port applies the new value from its next route-table read, and a current slot above the new value
+       wraps to 0 at the next fetch. Entries already fetched are used as read, so the frame in progress ends at
+       the old or the new last slot (free, per port). No word is lost or reordered, and the line frames
        are not affected.
    * - ``CTRL.EGRESS_EN`` cleared mid-frame
-     - Slots already granted complete. The prefetch buffers are emptied and the slot counters return to 0, so
-       each port starts again at slot 0 when the bit is set.
+     - Slots already granted complete, and one slot already decided can still go out in the cycle after the
+       clear. The prefetch is emptied and the slot counters are held at 0, so each port starts again at slot 0
+       when the bit is set. Egress credits keep counting.
    * - Register read of a counter that is counting
      - The value before or after the count is returned (free).
    * - ``ig_credit`` with ``ig_valid``, or ``eg_credit`` with ``eg_valid``, in one cycle
@@ -311,7 +333,8 @@ cycles after each reset ends is given in the following table.
        then answered normally. Registers hold their reset values and the route tables are unknown.
      - ``cfg_ack`` is 0. A request raised in the first cycle waits until the core side has finished any access
        started before the reset and the acknowledge synchronizer reads 0, then is answered normally. A write under
-       way when ``cfg_rst_n`` was asserted may or may not have been performed.
+       way when ``cfg_rst_n`` was asserted may or may not have been performed. A write that the core side had
+       already accepted takes effect.
      - Not affected.
    * - ``ig_``
      - ``ig_valid`` is 0. The partition holds 6 credits, and no word comes before the receive path locks.
@@ -337,5 +360,5 @@ cycles after each reset ends is given in the following table.
      - The first line word is line word 0 of a frame, with the scramblers at all ones. The transmit FIFO is empty,
        so the framer sends underrun idles, counted in ``TX_UNDERRUNS``, until the egress runs.
      - Not affected.
-     - As for ``rst_n``. The CRC bits in line words 1 to 8 of the first frame carry no checked value, because no
-       receiver held frame lock over the frame before.
+     - As for ``rst_n``. Line words 1 to 8 of the first frame carry zeros in their CRC bits, so the partner's
+       first CRC check may fail once (specification, section 3.3).

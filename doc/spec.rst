@@ -19,22 +19,30 @@ The design has two levels. Their ports and registers are listed in the interface
 
 The hierarchy is given in the following table.
 
-============  ===========================  ==================  ====================================================
-Level         Module                       Cells (est.)        Contents
-============  ===========================  ==================  ====================================================
-partition     ``nr_port`` (``u_port0`` to  22,000 each         receive path, transmit path, receive and transmit
-              ``u_port7``)                                     elastic FIFOs, port registers
-top           ``elazig_nr``                16,000              ingress buffers and write arbiters, 8 domain
-                                                               buffers, egress arbiter, 8 route tables, register
-                                                               port
-============  ===========================  ==================  ====================================================
+============  ===========================  ====================  ==================================================
+Level         Module                       Cells                 Contents
+============  ===========================  ====================  ==================================================
+partition     ``nr_port`` (``u_port0`` to  about 13,000 each     receive path, transmit path, receive and transmit
+              ``u_port7``)                 (est., to be          elastic FIFOs, port registers
+                                           replaced by the next
+                                           synthesis)
+top           ``elazig_nr``                40,464 (synthesis)    ingress buffers and write arbiters, 8 domain
+                                                                 buffers, egress arbiter, 8 route tables, register
+                                                                 port
+============  ===========================  ====================  ==================================================
+
+The partition figure is estimated at ``FIFO_DEPTH`` = 24 from the first synthesis at 16 (below). The top figure
+comes from the synthesis of the top with the partitions as black boxes, against 16,000 cells planned. The
+difference lies in the ingress, which holds about 32,500 cells in the eight input buffers (13,300), the eight write
+arbiters with the 8 x 64-bit write crossbar (12,500) and the comparison rows (6,100). The egress holds about 8,600
+cells.
 
 The shared sizes are held in the package ``nr_pkg`` and are listed in the next table.
 
 ===============  =======  ============================================================================
 Constant         Value    Meaning
 ===============  =======  ============================================================================
-``FIFO_DEPTH``   16       entries of each elastic FIFO, any even number from 16 to 24
+``FIFO_DEPTH``   24       entries of each elastic FIFO, any even number from 16 to 24
 ``IG_DEPTH``     6        words held at the top per input port, head and next word included
 ``QUEUE_DEPTH``  16       entries of each (domain, output port) queue
 ``WORD_W``       64       bits of a slot word
@@ -42,9 +50,10 @@ Constant         Value    Meaning
 ``PORTS``        8        link ports
 ===============  =======  ============================================================================
 
-``FIFO_DEPTH`` starts at 16. After the first synthesis it is set within 16 to 24 to bring the partition
-nearest 22,000 cells. A depth under 16 is not allowed, because the transmit credit loop is about 9 tx_clk cycles
-(est.) and an 8-way read collision can hold a port for 7 core cycles.
+``FIFO_DEPTH`` is 24. The first synthesis of the partition at 16 gave 11,599 cells (4,653 of them registers, at SS
+before scan flops), below the planned 22,000, so the depth was set to the largest accepted value, 24, which brings
+the partition nearest 22,000. A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
+cycles (cycle model) and an 8-way read collision can hold a port for 7 core cycles.
 
 2 Line format
 =============
@@ -127,30 +136,38 @@ receive FIFO.
 3.1 Alignment and header lock
 -----------------------------
 
-Each lane has a 40-position barrel shifter over the current and previous input words and a lock machine.
-While unlocked, the machine counts consecutive good headers (``01`` or ``10``). A bad header slips the bit offset
-by one (modulo 40) and clears the count, and headers are ignored for 2 cycles after a slip while the pipeline
-refills. After 64 consecutive good headers the lane is locked. While locked, bad headers are counted in
-consecutive windows of 64 headers, and 16 or more bad headers in one window unlock the lane.
+Each lane has a 40-position barrel shifter over the current and previous input words and a lock machine. While
+unlocked, the machine counts consecutive good headers (``01`` or ``10``). A bad header slips the bit offset by one
+(modulo 40) and clears the count. Headers are ignored for 2 cycles after a slip while the pipeline refills, and for
+3 cycles after reset. After 64 consecutive good headers the lane is locked. While locked, bad headers are counted
+in consecutive windows of 64 headers, and 16 or more bad headers in one window unlock the lane.
 
 3.2 Deskew and frame lock
 -------------------------
 
-Each lane is descrambled alone and then passes a delay line of up to 3 line words. Using the frame-start bits
-of the two lanes, the earlier lane is delayed until both frame-start bits arrive in the same line word. A skew
-of up to 3 words either way is corrected.
+Each lane is descrambled alone and then passes a delay line of up to 4 line words. Using the frame-start bits
+of the two lanes, the earlier lane is delayed until both frame-start bits arrive in the same line word, matched
+to the nearest frame start in the other lane. A link skew of up to 3 words either way is corrected. After bit
+alignment, 3 whole words plus a difference of bit offsets can appear as 4 words, and the delay line covers that.
+The delays are set only while frame lock is lost.
 
 Frame lock is gained when frame start is seen on both lanes in the same line word at 256-word spacing three
-times in a row. It is lost when frame start is missing where expected, or is seen elsewhere, twice in a row.
-Deskew is searched again while frame lock is lost.
+times in a row. While the lock is searched, a missing frame start clears the count and a frame start on one lane
+only is ignored. Once locked, a frame start where none is expected, or a missing one at line word 0, counts as a
+miss, and two misses in a row unlock. Loss of header lock on either lane drops frame lock at once. The line word
+that completes the lock is delivered, and the line word that breaks it is dropped.
 
 3.3 CRC check and slot parser
 -----------------------------
 
 The receiver computes the CRC of each frame as the framer does and compares it with the CRC carried in line
-words 1 to 8 of the next frame. The comparison is made only when frame lock held over the whole frame and over
-those 8 words. A mismatch adds one to ``CRC_ERRORS``. Words are not held back for the CRC, which arrives a frame
-later.
+words 1 to 8 of the next frame. An idle slot, or a line word whose lanes carry different headers, counts as 71
+zero bits. The comparison is made only when frame lock held over the whole frame and over those 8 words. A
+mismatch adds one to ``CRC_ERRORS`` after line word 8 of the next frame. Words are not held back for the CRC,
+which arrives a frame later.
+
+The first frame after a transmit reset carries zeros in line words 1 to 8, so the first CRC check of a receiver
+after a reset of its partner may fail once and add one to ``CRC_ERRORS``.
 
 While frame locked, a line word with header ``01`` on both lanes is a data slot. The slot parser writes
 ``{port, domain, word}`` (70 bits) into the receive FIFO. A line word whose lanes carry different headers is
@@ -160,10 +177,10 @@ count.
 3.4 Drops and error counts
 --------------------------
 
-A word that arrives while the receive FIFO is full is dropped and adds one to ``RX_DROPS``, because a link
-cannot be held back. ``HEADER_ERRORS`` adds one for each line word in which a locked lane has a bad header or,
-while frame locked, the lanes carry different headers. It adds at most one per line word. ``RX_DROPS``,
-``CRC_ERRORS`` and ``HEADER_ERRORS`` are counted at rx_clk.
+A word that arrives while the receive FIFO is full, or while its core side is not usable (section 5.3), is dropped
+and adds one to ``RX_DROPS``, because a link cannot be held back. ``HEADER_ERRORS`` adds one for each line word in
+which a locked lane has a bad header or, while frame locked, the lanes carry different headers. It adds at most one
+per line word. ``RX_DROPS``, ``CRC_ERRORS`` and ``HEADER_ERRORS`` are counted at rx_clk.
 
 4 Transmit path
 ===============
@@ -198,11 +215,14 @@ Storage flops hold payload only and are not reset. Each entry has a clock gate.
 ----------------
 
 Pointers count ``i = 0 .. 2*FIFO_DEPTH-1``. They cross in a cyclic code that changes one bit per step at each even
-depth from 16 to 24. The code is ``code(i) = gray(i + 32 - FIFO_DEPTH)``, 6 bits wide, where
-``gray(n) = n ^ (n >> 1)``. This is a symmetric slice of the 64-value reflected Gray code, so the wrap from the last
-value to the first changes only bit 5.
-A plain Gray counter is not used, because at depth 24 it changes three bits at its wrap. The entry address is
-``i mod FIFO_DEPTH``. The FIFO holds ``(wptr - rptr) mod 2*FIFO_DEPTH`` entries.
+depth from 16 to 24. The code is ``code(i) = gray(i + 32 - FIFO_DEPTH)``, 6 bits wide, where ``gray(n) = n ^ (n >>
+1)``. This is a symmetric slice of the 64-value reflected Gray code, so the wrap from the last value to the first
+changes only bit 5. A plain Gray counter is not used, because at depth 24 it changes three bits at its wrap. The
+entry address is ``i mod FIFO_DEPTH``. The FIFO holds ``(wptr - rptr) mod 2*FIFO_DEPTH`` entries.
+
+In the RTL each pointer is kept as a binary position from ``32 - FIFO_DEPTH`` to ``31 + FIFO_DEPTH`` and sent as
+``gray(position)``. The receiving side decodes the synchronized code into a register. Each pointer also keeps a
+one-hot entry select. The FIFO is full when the write position equals a registered limit.
 
 5.3 Alive levels and synchronizers
 ----------------------------------
@@ -213,9 +233,12 @@ Alive levels cross through 2-stage synchronizers and pointers through 3-stage sy
 is one stage longer than the alive path beside it and a pointer reset never reaches the other side before the
 fall of alive.
 
-A side is used only once it sees the other side alive and has seen the other side's pointer at its first value
-(code(0)). A side whose clock was stopped in reset can show alive a cycle before its cleared pointer arrives, and
-the old pointer must not count as reads or writes.
+A side counts as usable only when its alive level is seen, its rewound pointer has been seen back at position 0,
+and the observing side's own reset is released. A side whose clock was stopped in reset can show alive a cycle
+before its cleared pointer arrives, and the old pointer must not count as reads or writes.
+
+A side's alive level must stay low until the other side has seen it. The minimum reset lengths of section 12.4
+ensure this.
 
 The rewind rules are as follows:
 
@@ -228,9 +251,10 @@ The rewind rules are as follows:
 The top sends a slot to a partition only with an egress credit. The core side of the transmit FIFO keeps a count of
 credits owed to the top. The count adds one for each read seen through the pointer synchronizer, one for each slot
 dropped while the reader is not alive, and, in the cycle in which the reader's synchronized alive level falls, the
-number of outstanding entries (``wptr - rptr_sync``). ``eg_credit`` is 1 in each cycle in which the count is not zero,
-and the count then falls by one. Each slot that the top sends thus gets one credit back, across any number of
-retrains.
+number of outstanding entries (``wptr - rptr_sync``). ``eg_credit`` is 1 in each cycle in which the count is not
+zero, and the count then falls by one. Each slot that the top sends thus gets one credit back, across any number of
+retrains. The credits are summed in a register, so ``eg_credit`` follows a read seen through the synchronizer by
+about 2 core cycles, and the whole transmit credit loop takes about 10 tx_clk cycles (cycle model).
 
 Slots dropped while the transmit side is not alive add one to ``TX_DROPS`` (core_clk), data and idle slots alike.
 Entries flushed at the fall of alive are credited but not counted.
@@ -238,10 +262,10 @@ Entries flushed at the fall of alive are credited but not counted.
 5.5 Receive credits
 -------------------
 
-The receive FIFO's read side feeds the ``ig_`` interface. The partition starts with ``IG_DEPTH`` credits after reset,
-sends a word only with a credit, and gains one credit in each cycle in which its captured ``ig_credit`` is 1. When
-``PORT_CTRL.RX_EN`` is 0 the read side still reads the FIFO but discards the words, which do not reach the top and are
-not counted in ``RX_WORDS``.
+The receive FIFO's read side feeds the ``ig_`` interface. The partition starts with ``IG_DEPTH`` credits after
+reset, sends a word only with a credit, and gains one credit in each cycle in which its captured ``ig_credit`` is
+1. When ``PORT_CTRL.RX_EN`` is 0 the read side still reads the FIFO but discards the words, which do not reach the
+top and are not counted in ``RX_WORDS``.
 
 6 Ingress arbitration
 =====================
@@ -249,10 +273,11 @@ not counted in ``RX_WORDS``.
 6.1 Input buffers
 -----------------
 
-For each input port the top holds a buffer of ``IG_DEPTH`` words. The oldest word is the head and the second
-oldest is the next word. The buffer is the top's first register on the ``ig_`` path and captures the ``ig_``
-inputs at edge 1 of the latency plan (section 10). A separate input register in front of it would add a cycle
-and break the 8-cycle latency. ``ig_credit`` pulses once for each word popped, whether granted or dropped.
+For each input port the top holds a buffer of ``IG_DEPTH`` words. The oldest word is the head and the second oldest
+is the next word. The ``ig_`` inputs are captured at edge 1 (section 10) in an input register. Its word is compared
+there and stands in for an empty head or next place, so the input register adds no cycle. The partition's
+``IG_DEPTH`` credits cover the input register and the buffer together. ``ig_credit`` pulses once for each word
+popped, whether granted or dropped.
 
 6.2 Age order
 -------------
@@ -262,10 +287,10 @@ queue (d, head port) is not full. The winner is the oldest requester. Age is a t
 
 * The distance of a word is ``dist = (timestamp - ref_d) mod 2^16``, and a smaller distance is older.
 * ``ref_d = (last timestamp written into domain d - 2^15) mod 2^16``. Its reset value is 0x8000, as if the last
-  written timestamp were 0.
+  written timestamp were 0. The reference lags one grant, so a grant uses the reference of the cycle before.
 * Among requesters of equal distance (equal timestamps), the winner is the first port at or after the domain's
-  round-robin pointer, in port order. The pointer moves to the port after the winner at each grant of the domain, and
-  starts at port 0 after reset.
+  round-robin pointer, in port order. The pointer moves to the port after the winner at each grant of the domain,
+  and starts at port 0 after reset.
 
 A domain with at least one requester therefore grants in each cycle, whatever the timestamps.
 
@@ -274,17 +299,20 @@ A domain with at least one requester therefore grants in each cycle, whatever th
 
 For each pair of ports, the comparisons head against head, head against next, next against head and next
 against next are computed a cycle ahead and registered. Each uses the reference of the cycle in which it was
-computed, so all comparisons behind one grant use one reference. A granted port's next word becomes its head
-at the grant edge with its comparisons already made, so a port can be granted in each cycle. A word that
-arrives into an empty port buffer has no comparisons yet and becomes ready one cycle later. The grant and the
-write-pointer update complete in one cycle. The write request ``{port, wptr}`` and the word are registered at
-the grant edge, and the buffer is written at the next edge.
+computed, so all comparisons behind one grant use one reference. Each comparison uses a flag per timestamp that
+is set when the timestamp is at or above the reference, which is equivalent to comparing distances (proved
+formally on the ingress). A granted port's next word becomes its head at the grant edge with its comparisons
+already made, so a port can be granted in each cycle. A word that arrives into an empty port buffer was compared
+while it waited in the input register, so it is ready as it is written. The grant and the write-pointer update
+complete in one cycle. The write request ``{port, wptr}`` and the word are registered at the grant edge, and the
+buffer is written at the next edge.
 
 6.4 Drops and order
 -------------------
 
 A ready head whose queue is full is dropped (popped) and adds one to ``INGRESS_DROPS`` of its input port. A full
-queue therefore does not hold up the other domains of that input port.
+queue therefore does not hold up the other domains of that input port. The full check, and the drop in the same
+cycle, use the read pointer as it stands at the start of the cycle.
 
 The order of the words written into a queue is guaranteed as follows:
 
@@ -301,9 +329,9 @@ all ones. It is divided into eight static queues of ``QUEUE_DEPTH`` = 16 entries
 address ``{port[2:0], index[3:0]}``. Each queue has a 5-bit write pointer and read pointer. A queue is full at
 16 entries and empty at 0.
 
-A word is written at least one edge before its entry can be read, because the egress sees the new write pointer
-only after the grant edge. An entry is freed at the read grant edge and rewritten at least one edge after it is
-read. A write and a read of one entry do not fall on the same edge.
+A word is written at least one edge before its entry can be read, because the egress sees the new write pointer one
+cycle after it moves at the grant edge. An entry is freed at the read grant edge and rewritten at least one edge
+after it is read. A write and a read of one entry do not fall on the same edge.
 
 8 Egress
 ========
@@ -322,31 +350,35 @@ Bits       Field      Meaning
 [31:4]     (none)     stored and read back, not used
 =========  =========  ====================================================
 
-``SCHED_LEN`` is the last slot index of the route-table frame, common to all tables, so a frame has ``SCHED_LEN + 1``
-slots.
+``SCHED_LEN`` is the last slot index of the route-table frame, common to all tables, so a frame has ``SCHED_LEN +
+1`` slots.
 
 8.2 Slot sequence
 -----------------
 
 For each output port a slot counter runs from 0 to ``SCHED_LEN`` and wraps to 0. Entries are read ahead into a
-2-entry prefetch buffer. Slots are taken in order, each when the port has an egress credit:
+prefetch of two registers, with the route table's held output as a third stage. Without that third stage a port
+manages only 0.67 slots per cycle. A register read of a table drops the entry waiting at its output, and the entry
+is fetched again. Slots are taken in order, each when the port has an egress credit. A port without a credit does
+not request.
 
 * If the entry is disabled, or queue (d, p) is empty, the slot is a scheduled idle slot, with no buffer read.
 * Otherwise the port requests the read port of domain d. Each domain grants one port per cycle, round robin
   (the first requesting port at or after the pointer, which moves past the winner), and updates the read
-  pointer in the same cycle. A port that loses requests again in the next cycle, and the schedule keeps its
-  order.
+  pointer in the same cycle. A port that loses keeps its route entry and requests again in the next cycle, so
+  the schedule keeps its order.
 
 The read address is registered, the buffer is read, the egress multiplexer selects the word and the ``eg_``
-register launches it. Idle slots pass through the same stages, so order is kept.
+register launches it. Idle slots pass through the same stages, so order is kept, and carry ``eg_domain`` 0 and
+``eg_word`` 0.
 
 The egress credit counter of each port starts at ``FIFO_DEPTH``, falls by one for each slot sent and rises by one
-for each captured ``eg_credit``. ``CTRL.EGRESS_EN`` = 0 stops the egress. Slots already granted complete, the
-prefetch buffers are emptied and the slot counters return to 0, so the egress starts again at slot 0 when the bit
-is set. The bit resets to 0 because the route tables power up unknown.
+for each captured ``eg_credit``. ``CTRL.EGRESS_EN`` = 0 stops the egress. It empties the prefetch and holds the
+slot counters at 0, so every port starts again at slot 0 when the bit is set. The bit resets to 0 because the
+route tables power up unknown.
 
-A new ``SCHED_LEN`` applies from each port's next route-table read. The slot after one at or past the last slot is
-slot 0.
+A new ``SCHED_LEN`` applies from each port's next route-table read. A current slot above the new value wraps to 0
+at the next fetch.
 
 8.3 Idle slots, underruns and dead links
 ----------------------------------------
@@ -365,11 +397,13 @@ domain buffers. Its due words are lost and counted in ``TX_DROPS``.
 One head per port and one write per domain per cycle form an input-queued 8 x 8 arbiter. core_clk is 1.36 times
 tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per core cycle at the ingress and one read per slot at
 the egress. The relay sustains 400 Gb/s when the traffic follows route-table schedules that meet the rules of
-section 9.2 and each queue meets the margin of section 9.3.
+section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4. Under those
+conditions the cycle model grants 0.7351 words per port per core cycle (399.9 Gb/s) with no drop and no underrun
+(the reference and protocol models, section 2).
 
-With domains drawn independently at random for each word, head-of-line blocking limits the ingress to about
-0.62 words per port per core cycle, about 336 Gb/s in all (est., until the cycle model measures it). The excess is
-dropped at the receive FIFOs and counted in ``RX_DROPS``.
+With domains drawn independently at random for each word, head-of-line blocking limits the ingress to 0.618 words
+per port per core cycle, 336 Gb/s in all (cycle model). The excess is dropped at the receive FIFOs and counted in
+``RX_DROPS``.
 
 9.2 Route-table rules
 ---------------------
@@ -386,7 +420,8 @@ Route tables of the relay and of the upstream relays must follow these rules:
 When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
 ``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for a full queue are dropped at the
-ingress and counted in ``INGRESS_DROPS``. No word is reordered.
+ingress and counted in ``INGRESS_DROPS``. No word is reordered. With these block tables the cycle model counts 767
+underruns per port in 172 frames and carries 243 Gb/s, and no word is lost or reordered after the write.
 
 9.3 Per-queue margin
 --------------------
@@ -397,38 +432,55 @@ words may arrive for queue (d, p). One in 4,096 is 244 ppm, which covers the 100
 than the link-level rule that a partner leaves one idle slot in 4,096, because the idle slots of a link may all
 fall in the traffic of other queues.
 
+A partner that runs fast must spread its idle slots over the domains, at least one idle in 4,096 of each queue's
+own words. Idles that always replace the words of one domain let every other queue of that link grow. In the cycle
+model (run at a scaled offset and scaled back), a partner 100 ppm fast whose idles always fall on domain 7 makes
+queue (0, 0) grow by 9,741 words/s, so it is full after 1.6 ms. With the idles spread over the domains nothing is
+dropped.
+
 When the margin is broken, queue (d, p) fills and its words are dropped at the ingress as heads of their input
 ports and counted in ``INGRESS_DROPS``. Other queues and other domains are not affected, and no word is reordered.
 
-9.4 Known limit of static queues
+9.4 Timestamps
+--------------
+
+The full-rate figure of section 9.1 holds for timestamps taken from the domain's user clock, common to all links.
+A younger head loses every collision in its domain, so a link whose timestamps run ahead of the others falls
+below line rate and drops words at its receive FIFO (counted in ``RX_DROPS``). The relay does not correct this.
+
+9.5 Known limit of static queues
 --------------------------------
 
 The queues are static, 16 entries each. Sections 9.2 and 9.3 bound rates, not bursts, so traffic that meets
 them can still lose words when a link sends a burst for one output port in one domain faster than that port's
 table serves the domain, and the queue gains more than 16 words. Those words are dropped at the ingress and
-counted in ``INGRESS_DROPS``. The cycle model measures this loss. Shared per-domain queues built from linked lists
-and a free list would remove it, and they are not built.
+counted in ``INGRESS_DROPS``. In the cycle model, links that each send bursts of 4 words per output port carry
+249 Gb/s, with 37.7% of the words dropped at full queues. Shared per-domain queues built from linked lists and a
+free list would remove the limit, and they are not built.
 
 10 Latency
 ==========
 
-A word takes at most 8 core cycles from the partition's ``ig_`` output register to the destination partition's
-``eg_`` input register, without contention. The edges are counted from the launch at the ``ig_`` register, as the
-next table shows.
+A word takes 8 core cycles from the partition's ``ig_`` output register to the destination partition's ``eg_``
+input register, without contention. The edges are counted from the launch at the ``ig_`` register, as the next
+table shows.
 
 ======  ===============================================================================
 Edge    Stage
 ======  ===============================================================================
 0       partition ``ig_`` output register launches
-1       word written into the top's input buffer (head register)
-2       age comparisons registered
-3       final grant, write-pointer update, write request registered
-4       domain buffer write, egress request registered
-5       read grant and read-pointer update, read address registered
+1       ingress input register captures the ``ig_`` pins, its word is compared there
+2       age comparisons registered, the word is grantable in the next cycle
+3       grant, write-pointer update, write request and word registered
+4       domain buffer written, the egress sees the new write pointer
+5       read grant, read-pointer update, read address registered
 6       domain buffer read
 7       egress multiplexer, ``eg_`` output register
 8       partition ``eg_`` input register
 ======  ===============================================================================
+
+The ingress unit test measures 3 edges from the launch to the write request, and the egress unit test exactly 4
+cycles from edge 3 to edge 7.
 
 Each signal between a partition and the top is registered on both sides, with no logic between. Flow control
 is credit based in both directions and sized for the round trip.
@@ -525,7 +577,8 @@ values, ``CTRL.EGRESS_EN`` is 0, and all links start unlocked. With the egress s
 whose link reset is released sends underrun idles, which are counted in ``TX_UNDERRUNS``.
 
 ``cfg_rst_n`` alone resets the cfg_clk side of the register bridge. ``cfg_ack`` falls, and the core side finishes
-an access already started and then clears its acknowledge level. Registers, route tables and traffic are not
+an access already started without an acknowledge and then clears its acknowledge level, so a write already
+accepted takes effect. Registers, route tables and traffic are not
 affected.
 
 ``pN_link_rst_n`` alone resets the receive and transmit sides of port N. Its lanes are driven to zero, its locks
@@ -549,6 +602,24 @@ No port accepts a transfer while the logic behind it is in reset:
 
 The outcome of each transfer that meets a reset is given in the interface specification.
 
+12.4 Minimum reset lengths
+--------------------------
+
+Each reset must be held long enough for the alive level of every side it clears to be seen low by the other side
+of each elastic FIFO or bridge. The minimum lengths are given in the next table.
+
+===================  ===================================  ======================================================
+Reset                Minimum length                       Basis
+===================  ===================================  ======================================================
+``rst_n``            10 ns                                about 8 cycles of the slowest link clock
+``pN_link_rst_n``    10 ns                                about 8 cycles of the slowest link clock
+``cfg_rst_n``        3 core_clk cycles                    the core side must see the cfg side's alive level fall
+===================  ===================================  ======================================================
+
+The message model found the hazard of a shorter reset (the reference and protocol models, section 6). If a link
+reset ends before the core side has seen the receive side's alive level fall, the core reader keeps its old
+pointer against the rewound writer and owns entries that the writer overwrites.
+
 13 Floorplan
 ============
 
@@ -556,26 +627,36 @@ The outcome of each transfer that meets a reset is given in the interface specif
 ----------
 
 The outline follows the stated utilization, 58% of standard-cell area over the core in a partition, and 52% of
-standard-cell and SRAM area over the spine at the top. The spine is the rectangle between the two partition rows.
-The channels between partitions hold no cells. The sizes are derived in the next table.
+standard-cell and SRAM area over the spine at the top. Flops are counted at the area of their scan flops, which
+replace them after synthesis. The spine is the rectangle between the two partition rows, and the channels between
+partitions hold no cells. The sizes are derived in the next table, and each figure names the run that gave it.
 
-===========================  ==================================================================  ================
-Item                         Derivation                                                          Size (est.)
-===========================  ==================================================================  ================
-partition cells              22,000 cells                                                        2,600 um2
-partition outline            2,600 / 0.58 = 4,483 um2 at 2:1                                     47.5 x 95 um
-domain buffer macro          ``fakeregfile_128x64``, pins on one long edge (M4)                  8.36 x 33.6 um
-route table macro            ``fakeram7_256x32``, pins on one long edge (M4)                     8.36 x 42.0 um
-SRAM area                    8 x 280.9 + 8 x 351.1 um2                                           5,056 um2
-spine cells                  16,000 cells                                                        1,900 um2
-spine width                  4 x 47.5 + 3 channels x 6 um                                        208 um
-spine height                 (1,900 + 5,056) / 0.52 = 13,377 um2, over 208 um                    64.5 um
-die                          208 + 2 x 1 um by 2 x 95 + 64.5 + 2 x 1 um                          210 x 256.5 um
-===========================  ==================================================================  ================
+===================  ============================================================  ====================  ===================
+Item                 Derivation                                                    Size                  Source
+===================  ============================================================  ====================  ===================
+partition cells      11,599 cells at ``FIFO_DEPTH`` = 16, 2,106.8 um2, plus        2,445.6 um2           partition synthesis
+                     338.8 um2 for scan flops
+partition core       2,445.6 / 0.58 = 4,216.6 um2 at 2:1, rounded to sites and     45.95 x 92.07 um      partition floorplan
+                     rows
+partition outline    core plus a 1.08 um margin on each side                       48.11 x 94.23 um      partition floorplan
+domain buffer macro  ``fakeregfile_128x64``, pins on one long edge (M4)            8.36 x 33.6 um        macro view
+route table macro    ``fakeram7_256x32``, pins on one long edge (M4)               8.36 x 42.0 um        macro view
+SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
+spine cells          40,464 cells, 5,615 um2, at scan flop area                    6,167.9 um2           top synthesis
+spine width          4 x 48.11 + 3 channels x 6 um, rounded to sites               210.492 um            top floorplan
+spine height         (6,167.9 + 5,056.1) / 0.52 = 21,585 um2, over 210.492 um,     102.600 um            top floorplan
+                     rounded up to 380 rows
+die                  spine and two partition rows with 1 um margins, rounded to    212.544 x 293.220 um  top floorplan
+                     sites and rows
+===================  ============================================================  ====================  ===================
 
-The spine then sits at 51.8% and each partition at 57.6%. Channels between partitions are 6 um wide, at most 12.
-Die edge margins are 1 um. Each macro keeps a 2 um halo free of cells. Sizes are rounded to the 0.27 um row
-height and the 0.054 um site width when the floorplan is made.
+The spine sits at 52% at sizing and at 55.8% after placement (top placement run). The partition outline was
+derived at ``FIFO_DEPTH`` = 16 and is derived again from the next synthesis at 24. Channels between partitions
+are 6 um wide, at most 12. Die edge margins are 1 um. Each macro keeps a 2 um halo free of cells. Sizes are
+rounded to the 0.27 um row height and the 0.054 um site width.
+
+The core area of the top is the spine. Rows and cells lie only there, and the partitions are placed outside it.
+The placement tool's own utilization figure therefore reads 224%, while the definition above reads 55.8%.
 
 13.2 Placement and pins
 -----------------------
@@ -584,11 +665,18 @@ Ports 0 to 3 sit on the north edge, west to east, and ports 4 to 7 on the south 
 stands with its short side on the die edge. Inside it, receive runs from the outer edge to the inner edge in one
 half and transmit runs back in the other, with the lane registers at the pins.
 
-The domain buffers stand in the middle of the spine as back-to-back pairs, their pins facing the channels where
-the write multiplexers and arbiters sit. The route tables stand at the west and east ends of the spine, each
-beside the egress logic of its port (ports 0, 1, 4 and 5 west, ports 2, 3, 6 and 7 east). All macros stand with
-their long side vertical, so their M4 pins leave horizontally. The register port, the clock roots and the test
-ports are at the west edge.
+The macros form one row of back-to-back pairs, centred vertically in the spine. In each pair the left macro is
+placed as drawn (R0) and the right one mirrored (MY), so their pins face the channels beside the pair. The route
+tables pair by partition column, (0, 4) and (1, 5) at the west end and (2, 6) and (3, 7) at the east end, each
+beside the egress logic of its ports. The domain buffers pair (0, 1), (2, 3), (4, 5) and (6, 7) in the middle,
+with the write multiplexers and arbiters in the channels. The channels between pairs are twice as wide as the
+end channels. All macros stand with their long side vertical, so their M4 pins leave horizontally. Macro x
+positions lie on the 0.048 um M5 pitch and y positions on the M4 pitch. The register port, the clock roots and
+the test ports are at the west edge.
+
+The link-port
+nets get no buffer at the top and run straight across the 1 um margin to the partition pins, and
+``pN_rx_clk`` has no clock tree at the top.
 
 The pin sides are given in the next table.
 
@@ -602,7 +690,22 @@ top register port             west edge                                         
 top clocks, resets, test      west edge                                                             30
 ============================  ====================================================================  ========
 
-A partition's inner edge has about 989 M5 tracks (47.5 um at 0.048 um), so its 226 pins fit on one layer.
+A partition's inner edge has about 1,002 M5 tracks (48.11 um at 0.048 um), so its 226 pins fit on one layer.
+
+13.3 Placement results
+----------------------
+
+The setup slack after placement, at SS with derates and estimated wires, is given in the next table.
+
+=============  ====================  ============================
+Clock          Top placement run     Partition placement run
+                                     (``FIFO_DEPTH`` = 16)
+=============  ====================  ============================
+``core_clk``   +38.4 ps              +173.8 ps
+``tx_clk``     +275.8 ps             +376.5 ps
+``rx_clk``     +275.9 ps             +415.6 ps
+``cfg_clk``    +756.4 ps             (none)
+=============  ====================  ============================
 
 14 Power
 ========
@@ -613,13 +716,17 @@ The layers and supply of each level are given in the next table.
 Level        Signal layers    Supply                                                                IR budget
 ===========  ===============  ====================================================================  ==============
 partition    M1 to M6         M1 and M2 rails, M5 straps, M6 straps that are the supply pins        1.0% (7 mV)
-top          M1 to M7         M1 and M2 rails, M5 and M6 straps in the spine, M8 and M9 mesh over   2.0% (14 mV)
+top          M2 to M7         M1 and M2 rails, M5 and M6 straps in the spine, M8 and M9 mesh over   2.0% (14 mV)
                               the die, vias from M8 down to the partitions' M6 pins
 ===========  ===============  ====================================================================  ==============
 
+At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The spine has M5 straps at a 5.4 um pitch
+and M6 straps at 10.8 um. M7 straps are 0.544 um wide at a 10.8 um pitch. The M8 and M9 mesh has 1.6 um straps
+with 1.0 um spacing, M8 at a 20 um pitch, and each M9 VDD and VSS pair is centred on a 40 um bump column.
+
 The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V).
 Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
-2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine's 0.0134 mm2 that is 3.6 W/mm2 from the
+2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine's 0.0216 mm2 that is 2.2 W/mm2 from the
 macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its integration, whose
 pattern the integration notes state, and never over every strap. The partition budget is likely to be mostly
 unused.
