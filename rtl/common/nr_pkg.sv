@@ -10,7 +10,7 @@ package nr_pkg;
   localparam int PORTS       = 8;
 
   // Buffers
-  localparam int FIFO_DEPTH  = 16;
+  localparam int FIFO_DEPTH  = 24;
   localparam int IG_DEPTH    = 6;
   localparam int QUEUE_DEPTH = 16;
 
