@@ -1,0 +1,221 @@
+# ----------------------------------------------------------------------------
+# checks.mk: own sign-off checks of the targets that sign-off leaves out
+# ----------------------------------------------------------------------------
+# Each check reads one stage of the layout (CHECK_STAGE, final by default).
+# Every input path can be overridden from the command line.
+
+include tools/tools.mk
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+# The checks share a module, whose compiled copy stays out of the tree
+export PYTHONDONTWRITEBYTECODE := 1
+
+CHECK_STAGE ?= final
+CHECK_BUILD := build/checks
+CHECK_MODES   := func shift
+CHECK_CORNERS := SS FF
+LEVELS        := nr_port elazig_nr
+
+# Stage files: build/LEVEL/STAGE.EXT, and build/LEVEL/final/LEVEL.EXT
+stage_file = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final/$(1).$(2),build/$(1)/$(CHECK_STAGE).$(2))
+
+CHECK_DB_nr_port        ?= $(call stage_file,nr_port,odb)
+CHECK_DB_elazig_nr      ?= $(call stage_file,elazig_nr,odb)
+CHECK_DEF_nr_port       ?= $(call stage_file,nr_port,def)
+CHECK_DEF_elazig_nr     ?= $(call stage_file,elazig_nr,def)
+CHECK_NETLIST_nr_port   ?= $(call stage_file,nr_port,v)
+CHECK_NETLIST_elazig_nr ?= $(call stage_file,elazig_nr,v)
+CHECK_SPEF_nr_port      ?= $(call stage_file,nr_port,spef)
+CHECK_SPEF_elazig_nr    ?= $(call stage_file,elazig_nr,spef)
+CHECK_SYNTH_nr_port     ?= build/nr_port/synth/nr_port.v
+CHECK_SYNTH_elazig_nr   ?= build/elazig_nr/synth/elazig_nr.v
+PARTITION_LEF           ?= build/nr_port/views/nr_port.lef
+MEMORY_MODELS           := sim/fakeregfile_128x64.sv sim/fakeram7_256x32.sv
+
+HOLD_LIMIT_nr_port   := 8
+HOLD_LIMIT_elazig_nr := 10
+
+# Before routing there is no extracted SPEF, and placement estimates stand in
+check_spef = $(if $(wildcard $(CHECK_SPEF_$(1))),$(CHECK_SPEF_$(1)),$(CHECK_BUILD)/$(1)/$(CHECK_STAGE)_estimate.spef)
+
+# $(call check_level,LEVEL,MODE,CORNER,TASKS,VARIABLES): a session of the router on one level's database
+check_level = CHECK_LEVEL=$(1) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_CORNER=$(3) CHECK_DB=$(CHECK_DB_$(1)) \
+	CHECK_SPEF=$(CHECK_SPEF_$(1)) CHECK_TASKS="$(4)" $(5) $(call layout,flow/common/check_level.tcl)
+
+# $(call check_flat,MODE,CORNER): a timer session on the flat top with its partitions. A
+# session that runs past FLAT_TIMEOUT seconds is stopped, and its check fails.
+FLAT_TIMEOUT ?= 1800
+check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	CHECK_TOP_NETLIST=$(CHECK_NETLIST_elazig_nr) CHECK_PARTITION_NETLIST=$(CHECK_NETLIST_nr_port) \
+	CHECK_TOP_SPEF=$(call check_spef,elazig_nr) CHECK_PARTITION_SPEF=$(call check_spef,nr_port) \
+	CHECK_TASKS="flow/common/clock_sinks.tcl flow/common/flat_paths.tcl" \
+	CHECK_CLOCK_OUT=$(CHECK_BUILD)/flat/clock_$(1)_$(2).txt CHECK_TIMING_OUT=$(CHECK_BUILD)/flat/timing_$(1)_$(2).txt \
+	timeout $(FLAT_TIMEOUT) sta -threads 4 -no_init -exit flow/common/check_flat.tcl
+
+.PHONY: own-checks own-checks-selftest flat-timing channels-elazig_nr clock-report-flat \
+        $(foreach level,$(LEVELS),clock-report-$(level) hold-table-$(level) slvt-$(level) scan-shift-$(level) xsim-$(level))
+
+# ============================================================================
+# All checks
+# ============================================================================
+# Every check runs, and the target fails if any of them failed
+OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level)) flat-timing clock-report-flat \
+              $(foreach level,$(LEVELS),hold-table-$(level) slvt-$(level)) channels-elazig_nr \
+              $(foreach level,$(LEVELS),scan-shift-$(level) xsim-$(level))
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# ============================================================================
+# Clock report per level
+# ============================================================================
+# One session for each mode and corner writes the arrivals. A session that
+# fails leaves no arrivals, and the report then fails on the missing file.
+$(addprefix clock-report-,$(LEVELS)): clock-report-%:
+	@mkdir -p $(CHECK_BUILD)/$*
+	@for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    out=$(CHECK_BUILD)/$*/clock_$${mode}_$${corner}.txt; rm -f $$out; \
+	    $(MAKE) --no-print-directory level-session LEVEL=$* MODE=$$mode CORNER=$$corner \
+	      TASKS=flow/common/clock_sinks.tcl VARIABLES=CHECK_CLOCK_OUT=$$out LOG=$${out%.txt}.log \
+	      || echo "session $* $$mode $$corner failed, see $${out%.txt}.log"; \
+	  done; \
+	done
+	python3 scripts/clock_report.py --dir $(CHECK_BUILD)/$* --level $* --name $@ | tee $(CHECK_BUILD)/$*/clock_report.txt; \
+	  exit $${PIPESTATUS[0]}
+
+.PHONY: level-session FORCE
+FORCE:
+
+level-session:
+	@$(call check_level,$(LEVEL),$(MODE),$(CORNER),$(TASKS),$(VARIABLES)) > $(LOG) 2>&1
+
+# ============================================================================
+# Flat timing and the clock report across the hierarchy
+# ============================================================================
+# Sessions that can't run leave no report, and the check fails on that
+flat-timing:
+	-@$(MAKE) --no-print-directory flat-sessions
+	python3 scripts/flat_timing.py --dir $(CHECK_BUILD)/flat --name $@
+
+# The flat sessions of flat-timing write the arrivals as well, so that
+# target runs first
+clock-report-flat:
+	python3 scripts/clock_report.py --dir $(CHECK_BUILD)/flat --level flat --name $@ | tee $(CHECK_BUILD)/flat/clock_report.txt; \
+	  exit $${PIPESTATUS[0]}
+
+.PHONY: flat-sessions
+flat-sessions: $(foreach level,$(LEVELS),$(call check_spef,$(level)))
+	@mkdir -p $(CHECK_BUILD)/flat
+	@for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    rm -f $(CHECK_BUILD)/flat/timing_$${mode}_$${corner}.txt $(CHECK_BUILD)/flat/clock_$${mode}_$${corner}.txt; \
+	    $(MAKE) --no-print-directory flat-session MODE=$$mode CORNER=$$corner \
+	      || echo "flat session $$mode $$corner failed, see $(CHECK_BUILD)/flat/$${mode}_$${corner}.log"; \
+	  done; \
+	done
+
+.PHONY: flat-session
+flat-session:
+	@$(call check_flat,$(MODE),$(CORNER)) > $(CHECK_BUILD)/flat/$(MODE)_$(CORNER).log 2>&1
+
+# Placement estimates as SPEF, for a stage that is not routed yet
+$(CHECK_BUILD)/%/$(CHECK_STAGE)_estimate.spef: FORCE
+	@mkdir -p $(@D)
+	$(call check_level,$*,func,SS,flow/common/write_estimates.tcl,CHECK_SPEF_OUT=$@) > $(@D)/estimate.log 2>&1 \
+	  || (tail -20 $(@D)/estimate.log; exit 1)
+
+# ============================================================================
+# Hold buffers, SLVT share and channels
+# ============================================================================
+hold-table-nr_port:
+	@mkdir -p $(CHECK_BUILD)/nr_port
+	python3 scripts/hold_table.py --netlist $(CHECK_NETLIST_nr_port) --top nr_port \
+	  --limit $(HOLD_LIMIT_nr_port) --name $@ | tee $(CHECK_BUILD)/nr_port/hold_table.txt; exit $${PIPESTATUS[0]}
+
+hold-table-elazig_nr:
+	@mkdir -p $(CHECK_BUILD)/elazig_nr
+	python3 scripts/hold_table.py --netlist $(CHECK_NETLIST_elazig_nr) --top elazig_nr --lef $(PARTITION_LEF) \
+	  --limit $(HOLD_LIMIT_elazig_nr) --name $@ | tee $(CHECK_BUILD)/elazig_nr/hold_table.txt; exit $${PIPESTATUS[0]}
+
+$(addprefix slvt-,$(LEVELS)): slvt-%:
+	python3 scripts/slvt_share.py --def $(CHECK_DEF_$*) --name $@
+
+channels-elazig_nr:
+	python3 scripts/channels.py --def $(CHECK_DEF_elazig_nr) --partition-lef $(PARTITION_LEF) --name $@
+
+# ============================================================================
+# Scan shift and four-state reset simulation
+# ============================================================================
+# The top's scan_clk reaches every tree through the root multiplexers. The
+# partition gets it on its core_clk and tx_clk pins as well.
+scan-shift-nr_port:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST_nr_port) --top nr_port \
+	  --clocks core_clk tx_clk scan_clk --build $(CHECK_BUILD)/nr_port/scan_shift --name $@
+
+scan-shift-elazig_nr:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST_elazig_nr) $(CHECK_NETLIST_nr_port) --top elazig_nr \
+	  --clocks scan_clk --models $(MEMORY_MODELS) --lef $(PARTITION_LEF) \
+	  --build $(CHECK_BUILD)/elazig_nr/scan_shift --name $@
+
+XSIM_WATCH_nr_port   := ig_valid reg_ack eg_credit "tx_lane0[1:0]" "tx_lane1[1:0]"
+XSIM_WATCH_elazig_nr := cfg_ack $(foreach port,0 1 2 3 4 5 6 7,"p$(port)_tx_lane0[1:0]" "p$(port)_tx_lane1[1:0]" \
+                          $(foreach pin,ig_valid eg_valid eg_credit reg_req reg_ack,u_port$(port).$(pin)))
+XSIM_NETLISTS_nr_port   := $(CHECK_SYNTH_nr_port)
+XSIM_NETLISTS_elazig_nr := $(CHECK_SYNTH_elazig_nr) $(CHECK_SYNTH_nr_port)
+XSIM_MODELS_elazig_nr   := $(MEMORY_MODELS)
+
+# $(call xsim,NAME,FOLDER,NETLISTS,TOP,WATCH,MODELS): bench, four-state run and verdict
+define xsim
+	python3 scripts/xsim.py bench --netlist $(3) --top $(4) --watch $(5) $(if $(6),--models $(6)) \
+	  --build $(2) --name $(1)
+	-$(call simulate,$(2)/files.f,xsim_bench,1) > $(2)/simulation.log 2>&1
+	python3 scripts/xsim.py judge --log $(2)/simulation.log --name $(1)
+endef
+
+$(addprefix xsim-,$(LEVELS)): xsim-%:
+	$(call xsim,$@,$(CHECK_BUILD)/$*/xsim,$(XSIM_NETLISTS_$*),$*,$(XSIM_WATCH_$*),$(XSIM_MODELS_$*))
+
+# ============================================================================
+# Self tests on bad inputs
+# ============================================================================
+# Each check must fail on its bad case, with the figure that shows why
+SELFTEST := $(CHECK_BUILD)/selftest
+CASES    := tests/cases
+
+own-checks-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_fail,clock,python3 scripts/clock_report.py --dir $(CASES)/clock_bad --level nr_port --corners SS,skew 95.0 ps over 80 ps)
+	@$(call expect_fail,flat,python3 scripts/flat_timing.py --dir $(CASES)/flat_bad --modes func --corners FF,hold slack -12.5 ps)
+	@$(call expect_fail,hold,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 8,over 8%)
+	@$(call expect_fail,slvt,python3 scripts/slvt_share.py --def $(CASES)/slvt_bad.def,SLVT share 50.0% is over 32%)
+	@$(call expect_fail,channels,python3 scripts/channels.py --def $(CASES)/channels_bad.def \
+	  --partition-lef $(CASES)/channels_partition.lef --partition channel_block,channel u_port1 to u_port2 is 20.00 um)
+	@$(call expect_fail,scan,python3 scripts/scan_shift.py --netlist $(CASES)/scan_broken.v --top scan_broken \
+	  --clocks core_clk tx_clk scan_clk --build $(SELFTEST)/scan_shift,chain 1 gave)
+	@python3 scripts/xsim.py bench --netlist $(CASES)/xsim_bad.v --top xsim_bad --watch ig_valid reg_ack \
+	  --build $(SELFTEST)/xsim > $(SELFTEST)/xsim_bench.log
+	@-$(call simulate,$(SELFTEST)/xsim/files.f,xsim_bench,1) > $(SELFTEST)/xsim_simulation.log 2>&1
+	@$(call expect_fail,xsim,python3 scripts/xsim.py judge --log $(SELFTEST)/xsim_simulation.log,ig_valid is unknown)
+	@echo "own-checks-selftest: every check fails on its bad case"
+
+# $(call expect_fail,NAME,COMMAND,TEXT): the command exits 1 and prints TEXT
+define expect_fail
+$(2) > $(SELFTEST)/$(1).log 2>&1; status=$$?; \
+if [ $$status = 1 ] && grep -qF "$(3)" $(SELFTEST)/$(1).log && tail -1 $(SELFTEST)/$(1).log | grep -q ": FAIL "; then \
+  echo "$(1): caught, $$(tail -1 $(SELFTEST)/$(1).log)"; \
+else \
+  echo "$(1): not caught (status $$status), see $(SELFTEST)/$(1).log"; exit 1; \
+fi
+endef
+
+.DEFAULT_GOAL := $(checks_default_goal)
