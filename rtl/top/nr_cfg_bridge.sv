@@ -32,6 +32,7 @@ module nr_cfg_bridge (
   logic [15:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic        request_q;
+  logic        ack_q;
   logic        ack_seen;
   logic        start;
 
@@ -70,12 +71,12 @@ module nr_cfg_bridge (
   );
 
   // Four-phase handshake
-  assign start = cfg_req_q & !cfg_ack & !request_q & !ack_seen;
+  assign start = cfg_req_q & !ack_q & !request_q & !ack_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       request_q <= 1'b0;
-      cfg_ack <= 1'b0;
+      ack_q <= 1'b0;
     end else begin
       if (start) begin
         request_q <= 1'b1;
@@ -83,12 +84,16 @@ module nr_cfg_bridge (
         request_q <= 1'b0;
       end
       if (request_q && ack_seen) begin
-        cfg_ack <= 1'b1;
+        ack_q <= 1'b1;
       end else if (!cfg_req_q) begin
-        cfg_ack <= 1'b0;
+        ack_q <= 1'b0;
       end
     end
   end
+
+  // The flop keeps its power-up value while cfg_clk is stopped, so the
+  // acknowledge is gated by the alive level, which clears without a clock
+  assign cfg_ack = ack_q & cfg_rst_n;
 
   always_ff @(posedge cfg_clk) begin
     if (request_q && ack_seen) begin
