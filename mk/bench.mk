@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# bench.mk: top-level testbench runs in both simulators
+# ----------------------------------------------------------------------------
+
+# The four-state simulator is called through 'simulate' from the make include in tools/,
+# with the run's plusargs added
+BENCH_RUNS   := workload resets route_access lanes contention random_domains hotspot \
+                fast_partner retrain clocks_stopped fifo_wrap errors
+BENCH_SEED   ?= 1
+BENCH_PERIOD ?= 0.941
+BENCH_BUILD  := build/tb
+
+# Each run passes when its last line is BENCH PASS; the time of each run is printed
+define bench_verdict
+  if grep -q "BENCH FAIL" $(1) || ! grep -v "^- " $(1) | grep -v "^FIGURE" | grep -v "warning" | tail -1 | grep -qx "BENCH PASS"; then \
+    printf "%-16s FAIL %6.2f s (%s)\n" $(2) $(3) $(1); failed=1; \
+  else \
+    printf "%-16s pass %6.2f s\n" $(2) $(3); \
+  fi
+endef
+
+.PHONY: bench-sim bench-verilator
+
+bench-sim:
+	@mkdir -p $(BENCH_BUILD)/sim
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/sim/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(call simulate,tb/files.f,elazig_nr_tb,$(BENCH_SEED)) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	printf "%-16s      %6.2f s\n" total $$total; \
+	test $$failed = 0
+
+bench-verilator:
+	@mkdir -p $(BENCH_BUILD)/verilator
+	@verilator --binary --timing -j 4 -Wno-fatal --top-module elazig_nr_tb -f tb/files.f \
+	  --Mdir $(BENCH_BUILD)/verilator -o bench > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/verilator.log; exit 1; }
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/verilator/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/verilator/bench +verilator+seed+$(BENCH_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	printf "%-16s      %6.2f s\n" total $$total; \
+	test $$failed = 0

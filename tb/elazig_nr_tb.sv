@@ -1,0 +1,1510 @@
+// ----------------------------------------------------------------------------
+// elazig_nr_tb.sv: self-checking top-level testbench of the relay
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module elazig_nr_tb;
+
+  import nr_tb_cfg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  // Initial values are given here, ahead of every process, because the clock processes
+  // must not start from the random values of a gate-level run
+  real core_period = 0.941;
+  real tx_period   = 1.28;
+  real cfg_period  = 10.0;
+  real rx_period [PORTS] = '{default: 1.28};
+  real rx_phase  [PORTS] = '{default: 0.0};
+  bit  rx_stop   [PORTS] = '{default: 1'b0};
+  bit  cfg_stop          = 1'b0;
+  bit  clocks_go         = 1'b0;
+
+  logic             core_clk   = 1'b0;
+  logic             tx_clk     = 1'b0;
+  logic             cfg_clk    = 1'b0;
+  logic [PORTS-1:0] rx_clk     = '0;
+  logic             rst_n      = 1'b0;
+  logic             cfg_rst_n  = 1'b0;
+  logic [PORTS-1:0] link_rst_n = '0;
+
+  // Scan is inserted after synthesis and stays off here
+  logic        scan_clk  = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [10:0] scan_in   = '0;
+  logic [10:0] scan_out;
+
+  // Register port
+  logic        cfg_req   = 1'b0;
+  logic        cfg_we    = 1'b0;
+  logic [15:0] cfg_addr  = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  // Link lanes
+  logic [39:0] rx_lane0 [PORTS];
+  logic [39:0] rx_lane1 [PORTS];
+  logic [39:0] tx_lane0 [PORTS];
+  logic [39:0] tx_lane1 [PORTS];
+
+  initial begin
+    for (int n = 0; n < PORTS; n++) begin
+      rx_lane0[n] = '0;
+      rx_lane1[n] = '0;
+    end
+  end
+
+  // Edges are placed on an absolute grid so that ppm offsets survive the 1 ps resolution
+  initial begin : core_clock
+    real edge_time;
+    wait (clocks_go);
+    edge_time = $realtime;
+    forever begin
+      edge_time = edge_time + core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tx_clock
+    real edge_time;
+    wait (clocks_go);
+    edge_time = $realtime + 0.3;
+    forever begin
+      edge_time = edge_time + tx_period / 2.0;
+      #(edge_time - $realtime);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  initial begin : cfg_clock
+    real edge_time;
+    wait (clocks_go);
+    edge_time = $realtime + 0.7;
+    forever begin
+      edge_time = edge_time + cfg_period / 2.0;
+      #(edge_time - $realtime);
+      cfg_clk = cfg_stop ? 1'b0 : ~cfg_clk;
+    end
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_rx_clock
+    initial begin
+      real edge_time;
+      wait (clocks_go);
+      edge_time = $realtime + rx_phase[n];
+      forever begin
+        edge_time = edge_time + rx_period[n] / 2.0;
+        #(edge_time - $realtime);
+        rx_clk[n] = rx_stop[n] ? 1'b0 : ~rx_clk[n];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  elazig_nr dut (
+    .core_clk      (core_clk),
+    .tx_clk        (tx_clk),
+    .cfg_clk       (cfg_clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .p0_rx_clk     (rx_clk[0]),
+    .p1_rx_clk     (rx_clk[1]),
+    .p2_rx_clk     (rx_clk[2]),
+    .p3_rx_clk     (rx_clk[3]),
+    .p4_rx_clk     (rx_clk[4]),
+    .p5_rx_clk     (rx_clk[5]),
+    .p6_rx_clk     (rx_clk[6]),
+    .p7_rx_clk     (rx_clk[7]),
+    .p0_link_rst_n (link_rst_n[0]),
+    .p1_link_rst_n (link_rst_n[1]),
+    .p2_link_rst_n (link_rst_n[2]),
+    .p3_link_rst_n (link_rst_n[3]),
+    .p4_link_rst_n (link_rst_n[4]),
+    .p5_link_rst_n (link_rst_n[5]),
+    .p6_link_rst_n (link_rst_n[6]),
+    .p7_link_rst_n (link_rst_n[7]),
+    .p0_rx_lane0   (rx_lane0[0]),
+    .p0_rx_lane1   (rx_lane1[0]),
+    .p1_rx_lane0   (rx_lane0[1]),
+    .p1_rx_lane1   (rx_lane1[1]),
+    .p2_rx_lane0   (rx_lane0[2]),
+    .p2_rx_lane1   (rx_lane1[2]),
+    .p3_rx_lane0   (rx_lane0[3]),
+    .p3_rx_lane1   (rx_lane1[3]),
+    .p4_rx_lane0   (rx_lane0[4]),
+    .p4_rx_lane1   (rx_lane1[4]),
+    .p5_rx_lane0   (rx_lane0[5]),
+    .p5_rx_lane1   (rx_lane1[5]),
+    .p6_rx_lane0   (rx_lane0[6]),
+    .p6_rx_lane1   (rx_lane1[6]),
+    .p7_rx_lane0   (rx_lane0[7]),
+    .p7_rx_lane1   (rx_lane1[7]),
+    .p0_tx_lane0   (tx_lane0[0]),
+    .p0_tx_lane1   (tx_lane1[0]),
+    .p1_tx_lane0   (tx_lane0[1]),
+    .p1_tx_lane1   (tx_lane1[1]),
+    .p2_tx_lane0   (tx_lane0[2]),
+    .p2_tx_lane1   (tx_lane1[2]),
+    .p3_tx_lane0   (tx_lane0[3]),
+    .p3_tx_lane1   (tx_lane1[3]),
+    .p4_tx_lane0   (tx_lane0[4]),
+    .p4_tx_lane1   (tx_lane1[4]),
+    .p5_tx_lane0   (tx_lane0[5]),
+    .p5_tx_lane1   (tx_lane1[5]),
+    .p6_tx_lane0   (tx_lane0[6]),
+    .p6_tx_lane1   (tx_lane1[6]),
+    .p7_tx_lane0   (tx_lane0[7]),
+    .p7_tx_lane1   (tx_lane1[7]),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Link partners
+  // ==========================================================================
+  nr_tb_scoreboard scoreboard;
+  nr_tb_encoder    encoder [PORTS];
+  nr_tb_decoder    decoder [PORTS];
+  bit              partners_ready = 0;
+  longint          tx_cycles = 0;
+
+  initial begin
+    scoreboard = new();
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n] = new(n, scoreboard);
+      decoder[n] = new(n, scoreboard);
+    end
+    partners_ready = 1;
+  end
+
+  // Lanes change and are sampled at the falling edges, half a cycle from the design's edges
+  for (genvar n = 0; n < PORTS; n++) begin : g_encoder
+    always @(negedge rx_clk[n]) begin
+      logic [79:0] lanes;
+      if (partners_ready) begin
+        lanes = encoder[n].step();
+        rx_lane0[n] = lanes[39:0];
+        rx_lane1[n] = lanes[79:40];
+      end
+    end
+  end
+
+  always @(negedge tx_clk) begin
+    if (partners_ready) begin
+      tx_cycles++;
+      for (int n = 0; n < PORTS; n++) begin
+        decoder[n].step(tx_lane0[n], tx_lane1[n]);
+      end
+    end
+  end
+
+  // Register port outputs are never unknown once rst_n has been applied
+  bit control_check = 0;
+  bit ack_unknown   = 0;
+  always @(negedge core_clk) begin
+    if (control_check && $isunknown(cfg_ack) && !ack_unknown) begin
+      report_error("cfg_ack is unknown");
+    end
+    if (!$isunknown(cfg_ack) && ack_unknown) begin
+      note("cfg_ack is known again");
+    end
+    ack_unknown = control_check && $isunknown(cfg_ack);
+  end
+
+  // ==========================================================================
+  // Register port master
+  // ==========================================================================
+  bit cfg_aborted = 1'b0;
+
+  // The bench drives and samples the register port at the falling edge of cfg_clk
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    cfg_aborted = 0;
+    read_data   = '0;
+    @(negedge cfg_clk);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 200) begin
+        report_error($sformatf("cfg_ack stays high before an access to %h", address));
+        return;
+      end
+    end
+    cfg_req   = 1'b1;
+    cfg_we    = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n) begin
+        cfg_aborted = 1;
+        cfg_req     = 1'b0;
+        return;
+      end
+      if (cfg_ack === 1'b1) begin
+        break;
+      end
+      if (waited > 200) begin
+        report_error($sformatf("no cfg_ack for an access to %h", address));
+        cfg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = cfg_rdata;
+    if (!write && $isunknown(cfg_rdata)) begin
+      report_error($sformatf("unknown cfg_rdata from %h", address));
+    end
+    cfg_req = 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask,
+                            input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      report_error($sformatf("%s (%h) reads %h, expected %h", name, address, data & mask, value & mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Route tables, with a shadow copy for read-back
+  // ==========================================================================
+  logic [31:0] route_shadow [PORTS][256];
+
+  task automatic write_route(input int port, input int slot, input logic [31:0] value);
+    write_reg(ADDR_ROUTE + 16'(port * 16'h400) + 16'(slot * 4), value);
+    route_shadow[port][slot] = value;
+  endtask
+
+  task automatic write_route_all(input int slot, input logic [31:0] value);
+    write_reg(ADDR_ROUTE_ALL + 16'(slot * 4), value);
+    for (int p = 0; p < PORTS; p++) begin
+      route_shadow[p][slot] = value;
+    end
+  endtask
+
+  task automatic write_route_rotated(input int slot, input logic [31:0] value);
+    write_reg(ADDR_ROUTE_ROT + 16'(slot * 4), value);
+    for (int p = 0; p < PORTS; p++) begin
+      route_shadow[p][slot] = {value[31:3], 3'((int'(value[2:0]) + p) % 8)};
+    end
+  endtask
+
+  task automatic check_route(input int port, input int slot);
+    expect_reg(ADDR_ROUTE + 16'(port * 16'h400) + 16'(slot * 4), '1, route_shadow[port][slot],
+               $sformatf("ROUTE[%0d][%0d]", port, slot));
+  endtask
+
+  // Rotated schedule, in which output port P sends domain (S + P) mod 8 in slot S of 8
+  task automatic program_rotated(input bit enable_egress);
+    for (int slot = 0; slot < 8; slot++) begin
+      write_route_rotated(slot, 32'h8 | 32'(slot));
+    end
+    write_reg(ADDR_SCHED_LEN, 32'd7);
+    write_reg(ADDR_CTRL, 32'(enable_egress));
+  endtask
+
+  // ==========================================================================
+  // Run helpers
+  // ==========================================================================
+  task automatic update_decoder_resets();
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].set_reset(!(rst_n && link_rst_n[n]));
+    end
+  endtask
+
+  // A fast partner leaves one idle slot in 2,048, so every queue it feeds keeps the
+  // specification's margin of one in 4,096 below its slots even at +100 ppm
+  task automatic set_link_rates(input int ppm [PORTS]);
+    for (int n = 0; n < PORTS; n++) begin
+      rx_period[n] = 1.28 / (1.0 + real'(ppm[n]) * 1.0e-6);
+      encoder[n].idle_period = (ppm[n] > 0) ? 2048 : 0;
+    end
+  endtask
+
+  task automatic power_up();
+    for (int n = 0; n < PORTS; n++) begin
+      rx_phase[n]           = real'($urandom_range(1279)) / 1000.0;
+      encoder[n].stamp_next = 16'($urandom());
+    end
+    rst_n      = 1'b0;
+    cfg_rst_n  = 1'b0;
+    link_rst_n = '0;
+    clocks_go  = 1;
+    #(20.123);
+    rst_n      = 1'b1;
+    cfg_rst_n  = 1'b1;
+    link_rst_n = '1;
+    update_decoder_resets();
+    control_check = 1;
+  endtask
+
+  task automatic wait_lock(input logic [PORTS-1:0] mask);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    for (int n = 0; n < PORTS; n++) begin
+      if (mask[n]) begin
+        forever begin
+          read_reg(port_register(n, REG_PORT_STATUS), status);
+          if (status[2:0] == 3'b111) begin
+            if (status[4:0] != 5'h1F) begin
+              report_error($sformatf("port %0d PORT_STATUS is %h with frame lock", n, status));
+            end
+            break;
+          end
+          if ($realtime - start > 6000.0) begin
+            report_error($sformatf("port %0d has no frame lock (status %h)", n, status));
+            break;
+          end
+          #(40.0);
+        end
+        scoreboard.input_may_lose[n] = 0;
+      end
+    end
+  endtask
+
+  // Runs that do not measure order by age step the time stamps by a large odd number,
+  // so every bit of the stamp field toggles
+  task automatic scatter_stamps();
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].stamp_step = 16'h9E37;
+    end
+  endtask
+
+  task automatic start_traffic(input traffic_e kind, input logic [PORTS-1:0] mask);
+    for (int n = 0; n < PORTS; n++) begin
+      if (mask[n]) begin
+        encoder[n].phase   = $urandom_range(7);
+        encoder[n].traffic = kind;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].traffic = TRAFFIC_IDLE;
+    end
+  endtask
+
+  function automatic longint total_data();
+    longint total;
+    total = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      total += decoder[n].data_words;
+    end
+    return total;
+  endfunction
+
+  task automatic wait_tx_cycles(input longint count);
+    longint target;
+    target = tx_cycles + count;
+    while (tx_cycles < target) begin
+      @(posedge tx_clk);
+    end
+  endtask
+
+  // Wait until no pending word has arrived for a while
+  task automatic drain(input real limit_ns);
+    longint  last;
+    realtime start;
+    stop_traffic();
+    start = $realtime;
+    last  = -1;
+    while ($realtime - start < limit_ns) begin
+      #(300.0);
+      if (scoreboard.pending_count() == 0 || scoreboard.pending_count() == last) begin
+        break;
+      end
+      last = scoreboard.pending_count();
+    end
+    #(200.0);
+  endtask
+
+  // Expected error counters per port, [minimum, maximum]
+  int crc_min         [PORTS] = '{default: 0};
+  int crc_max         [PORTS] = '{default: 0};
+  int header_min      [PORTS] = '{default: 0};
+  int header_max      [PORTS] = '{default: 0};
+  bit link_reset_used [PORTS] = '{default: 1'b0};
+  bit words_exact             = 1'b1;
+
+  task automatic check_range(input int port, input int index, input int low, input int high,
+                             input string name);
+    logic [31:0] data;
+    read_reg(port_register(port, index), data);
+    if (int'(data[15:0]) < low || int'(data[15:0]) > high || data[31:16] != 16'd0) begin
+      report_error($sformatf("port %0d %s is %0d, expected %0d to %0d", port, name, data, low, high));
+    end
+  endtask
+
+  task automatic final_check(input bit exact);
+    logic [31:0] ingress_drops [PORTS];
+    logic [31:0] rx_drops      [PORTS];
+    logic [31:0] rx_words      [PORTS];
+    longint      reached;
+    for (int n = 0; n < PORTS; n++) begin
+      read_reg(ADDR_INGRESS_DROPS + 16'(4 * n), ingress_drops[n]);
+      read_reg(port_register(n, REG_RX_DROPS), rx_drops[n]);
+      read_reg(port_register(n, REG_RX_WORDS), rx_words[n]);
+      if (!link_reset_used[n]) begin
+        check_range(n, REG_TX_DROPS, 0, 0, "TX_DROPS");
+      end
+      check_range(n, REG_CRC_ERRORS, crc_min[n], crc_max[n], "CRC_ERRORS");
+      check_range(n, REG_HEADER_ERRORS, header_min[n], header_max[n], "HEADER_ERRORS");
+    end
+    scoreboard.close();
+    for (int n = 0; n < PORTS; n++) begin
+      scoreboard.check_drops(n, longint'(ingress_drops[n][15:0]) + longint'(rx_drops[n][15:0]), exact);
+      // Words that reached the top were either delivered or dropped there
+      reached = scoreboard.delivered_count[n] + longint'(ingress_drops[n][15:0]);
+      if (words_exact && rx_words[n][15:0] != 16'(reached)) begin
+        report_error($sformatf("port %0d RX_WORDS is %0d, expected %0d", n, rx_words[n][15:0], 16'(reached)));
+      end
+    end
+    note($sformatf("%0d words compared, %0d garbage words, %0d lost to chip resets",
+                   scoreboard.arrival_count, scoreboard.garbage_count, scoreboard.lost_by_reset));
+  endtask
+
+  task automatic expect_no_drops();
+    for (int n = 0; n < PORTS; n++) begin
+      expect_reg(ADDR_INGRESS_DROPS + 16'(4 * n), 32'hFFFF, 0, $sformatf("INGRESS_DROPS[%0d]", n));
+      expect_reg(port_register(n, REG_RX_DROPS), 32'hFFFF, 0, $sformatf("port %0d RX_DROPS", n));
+    end
+  endtask
+
+  task automatic read_counters(input int index, output longint values [PORTS]);
+    logic [31:0] data;
+    for (int n = 0; n < PORTS; n++) begin
+      read_reg(port_register(n, index), data);
+      values[n] = longint'(data[15:0]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Directed words and common set-ups
+  // --------------------------------------------------------------------------
+  function automatic void push_word(input int port, input int domain, input int output_port,
+                                    input int stamp);
+    directed_t entry;
+    entry.domain = 3'(domain);
+    entry.port   = 3'(output_port);
+    entry.stamp  = 16'(stamp);
+    encoder[port].directed.push_back(entry);
+  endfunction
+
+  function automatic longint find_word(input int port, input int stamp, input int domain);
+    for (int k = scoreboard.records[port].size() - 1; k >= 0; k--) begin
+      if (scoreboard.records[port][k].word[63:48] == 16'(stamp)
+          && int'(scoreboard.records[port][k].domain) == domain) begin
+        return longint'(k);
+      end
+    end
+    report_error($sformatf("port %0d sent no word with time stamp %0d", port, stamp));
+    return -1;
+  endfunction
+
+  task automatic wait_directed_sent();
+    for (int n = 0; n < PORTS; n++) begin
+      while (encoder[n].directed.size() > 0) begin
+        #(10.0);
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(input real limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (scoreboard.pending_count() > 0 && $realtime - start < limit_ns) begin
+      #(50.0);
+    end
+    if (scoreboard.pending_count() > 0) begin
+      report_error($sformatf("%s: %0d words not delivered", what, scoreboard.pending_count()));
+    end
+  endtask
+
+  task automatic use_rates(input int rate0, input int rate1, input int rate2, input int rate3,
+                           input int rate4, input int rate5, input int rate6, input int rate7);
+    int ppm [PORTS];
+    ppm[0] = rate0;
+    ppm[1] = rate1;
+    ppm[2] = rate2;
+    ppm[3] = rate3;
+    ppm[4] = rate4;
+    ppm[5] = rate5;
+    ppm[6] = rate6;
+    ppm[7] = rate7;
+    set_link_rates(ppm);
+  endtask
+
+  task automatic enable_schedule_check();
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].schedule_check = 1;
+    end
+  endtask
+
+  task automatic expect_zero_missing(input string what);
+    for (int n = 0; n < PORTS; n++) begin
+      if (scoreboard.missing_strict[n] + scoreboard.missing_loose[n] != 0) begin
+        report_error($sformatf("%s: input %0d lost %0d words", what, n,
+                               scoreboard.missing_strict[n] + scoreboard.missing_loose[n]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload run, full rate on every link and the measured egress rate
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    longint under_before [PORTS];
+    longint under_after  [PORTS];
+    longint cycles_start;
+    longint data_start;
+    longint cycles;
+    longint words;
+    int     window;
+
+    cfg_period = 10.0;
+    use_rates(100, -100, -50, 0, 60, -20, -80, 30);
+    power_up();
+    program_rotated(0);
+    wait_lock('1);
+    enable_schedule_check();
+
+    // Prime the queues a few words deep before the egress starts
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(40.0);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(1200.0);
+
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 4096;
+    end
+    read_counters(REG_TX_UNDERRUNS, under_before);
+    cycles_start = tx_cycles;
+    data_start   = total_data();
+    wait_tx_cycles(window);
+    cycles = tx_cycles - cycles_start;
+    words  = total_data() - data_start;
+    read_counters(REG_TX_UNDERRUNS, under_after);
+    for (int n = 0; n < PORTS; n++) begin
+      if (16'(under_after[n] - under_before[n]) != 16'd0) begin
+        report_error($sformatf("port %0d: %0d underruns in the measured window", n,
+                               16'(under_after[n] - under_before[n])));
+      end
+    end
+    note($sformatf("%0d data words on eight links in %0d tx_clk cycles", words, cycles));
+    $display("FIGURE egress_gbps %s", rate_text(words, cycles));
+    if (words < 8 * cycles) begin
+      report_error($sformatf("egress below 400 Gb/s: %s", rate_text(words, cycles)));
+    end
+
+    drain(3000.0);
+    final_check(1);
+    expect_zero_missing("workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets run, each reset alone in mid-traffic and an access right after it
+  // --------------------------------------------------------------------------
+  task automatic run_resets();
+    logic [31:0] data;
+
+    cfg_period = 5.0;
+    use_rates(-30, -100, 0, -60, -10, -90, -40, -70);
+    scatter_stamps();
+    power_up();
+    program_rotated(1);
+    wait_lock('1);
+    enable_schedule_check();
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(800.0);
+
+    // rst_n alone
+    note("rst_n in mid-traffic");
+    #(0.37);
+    rst_n = 1'b0;
+    scoreboard.chip_reset();
+    for (int n = 0; n < PORTS; n++) begin
+      scoreboard.input_may_lose[n] = 1;
+    end
+    update_decoder_resets();
+    #(60.0);
+    if (cfg_ack !== 1'b0) begin
+      report_error("cfg_ack is not 0 during rst_n");
+    end
+    rst_n = 1'b1;
+    update_decoder_resets();
+    repeat (2) @(posedge cfg_clk);
+    program_rotated(1);
+    expect_reg(ADDR_ID, '1, ID_VALUE, "ID after rst_n");
+    expect_reg(ADDR_SCHED_LEN, 32'hFF, 32'd7, "SCHED_LEN after rst_n");
+    wait_lock('1);
+    #(800.0);
+
+    // cfg_rst_n alone at three points of a write, before and while the core side works on it
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("cfg_rst_n %0.1f ns after the request is captured", 0.9 + 2.0 * k));
+      fork
+        write_reg(ADDR_CTRL, 32'd1);
+        begin
+          wait (cfg_req === 1'b1);
+          @(posedge cfg_clk);
+          #(0.9 + 2.0 * k);
+          cfg_rst_n = 1'b0;
+        end
+      join
+      if (!cfg_aborted) begin
+        report_error("the register access ended before cfg_rst_n");
+      end
+      repeat (3) @(posedge cfg_clk);
+      #(0.2);
+      if (cfg_ack !== 1'b0) begin
+        report_error("cfg_ack is not 0 during cfg_rst_n");
+      end
+      repeat (3) @(posedge cfg_clk);
+      #(1.3);
+      cfg_rst_n = 1'b1;
+      repeat (2) @(posedge cfg_clk);
+      expect_reg(ADDR_ID, '1, ID_VALUE, "ID after cfg_rst_n");
+      expect_reg(ADDR_CTRL, 32'h1, 32'h1, "CTRL after cfg_rst_n");
+      expect_reg(ADDR_SCHED_LEN, 32'hFF, 32'd7, "SCHED_LEN after cfg_rst_n");
+    end
+    #(300.0);
+
+    // Link reset of port 3 alone, with its partner still sending
+    note("p3_link_rst_n in mid-traffic");
+    link_rst_n[3] = 1'b0;
+    link_reset_used[3] = 1;
+    scoreboard.loosen_input(3);
+    scoreboard.loosen_output(3);
+    scoreboard.input_may_lose[3]  = 1;
+    scoreboard.output_may_lose[3] = 1;
+    update_decoder_resets();
+    #(100.0);
+    expect_reg(port_register(3, REG_PORT_STATUS), 32'h1F, 32'h0, "port 3 PORT_STATUS in link reset");
+    #(100.0);
+    link_rst_n[3] = 1'b1;
+    update_decoder_resets();
+    #(200.0);
+    scoreboard.output_may_lose[3] = 0;
+    wait_lock(8'h08);
+    #(800.0);
+
+    drain(3000.0);
+    words_exact = 0;
+    final_check(0);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 3 && scoreboard.missing_strict[n] != 0) begin
+        report_error($sformatf("input %0d lost words around the resets", n));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // route_access run, route-table accesses of every kind during full traffic
+  // --------------------------------------------------------------------------
+  task automatic run_route_access();
+    logic [31:0] value;
+    int          port;
+    int          slot;
+
+    cfg_period = 5.0;
+    use_rates(-10, -50, -100, -20, 0, -70, -40, -90);
+    power_up();
+    program_rotated(0);
+    wait_lock('1);
+    enable_schedule_check();
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(40.0);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(400.0);
+
+    // Read-only, write-only and unmapped addresses
+    write_reg(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, '1, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_CTRL, '1, 32'h1, "CTRL");
+    expect_reg(ADDR_SCHED_LEN, '1, 32'd7, "SCHED_LEN");
+    expect_reg(16'h000C, '1, 32'h0, "unmapped 0x000C");
+    expect_reg(16'h0060, '1, 32'h0, "unmapped 0x0060");
+    expect_reg(ADDR_ROUTE_ALL + 16'h4, '1, 32'h0, "ROUTE_ALL[1]");
+    expect_reg(ADDR_ROUTE_ROT + 16'h8, '1, 32'h0, "ROUTE_ROT[2]");
+    write_reg(ADDR_INGRESS_DROPS + 16'h4, 32'hFFFF);
+    expect_reg(ADDR_INGRESS_DROPS + 16'h4, '1, 32'h0, "INGRESS_DROPS[1] after a write");
+    for (int n = 0; n < PORTS; n += 3) begin
+      expect_reg(port_register(n, REG_PORT_CTRL), '1, 32'h1, $sformatf("port %0d PORT_CTRL", n));
+      expect_reg(port_register(n, REG_PORT_STATUS), '1, 32'h1F, $sformatf("port %0d PORT_STATUS", n));
+      expect_reg(port_register(n, 9), '1, 32'h0, $sformatf("port %0d register 9", n));
+      expect_reg(port_register(n, 40), '1, 32'h0, $sformatf("port %0d register 40", n));
+      write_reg(port_register(n, REG_CRC_ERRORS), 32'h1234);
+      expect_reg(port_register(n, REG_CRC_ERRORS), '1, 32'h0, $sformatf("port %0d CRC_ERRORS after a write", n));
+    end
+
+    // Receive enable off for a while, so the words read meanwhile never reach the top
+    note("port 5 receive enable off");
+    scoreboard.loosen_input(5);
+    scoreboard.input_may_lose[5] = 1;
+    write_reg(port_register(5, REG_PORT_CTRL), 32'h0);
+    expect_reg(port_register(5, REG_PORT_CTRL), '1, 32'h0, "port 5 PORT_CTRL");
+    #(300.0);
+    write_reg(port_register(5, REG_PORT_CTRL), 32'h1);
+    scoreboard.input_may_lose[5] = 0;
+
+    // A longer frame while traffic runs, with slots 8 to 15 continuing the rotation
+    note("SCHED_LEN from 7 to 15 and back");
+    for (slot = 8; slot < 16; slot++) begin
+      write_route_rotated(slot, 32'h8 | 32'(slot % 8));
+    end
+    write_reg(ADDR_SCHED_LEN, 32'd15);
+    #(300.0);
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].schedule_check = 0;
+    end
+    write_reg(ADDR_SCHED_LEN, 32'd7);
+    #(100.0);
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].domain_known   = 0;
+      decoder[n].schedule_check = 1;
+    end
+
+    // Rotated writes of scheduled slots with the same domains and new stored bits
+    for (slot = 0; slot < 8; slot++) begin
+      value = ($urandom() & 32'hFFFF_FFF0) | 32'h8 | 32'(slot);
+      write_route_rotated(slot, value);
+      check_route($urandom_range(7), slot);
+      check_route($urandom_range(7), slot);
+    end
+
+    // Single writes of scheduled slots
+    for (int k = 0; k < 8; k++) begin
+      port  = $urandom_range(7);
+      slot  = $urandom_range(7);
+      value = ($urandom() & 32'hFFFF_FFF0) | 32'h8 | 32'((slot + port) % 8);
+      write_route(port, slot, value);
+      check_route(port, slot);
+    end
+
+    // Broadcast and rotated writes of slots beyond the frame
+    for (slot = 100; slot < 104; slot++) begin
+      write_route_all(slot, $urandom());
+      check_route($urandom_range(7), slot);
+    end
+    for (slot = 200; slot < 202; slot++) begin
+      write_route_rotated(slot, $urandom());
+      check_route($urandom_range(7), slot);
+      check_route($urandom_range(7), slot);
+    end
+
+    // Read back scheduled slots while the egress reads them too
+    for (int k = 0; k < 16; k++) begin
+      check_route($urandom_range(7), $urandom_range(7));
+    end
+
+    drain(3000.0);
+    final_check(0);
+    for (int n = 0; n < PORTS; n++) begin
+      if (scoreboard.missing_strict[n] != 0) begin
+        report_error($sformatf("route_access: input %0d lost %0d words", n, scoreboard.missing_strict[n]));
+      end
+    end
+    note($sformatf("port 5 discarded %0d words with its receive enable off", scoreboard.missing_loose[5]));
+    if (scoreboard.missing_loose[5] == 0) begin
+      report_error("port 5 discarded nothing with its receive enable off");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lanes run, bit offsets and word skew per lane and random payloads on port 7
+  // --------------------------------------------------------------------------
+  task automatic run_lanes();
+    int          offsets [2][7];
+    int          skews   [2][7];
+    logic [31:0] status;
+
+    offsets[0] = '{0, 1, 17, 39, 0, 39, 17};
+    offsets[1] = '{0, 17, 39, 0, 39, 1, 17};
+    skews[0]   = '{0, 1, 0, 3, 0, 0, 2};
+    skews[1]   = '{0, 0, 2, 0, 3, 1, 0};
+    cfg_period = 5.0;
+    use_rates(-20, -60, 0, -100, -30, -80, -10, -50);
+    for (int n = 0; n < 7; n++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        encoder[n].offset[lane] = offsets[lane][n];
+        encoder[n].skew[lane]   = skews[lane][n];
+      end
+    end
+    encoder[7].random_payload = 1;
+    scatter_stamps();
+    power_up();
+    program_rotated(1);
+    wait_lock(8'h7F);
+    start_traffic(TRAFFIC_ROTATE, 8'h7F);
+
+    for (int k = 0; k < 6; k++) begin
+      #(400.0);
+      read_reg(port_register(7, REG_PORT_STATUS), status);
+      if (status[2]) begin
+        report_error("port 7 frame-locked on random payloads");
+      end
+      if (status[1:0] != 2'b11) begin
+        report_error($sformatf("port 7 lanes not header-locked on random payloads (status %h)", status));
+      end
+    end
+
+    drain(3000.0);
+    final_check(1);
+    expect_zero_missing("lanes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // contention run, ingress arbitration cases on contended domains
+  // --------------------------------------------------------------------------
+  task automatic run_contention();
+    longint sequence_100;
+    longint sequence_99;
+    longint sequence_101;
+
+    cfg_period = 5.0;
+    use_rates(-40, 0, -90, -10, -70, -30, -100, -60);
+    power_up();
+    program_rotated(1);
+    wait_lock('1);
+    start_traffic(TRAFFIC_DIRECTED, '1);
+
+    note("back-to-back words on every port into domain 2");
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < 12; j++) begin
+        push_word(n, 2, (n + j) % 8, 2000 + 8 * j + n);
+      end
+    end
+    wait_directed_sent();
+    wait_delivered(2000.0, "domain 2 burst");
+
+    note("time stamps 1000, 1010 and 33773 in domain 3");
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < ((n < 3) ? 3 : 6); j++) begin
+        push_word(n, 3, (n + j) % 8, 990 + j);
+      end
+    end
+    push_word(0, 3, 5, 1000);
+    push_word(1, 3, 5, 1010);
+    push_word(2, 3, 5, 33773);
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_word(n, 3, (n + j + 1) % 8, 34000 + j);
+      end
+    end
+    wait_directed_sent();
+    wait_delivered(2000.0, "domain 3 with 1000, 1010 and 33773");
+
+    note("heads 0x8000 apart in domain 4");
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < ((n == 4 || n == 5) ? 3 : 6); j++) begin
+        push_word(n, 4, (n + j) % 8, 16'h1230 + j);
+      end
+    end
+    push_word(4, 4, 2, 16'h1234);
+    push_word(5, 4, 2, 16'h9234);
+    for (int n = 0; n < PORTS; n++) begin
+      push_word(n, 4, n, 16'h9300);
+    end
+    wait_directed_sent();
+    wait_delivered(2000.0, "domain 4 with heads 0x8000 apart");
+
+    note("late word 99 against 101 after 100 in domain 5");
+    push_word(0, 5, 1, 100);
+    wait_directed_sent();
+    wait_delivered(1000.0, "domain 5 word 100");
+    for (int n = 1; n < PORTS; n++) begin
+      for (int j = 0; j < ((n < 3) ? 5 : 12); j++) begin
+        push_word(n, 5, 2 + (n + j) % 6, 50 + j);
+      end
+    end
+    push_word(1, 5, 1, 101);
+    push_word(2, 5, 1, 99);
+    wait_directed_sent();
+    wait_delivered(2000.0, "domain 5 burst");
+    sequence_100 = find_word(0, 100, 5);
+    sequence_101 = find_word(1, 101, 5);
+    sequence_99  = find_word(2, 99, 5);
+    if (sequence_100 >= 0 && sequence_101 >= 0 && sequence_99 >= 0) begin
+      if (!(scoreboard.arrival_of(0, sequence_100) < scoreboard.arrival_of(2, sequence_99)
+            && scoreboard.arrival_of(2, sequence_99) < scoreboard.arrival_of(1, sequence_101))) begin
+        report_error($sformatf("queue (5, 1) order: 100 at %0d, 99 at %0d, 101 at %0d",
+                               scoreboard.arrival_of(0, sequence_100),
+                               scoreboard.arrival_of(2, sequence_99),
+                               scoreboard.arrival_of(1, sequence_101)));
+      end
+    end
+
+    // One-slot frames give every table to one domain at a time. Equal time stamps from
+    // every port into queue (d, d) show the write order, and a burst for all eight
+    // output ports makes every port request the domain's read port at once
+    write_reg(ADDR_SCHED_LEN, 32'd0);
+    for (int d = 0; d < DOMAINS; d++) begin
+      note($sformatf("domain %0d alone: equal time stamps, then all output ports", d));
+      write_route_all(0, 32'h8 | 32'(d));
+      for (int n = 0; n < PORTS; n++) begin
+        for (int j = 0; j < 4; j++) begin
+          push_word(n, d, d, 500);
+        end
+        for (int j = 0; j < 8; j++) begin
+          push_word(n, d, (n + j) % 8, 600 + j);
+        end
+      end
+      wait_directed_sent();
+      wait_delivered(2000.0, $sformatf("domain %0d alone", d));
+      check_round_robin(d);
+    end
+    program_rotated(1);
+
+    note("time stamps through 0xFFFF in domain 6");
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < 10; j++) begin
+        push_word(n, 6, (n + j) % 8, (16'hFFFA + j + n) % 65536);
+      end
+    end
+    wait_directed_sent();
+    wait_delivered(2000.0, "domain 6 wrap");
+
+    drain(1000.0);
+    final_check(1);
+    expect_zero_missing("contention");
+  endtask
+
+  // With every port backlogged on equal time stamps, the grants of a domain go round
+  // robin, and each word written after the first round comes from the port after the last.
+  // Only the words of this round are counted, found by their time stamp.
+  function automatic void check_round_robin(input int domain);
+    int     order [$];
+    longint arrival [$];
+    int     breaks;
+    for (int n = 0; n < PORTS; n++) begin
+      for (int k = 0; k < scoreboard.records[n].size(); k++) begin
+        if (int'(scoreboard.records[n][k].domain) == domain && int'(scoreboard.records[n][k].port) == domain
+            && scoreboard.records[n][k].word[63:48] == 16'd500) begin
+          arrival.push_back(scoreboard.records[n][k].arrival);
+          order.push_back(n);
+        end
+      end
+    end
+    for (int i = 0; i < arrival.size(); i++) begin
+      for (int j = i + 1; j < arrival.size(); j++) begin
+        if (arrival[j] < arrival[i]) begin
+          longint swap_arrival;
+          int     swap_port;
+          swap_arrival = arrival[i];
+          arrival[i]   = arrival[j];
+          arrival[j]   = swap_arrival;
+          swap_port    = order[i];
+          order[i]     = order[j];
+          order[j]     = swap_port;
+        end
+      end
+    end
+    breaks = 0;
+    for (int i = PORTS + 1; i < order.size() - PORTS; i++) begin
+      if (order[i] != (order[i - 1] + 1) % PORTS) begin
+        breaks++;
+      end
+    end
+    if (breaks != 0) begin
+      report_error($sformatf("queue (%0d, %0d): equal time stamps not served round robin, order %p", domain,
+                             domain, order));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // random_domains run, independent random domains and ports at full load
+  // --------------------------------------------------------------------------
+  task automatic run_random_domains();
+    longint cycles_start;
+    longint data_start;
+
+    cfg_period = 5.0;
+    use_rates(-60, -20, -100, 0, -40, -80, -10, -70);
+    scatter_stamps();
+    power_up();
+    program_rotated(1);
+    wait_lock('1);
+    start_traffic(TRAFFIC_RANDOM, '1);
+    #(500.0);
+    cycles_start = tx_cycles;
+    data_start   = total_data();
+    wait_tx_cycles(2048);
+    $display("FIGURE random_egress_gbps %s", rate_text(total_data() - data_start, tx_cycles - cycles_start));
+    drain(3000.0);
+    final_check(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hotspot run, a queue that its schedule starves, then block schedules
+  // --------------------------------------------------------------------------
+  task automatic run_hotspot();
+    longint under_before [PORTS];
+    longint under_after  [PORTS];
+    longint idle_before  [PORTS];
+    longint underruns;
+    longint missing_before;
+
+    cfg_period = 4.0;
+    use_rates(-50, -10, -90, -30, -70, 0, -100, -20);
+    scatter_stamps();
+    power_up();
+
+    // Rotated schedule with domain 2 disabled on output 6
+    program_rotated(0);
+    write_route(6, 4, 32'h2);
+    write_reg(ADDR_CTRL, 32'd1);
+    wait_lock('1);
+    note("queue (2, 6) starved by its schedule");
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(2000.0);
+    stop_traffic();
+    #(300.0);
+    write_route(6, 4, 32'hA);
+    #(1000.0);
+    scoreboard.close();
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if ((d != 2 || p != 6) && scoreboard.missing_queue[d][p] != 0) begin
+          report_error($sformatf("queue (%0d, %0d) lost %0d words", d, p, scoreboard.missing_queue[d][p]));
+        end
+      end
+    end
+    note($sformatf("the starved queue (2, 6) dropped %0d words", scoreboard.missing_queue[2][6]));
+    if (scoreboard.missing_queue[2][6] == 0) begin
+      report_error("the starved queue (2, 6) dropped nothing");
+    end
+
+    // One domain per block of eight slots on every table. The frame only grows, so the
+    // slot counter never stands beyond the new last slot
+    note("block schedule");
+    write_reg(ADDR_CTRL, 32'd0);
+    for (int slot = 0; slot < 64; slot++) begin
+      write_route_all(slot, 32'h8 | 32'(slot / 8));
+    end
+    write_reg(ADDR_SCHED_LEN, 32'd63);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(200.0);
+    missing_before = scoreboard.total_missing();
+    for (int n = 0; n < PORTS; n++) begin
+      idle_before[n] = decoder[n].idle_words;
+      encoder[n].load_percent = 50;
+    end
+    read_counters(REG_TX_UNDERRUNS, under_before);
+    start_traffic(TRAFFIC_RANDOM, '1);
+    #(2500.0);
+    stop_traffic();
+    wait_delivered(3000.0, "block schedule");
+    read_counters(REG_TX_UNDERRUNS, under_after);
+    if (scoreboard.total_missing() != missing_before) begin
+      report_error($sformatf("%0d words lost under the block schedule",
+                             scoreboard.total_missing() - missing_before));
+    end
+    underruns = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      longint delta;
+      delta = longint'(16'(under_after[n] - under_before[n]));
+      underruns += delta;
+      if (delta > decoder[n].idle_words - idle_before[n]) begin
+        report_error($sformatf("port %0d: %0d underruns counted, %0d idle slots seen", n, delta,
+                               decoder[n].idle_words - idle_before[n]));
+      end
+    end
+    note($sformatf("%0d underruns under the block schedule", underruns));
+    if (underruns == 0) begin
+      report_error("the block schedule caused no underrun");
+    end
+
+    drain(2000.0);
+    final_check(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fast_partner run, 2,000 ppm fast links with and without idle slots
+  // --------------------------------------------------------------------------
+  task automatic run_fast_partner();
+    logic [31:0] data;
+
+    cfg_period = 2.0;
+    use_rates(-50, -100, 2000, -20, -70, 0, 2000, -40);
+    encoder[2].idle_period = 0;
+    encoder[6].idle_period = 256;
+    power_up();
+
+    // One-slot frames in which every table sends its own port's domain
+    write_route_rotated(0, 32'h8);
+    write_reg(ADDR_SCHED_LEN, 32'd0);
+    write_reg(ADDR_CTRL, 32'd1);
+    wait_lock('1);
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].fixed_domain = n;
+    end
+    start_traffic(TRAFFIC_OWN, '1);
+    #(300.0);
+
+    // Table 2 gives its slot away for one register access, so queue (2, 2) starts a dozen
+    // words deep while its transmit FIFO is already full
+    write_route(2, 0, 32'h2);
+    write_route(2, 0, 32'hA);
+    #(5000.0);
+
+    drain(3000.0);
+    final_check(1);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 2 && scoreboard.missing_strict[n] != 0) begin
+        report_error($sformatf("input %0d lost %0d words", n, scoreboard.missing_strict[n]));
+      end
+    end
+    note($sformatf("fast partner without idle slots lost %0d words", scoreboard.missing_strict[2]));
+    if (scoreboard.missing_strict[2] == 0) begin
+      report_error("the fast partner without idle slots never reached the queue limit");
+    end
+    expect_reg(port_register(2, REG_RX_DROPS), 32'hFFFF, 32'h0, "port 2 RX_DROPS");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // retrain run, repeated link resets of port 2 at full rate
+  // --------------------------------------------------------------------------
+  // Link reset of one port for hold_ns in mid-traffic, then its rate once it has locked again
+  task automatic retrain_port(input int port, input real hold_ns);
+    longint      cycles_start;
+    longint      data_start;
+    longint      drops_before;
+    logic [31:0] data;
+
+    note($sformatf("retrain of port %0d", port));
+    read_reg(port_register(port, REG_TX_DROPS), data);
+    drops_before = longint'(data[15:0]);
+    link_rst_n[port] = 1'b0;
+    link_reset_used[port] = 1;
+    scoreboard.loosen_input(port);
+    scoreboard.loosen_output(port);
+    scoreboard.input_may_lose[port]  = 1;
+    scoreboard.output_may_lose[port] = 1;
+    update_decoder_resets();
+    #(200.0);
+    expect_reg(port_register(port, REG_PORT_STATUS), 32'h1F, 32'h0,
+               $sformatf("port %0d PORT_STATUS in link reset", port));
+    #(hold_ns - 200.0);
+    link_rst_n[port] = 1'b1;
+    update_decoder_resets();
+    read_reg(port_register(port, REG_TX_DROPS), data);
+    if (16'(data[15:0] - 16'(drops_before)) == 16'd0) begin
+      report_error($sformatf("port %0d TX_DROPS did not count the slots of the retrain", port));
+    end
+    #(200.0);
+    scoreboard.output_may_lose[port] = 0;
+    wait_lock(8'(1 << port));
+    #(300.0);
+    cycles_start = tx_cycles;
+    data_start   = decoder[port].data_words;
+    wait_tx_cycles(512);
+    note($sformatf("port %0d after retrain: %0d data words in %0d cycles", port,
+                   decoder[port].data_words - data_start, tx_cycles - cycles_start));
+    if ((decoder[port].data_words - data_start) * 100 < 99 * (tx_cycles - cycles_start)) begin
+      report_error($sformatf("port %0d is below full rate after its retrain", port));
+    end
+  endtask
+
+  task automatic run_retrain();
+    int retrains;
+
+    cfg_period = 5.0;
+    use_rates(-20, -70, -40, 0, -100, -10, -60, -30);
+    power_up();
+    program_rotated(0);
+    wait_lock('1);
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(20.0);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(600.0);
+
+    // Port 2 several times for microseconds, port 5 twice for shorter spells
+    if (!$value$plusargs("retrains=%d", retrains)) begin
+      retrains = 3;
+    end
+    for (int round = 0; round < retrains; round++) begin
+      retrain_port(2, 2000.0);
+      if (round < 2) begin
+        retrain_port(5, 500.0);
+      end
+    end
+
+    drain(3000.0);
+    words_exact = 0;
+    final_check(0);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 2 && n != 5 && scoreboard.missing_strict[n] != 0) begin
+        report_error($sformatf("input %0d lost %0d words during the retrains", n,
+                               scoreboard.missing_strict[n]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clocks_stopped run, p5_rx_clk and cfg_clk still through rst_n and after
+  // --------------------------------------------------------------------------
+  task automatic run_clocks_stopped();
+    int stopped_ns;
+
+    cfg_period = 5.0;
+    use_rates(-10, -40, -70, -100, -20, -50, -80, 0);
+    rx_stop[5] = 1;
+    cfg_stop   = 1;
+    power_up();
+
+    // The other links lock on idle slots, then queue a few words each
+    #(2000.0);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 5) begin
+        for (int j = 0; j < 8; j++) begin
+          push_word(n, (n + j) % 8, (n + 2 * j) % 8, 300 + j);
+        end
+      end
+    end
+    start_traffic(TRAFFIC_DIRECTED, 8'hDF);
+
+    // The stop lasts long enough for more than 32,768 underrun idles, so the top bit of
+    // every TX_UNDERRUNS counter is used
+    if (!$value$plusargs("stopped_ns=%d", stopped_ns)) begin
+      stopped_ns = 43000;
+    end
+    #(real'(stopped_ns) - 2000.0);
+    if (cfg_ack !== 1'b0) begin
+      report_error($sformatf("cfg_ack is %b with cfg_clk stopped after rst_n", cfg_ack));
+    end
+
+    // Start cfg_clk first, p5_rx_clk later
+    cfg_stop = 0;
+    expect_reg(ADDR_ID, '1, ID_VALUE, "ID after cfg_clk starts");
+
+    // With the egress still stopped, every idle slot seen since reset was an underrun
+    for (int n = 0; n < PORTS; n++) begin
+      longint      idle_before;
+      logic [31:0] data;
+      idle_before = decoder[n].idle_words;
+      read_reg(port_register(n, REG_TX_UNDERRUNS), data);
+      if (longint'(data[15:0]) < (idle_before - 4) % 65536 || longint'(data[15:0]) > (decoder[n].idle_words + 4) % 65536)
+      begin
+        report_error($sformatf("port %0d TX_UNDERRUNS is %0d, %0d to %0d idle slots seen", n, data[15:0],
+                               idle_before, decoder[n].idle_words));
+      end
+    end
+    expect_reg(port_register(5, REG_RX_WORDS), 32'hFFFF, 32'h0, "port 5 RX_WORDS with its clock stopped");
+    expect_reg(port_register(5, REG_PORT_STATUS), 32'h0F, 32'h0, "port 5 PORT_STATUS with its clock stopped");
+    rx_stop[5] = 0;
+    program_rotated(1);
+    wait_lock('1);
+    wait_delivered(2000.0, "words queued while cfg_clk was stopped");
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(1000.0);
+
+    drain(3000.0);
+    final_check(1);
+    expect_zero_missing("clocks_stopped");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fifo_wrap run, long traffic through the elastic FIFOs and forced underruns
+  // --------------------------------------------------------------------------
+  task automatic run_fifo_wrap();
+    longint under_before [PORTS];
+    longint under_after  [PORTS];
+    longint idle_before  [PORTS];
+    longint delta;
+    longint idles;
+
+    cfg_period = 5.0;
+    use_rates(100, -100, 100, -100, 90, -90, 50, -50);
+    scatter_stamps();
+    power_up();
+    program_rotated(0);
+    wait_lock('1);
+    enable_schedule_check();
+    // Queues primed about four words deep, so that no scheduled slot finds its queue empty
+    // and every idle slot seen below is an underrun
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(40.0);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(1500.0);
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("forced underruns, round %0d", round + 1));
+      for (int n = 0; n < PORTS; n++) begin
+        idle_before[n] = decoder[n].idle_words;
+      end
+      read_counters(REG_TX_UNDERRUNS, under_before);
+      write_reg(ADDR_CTRL, 32'd0);
+      #(30.0);
+      write_reg(ADDR_CTRL, 32'd1);
+      #(400.0);
+      read_counters(REG_TX_UNDERRUNS, under_after);
+      for (int n = 0; n < PORTS; n++) begin
+        delta = longint'(16'(under_after[n] - under_before[n]));
+        idles = decoder[n].idle_words - idle_before[n];
+        if (delta != idles || delta == 0) begin
+          report_error($sformatf("port %0d: %0d underruns counted, %0d idle slots seen", n, delta, idles));
+        end
+      end
+      #(800.0);
+    end
+
+    drain(3000.0);
+    final_check(1);
+    expect_zero_missing("fifo_wrap");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors run, CRC, header and alignment faults and corrupted line bits
+  // --------------------------------------------------------------------------
+  task automatic run_errors();
+    cfg_period = 5.0;
+    use_rates(-30, -80, -10, -60, 0, -100, -50, -20);
+    scatter_stamps();
+    encoder[3].offset[0] = 7;
+    power_up();
+    program_rotated(1);
+    wait_lock('1);
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(400.0);
+
+    // Expected counters for CRC faults on ports 1 and 5, header faults on 2 and 6,
+    // alignment on 3, corrupted line bits on 4 and 7
+    crc_min[1]    = 3;
+    crc_max[1]    = 3;
+    crc_min[5]    = 3;
+    crc_max[5]    = 3;
+    header_min[2] = 3;
+    header_max[2] = 3;
+    header_min[6] = 3;
+    header_max[6] = 3;
+    header_min[3] = 16;
+    header_max[3] = 2000;
+    crc_max[3]    = 100;
+    crc_min[4]    = 2;
+    crc_max[4]    = 2;
+    crc_min[7]    = 2;
+    crc_max[7]    = 2;
+
+    // Lane 0 of port 3 moves back by 4 bits, so the lock search wraps from 39 to 0
+    note("lane 0 of port 3 moves from bit offset 7 to 3");
+    scoreboard.garbage_allowed = 1;
+    scoreboard.loosen_input(3);
+    scoreboard.input_may_lose[3] = 1;
+    encoder[3].offset[0] = 3;
+
+    for (int k = 0; k < 3; k++) begin
+      encoder[1].crc_faults_pending++;
+      encoder[5].crc_faults_pending++;
+      encoder[2].header_faults_pending++;
+      encoder[6].header_faults_pending++;
+      if (k < 2) begin
+        encoder[4].bit_flips_pending++;
+        encoder[7].bit_flips_pending++;
+      end
+      #(700.0);
+    end
+    wait_lock(8'h08);
+    #(1000.0);
+
+    // A header fault on a data slot turns its CRC contribution into zeros
+    for (int n = 2; n < PORTS; n += 4) begin
+      crc_min[n] = encoder[n].header_faults_on_data;
+      crc_max[n] = encoder[n].header_faults_on_data;
+    end
+
+    drain(3000.0);
+    words_exact = 0;
+    final_check(0);
+    note($sformatf("injected: %0d CRC faults, %0d header faults, %0d line bits",
+                   encoder[1].crc_faults_sent, encoder[2].header_faults_sent, encoder[4].bit_flips_sent));
+  endtask
+
+  // ==========================================================================
+  // Sequencer and watchdog
+  // ==========================================================================
+  string test_name;
+  real   watchdog_ns = 100000.0;
+
+  task automatic finish_bench();
+    for (int n = 0; n < PORTS; n++) begin
+      note($sformatf("tx link %0d: %0d data words, %0d idle slots, %0d frames checked", n,
+                     decoder[n].data_words, decoder[n].idle_words, decoder[n].frames_checked));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real period_argument;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("period_ns=%f", period_argument)) begin
+      core_period = period_argument;
+    end
+    wait (partners_ready);
+    note($sformatf("run %s, core_clk period %0.3f ns", test_name, core_period));
+    fork
+      begin
+        #(watchdog_ns);
+        report_error("watchdog expired");
+        finish_bench();
+      end
+    join_none
+    case (test_name)
+      "workload":       run_workload();
+      "resets":         run_resets();
+      "route_access":   run_route_access();
+      "lanes":          run_lanes();
+      "contention":     run_contention();
+      "random_domains": run_random_domains();
+      "hotspot":        run_hotspot();
+      "fast_partner":   run_fast_partner();
+      "retrain":        run_retrain();
+      "clocks_stopped": run_clocks_stopped();
+      "fifo_wrap":      run_fifo_wrap();
+      "errors":         run_errors();
+      default:          report_error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,285 @@
+// ----------------------------------------------------------------------------
+// nr_tb_encoder.sv: link partner transmitter for one receive port
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+class nr_tb_encoder;
+
+  int              port;
+  nr_tb_scoreboard scoreboard;
+
+  // Line state
+  logic [7:0]  frame_count;
+  logic [31:0] crc_running;
+  logic [31:0] crc_previous;
+  logic [57:0] scrambler [2];
+  logic [39:0] history [2][nr_tb_cfg::MAX_DELAY + 1];
+
+  // Lane impairments, a bit offset of 0..39 and a whole-word delay of 0..3 per lane
+  int offset [2];
+  int skew   [2];
+
+  // Traffic
+  nr_tb_cfg::traffic_e traffic;
+  int                  load_percent;
+  int                  idle_period;
+  int                  phase;
+  int                  stamp_step;
+  int                  fixed_domain;
+  int                  data_budget;
+  logic [15:0]         stamp_next;
+  longint              slot_count;
+  longint              data_count;
+  nr_tb_cfg::directed_t directed [$];
+
+  // Error injection
+  int crc_faults_pending;
+  bit crc_fault_active;
+  int header_faults_pending;
+  int header_fault_kind;
+  int bit_flips_pending;
+  bit stamp_free_next;
+  bit random_payload;
+
+  // Statistics
+  longint data_sent;
+  longint idles_sent;
+  int     crc_faults_sent;
+  int     header_faults_sent;
+  int     header_faults_on_data;
+  int     bit_flips_sent;
+
+  function new(int port_number, nr_tb_scoreboard board);
+    port       = port_number;
+    scoreboard = board;
+    frame_count  = '0;
+    crc_running  = '1;
+    crc_previous = '0;
+    scrambler[0] = '1;
+    scrambler[1] = '1;
+    for (int lane = 0; lane < 2; lane++) begin
+      offset[lane] = 0;
+      skew[lane]   = 0;
+      for (int k = 0; k <= nr_tb_cfg::MAX_DELAY; k++) begin
+        history[lane][k] = '0;
+      end
+    end
+    traffic      = nr_tb_cfg::TRAFFIC_IDLE;
+    load_percent = 100;
+    idle_period  = 0;
+    phase        = 0;
+    stamp_step   = 1;
+    fixed_domain = -1;
+    data_budget  = -1;
+    stamp_next   = '0;
+    slot_count   = 0;
+    data_count   = 0;
+    crc_faults_pending    = 0;
+    crc_fault_active      = 0;
+    header_faults_pending = 0;
+    header_fault_kind     = 0;
+    bit_flips_pending     = 0;
+    stamp_free_next       = 0;
+    random_payload        = 0;
+    data_sent          = 0;
+    idles_sent         = 0;
+    crc_faults_sent    = 0;
+    header_faults_sent = 0;
+    header_faults_on_data = 0;
+    bit_flips_sent     = 0;
+  endfunction
+
+  // ==========================================================================
+  // Slot choice
+  // ==========================================================================
+  function bit choose_data();
+    if (traffic == nr_tb_cfg::TRAFFIC_IDLE) begin
+      return 0;
+    end
+    if ((idle_period > 0) && ((slot_count % idle_period) == (idle_period - 1))) begin
+      return 0;
+    end
+    if (traffic == nr_tb_cfg::TRAFFIC_DIRECTED) begin
+      return directed.size() > 0;
+    end
+    if (data_budget == 0) begin
+      return 0;
+    end
+    if (load_percent >= 100) begin
+      return 1;
+    end
+    return $urandom_range(99) < load_percent;
+  endfunction
+
+  // ==========================================================================
+  // One line word per rx_clk cycle
+  // ==========================================================================
+  function logic [79:0] step();
+    bit          data_flag;
+    int          domain;
+    int          output_port;
+    int          slot_index;
+    logic [15:0] stamp;
+    logic [63:0] word;
+    logic [1:0]  crc_bits [2];
+    logic        frame_start;
+    logic [37:0] payload [2];
+    logic [1:0]  header [2];
+    logic [39:0] line [2];
+    logic [39:0] lanes [2];
+    logic [95:0] scrambled;
+    longint      sequence_number;
+    bit          flip_here;
+    int          delay;
+    int          whole;
+    int          bits;
+
+    // Frame boundary and CRC of the frame just ended
+    frame_start = frame_count == 8'd0;
+    if (frame_start) begin
+      crc_previous = crc_running;
+      crc_running  = '1;
+      crc_fault_active = 0;
+      if (crc_faults_pending > 0) begin
+        crc_faults_pending--;
+        crc_fault_active = 1;
+        crc_faults_sent++;
+      end
+    end
+
+    // Slot contents
+    data_flag   = choose_data();
+    domain      = 0;
+    output_port = 0;
+    word        = '0;
+    flip_here   = 0;
+    if (data_flag) begin
+      slot_index = int'((data_count + longint'(phase)) % 8);
+      stamp      = stamp_next;
+      stamp_next = stamp_next + 16'(stamp_step);
+      case (traffic)
+        nr_tb_cfg::TRAFFIC_ROTATE: begin
+          domain      = (slot_index + port) % 8;
+          output_port = (slot_index + 2 * port) % 8;
+        end
+        nr_tb_cfg::TRAFFIC_OWN: begin
+          domain      = (fixed_domain >= 0) ? fixed_domain : (slot_index + port) % 8;
+          output_port = port;
+        end
+        nr_tb_cfg::TRAFFIC_RANDOM: begin
+          domain      = $urandom_range(7);
+          output_port = $urandom_range(7);
+        end
+        default: begin
+          domain      = int'(directed[0].domain);
+          output_port = int'(directed[0].port);
+          stamp       = directed[0].stamp;
+          void'(directed.pop_front());
+        end
+      endcase
+      word            = scoreboard.sent(port, domain, output_port, stamp);
+      sequence_number = scoreboard.last_sequence(port);
+      data_count++;
+      data_sent++;
+      if (data_budget > 0) begin
+        data_budget--;
+      end
+      if (stamp_free_next) begin
+        scoreboard.set_stamp_free(port, sequence_number);
+      end
+      if ((bit_flips_pending > 0) && (frame_count >= 8'd12) && (frame_count <= 8'd240)) begin
+        flip_here = 1;
+        bit_flips_pending--;
+        bit_flips_sent++;
+        scoreboard.set_stamp_free(port, sequence_number);
+      end
+    end else begin
+      idles_sent++;
+    end
+    stamp_free_next = flip_here;
+
+    // CRC of the previous frame in line words 1..8
+    crc_bits[0] = '0;
+    crc_bits[1] = '0;
+    if ((frame_count >= 8'd1) && (frame_count <= 8'd8)) begin
+      logic [31:0] crc_sent;
+      int          base;
+      crc_sent = crc_previous;
+      if (crc_fault_active && (frame_count == 8'd3)) begin
+        crc_sent = crc_sent ^ 32'h0000_0100;
+      end
+      base        = 4 * (int'(frame_count) - 1);
+      crc_bits[0] = crc_sent[base +: 2];
+      crc_bits[1] = crc_sent[base + 2 +: 2];
+    end
+
+    payload[0] = {crc_bits[0], frame_start, 3'(domain), word[31:0]};
+    payload[1] = {crc_bits[1], frame_start, 3'(output_port), word[63:32]};
+    header[0]  = data_flag ? nr_tb_cfg::HEADER_DATA : nr_tb_cfg::HEADER_IDLE;
+    header[1]  = header[0];
+    crc_running = nr_tb_cfg::crc_update(crc_running,
+                                        nr_tb_cfg::line_field(data_flag, 3'(output_port), 3'(domain), word));
+
+    // Random payloads carry no frame start and random side bits
+    if (random_payload) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        payload[lane] = {$urandom(), $urandom()};
+        payload[lane][35] = 1'b0;
+      end
+      header[0] = $urandom_range(1) ? nr_tb_cfg::HEADER_DATA : nr_tb_cfg::HEADER_IDLE;
+      header[1] = header[0];
+    end
+
+    // Header faults away from the frame start and CRC words
+    if ((header_faults_pending > 0) && (frame_count >= 8'd20) && (frame_count <= 8'd240)) begin
+      case (header_fault_kind % 3)
+        0: header[0] = 2'b00;
+        1: header[1] = 2'b11;
+        default: begin
+          header[0] = nr_tb_cfg::HEADER_DATA;
+          header[1] = nr_tb_cfg::HEADER_IDLE;
+        end
+      endcase
+      if (data_flag) begin
+        scoreboard.set_may_lose(port, scoreboard.last_sequence(port));
+        header_faults_on_data++;
+      end
+      header_fault_kind++;
+      header_faults_pending--;
+      header_faults_sent++;
+    end
+
+    // Scramble each lane
+    for (int lane = 0; lane < 2; lane++) begin
+      scrambled        = nr_tb_cfg::scramble(scrambler[lane], payload[lane]);
+      scrambler[lane]  = scrambled[95:38];
+      line[lane]       = {scrambled[37:0], header[lane]};
+    end
+
+    // A corrupted line bit hits time stamp bit 0 of this word and bit 1 of the next
+    if (flip_here) begin
+      line[1][18] = ~line[1][18];
+    end
+
+    // Serial delay per lane, whole words of skew plus the bit offset
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = nr_tb_cfg::MAX_DELAY; k > 0; k--) begin
+        history[lane][k] = history[lane][k - 1];
+      end
+      history[lane][0] = line[lane];
+      delay = 40 * skew[lane] + offset[lane];
+      whole = delay / 40;
+      bits  = delay % 40;
+      if (bits == 0) begin
+        lanes[lane] = history[lane][whole];
+      end else begin
+        lanes[lane] = 40'({history[lane][whole], history[lane][whole + 1]} >> (40 - bits));
+      end
+    end
+
+    frame_count = frame_count + 8'd1;
+    slot_count++;
+    return {lanes[1], lanes[0]};
+  endfunction
+
+endclass
