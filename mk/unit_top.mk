@@ -20,6 +20,7 @@ unit-top-sim:
 	done
 
 unit-top-verilator:
+	@mkdir -p $(UNIT_TOP_BUILD)
 	@for test in $(UNIT_TOP_TESTS); do \
 	  echo "unit-top: $$test in Verilator, seed $(UNIT_TOP_SEED)"; \
 	  verilator --binary --timing -j 4 -Wno-fatal --top-module tb_nr_$$test \

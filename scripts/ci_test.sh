@@ -6,6 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
+rm -f build/ci/*.status
 CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
 passed=0
 failed=0
@@ -36,6 +37,46 @@ signoff_check() {
 }
 
 # ============================================================================
+# Long checks, started in the background
+# ============================================================================
+# Each writes its status to build/ci/NAME.status and its output to the log
+start_check() {
+  local name=$1
+  shift
+  ( started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then status=0; else status=1; fi
+    echo "$status $((SECONDS - started))" > "build/ci/$name.status" ) &
+}
+
+collect_check() {
+  local name=$1
+  wait_for "build/ci/$name.status"
+  read -r status seconds < "build/ci/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($seconds s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A check that has not ended after 100 minutes is a fail
+wait_for() {
+  local deadline=$((SECONDS + 6000))
+  while [ ! -f "$1" ] && [ $SECONDS -lt $deadline ]; do
+    sleep 5
+  done
+  [ -f "$1" ] || echo "1 timeout" > "$1"
+}
+
+start_check formal-ingress make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3
+start_check signoff-port   signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS" -j 4
+start_check signoff-top    signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 4
+
+# ============================================================================
 # Function
 # ============================================================================
 run_check model            make --no-print-directory model-test
@@ -43,9 +84,6 @@ run_check unit-line        make --no-print-directory unit-line
 run_check unit-port        make --no-print-directory unit-port
 run_check unit-ingress     make --no-print-directory unit-ingress
 run_check unit-top         make --no-print-directory unit-top
-run_check formal-ingress   make --no-print-directory formal-ingress
-run_check signoff-port     signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS"
-run_check signoff-top      signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS"
 
 # ============================================================================
 # Flow through placement of the partition
@@ -58,6 +96,10 @@ run_check early-port       signoff_check signoff/nr_port.toml build/ci/early_nr_
 run_check views-port       make --no-print-directory views-nr_port
 run_check synth-top        make --no-print-directory synth-elazig_nr
 run_check early-top        signoff_check signoff/elazig_nr.toml build/ci/early_elazig_nr --early build/elazig_nr/synth/elazig_nr.v
+
+collect_check formal-ingress
+collect_check signoff-port
+collect_check signoff-top
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -119,8 +119,23 @@ set top_row [lindex [lsort -command {apply {{a b} {
 set pin_x [[[$block findBTerm rx_clk] getBBox] xCenter]
 set row_x [lindex [$top_row getOrigin] 0]
 set site [expr {[[$top_row getSite] getWidth]}]
-$clock_mux setLocation [expr {$row_x + ($pin_x - $row_x) / $site * $site}] [lindex [$top_row getOrigin] 1]
+set row_y [lindex [$top_row getOrigin] 1]
+$clock_mux setLocation [expr {$row_x + ($pin_x - $row_x) / $site * $site}] $row_y
 $clock_mux setOrient [$top_row getOrient]
+
+# The pin can fall over a tap of the top row: step past any placed cell that
+# the multiplexer would overlap
+foreach inst [$block getInsts] {
+  if {$inst eq $clock_mux || ![$inst isPlaced]} {
+    continue
+  }
+  set other [$inst getBBox]
+  set own [$clock_mux getBBox]
+  if {[$other yMin] < [$own yMax] && [$other yMax] > [$own yMin]
+      && [$other xMin] < [$own xMax] && [$other xMax] > [$own xMin]} {
+    $clock_mux setLocation [$other xMax] $row_y
+  }
+}
 $clock_mux setPlacementStatus FIRM
 puts "floorplan: receive clock multiplexer [$clock_mux getName] at [$clock_mux getLocation]"
 
