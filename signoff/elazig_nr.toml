@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------------
+# elazig_nr.toml: sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/elazig_nr.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ============================================================================
+# Built files
+# ============================================================================
+[files]
+synth = "build/elazig_nr/synth/elazig_nr.v"
+def   = "build/elazig_nr/final/elazig_nr.def"
+gds   = "build/elazig_nr/final/elazig_nr.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/elazig_nr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/elazig_nr.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "nr_port"
+lef  = "build/nr_port/views/nr_port.lef"
+gds  = "build/nr_port/final/nr_port.gds"
+lib  = { slow = "build/nr_port/views/nr_port_SS.lib", typical = "build/nr_port/views/nr_port_TT.lib", fast = "build/nr_port/views/nr_port_FF.lib" }
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement: chain 0 runs through the top's core flops into the partitions' core chains, chain 1 through the cfg flops, and each scan input gets a buffer; the RTL declares the ports with outputs tied low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# The register bridge is the top's only crossing between clocks: a request
+# level into the core domain and an acknowledge level back, each through its
+# own synchronizer, with the held address, data and read data qualified by
+# them (the specification, section 12).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_q"]
+stages = 3
+reason = "cfg_clk request level into core_clk, one stage longer than the alive level beside it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack_level_q"]
+stages = 2
+reason = "core_clk acknowledge level back to cfg_clk; its synchronizer resets to 1"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset_sync.stage_q[1]"]
+reason = "the cfg side's alive level, taken from its reset synchronizer and synchronized into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.cfg_addr_q", "u_bridge.cfg_we_q", "u_bridge.cfg_wdata_q"]
+to     = ["u_bridge.access_address", "u_bridge.access_write", "u_bridge.access_data"]
+reason = "held by the four-phase protocol while the request is up, and captured in core_clk flops when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.read_data_q"]
+to     = ["u_bridge.cfg_rdata"]
+reason = "read data held while the acknowledge level is up, and captured in cfg_clk flops when the synchronized acknowledge rises"
+
+# Chip resets, each released through a synchronizer in every domain it resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_cfg_reset_sync.stage_q", "u_core_reset_sync.stage_q"]
+reason = "chip reset into the top's core and cfg reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.stage_q"]
+reason = "the register controller's reset of the cfg side, through the cfg reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "p*_link_rst_n"]
+to     = ["u_port*.rst_n", "u_port*.link_rst_n"]
+reason = "asynchronous resets into the partitions, which release them through their own reset synchronizers in each clock domain; the partition's sign-off checks those"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_port*.scan_out"]
+to     = ["scan_out"]
+reason = "scan chain outputs, shifted and read by the tester only in shift mode; the functional mode holds scan_en at 0"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register map takes word addresses, and the byte address bits below the word are ignored (the specification, section 12)"
+
+# ============================================================================
+# Power sources
+# ============================================================================
+# The bumps of the integration notes, section 2: a 40 um grid from 20 um off
+# the die's lower left corner, VDD where column plus row is even and VSS
+# where it is odd. Each bump feeds the M9 strap of its net under its column,
+# 1.3 um east (VDD) or west (VSS) of the column's centre line.
+[power]
+sources.VDD = [
+  ["M9", 21.3, 20.0], ["M9", 21.3, 100.0], ["M9", 21.3, 180.0], ["M9", 21.3, 260.0],
+  ["M9", 61.3, 60.0], ["M9", 61.3, 140.0], ["M9", 61.3, 220.0], ["M9", 61.3, 300.0],
+  ["M9", 101.3, 20.0], ["M9", 101.3, 100.0], ["M9", 101.3, 180.0], ["M9", 101.3, 260.0],
+  ["M9", 141.3, 60.0], ["M9", 141.3, 140.0], ["M9", 141.3, 220.0], ["M9", 141.3, 300.0],
+  ["M9", 181.3, 20.0], ["M9", 181.3, 100.0], ["M9", 181.3, 180.0], ["M9", 181.3, 260.0],
+  ["M9", 221.3, 60.0], ["M9", 221.3, 140.0], ["M9", 221.3, 220.0], ["M9", 221.3, 300.0],
+]
+sources.VSS = [
+  ["M9", 18.7, 60.0], ["M9", 18.7, 140.0], ["M9", 18.7, 220.0], ["M9", 18.7, 300.0],
+  ["M9", 58.7, 20.0], ["M9", 58.7, 100.0], ["M9", 58.7, 180.0], ["M9", 58.7, 260.0],
+  ["M9", 98.7, 60.0], ["M9", 98.7, 140.0], ["M9", 98.7, 220.0], ["M9", 98.7, 300.0],
+  ["M9", 138.7, 20.0], ["M9", 138.7, 100.0], ["M9", 138.7, 180.0], ["M9", 138.7, 260.0],
+  ["M9", 178.7, 60.0], ["M9", 178.7, 140.0], ["M9", 178.7, 220.0], ["M9", 178.7, 300.0],
+  ["M9", 218.7, 20.0], ["M9", 218.7, 100.0], ["M9", 218.7, 180.0], ["M9", 218.7, 260.0],
+]
+
+# ============================================================================
+# Port budgets in scan shift and of the scan ports
+# ============================================================================
+# Shift mode keeps the functional budgets on the link lanes and the register
+# port, and gives the scan ports half of the 10 ns scan_clk period outside
+[[timing.port]]
+name     = ["p*_rx_lane0", "p*_rx_lane1"]
+modes    = ["shift"]
+input_ns = [0.0, 0.576]
+
+[[timing.port]]
+name      = ["p*_tx_lane0", "p*_tx_lane1"]
+modes     = ["shift"]
+output_ns = [0.0, 0.512]
+
+[[timing.port]]
+name     = ["cfg_req", "cfg_we", "cfg_addr", "cfg_wdata"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["cfg_ack", "cfg_rdata"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
