@@ -204,6 +204,25 @@ module elazig_nr_tb;
     end
   end
 
+  // Edge records for link resets at chosen clock phases
+  longint  core_count = 0;
+  realtime tx_rise    = 0.0;
+  realtime rx_rise [PORTS] = '{default: 0.0};
+
+  always @(posedge core_clk) begin
+    core_count++;
+  end
+
+  always @(posedge tx_clk) begin
+    tx_rise = $realtime;
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_rx_rise
+    always @(posedge rx_clk[n]) begin
+      rx_rise[n] = $realtime;
+    end
+  end
+
   always @(negedge tx_clk) begin
     if (partners_ready) begin
       tx_cycles++;
@@ -432,6 +451,78 @@ module elazig_nr_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Link resets at chosen clock phases
+  // --------------------------------------------------------------------------
+  // The reset falls just before a tx_clk edge with no core_clk edge between, so the
+  // transmit counters clear before the core side can see the tx side fall. The core copy
+  // of TX_UNDERRUNS must keep its last value through the reset.
+  task automatic assert_link_reset(input int port);
+    forever begin
+      @(posedge core_clk);
+      #(0.01);
+      if (tx_rise + tx_period - $realtime > 0.02 && tx_rise + tx_period - $realtime < 0.9) begin
+        break;
+      end
+    end
+    link_rst_n[port] = 1'b0;
+    link_reset_used[port] = 1;
+    scoreboard.loosen_input(port);
+    scoreboard.loosen_output(port);
+    scoreboard.input_may_lose[port]  = 1;
+    scoreboard.output_may_lose[port] = 1;
+    update_decoder_resets();
+  endtask
+
+  task automatic check_underruns_held(input int port, input longint count_before, input longint cycles_before);
+    logic [31:0] first;
+    logic [31:0] second;
+    read_reg(port_register(port, REG_TX_UNDERRUNS), first);
+    read_reg(port_register(port, REG_TX_UNDERRUNS), second);
+    if (first != second || first[15:0] == 16'd0
+        || longint'(16'(first[15:0] - 16'(count_before))) > tx_cycles - cycles_before + 20) begin
+      report_error($sformatf("port %0d TX_UNDERRUNS reads %0d and %0d in link reset, %0d before it", port,
+                             first, second, count_before));
+    end
+  endtask
+
+  // The reset rises just after a tx_clk edge and away from the port's rx_clk edges. The
+  // first line word then follows after a fixed number of line cycles. On the receive side,
+  // lane 0 carries one bad header in the last word that the lock machine ignores after
+  // its reset, so the lane locks at once at offset 0.
+  task automatic release_link_reset(input int port);
+    realtime phase;
+    realtime delay;
+    @(posedge tx_clk);
+    delay = 0.1;
+    phase = $realtime + delay - rx_rise[port];
+    while (phase >= rx_period[port]) begin
+      phase = phase - rx_period[port];
+    end
+    if (phase < 0.15 || phase > rx_period[port] - 0.15) begin
+      delay = 0.45;
+    end
+    #(delay);
+    link_rst_n[port] = 1'b1;
+    update_decoder_resets();
+    @(posedge rx_clk[port]);
+    encoder[port].lane0_bad_next = 1;
+  endtask
+
+  task automatic check_release(input int port, input realtime released);
+    logic [31:0] status;
+    #(released + 120.0 - $realtime);
+    read_reg(port_register(port, REG_PORT_STATUS), status);
+    if (!status[0]) begin
+      report_error($sformatf("port %0d lane 0 has no header lock 120 ns after its link reset (status %h)",
+                             port, status));
+    end
+    if (decoder[port].first_word_delay != TX_FIRST_WORD_CYCLES) begin
+      report_error($sformatf("port %0d sent its first line word %0d cycles after the link reset, expected %0d",
+                             port, decoder[port].first_word_delay, TX_FIRST_WORD_CYCLES));
+    end
+  endtask
+
   // Wait until no pending word has arrived for a while
   task automatic drain(input real limit_ns);
     longint  last;
@@ -640,6 +731,9 @@ module elazig_nr_tb;
   // --------------------------------------------------------------------------
   task automatic run_resets();
     logic [31:0] data;
+    longint      underruns_before;
+    longint      cycles_before;
+    realtime     released;
 
     cfg_period = 5.0;
     use_rates(-30, -100, 0, -60, -10, -90, -40, -70);
@@ -705,18 +799,16 @@ module elazig_nr_tb;
 
     // Link reset of port 3 alone, with its partner still sending
     note("p3_link_rst_n in mid-traffic");
-    link_rst_n[3] = 1'b0;
-    link_reset_used[3] = 1;
-    scoreboard.loosen_input(3);
-    scoreboard.loosen_output(3);
-    scoreboard.input_may_lose[3]  = 1;
-    scoreboard.output_may_lose[3] = 1;
-    update_decoder_resets();
-    #(100.0);
+    read_reg(port_register(3, REG_TX_UNDERRUNS), data);
+    underruns_before = longint'(data[15:0]);
+    cycles_before    = tx_cycles;
+    assert_link_reset(3);
+    check_underruns_held(3, underruns_before, cycles_before);
     expect_reg(port_register(3, REG_PORT_STATUS), 32'h1F, 32'h0, "port 3 PORT_STATUS in link reset");
     #(100.0);
-    link_rst_n[3] = 1'b1;
-    update_decoder_resets();
+    release_link_reset(3);
+    released = $realtime;
+    check_release(3, released);
     #(200.0);
     scoreboard.output_may_lose[3] = 0;
     wait_lock(8'h08);
@@ -848,6 +940,7 @@ module elazig_nr_tb;
   // lanes run, bit offsets and word skew per lane and random payloads on port 7
   // --------------------------------------------------------------------------
   task automatic run_lanes();
+    int          follow_ports [3] = '{1, 2, 5};
     int          offsets [2][7];
     int          skews   [2][7];
     logic [31:0] status;
@@ -866,8 +959,21 @@ module elazig_nr_tb;
     end
     encoder[7].random_payload = 1;
     scatter_stamps();
+
+    // Ports 1, 2 and 5 search for lane 1 on headers that are all bad one bit early
+    foreach (follow_ports[k]) begin
+      encoder[follow_ports[k]].follow_slots = 560;
+    end
     power_up();
     program_rotated(1);
+    #(600.0 - $realtime);
+    foreach (follow_ports[k]) begin
+      read_reg(port_register(follow_ports[k], REG_PORT_STATUS), status);
+      if (!status[1]) begin
+        report_error($sformatf("port %0d lane 1 has no header lock 600 ns after reset (status %h)",
+                               follow_ports[k], status));
+      end
+    end
     wait_lock(8'h7F);
     start_traffic(TRAFFIC_ROTATE, 8'h7F);
 
@@ -998,9 +1104,86 @@ module elazig_nr_tb;
     wait_directed_sent();
     wait_delivered(2000.0, "domain 6 wrap");
 
+    for (int d = 0; d < DOMAINS; d++) begin
+      check_read_fairness(d);
+    end
+    check_latency();
+
     drain(1000.0);
     final_check(1);
     expect_zero_missing("contention");
+  endtask
+
+  // Six words for every output port wait in one domain while the egress is stopped. Once
+  // it starts, all eight ports request that domain's read port in every cycle, and round
+  // robin serves each port once in 8 core cycles, which is at most 7 line cycles
+  // between its data words and between the first words of any two ports.
+  task automatic check_read_fairness(input int domain);
+    longint words_before [PORTS];
+    longint first_low;
+    longint first_high;
+    write_reg(ADDR_CTRL, 32'd0);
+    write_reg(ADDR_SCHED_LEN, 32'd0);
+    write_route_all(0, 32'h8 | 32'(domain));
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < 6; j++) begin
+        push_word(n, domain, (n + j) % 8, 700 + j);
+      end
+    end
+    wait_directed_sent();
+    #(200.0);
+    for (int n = 0; n < PORTS; n++) begin
+      words_before[n] = decoder[n].data_words;
+      decoder[n].watch_gaps(1);
+    end
+    write_reg(ADDR_CTRL, 32'd1);
+    wait_delivered(2000.0, $sformatf("read port of domain %0d", domain));
+    first_low  = decoder[0].first_data_cycle;
+    first_high = decoder[0].first_data_cycle;
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].gap_watch = 0;
+      if (decoder[n].data_words - words_before[n] != 6 || decoder[n].longest_gap > 7) begin
+        report_error($sformatf("output %0d: %0d words, %0d line cycles at most between them", n,
+                               decoder[n].data_words - words_before[n], decoder[n].longest_gap));
+      end
+      first_low  = (decoder[n].first_data_cycle < first_low) ? decoder[n].first_data_cycle : first_low;
+      first_high = (decoder[n].first_data_cycle > first_high) ? decoder[n].first_data_cycle : first_high;
+    end
+    if (first_high - first_low > 7) begin
+      report_error($sformatf("read port of domain %0d: first words of the outputs %0d line cycles apart",
+                             domain, first_high - first_low));
+    end
+  endtask
+
+  // Single words through an idle relay, where output port P sends domain P in every slot.
+  // The time from the receive line to the transmit line is the fixed pipeline: receive
+  // path and FIFO, the 8 core cycles from ig_ to eg_, and the transmit FIFO that the
+  // scheduled idle slots keep at its credit level.
+  task automatic check_latency();
+    note("line-to-line latency of single words");
+    write_reg(ADDR_CTRL, 32'd0);
+    write_route_rotated(0, 32'h8);
+    write_reg(ADDR_SCHED_LEN, 32'd0);
+    write_reg(ADDR_CTRL, 32'd1);
+    #(300.0);
+    scoreboard.watch_latency(1);
+    for (int k = 0; k < 8; k++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        push_word(n, (n + k) % 8, (n + k) % 8, 800 + k);
+      end
+      wait_directed_sent();
+      wait_delivered(500.0, "single words");
+    end
+    note($sformatf("latency of %0d words from %0.3f to %0.3f ns", scoreboard.latency_count,
+                   scoreboard.latency_min, scoreboard.latency_max));
+    if (scoreboard.latency_count != 64 || scoreboard.latency_min < LATENCY_MIN_NS
+        || scoreboard.latency_max > LATENCY_MAX_NS) begin
+      report_error($sformatf("latency of %0d words from %0.3f to %0.3f ns, expected %0.3f to %0.3f ns",
+                             scoreboard.latency_count, scoreboard.latency_min, scoreboard.latency_max,
+                             LATENCY_MIN_NS, LATENCY_MAX_NS));
+    end
+    scoreboard.watch_latency(0);
+    program_rotated(1);
   endtask
 
   // With every port backlogged on equal time stamps, the grants of a domain go round
@@ -1198,33 +1381,72 @@ module elazig_nr_tb;
   // --------------------------------------------------------------------------
   // retrain run, repeated link resets of port 2 at full rate
   // --------------------------------------------------------------------------
-  // Link reset of one port for hold_ns in mid-traffic, then its rate once it has locked again
-  task automatic retrain_port(input int port, input real hold_ns);
+  // Link reset of one port for hold_ns in mid-traffic, then its rate once it has locked again.
+  // With refill_cycles of 0 or more the egress is stopped until every transmit FIFO is
+  // empty, and the reset falls that many line cycles after the port's first word once the
+  // egress starts again, while its FIFO holds 8 to 15 slots.
+  task automatic retrain_port(input int port, input real hold_ns, input int refill_cycles);
     longint      cycles_start;
     longint      data_start;
     longint      drops_before;
+    longint      underruns_before;
+    longint      cycles_before;
+    longint      drops;
+    longint      core_cycles;
+    realtime     released;
     logic [31:0] data;
 
     note($sformatf("retrain of port %0d", port));
     read_reg(port_register(port, REG_TX_DROPS), data);
     drops_before = longint'(data[15:0]);
-    link_rst_n[port] = 1'b0;
-    link_reset_used[port] = 1;
-    scoreboard.loosen_input(port);
-    scoreboard.loosen_output(port);
-    scoreboard.input_may_lose[port]  = 1;
-    scoreboard.output_may_lose[port] = 1;
-    update_decoder_resets();
-    #(200.0);
+    read_reg(port_register(port, REG_TX_UNDERRUNS), data);
+    underruns_before = longint'(data[15:0]);
+    cycles_before    = tx_cycles;
+    if (refill_cycles >= 0) begin
+      // Partners hold back their words while the egress stops, so no queue overflows. One
+      // word for the port's first slot marks the start of the refill on its line.
+      stop_traffic();
+      write_reg(ADDR_CTRL, 32'd0);
+      push_word(0, port, port, 900);
+      start_traffic(TRAFFIC_DIRECTED, 8'h01);
+      wait_directed_sent();
+      #(150.0);
+      data_start = decoder[port].data_words;
+      fork
+        write_reg(ADDR_CTRL, 32'd1);
+        begin
+          while (decoder[port].data_words == data_start) begin
+            @(posedge tx_clk);
+          end
+          repeat (refill_cycles) begin
+            @(posedge tx_clk);
+          end
+          assert_link_reset(port);
+        end
+      join
+      start_traffic(TRAFFIC_ROTATE, '1);
+    end else begin
+      assert_link_reset(port);
+    end
+    core_cycles = core_count;
+    check_underruns_held(port, underruns_before, cycles_before);
     expect_reg(port_register(port, REG_PORT_STATUS), 32'h1F, 32'h0,
                $sformatf("port %0d PORT_STATUS in link reset", port));
     #(hold_ns - 200.0);
-    link_rst_n[port] = 1'b1;
-    update_decoder_resets();
+    release_link_reset(port);
+    released    = $realtime;
+    core_cycles = core_count - core_cycles;
+
+    // The egress sends at most one slot per core cycle, and the rotated schedules of the
+    // other ports leave this port at least two read grants in three cycles
     read_reg(port_register(port, REG_TX_DROPS), data);
-    if (16'(data[15:0] - 16'(drops_before)) == 16'd0) begin
-      report_error($sformatf("port %0d TX_DROPS did not count the slots of the retrain", port));
+    drops = longint'(16'(data[15:0] - 16'(drops_before)));
+    note($sformatf("port %0d dropped %0d slots in %0d core cycles of link reset", port, drops, core_cycles));
+    if (3 * drops < 2 * core_cycles || drops > core_cycles) begin
+      report_error($sformatf("port %0d TX_DROPS counted %0d slots in %0d core cycles of link reset", port,
+                             drops, core_cycles));
     end
+    check_release(port, released);
     #(200.0);
     scoreboard.output_may_lose[port] = 0;
     wait_lock(8'(1 << port));
@@ -1239,6 +1461,38 @@ module elazig_nr_tb;
     end
   endtask
 
+  // With the egress stopped for a while, each port underruns for the stop less the slots
+  // its transmit FIFO held, so ports with equal credit totals count the same underruns
+  task automatic check_credit_levels();
+    longint under_before [PORTS];
+    longint under_after  [PORTS];
+    longint delta        [PORTS];
+    longint low;
+    longint high;
+    read_counters(REG_TX_UNDERRUNS, under_before);
+    stop_traffic();
+    write_reg(ADDR_CTRL, 32'd0);
+    #(100.0);
+    write_reg(ADDR_CTRL, 32'd1);
+    start_traffic(TRAFFIC_ROTATE, '1);
+    #(300.0);
+    read_counters(REG_TX_UNDERRUNS, under_after);
+    low  = 65536;
+    high = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      delta[n] = longint'(16'(under_after[n] - under_before[n]));
+      low  = (delta[n] < low) ? delta[n] : low;
+      high = (delta[n] > high) ? delta[n] : high;
+    end
+    note($sformatf("underruns in an egress stop: %p", delta));
+    if (high - low > 2 || low == 0) begin
+      report_error($sformatf("egress credit totals differ between ports, underruns %p", delta));
+    end
+  endtask
+
+  // Line cycles after the first word of a refill at which the link reset falls
+  localparam int REFILL_CYCLES [3] = '{4, 8, 12};
+
   task automatic run_retrain();
     int retrains;
 
@@ -1252,16 +1506,18 @@ module elazig_nr_tb;
     write_reg(ADDR_CTRL, 32'd1);
     #(600.0);
 
-    // Port 2 several times for microseconds, port 5 twice for shorter spells
+    // Port 2 several times for microseconds, port 5 twice for shorter spells, each while
+    // its transmit FIFO refills
     if (!$value$plusargs("retrains=%d", retrains)) begin
       retrains = 3;
     end
     for (int round = 0; round < retrains; round++) begin
-      retrain_port(2, 2000.0);
+      retrain_port(2, 2000.0, REFILL_CYCLES[round % 3]);
       if (round < 2) begin
-        retrain_port(5, 500.0);
+        retrain_port(5, 500.0, REFILL_CYCLES[(round + 1) % 3]);
       end
     end
+    check_credit_levels();
 
     drain(3000.0);
     words_exact = 0;
@@ -1297,12 +1553,22 @@ module elazig_nr_tb;
     end
     start_traffic(TRAFFIC_DIRECTED, 8'hDF);
 
+    // Lanes disagree on 17,000 idle slots of every running link, so HEADER_ERRORS passes 2^14
+    wait_directed_sent();
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 5) begin
+        encoder[n].header_splits_pending = 17000;
+        header_min[n] = 17000;
+        header_max[n] = 17000;
+      end
+    end
+
     // The stop lasts long enough for more than 32,768 underrun idles, so the top bit of
     // every TX_UNDERRUNS counter is used
     if (!$value$plusargs("stopped_ns=%d", stopped_ns)) begin
       stopped_ns = 43000;
     end
-    #(real'(stopped_ns) - 2000.0);
+    #(real'(stopped_ns) - $realtime);
     if (cfg_ack !== 1'b0) begin
       report_error($sformatf("cfg_ack is %b with cfg_clk stopped after rst_n", cfg_ack));
     end
@@ -1333,6 +1599,11 @@ module elazig_nr_tb;
     #(1000.0);
 
     drain(3000.0);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 5 && encoder[n].header_splits_sent != 17000) begin
+        report_error($sformatf("only %0d lane disagreements sent on port %0d", encoder[n].header_splits_sent, n));
+      end
+    end
     final_check(1);
     expect_zero_missing("clocks_stopped");
   endtask
@@ -1390,6 +1661,27 @@ module elazig_nr_tb;
   // --------------------------------------------------------------------------
   // errors run, CRC, header and alignment faults and corrupted line bits
   // --------------------------------------------------------------------------
+  task automatic garbage_window_end(input int port);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      read_reg(port_register(port, REG_PORT_STATUS), status);
+      if (status[2:0] != 3'b111 || $realtime - start > 1000.0) begin
+        break;
+      end
+    end
+    if (status[2:0] == 3'b111) begin
+      report_error($sformatf("port %0d kept its lock after the lane moved", port));
+    end
+    #(500.0);
+    scoreboard.garbage_allowed = 0;
+    note($sformatf("%0d garbage words while port %0d lost its lock", scoreboard.garbage_count, port));
+  endtask
+
+  // Words of a link at full load lost after the second misplaced frame start at line word 170
+  localparam int SPURIOUS_LOSS = 256 - 170 + 2 * 256;
+
   task automatic run_errors();
     cfg_period = 5.0;
     use_rates(-30, -80, -10, -60, 0, -100, -50, -20);
@@ -1426,6 +1718,16 @@ module elazig_nr_tb;
     scoreboard.input_may_lose[3] = 1;
     encoder[3].offset[0] = 3;
 
+    // Garbage from port 3 is accepted only until its lanes lose lock and the words
+    // read before that have left the queues
+    garbage_window_end(3);
+
+    // Two frame starts out of place on port 0 break its frame lock while its lanes stay
+    // locked. The lock returns at the third frame start after that, so the data slots from
+    // the second of them to the end of its frame and of two more frames are lost.
+    scoreboard.input_may_lose[0] = 1;
+    encoder[0].spurious_starts_pending = 2;
+
     for (int k = 0; k < 3; k++) begin
       encoder[1].crc_faults_pending++;
       encoder[5].crc_faults_pending++;
@@ -1437,7 +1739,7 @@ module elazig_nr_tb;
       end
       #(700.0);
     end
-    wait_lock(8'h08);
+    wait_lock(8'h09);
     #(1000.0);
 
     // A header fault on a data slot turns its CRC contribution into zeros
@@ -1451,6 +1753,11 @@ module elazig_nr_tb;
     final_check(0);
     note($sformatf("injected: %0d CRC faults, %0d header faults, %0d line bits",
                    encoder[1].crc_faults_sent, encoder[2].header_faults_sent, encoder[4].bit_flips_sent));
+    note($sformatf("port 0 lost %0d words without frame lock", scoreboard.missing_loose[0]));
+    if (scoreboard.missing_loose[0] != SPURIOUS_LOSS) begin
+      report_error($sformatf("port 0 lost %0d words without frame lock, expected %0d",
+                             scoreboard.missing_loose[0], SPURIOUS_LOSS));
+    end
   endtask
 
   // ==========================================================================

@@ -40,6 +40,15 @@ package nr_tb_cfg;
   localparam int REG_TX_DROPS      = 6;
   localparam int REG_RX_WORDS      = 7;
 
+  // Line-to-line latency of a single word through the idle relay. The transmit FIFO holds
+  // its credit level of idle slots ahead of the word, and the window covers one core_clk
+  // and one tx_clk period of crossing.
+  localparam real LATENCY_MIN_NS = 9.0 + 1.28 * real'(nr_pkg::FIFO_DEPTH);
+  localparam real LATENCY_MAX_NS = 12.3 + 1.28 * real'(nr_pkg::FIFO_DEPTH);
+
+  // Line cycles from a link reset release just after a tx_clk edge to the first line word
+  localparam int TX_FIRST_WORD_CYCLES = 6;
+
   // Tag carried in the net bits of every bench word
   localparam int SEQUENCE_BITS = 45;
 

@@ -40,6 +40,14 @@ class nr_tb_decoder;
   longint frames_checked;
   int     errors;
 
+  // Line cycles from a reset release to the first line word, and the first data word
+  // and the longest gap between data words while the gap watch is on
+  longint first_word_delay;
+  longint first_data_cycle;
+  longint last_data_cycle;
+  longint longest_gap;
+  bit     gap_watch;
+
   function new(int port_number, nr_tb_scoreboard board);
     port           = port_number;
     scoreboard     = board;
@@ -54,7 +62,19 @@ class nr_tb_decoder;
     idle_words     = 0;
     frames_checked = 0;
     errors         = 0;
+    first_word_delay = -1;
+    first_data_cycle = -1;
+    last_data_cycle  = -1;
+    longest_gap      = 0;
+    gap_watch        = 0;
     restart();
+  endfunction
+
+  function void watch_gaps(bit enable);
+    gap_watch        = enable;
+    first_data_cycle = -1;
+    last_data_cycle  = -1;
+    longest_gap      = 0;
   endfunction
 
   function void restart();
@@ -125,7 +145,8 @@ class nr_tb_decoder;
         end
         return;
       end
-      running = 1;
+      running          = 1;
+      first_word_delay = cycles - release_cycle;
       restart();
       first_word = 1;
     end
@@ -199,6 +220,13 @@ class nr_tb_decoder;
         fail($sformatf("port field %0d in a transmitted word", payload[1][34:32]));
       end
       data_words++;
+      if (gap_watch && last_data_cycle >= 0 && cycles - last_data_cycle > longest_gap) begin
+        longest_gap = cycles - last_data_cycle;
+      end
+      if (gap_watch && first_data_cycle < 0) begin
+        first_data_cycle = cycles;
+      end
+      last_data_cycle = cycles;
       if (schedule_check && domain_known && idles_between < 7) begin
         step_size = (domain - last_domain - 1 + 8) % 8;
         if (step_size > idles_between) begin

@@ -38,8 +38,15 @@ class nr_tb_encoder;
   int header_faults_pending;
   int header_fault_kind;
   int bit_flips_pending;
+  int header_splits_pending;
+  int spurious_starts_pending;
+  bit lane0_bad_next;
   bit stamp_free_next;
   bit random_payload;
+
+  // Headers chosen so that every header is bad one bit before lane 1's alignment
+  int follow_slots;
+  bit last_lane1_bit;
 
   // Statistics
   longint data_sent;
@@ -48,6 +55,7 @@ class nr_tb_encoder;
   int     header_faults_sent;
   int     header_faults_on_data;
   int     bit_flips_sent;
+  int     header_splits_sent;
 
   function new(int port_number, nr_tb_scoreboard board);
     port       = port_number;
@@ -79,6 +87,11 @@ class nr_tb_encoder;
     header_faults_pending = 0;
     header_fault_kind     = 0;
     bit_flips_pending     = 0;
+    header_splits_pending   = 0;
+    spurious_starts_pending = 0;
+    lane0_bad_next          = 0;
+    follow_slots          = 0;
+    last_lane1_bit        = 0;
     stamp_free_next       = 0;
     random_payload        = 0;
     data_sent          = 0;
@@ -87,6 +100,7 @@ class nr_tb_encoder;
     header_faults_sent = 0;
     header_faults_on_data = 0;
     bit_flips_sent     = 0;
+    header_splits_sent = 0;
   endfunction
 
   // ==========================================================================
@@ -220,6 +234,13 @@ class nr_tb_encoder;
     crc_running = nr_tb_cfg::crc_update(crc_running,
                                         nr_tb_cfg::line_field(data_flag, 3'(output_port), 3'(domain), word));
 
+    // Frame starts out of place, at two words of one frame
+    if ((spurious_starts_pending > 0) && (frame_count == 8'd150 || frame_count == 8'd170)) begin
+      payload[0][35] = 1'b1;
+      payload[1][35] = 1'b1;
+      spurious_starts_pending--;
+    end
+
     // Random payloads carry no frame start and random side bits
     if (random_payload) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -249,12 +270,36 @@ class nr_tb_encoder;
       header_faults_sent++;
     end
 
+    // One bad lane 0 header on request
+    if (lane0_bad_next) begin
+      header[0]      = 2'b00;
+      lane0_bad_next = 0;
+    end
+
+    // Lanes that disagree on an idle slot, one header error each without a lock loss
+    if ((header_splits_pending > 0) && !data_flag && !random_payload) begin
+      header[0] = nr_tb_cfg::HEADER_DATA;
+      header_splits_pending--;
+      header_splits_sent++;
+    end
+
+    // While lane 1 searches for its alignment, each header bit 0 repeats the last line bit
+    // of the word before it. At the offset one bit early every header is bad, and the lock
+    // machine must ignore the word still in its pipe after the slip to reach the true offset.
+    if ((follow_slots > 0) && !data_flag) begin
+      header[0] = last_lane1_bit ? nr_tb_cfg::HEADER_DATA : nr_tb_cfg::HEADER_IDLE;
+      header[1] = header[0];
+      follow_slots--;
+    end
+
     // Scramble each lane
     for (int lane = 0; lane < 2; lane++) begin
       scrambled        = nr_tb_cfg::scramble(scrambler[lane], payload[lane]);
       scrambler[lane]  = scrambled[95:38];
       line[lane]       = {scrambled[37:0], header[lane]};
     end
+
+    last_lane1_bit = line[1][39];
 
     // A corrupted line bit hits time stamp bit 0 of this word and bit 1 of the next
     if (flip_here) begin

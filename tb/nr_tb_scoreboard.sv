@@ -20,6 +20,7 @@ class nr_tb_scoreboard;
     bit          may_lose;
     bit          stamp_free;
     longint      arrival;
+    realtime     sent_time;
   } record_t;
 
   // Sent words per input port, indexed by sequence number
@@ -42,6 +43,12 @@ class nr_tb_scoreboard;
   longint garbage_count;
   longint arrival_count;
   longint lost_by_reset;
+
+  // Line-to-line latency of the words delivered while the latency watch is on
+  bit      latency_watch;
+  longint  latency_count;
+  realtime latency_min;
+  realtime latency_max;
 
   // The sequence number is spread over the 45 tag bits by an odd multiplier, so every
   // data bit toggles. The inverse multiplier recovers it.
@@ -68,7 +75,15 @@ class nr_tb_scoreboard;
     garbage_allowed = 0;
     arrival_count   = 0;
     lost_by_reset   = 0;
+    watch_latency(0);
     clear_accounting();
+  endfunction
+
+  function void watch_latency(bit enable);
+    latency_watch = enable;
+    latency_count = 0;
+    latency_min   = 1.0e9;
+    latency_max   = 0.0;
   endfunction
 
   function void clear_accounting();
@@ -100,6 +115,7 @@ class nr_tb_scoreboard;
     record.may_lose    = input_may_lose[input_port] || output_may_lose[output_port];
     record.stamp_free  = 0;
     record.arrival     = -1;
+    record.sent_time   = $realtime;
     records[input_port].push_back(record);
     expected[input_port][domain][output_port].push_back(sequence_number);
     sent_count[input_port]++;
@@ -227,6 +243,15 @@ class nr_tb_scoreboard;
     records[input_port][sequence_number].state   = DELIVERED;
     records[input_port][sequence_number].arrival = arrival_count;
     arrival_count++;
+    if (latency_watch) begin
+      latency_count++;
+      if ($realtime - record.sent_time < latency_min) begin
+        latency_min = $realtime - record.sent_time;
+      end
+      if ($realtime - record.sent_time > latency_max) begin
+        latency_max = $realtime - record.sent_time;
+      end
+    end
     delivered_count[input_port]++;
   endfunction
 
