@@ -45,10 +45,10 @@ lib  = { slow = "build/nr_port/views/nr_port_SS.lib", typical = "build/nr_port/v
 # Inserted test logic
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_port0/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement: chain 0 runs through the top's core flops into the partitions' core chains, chain 1 through the cfg flops, and each scan input gets a buffer; the RTL declares the ports with outputs tied low"
+reason = "scan chains are stitched after placement: chain 0 runs through the top's core flops into u_port0's core chain input, chain 1 through the cfg flops, and each scan input gets a buffer; the RTL declares the ports with outputs tied low. u_port0's scan_in[0] is held, since it now follows the top's last core flop and the partition reads it only while scan_en is 1"
 
 # ============================================================================
 # Crossings
@@ -104,12 +104,6 @@ scheme = "other"
 from   = ["rst_n", "p*_link_rst_n"]
 to     = ["u_port*.rst_n", "u_port*.link_rst_n"]
 reason = "asynchronous resets into the partitions, which release them through their own reset synchronizers in each clock domain; the partition's sign-off checks those"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_port*.scan_out"]
-to     = ["scan_out"]
-reason = "scan chain outputs, shifted and read by the tester only in shift mode; the functional mode holds scan_en at 0"
 
 # ============================================================================
 # Structure

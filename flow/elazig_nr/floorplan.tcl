@@ -64,6 +64,9 @@ foreach inst [$block getInsts] {
 
 set spine_width [expr {$per_row * $partition_width + ($per_row - 1) * $channel}]
 set spine_rows [expr {int(ceil(($cell_area + $memory_area) / $utilization / $spine_width / $row_height))}]
+# The router refuses a core lower than the hardened blocks beside it, so the
+# spine is at least one partition tall.
+set spine_rows [expr {max($spine_rows, int(ceil($partition_height / $row_height)))}]
 set spine_height [expr {$spine_rows * $row_height}]
 
 set spine_x1 [snap_up $margin $site_width]

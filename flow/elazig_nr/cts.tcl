@@ -1,0 +1,515 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: top clock trees, partition arrivals and timing repair
+# ----------------------------------------------------------------------------
+source flow/elazig_nr/setup.tcl
+set_thread_count 8
+
+read_db $build_dir/stitch.odb
+read_sdc $sdc_file
+set_top_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Latest rising arrival in ps of a clock at a pin, taken from the timer's
+# paths, so that partition pins count as well as register pins
+proc late_arrival {pin clock} {
+  set late {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "\\^max $clock \\^" [$path tag]]} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+      }
+    }
+    $paths finish
+  }
+  return $late
+}
+
+# Mean over the pins, or over an even sample of a long list
+proc mean_late_arrival {pins clock} {
+  report_worst_slack -max > /dev/null
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set values {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set pin [lindex $pins $index]
+    set arrival [late_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Partition insertion
+# ============================================================================
+# The partition's timing view gives the insertion of its own core tree as the
+# min_clock_tree_path and max_clock_tree_path arcs of core_clk, tables over
+# the slew at the pin. Read at the 20 ps that the top's tree delivers there,
+# their mean is the arrival behind the pin that the top's flops balance to.
+proc clock_tree_path {text pin type slew} {
+  set start [string first "pin(\"$pin\")" $text]
+  set block [string range $text $start [string first "\n    pin(" $text [expr {$start + 1}]]]
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]*)"} $type]
+  if {![regexp $pattern $block -> template values]} {
+    error "cts: no ${type}_clock_tree_path on $pin"
+  }
+  set values [split $values ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  regexp [format {lu_table_template\(%s\)\s*\x7b[^\x7d]*index_1\("([^"]*)"} $template] $text -> index
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  lassign [lrange $index [expr {$i - 1}] $i] x1 x2
+  lassign [lrange $values [expr {$i - 1}] $i] y1 y2
+  expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}
+}
+
+set view [open $partition_lib]
+set text [read $view]
+close $view
+set partition_latest [clock_tree_path $text core_clk max 20.0]
+set partition_earliest [clock_tree_path $text core_clk min 20.0]
+set partition_insertion [expr {($partition_latest + $partition_earliest) / 2.0}]
+puts [format "cts: partition core insertion %.1f to %.1f ps, mean %.1f ps, in %s" \
+  $partition_earliest $partition_latest $partition_insertion $partition_lib]
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. They are hung on the register tree once it stands.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]]} {
+      lappend memory_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# ============================================================================
+# Root multiplexers at the clock pins
+# ============================================================================
+# Each root multiplexer stands at the west end of the spine beside its clock
+# pin, so the port nets stay short and unbuffered and the tree starts there.
+set core [$block getCoreArea]
+set root_nets {}
+foreach port {core_clk tx_clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  set multiplexer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  place_near $multiplexer [expr {[$core xMin] + round(0.5 * $dbu)}] [[$bterm getBBox] yMin]
+  foreach iterm [$multiplexer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set root_nets $port [$iterm getNet]
+    }
+  }
+}
+
+# ============================================================================
+# scan_clk to the partitions
+# ============================================================================
+# The partitions' scan_clk pins get a tree of their own behind one buffer at
+# the port, apart from the root multiplexers. The functional constraints hold
+# the port still, so placement may have buffered its net as data: those
+# buffers are taken out first, and for the tree builder the port is made a
+# clock for the time of this stage.
+set scan_bterm [$block findBTerm scan_clk]
+set scan_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nr_port"} {
+    set iterm [$inst findITerm scan_clk]
+    lappend scan_pins $iterm
+    $iterm disconnect
+  }
+}
+
+proc prune_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    prune_buffers $output
+    if {[$output getITermCount] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+prune_buffers [$scan_bterm getNet]
+
+set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_clk_partitions_buffer]
+set scan_net [odb::dbNet_create $block scan_clk_partitions]
+[$scan_root findITerm A] connect [$scan_bterm getNet]
+[$scan_root findITerm Y] connect $scan_net
+foreach iterm $scan_pins {
+  $iterm connect $scan_net
+}
+global_connect
+place_near $scan_root [expr {[$core xMin] + round(0.5 * $dbu)}] [[$scan_bterm getBBox] yMin]
+dict set root_nets scan_clk [[$scan_root findITerm Y] getNet]
+detailed_placement
+
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+# ============================================================================
+# Core tree branches
+# ============================================================================
+# Behind the core multiplexer one buffer feeds the partitions' core_clk pins
+# and another the top's flops. Each branch gets a tree of its own, and the
+# flops' branch is then delayed at its root by the partitions' own insertion.
+# A delay there is common to every flop, so it costs no skew and no hold
+# pessimism between them.
+set core_root [dict get $root_nets core_clk]
+set core_pins {}
+set register_pins {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[[$iterm getInst] getMaster] getName] eq "nr_port"} {
+    lappend core_pins $name
+  } else {
+    lappend register_pins $name
+  }
+}
+set core_bterm [$block findBTerm core_clk]
+foreach {branch pins} [list partitions $core_pins registers $register_pins] {
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pins] \
+    -buffer_name core_clk_$branch -net_name core_clk_$branch]
+  place_near $buffer [expr {[$core xMin] + round(1.0 * $dbu)}] [[$core_bterm getBBox] yMin]
+  dict set root_nets core_$branch [[$buffer findITerm Y] getNet]
+}
+dict unset root_nets core_clk
+detailed_placement
+
+# ============================================================================
+# Trees
+# ============================================================================
+# Clock wires are estimated on M5, where they will be routed, and the trees
+# are built of strong buffers. Each is as short as it can be, and the
+# partitions' insertion is added at the root afterwards.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets [lmap net [dict values $root_nets] {$net getName}] \
+  -root_buf BUFx24_ASAP7_75t_R \
+  -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+  -no_insertion_delay -max_skew 40
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Arrivals at the partition pins
+# ============================================================================
+# tx_clk and, in shift mode, scan_clk must reach the partition pins with the
+# core tree. A tree that arrives early is delayed by buffers at its root,
+# each placed beside the one before it.
+proc partition_pins {name} {
+  get_pins -of_objects [get_cells -filter "ref_name == nr_port"] -filter "name == $name"
+}
+
+proc pad_root {net_name clock pins target} {
+  set block [ord::get_db_block]
+  set pads 0
+  set arrival [mean_late_arrival $pins $clock]
+  set start $arrival
+  while {$arrival < $target - 8.0} {
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set loads [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
+      -buffer_name ${clock}_pad -net_name ${clock}_pad \
+      -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]]
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [mean_late_arrival $pins $clock]
+    incr pads
+  }
+  puts [format "cts: %s from %.1f to %.1f ps against %.1f ps, %d pad buffers" $clock $start $arrival $target $pads]
+}
+
+set core_pin_arrival [mean_late_arrival [partition_pins core_clk] core_clk]
+set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+puts [format "cts: core_clk at the partition pins %.1f ps, partition sinks at about %.1f ps" \
+  $core_pin_arrival [expr {$core_pin_arrival + $partition_insertion}]]
+pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
+  [expr {$core_pin_arrival + $partition_insertion}]
+pad_root [[dict get $root_nets tx_clk] getName] tx_clk [partition_pins tx_clk] $core_pin_arrival
+pad_root [[dict get $root_nets scan_clk] getName] scan_clk [partition_pins scan_clk] $core_pin_arrival
+
+# In shift mode the cfg and core flops exchange data on one clock, so the cfg
+# tree is delayed to the core flops' arrival as well
+set cfg_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set cfg_pins [lmap pin $cfg_pins {expr {"cfg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? $pin : [continue]}}]
+pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_arrival $flop_pins core_clk]
+
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# Each SRAM gets a buffer of its own for its clock pins, which load the tree
+# like fifty flops. The buffer taps the branch of the nearest leaf of the
+# register tree where that branch runs about 40 ps ahead of the flops, so the
+# SRAM's edge comes early by part of its hold window, well inside the 100 ps
+# skew budget.
+set leaf_buffers {}
+set pending [list [dict get $root_nets core_registers]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set drives_flops 0
+    foreach load [$output getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+      }
+    }
+    if {$drives_flops} {
+      lappend leaf_buffers $inst
+    } else {
+      lappend pending $output
+    }
+  }
+}
+
+proc net_arrival {net clock} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [late_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $clock]
+    }
+  }
+}
+
+set flop_arrival [mean_late_arrival $flop_pins core_clk]
+set tap_target [expr {$flop_arrival - 40.0 - 60.0}]
+set memory_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set memories [lsort -unique [lmap iterm $memory_clock_pins {$iterm getInst}]]
+foreach memory $memories {
+  set pins [lmap iterm $memory_clock_pins {expr {[$iterm getInst] eq $memory ? $iterm : [continue]}}]
+  set pin_box [[lindex $pins 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest {}
+  set best {}
+  foreach buffer $leaf_buffers {
+    set buffer_box [$buffer getBBox]
+    set distance [expr {abs([$buffer_box xMin] - $x) + abs([$buffer_box yMin] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+
+  # Up the branch to the net whose arrival lies nearest the aim; a step up
+  # near the root can be long, and an SRAM tapped too early breaks the skew
+  set tap [[$nearest findITerm A] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver findITerm A] getNet] eq [dict get $root_nets core_registers]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {abs([net_arrival $upper core_clk] - $tap_target) >= abs([net_arrival $tap core_clk] - $tap_target)} {
+      break
+    }
+    set tap $upper
+  }
+
+  set name [$memory getName]_clock
+  set buffer [odb::dbInst_create $block $memory_buffer_master ${name}_buffer]
+  place_near $buffer [expr {$x - round(1.0 * $dbu)}] $y
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set memory_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+puts [format "cts: core_clk at the top flops %.1f ps, at the SRAM clock pins %.1f ps (means), %d SRAMs" \
+  $flop_arrival [mean_late_arrival $memory_pins core_clk] [llength $memories]]
+
+# ============================================================================
+# Scan order by clock leaf
+# ============================================================================
+# With the tree built, each chain is taken again leaf by leaf: the flops of
+# one leaf buffer follow each other, so most shift paths run between flops
+# on one clock net and need no hold buffer. Leaves follow one another in
+# their order along the stitched chain, which keeps its serpentine and its
+# ends, and the chain still ends on a plain flop.
+proc chain_input_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc walk_chain {net} {
+  set order {}
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $order
+    }
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+proc reorder_chain {input_net exit_iterm} {
+  set order [walk_chain $input_net]
+  set groups {}
+  set index 0
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+    lappend ranked [list $mean [lmap member $members {lindex $member 0}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $ranked] {
+    lappend order {*}[lindex $group 1]
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage_q* [[lindex $order $index] getName]]} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+      break
+    }
+  }
+
+  set net $input_net
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $exit_iterm disconnect
+  $exit_iterm connect $net
+  return [llength $groups]
+}
+
+set port0_input [[$block findInst u_port0] findITerm {scan_in[0]}]
+set leaves [reorder_chain [chain_input_net {scan_in[0]}] $port0_input]
+puts "cts: chain 0 taken again over $leaves clock leaves"
+
+set out_net [[$block findBTerm {scan_out[1]}] getNet]
+foreach iterm [$out_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set out_buffer_input [[$iterm getInst] findITerm A]
+  }
+}
+set leaves [reorder_chain [chain_input_net {scan_in[1]}] $out_buffer_input]
+puts "cts: chain 1 taken again over $leaves clock leaves"
+
+# ============================================================================
+# Constraints of both modes on the built trees
+# ============================================================================
+# The port budgets now count from the mean arrival at the registers. Both
+# modes are timed at SS and FF, and repair serves all four scenes at once.
+set ::clock_tree_built 1
+read_sdc -mode func constraints/elazig_nr.func.sdc
+read_sdc -mode shift constraints/elazig_nr.shift.sdc
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set memory_libs [list $library_dir/fakeregfile_128x64.lib $library_dir/fakeram7_256x32.lib]
+set fast_partition_lib [string map {_SS.lib _FF.lib} $partition_lib]
+read_corner_libraries FF
+read_liberty $fast_partition_lib
+proc corner_files {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files $::library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $::library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      lappend files $::library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  return $files
+}
+set slow_libs [concat [corner_files SS] $memory_libs [list $partition_lib]]
+set fast_libs [concat [corner_files FF] $memory_libs [list $fast_partition_lib]]
+foreach mode {func shift} {
+  define_scene ${mode}_SS -mode $mode -liberty $slow_libs
+  define_scene ${mode}_FF -mode $mode -liberty $fast_libs
+}
+set_top_wire_values
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Setup first, then hold with a small margin for the routed wires. The hold
+# buffers stay under the specification's 10% of standard-cell area.
+# Sign-off times no crosstalk, so the router's cures of nets that run into or
+# over blocks are left out. On global routes they took some 12,000 buffers.
+set_signoff_parts -noise_cures 0
+
+repair_design
+repair_timing -setup -setup_margin 10
+# Hold repair may use the delay cells, which the weak-cell bar of the
+# setup would leave out. One takes the place of several buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+report_clock_latency > $report_dir/cts_latency.rpt
+report_worst_slack -max > $report_dir/cts_slack.rpt
+report_worst_slack -min >> $report_dir/cts_slack.rpt
+report_tns >> $report_dir/cts_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+puts "cts: [exec cat $report_dir/cts_slack.rpt]"
+
+save_stage $build_dir cts
