@@ -11,10 +11,13 @@ fix. Rows R1 to R14 come from the review of the plan. Rows S1 to S6 come from a 
 those fixes. Rows M1 and M2 come from the models (the reference and protocol models, section 6).
 
 The test column names the testbench run (selected with ``+test=NAME``), the unit test, the model or the layout run
-that covers each row, with its outcome. The sign-off bench runs all 12 testbench runs at ``FIFO_DEPTH`` = 16, and
-all pass, with coverage at its 90% bars and 7 surviving mutants within the mutation bar. The models are the cycle
-model and the Murphi models. The message model finds no error in 4,715,573 states and the pipeline model none in
-2,058,048 states to a depth of 5 cycles. A row whose run does not exist yet says "not run yet".
+that covers each row, with its outcome. The sign-off bench runs all 12 testbench runs, and all pass, with coverage
+at its 90% bars and 7 surviving mutants within the mutation bar. The models are the cycle model and the Murphi
+models. The message model finds no error in 4,715,573 states and the pipeline model none in 2,058,048 states to a
+depth of 5 cycles. The partition passes sign-off (run F3). The sign-off run of the top is still open, with its misses
+at the link lane ports (no top buffer on the link ports, and hold and output setup on the lane ports) listed among
+the pending sign-off items, and a row that depends on it says "top sign-off open". A row whose run does not exist
+yet says "not run yet".
 
 2 Findings
 ==========
@@ -47,7 +50,7 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Comparisons precomputed for heads and next words together, a next-word register per port, and one grant
        per port per cycle (section 6.3).
      - ``contention`` passes. The pipeline model finds no error with head replacement at the grant edge. The top
-       placement run meets core_clk with +38.4 ps.
+       placement (run P3) meets core_clk with +38.4 ps. Routed timing at the top: top sign-off open.
    * - R3
      - With domains drawn at random, head-of-line blocking saturates the arbiter at about 0.62 words per port
        per core cycle against the 0.735 needed (about 336 Gb/s), and receive FIFOs overflow.
@@ -66,7 +69,7 @@ The findings are listed in the following table. Section numbers refer to the spe
        least 16.
      - ``workload`` passes with no underrun or drop, and ``hotspot`` passes. The cycle model with block tables
        counts 767 underruns per port in 172 frames at 243 Gb/s, with nothing lost or reordered after the write.
-       The partition synthesis at depth 16 gave 11,599 cells, and the depth is now 24.
+       The partition synthesis at depth 16 gave 11,599 cells (run S1), and at depth 24 it gives 13,303 (run S2).
    * - R5
      - A partner 100 ppm fast at full data rate sends 78,125 words a second more than the relay sends. Queues
        fill in about 0.2 ms and the receive FIFOs then drop words of all domains.
@@ -91,8 +94,8 @@ The findings are listed in the following table. Section numbers refer to the spe
      - high
      - Alive levels are reset synchronizer outputs, which clear without a clock, and pointer paths are one
        stage longer than alive (section 5.3).
-     - ``clocks_stopped`` passes in the sign-off bench. The four-state simulation with ``p5_rx_clk`` and
-       ``cfg_clk`` stopped: not run yet.
+     - ``clocks_stopped`` passes in the four-state simulator, and at gate level in the partition's sign-off run
+       F3.
    * - R8
      - Modular comparison is not transitive. Heads 1000, 1010 and 33773 (bit 15 flipped) each look older than
        another, so domain 3 grants nothing until a chip reset. Heads exactly 0x8000 apart have no winner either.
@@ -108,15 +111,18 @@ The findings are listed in the following table. Section numbers refer to the spe
      - medium
      - Core and transmit multiplexers stand at the top roots, and scan_clk reaches the partition's receive
        multiplexer with the core arrival (section 11).
-     - Placement runs of both levels meet setup at SS (section 13.3). Shift-mode hold at SS and FF,
-       hold-buffer area by class and latency per mode: not run yet.
+     - Shift-mode hold at SS and FF passes in the partition's sign-off run F3, with hold buffers at 5.80% of
+       cell area (2.64% scan, 3.06% boundary). At the top (run T-final) shift-mode hold passes, hold buffers take
+       2.29% (1.65% scan, 0.25% macro, 0.04% boundary), and scan_clk reaches the partition pins within 18 ps of
+       the core arrival (section 11.4). Flat timing with views: top sign-off open.
    * - R10
      - Top utilization taken over the core less the partitions read 34% on a 210 x 270 um die instead of 52%,
        while the sign-off figure read 76%.
      - medium
      - Top utilization is cell and SRAM area over the spine, and the die is the two rows, the spine and the
        margins (section 13).
-     - Top placement run: 55.8% by the definition of section 13.1, where the placement tool reads 224%.
+     - The project's channels check reads 51.4% on the final top (run T-final), with channels of 5.98 to
+       6.02 um (section 13.1).
    * - R11
      - Oldest first orders only heads present together. Port 3's timestamp 101 can be written into queue (2, 6)
        before port 0's 100, which arrives later, though the plan claimed timestamp order in each buffer.
@@ -128,15 +134,15 @@ The findings are listed in the following table. Section numbers refer to the spe
      - A plain Gray pointer of depth 24 changes three bits at its wrap, so words are lost or read twice at each wrap.
      - medium
      - A cyclic code with one bit change per step at each even depth from 16 to 24 (section 5.2).
-     - ``fifo_wrap`` passes at depth 16. The port FIFO unit tests pass at depths 16 and 24. ``fifo_wrap`` at
-       depth 24: not run yet.
+     - ``fifo_wrap`` passed at depth 16 and now runs at depth 24, where it passes. The port FIFO unit tests pass
+       at depths 16 and 24.
    * - R13
      - A full queue (1, 4) held its input port's head. Port 0 waited about 60 slots and about 40 words of other
        domains overflowed its receive FIFO. The words per port needed for the credit loop were not counted.
      - medium
      - A head whose queue is full is dropped and counted. The top holds 6 words per port, counted in its cells
        (section 6).
-     - ``hotspot`` passes. The top synthesis gave 40,464 cells, the input buffers included.
+     - ``hotspot`` passes. The top synthesis (run S3) gave 40,525 cells, the input buffers included.
    * - R14
      - The frame-start code shared side bits with CRC slices, which take all values, so false frame starts were
        frequent and there was no frame-lock rule. Underruns were counted at core_clk though they happen at

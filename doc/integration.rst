@@ -5,10 +5,11 @@ Elazig-NR integration notes
 1 Design
 ========
 
-Elazig-NR is a hard block of 212.544 x 293.220 um (top floorplan) with eight link partitions on its north and south
-edges and a spine between them. Each link's lanes, ``pN_rx_clk`` and ``pN_link_rst_n`` are on the die edge beside
-its partition. The register port, the clock pins, the chip resets and the scan ports are on the west edge. Ports
-and registers are listed in the interface specification, and the design is described in the specification.
+Elazig-NR is a hard block of 230.040 x 310.770 um (top floorplan, run T-final) with eight link partitions on its
+north and south edges and a spine between them. Each link's lanes, ``pN_rx_clk`` and ``pN_link_rst_n`` are on the
+die edge beside its partition. The register port, the clock pins, the chip resets and the scan ports are on the
+west edge. Ports and registers are listed in the interface specification, and the design is described in the
+specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, scan control, traffic that
 meets the full-rate rules, and the reset sequence.
@@ -18,10 +19,10 @@ meets the full-rate rules, and the reset sequence.
 
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
 lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
-is VDD where i + j is even and VSS where it is odd. On the 212.544 x 293.220 um die that gives 5 columns and 7
-rows, 18 VDD and 17 VSS bumps, of which the rows at 100, 140 and 180 um (15 bumps) lie over the spine. Under each
-bump column the top has a VDD and a VSS strap on M9, centred on the column, and each bump feeds the strap of its
-net.
+is VDD where i + j is even and VSS where it is odd. On the 230.040 x 310.770 um die that gives 6 columns (20 to
+220 um) and 8 rows (20 to 300 um), 24 VDD and 24 VSS bumps. The spine runs from 103.95 to 206.82 um, so the rows at
+140 and 180 um (12 bumps) lie over it. Under each bump column the top has a VDD and a VSS strap on M9, centred on
+the column, and each bump feeds the strap of its net.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. The two analyses share the 3% per rail as the
@@ -32,16 +33,16 @@ analysed again before the block is accepted.
 ================
 
 The top builds its trees so that each clock reaches the partition pins at the arrival given in the following
-table. Arrivals are from the top pin of the clock. Inside each partition each tree targets 250 ps, so the sinks
-of all trees lie near 550 ps in both modes.
+table. Arrivals are from the top pin of the clock. Inside each partition each tree is aimed at about 250 ps, so the
+sinks of all trees lie near 550 ps in both modes.
 
 ================  ==============================  =================================  ================================
 Partition pin     Functional mode                 Shift mode                         Cap
 ================  ==============================  =================================  ================================
 ``core_clk``      about 300 ps from ``core_clk``  about 300 ps from ``scan_clk``     595 ps, top pin to any sink
 ``tx_clk``        about 300 ps from ``tx_clk``    about 300 ps from ``scan_clk``     350 ps inside the partition
-``scan_clk``      unused                          about 300 ps, equal to the         none
-                                                  ``core_clk`` pin arrival
+``scan_clk``      unused                          the core tree's arrival at that    100 ps from that arrival
+                                                  partition's ``core_clk`` pin
 ``rx_clk``        direct from ``pN_rx_clk``,      unused (the partition selects      350 ps inside the partition
                   no tree at the top              its ``scan_clk`` pin)
 ================  ==============================  =================================  ================================
@@ -49,6 +50,10 @@ Partition pin     Functional mode                 Shift mode                    
 Skew is 80 ps within a partition and 100 ps for core_clk across the hierarchy. The SerDes launch and the
 neighbouring fabric clock must be balanced to these arrivals, because the lane budgets (576 ps in, 512 ps out) are
 counted from the mean clock arrival at the lane registers.
+
+On the final top (run T-final, clock report at SS) the partition ``core_clk`` pins are reached at 294 to 308 ps and
+the ``tx_clk`` pins at 293 to 296 ps. In shift mode ``scan_clk`` reaches each partition's ``scan_clk`` pin within
+18 ps of the core tree's arrival at its ``core_clk`` pin.
 
 4 Scan
 ======

@@ -19,20 +19,19 @@ The design has two levels. Their ports and registers are listed in the interface
 
 The hierarchy is given in the following table.
 
-============  ===========================  ====================  ==================================================
-Level         Module                       Cells                 Contents
-============  ===========================  ====================  ==================================================
-partition     ``nr_port`` (``u_port0`` to  about 13,000 each     receive path, transmit path, receive and transmit
-              ``u_port7``)                 (est., to be          elastic FIFOs, port registers
-                                           replaced by the next
-                                           synthesis)
-top           ``elazig_nr``                40,464 (synthesis)    ingress buffers and write arbiters, 8 domain
-                                                                 buffers, egress arbiter, 8 route tables, register
-                                                                 port
-============  ===========================  ====================  ==================================================
+============  ===========================  ===========================  ===========================================
+Level         Module                       Cells                        Contents
+============  ===========================  ===========================  ===========================================
+partition     ``nr_port`` (``u_port0`` to  13,303 each after synthesis  receive path, transmit path, receive and
+              ``u_port7``)                 (run S2), 17,228 after the   transmit elastic FIFOs, port registers
+                                           back end (run B3)
+top           ``elazig_nr``                40,525 after synthesis       ingress buffers and write arbiters, 8
+                                           (run S3), 49,747 after the   domain buffers, egress arbiter, 8 route
+                                           back end (run T-final)       tables, register port
+============  ===========================  ===========================  ===========================================
 
-The partition figure is estimated at ``FIFO_DEPTH`` = 24 from the first synthesis at 16 (below). The top figure
-comes from the synthesis of the top with the partitions as black boxes, against 16,000 cells planned. The
+The partition figures are taken at ``FIFO_DEPTH`` = 24. The back end adds the clock trees, the hold buffers and the
+``scan_en`` buffers. The top was synthesized with the partitions as black boxes, against 16,000 cells planned. The
 difference lies in the ingress, which holds about 32,500 cells in the eight input buffers (13,300), the eight write
 arbiters with the 8 x 64-bit write crossbar (12,500) and the comparison rows (6,100). The egress holds about 8,600
 cells.
@@ -50,9 +49,10 @@ Constant         Value    Meaning
 ``PORTS``        8        link ports
 ===============  =======  ============================================================================
 
-``FIFO_DEPTH`` is 24. The first synthesis of the partition at 16 gave 11,599 cells (4,653 of them registers, at SS
-before scan flops), below the planned 22,000, so the depth was set to the largest accepted value, 24, which brings
-the partition nearest 22,000. A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
+``FIFO_DEPTH`` is 24. The first synthesis of the partition at 16 (run S1) gave 11,599 cells (4,653 of them
+registers, at SS before scan flops), below the planned 22,000, so the depth was set to the largest accepted value,
+24, which brings the partition nearest 22,000. At 24 it gives 13,303 cells, 5,789 of them registers, and 48 clock
+gates (run S2). A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
 cycles (cycle model) and an 8-way read collision can hold a port for 7 core cycles.
 
 2 Line format
@@ -546,6 +546,44 @@ SRAM setup and hold                             50 ps each (est.), hold absorbed
 
 No crossing is declared a false path. Each is bounded by the maximum delay above.
 
+11.4 Measured insertion and skew
+--------------------------------
+
+In the partition every tree is aimed at about 250 ps after routing, so that the trees stay balanced in shift mode.
+The rx tree uses low-Vt buffers to reach that aim behind the receive clock multiplexer and its port buffer. The
+arrivals at SS, from the partition pin to the sinks, are given in the next table (run F3, clock report).
+
+=========  ==================================  ================================
+Tree       Arrival                             Limit
+=========  ==================================  ================================
+core       252 to 262 ps                       250 ps budget, 595 ps in all
+tx         269 to 273 ps                       350 ps cap
+rx         279 to 300 ps, up to 326 ps in      350 ps cap
+           shift mode
+=========  ==================================  ================================
+
+The core and tx trees are the same in both modes, because their multiplexers stand at the top roots. Skew within
+each tree is at most 22 ps, against 80 ps.
+
+The arrivals at the top at SS are given in the next table (run T-final, clock report). They are measured from the
+top pin of each clock.
+
+======================================  ====================  ======================================
+Sinks                                   Arrival               Target
+======================================  ====================  ======================================
+top core_clk sinks                      485 to 554 ps         about 550 ps
+partition ``core_clk`` pins             294 to 308 ps         about 300 ps
+partition ``tx_clk`` pins               293 to 296 ps         about 300 ps
+partition ``scan_clk`` pins, shift      within 18 ps of the   the core tree's arrival at the
+                                        core tree's arrival   partition's ``core_clk`` pin
+                                        at ``core_clk``
+======================================  ====================  ======================================
+
+The top core sinks lie within 69 ps of one another. In shift mode the scan_clk pins stay 18 ps from the core
+arrival, against the 100 ps core skew cap. Adding the partition's core tree to its pin arrival puts the partition
+sinks at about 546 to 570 ps from the core_clk pin, within the 595 ps cap, and all core_clk sinks of the hierarchy
+within about 85 ps of one another, against 100 ps.
+
 12 Resets
 =========
 
@@ -631,32 +669,54 @@ standard-cell and SRAM area over the spine at the top. Flops are counted at the 
 replace them after synthesis. The spine is the rectangle between the two partition rows, and the channels between
 partitions hold no cells. The sizes are derived in the next table, and each figure names the run that gave it.
 
-===================  ============================================================  ====================  ===================
+===================  ============================================================  ====================  ====================
 Item                 Derivation                                                    Size                  Source
-===================  ============================================================  ====================  ===================
-partition cells      11,599 cells at ``FIFO_DEPTH`` = 16, 2,106.8 um2, plus        2,445.6 um2           partition synthesis
-                     338.8 um2 for scan flops
-partition core       2,445.6 / 0.58 = 4,216.6 um2 at 2:1, rounded to sites and     45.95 x 92.07 um      partition floorplan
-                     rows
-partition outline    core plus a 1.08 um margin on each side                       48.11 x 94.23 um      partition floorplan
+===================  ============================================================  ====================  ====================
+partition cells      13,303 cells at ``FIFO_DEPTH`` = 24, 2,516.0 um2, plus        2,937.6 um2           run S2
+                     421.6 um2 for scan flops
+partition core       2,937.6 / 0.58 = 5,064.8 um2 at 2:1, rounded to sites and     50.33 x 100.71 um     partition floorplan,
+                     rows                                                                                run S2
+partition outline    core plus a margin of about 1.08 um on each side              52.488 x 102.870 um   partition floorplan,
+                                                                                                         run S2
 domain buffer macro  ``fakeregfile_128x64``, pins on one long edge (M4)            8.36 x 33.6 um        macro view
 route table macro    ``fakeram7_256x32``, pins on one long edge (M4)               8.36 x 42.0 um        macro view
 SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
-spine cells          40,464 cells, 5,615 um2, at scan flop area                    6,167.9 um2           top synthesis
-spine width          4 x 48.11 + 3 channels x 6 um, rounded to sites               210.492 um            top floorplan
-spine height         (6,167.9 + 5,056.1) / 0.52 = 21,585 um2, over 210.492 um,     102.600 um            top floorplan
-                     rounded up to 380 rows
-die                  spine and two partition rows with 1 um margins, rounded to    212.544 x 293.220 um  top floorplan
+spine cells          40,525 cells at scan flop area                                6,140.1 um2           top floorplan,
+                                                                                                         run T-final
+spine width          4 x 52.488 + 3 channels x 6 um, in whole sites                227.93 um             run T-final
+spine height         (6,140.1 + 5,056.1) / 0.52 = 21,531 um2 over 227.93 um gives  102.870 um            run T-final
+                     350 rows, raised to the partition height (381 rows)
+die                  spine and two partition rows with 1 um margins, rounded to    230.040 x 310.770 um  run T-final
                      sites and rows
-===================  ============================================================  ====================  ===================
+===================  ============================================================  ====================  ====================
 
-The spine sits at 52% at sizing and at 55.8% after placement (top placement run). The partition outline was
-derived at ``FIFO_DEPTH`` = 16 and is derived again from the next synthesis at 24. Channels between partitions
-are 6 um wide, at most 12. Die edge margins are 1 um. Each macro keeps a 2 um halo free of cells. Sizes are
-rounded to the 0.27 um row height and the 0.054 um site width.
+The router does not accept a core that is lower than the hardened blocks beside it, so the spine is at least as
+tall as a partition, and the spine height is set by the partition rather than by the 52%. The first top placement
+(run P3) used the partition outline derived at ``FIFO_DEPTH`` = 16 (48.11 x 94.23 um) and a 102.600 um spine from
+its own cell area, on a 212.544 x 293.220 um die. The partition at 24 made the spine wider and the die taller.
+
+The measured sizes are given in the next table.
+
+=========================  =========================================  ====================  ================
+Figure                     Definition                                 Value                 Run
+=========================  =========================================  ====================  ================
+partition, placed          standard-cell area over the core           60.5%                 B3
+partition, final           17,228 cells, 3,324.2 um2 over the core    66.2%                 B3
+top, final                 6,989.9 um2 of standard cells (taps        51.4%                 T-final
+                           included) and 5,056.1 um2 of SRAM over
+                           the 227.93 x 102.87 um spine
+channels                   width between partition outlines           5.98 to 6.02 um       T-final
+=========================  =========================================  ====================  ================
+
+The partition is sized at 58% from its synthesized area. Its final figure is higher because the clock trees, the
+hold buffers and the ``scan_en`` buffers are added after sizing. The top figure is read by the project's channels
+check on the final database, against the 52% of the plan. Channels between partitions are 6 um wide, at most 12.
+Die edge margins are 1 um. Each macro keeps a 2 um halo free of cells. Sizes are rounded to the 0.27 um row height
+and the 0.054 um site width.
 
 The core area of the top is the spine. Rows and cells lie only there, and the partitions are placed outside it.
-The placement tool's own utilization figure therefore reads 224%, while the definition above reads 55.8%.
+The placement tool's own utilization figure counts the partitions against the spine and reads well over 100%, so
+the definition above is used instead.
 
 13.2 Placement and pins
 -----------------------
@@ -690,22 +750,59 @@ top register port             west edge                                         
 top clocks, resets, test      west edge                                                             30
 ============================  ====================================================================  ========
 
-A partition's inner edge has about 1,002 M5 tracks (48.11 um at 0.048 um), so its 226 pins fit on one layer.
+A partition's inner edge has about 1,093 M5 tracks (52.488 um at 0.048 um), so its 226 pins fit on one layer.
 
 13.3 Placement results
 ----------------------
 
-The setup slack after placement, at SS with derates and estimated wires, is given in the next table.
+The setup slack after the first placements, at SS with derates and estimated wires, is given in the next table.
+Both were made with the partition at ``FIFO_DEPTH`` = 16.
 
 =============  ====================  ============================
-Clock          Top placement run     Partition placement run
-                                     (``FIFO_DEPTH`` = 16)
+Clock          Top placement         Partition placement
+               (run P3)              (``FIFO_DEPTH`` = 16)
 =============  ====================  ============================
 ``core_clk``   +38.4 ps              +173.8 ps
 ``tx_clk``     +275.8 ps             +376.5 ps
 ``rx_clk``     +275.9 ps             +415.6 ps
 ``cfg_clk``    +756.4 ps             (none)
 =============  ====================  ============================
+
+13.4 Sign-off results
+---------------------
+
+The partition passes sign-off (run F3, on the database of run B3) with ``SIGNOFF PASS`` in all 27 checks. The
+sign-off run of the top is still open. Its misses lie at the link lane ports, which have no top buffer, and in hold
+and output setup on the lane ports, and they stay listed with their figures among the pending sign-off items. The
+results of both levels are given in the next table.
+
+===================================  ==============================  ===================================
+Figure                               Partition (runs B3 and F3)      Top (run T-final)
+===================================  ==============================  ===================================
+sign-off verdict                     ``SIGNOFF PASS``, 27 checks     open (lane ports)
+setup slack, func, SS                +103.1 ps                       open (lane outputs)
+hold slack, FF                       +7.7 ps                         open (lane inputs)
+static IR drop                       0.37%                           top sign-off open
+power, typical corner                7.11 mW                         top sign-off open
+standard cells                       17,228                          49,747
+SLVT cells                           0.3%                            8.3%
+LVT cells                            2.5%                            17.4%
+===================================  ==============================  ===================================
+
+In run F3 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx).
+
+Hold buffers are counted per level and split by the class of path they fix, as the next table shows. Each share is
+of the standard-cell area of its level (3,324.2 um2 in the partition, 6,865.4 um2 at the top).
+
+=================  ====================  ====================
+Class              Partition (run F3)    Top (run T-final)
+=================  ====================  ====================
+scan               2.64%                 1.65%
+macro              (none)                0.25%
+cross-boundary     3.06%                 0.04%
+all                5.80%                 2.29%
+cap                8%                    10%
+=================  ====================  ====================
 
 14 Power
 ========
@@ -726,7 +823,6 @@ with 1.0 um spacing, M8 at a 20 um pitch, and each M9 VDD and VSS pair is centre
 
 The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V).
 Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
-2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine's 0.0216 mm2 that is 2.2 W/mm2 from the
+2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine's 0.0234 mm2 that is 2.0 W/mm2 from the
 macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its integration, whose
-pattern the integration notes state, and never over every strap. The partition budget is likely to be mostly
-unused.
+pattern the integration notes state, and never over every strap. The partition reads 0.37% of its 1.0% (run F3).
