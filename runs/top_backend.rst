@@ -53,7 +53,12 @@ Core skew over the top's sinks        69 ps
 Static IR drop                        16.7% on VDD, 15.9% on VSS
 ====================================  ===================================
 
-F4 fails in slack, electrical and ir. The lane misses come from the constraints. The top
+F4 was cut short after its ``ir`` check, when the session that had started it ended, so its
+``gatesim``, ``mutants``, ``drc``, timing-constraint and ``levels`` checks gave no verdict. Its
+``equiv`` and ``rtl`` checks ended in an error, because a partition pin was listed among the
+inserted ports, which take only top ports. With that pin moved to the held inputs, a separate
+``--only equiv,rtl`` run passed both. Of the checks that F4 finished, it fails in slack,
+electrical and ir. The lane misses come from the constraints. The top
 counts the 576 ps and 512 ps lane budgets from the ideal clock edge, while the lane
 registers sit behind the partition's own 250 to 265 ps tree, and the mean-arrival reference
 cannot be named inside a hardened block. The ``electrical`` failure is the 1,291 ports with
