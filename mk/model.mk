@@ -15,17 +15,22 @@ MODEL_PIPELINE_BOUND := 5
 # Keep the including Makefile's default goal
 MODEL_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-model: model-messages model-pipeline model-cycle
+model: model-tools model-messages model-pipeline model-cycle
+
+# The Murphi compiler comes from the Debian package
+.PHONY: model-tools
+model-tools:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
 model-test:
 	$(MODEL_PYTHON) -m pytest -q model/tests
 
 # Murphi models
-$(MODEL_BUILD)/nr_messages.c: model/murphi/nr_messages.m
+$(MODEL_BUILD)/nr_messages.c: model/murphi/nr_messages.m | model-tools
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
-$(MODEL_BUILD)/nr_pipeline.c: model/murphi/nr_pipeline.m
+$(MODEL_BUILD)/nr_pipeline.c: model/murphi/nr_pipeline.m | model-tools
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection off --bound $(MODEL_PIPELINE_BOUND) --output $@ $<
 
