@@ -18,3 +18,18 @@ power-up value. The RTL run passes because the two-state simulator starts every 
 ``cfg_ack`` is now the flop ANDed with the cfg side's reset synchronizer output, which
 clears without a clock. The register bridge unit tests pass, and the ``clocks_stopped`` run
 passes in the four-state simulator with ``cfg_ack`` at 0.
+
+Run G2 (the top's sign-off run F5) failed the same run in gate-level simulation from random
+starts, with six errors, among them:
+
+::
+
+   BENCH ERROR: port 5 PORT_STATUS with its clock stopped (8504) reads 00000008, expected 00000000
+   BENCH ERROR: port 5 RX_WORDS with its clock stopped (851c) reads 00000003, expected 00000000
+
+At the top, the partitions are simulated as RTL from random flop values. The testbench held
+every reset low from time zero, so a reset synchronizer that started at 1 never saw a falling
+edge of its asynchronous reset and reported port 5's receive side alive with its clock stopped.
+In silicon the reset acts on its level. The testbench now raises the resets at time zero and
+drops them 1 ns later, so every asynchronous reset sees its falling edge, as a four-state
+simulator sees the change from X to 0.

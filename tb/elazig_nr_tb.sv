@@ -25,9 +25,9 @@ module elazig_nr_tb;
   logic             tx_clk     = 1'b0;
   logic             cfg_clk    = 1'b0;
   logic [PORTS-1:0] rx_clk     = '0;
-  logic             rst_n      = 1'b0;
-  logic             cfg_rst_n  = 1'b0;
-  logic [PORTS-1:0] link_rst_n = '0;
+  logic             rst_n      = 1'b1;
+  logic             cfg_rst_n  = 1'b1;
+  logic [PORTS-1:0] link_rst_n = '1;
 
   // Scan is inserted after synthesis and stays off here
   logic        scan_clk  = 1'b0;
@@ -374,6 +374,10 @@ module elazig_nr_tb;
       rx_phase[n]           = real'($urandom_range(1279)) / 1000.0;
       encoder[n].stamp_next = 16'($urandom());
     end
+
+    // The resets fall after time zero, so that a two-state simulator starting
+    // from random flop values sees the falling edge of each asynchronous reset
+    #(1.0);
     rst_n      = 1'b0;
     cfg_rst_n  = 1'b0;
     link_rst_n = '0;
