@@ -23,6 +23,7 @@ B3      nr_port     final             +103.1      0           +7.7        0     
 F3      nr_port     sign-off (PASS)   +103.1      0           +7.7        0         0      3,324.2    partition_backend.rst
 T6      elazig_nr   final             -66.5       -34,790     -69.2       0         4      6,865      top_backend.rst
 F4      elazig_nr   sign-off, cut     -66.5       -34,790     -69.2       0         0      6,865      top_backend.rst
+F5      elazig_nr   sign-off (open)   -66.5       -34,790     -69.2       0         0      6,865      top_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``. ``signoff.csv`` holds the

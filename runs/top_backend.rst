@@ -67,3 +67,10 @@ the die margin. The IR drop is the power grid's fault: the domain buffers' 4 mW 
 them only through the spine grid around their halos, which no strap crosses. The ECO stage
 runs on the routed database but has nothing to mend, since every remaining miss comes from the
 constraints or the grid.
+
+Run F5 repeated the whole sign-off of the top on the same layout, with ``--record``. Every check
+that F4 had left open or in error was judged again: ``equiv``, ``rtl``, ``crossings``, ``lvs``,
+``routing``, ``macros``, ``power`` and ``coverage`` pass, and ``electrical``, ``slack`` and ``ir``
+stand open on the rows of the pending list. ``gatesim`` failed from random starts on the
+``clocks_stopped`` run (run G2), a testbench fault that is now mended; a separate
+``--only gatesim`` run on the mended testbench passes all 24 items.

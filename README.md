@@ -14,7 +14,7 @@ eight 128x64 domain buffers, the egress arbiter, eight 256x32 route tables and t
 
 The partition `nr_port` is signed off: its whole sign-off run in both modes gives SIGNOFF PASS.
 The top `elazig_nr` is **not signed off**. Its open items are listed in `signoff/pending` and below.
-The figures come from the runs of commit e7b980d (layouts and sign-off runs F3 and F4), recorded in `runs/`.
+The figures come from the runs of commit e7b980d (layouts and sign-off runs F3 and F5), recorded in `runs/`.
 The RTL is ready to be frozen at commit c239d16, its last change. The outline that the stated
 utilization gives is derived in the specification, section 13.1, so that it can be locked as a
 die-area target.
@@ -23,9 +23,9 @@ The table gives each target against its measured figure and the run that gave it
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (open, see below) | F3, F4 |
-| Setup slack, SS, 5% OCV, func | >= 0 | +103.1 ps | -66.5 ps on the tx lanes; register paths met | F3, F4 |
-| Hold slack, SS and FF, both modes | >= 0 | +7.7 ps | -69.2 ps on the rx lanes; register paths met | F3, F4 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off (open, see below) | F3, F5 |
+| Setup slack, SS, 5% OCV, func | >= 0 | +103.1 ps | -66.5 ps on the tx lanes; register paths met | F3, F5 |
+| Hold slack, SS and FF, both modes | >= 0 | +7.7 ps | -69.2 ps on the rx lanes; register paths met | F3, F5 |
 | Egress throughput, workload run | >= 400 Gb/s | 400.0 Gb/s (bench) | | bench |
 | Partition-to-partition latency | <= 8 core cycles | 8 (unit tests, edge count) | | specification, section 10 |
 | core_clk insertion, pin to any sink | <= 595 ps | 262 ps inside | 552 ps, partition sinks included | flat clock report |
@@ -36,7 +36,7 @@ The table gives each target against its measured figure and the run that gave it
 | SLVT share of cells | <= 32% | 0.3% | 8.3% | SLVT share |
 | Utilization | 58% / 52% | 66.2% final (60.5% placed) | 51.4% (spine) | floorplan check, channels |
 | Channels between partitions | <= 12 um | | 6.0 um | channels |
-| Static IR drop per rail | 1.0% / 2.0% | 0.37% | 16.7% VDD, 15.9% VSS | F3, F4 |
+| Static IR drop per rail | 1.0% / 2.0% | 0.37% | 16.7% VDD, 15.9% VSS | F3, F5 |
 | Cells | 44,000 / 32,000 ceilings | 13,303 (planned 22,000) | 40,525 synthesized, 49,747 final (planned 16,000) | S2, S3 |
 | Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 18/20 | mutant record |
 
