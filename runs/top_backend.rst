@@ -74,3 +74,8 @@ that F4 had left open or in error was judged again: ``equiv``, ``rtl``, ``crossi
 stand open on the rows of the pending list. ``gatesim`` failed from random starts on the
 ``clocks_stopped`` run (run G2), a testbench fault that is now mended; a separate
 ``--only gatesim`` run on the mended testbench passes all 24 items.
+
+F5's timing audits of the func and shift modes at SS had not ended after 48 minutes, so its
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record`` checks
+gave no verdict in this run. The early constraint check of the top (``--early`` on its
+synthesized netlist) passes, which covers the constraint rules before routing only.

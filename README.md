@@ -66,7 +66,9 @@ What is open (each item stands in `signoff/pending`):
 - Top static IR drop: 16.7% on VDD and 15.9% on VSS against 2%, at the domain buffers, whose
   power reaches them only through the spine grid around their halos. The grid needs straps over
   the SRAMs.
-- The top's `levels` and `record` rows follow from the above.
+- The top's whole sign-off run F5 gave no verdict on `clocks`, `sdc`, `constrained`,
+  `exceptions`, `levels`, `goals` and `record`, because its timing audits at SS had not ended
+  after 48 minutes. Its other checks are as listed above.
 - Static 16-entry queues: under port-burst traffic that meets the route-table rules, the cycle
   model measures 249 Gb/s with 37.7% of words dropped at full queues. Shared per-domain queues
   would remove it and are not built.
