@@ -1,7 +1,7 @@
 # Elazig-NR top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 128000                 # ceiling: twice the corrected 64,000 of the top's own logic (40,525 measured, shared queues added)
 
 [limits]
 ir_drop_pct = 2.0              # this level's share of the 3% per rail
@@ -84,3 +84,15 @@ macro_mw.fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 400.0
+
+# Throughput with every link sending bursts for one output port at a time
+[[goal]]
+figure = "bench_burst_egress_gbps"
+min = 400.0
+
+# Outline at the stated utilization, 52% of final standard-cell and SRAM area
+# over the spine, partitions at 58%: about 243 x 374 um projected with the
+# shared queues, plus 5% for the estimate
+[[goal]]
+figure = "die_area_um2"
+max = 95000.0

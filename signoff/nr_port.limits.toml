@@ -1,7 +1,7 @@
 # Elazig-NR port partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 44000                  # ceiling: twice the planned 22,000 cells
+cells = 27000                  # ceiling: twice the corrected 13,303 cells at FIFO_DEPTH 24
 
 [limits]
 ir_drop_pct = 1.0              # this level's share of the 3% per rail
@@ -38,3 +38,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at the stated utilization, 58% of the final standard-cell area
+# (3,324 um2 in the first full pass) over the core, plus 5% for the estimate
+[[goal]]
+figure = "die_area_um2"
+max = 6400.0
