@@ -67,6 +67,7 @@
       "rtl/common/nr_route_ram.sv",
       "rtl/top/nr_age_compare.sv",
       "rtl/top/nr_ingress_buffer.sv",
+      "rtl/top/nr_domain_queues.sv",
       "rtl/top/nr_write_arbiter.sv",
       "rtl/top/nr_ingress.sv",
       "rtl/top/nr_read_arbiter.sv",

@@ -33,8 +33,9 @@ unit-ingress-verilator:
 # ============================================================================
 # The ingress tasks prove on the whole ingress, one pair of ports per task,
 # that the comparison rows match the heads in every cycle and that grants go
-# only to eligible heads. The arbiter tasks prove, one domain per task, that
-# rows of any order give exactly one grant, to the oldest head.
+# only to eligible heads, whose queues are admitted. The arbiter tasks prove,
+# one domain per task, that rows of any order give exactly one grant, to the
+# oldest head, and that the queue update names that head's queue and tail.
 
 FORMAL_INGRESS_BUILD := build/ingress/formal
 FORMAL_INGRESS_JOBS  ?= 2

@@ -432,8 +432,16 @@ module elazig_nr
   // Ingress and domain buffers
   // ---------------------------------------------------------------------------
 
-  logic [DOMAINS-1:0][PORTS-1:0][4:0] write_pointer;
-  logic [DOMAINS-1:0][PORTS-1:0][4:0] read_pointer;
+  logic [DOMAINS-1:0][PORTS-1:0]      admit;
+  logic [DOMAINS-1:0][6:0]            next_free;
+  logic [DOMAINS-1:0][PORTS-1:0][6:0] queue_tail;
+  logic [DOMAINS-1:0]                 write_request;
+  logic [DOMAINS-1:0][PORTS-1:0]      write_queue;
+  logic [DOMAINS-1:0][6:0]            write_tail;
+  logic [DOMAINS-1:0][PORTS-1:0]      queue_nonempty;
+  logic [DOMAINS-1:0][PORTS-1:0]      queue_several;
+  logic [DOMAINS-1:0][PORTS-1:0][6:0] queue_head;
+  logic [DOMAINS-1:0][PORTS-1:0]      read_grant;
   logic [DOMAINS-1:0]                 buffer_write;
   logic [DOMAINS-1:0][6:0]            buffer_write_address;
   logic [DOMAINS-1:0][63:0]           buffer_write_data;
@@ -454,13 +462,35 @@ module elazig_nr
     .ig_valid       (ig_valid),
     .ig_slot        (ig_slot),
     .ig_credit      (ig_credit),
-    .read_pointer   (read_pointer),
-    .write_pointer  (write_pointer),
+    .admit          (admit),
+    .next_free      (next_free),
+    .queue_tail     (queue_tail),
+    .write_request  (write_request),
+    .write_queue    (write_queue),
+    .write_tail     (write_tail),
     .buffer_write   (buffer_write),
     .buffer_address (buffer_write_address),
     .buffer_data    (buffer_write_data),
     .drop_count     (drop_count)
   );
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_domain
+    nr_domain_queues u_queues (
+      .clk            (core_clock),
+      .rst_n          (core_rst_n),
+      .admit          (admit[domain]),
+      .next_free      (next_free[domain]),
+      .queue_tail     (queue_tail[domain]),
+      .write_request  (write_request[domain]),
+      .write_queue    (write_queue[domain]),
+      .write_tail     (write_tail[domain]),
+      .queue_nonempty (queue_nonempty[domain]),
+      .queue_several  (queue_several[domain]),
+      .queue_head     (queue_head[domain]),
+      .read_grant     (read_grant[domain]),
+      .read_entry     (buffer_read_address[domain])
+    );
+  end
 
   nr_domain_ram u_buffer0 (
     .clk           (core_clock),
@@ -563,8 +593,10 @@ module elazig_nr
     .rst_n           (core_rst_n),
     .egress_enable   (egress_enable),
     .schedule_length (schedule_length),
-    .write_pointer   (write_pointer),
-    .read_pointer    (read_pointer),
+    .queue_nonempty  (queue_nonempty),
+    .queue_several   (queue_several),
+    .queue_head      (queue_head),
+    .read_grant      (read_grant),
     .buffer_read     (buffer_read),
     .buffer_address  (buffer_read_address),
     .buffer_data     (buffer_read_data),

@@ -4,57 +4,59 @@
 module nr_egress
   import nr_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              egress_enable,
-  input  logic [7:0]                        schedule_length,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               egress_enable,
+  input  logic [7:0]                         schedule_length,
 
-  // Queue pointers [domain][port]
-  input  logic [DOMAINS-1:0][PORTS-1:0][4:0] write_pointer,
-  output logic [DOMAINS-1:0][PORTS-1:0][4:0] read_pointer,
+  // Queues [domain][port]
+  input  logic [DOMAINS-1:0][PORTS-1:0]      queue_nonempty,
+  input  logic [DOMAINS-1:0][PORTS-1:0]      queue_several,
+  input  logic [DOMAINS-1:0][PORTS-1:0][6:0] queue_head,
+  output logic [DOMAINS-1:0][PORTS-1:0]      read_grant,
 
   // Domain buffer read ports
-  output logic [DOMAINS-1:0]                buffer_read,
-  output logic [DOMAINS-1:0][6:0]           buffer_address,
-  input  logic [DOMAINS-1:0][63:0]          buffer_data,
+  output logic [DOMAINS-1:0]                 buffer_read,
+  output logic [DOMAINS-1:0][6:0]            buffer_address,
+  input  logic [DOMAINS-1:0][63:0]           buffer_data,
 
   // Route tables
-  output logic [PORTS-1:0]                  route_request,
-  output logic [PORTS-1:0][7:0]             route_address,
-  input  logic [PORTS-1:0]                  route_granted,
-  input  logic [PORTS-1:0]                  route_replaced,
-  input  logic [PORTS-1:0][31:0]            route_data,
+  output logic [PORTS-1:0]                   route_request,
+  output logic [PORTS-1:0][7:0]              route_address,
+  input  logic [PORTS-1:0]                   route_granted,
+  input  logic [PORTS-1:0]                   route_replaced,
+  input  logic [PORTS-1:0][31:0]             route_data,
 
   // Partition egress
-  output logic [PORTS-1:0]                  eg_valid,
-  output logic [PORTS-1:0]                  eg_data,
-  output logic [PORTS-1:0][2:0]             eg_domain,
-  output logic [PORTS-1:0][63:0]            eg_word,
-  input  logic [PORTS-1:0]                  eg_credit
+  output logic [PORTS-1:0]                   eg_valid,
+  output logic [PORTS-1:0]                   eg_data,
+  output logic [PORTS-1:0][2:0]              eg_domain,
+  output logic [PORTS-1:0][63:0]             eg_word,
+  input  logic [PORTS-1:0]                   eg_credit
 );
 
   // Per-port views [port][domain]
-  logic [PORTS-1:0][DOMAINS-1:0][4:0] port_write_pointer;
-  logic [PORTS-1:0][DOMAINS-1:0][4:0] port_read_pointer;
-  logic [PORTS-1:0][DOMAINS-1:0]      port_request;
-  logic [PORTS-1:0][DOMAINS-1:0]      port_grant;
+  logic [PORTS-1:0][DOMAINS-1:0] port_nonempty;
+  logic [PORTS-1:0][DOMAINS-1:0] port_several;
+  logic [PORTS-1:0][DOMAINS-1:0] port_request;
+  logic [PORTS-1:0][DOMAINS-1:0] port_grant;
 
   // Per-domain views [domain][port]
-  logic [DOMAINS-1:0][PORTS-1:0]      domain_request;
-  logic [DOMAINS-1:0][PORTS-1:0]      domain_grant;
-  logic [DOMAINS-1:0][PORTS-1:0][3:0] domain_index;
+  logic [DOMAINS-1:0][PORTS-1:0] domain_request;
+  logic [DOMAINS-1:0][PORTS-1:0] domain_grant;
 
   always_comb begin
     for (int domain = 0; domain < DOMAINS; domain++) begin
       for (int port = 0; port < PORTS; port++) begin
-        port_write_pointer[port][domain] = write_pointer[domain][port];
-        read_pointer[domain][port] = port_read_pointer[port][domain];
+        port_nonempty[port][domain] = queue_nonempty[domain][port];
+        port_several[port][domain] = queue_several[domain][port];
         domain_request[domain][port] = port_request[port][domain];
         port_grant[port][domain] = domain_grant[domain][port];
-        domain_index[domain][port] = port_read_pointer[port][domain][3:0];
       end
     end
   end
+
+  assign read_grant = domain_grant;
 
   // Output ports
   for (genvar port = 0; port < PORTS; port++) begin : gen_port
@@ -63,8 +65,8 @@ module nr_egress
       .rst_n           (rst_n),
       .egress_enable   (egress_enable),
       .schedule_length (schedule_length),
-      .write_pointer   (port_write_pointer[port]),
-      .read_pointer    (port_read_pointer[port]),
+      .queue_nonempty  (port_nonempty[port]),
+      .queue_several   (port_several[port]),
       .request         (port_request[port]),
       .grant           (port_grant[port]),
       .buffer_data     (buffer_data),
@@ -87,7 +89,7 @@ module nr_egress
       .clk          (clk),
       .rst_n        (rst_n),
       .request      (domain_request[domain]),
-      .read_index   (domain_index[domain]),
+      .queue_head   (queue_head[domain]),
       .grant        (domain_grant[domain]),
       .read_enable  (buffer_read[domain]),
       .read_address (buffer_address[domain])

@@ -10,8 +10,8 @@ module nr_egress_port
   input  logic [7:0]               schedule_length,
 
   // Queues (domain, this port)
-  input  logic [DOMAINS-1:0][4:0]  write_pointer,
-  output logic [DOMAINS-1:0][4:0]  read_pointer,
+  input  logic [DOMAINS-1:0]       queue_nonempty,
+  input  logic [DOMAINS-1:0]       queue_several,
   output logic [DOMAINS-1:0]       request,
   input  logic [DOMAINS-1:0]       grant,
   input  logic [DOMAINS-1:0][63:0] buffer_data,
@@ -53,7 +53,6 @@ module nr_egress_port
 
   logic [DOMAINS-1:0]       request_q;
   logic                     idle_q;
-  logic [DOMAINS-1:0][4:0]  read_pointer_q;
 
   // Slot pipeline
   logic                     first_valid_q;
@@ -107,16 +106,17 @@ module nr_egress_port
     end
   end
 
-  // Queue occupancy, with this cycle's grant folded in late
+  // Queue occupancy, with this cycle's grant folded in late. A queue of one
+  // entry granted now counts as empty, since the length seen here moves only
+  // at the edge.
   logic [DOMAINS-1:0]       nonempty_now;
-  logic [DOMAINS-1:0]       nonempty_after;
   logic [DOMAINS-1:0]       nonempty_next;
+
+  assign nonempty_now = queue_nonempty;
 
   always_comb begin
     for (int domain = 0; domain < DOMAINS; domain++) begin
-      nonempty_now[domain] = write_pointer[domain] != read_pointer_q[domain];
-      nonempty_after[domain] = write_pointer[domain] != 5'(read_pointer_q[domain] + 5'd1);
-      nonempty_next[domain] = grant[domain] ? nonempty_after[domain] : nonempty_now[domain];
+      nonempty_next[domain] = grant[domain] ? queue_several[domain] : queue_nonempty[domain];
     end
   end
 
@@ -144,19 +144,6 @@ module nr_egress_port
   end
 
   assign request = request_q;
-
-  // Read pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer_q <= '0;
-    end else begin
-      for (int domain = 0; domain < DOMAINS; domain++) begin
-        read_pointer_q[domain] <= read_pointer_q[domain] + 5'(grant[domain]);
-      end
-    end
-  end
-
-  assign read_pointer = read_pointer_q;
 
   // ---------------------------------------------------------------------------
   // Route table prefetch

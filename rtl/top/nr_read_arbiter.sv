@@ -7,7 +7,7 @@ module nr_read_arbiter
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [PORTS-1:0]      request,
-  input  logic [PORTS-1:0][3:0] read_index,
+  input  logic [PORTS-1:0][6:0] queue_head,
   output logic [PORTS-1:0]      grant,
   output logic                  read_enable,
   output logic [6:0]            read_address
@@ -20,8 +20,7 @@ module nr_read_arbiter
   logic             masked_seen;
   logic             plain_seen;
   logic [PORTS-1:0] next_mask;
-  logic [2:0]       winner;
-  logic [3:0]       winner_index;
+  logic [6:0]       winner_head;
 
   // First requester at or after the pointer, else the first of all
   assign masked_request = request & mask_q;
@@ -57,15 +56,11 @@ module nr_read_arbiter
     end
   end
 
-  // Buffer address {port, index} of the winner
+  // Head entry of the winner's queue is the buffer address
   always_comb begin
-    winner = '0;
-    winner_index = '0;
+    winner_head = '0;
     for (int port = 0; port < PORTS; port++) begin
-      if (grant[port]) begin
-        winner = winner | 3'(port);
-        winner_index = winner_index | read_index[port];
-      end
+      winner_head = winner_head | ({7{grant[port]}} & queue_head[port]);
     end
   end
 
@@ -78,7 +73,7 @@ module nr_read_arbiter
   end
 
   always_ff @(posedge clk) begin
-    read_address <= {winner, winner_index};
+    read_address <= winner_head;
   end
 
 endmodule

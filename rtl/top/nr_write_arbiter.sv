@@ -14,46 +14,43 @@ module nr_write_arbiter
   input  logic [7:0][69:0]    head_slot,
   input  logic [7:0][7:0]     older,
   input  logic [7:0][7:0]     older_or_same,
-  input  logic [7:0][4:0]     read_pointer,
+  input  logic [7:0]          admit,
+  input  logic [6:0]          next_free,
+  input  logic [7:0][6:0]     queue_tail,
   output logic [7:0]          grant,
   output logic [7:0]          drop,
-  output logic [7:0][4:0]     write_pointer,
+  output logic                write_request,
+  output logic [7:0]          write_queue,
+  output logic [6:0]          write_tail,
   output logic [15:0]         reference,
   output logic                buffer_write,
   output logic [6:0]          buffer_address,
   output logic [63:0]         buffer_data
 );
 
-  logic [7:0]      queue_full;
   logic [7:0]      candidate;
-  logic [7:0]      head_full;
+  logic [7:0]      head_admitted;
   logic [7:0]      request;
   logic            any_request;
   logic [7:0]      tie_behind;
   logic [7:0]      tie_behind_next;
   logic [7:0][7:0] beats;
   logic [7:0]      advance;
-  logic [7:0][6:0] head_address;
-  logic [6:0]      winner_address;
+  logic [7:0][6:0] head_tail;
+  logic [6:0]      winner_tail;
   logic [63:0]     winner_word;
 
   // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
 
-  // Queue (DOMAIN, o) is full at 16 entries.
-  always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      queue_full[o] = (write_pointer[o][4] != read_pointer[o][4]) & (write_pointer[o][3:0] == read_pointer[o][3:0]);
-    end
-  end
-
+  // Heads of admitted queues request, the others drop
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p] = head_ready[p] & head_domain_select[p][DOMAIN];
-      head_full[p] = |(head_port_select[p] & queue_full);
-      request[p]   = candidate[p] & ~head_full[p];
-      drop[p]      = candidate[p] & head_full[p];
+      candidate[p]     = head_ready[p] & head_domain_select[p][DOMAIN];
+      head_admitted[p] = |(head_port_select[p] & admit);
+      request[p]       = candidate[p] & head_admitted[p];
+      drop[p]          = candidate[p] & ~head_admitted[p];
     end
   end
 
@@ -106,7 +103,7 @@ module nr_write_arbiter
   end
 
   // ---------------------------------------------------------------------------
-  // Write pointers and write request
+  // Queue update and write request
   // ---------------------------------------------------------------------------
 
   always_comb begin
@@ -118,33 +115,26 @@ module nr_write_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-    end else begin
-      for (int o = 0; o < PORTS; o++) begin
-        if (advance[o]) begin
-          write_pointer[o] <= write_pointer[o] + 1'b1;
-        end
-      end
-    end
-  end
+  assign write_request = any_request;
+  assign write_queue   = advance;
 
-  // Address of each head, ready before the grant
+  // Tail of each head's queue, ready before the grant
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_address[p] = {head_slot[p][69:67], write_pointer[head_slot[p][69:67]][3:0]};
+      head_tail[p] = queue_tail[head_slot[p][69:67]];
     end
   end
 
   always_comb begin
-    winner_address = '0;
-    winner_word    = '0;
+    winner_tail = '0;
+    winner_word = '0;
     for (int p = 0; p < PORTS; p++) begin
-      winner_address = winner_address | ({7{grant[p]}} & head_address[p]);
-      winner_word    = winner_word | ({64{grant[p]}} & head_slot[p][63:0]);
+      winner_tail = winner_tail | ({7{grant[p]}} & head_tail[p]);
+      winner_word = winner_word | ({64{grant[p]}} & head_slot[p][63:0]);
     end
   end
+
+  assign write_tail = winner_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,9 +144,10 @@ module nr_write_arbiter
     end
   end
 
-  // Payload loads every cycle and is qualified by buffer_write.
+  // The entry comes from the next-free register, so the address needs no
+  // grant. Payload loads every cycle and is qualified by buffer_write.
   always_ff @(posedge clk) begin
-    buffer_address <= winner_address;
+    buffer_address <= next_free;
     buffer_data    <= winner_word;
   end
 

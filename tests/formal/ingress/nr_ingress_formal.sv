@@ -11,7 +11,9 @@ module nr_ingress_formal
   input  logic                 reset_request,
   input  logic [7:0]           ig_valid,
   input  logic [7:0][69:0]     ig_slot,
-  input  logic [7:0][7:0][4:0] read_pointer
+  input  logic [7:0][7:0]      admit,
+  input  logic [7:0][6:0]      next_free,
+  input  logic [7:0][7:0][6:0] queue_tail
 );
 
   // Reset at the first edge, and again whenever the solver chooses
@@ -24,7 +26,9 @@ module nr_ingress_formal
 
   assign rst_n = !first_cycle && !reset_request;
 
-  logic [7:0][7:0][4:0] write_pointer;
+  logic [7:0]           write_request;
+  logic [7:0][7:0]      write_queue;
+  logic [7:0][6:0]      write_tail;
   logic [7:0]           ig_credit;
   logic [7:0]           buffer_write;
   logic [7:0][6:0]      buffer_address;
@@ -37,8 +41,12 @@ module nr_ingress_formal
     .ig_valid       (ig_valid),
     .ig_slot        (ig_slot),
     .ig_credit      (ig_credit),
-    .read_pointer   (read_pointer),
-    .write_pointer  (write_pointer),
+    .admit          (admit),
+    .next_free      (next_free),
+    .queue_tail     (queue_tail),
+    .write_request  (write_request),
+    .write_queue    (write_queue),
+    .write_tail     (write_tail),
     .buffer_write   (buffer_write),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
@@ -54,7 +62,6 @@ module nr_ingress_formal
   logic [7:0][7:0]  grant;
   logic [7:0][15:0] reference;
   logic [7:0][15:0] reference_before;
-  logic [7:0][7:0]  queue_full;
   logic [7:0][7:0]  eligible;
   logic             checking = 1'b0;
 
@@ -71,16 +78,8 @@ module nr_ingress_formal
 
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      for (int o = 0; o < PORTS; o++) begin
-        queue_full[d][o] = (5'(write_pointer[d][o] - read_pointer[d][o]) == 5'd16);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int d = 0; d < DOMAINS; d++) begin
       for (int p = 0; p < PORTS; p++) begin
-        eligible[d][p] = head_ready[p] && (head_slot[p][66:64] == 3'(d)) && !queue_full[d][head_slot[p][69:67]];
+        eligible[d][p] = head_ready[p] && (head_slot[p][66:64] == 3'(d)) && admit[d][head_slot[p][69:67]];
       end
     end
   end

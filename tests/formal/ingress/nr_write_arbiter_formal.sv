@@ -13,14 +13,18 @@ module nr_write_arbiter_formal
   input  logic [7:0][7:0]  older,
   input  logic [7:0][7:0]  older_or_same,
   input  logic [7:0][15:0] distance,
-  input  logic [7:0][4:0]  read_pointer
+  input  logic [7:0]       admit,
+  input  logic [6:0]       next_free,
+  input  logic [7:0][6:0]  queue_tail
 );
 
   logic [7:0][7:0] head_domain_select;
   logic [7:0][7:0] head_port_select;
   logic [7:0]      grant;
   logic [7:0]      drop;
-  logic [7:0][4:0] write_pointer;
+  logic            write_request;
+  logic [7:0]      write_queue;
+  logic [6:0]      write_tail;
   logic [15:0]     reference;
   logic            buffer_write;
   logic [6:0]      buffer_address;
@@ -44,10 +48,14 @@ module nr_write_arbiter_formal
     .head_slot          (head_slot),
     .older              (older),
     .older_or_same      (older_or_same),
-    .read_pointer       (read_pointer),
+    .admit              (admit),
+    .next_free          (next_free),
+    .queue_tail         (queue_tail),
     .grant              (grant),
     .drop               (drop),
-    .write_pointer      (write_pointer),
+    .write_request      (write_request),
+    .write_queue        (write_queue),
+    .write_tail         (write_tail),
     .reference          (reference),
     .buffer_write       (buffer_write),
     .buffer_address     (buffer_address),
@@ -58,15 +66,11 @@ module nr_write_arbiter_formal
   // Eligible heads
   // ---------------------------------------------------------------------------
 
-  logic [7:0] queue_full;
   logic [7:0] eligible;
 
   always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      queue_full[o] = (5'(write_pointer[o] - read_pointer[o]) == 5'd16);
-    end
     for (int p = 0; p < PORTS; p++) begin
-      eligible[p] = head_ready[p] && (head_slot[p][66:64] == 3'(DOMAIN)) && !queue_full[head_slot[p][69:67]];
+      eligible[p] = head_ready[p] && (head_slot[p][66:64] == 3'(DOMAIN)) && admit[head_slot[p][69:67]];
     end
   end
 
@@ -102,6 +106,20 @@ module nr_write_arbiter_formal
             assert (distance[p] <= distance[q]);
           end
         end
+      end
+    end
+  end
+
+  // Queue update of the winner
+  always_comb begin
+    assert (write_request == (eligible != '0));
+    if (grant == '0) begin
+      assert (write_queue == '0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (grant[p]) begin
+        assert (write_queue == (8'd1 << head_slot[p][69:67]));
+        assert (write_tail == queue_tail[head_slot[p][69:67]]);
       end
     end
   end

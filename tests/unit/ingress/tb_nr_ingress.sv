@@ -21,8 +21,12 @@ module tb_nr_ingress;
   logic [7:0]           ig_valid;
   logic [7:0][69:0]     ig_slot;
   logic [7:0]           ig_credit;
-  logic [7:0][7:0][4:0] read_pointer;
-  logic [7:0][7:0][4:0] write_pointer;
+  logic [7:0][7:0]      admit;
+  logic [7:0][6:0]      next_free;
+  logic [7:0][7:0][6:0] queue_tail;
+  logic [7:0]           write_request;
+  logic [7:0][7:0]      write_queue;
+  logic [7:0][6:0]      write_tail;
   logic [7:0]           buffer_write;
   logic [7:0][6:0]      buffer_address;
   logic [7:0][63:0]     buffer_data;
@@ -34,8 +38,12 @@ module tb_nr_ingress;
     .ig_valid       (ig_valid),
     .ig_slot        (ig_slot),
     .ig_credit      (ig_credit),
-    .read_pointer   (read_pointer),
-    .write_pointer  (write_pointer),
+    .admit          (admit),
+    .next_free      (next_free),
+    .queue_tail     (queue_tail),
+    .write_request  (write_request),
+    .write_queue    (write_queue),
+    .write_tail     (write_tail),
     .buffer_write   (buffer_write),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
@@ -116,22 +124,45 @@ module tb_nr_ingress;
   end
 
   // ---------------------------------------------------------------------------
-  // Egress side: read pointers
+  // Queue side: lengths, admit flags, next free entries and tails
   // ---------------------------------------------------------------------------
+
+  // The testbench stands in for the domain queues with a limit of its own.
+  // Admit flags follow the start-of-cycle lengths with one entry of slack.
+  localparam int QUEUE_LIMIT = 16;
 
   bit hold_queue [DOMAINS][PORTS];
   int drain_percent;
+  int queue_length [DOMAINS][PORTS];
+  int queue_taken [DOMAINS][PORTS];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
+      admit <= '0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        for (int o = 0; o < PORTS; o++) begin
+          queue_length[d][o] = 0;
+          queue_taken[d][o]  = 0;
+        end
+      end
     end else begin
       for (int d = 0; d < DOMAINS; d++) begin
         for (int o = 0; o < PORTS; o++) begin
-          if (!hold_queue[d][o] && read_pointer[d][o] != write_pointer[d][o] && $urandom_range(99) < drain_percent) begin
-            read_pointer[d][o] <= read_pointer[d][o] + 1'b1;
+          admit[d][o] <= (queue_length[d][o] <= QUEUE_LIMIT - 2);
+          if (!hold_queue[d][o] && queue_length[d][o] > 0 && $urandom_range(99) < drain_percent) begin
+            queue_length[d][o] = queue_length[d][o] - 1;
+          end
+          if (write_queue[d][o] === 1'b1) begin
+            queue_length[d][o] = queue_length[d][o] + 1;
+            queue_taken[d][o]  = queue_taken[d][o] + 1;
           end
         end
+      end
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      next_free[d] <= 7'($urandom);
+      for (int o = 0; o < PORTS; o++) begin
+        queue_tail[d][o] <= 7'($urandom);
       end
     end
   end
@@ -151,7 +182,6 @@ module tb_nr_ingress;
   // A grant uses the reference of the cycle before, in which its rows were made.
   logic [15:0] model_reference_used [DOMAINS];
   int          model_pointer [DOMAINS];
-  logic [4:0]  model_write_pointer [DOMAINS][PORTS];
   logic [15:0] model_drops [PORTS];
 
   // Outputs expected after the edge
@@ -172,7 +202,6 @@ module tb_nr_ingress;
     int          o;
     int          rank;
     logic [15:0] distance;
-    logic [4:0]  occupancy;
 
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -184,9 +213,6 @@ module tb_nr_ingress;
         model_reference[i]      = 16'h8000;
         model_reference_used[i] = 16'h8000;
         model_pointer[i]        = 0;
-        for (int j = 0; j < PORTS; j++) begin
-          model_write_pointer[i][j] = '0;
-        end
       end
       expect_write  = '0;
       expect_credit = '0;
@@ -203,8 +229,7 @@ module tb_nr_ingress;
           slot      = model_buffer[p][0];
           d         = int'(slot[66:64]);
           o         = int'(slot[69:67]);
-          occupancy = model_write_pointer[d][o] - read_pointer[d][o];
-          if (occupancy == 5'd16) begin
+          if (!admit[d][o]) begin
             dropped[p] = 1;
           end else begin
             distance = slot[63:48] - model_reference_used[d];
@@ -218,16 +243,25 @@ module tb_nr_ingress;
         end
       end
 
-      // Writes and pointers
+      // Writes and queue updates, the latter checked before the edge
       for (int i = 0; i < DOMAINS; i++) begin
         model_reference_used[i] = model_reference[i];
         expect_write[i]         = (winner[i] >= 0);
+        if (write_request[i] !== expect_write[i]) begin
+          fail($sformatf("domain %0d write request %b, model %b", i, write_request[i], expect_write[i]));
+        end
+        if (winner[i] < 0 && write_queue[i] !== '0) begin
+          fail($sformatf("domain %0d updates queues %b with no grant", i, write_queue[i]));
+        end
         if (winner[i] >= 0) begin
           slot                         = model_buffer[winner[i]][0];
           o                            = int'(slot[69:67]);
-          expect_address[i]            = {3'(o), model_write_pointer[i][o][3:0]};
+          expect_address[i]            = next_free[i];
           expect_data[i]               = slot[63:0];
-          model_write_pointer[i][o]    = model_write_pointer[i][o] + 1'b1;
+          if (write_queue[i] !== 8'(1 << o) || write_tail[i] !== queue_tail[i][o]) begin
+            fail($sformatf("domain %0d updates queues %b with tail %h, model queue %0d with tail %h",
+                           i, write_queue[i], write_tail[i], o, queue_tail[i][o]));
+          end
           model_reference[i]           = slot[63:48] ^ 16'h8000;
           model_pointer[i]             = (winner[i] + 1) & 7;
           pop[winner[i]]               = 1;
@@ -266,7 +300,6 @@ module tb_nr_ingress;
   // ---------------------------------------------------------------------------
 
   logic [63:0] log_word [DOMAINS][MAX_LOG];
-  logic [6:0]  log_address [DOMAINS][MAX_LOG];
   int          log_cycle [DOMAINS][MAX_LOG];
   int          log_count [DOMAINS];
   int          write_gaps [DOMAINS];
@@ -293,11 +326,6 @@ module tb_nr_ingress;
         if (expect_write[d] && buffer_write[d]) begin
           if (buffer_address[d] !== expect_address[d] || buffer_data[d] !== expect_data[d]) begin
             fail($sformatf("domain %0d write %h at %h, model %h at %h", d, buffer_data[d], buffer_address[d], expect_data[d], expect_address[d]));
-          end
-        end
-        for (int o = 0; o < PORTS; o++) begin
-          if (write_pointer[d][o] !== model_write_pointer[d][o]) begin
-            fail($sformatf("write pointer (%0d, %0d) %0d, model %0d", d, o, write_pointer[d][o], model_write_pointer[d][o]));
           end
         end
       end
@@ -330,7 +358,6 @@ module tb_nr_ingress;
           end
           if (log_count[d] < MAX_LOG) begin
             log_word[d][log_count[d]]    = buffer_data[d];
-            log_address[d][log_count[d]] = buffer_address[d];
             log_cycle[d][log_count[d]]   = cycle;
             log_count[d]                 = log_count[d] + 1;
           end
@@ -431,12 +458,13 @@ module tb_nr_ingress;
     for (int d = 0; d < DOMAINS; d++) begin
       written = written + log_count[d];
       for (int i = 0; i < log_count[d]; i++) begin
+        // The queue of each write is checked against the model at its grant.
         in_port  = word_port(log_word[d][i]);
-        out_port = int'(log_address[d][i][6:4]);
+        out_port = int'(source_slot[in_port][word_sequence(log_word[d][i])][69:67]);
         if (source_slot[in_port][word_sequence(log_word[d][i])][63:0] !== log_word[d][i]) begin
           fail($sformatf("domain %0d wrote a word that was never sent: %h", d, log_word[d][i]));
-        end else if (source_slot[in_port][word_sequence(log_word[d][i])][69:64] !== {3'(out_port), 3'(d)}) begin
-          fail($sformatf("domain %0d wrote %h into the wrong queue (%0d, %0d)", d, log_word[d][i], d, out_port));
+        end else if (source_slot[in_port][word_sequence(log_word[d][i])][66:64] !== 3'(d)) begin
+          fail($sformatf("domain %0d wrote %h of another domain", d, log_word[d][i]));
         end
         if (word_sequence(log_word[d][i]) <= last_sequence[in_port][d][out_port]) begin
           fail($sformatf("queue (%0d, %0d) out of order for input port %0d", d, out_port, in_port));
@@ -559,7 +587,9 @@ module tb_nr_ingress;
     end
   endtask
 
-  // A full queue drops only its own words and counts them per input port.
+  // A queue that is not admitted drops only its own words and counts them
+  // per input port. Whether the last of its slack is used depends on how the
+  // writes fall, so it holds QUEUE_LIMIT - 1 or QUEUE_LIMIT words.
   task automatic test_full_queue();
     int expected;
     start_test("full_queue");
@@ -577,7 +607,10 @@ module tb_nr_ingress;
     enable_ports(8'h27);
     wait_idle(2000);
     check_accounting();
-    expected = sent_to[1][4] - QUEUE_DEPTH;
+    expected = sent_to[1][4] - queue_taken[1][4];
+    if (queue_taken[1][4] < QUEUE_LIMIT - 1 || queue_taken[1][4] > QUEUE_LIMIT) begin
+      fail($sformatf("queue (1, 4) took %0d words", queue_taken[1][4]));
+    end
     if (int'(drop_count[0]) + int'(drop_count[5]) != expected) begin
       fail($sformatf("queue (1, 4) dropped %0d + %0d words, expected %0d", drop_count[0], drop_count[5], expected));
     end
@@ -591,8 +624,8 @@ module tb_nr_ingress;
     end
     for (int d = 0; d < DOMAINS; d++) begin
       for (int o = 0; o < PORTS; o++) begin
-        if (!(d == 1 && o == 4) && write_pointer[d][o] != 5'(sent_to[d][o])) begin
-          fail($sformatf("queue (%0d, %0d) took %0d of %0d words", d, o, write_pointer[d][o], sent_to[d][o]));
+        if (!(d == 1 && o == 4) && queue_taken[d][o] != sent_to[d][o]) begin
+          fail($sformatf("queue (%0d, %0d) took %0d of %0d words", d, o, queue_taken[d][o], sent_to[d][o]));
         end
       end
     end
@@ -703,7 +736,6 @@ module tb_nr_ingress;
     model_valid  = 1'b0;
     rst_n        = 1'b0;
     ig_valid     = '0;
-    read_pointer = '0;
     for (int p = 0; p < PORTS; p++) begin
       source_count[p]  = 0;
       source_enable[p] = 0;

@@ -20,8 +20,17 @@ module tb_nr_egress;
 
   logic                               egress_enable = 1'b0;
   logic [7:0]                         schedule_length = 8'd15;
-  logic [DOMAINS-1:0][PORTS-1:0][4:0] write_pointer = '0;
-  logic [DOMAINS-1:0][PORTS-1:0][4:0] read_pointer;
+  logic [DOMAINS-1:0][PORTS-1:0]      admit;
+  logic [DOMAINS-1:0][6:0]            next_free;
+  logic [DOMAINS-1:0][PORTS-1:0][6:0] queue_tail;
+  logic [DOMAINS-1:0]                 write_request = '0;
+  logic [DOMAINS-1:0][PORTS-1:0]      write_queue = '0;
+  logic [DOMAINS-1:0][6:0]            write_tail = '0;
+  logic [DOMAINS-1:0][PORTS-1:0]      queue_nonempty;
+  logic [DOMAINS-1:0][PORTS-1:0]      queue_several;
+  logic [DOMAINS-1:0][PORTS-1:0][6:0] queue_head;
+  logic [DOMAINS-1:0][PORTS-1:0]      read_grant;
+  logic [DOMAINS-1:0][PORTS-1:0][5:0] queue_length;
   logic [DOMAINS-1:0]                 buffer_read;
   logic [DOMAINS-1:0][6:0]            buffer_address;
   logic [DOMAINS-1:0][63:0]           buffer_data;
@@ -48,8 +57,10 @@ module tb_nr_egress;
     .rst_n           (rst_n),
     .egress_enable   (egress_enable),
     .schedule_length (schedule_length),
-    .write_pointer   (write_pointer),
-    .read_pointer    (read_pointer),
+    .queue_nonempty  (queue_nonempty),
+    .queue_several   (queue_several),
+    .queue_head      (queue_head),
+    .read_grant      (read_grant),
     .buffer_read     (buffer_read),
     .buffer_address  (buffer_address),
     .buffer_data     (buffer_data),
@@ -64,6 +75,26 @@ module tb_nr_egress;
     .eg_word         (eg_word),
     .eg_credit       (eg_credit)
   );
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_queues
+    nr_domain_queues u_queues (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .admit          (admit[domain]),
+      .next_free      (next_free[domain]),
+      .queue_tail     (queue_tail[domain]),
+      .write_request  (write_request[domain]),
+      .write_queue    (write_queue[domain]),
+      .write_tail     (write_tail[domain]),
+      .queue_nonempty (queue_nonempty[domain]),
+      .queue_several  (queue_several[domain]),
+      .queue_head     (queue_head[domain]),
+      .read_grant     (read_grant[domain]),
+      .read_entry     (buffer_address[domain])
+    );
+
+    assign queue_length[domain] = u_queues.length_q;
+  end
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_buffer
     nr_domain_ram u_buffer (
@@ -117,6 +148,12 @@ module tb_nr_egress;
   bit [PORTS-1:0]   drain_on;
   int unsigned      drain_percent = 74;
   bit               served [DOMAINS][PORTS];
+
+  // Buffer writes one edge behind the queue update
+  logic [DOMAINS-1:0]       pending_write;
+  logic [DOMAINS-1:0][6:0]  pending_address;
+  logic [DOMAINS-1:0][63:0] pending_data;
+  int                       pending_port [DOMAINS];
 
   // Latency of the last word pushed into queue (0, 0)
   int unsigned      push_cycle;
@@ -289,30 +326,46 @@ module tb_nr_egress;
         end
       end
 
-      // Queue history for the idle check, as the egress sees the pointers
+      // Queue history for the idle check, as the egress sees the queues. A
+      // queue whose last entry is granted now counts as empty, since a word
+      // written in the same cycle shows only after the edge.
       for (int domain = 0; domain < DOMAINS; domain++) begin
         for (int port = 0; port < PORTS; port++) begin
-          if (write_pointer[domain][port] == read_pointer[domain][port]) begin
+          if (!queue_nonempty[domain][port] || (read_grant[domain][port] && !queue_several[domain][port])) begin
             last_empty[domain][port] = cycle;
           end
         end
       end
 
-      // Pushes, at most one per domain. As at the ingress, the write pointer
-      // moves at one edge and the buffer is written at the next.
-      buffer_write = '0;
+      // Pushes, at most one per domain. As at the ingress, the queue takes
+      // the entry at one edge and the buffer is written at the next, where
+      // the model takes the word.
+      buffer_write = pending_write;
+      buffer_write_address = pending_address;
+      buffer_write_data = pending_data;
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if (pending_write[domain]) begin
+          queue_model[domain][pending_port[domain]].push_back(pending_data[domain]);
+          if (domain == 0 && pending_port[domain] == 0) begin
+            push_cycle = cycle;
+          end
+        end
+      end
+      pending_write = '0;
+      write_request = '0;
+      write_queue = '0;
       for (int domain = 0; domain < DOMAINS; domain++) begin
         int choice;
         int best;
         choice = -1;
-        best = QUEUE_DEPTH;
+        best = QUEUE_CAP;
         if (push_on && ($urandom_range(99) < push_percent)) begin
           for (int step = 0; step < PORTS; step++) begin
             int port;
             int level;
             port = push_fill ? step : int'($urandom_range(PORTS - 1));
-            level = int'(5'(write_pointer[domain][port] - read_pointer[domain][port]));
-            if (served[domain][port] && level < best) begin
+            level = int'(queue_length[domain][port]);
+            if (served[domain][port] && admit[domain][port] && level < best) begin
               best = level;
               choice = port;
               if (!push_fill) begin
@@ -325,14 +378,13 @@ module tb_nr_egress;
           logic [63:0] word;
           sequence_number++;
           word = {8'(choice), 8'(domain), 48'(sequence_number)};
-          queue_model[domain][choice].push_back(word);
-          buffer_write[domain] = 1'b1;
-          buffer_write_address[domain] = {3'(choice), write_pointer[domain][choice][3:0]};
-          buffer_write_data[domain] = word;
-          if (domain == 0 && choice == 0) begin
-            push_cycle = cycle;
-          end
-          write_pointer[domain][choice] = write_pointer[domain][choice] + 5'd1;
+          write_request[domain] = 1'b1;
+          write_queue[domain][choice] = 1'b1;
+          write_tail[domain] = queue_tail[domain][choice];
+          pending_write[domain] = 1'b1;
+          pending_address[domain] = next_free[domain];
+          pending_data[domain] = word;
+          pending_port[domain] = choice;
         end
       end
 
@@ -473,6 +525,7 @@ module tb_nr_egress;
     int unsigned base_slots [PORTS];
 
     drain_on = '1;
+    pending_write = '0;
     for (int stage = 0; stage < 6; stage++) begin
       credit_pipe[stage] = '0;
     end
@@ -611,7 +664,7 @@ module tb_nr_egress;
     drain("rate");
     stop_egress();
 
-    // Latency: a word whose write pointer moves at edge 3 leaves at edge 7
+    // Latency: a word that its queue takes at edge 3 leaves at edge 7
     for (int port = 0; port < PORTS; port++) begin
       for (int slot = 0; slot < 32; slot++) begin
         table_model[port][slot] = {28'h0, 1'b1, 3'd0};
@@ -629,7 +682,7 @@ module tb_nr_egress;
       push_on = 1'b0;
       repeat (12) tick();
       if (latency != 4) begin
-        $error("latency: %0d cycles from write pointer to eg_ output, expected 4", latency);
+        $error("latency: %0d cycles from queue update to eg_ output, expected 4", latency);
         errors++;
       end
     end
@@ -659,7 +712,9 @@ module tb_nr_egress;
         queue_model[domain][port].delete();
       end
     end
-    write_pointer = '0;
+    write_request = '0;
+    write_queue = '0;
+    pending_write = '0;
     buffer_write = '0;
     eg_credit = '0;
     for (int port = 0; port < PORTS; port++) begin
@@ -673,7 +728,7 @@ module tb_nr_egress;
     probe_slot = 5;
     probe_port = 3;
     tick();
-    if (eg_valid !== '0 || read_pointer !== '0 || fetch_request !== '0 || buffer_read !== '0) begin
+    if (eg_valid !== '0 || queue_nonempty !== '0 || fetch_request !== '0 || buffer_read !== '0) begin
       $error("reset: egress not idle after rst_n");
       errors++;
     end

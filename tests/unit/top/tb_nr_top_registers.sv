@@ -163,7 +163,7 @@ module tb_nr_top_registers;
     if ($isunknown({dut.eg_valid, dut.eg_data, dut.eg_credit, dut.ig_credit, dut.reg_req, dut.reg_ack,
                     dut.buffer_write, dut.buffer_read, dut.fetch_request, dut.route_enable,
                     dut.egress_enable, dut.schedule_length, dut.access_request, dut.access_done,
-                    dut.read_pointer, dut.write_pointer, cfg_ack})) begin
+                    dut.admit, dut.queue_nonempty, dut.queue_several, dut.write_request, cfg_ack})) begin
       $error("control signal unknown after reset");
       errors++;
     end
