@@ -7,8 +7,9 @@ Elazig-NR design review
 
 The plan was reviewed by reading, with only the requirements and the plan, by working concrete cases through it
 and recomputing its budgets. Each fault was shown with a failing case, and the specification now carries the
-fix. Rows R1 to R14 come from the review of the plan. Rows S1 to S6 come from a second review of the plan after
-those fixes. Rows M1 and M2 come from the models (the reference and protocol models, section 6).
+fix. Rows R1 to R14 come from the review of the plan, and rows R15 to R18 from the review of the shared
+per-domain queues and of the clock trees after the first full pass. Rows S1 to S6 come from a second review of the
+plan after the first fixes. Rows M1 and M2 come from the models (the reference and protocol models, section 6).
 
 The test column names the testbench run (selected with ``+test=NAME``), the unit test, the model or the layout run
 that covers each row, with its outcome. The sign-off bench runs all 12 testbench runs, and all pass, with coverage
@@ -58,7 +59,7 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Full rate is stated for route-table schedules, and the random case is stated with its excess dropped and
        counted (section 9.1). A window per port is added only if the cycle model shows scheduled traffic short
        of full rate.
-     - Cycle model: scheduled 0.7351 grants per port per core cycle (399.9 Gb/s), random 0.618 (336 Gb/s).
+     - Cycle model, seed 1: scheduled 0.7351 grants per port per core cycle (399.9 Gb/s), random 0.619 (337 Gb/s).
        ``workload`` passes with ``egress_gbps`` 400 and ``random_domains`` with 334.5 Gb/s.
    * - R4
      - Block-structured tables (domain d in slots 32d to 32d+31 of all tables) ask one read port for 256 reads
@@ -68,7 +69,8 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Route-table rules and the behaviour when they are broken are stated (section 9.2). ``FIFO_DEPTH`` is at
        least 16.
      - ``workload`` passes with no underrun or drop, and ``hotspot`` passes. The cycle model with block tables
-       counts 767 underruns per port in 172 frames at 243 Gb/s, with nothing lost or reordered after the write.
+       (seed 1) counts 18,616 underruns per port in 172 frames at 189.3 Gb/s with the shared queues, with nothing
+       lost or reordered after the write.
        The partition synthesis at depth 16 gave 11,599 cells (run S1), and at depth 24 it gives 13,303 (run S2).
    * - R5
      - A partner 100 ppm fast at full data rate sends 78,125 words a second more than the relay sends. Queues
@@ -152,6 +154,55 @@ The findings are listed in the following table. Section numbers refer to the spe
        4).
      - ``lanes`` passes. The line unit tests pass (loopback, underrun, header error, corrupted word and no
        lock).
+   * - R15
+     - The admit flags counted an entry as free at its read grant, an edge before it rejoined the pool, and the
+       next-free register had no valid bit. With the 128 entries of domain 0 in use and the egress just enabled, a
+       read of entry 37 admits a word for queue (0, 6) in the same cycle, which takes entry 90 from the next-free
+       register while entry 90 is still in queue (0, 5). A word of (0, 5) is lost, port 5 sends a word of (0, 6),
+       and entry 90 is freed twice. Under block tables this recurs on almost every read.
+     - high
+     - Admission counts only entries that the allocator can hand out. The next-free register has a valid bit, a
+       write needs it, and a read entry counts in its queue until it joins the free map one edge after its read
+       grant (sections 7.3, 7.4 and 7.6).
+     - The reference model's queue tests pass, and the cycle model checks every entry in one place every 101
+       cycles of its burst and flood runs without a fault. The queue manager unit test (pool exhausted, reads and
+       grants in the same cycles, every word compared) and the bench's entry-ownership assertion on every cycle:
+       not run yet.
+   * - R16
+     - Admit flags registered from the state after the current write put three more gate levels, about 60 to
+       90 ps at SS, behind the final grant, whose margin at placement was +38.4 ps (run P3), and made them depend
+       on the egress read grant, itself about 850 of 911 ps.
+     - high
+     - The flags are registered from the state at the start of the cycle with one entry of slack (admitted at
+       ``QUEUE_RESERVE`` - 2 or below, or at ``QUEUE_CAP`` - 2 or below with two shared entries free and a valid
+       next-free register), which one write per domain per cycle makes safe. The tail link is written one edge
+       after the grant (sections 7.2 and 7.3).
+     - The reference model's tests reach the cap and the reserve with writes in consecutive cycles and stop one
+       below with gaps. The queue manager unit test at the admit boundary (a queue at its reserve, the last shared
+       entries taken and freed in adjacent cycles) and the placed timing of the grant and allocation path and of
+       the egress read path at SS with scan flops: not run yet.
+   * - R17
+     - Nothing limited the share of one queue. A partner 100 ppm fast whose idles all fall on domain 7 grows queue
+       (0, 0) by 9,741 words/s to 100 entries in about 10 ms and leaves the other queues of domain 0 their reserve
+       of 4. A burst of four words per output port from every link then drops 24 words of queue (0, 1), where
+       static queues dropped 12.
+     - high
+     - Each queue stops at ``QUEUE_CAP`` = 32. The cycle model set it with ``QUEUE_RESERVE`` = 4, and the
+       specification states what a queue that breaks its margin loses (sections 9.3 and 9.5).
+     - Cycle model, seed 1: the burst scenario carries 400.0 Gb/s with no drop, and in the flood scenario the
+       flooded queues stop at 31 entries, their 518 excess words are dropped and counted and no other queue drops.
+       Without the cap 2,838 words of other queues are dropped. The bench runs ``burst`` and ``flood``: not run
+       yet.
+   * - R18
+     - Shortening the top's tx_clk tree to meet the transmit lanes from the ideal edge (about 295 to 229 ps at the
+       partition pins) also shortens the path of scan_clk through the tx_clk root multiplexer in shift mode.
+       Transmit sinks then arrive 44 ps or more before core sinks, where the partition was closed with them at
+       least 7 ps after, and its transmit-to-core paths inside the hardened block lose more than 50 ps of hold.
+     - medium
+     - The delay taken out of the functional tx_clk tree is put back on the scan_clk input of the tx_clk root
+       multiplexer, so shift mode keeps its balance (section 11).
+     - Shift-mode hold at SS and FF on the partition's transmit-to-core paths, in the partition's run and in flat
+       timing, and clock latency per tree in both modes: not run yet.
    * - S1
      - Each retrain loses transmit credits. Entries written but not yet read when the reader's alive falls are
        rewound without a credit, so the port's credit count sinks with each retrain until it stops consuming
@@ -165,9 +216,10 @@ The findings are listed in the following table. Section numbers refer to the spe
        that gives domain 2 one slot in 2 can carry 32 words for port 5 in a row while table 5 gives domain 2
        one slot in 8, so queue (2, 5) gains 24 words in 64 slots.
      - medium
-     - Open, listed as a known limit (section 9.5). Shared per-domain queues built from linked lists and a free
-       list would remove it, and they are not built.
-     - The cycle model's burst scenario carries 249 Gb/s, with 37.7% of the words dropped at full queues. Open.
+     - Fixed. The 128 entries of a domain are shared by its queues, with a reserve and a cap per queue (sections 7
+       and 9.5).
+     - The cycle model's burst scenario carried 249 Gb/s with 37.7% of the words dropped at the static queues, and
+       carries 400.0 Gb/s with no drop at the shared queues (seed 1). The bench run ``burst``: not run yet.
    * - S3
      - The idle-slot rule on the link does not protect each queue. A partner 100 ppm fast that leaves its idle
        slots in other traffic fills one queue by one word in 10,000 of its words, and the queue overflows.

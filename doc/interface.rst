@@ -362,3 +362,63 @@ cycles after each reset ends is given in the following table.
      - Not affected.
      - As for ``rst_n``. Line words 1 to 8 of the first frame carry zeros in their CRC bits, so the partner's
        first CRC check may fail once (specification, section 3.3).
+
+7.4 Requests on one queue, entry, domain or route table
+-------------------------------------------------------
+
+The outcome wherever requests meet on one queue, buffer entry, domain or route table is given in the following
+table. Edges are those of the latency plan (specification, section 10), and the queue rules are those of the
+specification, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Write and read of one domain in one cycle
+     - Both take place. The write takes the entry in the next-free register and the read takes the head entry of
+       the granted queue, which are never the same entry. The buffer is written at edge 4 and read at edge 6.
+   * - Write and read of one queue in one cycle, queue empty
+     - The read cannot be granted, because the egress sees the length that was registered before the write. The
+       word is written, and the egress can be granted it from the second edge after the write grant (edge 5). A
+       slot of the domain that the port decides before then is a scheduled idle slot.
+   * - Write and read of one queue in one cycle, queue of one entry
+     - Both take place. The read takes the old word, the new word becomes the head, and the length stays 1. If the
+       next slot of the port is for the same domain, it is a scheduled idle slot, because the egress sees the new
+       word only from the next edge.
+   * - Write and read of one queue in one cycle, queue of two or more entries
+     - Both take place, and the length is unchanged. The read takes the head and the write appends at the tail.
+   * - Last free entry and a reserve
+     - Entries held by reserves are never handed to another queue. When all free entries are held by reserves, only
+       queues whose admission length is at most ``QUEUE_RESERVE`` - 2 are admitted, and heads for the other queues
+       of the domain are dropped and counted in ``INGRESS_DROPS``.
+   * - Two queues competing for the last shared entries
+     - Both may be admitted in the same cycle. The older head is written, as for any two heads of one domain, and
+       the other stays a requester. Whether it is written in a later cycle or dropped depends on the admit flag of
+       that cycle, which sees the first write one cycle late. The shared free count never falls below 0.
+   * - Entry freed while the pool is empty
+     - The entry read at edge 5 counts as free from edge 6, reaches the next-free register at edge 7 and can be
+       written again at edge 9 at the earliest. A write is never granted while the next-free register is not valid.
+   * - Register access and schedule read of one route table in one cycle
+     - The register access takes the table port for that one cycle, and the egress fetch is not granted and is
+       issued again in the next cycle. A register read also replaces the table output, so an entry that the egress
+       had waiting there is dropped and fetched again, and its slot counter does not advance. A register write
+       leaves the table output as it was. ``ROUTE_ALL`` and ``ROUTE_ROT`` take all eight tables in the same cycle.
+       The slot order of every port is kept.
+   * - Link reset of port N and reads of its queues
+     - The queues (d, N) are not flushed. The egress keeps reading them in schedule order and sends the words to
+       partition N, which drops them with their credits while its transmit side is not alive and counts them in
+       ``TX_DROPS``. Words for port N keep being admitted as before. Which words of a read already under way at the
+       reset fall on either side is given in section 7.2.
+   * - ``CTRL.EGRESS_EN`` falls while reads are in flight
+     - Reads granted before the bit falls complete and their slots are sent. One request or idle slot decided in
+       the last cycle with the bit at 1 can still be granted and sent in the first cycle with the bit at 0. If that
+       request loses its read port in that cycle, it is withdrawn. No other read is granted. A granted read frees its entry as usual, and the words left in the queues stay there,
+       where new words are still admitted by the queue rules. The prefetch is emptied and each port starts again at
+       slot 0 when the bit is set.
+   * - ``cfg_rst_n`` during a route-table access
+     - An access that the core side has accepted completes in full: a write is written into the table, and a read
+       takes the table port and its data is discarded, with no ``cfg_ack``. An access that the core side has not
+       accepted does not take place. An accepted access takes the table port for one cycle, with the outcome for
+       the egress given above.

@@ -17,7 +17,18 @@ line word, the per-lane x^58 + x^39 + 1 scrambler and descrambler, frames of
 256 line words with the frame start in word 0 and the previous frame's CRC in
 words 1 to 8), the receive path (header lock with bit slip, lane deskew of up
 to 3 words, frame lock, CRC check and slot parser), the ingress ordering rule,
-the static queues and the egress schedule.
+the shared queues of the domain buffers and the egress schedule.
+
+The shared queues are modelled entry by entry, one core cycle per call of
+``DomainQueues.edge()``: the linked lists, the free map, the next-free register
+with its valid bit, the release register and the admit flags (the
+specification, section 7). ``admit_rule()`` gives the flag of one queue, and
+``RelayReference`` counts drops per input port (``ingress_drops``) and per queue
+(``queue_drops``), so that the drops that a testbench expects under the reserve
+and the cap follow from the state of the queues. ``DomainQueues.check()`` tests
+the rules of the specification, section 7.6. With ``release_delay = 0`` a read
+entry joins the pool at its read-grant edge instead of one edge later, which is
+the earliest timing that the design allows.
 
 The ingress rule is the one used by every model. For domain d the distance of a
 head is (timestamp - ref_d) mod 2^16, where ref_d is the last timestamp written
@@ -51,8 +62,16 @@ below.
      - 1000, 1010, 33773; heads 0x8000 apart; a late word 99 after 100 beats 101;
        reset reference; round robin on equal timestamps
    * - Queues
-     - wrap of the 5-bit pointers, drop at a full queue, oldest head written
-       first, egress schedule with disabled entries and SCHED_LEN
+     - reset state; 20,000 random cycles of writes and reads with every rule of
+       the specification, section 7.6, checked in each cycle; an entry in two places is found;
+       cap and reserve reached with writes in consecutive cycles and one below
+       with gaps; a freed entry reaches the next-free register after 1 edge
+       (release delay 0) or 3 edges (release delay 1); an exhausted pool refilled
+       by reads; drop at the cap counted per port and per queue; a flooded queue
+       at its cap leaves the other queues their reserves
+   * - Relay top
+     - oldest head written first, egress schedule with disabled entries and
+       SCHED_LEN
 
 2 Cycle model
 -------------
@@ -79,68 +98,153 @@ of the receiving clock. The delays used are listed in the table below.
    * - transmit read seen at the partition to usable top credit
      - 3 core cycles plus the 3-stage synchronizer
 
-The top holds IG_DEPTH = 6 words per port, each domain grants one port per
-cycle, and queues hold 16 words. The egress reads route table entries ahead,
-sends an idle slot for a disabled entry or an empty queue, and each domain's
-read port grants one output port per cycle round robin. A port that loses keeps
-its entry. Every transmit FIFO holds FIFO_DEPTH = 16 slots and the credit loop
-is about 10 tx_clk cycles.
+The top holds IG_DEPTH = 6 words per port, and each domain grants one port per
+cycle. Each domain has the shared queues of the reference model, with
+``QUEUE_RESERVE`` = 4 and ``QUEUE_CAP`` = 32, admit flags registered with one
+entry of slack, and a read entry that joins the free map one edge after its
+read grant, as the RTL does (``--release-delay 0`` gives the earliest timing).
+A head is dropped when its queue is not admitted. The egress sees a word from
+the second cycle after its write grant, reads route table entries ahead, sends
+an idle slot for a disabled entry or an empty queue, and each domain's read
+port grants one output port per cycle round robin. A port that loses keeps its
+entry. Every transmit FIFO holds FIFO_DEPTH = 16 slots and the credit loop is
+about 10 tx_clk cycles. The burst and flood scenarios check the rules of the
+specification, section 7.6, every 101 cycles.
 
 The scenarios are run with ``python3 model/cycle_model.py --scenario NAME
---cycles N --seed S``. Without options all five run at their default sizes
-(150,000 measured cycles for scheduled, 120,000 for fast, 60,000 for the
-others) in 106 s. The results of the default run are given in the table below.
+--cycles N --seed S``, and ``--reserve`` and ``--cap`` change the queue sizes.
+Without options all six run at their default sizes (150,000 measured cycles
+for scheduled, 120,000 for fast, 80,000 for flood, 60,000 for the others) in
+about four minutes. The results of the default run with shared queues, and of
+the same run with the static 16-entry queues that they replaced, are given in
+the table below.
 
 .. list-table:: Cycle model results (default sizes, seed 1)
    :header-rows: 1
 
    * - Scenario
      - Traffic
-     - Figure
+     - Static queues
+     - Shared queues
      - Bar
      - Result
    * - scheduled
      - domain (k + L) mod 8 on link L, output port rotating, tables rotated per
        port, fast links idle one slot in 4,096
      - 0.7351 grants per port per core cycle, 399.9 Gb/s, no drop, no underrun
+     - 0.7351 grants per port per core cycle, 399.9 Gb/s, no drop, no underrun
      - at least 0.735 grants per port per core cycle, no drop
      - PASS
    * - random
      - domain and output port drawn at random for every word
-     - 0.618 words per port per core cycle (336 Gb/s), 56,062 words dropped at rx FIFOs and 214 at full queues, of 352,837
+     - 0.618 words per port per core cycle (336 Gb/s), 56,062 words dropped at
+       rx FIFOs and 214 at full queues, of 352,837
+     - 0.6186 words per port per core cycle (337 Gb/s), 55,910 words dropped at
+       rx FIFOs and none at the queues, of 352,837
      - about 0.62 words per port per core cycle
      - PASS
    * - blocks
      - as scheduled, tables give slots 32d to 32d + 31 to domain d
-     - 767 underruns per port in 172 frames, 243 Gb/s, 138,059 words dropped at full queues, none lost or reordered after the write
+     - 767 underruns per port in 172 frames, 243.2 Gb/s, 138,059 words dropped
+       at full queues
+     - 18,616 underruns per port in 172 frames, 189.3 Gb/s, 185,310 words
+       dropped at the queues
      - underruns counted, no word lost or reordered after the write
      - PASS
    * - burst
-     - each domain every eighth slot, 4 consecutive words per output port
+     - each domain every eighth slot, 4 consecutive words per output port, all
+       links on the same output port at once
      - 249 Gb/s, 37.7% of words dropped at full queues
-     - none (open limit)
-     - reported
+     - 400.0 Gb/s (0.7351 grants per port per core cycle), no drop; longest
+       queue 29, peak entries in use per domain 117, 115, 117, 117, 117, 117,
+       117, 117
+     - at least 0.735 grants per port per core cycle, no drop, nothing lost
+     - PASS
    * - fast
      - link 0 at +100 ppm sends every domain to port 0, idles replace domain 7
        words only, or are spread over the domains
-     - queue (0, 0) grows 9,741 words/s (9,766 expected) and is full after 1.6 ms; with spread idles it peaks at 2 words and nothing is dropped
+     - queue (0, 0) grows 9,741 words/s (9,766 expected) and is full after
+       1.6 ms; with spread idles it peaks at 2 words and nothing is dropped
+     - queue (0, 0) grows 9,741 words/s and reaches its cap after 3.3 ms; with
+       spread idles it peaks at 2 words and nothing is dropped
      - growth when idles hit domain 7 only, no drop when spread
      - PASS
+   * - flood
+     - link 0 as in fast at a scaled 12,800 ppm with one idle in 32, links 1 to
+       7 send bursts of 4 words per output port to ports 1 to 7
+     - (not run)
+     - queues (0, 0) to (6, 0) stop at 31 entries, 518 of their words dropped,
+       no other drop, every word delivered or counted; peak entries in use per
+       domain 119, 120, 118, 119, 119, 119, 120, 90
+     - flooded queues stop at the cap or one below, no other drop, nothing lost
+     - PASS
 
-The burst case is a known limit of 16-entry static queues. A queue fed in bursts
-of 4 words by eight links fills long before its slot comes round, and the
-excess is dropped at the ingress. With block tables the port schedules slip
-apart under read-port collisions during the first frames, which is where the
-underruns come from, and then settle into a staggered pattern with few
-collisions. The queues still overflow between their blocks.
+The static queues were the limit in the burst case. A queue fed in bursts of 4
+words by eight links gains 28 words before its slots come round, and 16 entries
+dropped the excess. The shared queues carry it at full rate. With block tables
+the shared queues hold more words of the over-subscribed domain between its
+blocks, so more slots of each block need a read, and the eight ports collide on
+one read port for the whole run instead of settling as they did with static
+queues. The drops and underruns are counted and no word is lost or reordered.
 
 The fast scenario is measured at 2000 ppm with one idle in 205 slots, 20 times
 the stated offset and idle rate, so that the growth shows within a short run.
 The growth is then scaled back. A third run at +100 ppm with spread idles
-confirms that no word is dropped.
+confirms that no word is dropped. The flood scenario is scaled further, so that
+the flooded queues reach their cap early in the run.
 
-``model/tests/test_cycle_model.py`` runs the scheduled case for 60,000 cycles
-and the random case for 20,000 cycles and asserts their bars.
+Runs with ``--release-delay 0`` give the same results within one entry: the
+burst peaks at 116 entries per domain and the flood at 119, and the other
+figures of the table are unchanged except for blocks (18,297 underruns per
+port, 184.5 Gb/s).
+
+2.1 Queue sizes
+^^^^^^^^^^^^^^^
+
+``QUEUE_RESERVE`` and ``QUEUE_CAP`` were set with the burst and flood
+scenarios, seed 1 and default sizes, as the table below shows. Seeds 2 and 3
+give the same verdicts at 4 and 32, and seeds 2 and 3 pass the burst case at a
+cap of 30.
+
+.. list-table:: Queue sizes (burst and flood scenarios, seed 1)
+   :header-rows: 1
+
+   * - Reserve, cap
+     - Burst
+     - Flood
+   * - 4, 29
+     - 1,731 words dropped (398.2 Gb/s)
+     - pass, flooded queues stop at 28
+   * - 4, 30
+     - pass, longest queue 29
+     - pass
+   * - 4, 32
+     - pass, longest queue 29, peak 117 entries per domain
+     - pass, flooded queues stop at 31, peak 120 entries per domain
+   * - 4, 128 (no cap)
+     - pass
+     - 2,838 words of other queues dropped, flooded queues reach 43
+   * - 2, 32
+     - pass
+     - pass
+   * - 6, 32
+     - pass
+     - 7 words of other queues dropped
+   * - 8, 32
+     - 1,773 words dropped (398.1 Gb/s)
+     - 1,584 words of other queues dropped
+
+The smallest cap that carries the burst case is 30, so a cap of 32 leaves two
+entries of margin, and every queue still stops far below the 96 shared entries.
+A reserve of 6 or more leaves too few shared entries for a flooded queue and the
+bursts together, and a reserve of 2 leaves each queue only one entry that is
+sure to be admitted. The values 4 and 32 are kept.
+
+``model/tests/test_cycle_model.py`` runs the scheduled case for 60,000 cycles,
+the random case for 20,000 cycles, the burst case for 20,000 cycles at a cap of
+32 and of 29, and the flood case for 45,000 cycles at 4 and 32, without a cap,
+and at a reserve of 8. The runs at 29, without a cap and at 8 must fail their
+bar, so each assertion is seen to fail on a bad size.
 
 3 Message model
 ---------------
@@ -271,6 +375,11 @@ depth because the full state space did not finish in five minutes. It has
 no transmit credit stalls and no register-port accesses to the route table.
 The cycle model uses fixed pipeline delays, takes no metastability into
 account beyond the synchronizer depth, and does not model the register port.
+Its queues link a new entry at once, so the tail link register and the
+next-head look-up of the RTL are not modelled. The pipeline model still has
+one static queue per (domain, output port) with write and read pointers. The
+shared queues are checked by the reference model's tests and by the cycle
+model's ownership check, not by a model checker.
 
 6 Rules found by the models
 ---------------------------
@@ -304,9 +413,9 @@ specification. Each has a testbench test. All models are run by ``make model``
      - cycle model
      - workload run with one link at +100 ppm and timestamps from the domain
        clock
-   * - With block-structured tables the port schedules slip apart under
-       read-port collisions and then settle. Underruns are counted only in
-       that transient, and queues overflow between their blocks.
+   * - With block tables the shared queues keep the over-subscribed domain's
+       queues filled between its blocks, so read collisions and underruns last
+       as long as the tables, where static queues let them settle.
      - cycle model, blocks scenario
      - hot-spot schedule run: underruns counted, no word lost or reordered
        after the write
@@ -316,3 +425,14 @@ specification. Each has a testbench test. All models are run by ``make model``
      - cycle model, fast scenario
      - scaled-offset run with idles on one domain: drops counted on that
        link's queues only
+   * - A queue needs a cap. Without one, a queue whose partner breaks the
+       per-queue margin takes the shared entries of its domain, and bursts for
+       the other queues of that domain are dropped.
+     - cycle model, flood scenario without a cap (2,838 words of other queues
+       dropped)
+     - bench run ``flood``: only the flooded queue drops, every drop counted
+   * - Four-word port bursts on all links need a cap of at least 30, and a
+       flooded queue beside them leaves enough shared entries only with a
+       reserve of at most 4.
+     - cycle model, burst and flood scenarios (section 2.1)
+     - bench runs ``burst`` and ``flood``

@@ -283,7 +283,7 @@ popped, whether granted or dropped.
 -------------
 
 In each cycle and for each domain d, the requesters are the ports whose head is ready, has domain d, and whose
-queue (d, head port) is not full. The winner is the oldest requester. Age is a total order:
+queue (d, head port) is admitted (section 7.3). The winner is the oldest requester. Age is a total order:
 
 * The distance of a word is ``dist = (timestamp - ref_d) mod 2^16``, and a smaller distance is older.
 * ``ref_d = (last timestamp written into domain d - 2^15) mod 2^16``. Its reset value is 0x8000, as if the last
@@ -303,16 +303,19 @@ computed, so all comparisons behind one grant use one reference. Each comparison
 is set when the timestamp is at or above the reference, which is equivalent to comparing distances (proved
 formally on the ingress). A granted port's next word becomes its head at the grant edge with its comparisons
 already made, so a port can be granted in each cycle. A word that arrives into an empty port buffer was compared
-while it waited in the input register, so it is ready as it is written. The grant and the write-pointer update
-complete in one cycle. The write request ``{port, wptr}`` and the word are registered at the grant edge, and the
-buffer is written at the next edge.
+while it waited in the input register, so it is ready as it is written. The grant and the allocation of the
+entry in the next-free register complete in one cycle. The entry index and the word are registered at the grant
+edge, and the buffer is written at the next edge (section 7.2).
 
 6.4 Drops and order
 -------------------
 
-A ready head whose queue is full is dropped (popped) and adds one to ``INGRESS_DROPS`` of its input port. A full
-queue therefore does not hold up the other domains of that input port. The full check, and the drop in the same
-cycle, use the read pointer as it stands at the start of the cycle.
+A ready head whose queue is not admitted is dropped (popped) in that cycle and adds one to ``INGRESS_DROPS`` of its
+input port. A queue that is not admitted therefore does not hold up the other domains of that input port. The admit
+flags are registered from the state at the start of the previous cycle (section 7.3), so a head is dropped when the
+admission length of its queue was then at least ``QUEUE_CAP`` - 1, or at least ``QUEUE_RESERVE`` - 1 while fewer
+than 2 shared entries were free or the next-free register was not valid. A queue refuses words only in these cases.
+The drop counter of an input port adds at most one per cycle, because a port presents one head.
 
 The order of the words written into a queue is guaranteed as follows:
 
@@ -324,14 +327,129 @@ The order of the words written into a queue is guaranteed as follows:
 7 Domain buffers
 ================
 
-Each domain has one two-port ``fakeregfile_128x64`` macro with both clocks on core_clk and the write mask tied to
-all ones. It is divided into eight static queues of ``QUEUE_DEPTH`` = 16 entries, one per output port, at
-address ``{port[2:0], index[3:0]}``. Each queue has a 5-bit write pointer and read pointer. A queue is full at
-16 entries and empty at 0.
+7.1 Structure
+-------------
 
-A word is written at least one edge before its entry can be read, because the egress sees the new write pointer one
-cycle after it moves at the grant edge. An entry is freed at the read grant edge and rewritten at least one edge
-after it is read. A write and a read of one entry do not fall on the same edge.
+Each domain has one two-port ``fakeregfile_128x64`` macro with both clocks on core_clk and the write mask tied to
+all ones. Its 128 entries are shared by the eight queues of the domain, one per output port. Each queue is a linked
+list of entry indices, kept by the queue manager of the domain (``nr_domain_queues``) in flops beside the macro. The
+sizes of the queues are given in the next table.
+
+==================  =======  ===================================================================
+Constant            Value    Meaning
+==================  =======  ===================================================================
+``DOMAIN_ENTRIES``  128      entries of a domain buffer, shared by its eight queues
+``QUEUE_RESERVE``   4        entries of each queue that no other queue can take
+``QUEUE_CAP``       32       largest length of a queue
+==================  =======  ===================================================================
+
+Eight reserves hold 32 entries, which leaves 96 shared entries. A queue that holds ``QUEUE_CAP`` words uses 28 of
+them. The values were set with the cycle model (the reference and protocol models, section 2.1).
+
+The state of one queue manager is given in the next table.
+
+=======================  ========================  ==============================================================
+State                    Reset                     Contents
+=======================  ========================  ==============================================================
+head, per queue          none                      oldest entry of the queue
+next head, per queue     none                      entry after the head, so that a queue can be read in every
+                                                   cycle
+tail, per queue          none                      newest entry of the queue
+length, per queue        0                         0 to ``QUEUE_CAP``
+next-entry table         none                      128 x 7 bits, the entry that follows each entry in its queue
+free map                 all ones                  one bit per entry that is free
+next-free register       valid bit 0               the entry that the next write takes, with a valid bit
+free count               128                       entries in the free map and the next-free register
+release register         empty                     the entry read at the last edge, on its way to the free map
+tail link register       empty                     the link from an old tail to a new entry, written into the
+                                                   next-entry table one edge after the write grant
+admit flags              0                         one per queue, read by the write arbiter
+=======================  ========================  ==============================================================
+
+Heads, tails and links hold no meaning while their queue is empty and are not reset. After ``rst_n`` every entry is
+free and every queue is empty. The first edge after the reset loads the next-free register and the admit flags.
+
+7.2 Writes
+----------
+
+The write arbiter of a domain grants at most one word per cycle (edge 3 of section 10). The granted word takes the
+entry in the next-free register, which becomes the tail of its queue, and the length of the queue rises by one at
+that edge. The entry index is registered as the buffer write address at edge 3, and the word is written at
+edge 4. The link from the old tail to the new entry is written at edge 4. A read that needs the link before then
+takes the new entry from the next-head register, so a queue can be written and read in consecutive cycles.
+
+The next-free register is reloaded at each edge at which a write takes it, and at each edge while it is not valid,
+with the lowest entry of the free map. It is not valid only while the free map is empty or has just received its
+first entry. Which free entry a word takes is not visible at the ports.
+
+7.3 Admission
+-------------
+
+The write arbiter reads one admit flag per queue. Each flag is registered at an edge from the state at the start of
+the cycle that the edge ends, and is used in the cycle after it, so it does not see the write of the cycle in which
+it is computed. For queue o the flag is computed as follows:
+
+* The admission length ``L_o`` is the length of the queue, plus one while the release register holds an entry read
+  from the queue.
+* The held count is the sum over the eight queues of ``max(0, QUEUE_RESERVE - L_o)``, the entries that the
+  reserves still hold.
+* The shared free count is the free count less the held count.
+* The queue is admitted when ``L_o <= QUEUE_RESERVE - 2``, or when ``L_o <= QUEUE_CAP - 2``, the next-free register
+  is valid and the shared free count is at least 2.
+
+A domain writes at most once per cycle, so the one entry of slack covers the write that the flag does not see. The
+resulting limits of a queue that is not read are given in the next table.
+
+=================================================  ===========================================================
+Case                                               Result
+=================================================  ===========================================================
+queue written in consecutive cycles                stops at ``QUEUE_CAP`` (32), or at ``QUEUE_RESERVE`` (4)
+                                                   when no shared entry is free
+queue written with gaps of a cycle or more         stops at ``QUEUE_CAP`` - 1 (31), or ``QUEUE_RESERVE`` - 1
+                                                   (3) when no shared entry is free
+any queue, whatever the others hold                reaches at least ``QUEUE_RESERVE`` - 1 (3) words
+shared entries                                     taken until the shared free count is 0, never from the
+                                                   reserve of another queue
+=================================================  ===========================================================
+
+A ready head of domain d whose queue is not admitted is dropped (popped) and counted in ``INGRESS_DROPS`` of its
+input port (section 6.4).
+
+7.4 Reads and release
+---------------------
+
+The egress requests domain d for queue (d, p) only when the registered length of the queue is not zero, so a word
+granted at edge 3 can be read-granted at edge 5 at the earliest. The read grant takes the head entry of the granted
+queue as the buffer read address, registered at edge 5, moves the head to its next entry and lowers the length at
+the same edge. One queue can therefore be read in consecutive cycles.
+
+The entry read is held in the release register for one cycle, in which it counts in the admission length of its
+queue. It enters the free map and the free count at edge 6, the edge at which the buffer reads it, and can be loaded
+into the next-free register from edge 7. A freed entry is therefore written again at edge 9 at the earliest, three
+edges after its read, and a word is written at least two edges before its read. A write and a read never address one
+entry at one edge.
+
+7.5 Resets
+----------
+
+Only ``rst_n`` resets the queue managers. ``cfg_rst_n`` and the link resets do not flush the queues. The egress of a
+port whose link is in reset keeps consuming its schedule, the partition drops its slots with their credits
+(section 8.3), and its queues drain at the rate of its route table. Words for that port keep being admitted by the
+rule of section 7.3.
+
+7.6 Rules for verification
+--------------------------
+
+The following rules hold in every cycle for each domain:
+
+* Each of the 128 entries is in exactly one place: the free map, the next-free register while it is valid, the
+  release register, or the list of exactly one queue. A list starts at its head and follows the next-entry table
+  for length entries to its tail. In the cycle after a write the link to the new entry is still in the tail link
+  register, and the list follows it there.
+* The eight lengths, the free count and the entry in the release register add up to 128.
+* No length exceeds ``QUEUE_CAP``, and the shared free count is not negative.
+* A write takes place only while the next-free register is valid and its queue is admitted.
+* Words leave each queue in the order in which they were written.
 
 8 Egress
 ========
@@ -401,9 +519,9 @@ section 9.2, each queue meets the margin of section 9.3, and the timestamps foll
 conditions the cycle model grants 0.7351 words per port per core cycle (399.9 Gb/s) with no drop and no underrun
 (the reference and protocol models, section 2).
 
-With domains drawn independently at random for each word, head-of-line blocking limits the ingress to 0.618 words
-per port per core cycle, 336 Gb/s in all (cycle model). The excess is dropped at the receive FIFOs and counted in
-``RX_DROPS``.
+With domains drawn independently at random for each word, head-of-line blocking limits the ingress to 0.619 words
+per port per core cycle, 337 Gb/s in all (cycle model, seed 1, random scenario). The excess is dropped at the
+receive FIFOs and counted in ``RX_DROPS``, and no queue refuses a word.
 
 9.2 Route-table rules
 ---------------------
@@ -419,9 +537,11 @@ Route tables of the relay and of the upstream relays must follow these rules:
 
 When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
-``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for a full queue are dropped at the
-ingress and counted in ``INGRESS_DROPS``. No word is reordered. With these block tables the cycle model counts 767
-underruns per port in 172 frames and carries 243 Gb/s, and no word is lost or reordered after the write.
+``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for queues that are not admitted are
+dropped at the ingress and counted in ``INGRESS_DROPS``. No word is reordered. With these block tables the cycle
+model (seed 1, blocks scenario) counts 18,616 underruns per port in 172 frames and carries 189.3 Gb/s, and no word
+is lost or reordered after the write. The underruns last as long as the tables, because the queues of each domain
+fill between its blocks, so most slots of a block need a read and the eight ports collide on one read port.
 
 9.3 Per-queue margin
 --------------------
@@ -434,12 +554,19 @@ fall in the traffic of other queues.
 
 A partner that runs fast must spread its idle slots over the domains, at least one idle in 4,096 of each queue's
 own words. Idles that always replace the words of one domain let every other queue of that link grow. In the cycle
-model (run at a scaled offset and scaled back), a partner 100 ppm fast whose idles always fall on domain 7 makes
-queue (0, 0) grow by 9,741 words/s, so it is full after 1.6 ms. With the idles spread over the domains nothing is
-dropped.
+model (seed 1, fast scenario, run at a scaled offset and scaled back), a partner 100 ppm fast whose idles always
+fall on domain 7 makes queue (0, 0) grow by 9,741 words/s, so it reaches ``QUEUE_CAP`` after 3.3 ms. With the idles
+spread over the domains nothing is dropped.
 
-When the margin is broken, queue (d, p) fills and its words are dropped at the ingress as heads of their input
-ports and counted in ``INGRESS_DROPS``. Other queues and other domains are not affected, and no word is reordered.
+When the margin is broken, queue (d, p) grows to ``QUEUE_CAP``, or one below when its words arrive with gaps
+(section 7.3). Further words for it are dropped at the ingress as heads of their input ports and counted in
+``INGRESS_DROPS``. The queue then holds 28 shared entries at most, so the other seven queues of the domain keep
+their reserves and the other 68 shared entries, and only words of the flooded queue are lost. No word is reordered.
+In the cycle model (seed 1, flood scenario), link 0 runs fast with every idle on domain 7 and sends all its words
+to port 0, at an offset scaled to 12,800 ppm with one idle in 32 so that the queues reach the cap within the run,
+while links 1 to 7 send bursts of four words per output port to ports 1 to 7. Queues (0, 0) to (6, 0)
+stop at 31 entries, 518 words are dropped, all of them words of those queues, and every other word is delivered.
+Without the cap, the flooded queues grow to 43 entries and 2,838 words of the other queues are dropped.
 
 9.4 Timestamps
 --------------
@@ -448,15 +575,23 @@ The full-rate figure of section 9.1 holds for timestamps taken from the domain's
 A younger head loses every collision in its domain, so a link whose timestamps run ahead of the others falls
 below line rate and drops words at its receive FIFO (counted in ``RX_DROPS``). The relay does not correct this.
 
-9.5 Known limit of static queues
---------------------------------
+9.5 Bursts
+----------
 
-The queues are static, 16 entries each. Sections 9.2 and 9.3 bound rates, not bursts, so traffic that meets
-them can still lose words when a link sends a burst for one output port in one domain faster than that port's
-table serves the domain, and the queue gains more than 16 words. Those words are dropped at the ingress and
-counted in ``INGRESS_DROPS``. In the cycle model, links that each send bursts of 4 words per output port carry
-249 Gb/s, with 37.7% of the words dropped at full queues. Shared per-domain queues built from linked lists and a
-free list would remove the limit, and they are not built.
+Sections 9.2 and 9.3 bound rates, not bursts. Any link may send several words for one queue in a row, and every link
+may do so at once. The reference case is four words per output port in turn on all eight links: each link sends
+each domain every eighth slot and moves to the next output port every 32 slots, and all links address the same
+output port at the same time. Queue (d, p) then receives 32 words in 32 slots while table p serves domain d 4
+times, so it gains 28 words and drains over the following 224 slots. A domain holds up to 112 words in its eight
+queues, 84 of them in shared entries.
+
+This traffic must be carried at 400 Gb/s with no word dropped. The cycle model (seed 1, burst scenario) carries
+400.0 Gb/s with no drop. The longest queue reaches 29 entries and a domain uses at most 117 of its 128 entries,
+because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,731 words in the same run,
+so ``QUEUE_CAP`` = 32 leaves two entries above the smallest cap that carries the case.
+
+When a burst would take its queue past ``QUEUE_CAP``, or its domain past its 128 entries, the excess is dropped at
+the ingress and counted in ``INGRESS_DROPS``. No word is reordered.
 
 10 Latency
 ==========
@@ -471,10 +606,10 @@ Edge    Stage
 0       partition ``ig_`` output register launches
 1       ingress input register captures the ``ig_`` pins, its word is compared there
 2       age comparisons registered, the word is grantable in the next cycle
-3       grant, write-pointer update, write request and word registered
-4       domain buffer written, the egress sees the new write pointer
-5       read grant, read-pointer update, read address registered
-6       domain buffer read
+3       grant and allocation, length and tail updated, entry index and word registered
+4       domain buffer written, tail link written, the egress sees the new length
+5       read grant, head entry registered as the read address, head advanced, length lowered
+6       domain buffer read, the read entry enters the free map
 7       egress multiplexer, ``eg_`` output register
 8       partition ``eg_`` input register
 ======  ===============================================================================

@@ -8,13 +8,14 @@ import sys
 import time
 from collections import deque
 
+from nr_reference import QUEUE_CAP, QUEUE_RESERVE, RELEASE_DELAY, DomainQueues
+
 # ----------------------------------------------------------------------------
 # Sizes and clocks
 # ----------------------------------------------------------------------------
 PORTS = 8
 DOMAINS = 8
 IG_DEPTH = 6
-QUEUE_DEPTH = 16
 FIFO_DEPTH = 16
 FRAME_LENGTH = 256
 
@@ -73,8 +74,9 @@ class ElasticFifo:
 class Traffic:
     """Returns (domain, output port) or None for an idle slot, per line slot k."""
 
-    def __init__(self, kind, link, ppm, rng, idle_interval=4096, margin=False):
+    def __init__(self, kind, link, ppm, rng, idle_interval=4096, margin=False, ports=tuple(range(PORTS))):
         self.kind = kind
+        self.ports = ports
         self.link = link
         self.rng = rng
         self.fast = ppm > 0
@@ -93,7 +95,7 @@ class Traffic:
             return self.rng.randrange(DOMAINS), self.rng.randrange(PORTS)
         domain = (k + link) % DOMAINS
         if self.kind == "burst":
-            return domain, (k // DOMAINS // 4) % PORTS
+            return domain, self.ports[(k // DOMAINS // 4) % len(self.ports)]
         return domain, (k // DOMAINS + link) % PORTS
 
     def fast_slot(self, k):
@@ -118,7 +120,8 @@ class Traffic:
 # ----------------------------------------------------------------------------
 class Relay:
 
-    def __init__(self, traffic, route, ppms, rng, watch_queue=None):
+    def __init__(self, traffic, route, ppms, rng, watch_queue=None, reserve=QUEUE_RESERVE, cap=QUEUE_CAP,
+                 check_every=0, release_delay=None):
         self.traffic = traffic
         self.route = route
         self.rng = rng
@@ -138,7 +141,11 @@ class Relay:
         self.buffer = [deque() for _ in range(PORTS)]
         self.reference = [0x8000] * DOMAINS
         self.write_rr = [0] * DOMAINS
-        self.queue = [[deque() for _ in range(PORTS)] for _ in range(DOMAINS)]
+        if release_delay is None:
+            release_delay = RELEASE_DELAY
+        self.queues = [DomainQueues(reserve, cap, release_delay=release_delay) for _ in range(DOMAINS)]
+        self.queue_drops = [[0] * PORTS for _ in range(DOMAINS)]
+        self.check_every = check_every
 
         # egress
         self.eg_credit = [FIFO_DEPTH] * PORTS
@@ -201,7 +208,6 @@ class Relay:
         now = self.core_phase + cycle * CORE_PERIOD
         self.receive_edges(now)
         self.transmit_edges(now)
-        start_count = [[len(self.queue[d][p]) for p in range(PORTS)] for d in range(DOMAINS)]
 
         # returned credits
         while self.credit_pipe and self.credit_pipe[0][0] <= cycle:
@@ -233,7 +239,7 @@ class Relay:
                 if self.waiting[port] is None:
                     enable, domain = self.route[port][self.slot[port]]
                     self.slot[port] = (self.slot[port] + 1) % FRAME_LENGTH
-                    if not enable or not self.queue[domain][port]:
+                    if not enable or not self.queues[domain].visible(port):
                         self.eg_credit[port] -= 1
                         self.eg_pipe.append((cycle + EG_DELIVERY, port, None))
                         continue
@@ -244,7 +250,7 @@ class Relay:
                 continue
             port = min(requests[domain], key=lambda p: (p - self.read_rr[domain]) % PORTS)
             self.read_rr[domain] = (port + 1) % PORTS
-            word = self.queue[domain][port].popleft()
+            word = self.queues[domain].read(port)
             if (domain, port) == self.watch_queue:
                 self.counters["watch_out"] += 1
             self.eg_credit[port] -= 1
@@ -260,9 +266,10 @@ class Relay:
             if arrival >= cycle:
                 continue
             domain, target = word[0], word[1]
-            if start_count[domain][target] >= QUEUE_DEPTH:
+            if not self.queues[domain].flags[target]:
                 self.buffer[port].popleft()
                 self.counters["ig_drops"] += 1
+                self.queue_drops[domain][target] += 1
                 if (domain, target) == self.watch_queue:
                     self.counters["watch_drops"] += 1
                 self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
@@ -277,10 +284,10 @@ class Relay:
             self.write_rr[domain] = (port + 1) % PORTS
             word = self.buffer[port].popleft()[0]
             self.reference[domain] = (word[2] - 0x8000) & 0xFFFF
-            self.queue[domain][word[1]].append(word)
+            self.queues[domain].write(word[1], word)
             if (domain, word[1]) == self.watch_queue:
                 self.counters["watch_in"] += 1
-                self.watch_peak = max(self.watch_peak, len(self.queue[domain][word[1]]))
+                self.watch_peak = max(self.watch_peak, self.queues[domain].length[word[1]])
             self.counters["grants"] += 1
             self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
 
@@ -290,6 +297,19 @@ class Relay:
             if self.ig_credit[port] and fifo.reader_ready(now):
                 self.ig_credit[port] -= 1
                 self.ig_pipe.append((cycle + IG_ARRIVAL, port, fifo.read(now)))
+
+        # queue state, admit flags and next-free registers at the edge
+        for queues in self.queues:
+            queues.edge()
+        if self.check_every and cycle % self.check_every == 0:
+            for queues in self.queues:
+                queues.check()
+
+    def queued(self):
+        words = sum(sum(queues.length) for queues in self.queues)
+        words += sum(1 for entry in self.eg_pipe if entry[2] is not None)
+        words += sum(1 for fifo in self.tx_fifo for entry in fifo.entries if entry[1] is not None)
+        return words
 
 
 # ----------------------------------------------------------------------------
@@ -329,11 +349,11 @@ def report(name, figure, passed, details):
     return passed
 
 
-def scenario_scheduled(cycles, seed):
+def scenario_scheduled(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     rng = random.Random(seed)
     ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
     traffic = [Traffic("scheduled", link, ppms[link], rng) for link in range(PORTS)]
-    relay = Relay(traffic, rotated_tables(), ppms, rng)
+    relay = Relay(traffic, rotated_tables(), ppms, rng, reserve=reserve, cap=cap)
     window = run(relay, cycles, warm=cycles // 10)
     grants = window["grants"] / PORTS / cycles
     drops = window["rx_drops"] + window["ig_drops"]
@@ -344,11 +364,11 @@ def scenario_scheduled(cycles, seed):
         "link offsets (ppm): " + " ".join(f"{ppm:+.0f}" for ppm in ppms)]), grants
 
 
-def scenario_random(cycles, seed):
+def scenario_random(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     rng = random.Random(seed)
     ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
     traffic = [Traffic("random", link, ppms[link], rng) for link in range(PORTS)]
-    relay = Relay(traffic, rotated_tables(), ppms, rng)
+    relay = Relay(traffic, rotated_tables(), ppms, rng, reserve=reserve, cap=cap)
     window = run(relay, cycles, warm=cycles // 10)
     grants = window["grants"] / PORTS / cycles
     passed = 0.58 <= grants <= 0.66 and window["reorders"] == 0
@@ -357,62 +377,104 @@ def scenario_random(cycles, seed):
         f"rx drops {window['rx_drops']}, ingress drops {window['ig_drops']} of {window['generated']} words"]), grants
 
 
-def scenario_blocks(cycles, seed):
+def scenario_blocks(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     rng = random.Random(seed)
     ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
     traffic = [Traffic("scheduled", link, ppms[link], rng) for link in range(PORTS)]
-    relay = Relay(traffic, block_tables(), ppms, rng)
+    relay = Relay(traffic, block_tables(), ppms, rng, reserve=reserve, cap=cap)
     window = run(relay, cycles, warm=100, drain=4000)
-    queued = sum(len(queue) for row in relay.queue for queue in row)
-    queued += sum(1 for entry in relay.eg_pipe if entry[2] is not None)
-    queued += sum(1 for fifo in relay.tx_fifo for entry in fifo.entries if entry[1] is not None)
-    lost = relay.counters["grants"] - relay.counters["tx_data"] - queued
+    lost = relay.counters["grants"] - relay.counters["tx_data"] - relay.queued()
     frames = window["tx_slots"] / PORTS / FRAME_LENGTH
     passed = lost == 0 and relay.counters["reorders"] == 0 and window["underruns"] > 0
     return report("blocks", f"{window['underruns'] / PORTS:.0f} underruns per port in {frames:.0f} frames", passed, [
         f"bar: underruns counted, no word lost or reordered after the write; lost {lost}, "
         f"reordered {relay.counters['reorders']}",
-        "underruns come while the port schedules slip apart, then stop; "
-        f"ingress drops {window['ig_drops']} of {window['generated']} words (queues fill outside their block), "
+        "the queues of a domain fill outside its block, so most slots of the block need a read and collide; "
+        f"ingress drops {window['ig_drops']} of {window['generated']} words, "
         f"egress {window['tx_data'] * 64 / (cycles * CORE_PERIOD / 1000):.1f} Gb/s"]), window["underruns"]
 
 
-def scenario_burst(cycles, seed):
+def peaks(relay):
+    used = [queues.peak_used for queues in relay.queues]
+    longest = max(max(queues.peak_length) for queues in relay.queues)
+    return used, longest
+
+
+def scenario_burst(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     rng = random.Random(seed)
     ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
     traffic = [Traffic("burst", link, ppms[link], rng) for link in range(PORTS)]
-    relay = Relay(traffic, rotated_tables(), ppms, rng)
-    window = run(relay, cycles, warm=cycles // 10)
+    relay = Relay(traffic, rotated_tables(), ppms, rng, reserve=reserve, cap=cap, check_every=101)
+    window = run(relay, cycles, warm=cycles // 10, drain=4000)
+    grants = window["grants"] / PORTS / cycles
     gbps = window["tx_data"] * 64 / (cycles * CORE_PERIOD / 1000)
-    share = window["ig_drops"] / max(window["generated"], 1)
-    return report("burst", f"egress {gbps:.0f} Gb/s, {100 * share:.1f}% of words dropped", True, [
-        "known open limit of 16-entry static queues (no bar); "
-        f"ingress drops {window['ig_drops']}, rx drops {window['rx_drops']}, reordered {window['reorders']}"]), gbps
+    drops = relay.counters["rx_drops"] + relay.counters["ig_drops"]
+    lost = relay.counters["generated"] - relay.counters["tx_data"] - drops - relay.queued()
+    used, longest = peaks(relay)
+    passed = grants >= 0.735 and drops == 0 and lost == 0 and relay.counters["reorders"] == 0
+    return report("burst", f"egress {gbps:.1f} Gb/s, {drops} words dropped", passed, [
+        f"bar: at least 0.735 grants per port per core cycle, no drop; {grants:.4f}, "
+        f"ingress drops {relay.counters['ig_drops']}, rx drops {relay.counters['rx_drops']}, lost {lost}, "
+        f"reordered {relay.counters['reorders']}",
+        f"reserve {reserve}, cap {cap}: peak entries in use per domain " + " ".join(str(n) for n in used) +
+        f", longest queue {longest}"]), (gbps, drops, used, longest)
 
 
-def fast_run(cycles, seed, ppm, idle_interval, margin):
+def scenario_flood(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
+    # Link 0 runs fast with every idle on domain 7 and sends all its words to
+    # port 0, so queue (d, 0) of each other domain grows. The offset is scaled
+    # 128 times (12,800 ppm, one idle in 32) so that those queues reach the cap
+    # early in the run. Links 1 to 7 send bursts of four words per output port
+    # to ports 1 to 7, all at once.
+    scale = 128
+    rng = random.Random(seed)
+    ppms = [100 * scale] + [rng.uniform(-100, 0) for _ in range(PORTS - 1)]
+    traffic = [Traffic("fast", 0, ppms[0], rng, 4096 // scale)]
+    traffic += [Traffic("burst", link, ppms[link], rng, ports=tuple(range(1, PORTS))) for link in range(1, PORTS)]
+    relay = Relay(traffic, rotated_tables(), ppms, rng, reserve=reserve, cap=cap, check_every=101)
+    run(relay, cycles, warm=cycles // 10, drain=4000)
+    flooded = {(domain, 0) for domain in range(DOMAINS - 1)}
+    flooded_drops = sum(relay.queue_drops[d][p] for d, p in flooded)
+    other_drops = sum(relay.queue_drops[d][p] for d in range(DOMAINS) for p in range(PORTS)) - flooded_drops
+    flooded_peak = [relay.queues[d].peak_length[p] for d, p in sorted(flooded)]
+    other_peak = max(relay.queues[d].peak_length[p] for d in range(DOMAINS) for p in range(PORTS)
+                     if (d, p) not in flooded)
+    lost = (relay.counters["generated"] - relay.counters["tx_data"] - relay.counters["ig_drops"]
+            - relay.counters["rx_drops"] - relay.queued())
+    used, _ = peaks(relay)
+    passed = (min(flooded_peak) >= cap - 1 and max(flooded_peak) <= cap and flooded_drops > 0 and other_drops == 0
+              and relay.counters["rx_drops"] == 0 and lost == 0 and relay.counters["reorders"] == 0)
+    return report("flood", f"flooded queues stop at {max(flooded_peak)}, {flooded_drops} words dropped", passed, [
+        f"bar: flooded queues (d, 0) stop at the cap or one below, no other drop, every drop counted; other queues' drops "
+        f"{other_drops}, rx drops {relay.counters['rx_drops']}, lost {lost}, reordered {relay.counters['reorders']}",
+        f"reserve {reserve}, cap {cap}: flooded peaks " + " ".join(str(n) for n in flooded_peak) +
+        f", longest other queue {other_peak}, peak entries in use per domain " + " ".join(str(n) for n in used)]), \
+        (flooded_drops, other_drops, flooded_peak, used)
+
+
+def fast_run(cycles, seed, ppm, idle_interval, margin, reserve, cap):
     rng = random.Random(seed)
     ppms = [ppm] + [rng.uniform(-100, 0) for _ in range(PORTS - 1)]
     traffic = [Traffic("fast", link, ppms[link], rng, idle_interval, margin) for link in range(PORTS)]
-    relay = Relay(traffic, rotated_tables(), ppms, rng, watch_queue=(0, 0))
+    relay = Relay(traffic, rotated_tables(), ppms, rng, watch_queue=(0, 0), reserve=reserve, cap=cap)
     window = run(relay, cycles, warm=cycles // 10)
     seconds = cycles * CORE_PERIOD * 1e-12
     growth = (window["watch_in"] + window["watch_drops"] - window["watch_out"]) / seconds
     return growth, window["ig_drops"] + window["rx_drops"], relay.watch_peak
 
 
-def scenario_fast(cycles, seed):
+def scenario_fast(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     # The offset is scaled 20 times (2000 ppm, one idle in 205) so that the growth
     # shows above the queue's own jitter within a short run.
     scale = 20
-    growth, drops, _ = fast_run(cycles, seed, 100 * scale, 4096 // scale, False)
-    _, kept_drops, kept_peak = fast_run(cycles, seed, 100 * scale, 4096 // scale, True)
-    _, nominal_drops, _ = fast_run(cycles, seed, 100, 4096, True)
+    growth, drops, _ = fast_run(cycles, seed, 100 * scale, 4096 // scale, False, reserve, cap)
+    _, kept_drops, kept_peak = fast_run(cycles, seed, 100 * scale, 4096 // scale, True, reserve, cap)
+    _, nominal_drops, _ = fast_run(cycles, seed, 100, 4096, True, reserve, cap)
     expected = 1e-4 / DOMAINS / (TX_PERIOD * 1e-12)
     passed = growth > 0 and kept_drops == 0 and nominal_drops == 0
     return report("fast", f"queue (0,0) grows {growth / scale:.0f} words/s at +100 ppm", passed, [
         f"idles always on domain 7: {growth:.0f} words/s at {100 * scale} ppm, scaled {growth / scale:.0f} "
-        f"(expected {expected:.0f}), 16 entries fill in {16 * scale / growth * 1e3:.1f} ms; drops {drops}",
+        f"(expected {expected:.0f}), {cap} entries fill in {cap * scale / growth * 1e3:.1f} ms; drops {drops}",
         f"idles spread over domains (per-queue margin kept): queue (0,0) peaks at {kept_peak} words at "
         f"{100 * scale} ppm, drops {kept_drops}; at 100 ppm drops {nominal_drops}"]), growth
 
@@ -423,23 +485,30 @@ SCENARIOS = {
     "blocks": (scenario_blocks, 60000),
     "burst": (scenario_burst, 60000),
     "fast": (scenario_fast, 120000),
+    "flood": (scenario_flood, 80000),
 }
 
 
 def main():
+    global RELEASE_DELAY
     parser = argparse.ArgumentParser(description="Core-cycle model of the relay arbiters")
     parser.add_argument("--scenario", choices=list(SCENARIOS) + ["all"], default="all")
     parser.add_argument("--cycles", type=int, default=0, help="measured core cycles (0: scenario default)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reserve", type=int, default=QUEUE_RESERVE, help="entries reserved per queue")
+    parser.add_argument("--cap", type=int, default=QUEUE_CAP, help="largest length of a queue")
+    parser.add_argument("--release-delay", type=int, choices=(0, 1), default=RELEASE_DELAY,
+                        help="cycles a read entry waits before it joins the free map")
     arguments = parser.parse_args()
+    RELEASE_DELAY = arguments.release_delay
     names = list(SCENARIOS) if arguments.scenario == "all" else [arguments.scenario]
     passed = True
     for name in names:
         function, default_cycles = SCENARIOS[name]
         started = time.time()
-        result, _ = function(arguments.cycles or default_cycles, arguments.seed)
+        result, _ = function(arguments.cycles or default_cycles, arguments.seed, arguments.reserve, arguments.cap)
         print(f"{'':<10} {arguments.cycles or default_cycles} cycles, seed {arguments.seed}, "
-              f"{time.time() - started:.0f} s")
+              f"release delay {RELEASE_DELAY}, {time.time() - started:.0f} s")
         passed &= result
     return 0 if passed else 1
 

@@ -8,7 +8,10 @@ from collections import deque
 # ----------------------------------------------------------------------------
 DOMAINS = 8
 PORTS = 8
-QUEUE_DEPTH = 16
+QUEUE_ENTRIES = 128
+QUEUE_RESERVE = 4
+QUEUE_CAP = 32
+RELEASE_DELAY = 1
 FRAME_LENGTH = 256
 LANE_BITS = 40
 PAYLOAD_BITS = 38
@@ -396,48 +399,194 @@ class DomainArbiter:
 
 
 # ----------------------------------------------------------------------------
-# Static queues
+# Shared queues of a domain buffer
 # ----------------------------------------------------------------------------
-class StaticQueue:
-    """One queue of a domain buffer, 5-bit pointers over 16 entries."""
+def admit_rule(length, shared_free, next_free_valid, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
+    """Admit flag of one queue, computed from the state at the start of a cycle and used in the next."""
+    if length <= reserve - 2:
+        return True
+    return length <= cap - 2 and shared_free >= 2 and next_free_valid
 
-    def __init__(self, depth=QUEUE_DEPTH):
-        self.depth = depth
-        self.entries = [None] * depth
-        self.write_pointer = 0
-        self.read_pointer = 0
+
+class DomainQueues:
+    """Eight linked-list queues over the entries of one domain buffer.
+
+    Writes and reads made between two calls of edge() belong to one core cycle.
+    With release_delay 1 an entry read in a cycle waits in the release register
+    for one cycle, counted in its queue for admission, joins the free map at the
+    next edge and reaches the next-free register one edge later. With 0 it joins
+    the map at the read-grant edge and may load the next-free register there.
+    """
+
+    def __init__(self, reserve=QUEUE_RESERVE, cap=QUEUE_CAP, entries=QUEUE_ENTRIES, queues=PORTS,
+                 release_delay=RELEASE_DELAY):
+        self.reserve = reserve
+        self.cap = cap
+        self.entries = entries
+        self.queues = queues
+        self.release_delay = release_delay
+        self.reset()
+
+    def reset(self):
+        self.next_entry = [0] * self.entries
+        self.data = [None] * self.entries
+        self.written_cycle = [0] * self.entries
+        self.head = [0] * self.queues
+        self.tail = [0] * self.queues
+        self.length = [0] * self.queues
+        self.free_map = (1 << self.entries) - 1
+        self.next_free = None
+        self.freed = []
+        self.releasing = []
+        self.wrote = False
+        self.cycle = 0
+        self.flags = [False] * self.queues
+        self.pending_flags = self.rule()
+        self.peak_used = 0
+        self.peak_length = [0] * self.queues
+
+        # first edge after rst_n loads the next-free register and the admit flags
+        self.edge()
+
+    # pool
+    def free_count(self):
+        return bin(self.free_map).count("1") + (self.next_free is not None)
+
+    def admit_lengths(self):
+        lengths = list(self.length)
+        for queue, _ in self.releasing:
+            lengths[queue] += 1
+        return lengths
+
+    def shared_free(self):
+        reserved = sum(max(0, self.reserve - length) for length in self.admit_lengths())
+        return self.free_count() - reserved
+
+    def rule(self):
+        shared = self.shared_free()
+        valid = self.next_free is not None
+        return [admit_rule(length, shared, valid, self.reserve, self.cap) for length in self.admit_lengths()]
+
+    # one write per cycle, into an admitted queue
+    def write(self, queue, word):
+        assert self.flags[queue], f"write into queue {queue}, which is not admitted"
+        assert not self.wrote, "second write in one cycle"
+        assert self.next_free is not None, "write with no valid next-free entry"
+        entry = self.next_free
+        self.next_free = None
+        self.wrote = True
+        self.data[entry] = word
+        self.written_cycle[entry] = self.cycle
+        if self.length[queue]:
+            self.next_entry[self.tail[queue]] = entry
+        else:
+            self.head[queue] = entry
+        self.tail[queue] = entry
+        self.length[queue] += 1
+        return entry
+
+    def read(self, queue):
+        assert self.length[queue], f"read of empty queue {queue}"
+        entry = self.head[queue]
+        word = self.data[entry]
+        self.data[entry] = None
+        self.head[queue] = self.next_entry[entry]
+        self.length[queue] -= 1
+        self.freed.append((queue, entry))
+        return word
+
+    def visible(self, queue):
+        """Non-empty as the egress sees it: the head word was granted two or more cycles ago."""
+        return self.length[queue] > 0 and self.written_cycle[self.head[queue]] <= self.cycle - 2
+
+    def edge(self):
+        self.flags = self.pending_flags
+        if self.release_delay:
+            joining = self.releasing
+            self.releasing = self.freed
+        else:
+            joining = []
+            for _, entry in self.freed:
+                self.free_map |= 1 << entry
+        self.freed = []
+        if self.next_free is None and self.free_map:
+            lowest = self.free_map & -self.free_map
+            self.next_free = lowest.bit_length() - 1
+            self.free_map ^= lowest
+        for _, entry in joining:
+            self.free_map |= 1 << entry
+        self.wrote = False
+        self.cycle += 1
+        self.pending_flags = self.rule()
+        used = self.entries - self.free_count()
+        self.peak_used = max(self.peak_used, used)
+        for queue, length in enumerate(self.length):
+            if length > self.peak_length[queue]:
+                self.peak_length[queue] = length
+
+    def check(self):
+        """Every entry in exactly one place, and the lengths and free count add up."""
+        places = [0] * self.entries
+        for entry in range(self.entries):
+            places[entry] += (self.free_map >> entry) & 1
+        if self.next_free is not None:
+            places[self.next_free] += 1
+        for _, entry in self.freed + self.releasing:
+            places[entry] += 1
+        for queue in range(self.queues):
+            entry = self.head[queue]
+            for position in range(self.length[queue]):
+                places[entry] += 1
+                if position < self.length[queue] - 1:
+                    entry = self.next_entry[entry]
+            if self.length[queue]:
+                assert entry == self.tail[queue], f"queue {queue} does not end at its tail"
+        assert places == [1] * self.entries, "an entry is in no place or in two"
+        assert sum(self.length) + self.free_count() + len(self.freed) + len(self.releasing) == self.entries
+        assert self.shared_free() + len(self.freed) >= 0
+        assert max(self.length) <= self.cap
+
+
+class QueueView:
+    """One (domain, output port) queue of a DomainQueues."""
+
+    def __init__(self, domain_queues, index):
+        self.domain_queues = domain_queues
+        self.index = index
 
     def count(self):
-        return (self.write_pointer - self.read_pointer) % (2 * self.depth)
-
-    def full(self):
-        return self.count() == self.depth
+        return self.domain_queues.length[self.index]
 
     def empty(self):
         return self.count() == 0
 
+    def full(self):
+        """Not admitted in the current cycle."""
+        return not self.domain_queues.flags[self.index]
+
     def push(self, word):
-        assert not self.full()
-        self.entries[self.write_pointer % self.depth] = word
-        self.write_pointer = (self.write_pointer + 1) % (2 * self.depth)
+        return self.domain_queues.write(self.index, word)
 
     def pop(self):
-        assert not self.empty()
-        word = self.entries[self.read_pointer % self.depth]
-        self.read_pointer = (self.read_pointer + 1) % (2 * self.depth)
-        return word
+        return self.domain_queues.read(self.index)
 
 
 # ----------------------------------------------------------------------------
 # Relay top at slot level
 # ----------------------------------------------------------------------------
 class RelayReference:
-    """Ingress write order, domain buffers and egress schedule, one step per call."""
+    """Ingress write order, shared domain queues and egress schedule.
 
-    def __init__(self, sched_length=FRAME_LENGTH - 1):
+    Each call of ingress() is one core cycle and ends with its edge. Reads made
+    by egress() since the previous call belong to that cycle.
+    """
+
+    def __init__(self, sched_length=FRAME_LENGTH - 1, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
         self.arbiters = [DomainArbiter() for _ in range(DOMAINS)]
-        self.queues = [[StaticQueue() for _ in range(PORTS)] for _ in range(DOMAINS)]
+        self.domain_queues = [DomainQueues(reserve, cap) for _ in range(DOMAINS)]
+        self.queues = [[QueueView(queues, port) for port in range(PORTS)] for queues in self.domain_queues]
         self.ingress_drops = [0] * PORTS
+        self.queue_drops = [[0] * PORTS for _ in range(DOMAINS)]
         self.route = [[0] * FRAME_LENGTH for _ in range(PORTS)]
         self.sched_length = sched_length
         self.slot = [0] * PORTS
@@ -455,13 +604,17 @@ class RelayReference:
             self.route[port][slot] = (value & ~7) | ((value + port) & 7)
 
     # ingress
+    def admitted(self, domain, out_port):
+        return self.domain_queues[domain].flags[out_port]
+
     def ingress(self, heads):
         """heads: dict input port -> (domain, output port, word). Returns the set of popped ports."""
         popped = set()
         requests = [dict() for _ in range(DOMAINS)]
         for in_port, (domain, out_port, word) in heads.items():
-            if self.queues[domain][out_port].full():
+            if not self.admitted(domain, out_port):
                 self.ingress_drops[in_port] = (self.ingress_drops[in_port] + 1) & 0xFFFF
+                self.queue_drops[domain][out_port] += 1
                 popped.add(in_port)
             else:
                 requests[domain][in_port] = timestamp(word)
@@ -470,9 +623,11 @@ class RelayReference:
             if winner is None:
                 continue
             _, out_port, word = heads[winner]
-            self.queues[domain][out_port].push(word)
+            self.domain_queues[domain].write(out_port, word)
             self.arbiters[domain].written(timestamp(word))
             popped.add(winner)
+        for queues in self.domain_queues:
+            queues.edge()
         return popped
 
     # egress

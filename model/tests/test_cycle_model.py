@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------------
 # test_cycle_model.py: short runs of the arbitration cycle model
 # ----------------------------------------------------------------------------
+import pytest
+
 import cycle_model
 
 
@@ -24,3 +26,33 @@ def test_elastic_fifo_sees_writes_after_three_edges():
     fifo.read(2000.0)
     assert fifo.take_seen_reads(2000.0 + 2 * 1280.0) == 0
     assert fifo.take_seen_reads(2000.0 + 2 * 1280.0 + 1) == 1
+
+
+def test_port_bursts_carry_full_rate_without_drop():
+    passed, (gbps, drops, used, longest) = cycle_model.scenario_burst(20000, seed=2)
+    assert drops == 0
+    assert gbps >= 399.5
+    assert longest <= cycle_model.QUEUE_CAP
+    assert passed
+
+
+def test_port_bursts_drop_below_the_smallest_cap():
+    passed, (gbps, drops, used, longest) = cycle_model.scenario_burst(20000, seed=2, cap=29)
+    assert drops > 0
+    assert not passed
+
+
+def test_flooded_queue_stops_at_its_cap():
+    passed, (flooded_drops, other_drops, flooded_peak, used) = cycle_model.scenario_flood(45000, seed=2)
+    assert flooded_drops > 0
+    assert other_drops == 0
+    assert min(flooded_peak) >= cycle_model.QUEUE_CAP - 1
+    assert passed
+
+
+@pytest.mark.parametrize("reserve, cap", [(4, 128), (8, 32)])
+def test_flood_takes_other_queues_share(reserve, cap):
+    passed, (flooded_drops, other_drops, flooded_peak, used) = cycle_model.scenario_flood(45000, seed=2,
+                                                                                          reserve=reserve, cap=cap)
+    assert other_drops > 0
+    assert not passed

@@ -2,6 +2,7 @@
 # test_reference.py: line format and ordering rules of the reference
 # ----------------------------------------------------------------------------
 import random
+from collections import deque
 
 import pytest
 
@@ -270,24 +271,155 @@ def test_equal_stamps_round_robin():
 # ----------------------------------------------------------------------------
 # Queues and relay top
 # ----------------------------------------------------------------------------
-def test_static_queue_wraps():
-    queue = ref.StaticQueue()
-    for round_number in range(5):
-        for index in range(16):
-            queue.push(round_number * 16 + index)
-        assert queue.full()
-        assert [queue.pop() for _ in range(16)] == list(range(round_number * 16, round_number * 16 + 16))
-        assert queue.empty()
+def fill_domain(queues, lengths):
+    """Write lengths[q] words into queue q, one write per cycle."""
+    for queue, length in enumerate(lengths):
+        for index in range(length):
+            queues.write(queue, (queue, index))
+            queues.edge()
+
+
+def test_reset_state():
+    queues = ref.DomainQueues()
+    assert queues.length == [0] * 8
+    assert queues.free_count() == 128
+    assert queues.next_free is not None
+    assert queues.flags == [True] * 8
+    queues.check()
+
+
+def test_entries_reused_in_order():
+    rng = random.Random(11)
+    queues = ref.DomainQueues()
+    expected = [deque() for _ in range(8)]
+    for cycle in range(20000):
+        queue = rng.randrange(8)
+        if queues.flags[queue] and rng.random() < 0.6:
+            queues.write(queue, cycle)
+            expected[queue].append(cycle)
+        for reader in rng.sample(range(8), 2):
+            if expected[reader] and rng.random() < 0.5:
+                assert queues.read(reader) == expected[reader].popleft()
+        queues.edge()
+        queues.check()
+    assert max(queues.peak_length) <= ref.QUEUE_CAP
+
+
+def test_check_finds_entry_in_two_places():
+    queues = ref.DomainQueues()
+    fill_domain(queues, [2, 1, 0, 0, 0, 0, 0, 0])
+    queues.free_map |= 1 << queues.head[0]
+    with pytest.raises(AssertionError):
+        queues.check()
+
+
+@pytest.mark.parametrize("spacing, stop", [(1, ref.QUEUE_CAP), (2, ref.QUEUE_CAP - 1)])
+def test_cap_with_one_entry_of_slack(spacing, stop):
+    queues = ref.DomainQueues()
+    offered = 0
+    while offered < 100:
+        if queues.flags[3]:
+            queues.write(3, offered)
+        offered += 1
+        for _ in range(spacing):
+            queues.edge()
+    assert queues.length[3] == stop
+    queues.check()
+
+
+@pytest.mark.parametrize("spacing, stop", [(1, ref.QUEUE_RESERVE), (2, ref.QUEUE_RESERVE - 1)])
+def test_reserve_with_one_entry_of_slack(spacing, stop):
+    # Queues 0 to 3 take the shared entries, queues 4 to 6 keep their reserve
+    queues = ref.DomainQueues()
+    fill_domain(queues, [28, 28, 28, 28, 0, 0, 0, 0])
+    assert queues.shared_free() == 128 - 4 * 28 - 4 * ref.QUEUE_RESERVE
+    fill_domain(queues, [0, 0, 0, 0, 4, 4, 4, 0])
+    assert queues.shared_free() == 0
+    for _ in range(20):
+        if queues.flags[7]:
+            queues.write(7, "reserve")
+        for _ in range(spacing):
+            queues.edge()
+    assert queues.length[7] == stop
+    assert not any(queues.flags[:7])
+    queues.check()
+
+
+@pytest.mark.parametrize("release_delay, edges", [(0, 1), (1, 3)])
+def test_freed_entry_reaches_the_next_free_register(release_delay, edges):
+    queues = ref.DomainQueues(release_delay=release_delay)
+    fill_domain(queues, [16] * 8)
+    assert queues.free_count() == 0 and queues.next_free is None
+    assert not queues.flags[5]
+    head = queues.head[5]
+    queues.read(5)
+    with pytest.raises(AssertionError):
+        queues.write(6, "early")
+    for _ in range(edges - 1):
+        queues.edge()
+        assert queues.next_free is None
+        queues.check()
+    queues.edge()
+    assert queues.next_free == head
+    queues.check()
+
+
+@pytest.mark.parametrize("release_delay", [0, 1])
+def test_admission_counts_only_allocatable_entries(release_delay):
+    # Pool exhausted, then one read per cycle: the shared count rises only
+    # after the freed entries reach the pool, and every write finds an entry.
+    queues = ref.DomainQueues(release_delay=release_delay)
+    fill_domain(queues, [16] * 8)
+    written = 0
+    for cycle in range(64):
+        queues.read(cycle % 8)
+        if queues.flags[6]:
+            queues.write(6, cycle)
+            written += 1
+        queues.edge()
+        queues.check()
+    assert written > 0
+    assert queues.length[6] <= ref.QUEUE_CAP
+
+
+def test_read_entry_counts_in_its_queue_until_released():
+    queues = ref.DomainQueues()
+    fill_domain(queues, [0, 0, 0, ref.QUEUE_CAP - 1, 0, 0, 0, 0])
+    queues.edge()
+    assert not queues.flags[3]
+    queues.read(3)
+    flags = []
+    for _ in range(3):
+        queues.edge()
+        flags.append(queues.flags[3])
+    assert flags == [False, False, True]
+    queues.check()
 
 
 def test_full_queue_drops_head():
     relay = ref.RelayReference()
-    for stamp in range(16):
+    for stamp in range(ref.QUEUE_CAP):
         assert relay.ingress({2: (1, 4, stamped(stamp))}) == {2}
+    assert relay.queues[1][4].count() == ref.QUEUE_CAP
     assert relay.queues[1][4].full()
-    assert relay.ingress({2: (1, 4, stamped(16)), 3: (0, 4, stamped(16))}) == {2, 3}
+    assert relay.ingress({2: (1, 4, stamped(40)), 3: (0, 4, stamped(40))}) == {2, 3}
     assert relay.ingress_drops[2] == 1
+    assert relay.queue_drops[1][4] == 1
     assert relay.queues[0][4].count() == 1
+
+
+def test_flooded_queue_leaves_other_queues_their_share():
+    relay = ref.RelayReference()
+    for stamp in range(60):
+        relay.ingress({0: (2, 0, stamped(stamp))})
+    assert relay.queues[2][0].count() == ref.QUEUE_CAP
+    assert relay.queue_drops[2][0] == 60 - ref.QUEUE_CAP
+    for port in range(1, 8):
+        for stamp in range(28):
+            relay.ingress({1: (2, port, stamped(stamp))})
+    assert [relay.queues[2][port].count() for port in range(8)] == [32, 28, 28, 24, 4, 4, 4, 4]
+    assert relay.queue_drops[2][1:] == [0, 0, 4, 24, 24, 24, 24]
+    assert relay.domain_queues[2].free_count() == 0
 
 
 def test_oldest_head_written_first():
