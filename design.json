@@ -160,16 +160,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=burst",
+      "+test=flood",
       "+test=resets",
       "+test=route_access",
       "+test=lanes",
       "+test=contention",
-      "+test=random_domains",
       "+test=hotspot",
       "+test=fast_partner",
       "+test=retrain",
       "+test=clocks_stopped",
-      "+test=fifo_wrap",
       "+test=errors"
     ]
   },

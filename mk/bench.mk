@@ -5,7 +5,7 @@
 # The four-state simulator is called through 'simulate' from the make include in tools/,
 # with the run's plusargs added
 BENCH_RUNS   := workload resets route_access lanes contention random_domains hotspot \
-                fast_partner retrain clocks_stopped fifo_wrap errors
+                fast_partner retrain clocks_stopped fifo_wrap errors burst flood
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.941
 BENCH_BUILD  := build/tb

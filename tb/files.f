@@ -43,4 +43,6 @@ tb/nr_tb_cfg.sv
 tb/nr_tb_scoreboard.sv
 tb/nr_tb_encoder.sv
 tb/nr_tb_decoder.sv
+tb/nr_tb_buffer_marker.sv
+tb/nr_tb_queue_check.sv
 tb/elazig_nr_tb.sv

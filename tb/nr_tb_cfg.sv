@@ -10,7 +10,8 @@ package nr_tb_cfg;
   // ==========================================================================
   localparam int PORTS          = 8;
   localparam int DOMAINS        = 8;
-  localparam int QUEUE_DEPTH    = 16;
+  localparam int QUEUE_ENTRIES  = 128;
+  localparam int QUEUE_CAP      = 32;
   localparam int FRAME_LENGTH   = 256;
   localparam int LANE_BITS      = 40;
   localparam int PAYLOAD_BITS   = 38;
@@ -60,6 +61,7 @@ package nr_tb_cfg;
     TRAFFIC_ROTATE,
     TRAFFIC_OWN,
     TRAFFIC_RANDOM,
+    TRAFFIC_BURST,
     TRAFFIC_DIRECTED
   } traffic_e;
 
@@ -83,6 +85,28 @@ package nr_tb_cfg;
 
   function automatic void note(string text);
     $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Queue manager checks
+  // ==========================================================================
+  // The checks bind to RTL modules, so netlist runs and file lists without the check files
+  // run without them. Where the domain buffer wrappers are marked, every domain must have
+  // its queue check.
+  int domain_buffers                     = 0;
+  int queue_checks                       = 0;
+  int entries_peak      [DOMAINS]        = '{default: 0};
+  int queue_length_peak [DOMAINS][PORTS] = '{default: '{default: 0}};
+  int turn_free_fewest  [DOMAINS]        = '{default: QUEUE_ENTRIES};
+
+  function automatic void clear_queue_peaks();
+    for (int d = 0; d < DOMAINS; d++) begin
+      entries_peak[d]     = 0;
+      turn_free_fewest[d] = QUEUE_ENTRIES;
+      for (int p = 0; p < PORTS; p++) begin
+        queue_length_peak[d][p] = 0;
+      end
+    end
   endfunction
 
   // ==========================================================================

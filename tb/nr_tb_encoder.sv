@@ -27,6 +27,10 @@ class nr_tb_encoder;
   int                  stamp_step;
   int                  fixed_domain;
   int                  data_budget;
+  int                  burst_length;
+  longint              burst_count;
+  int                  flood_domain;
+  int                  flood_port;
   logic [15:0]         stamp_next;
   longint              slot_count;
   longint              data_count;
@@ -79,6 +83,10 @@ class nr_tb_encoder;
     stamp_step   = 1;
     fixed_domain = -1;
     data_budget  = -1;
+    burst_length = 4;
+    burst_count  = 0;
+    flood_domain = -1;
+    flood_port   = 0;
     stamp_next   = '0;
     slot_count   = 0;
     data_count   = 0;
@@ -183,6 +191,16 @@ class nr_tb_encoder;
         nr_tb_cfg::TRAFFIC_RANDOM: begin
           domain      = $urandom_range(7);
           output_port = $urandom_range(7);
+        end
+        // Every domain in turn, burst_length words of each domain for one output port,
+        // then the next port
+        nr_tb_cfg::TRAFFIC_BURST: begin
+          domain      = (slot_index + port) % 8;
+          output_port = int'((burst_count / longint'(8 * burst_length)) % 8);
+          burst_count++;
+          if (domain == flood_domain) begin
+            output_port = flood_port;
+          end
         end
         default: begin
           domain      = int'(directed[0].domain);

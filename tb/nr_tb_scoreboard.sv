@@ -40,6 +40,7 @@ class nr_tb_scoreboard;
   longint missing_strict  [nr_tb_cfg::PORTS];
   longint missing_loose   [nr_tb_cfg::PORTS];
   longint missing_queue   [nr_tb_cfg::DOMAINS][nr_tb_cfg::PORTS];
+  longint delivered_queue [nr_tb_cfg::DOMAINS][nr_tb_cfg::PORTS];
   longint garbage_count;
   longint arrival_count;
   longint lost_by_reset;
@@ -95,7 +96,8 @@ class nr_tb_scoreboard;
     end
     for (int d = 0; d < nr_tb_cfg::DOMAINS; d++) begin
       for (int p = 0; p < nr_tb_cfg::PORTS; p++) begin
-        missing_queue[d][p] = 0;
+        missing_queue[d][p]   = 0;
+        delivered_queue[d][p] = 0;
       end
     end
     garbage_count = 0;
@@ -253,6 +255,7 @@ class nr_tb_scoreboard;
       end
     end
     delivered_count[input_port]++;
+    delivered_queue[domain][output_port]++;
   endfunction
 
   function void count_missing(int input_port, longint sequence_number);
