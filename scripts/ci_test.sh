@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
 rm -f build/ci/*.status
-CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
 failures=()
@@ -84,6 +84,8 @@ run_check unit-line        make --no-print-directory unit-line
 run_check unit-port        make --no-print-directory unit-port
 run_check unit-ingress     make --no-print-directory unit-ingress
 run_check unit-top         make --no-print-directory unit-top
+run_check queue-cases      make --no-print-directory unit-queue-cases
+run_check bench            make --no-print-directory bench-verilator
 
 # ============================================================================
 # Flow through placement of the partition
