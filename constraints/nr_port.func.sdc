@@ -76,14 +76,13 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 # ============================================================================
 # Scan outputs
 # ============================================================================
-# The chains do not shift in this mode, but each scan output follows the last
-# flop of its chain (0 core, 1 transmit, 2 receive), so it is timed to that
-# chain's clock. Only 300 ps are left outside, as the top carries the chain
-# on to its own scan pins.
+# Each scan output carries the last flop of its chain (0 core, 1 transmit,
+# 2 receive), and nothing samples it in this mode: the next chain input at
+# the top is held by case analysis. It is timed with an output delay of 0
+# against its chain's clock edge at the pin, so only the period bounds it.
 foreach {bit clock} {0 core_clk 1 tx_clk 2 rx_clk} {
-  set outside [at_mean_arrival $clock]
-  set_output_delay {*}$outside -max 300.0 [get_ports "scan_out\[$bit\]"]
-  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]
+  set_output_delay -clock $clock -max 0.0 [get_ports "scan_out\[$bit\]"]
+  set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
 
 # ============================================================================

@@ -23,18 +23,65 @@ slow_libs    = $(foreach vt,$(1),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_22
                  $(foreach group,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 MACRO_LIBS  := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
 
-PORT_BUILD := build/nr_port
-TOP_BUILD  := build/elazig_nr
+PORT_BUILD  := build/nr_port
+PORT_STAMPS := $(PORT_BUILD)/stamps
+TOP_BUILD   := build/elazig_nr
 
 .PHONY: synth-nr_port floorplan-nr_port place-nr_port views-nr_port synth-elazig_nr \
-        equivalence-nr_port ci-flow check-floorplan-selftest
+        equivalence-nr_port ci-flow check-floorplan-selftest stamp-selftest stage-inputs
+
+# ============================================================================
+# Stage inputs by content
+# ============================================================================
+# Each partition stage depends on a stamp that holds the sha256 of every
+# input. The stamp is checked on every call and rewritten only when a sum
+# changes, so a stage is redone when its inputs change, not their dates. A
+# netlist is summed without its comment lines, which carry the run's header.
+stage-inputs:
+
+# $(call content_stamp,STAMP,FILES)
+content_stamp = mkdir -p $(dir $(1)) && \
+	for file in $(2); do \
+	  case $$file in \
+	    *.v) sum=$$(grep -v '^/\*.*\*/$$' $$file | sha256sum) ;; \
+	    *)   sum=$$(sha256sum < $$file) ;; \
+	  esac || exit 1; \
+	  printf '%s  %s\n' "$${sum%% *}" $$file; \
+	done > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha=)) changed"; fi
+
+# The stamp must stay as it is when only a netlist's header changes, as after
+# synthesis of a changed common package that leaves the partition alone, and
+# must change with one more wire
+STAMP_CASE := build/flow/stamp_case
+
+stamp-selftest:
+	rm -rf $(STAMP_CASE) && mkdir -p $(STAMP_CASE)
+	cp tests/cases/stamp_netlist.v $(STAMP_CASE)/nr_port.v
+	@$(call content_stamp,$(STAMP_CASE)/floorplan.sha,$(STAMP_CASE)/nr_port.v)
+	cp -p $(STAMP_CASE)/floorplan.sha $(STAMP_CASE)/first.sha
+	sleep 1
+	cp tests/cases/stamp_netlist_header.v $(STAMP_CASE)/nr_port.v
+	@$(call content_stamp,$(STAMP_CASE)/floorplan.sha,$(STAMP_CASE)/nr_port.v)
+	[ $$(stat -c %Y $(STAMP_CASE)/floorplan.sha) = $$(stat -c %Y $(STAMP_CASE)/first.sha) ] \
+	  || { echo "stamp-selftest: FAIL a new header rewrote the stamp"; exit 1; }
+	cp tests/cases/stamp_netlist_changed.v $(STAMP_CASE)/nr_port.v
+	@$(call content_stamp,$(STAMP_CASE)/floorplan.sha,$(STAMP_CASE)/nr_port.v)
+	! cmp -s $(STAMP_CASE)/floorplan.sha $(STAMP_CASE)/first.sha \
+	  || { echo "stamp-selftest: FAIL a new wire left the stamp as it was"; exit 1; }
+	@echo "stamp-selftest: a new header keeps the stamp, a new wire changes it"
 
 # ============================================================================
 # Port partition
 # ============================================================================
+PORT_SYNTH_INPUTS := $(PORT_RTL) constraints/nr_port.func.sdc tools/synth.tcl
+
 synth-nr_port: $(PORT_BUILD)/synth/nr_port.v
 
-$(PORT_BUILD)/synth/nr_port.v: $(PORT_RTL) constraints/nr_port.func.sdc tools/synth.tcl
+$(PORT_STAMPS)/synth.sha: $(PORT_SYNTH_INPUTS) stage-inputs
+	@$(call content_stamp,$@,$(PORT_SYNTH_INPUTS))
+
+$(PORT_BUILD)/synth/nr_port.v: $(PORT_STAMPS)/synth.sha
 	mkdir -p $(@D)
 	$(call synthesize,nr_port,$(@D),constraints/nr_port.func.sdc,,,$(PORT_RTL)) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
@@ -42,34 +89,52 @@ $(PORT_BUILD)/synth/nr_port.v: $(PORT_RTL) constraints/nr_port.func.sdc tools/sy
 
 floorplan-nr_port: $(PORT_BUILD)/floorplan.odb
 
-$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/synth/nr_port.v constraints/nr_port.func.sdc \
-    flow/common/stage.tcl $(addprefix flow/nr_port/,setup.tcl floorplan.tcl pdn.tcl scan.tcl)
+PORT_FLOORPLAN_INPUTS := $(PORT_BUILD)/synth/nr_port.v constraints/nr_port.func.sdc flow/common/stage.tcl \
+                         $(addprefix flow/nr_port/,setup.tcl floorplan.tcl pdn.tcl scan.tcl)
+
+$(PORT_STAMPS)/floorplan.sha: $(PORT_FLOORPLAN_INPUTS) stage-inputs
+	@$(call content_stamp,$@,$(PORT_FLOORPLAN_INPUTS))
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_STAMPS)/floorplan.sha
 	$(call layout,flow/nr_port/floorplan.tcl) > $(PORT_BUILD)/floorplan.log 2>&1 \
 	  || (tail -20 $(PORT_BUILD)/floorplan.log; exit 1)
 	grep -E "^(floorplan|scan):" $(PORT_BUILD)/floorplan.log
 
 place-nr_port: $(PORT_BUILD)/place.odb
 
-$(PORT_BUILD)/place.odb: $(PORT_BUILD)/floorplan.odb flow/nr_port/place.tcl flow/nr_port/setup.tcl \
-    flow/common/stage.tcl constraints/nr_port.func.sdc
+PORT_PLACE_INPUTS := $(PORT_BUILD)/floorplan.odb flow/nr_port/place.tcl flow/nr_port/setup.tcl \
+                     flow/common/stage.tcl constraints/nr_port.func.sdc
+
+$(PORT_STAMPS)/place.sha: $(PORT_PLACE_INPUTS) stage-inputs
+	@$(call content_stamp,$@,$(PORT_PLACE_INPUTS))
+
+$(PORT_BUILD)/place.odb: $(PORT_STAMPS)/place.sha
 	$(call layout,flow/nr_port/place.tcl) > $(PORT_BUILD)/place.log 2>&1 \
 	  || (tail -20 $(PORT_BUILD)/place.log; exit 1)
 	cat $(PORT_BUILD)/reports/place_slack.rpt
 
 # Abstract and timing views of the placed partition, one corner per session,
-# from constraints without the slow corner's port drivers
-PORT_VIEWS := $(PORT_BUILD)/views/nr_port.lef $(foreach corner,SS TT FF,$(PORT_BUILD)/views/nr_port_$(corner).lib)
+# from constraints without the slow corner's port drivers. They have a folder
+# of their own, so that they never replace the views of the final database.
+PORT_PLACED_VIEWS := $(PORT_BUILD)/views_placed
+PORT_VIEWS        := $(PORT_PLACED_VIEWS)/nr_port.lef $(foreach corner,SS TT FF,$(PORT_PLACED_VIEWS)/nr_port_$(corner).lib)
 
 views-nr_port: $(PORT_VIEWS)
 
-$(PORT_BUILD)/views/nr_port.sdc: constraints/nr_port.func.sdc
+$(PORT_PLACED_VIEWS)/nr_port.sdc: constraints/nr_port.func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(PORT_BUILD)/views/nr_port.lef: $(PORT_BUILD)/place.odb flow/nr_port/views.tcl $(PORT_BUILD)/views/nr_port.sdc
+PORT_PLACED_VIEW_INPUTS := $(PORT_BUILD)/place.odb flow/nr_port/views.tcl flow/nr_port/setup.tcl \
+                           flow/common/stage.tcl $(PORT_PLACED_VIEWS)/nr_port.sdc
+
+$(PORT_STAMPS)/views_placed.sha: $(PORT_PLACED_VIEW_INPUTS) stage-inputs
+	@$(call content_stamp,$@,$(PORT_PLACED_VIEW_INPUTS))
+
+$(PORT_PLACED_VIEWS)/nr_port.lef: $(PORT_STAMPS)/views_placed.sha
 	VIEW_CORNER=SS VIEW_LEF=1 $(call layout,flow/nr_port/views.tcl) > $(@D)/lef.log 2>&1 || (tail -20 $(@D)/lef.log; exit 1)
 
-$(PORT_BUILD)/views/nr_port_%.lib: $(PORT_BUILD)/place.odb flow/nr_port/views.tcl $(PORT_BUILD)/views/nr_port.sdc
+$(PORT_PLACED_VIEWS)/nr_port_%.lib: $(PORT_STAMPS)/views_placed.sha
 	VIEW_CORNER=$* $(call layout,flow/nr_port/views.tcl) > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
 # ============================================================================

@@ -1,5 +1,5 @@
 =================================================
-Runs B1 to B3 and F1 to F2: partition to sign-off
+Runs B1 to B7 and F1 to F6: partition to sign-off
 =================================================
 
 Run B1 took the placed partition through scan stitching, clock trees, routing and fill.
@@ -57,3 +57,111 @@ input ports, since the constraints give a minimum input delay of 0.
 Run F3 repeated the whole sign-off on the same database after the recorded figures were
 committed and the testbench strengthened. It gave SIGNOFF PASS with all 27 checks passed
 (summary lines in ``signoff_nr_port.txt``).
+
+Runs B4 to B7: outline at the stated utilization
+================================================
+
+Utilization is counted on the final layout, so the outline of B4 to B7 is sized from the
+growth between synthesis (with every flop taken as its scan twin) and the final database,
+not from the synthesized area. F3 grew from 2,937.6 to 3,324.2 um2 (1.132). Hold repair now
+keeps 20 ps in hand instead of 10, for flat timing across the hierarchy, and may use the
+kit's delay cells, which give more delay per area than the smallest buffer.
+
+Run B4 used the growth of F3. It ended at 59.1% with 262.1 um2 of hold buffers (7.7% of
+cell area). The hold table put 3,627 of the 4,139 hold cells on scan shift paths. The chains
+had been stitched by location before the trees were built, so consecutive flops often hung
+from different leaf nets, and each such step was a hold path across the skew between two
+leaves. The clock-tree stage now stitches each chain again, leaf net by leaf net, with the
+leaf nets in the serpentine order of their centres.
+
+Run B5 had the new chains on the outline of B4. Hold cells fell to 75.6 um2 (2.4%) and
+the cell area to 3,205.2 um2. That growth (1.091) sizes the outline from B6 on.
+
+Run B6 raised the hold margin to 25 ps, to keep 20 ps after extraction. Hold cells rose to
+223.3 um2 (6.7%) and utilization to 60.6%, because a scan step within one leaf net has
+only about 22 ps of hold at FF: above that margin every scan input gets a cell. The margin
+went back to 20 ps. The new outline also showed a fault of the floorplan script: with an
+odd number of rows the receive multiplexer was turned after it was placed, which moved it
+one row down, and placement stopped on DPL-0033. It is now turned first.
+
+Run B7 keeps the margin of 20 ps. Global routing ended without overflow and detailed
+routing without violations. On extracted wires 24 endpoints had less than 20 ps of hold at
+FF (worst +17.4 ps, ``eg_word`` inputs and scan inputs in the transmit FIFO). The new ECO
+stage on the routed database added 24 hold cells and routed 48 nets again, with no router
+violation, which brought hold at FF to +20.1 ps.
+
+The table compares the final reports of the four runs (``reports/final_slack.rpt`` and
+``final_cells.rpt``, standard cells without taps and fill).
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          B4          B5          B6          B7
+==============================  ==========  ==========  ==========  ==========
+Core (um)                       53.57 x     53.57 x     52.60 x     52.60 x
+                                107.19      107.19      105.30      105.30
+Die area (um2)                  6,093.9     6,093.9     5,884.1     5,884.1
+Cell area (um2)                 3,391.3     3,205.2     3,355.0     3,209.1
+Utilization                     59.1%       55.8%       60.6%       57.9%
+Hold cells, share of area       7.7%        2.4%        6.7%        2.4%
+Setup WNS, func, SS             +85.8 ps    +80.6 ps    +56.7 ps    +62.6 ps
+Worst hold, FF                  +18.1 ps    +16.6 ps    +22.4 ps    +20.1 ps
+TNS, setup and hold             0           0           0           0
+Router violations               0           0           0           0
+==============================  ==========  ==========  ==========  ==========
+
+In B7 the transmit-to-core paths of shift mode keep +53.7 ps of hold at SS and +22.8 ps at
+FF (``final_shift_*_tx_core_hold.rpt``), with the partition's transmit sinks 13 ps ahead
+of its core sinks at SS. The mean insertion at SS is 265.9, 254.6 and 264.8 ps (core, tx,
+rx), and SLVT cells are 0.3% of the cells.
+
+In the functional mode each scan output now has an output delay of 0 against its chain's
+clock, since no receiver samples it there. The shift mode keeps the scan budget of the
+specification.
+
+The placed views are written to ``views_placed/`` and the final views to ``views/``, each
+corner in a session of its own, from constraints without ``set_driving_cell``. In the final
+views of B7 the clock-to-output of ``tx_lane0[0]`` is 394.4 ps at SS and 203.5 ps at FF,
+and that of ``ig_valid`` 414.9 ps at SS and 211.3 ps at FF (first entry of each table).
+
+Runs F6 and F7: sign-off of B7
+==============================
+
+Sign-off run F6 on the database of B7 failed in six checks. Two were caused by the
+partition:
+
+- ``sdc``: the functional scan outputs had an output delay of 0 against the mean clock
+  arrival, which sign-off refuses as a budget (``[0, 0] ns against the mean clock arrival
+  at SS (max above 0)``). The delay of 0 is now counted from the chain clock's edge at the
+  pin, and the configuration times these three ports against the pin.
+- ``record``: cell, core and die area, power and wire length moved with the new outline
+  (die 5,884.1 against 5,399.4 um2), as expected. The figures must be recorded again.
+
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` failed in the testbench of the top, through
+which the partition is tested. Its ``fast_partner`` test stopped with ``the fast partner
+without idle slots never reached the queue limit``, on the shared queues of the top, which
+were being changed in the same work tree. The partition's netlists did not change this.
+
+F6 gave a setup slack of +88.2 ps and a hold slack of +19.3 ps, and passed ``slack``,
+``clocks``, ``electrical``, ``routing``, ``drc``, ``lvs``, ``placement``, ``ir`` and the die-area
+goal. The constraint change rebuilt the partition from synthesis, with the same netlist and
+the same final figures as B7.
+
+Run F7 repeated the sign-off with the scan outputs timed against the pin. Its shift-mode
+audit session at SS was stopped at its time-out (``openroad exited with -15``) while the
+machine carried other runs, so ``sdc``, ``clocks``, ``constrained`` and ``exceptions`` had no
+verdict. The configuration now doubles every time-out (``patience = 2``). The top's
+``fast_partner`` test still failed.
+
+Run F8 passed 27 checks, ``bench``, ``coverage``, ``mutants`` and ``gatesim`` among them once
+the top's testbench passed again. Only ``record`` failed, on the moved figures listed above.
+Its figures are those of B7: setup slack +88.2 ps, hold slack +19.3 ps (FF, in both modes),
+power 6.89 mW, 95,949 um of signal wire, die 5,884.1 um2 against the goal of 6,400 um2.
+
+The partition's own checks on B7 pass. The clock report gives at most 329 ps of insertion
+against 350 ps (rx tree in shift mode at SS) and at most 23.1 ps of skew against 80 ps. Hold
+cells take 77.4 um2 (2.41% of cell area, 0.80% on scan paths and 1.41% across the boundary),
+with the worst hold of F8 at +19.3 ps (FF) and +32.2 ps (TT). Hold repair also turned 75
+port buffers into delay cells (5.1 um2), which the hold table does not count. SLVT cells are
+0.3% of 15,875, and all three chains shift without a wrong bit.
+
+Run F9 repeated F8 on the same database with ``--record`` and gave SIGNOFF PASS, with all
+27 checks passed and the figures of B7 written to ``runs/signoff.csv``.

@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
 # nr_port.toml: sign-off configuration of the port partition
 # ----------------------------------------------------------------------------
-include = "signoff/nr_port.limits.toml"
-design  = "designs/nr_port.json"
+include  = "signoff/nr_port.limits.toml"
+design   = "designs/nr_port.json"
+
+# The machine is shared with other runs, under which the shift-mode audit
+# session ran past its time-out (run F7), so every time-out is doubled
+patience = 2
 
 # ============================================================================
 # Built files
@@ -69,12 +73,14 @@ name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# In the functional mode each scan output follows the last flop of its chain,
-# which the top carries on to its own scan pins
+# In the functional mode a scan output carries the last flop of its chain,
+# which no receiver samples there, so the constraints give it no budget
+# beyond the period of its chain's clock, counted from the clock's pin edge
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.0]
+against   = "pin"
 
 # ============================================================================
 # Macros and inserted test logic

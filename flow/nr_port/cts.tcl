@@ -135,18 +135,136 @@ foreach clock {core_clk tx_clk rx_clk} {
 detailed_placement
 
 # ============================================================================
+# Scan chains in tree order
+# ============================================================================
+# Stitched by location before the trees exist, neighbouring flops of a chain
+# often hang from different leaf nets, and in shift mode each such step is a
+# hold path across the skew of the two leaves. At a 20 ps hold margin these
+# took 3,627 hold buffers (run B4). Each chain is stitched again leaf net by
+# leaf net, the leaf nets in the serpentine order of their centres, so that
+# only the steps between leaf nets keep a skew.
+set band_height 2.16
+
+proc serpentine {items descending} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y value
+    set band [expr {int($y / $::band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $value]
+  }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  set keyed [lsort -real -index 1 $order $keyed]
+  set keyed [lsort -integer -index 0 $order $keyed]
+  return [lmap item $keyed { lindex $item 2 }]
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+set chain_file [open $report_dir/scan_chains.txt w]
+foreach index {0 1 2} {
+  # The scan input buffer's output feeds the first flop
+  set port_load [lindex [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] 0]
+  foreach pin [[$port_load getInst] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set first_net [$pin getNet]
+    }
+  }
+  set chain {}
+  set net $first_net
+  while {$net ne "NULL"} {
+    set next {}
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        set next [$pin getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend chain $next
+    set net [[$next findITerm QN] getNet]
+  }
+
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach pin [$out_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set out_input [[$pin getInst] findITerm A]
+    }
+  }
+
+  set groups {}
+  foreach inst $chain {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set centres {}
+  dict for {leaf insts} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [location $inst] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}] $leaf]
+  }
+  set xs [lsort -real [lmap centre $centres { lindex $centre 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set halves {west {} east {}}
+  foreach centre $centres {
+    dict lappend halves [expr {[lindex $centre 0] < $middle ? "west" : "east"}] $centre
+  }
+
+  set order {}
+  foreach {half descending} {west 0 east 1} {
+    foreach leaf [serpentine [dict get $halves $half] $descending] {
+      set items [lmap inst [dict get $groups $leaf] { concat [location $inst] [list $inst] }]
+      lappend order {*}[serpentine $items $descending]
+    }
+  }
+
+  # As at stitching, the chain never ends on a synchronizer stage
+  for {set last [expr {[llength $order] - 1}]} {[string match {*_sync.stage_q*} [[lindex $order $last] getName]]} {incr last -1} {}
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous $first_net
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $chain_file "$index [$inst getName]"
+  }
+  $out_input disconnect
+  $out_input connect $previous
+  puts [format "cts: chain %d %5d flops on %4d leaf nets" $index [llength $order] [dict size $groups]]
+}
+close $chain_file
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 # The constraints are read again now that the tree stands, so the port
 # delays count from the mean register arrival. Setup is repaired at SS and
-# hold at SS and FF, in both modes at once. Hold keeps 10 ps in hand, since
-# flat timing across the hierarchy reads hold inside a partition some 5 ps
-# worse than the partition alone.
+# hold at SS and FF, in both modes at once. Hold keeps 20 ps in hand: flat
+# timing across the hierarchy reads hold inside a partition 4 to 6 ps worse
+# than the partition alone, and the top sets the shift-mode balance of the
+# trees by hand. A scan step between flops of one leaf net has about 22 ps
+# at FF, so a margin above that buffers every scan input (run B6).
 read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# The kit's delay cells give more hold delay per area than the smallest
+# buffer, so they are freed for hold repair alone. They stay barred for
+# every other repair, which would take them for weak buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 20
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -6,7 +6,7 @@ source flow/nr_port/scenes.tcl
 
 set ::clock_tree_built 1
 read_scene_libraries
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 define_scenes
 
 set report_dir $build_dir/reports
@@ -54,6 +54,20 @@ foreach scene {func_SS func_FF shift_SS shift_FF} {
   report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 1 > $report_dir/final_${scene}_hold.rpt
 }
 
+# Transmit to core in shift mode: both trees run on scan_clk there, and the
+# top keeps the transmit sinks no earlier than the core sinks
+set_mode func
+set tx_sinks [all_registers -clock tx_clk -cells]
+set core_sinks [all_registers -clock core_clk -cells]
+set_mode shift
+foreach scene {shift_SS shift_FF} {
+  set paths [find_timing_paths -path_delay min -scenes $scene -from $tx_sinks -to $core_sinks -sort_by_slack]
+  puts [format "finish: %-8s hold from tx to core sinks %.1f ps" $scene [get_property [lindex $paths 0] slack]]
+  report_checks -path_delay min -scenes $scene -from $tx_sinks -to $core_sinks -group_path_count 3 -digits 1 \
+    > $report_dir/final_${scene}_tx_core_hold.rpt
+}
+set_mode func
+
 # Cell mix: threshold voltages and hold buffers, fillers and taps left out
 set counts {R 0 L 0 SL 0}
 set hold_area 0.0
@@ -74,9 +88,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set cells [tcl::mathop::+ {*}[dict values $counts]]
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
+set die [[ord::get_db_block] getDieArea]
 set mix [open $report_dir/final_cells.rpt w]
 puts $mix [format "%-24s %9d" cells $cells]
 puts $mix [format "%-24s %9.1f um2" "cell area" $cell_area]
+puts $mix [format "%-24s %9.1f um2 %5.1f%%" "core area, utilization" $core_area [expr {100.0 * $cell_area / $core_area}]]
+puts $mix [format "%-24s %9.1f um2" "die area" [expr {[$die dx] * [$die dy] / 1.0e6}]]
 puts $mix [format "%-24s %9.1f um2 %5.1f%%" "hold buffers" $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 dict for {vt count} $counts {
   puts $mix [format "%-24s %9d %5.1f%%" "threshold $vt" $count [expr {100.0 * $count / $cells}]]

@@ -13,14 +13,17 @@ set_wire_values
 # ============================================================================
 # Outline
 # ============================================================================
-# The core is a 2:1 rectangle, sized from the synthesized cells at 58%
-# utilization. Every flop except the reset synchronizers turns into its scan
-# twin after the floorplan, so its area counts as the scan cell's.
+# The core is a 2:1 rectangle. Utilization is counted on the final layout,
+# after the trees, hold repair and the scan_en tree, so the synthesized area
+# (every flop but the reset synchronizers as its scan twin) is scaled by the
+# growth measured from synthesis to the final database. Run B5 grew from
+# 2,937.6 to 3,205.2 um2 of cells, taps and fill aside.
 set utilization 0.58
-set aspect 2.0
-set site_width 0.054
-set row_height 0.27
-set margin 1.08
+set growth      1.091
+set aspect      2.0
+set site_width  0.054
+set row_height  0.27
+set margin      1.08
 
 set cell_area 0.0
 set scan_growth 0.0
@@ -34,12 +37,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set scan_growth [expr {$scan_growth + $scan_area - $area}]
   }
 }
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
+set final_area [expr {($cell_area + $scan_growth) * $growth}]
+set core_area [expr {$final_area / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($aspect * $sites * $site_width / $row_height))}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um" \
-  $cell_area $scan_growth [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, final estimate %.1f um2, core %.2f x %.2f um" \
+  $cell_area $scan_growth $final_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
@@ -120,8 +124,9 @@ set pin_x [[[$block findBTerm rx_clk] getBBox] xCenter]
 set row_x [lindex [$top_row getOrigin] 0]
 set site [expr {[[$top_row getSite] getWidth]}]
 set row_y [lindex [$top_row getOrigin] 1]
-$clock_mux setLocation [expr {$row_x + ($pin_x - $row_x) / $site * $site}] $row_y
+# The orientation goes first: turning a placed cell moves its origin
 $clock_mux setOrient [$top_row getOrient]
+$clock_mux setLocation [expr {$row_x + ($pin_x - $row_x) / $site * $site}] $row_y
 
 # The pin can fall over a tap of the top row: step past any placed cell that
 # the multiplexer would overlap
@@ -149,8 +154,10 @@ save_stage $build_dir floorplan
 # Plan for the floorplan check
 # ============================================================================
 # What the placed partition is held to: utilization within four points of
-# the target, pins on their edges, no flop left without its scan twin, one
-# chain per clock tree once stitched, and no signal above M6.
+# what placement should reach before the growth, taps included, pins on their
+# edges, no flop left without its scan twin, one chain per clock tree once
+# stitched, and no signal above M6.
+set placed_utilization [expr {$utilization / $growth}]
 set sides {}
 foreach {edge patterns} $pin_sides {
   set side [dict get {top north bottom south left west right east} $edge]
@@ -159,9 +166,9 @@ foreach {edge patterns} $pin_sides {
   }
 }
 set plan_text [string map [list \
-  @TARGET@ $utilization \
-  @LOW@ [expr {$utilization - 0.04}] \
-  @HIGH@ [expr {$utilization + 0.04}] \
+  @TARGET@ [format %.3f $placed_utilization] \
+  @LOW@ [format %.3f [expr {$placed_utilization - 0.04}]] \
+  @HIGH@ [format %.3f [expr {$placed_utilization + 0.04}]] \
   @SIDES@ [join $sides ",\n    "]] {{
   "design": "nr_port",
   "lef": [

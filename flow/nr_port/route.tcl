@@ -29,7 +29,10 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 20
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement
@@ -60,7 +63,6 @@ foreach scene {func_SS func_FF shift_SS shift_FF} {
 # ============================================================================
 # Detailed route
 # ============================================================================
-set_thread_count 8
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # Antennas: each repair is routed again

@@ -5,15 +5,18 @@
 source flow/nr_port/setup.tcl
 
 set corner $::env(VIEW_CORNER)
+set views_dir $build_dir/views_placed
+file mkdir $views_dir
+
 read_corner_libraries $corner
 read_db $build_dir/place.odb
 
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   exit
 }
 
-read_sdc $build_dir/views/$design.sdc
+read_sdc $views_dir/$design.sdc
 set_wire_values
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
