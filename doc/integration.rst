@@ -5,55 +5,143 @@ Elazig-NR integration notes
 1 Design
 ========
 
-Elazig-NR is a hard block of 230.040 x 310.770 um (top floorplan, run T-final) with eight link partitions on its
-north and south edges and a spine between them. Each link's lanes, ``pN_rx_clk`` and ``pN_link_rst_n`` are on the
-die edge beside its partition. The register port, the clock pins, the chip resets and the scan ports are on the
-west edge. Ports and registers are listed in the interface specification, and the design is described in the
-specification.
+Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` is one block of 54.756 x
+107.460 um (run B7), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
+between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
+to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
+ports are on the west edge. The last recorded top outline is 230.040 x 310.770 um (run T6), laid out around the
+earlier partition of run B3. Runs T7 to T12 lay the top out again around the partition of run B7, and the top in
+the hand-off measures 239.112 x 385.830 um in its LEF, from a final database that no record names yet. Ports and registers are listed in the interface
+specification, and the design is described in the specification.
 
-These notes give what the chip around the block must provide: bumps, clock arrivals, scan control, traffic that
-meets the full-rate rules, and the reset sequence.
+These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
+traffic that meets the full-rate rules and the reset sequence. Sections 7 to 10 describe the pins and the
+hand-off files.
 
-2 Power bumps
-=============
+2 Power bumps and supply pins
+=============================
 
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
 lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
-is VDD where i + j is even and VSS where it is odd. On the 230.040 x 310.770 um die that gives 6 columns (20 to
-220 um) and 8 rows (20 to 300 um), 24 VDD and 24 VSS bumps. The spine runs from 103.95 to 206.82 um, so the rows at
-140 and 180 um (12 bumps) lie over it. Under each bump column the top has a VDD and a VSS strap on M9, centred on
-the column, and each bump feeds the strap of its net.
+is VDD where i + j is even and VSS where it is odd. Under each bump column the top has a VDD and a VSS strap on
+M9, 1.3 um east (VDD) and west (VSS) of the column's centre line, and each bump feeds the strap of its net. The
+analysis of the top laid out around the B7 partition counts 6 columns (20 to 220 um) and 9 rows (20 to 340 um),
+which is 27 VDD and 27 VSS bumps.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
-and the partition analysis uses those pins as its sources. The two analyses share the 3% per rail as the
-specification states (1.0% partition, 2.0% top). A bump pattern of the chip that is sparser than this one must be
-analysed again before the block is accepted.
+and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
+one must be analysed again before the block is accepted.
+
+The supply pins of both levels are given in the next table.
+
+===========  ======  ======  ============================================================================
+Level        Net     Layer   Shape
+===========  ======  ======  ============================================================================
+partition    VDD     M6      10 horizontal straps across the core (x 1.08 to 53.676 um), 10.8 um pitch
+partition    VSS     M6      10 horizontal straps beside the VDD straps, 10.8 um pitch
+top          VDD     M8, M9  mesh of 1.6 um straps, M9 straps on the bump columns, fed at the VDD bumps
+top          VSS     M8, M9  mesh of 1.6 um straps, M9 straps on the bump columns, fed at the VSS bumps
+===========  ======  ======  ============================================================================
+
+The top joins each partition copy from its M8 straps down to the partition's M6 pins. The two levels share the
+3% static drop per rail that the specification allows. Their shares and the measured drops are given in the next
+table. The top's figure rests on the assumed power of the SRAMs, whose models are typical only, so it is an
+estimate.
+
+===========  ============  ================================================  =====================================
+Level        Share         Measured                                          Run
+===========  ============  ================================================  =====================================
+partition    1.0% (7 mV)   0.37%                                             F3, on the layout of B3
+partition    1.0% (7 mV)   within the share (sign-off ``ir`` passes)         F6, on the layout of B7
+top          2.0% (14 mV)  4.41% on VDD, 3.48% on VSS (est.)                 T10
+all          3%            -                                                 -
+===========  ============  ================================================  =====================================
+
+The top's drop is still over its share. Run T10 gave each SRAM its own M5 and M6 straps and widened the M8 and
+M9 mesh, which brought the drop down from 16.7% on VDD in sign-off run F5. Run T12 has a denser spine grid, and
+its drop is not recorded yet.
 
 3 Clock arrivals
 ================
 
-The top builds its trees so that each clock reaches the partition pins at the arrival given in the following
-table. Arrivals are from the top pin of the clock. Inside each partition each tree is aimed at about 250 ps, so the
-sinks of all trees lie near 550 ps in both modes.
+3.1 Clock pins
+--------------
 
-================  ==============================  =================================  ================================
-Partition pin     Functional mode                 Shift mode                         Cap
-================  ==============================  =================================  ================================
-``core_clk``      about 300 ps from ``core_clk``  about 300 ps from ``scan_clk``     595 ps, top pin to any sink
-``tx_clk``        about 300 ps from ``tx_clk``    about 300 ps from ``scan_clk``     350 ps inside the partition
-``scan_clk``      unused                          the core tree's arrival at that    100 ps from that arrival
-                                                  partition's ``core_clk`` pin
-``rx_clk``        direct from ``pN_rx_clk``,      unused (the partition selects      350 ps inside the partition
-                  no tree at the top              its ``scan_clk`` pin)
-================  ==============================  =================================  ================================
+Each clock has its own tree, and all clocks are asynchronous to one another. The clock pins of both levels are
+given in the next table.
 
-Skew is 80 ps within a partition and 100 ps for core_clk across the hierarchy. The SerDes launch and the
-neighbouring fabric clock must be balanced to these arrivals, because the lane budgets (576 ps in, 512 ps out) are
-counted from the mean clock arrival at the lane registers.
+================  ===========================  ==========================  =====================================
+Clock             Top pin                      Partition pin               Tree at the top
+================  ===========================  ==========================  =====================================
+``core_clk``      west edge, M4                ``core_clk``, inner edge    clock buffer, trunk, root
+                                                                           multiplexer, then the tree
+``tx_clk``        west edge, M4                ``tx_clk``, inner edge      clock buffer, trunk, root
+                                                                           multiplexer, one buffer for each
+                                                                           pair of partitions
+``cfg_clk``       west edge, M4                none                        clock buffer, root multiplexer, then
+                                                                           the tree
+``scan_clk``      west edge, M4                ``scan_clk``, inner edge    through the three root multiplexers,
+                                                                           and direct to each partition pin
+``pN_rx_clk``     die edge beside partition    ``rx_clk``, outer edge      none, straight to the partition pin
+                  N, M5
+================  ===========================  ==========================  =====================================
 
-On the final top (run T-final, clock report at SS) the partition ``core_clk`` pins are reached at 294 to 308 ps and
-the ``tx_clk`` pins at 293 to 296 ps. In shift mode ``scan_clk`` reaches each partition's ``scan_clk`` pin within
-18 ps of the core tree's arrival at its ``core_clk`` pin.
+Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks of ``tx_clk`` (from run T7 on)
+and of ``core_clk`` and ``scan_clk`` (from run T10 on) run to the middle of the spine, with the multiplexer at the
+far end. Inside the partition, ``rx_clk`` passes a multiplexer fed from the partition's ``scan_clk`` pin.
+
+3.2 Insertion caps and measured arrivals
+----------------------------------------
+
+The caps of the specification and the measured arrivals at SS are given in the next table. Figures of run B7 come
+from the partition's final stage (mean over the sinks, and the longest rising arrival with the 5% late derate).
+
+=====================================  ===========  ===================================  ============================
+Path                                   Cap          Measured                             Run
+=====================================  ===========  ===================================  ============================
+``core_clk``, chip pin to any sink,    595 ps       572.3 ps                             flat clock report on the
+partition sinks included                                                                 layouts of F3 and F5
+``core_clk``, worst insertion at the   595 ps       578 ps                               T6
+top
+``core_clk``, top pin to partition     about 300    306 ps                               T10
+pins                                   ps
+``tx_clk``, top pin to partition pins  about 300    293 to 296 ps, before the trunk      T6
+                                       ps
+``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.0 ps longest      B7
+``tx_clk`` inside the partition        350 ps       254.6 ps mean, 273.6 ps longest      B7
+``rx_clk`` inside the partition        350 ps       264.8 ps mean, 302.6 ps longest      B7
+``scan_clk`` through the receive       350 ps       329.0 ps longest                     B7
+multiplexer, shift mode
+=====================================  ===========  ===================================  ============================
+
+The partition's mean core insertion is 265.9 ps in B7, against 236 ps in sign-off run F2 of B3, on whose layout
+the flat figure of 572.3 ps was measured. The cap from the chip pin is therefore checked again by flat timing once
+the top is laid out around B7. At FF the means of B7 are 140.7 ps (core), 134.2 ps (tx) and 153.1 ps (rx).
+
+3.3 Balance of the link partners
+--------------------------------
+
+The lane budgets are counted from the mean clock arrival at the lane registers inside the partition, so the
+logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane0`` and ``pN_rx_lane1`` from
+``pN_rx_clk``, and its launch edge is balanced to the mean arrival of ``rx_clk`` at the receive lane registers,
+264.8 ps after the partition pin at SS (153.1 ps at FF, run B7). ``pN_rx_clk`` has no tree at the top, so this is
+also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
+``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
+the transmit lane registers. That arrival is the top's tree to the partition pin plus the partition's mean of
+254.6 ps (run B7). With the top's tree of run T6 (293 to 296 ps) it was about 550 ps after the ``tx_clk`` chip pin
+at SS. The trunk of run T7 shortens the top's part, and the flat clock report of the top laid out around B7 gives
+the figure to balance to.
+
+3.4 Shift mode
+--------------
+
+In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
+arrival of the core tree at that partition's ``core_clk`` pin (within 18 ps in run T6), and through the
+``tx_clk`` root multiplexer no earlier than at the ``core_clk`` pin (from run T7 on). The partition's transmit-to-core paths keep
++53.7 ps of hold at SS and +22.8 ps at FF in run B7, with its transmit sinks 13 ps ahead of its core sinks at SS,
+and that margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin no earlier than the ``core_clk`` pin. A
+shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the ``scan_clk`` input of its root
+multiplexer (the design review, row R18).
 
 4 Scan
 ======
@@ -93,9 +181,10 @@ following table. The specification, section 9, gives what is dropped and counted
      - All links stamp the words of a domain from the domain's common user clock. A link whose timestamps run
        ahead of the others loses every collision in its domain and drops words at its receive FIFO.
    * - Bursts
-     - A queue holds 16 words. A burst for one output port in one domain that gains more than 16 words on the
-       port's schedule loses the excess at the ingress, counted in ``INGRESS_DROPS``, even when the rates above
-       are met.
+     - The eight queues of a domain share its 128 entries, and one queue holds at most ``QUEUE_CAP`` (32)
+       words. Four words per output port in turn on all eight links are carried with no drop. A burst that takes
+       its queue past 32 words, or its domain past 128, loses the excess at the ingress, counted in
+       ``INGRESS_DROPS``.
    * - Random domains
      - Traffic whose domains are drawn at random for each word is carried below full rate (specification, section
        9.1). The excess is dropped at the receive FIFOs and counted in ``RX_DROPS``.
@@ -105,8 +194,8 @@ following table. The specification, section 9, gives what is dropped and counted
 
 The block is brought up in the following order:
 
-1. Assert ``rst_n`` for at least 10 ns (specification, section 12.4). No clock needs to run while it is asserted,
-   because each domain is cleared by the two edges of that domain's clock that release its reset synchronizer.
+1. Assert ``rst_n`` for at least 10 ns. No clock needs to run while it is asserted, because each domain is
+   cleared by the two edges of that domain's clock that release its reset synchronizer.
 2. Run ``core_clk``, ``tx_clk`` and ``cfg_clk``, and release ``rst_n``. Keep ``pN_link_rst_n`` low for each link
    whose partner is not yet running.
 3. Read ``ID`` over the register port. The first access waits until the bridge sees the core side's acknowledge
@@ -119,8 +208,183 @@ The block is brought up in the following order:
 7. Read the counters of each port once and use later reads as differences. The transmit sides count underrun
    idles from the release of their reset until the egress sends slots.
 
-A link is retrained by asserting its ``pN_link_rst_n`` for at least 10 ns while the rest of the relay runs, and
-then following step 6 for it. A shorter link reset can corrupt the receive FIFO. The register controller may assert
-``cfg_rst_n`` at any time, for at least 3 core_clk cycles. An access under way
-at that moment may or may not have been performed, so the controller repeats it after the release.
-``SCHED_LEN`` is best changed while ``CTRL.EGRESS_EN`` is 0.
+A link is retrained by asserting its ``pN_link_rst_n`` while the rest of the relay runs, and then following step 6
+for it. The register controller may assert ``cfg_rst_n`` at any time. An access under way at that moment may or may
+not have been performed, so the controller repeats it after the release. ``SCHED_LEN`` is best changed while
+``CTRL.EGRESS_EN`` is 0.
+
+Each reset is asserted asynchronously and released through a synchronizer in every domain it clears. It must stay
+low until every side it clears has been seen not alive by the other side of each elastic FIFO or bridge. The
+minimum lengths of the specification, section 12.4, are given in the next table.
+
+===================  ===================================  ======================================================
+Reset                Minimum length                       Clears
+===================  ===================================  ======================================================
+``rst_n``            10 ns                                every domain of the relay
+``pN_link_rst_n``    10 ns                                the rx_clk and tx_clk logic of port N
+``cfg_rst_n``        3 core_clk cycles                    the cfg_clk side of the register bridge
+===================  ===================================  ======================================================
+
+A shorter link reset can let the receive FIFO's reader keep an entry that the rewound writer overwrites.
+
+7 Pins
+======
+
+All signal pins of both levels lie on the die edge. The partition's pins are given by edge in the next table
+(run B7, final LEF). The outer edge faces the die edge, and the inner edge faces the spine. Positions are measured
+from the partition's lower-left corner in its drawn orientation, in which the outer edge is the north edge.
+
+======================================================  ==========  =====  ======  ==========================
+Pins                                                    Edge        Layer  Count   x (um)
+======================================================  ==========  =====  ======  ==========================
+``rx_lane0[0:39]``, ``rx_lane1[0:39]``                  outer       M5     80      9.084 to 24.252
+``link_rst_n``, ``rx_clk``                              outer       M5     2       26.556, 26.748
+``tx_lane1[0:39]``, ``tx_lane0[0:39]``                  outer       M5     80      35.196 to 50.364
+``ig_valid``, ``ig_port``, ``ig_domain``, ``ig_word``,  inner       M5     72      3.324 to 16.956
+``ig_credit``
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,   inner       M5     72      20.220 to 33.852
+``reg_ack``, ``reg_rdata``
+``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``,   inner       M5     12      34.044 to 36.156
+``scan_en``, ``scan_in``, ``scan_out``, ``tx_clk``
+``eg_credit``, ``eg_valid``, ``eg_data``,               inner       M5     70      37.308 to 50.556
+``eg_domain``, ``eg_word``
+======================================================  ==========  =====  ======  ==========================
+
+Signal pins stand 0.042 um inside the outline on a 0.192 um pitch. Copies 4 to 7 are mirrored about the x axis
+(FS in the top's DEF), so their outer edge faces south.
+
+The top's pins are given by side in the next table. Sides and layers are set by the top's floorplan script,
+and the exact positions follow the outline and are given by the top's LEF in the hand-off.
+
+======================================================  ==========  =====  ======  ===================================
+Pins                                                    Side        Layer  Count   Place
+======================================================  ==========  =====  ======  ===================================
+``pN_rx_lane0``, ``pN_rx_lane1``, ``pN_link_rst_n``,    north       M5     648     ports 0 to 3, each on the track of
+``pN_rx_clk``, ``pN_tx_lane1``, ``pN_tx_lane0``                                    its partition pin
+the same for ports 4 to 7                               south       M5     648     as on the north side
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,   west        M4     83      southern part of the spine's height
+``cfg_ack``, ``cfg_rdata``
+``core_clk``, ``tx_clk``, ``cfg_clk``, ``scan_clk``,    west        M4     6       middle of the spine's height
+``rst_n``, ``cfg_rst_n``
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``   west        M4     24      northern part of the spine's height
+======================================================  ==========  =====  ======  ===================================
+
+The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
+die edge (1,288 buffers from run T7 on). The receive clocks get no buffer.
+
+8 Port budgets
+==============
+
+Every port budget is counted from the mean clock arrival at the registers that the port reaches, with the
+clock's uncertainty (setup 30 ps on core_clk and 40 ps on the others, hold 8 ps) and 5% derates on cells and wires.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF in sign-off. The budgets of the functional mode
+are given in the next table (specification, section 11.3, and the constraints of each mode).
+
+=====================================================  ==========  =========  ========  ===================================
+Ports                                                  Clock       Max (ps)   Min (ps)  Left inside the level
+=====================================================  ==========  =========  ========  ===================================
+``rx_lane0``, ``rx_lane1`` (``pN_rx_lane*``), inputs   rx_clk      576        0         664 ps from pin to register
+``tx_lane0``, ``tx_lane1`` (``pN_tx_lane*``), outputs  tx_clk      512        0         728 ps from register to pin
+``ig_``, ``eg_``, ``reg_`` (partition), both ways      core_clk    565        0         346 ps between pin and register
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``   cfg_clk     5000       0         4.96 ns
+(top), inputs
+``cfg_ack``, ``cfg_rdata`` (top), outputs              cfg_clk     5000       0         4.96 ns
+``scan_out``                                           its chain   0          0         the chain clock's period
+                                                       clock
+=====================================================  ==========  =========  ========  ===================================
+
+In the functional mode ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0, and the partition
+times ``scan_out`` against its chain clock's edge at the pin. The resets have a maximum delay of 940 ps and no
+hold check in both modes.
+
+In shift mode ``scan_clk`` (10 ns) drives every tree and the functional clock pins are held at 0. Every flop
+shifts, so the functional ports keep their budgets on ``scan_clk``. The budgets of shift mode are given in the
+next table.
+
+=====================================================  ==========  =========  ========
+Ports                                                  Clock       Max (ps)   Min (ps)
+=====================================================  ==========  =========  ========
+``scan_en``, ``scan_in``, inputs                       scan_clk    5000       0
+``scan_out``, outputs                                  scan_clk    5000       0
+receive lanes, inputs                                  scan_clk    576        0
+transmit lanes, outputs                                scan_clk    512        0
+``ig_``, ``eg_``, ``reg_`` (partition)                 scan_clk    565        0
+register port (top)                                    scan_clk    5000       0
+=====================================================  ==========  =========  ========
+
+The mode constraints take the mean clock arrival from the sign-off command's SDC helper, which they source. A
+timing session without it sets the same budgets against the mean arrivals of section 3.2.
+
+9 Hand-off files
+================
+
+``make`` writes the hand-off files of both levels into ``build/handoff/nr_port`` and ``build/handoff/elazig_nr``,
+with a manifest (``build/handoff/MANIFEST.rst``) that gives each file's size, sha256, source and layout run, and
+the commit. A run that no record names is given as unrecorded. The target fails if a file is missing or empty. The files of each
+level are given in the next table.
+
+========================================  ==========================================================================
+File                                      Content
+========================================  ==========================================================================
+``LEVEL.gds``                             layout with cells as instances (the top's holds the partition layout, and
+                                          its SRAM cells are empty)
+``LEVEL.lef``                             abstract with pins, obstructions and supply pins
+``LEVEL_SS.lib``, ``_TT``, ``_FF``        timing model of the functional mode, one corner each
+``LEVEL.v``                               routed netlist of the final database
+``LEVEL_SS.spef``, ``_TT``, ``_FF``       parasitics of the final database
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   constraints of each mode
+========================================  ==========================================================================
+
+Each Liberty view is written in a layout session that loads only its own corner, from the functional constraints
+without the port drivers. With several corners loaded, every view would take the slow corner's clock-to-output and
+hide hold at the chip. The port drivers are left out because the chip's own cells drive the block. The manifest
+check reads each session's log and fails if another corner's Liberty was loaded, if the SDC it read sets a driving
+cell, or if the session timed another SPEF than the one handed over.
+
+ASAP7 has one set of RC rules for every corner, so the flow extracts once and the three SPEF files of a level are
+the same file under each corner's name. The names let a timing session read one SPEF per corner, as it does where
+the rules differ by corner.
+
+The partition files handed over are the ones that the top was laid out and timed with. The check compares each
+one's sha256 with the sum that the top's final stages recorded. The first entry of a few clock-to-output tables is
+given in the next table, as a check that each corner was written alone. The top's figures count from the clock's
+top pin through both trees.
+
+======================  ==============  ==========  ==========  ==========
+Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
+======================  ==============  ==========  ==========  ==========
+``tx_lane0[0]``         B7              394.4       272.8       203.5
+``ig_valid``            B7              414.9       285.0       211.3
+``p0_tx_lane0[0]``      unrecorded      607.2       443.2       350.7
+``cfg_ack``             unrecorded      834.0       572.5       423.0
+======================  ==============  ==========  ==========  ==========
+
+10 What the views leave out
+===========================
+
+The timing views model the block at its pins, and the following is not in them:
+
+* Paths inside the partition, from register to register and across its clock domains, and paths inside the top.
+  Each level closes them in its own sign-off runs.
+* Path exceptions given with ``-through`` or ``-to``. The view writer drops them, so a view may be tighter than
+  the layout. The partition's exceptions with ``-to`` all lie between its own clock domains.
+* Shift mode. The views are of the functional mode, and shift-mode paths across the boundary are checked by flat
+  timing on the netlists and SPEF files.
+* Antenna values. The abstract LEF carries no antenna areas. ASAP7 has no antenna rules, so nothing is lost on
+  this kit, but a process with such rules needs them added before the chip's router repairs antennas.
+
+The SRAMs (``fakeregfile_128x64`` and ``fakeram7_256x32``) have typical models only. The top times them at every
+corner with twice the derate (10%) and assumes their power, so every figure that rests on them is an estimate.
+These figures are given in the next table.
+
+=============================================  ==================================  ==============================
+Figure                                         Value                               Source
+=============================================  ==================================  ==============================
+domain buffer read to ``eg_`` register         218 ps access, about 480 ps of      specification, section 11.3
+                                               911 ps (est.)
+SRAM setup and hold                            50 ps each (est.)                   specification, section 11.3
+top setup and hold into and out of the SRAMs   met in both modes (est.)            T6, F5
+SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
+                                               48 mW in all (est.)
+top static IR drop                             4.41% on VDD, 3.48% on VSS (est.)   T10
+=============================================  ==================================  ==============================

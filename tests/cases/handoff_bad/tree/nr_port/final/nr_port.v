@@ -1,0 +1,3 @@
+module nr_port (core_clk);
+  input core_clk;
+endmodule

@@ -1,0 +1,2 @@
+library (nr_port_SS) {
+}
