@@ -18,6 +18,7 @@ CHECK_STAGE ?= final
 CHECK_BUILD := build/checks
 CHECK_MODES   := func shift
 CHECK_CORNERS := SS FF
+FLAT_CORNERS  := SS TT FF
 LEVELS        := nr_port elazig_nr
 
 # Stage files: build/LEVEL/STAGE.EXT, and build/LEVEL/final/LEVEL.EXT
@@ -33,7 +34,8 @@ CHECK_SPEF_nr_port      ?= $(call stage_file,nr_port,spef)
 CHECK_SPEF_elazig_nr    ?= $(call stage_file,elazig_nr,spef)
 CHECK_SYNTH_nr_port     ?= build/nr_port/synth/nr_port.v
 CHECK_SYNTH_elazig_nr   ?= build/elazig_nr/synth/elazig_nr.v
-PARTITION_LEF           ?= build/nr_port/views/nr_port.lef
+PARTITION_VIEWS         ?= build/nr_port/views
+PARTITION_LEF           ?= $(PARTITION_VIEWS)/nr_port.lef
 MEMORY_MODELS           := sim/fakeregfile_128x64.sv sim/fakeram7_256x32.sv
 
 HOLD_LIMIT_nr_port   := 8
@@ -44,19 +46,32 @@ check_spef = $(if $(wildcard $(CHECK_SPEF_$(1))),$(CHECK_SPEF_$(1)),$(CHECK_BUIL
 
 # $(call check_level,LEVEL,MODE,CORNER,TASKS,VARIABLES): a session of the router on one level's database
 check_level = CHECK_LEVEL=$(1) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_CORNER=$(3) CHECK_DB=$(CHECK_DB_$(1)) \
-	CHECK_SPEF=$(CHECK_SPEF_$(1)) CHECK_TASKS="$(4)" $(5) $(call layout,flow/common/check_level.tcl)
+	CHECK_SPEF=$(CHECK_SPEF_$(1)) CHECK_VIEWS_DIR=$(PARTITION_VIEWS) CHECK_TASKS="$(4)" $(5) \
+	$(call layout,flow/common/check_level.tcl)
 
-# $(call check_flat,MODE,CORNER): a timer session on the flat top with its partitions. A
+# Flat timing reads each level's netlist and parasitics from its sign-off
+# run, whose export renames nets, so the two are taken together. The run
+# must be of the level's final layout (FLAT_LAYOUT against CHECK_DEF).
+# Before routing, estimates stand in. CORNER in a SPEF path is replaced.
+SIGNOFF_BUILD ?= build/signoff
+final_stage = $(filter final,$(CHECK_STAGE))
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(if $(final_stage),$(SIGNOFF_BUILD)/$(level)/layout/final.v,$(CHECK_NETLIST_$(level)))))
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $(if $(final_stage),$(SIGNOFF_BUILD)/$(level)/parasitics/CORNER.spef,$(call check_spef,$(level)))))
+$(foreach level,$(LEVELS),$(eval FLAT_LAYOUT_$(level) ?= $(SIGNOFF_BUILD)/$(level)/layout/final.def))
+flat_spef = $(subst CORNER,$(2),$(FLAT_SPEF_$(1)))
+
+# $(call check_flat,MODE,CORNER): a session of the router on the flat top and its partitions. A
 # session that runs past FLAT_TIMEOUT seconds is stopped, and its check fails.
 FLAT_TIMEOUT ?= 1800
 check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) \
-	CHECK_TOP_NETLIST=$(CHECK_NETLIST_elazig_nr) CHECK_PARTITION_NETLIST=$(CHECK_NETLIST_nr_port) \
-	CHECK_TOP_SPEF=$(call check_spef,elazig_nr) CHECK_PARTITION_SPEF=$(call check_spef,nr_port) \
+	CHECK_TOP_NETLIST=$(FLAT_NETLIST_elazig_nr) CHECK_PARTITION_NETLIST=$(FLAT_NETLIST_nr_port) \
+	CHECK_TOP_SPEF=$(call flat_spef,elazig_nr,$(2)) CHECK_PARTITION_SPEF=$(call flat_spef,nr_port,$(2)) \
 	CHECK_TASKS="flow/common/clock_sinks.tcl flow/common/flat_paths.tcl" \
 	CHECK_CLOCK_OUT=$(CHECK_BUILD)/flat/clock_$(1)_$(2).txt CHECK_TIMING_OUT=$(CHECK_BUILD)/flat/timing_$(1)_$(2).txt \
-	timeout $(FLAT_TIMEOUT) sta -threads 4 -no_init -exit flow/common/check_flat.tcl
+	timeout $(FLAT_TIMEOUT) $(call layout,flow/common/check_flat.tcl)
 
-.PHONY: own-checks own-checks-selftest flat-timing channels-elazig_nr clock-report-flat \
+.PHONY: own-checks own-checks-selftest flat-timing-selftest hold-table-selftest clock-report-selftest \
+        flat-timing channels-elazig_nr clock-report-flat \
         $(foreach level,$(LEVELS),clock-report-$(level) hold-table-$(level) slvt-$(level) scan-shift-$(level) xsim-$(level))
 
 # ============================================================================
@@ -105,7 +120,8 @@ level-session:
 # Sessions that can't run leave no report, and the check fails on that
 flat-timing:
 	-@$(MAKE) --no-print-directory flat-sessions
-	python3 scripts/flat_timing.py --dir $(CHECK_BUILD)/flat --name $@
+	python3 scripts/flat_timing.py --dir $(CHECK_BUILD)/flat --corners $(FLAT_CORNERS) --name $@ \
+	  | tee $(CHECK_BUILD)/flat/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # The flat sessions of flat-timing write the arrivals as well, so that
 # target runs first
@@ -114,13 +130,17 @@ clock-report-flat:
 	  exit $${PIPESTATUS[0]}
 
 .PHONY: flat-sessions
-flat-sessions: $(foreach level,$(LEVELS),$(call check_spef,$(level)))
+flat-sessions: $(if $(final_stage),,$(foreach level,$(LEVELS),$(call check_spef,$(level))))
 	@mkdir -p $(CHECK_BUILD)/flat
+	@rm -f $(CHECK_BUILD)/flat/timing_*_*.txt $(CHECK_BUILD)/flat/clock_*_*.txt
+	@$(if $(final_stage),$(foreach level,$(LEVELS),cmp -s $(FLAT_LAYOUT_$(level)) $(CHECK_DEF_$(level)) \
+	  || { echo "flat sessions: the parasitics of $(level) are not of $(CHECK_DEF_$(level))"; exit 1; };))
 	@for mode in $(CHECK_MODES); do \
-	  for corner in $(CHECK_CORNERS); do \
-	    rm -f $(CHECK_BUILD)/flat/timing_$${mode}_$${corner}.txt $(CHECK_BUILD)/flat/clock_$${mode}_$${corner}.txt; \
+	  for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory flat-session MODE=$$mode CORNER=$$corner \
 	      || echo "flat session $$mode $$corner failed, see $(CHECK_BUILD)/flat/$${mode}_$${corner}.log"; \
+	    echo "flat session $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	done
 
@@ -137,15 +157,16 @@ $(CHECK_BUILD)/%/$(CHECK_STAGE)_estimate.spef: FORCE
 # ============================================================================
 # Hold buffers, SLVT share and channels
 # ============================================================================
-hold-table-nr_port:
-	@mkdir -p $(CHECK_BUILD)/nr_port
-	python3 scripts/hold_table.py --netlist $(CHECK_NETLIST_nr_port) --top nr_port \
-	  --limit $(HOLD_LIMIT_nr_port) --name $@ | tee $(CHECK_BUILD)/nr_port/hold_table.txt; exit $${PIPESTATUS[0]}
+# Hold at every corner comes from the sign-off run of the same layout. At
+# the top, sign-off counts the lane budgets from the ideal edge, so the lane
+# ports are judged by the flat timing.
+HOLD_FLAGS_elazig_nr := --lef $(PARTITION_LEF) --flat-lanes
 
-hold-table-elazig_nr:
-	@mkdir -p $(CHECK_BUILD)/elazig_nr
-	python3 scripts/hold_table.py --netlist $(CHECK_NETLIST_elazig_nr) --top elazig_nr --lef $(PARTITION_LEF) \
-	  --limit $(HOLD_LIMIT_elazig_nr) --name $@ | tee $(CHECK_BUILD)/elazig_nr/hold_table.txt; exit $${PIPESTATUS[0]}
+$(addprefix hold-table-,$(LEVELS)): hold-table-%:
+	@mkdir -p $(CHECK_BUILD)/$*
+	python3 scripts/hold_table.py --netlist $(CHECK_NETLIST_$*) --top $* $(HOLD_FLAGS_$*) --limit $(HOLD_LIMIT_$*) \
+	  --signoff $(SIGNOFF_BUILD)/$* --def $(CHECK_DEF_$*) --name $@ | tee $(CHECK_BUILD)/$*/hold_table.txt; \
+	  exit $${PIPESTATUS[0]}
 
 $(addprefix slvt-,$(LEVELS)): slvt-%:
 	python3 scripts/slvt_share.py --def $(CHECK_DEF_$*) --name $@
@@ -192,11 +213,8 @@ $(addprefix xsim-,$(LEVELS)): xsim-%:
 SELFTEST := $(CHECK_BUILD)/selftest
 CASES    := tests/cases
 
-own-checks-selftest:
+own-checks-selftest: flat-timing-selftest hold-table-selftest clock-report-selftest
 	@mkdir -p $(SELFTEST)
-	@$(call expect_fail,clock,python3 scripts/clock_report.py --dir $(CASES)/clock_bad --level nr_port --corners SS,skew 95.0 ps over 80 ps)
-	@$(call expect_fail,flat,python3 scripts/flat_timing.py --dir $(CASES)/flat_bad --modes func --corners FF,hold slack -12.5 ps)
-	@$(call expect_fail,hold,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 8,over 8%)
 	@$(call expect_fail,slvt,python3 scripts/slvt_share.py --def $(CASES)/slvt_bad.def,SLVT share 50.0% is over 32%)
 	@$(call expect_fail,channels,python3 scripts/channels.py --def $(CASES)/channels_bad.def \
 	  --partition-lef $(CASES)/channels_partition.lef --partition channel_block,channel u_port1 to u_port2 is 20.00 um)
@@ -207,6 +225,26 @@ own-checks-selftest:
 	@-$(call simulate,$(SELFTEST)/xsim/files.f,xsim_bench,1) > $(SELFTEST)/xsim_simulation.log 2>&1
 	@$(call expect_fail,xsim,python3 scripts/xsim.py judge --log $(SELFTEST)/xsim_simulation.log,ig_valid is unknown)
 	@echo "own-checks-selftest: every check fails on its bad case"
+
+# A lane input that misses hold, and a port budget counted from the ideal edge
+flat-timing-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_fail,flat,python3 scripts/flat_timing.py --dir $(CASES)/flat_bad --modes func --corners FF,rx lane inputs hold -12.5 ps)
+	@$(call expect_fail,flat_ideal,python3 scripts/flat_timing.py --dir $(CASES)/flat_ideal --modes func --corners FF,port budgets of p3_rx_clk count from the ideal edge)
+
+# Hold buffers over the cap, and a sign-off hold miss at FF
+hold-table-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_fail,hold,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 8 \
+	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def,over 8%)
+	@$(call expect_fail,hold_corner,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
+	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def,func FF hold -12.0 ps)
+
+# Skew within a partition, and SRAM clock pins tapped too early
+clock-report-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_fail,clock,python3 scripts/clock_report.py --dir $(CASES)/clock_bad --level nr_port --corners SS,skew 95.0 ps over 80 ps)
+	@$(call expect_fail,clock_flat,python3 scripts/clock_report.py --dir $(CASES)/clock_bad_flat --level flat --corners SS,all core sinks$(comma) total: skew 160.0 ps over 100 ps)
 
 # $(call expect_fail,NAME,COMMAND,TEXT): the command exits 1 and prints TEXT
 define expect_fail

@@ -30,14 +30,17 @@ def tree_of(clock):
 
 
 def read_dump(path):
-    """Gives {pin: (clock, late, early)} for sinks, {(net, clock): late} for pins."""
+    """Gives {pin: (clock, late, early)} for sinks, {(net, clock): late} for pins, and the SRAM pins."""
     text = layout_reader.read_text(path, "clock arrivals")
     sinks = {}
     pins = {}
+    memories = set()
     for line in text.splitlines():
         words = line.split()
-        if len(words) == 5 and words[0] == "sink":
+        if len(words) == 5 and words[0] in ("sink", "memory"):
             sinks[words[1]] = (words[2], float(words[3]), float(words[4]))
+            if words[0] == "memory":
+                memories.add(words[1])
         elif len(words) == 6 and words[0] == "pin":
             key = (words[1], words[3])
             pins[key] = min(pins.get(key, float(words[4])), float(words[4]))
@@ -45,12 +48,13 @@ def read_dump(path):
             raise layout_reader.CheckError("unparsed line in %s: %s" % (path, line[:80]))
     if not sinks:
         raise layout_reader.CheckError("%s holds no clock sinks" % path)
-    return sinks, pins
+    return sinks, pins, memories
 
 
 class Report:
     def __init__(self):
         self.rows = []
+        self.ends = []
         self.failures = []
         self.worst = {}
 
@@ -66,8 +70,8 @@ class Report:
         return "%7.1f<%-4.0f " % (figure, limit)
 
     def add(self, mode, corner, clock, scope, groups, insertion=None, skew=None, offset=None):
-        """One row of arrivals in ps, with the limits that apply to it. Skew is
-        taken within each group (a partition), insertion over all of them."""
+        """One row of arrivals, each (ps, sink), with the limits that apply to it.
+        Skew is taken within each group (a partition), insertion over all of them."""
         where = "%s %s %s %s" % (mode, corner, clock, scope)
         values = [value for group in groups for value in group]
         if not values or not all(groups):
@@ -75,18 +79,26 @@ class Report:
             return
         low, high = min(values), max(values)
         if offset is not None:
-            figures = self.limit(where, "pin offset", max(abs(value) for value in values), offset) + " " * 13
+            largest = max(values, key=lambda value: abs(value[0]))
+            figures = self.limit(where, "pin offset", abs(largest[0]), offset) + " " * 13
+            self.ends.append((where, "largest offset %s" % largest[1], ""))
         else:
-            spread = max(max(group) - min(group) for group in groups)
-            figures = self.limit(where, "insertion", high, insertion) + self.limit(where, "skew", spread, skew)
-        self.rows.append("%-5s %-3s %-9s %-24s %5d %7.1f %7.1f  %s" % (
-            mode, corner, clock, scope, len(values), low, high, figures))
+            widest = max(groups, key=lambda group: max(group)[0] - min(group)[0])
+            figures = self.limit(where, "insertion", high[0], insertion) + \
+                self.limit(where, "skew", max(widest)[0] - min(widest)[0], skew)
+            self.ends.append((where, "latest %s" % high[1], "skew %s to %s" % (min(widest)[1], max(widest)[1])))
+        self.rows.append("%-5s %-3s %-9s %-26s %5d %7.1f %7.1f  %s" % (
+            mode, corner, clock, scope, len(values), low[0], high[0], figures))
 
     def print(self):
-        print("%-5s %-3s %-9s %-24s %5s %7s %7s  %-12s %-12s" % (
-            "mode", "cor", "clock", "scope", "sinks", "min ps", "max ps", "insertion", "skew"))
+        print("Clock arrivals in ps against the caps (limit after < or >)")
+        print("%-5s %-3s %-9s %-26s %5s %7s %7s  %-12s %-12s" % (
+            "mode", "cor", "clock", "scope", "sinks", "min", "max", "insertion", "skew"))
         for row in self.rows:
             print(row)
+        print("Sinks that set each figure:")
+        for where, latest, skew in self.ends:
+            print("  %s: %s%s" % (where, latest, ", " + skew if skew else ""))
 
 
 def partition_of(pin, level):
@@ -96,7 +108,7 @@ def partition_of(pin, level):
     return match.group(1) if match and not PARTITION_PIN.match(pin) else None
 
 
-def judge(report, level, mode, corner, sinks, pins, trees):
+def judge(report, level, mode, corner, sinks, pins, memory_pins, trees):
     """Rows of one mode and corner; trees maps a sink to its functional tree."""
     registers = {pin: value for pin, value in sinks.items() if not PARTITION_PIN.match(pin)}
     partition_pins = {pin: value for pin, value in sinks.items() if PARTITION_PIN.match(pin)}
@@ -116,28 +128,34 @@ def judge(report, level, mode, corner, sinks, pins, trees):
                 if start is None:
                     report.failures.append("%s %s: no arrival at %s/%s" % (mode, corner, partition, pin_name))
                     continue
-            groups.append([registers[pin][1] - start for pin in members])
+            groups.append([(registers[pin][1] - start, pin) for pin in members])
         if partitions:
             scope = "%s %s tree" % (partitions[0] if len(partitions) == 1 else "partition", tree)
             report.add(mode, corner, label[tree], scope, groups, None if tree == "core" else LINK_CAP_PS,
                        PARTITION_SKEW_PS)
 
-    # Core tree across the hierarchy, from the top pin
+    # Core tree across the hierarchy, from the top pin. SRAM clock pins are
+    # tapped early on purpose, so they show in a row of their own and count
+    # in the total, which the cap and the skew limit judge.
     if level != "nr_port":
-        core = [value[1] for pin, value in registers.items() if trees.get(pin) == "core"]
-        scope = "all core sinks" if level == "flat" else "top core sinks"
-        report.add(mode, corner, label["core"], scope, [core], CORE_CAP_PS, HIERARCHY_SKEW_PS)
-        cfg = [value[1] for pin, value in registers.items() if trees.get(pin) == "cfg"]
+        core = [(value[1], pin) for pin, value in registers.items() if trees.get(pin) == "core"]
+        memories = [value for value in core if value[1] in memory_pins]
+        flops = [value for value in core if value[1] not in memory_pins]
+        prefix = "all" if level == "flat" else "top"
+        report.add(mode, corner, label["core"], "%s core registers" % prefix, [flops])
+        report.add(mode, corner, label["core"], "SRAM clock pins", [memories])
+        report.add(mode, corner, label["core"], "%s core sinks, total" % prefix, [core], CORE_CAP_PS, HIERARCHY_SKEW_PS)
+        cfg = [(value[1], pin) for pin, value in registers.items() if trees.get(pin) == "cfg"]
         if cfg:
             report.add(mode, corner, label["cfg"], "top cfg sinks", [cfg])
 
     # Arrival at the partition pins, and scan_clk against core_clk there
     if level != "nr_port":
         for pin_name, tree in (("core_clk", "core"), ("tx_clk", "tx")):
-            arrivals = [pin_arrival(pins, partition, pin_name, None, partition_pins)
+            arrivals = [(pin_arrival(pins, partition, pin_name, None, partition_pins), "%s/%s" % (partition, pin_name))
                         for partition in partition_names(level, registers, partition_pins)]
             report.add(mode, corner, label[tree], "partition %s pins" % pin_name,
-                       [[value for value in arrivals if value is not None]])
+                       [[value for value in arrivals if value[0] is not None]])
         if mode == "shift":
             offsets = []
             for partition in partition_names(level, registers, partition_pins):
@@ -146,7 +164,7 @@ def judge(report, level, mode, corner, sinks, pins, trees):
                 if scan is None or core is None:
                     report.failures.append("%s %s: no arrival at %s pins" % (mode, corner, partition))
                     continue
-                offsets.append(scan - core)
+                offsets.append((scan - core, partition))
             report.add(mode, corner, "scan_clk", "scan_clk - core_clk pins", [offsets], offset=PIN_BALANCE_PS)
 
 
@@ -173,11 +191,11 @@ def check(arguments):
             dumps[(mode, corner)] = read_dump(os.path.join(arguments.dir, "clock_%s_%s.txt" % (mode, corner)))
 
     for corner in arguments.corners:
-        functional, _ = dumps[("func", corner)]
+        functional = dumps[("func", corner)][0]
         trees = {pin: tree_of(value[0]) for pin, value in functional.items()}
         for mode in arguments.modes:
-            sinks, pins = dumps[(mode, corner)]
-            judge(report, arguments.level, mode, corner, sinks, pins, trees)
+            sinks, pins, memories = dumps[(mode, corner)]
+            judge(report, arguments.level, mode, corner, sinks, pins, memories, trees)
 
     report.print()
     figure = ", ".join("%s %.0f/%.0f ps" % (key, value, limit) for key, (value, limit) in sorted(report.worst.items()))

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # clock_sinks.tcl: clock arrival at every sink and partition pin
 # ----------------------------------------------------------------------------
-# Writes one line per clock pin and clock: the pin, the clock, and the late
-# and early arrival of its rising edge in ps, counted from the clock's port.
-# Partition pins are written as well, so the top's arrival there shows.
+# One line per clock pin and clock: the pin, the clock, and the late and
+# early arrival of its rising edge in ps from the clock's port. SRAM clock
+# pins are written as memory lines, and partition pins as well.
 
 proc pin_arrivals {pin} {
   set arrivals {}
@@ -31,9 +31,15 @@ proc pin_arrivals {pin} {
 report_worst_slack -max > /dev/null
 
 set sinks [all_registers -clock_pins]
+set memory_pins {}
 set memories [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
 if {[llength $memories]} {
-  set sinks [concat $sinks [get_pins -quiet -of_objects $memories -filter "name =~ *clk"]]
+  set memory_pins [get_pins -quiet -of_objects $memories -filter "name =~ *clk"]
+  set sinks [concat $sinks $memory_pins]
+}
+set is_memory {}
+foreach pin $memory_pins {
+  dict set is_memory [get_full_name $pin] 1
 }
 set partitions [get_cells -quiet -filter "ref_name == nr_port"]
 set partition_pins {}
@@ -53,7 +59,8 @@ foreach pin [concat $sinks $partition_pins] {
   dict set seen [get_full_name $pin] 1
   dict for {clock arrival} [pin_arrivals $pin] {
     if {[dict exists $arrival max] && [dict exists $arrival min]} {
-      puts $out [format "sink %s %s %.2f %.2f" [get_full_name $pin] $clock [dict get $arrival max] [dict get $arrival min]]
+      set kind [expr {[dict exists $is_memory [get_full_name $pin]] ? "memory" : "sink"}]
+      puts $out [format "%s %s %s %.2f %.2f" $kind [get_full_name $pin] $clock [dict get $arrival max] [dict get $arrival min]]
       incr written
     }
   }

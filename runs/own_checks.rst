@@ -1,0 +1,231 @@
+=================================================
+Own checks on the final layouts F3 and F5
+=================================================
+
+The partition's final layout of run F3 and the top's final layout of run F5 were measured by
+three of the project's own checks: flat timing across the hierarchy, the hold-buffer table and
+the clock report. Sign-off does not measure these figures. Each check is a make target in
+``mk/checks.mk`` and is seen to fail on a bad input kept under ``tests/cases``.
+
+1 Results
+=========
+
+The table gives each check's verdict on F3 and F5 with its worst figure.
+
+=======================  ==========================  =======  =================================================
+Check                    Target                      Verdict  Worst figure
+=======================  ==========================  =======  =================================================
+Flat timing              ``flat-timing``             FAIL     hold -25.6 ps, shift, FF, partition synchronizers
+Hold buffers, partition  ``hold-table-nr_port``      PASS     5.80% of the cell area, limit 8%
+Hold buffers, top        ``hold-table-elazig_nr``    PASS     2.29% of the cell area, limit 10%
+Clocks, partition        ``clock-report-nr_port``    PASS     rx tree 330.4 ps of 350, skew 22.7 ps of 80
+Clocks, top alone        ``clock-report-elazig_nr``  PASS     core sinks 563.5 ps of 595, skew 69.3 ps of 100
+Clocks, flat             ``clock-report-flat``       PASS     core 572.3 ps of 595, skew 77.7 ps of 100
+=======================  ==========================  =======  =================================================
+
+The flat runs read each level's netlist from a sign-off run of its layout, and the top's
+parasitics of sign-off run F5. Sign-off's extraction of F3 had been replaced by a later
+sign-off run of the partition before the recorded session, so the partition's parasitics were
+extracted again from the F3 layout with the kit's rules, as the partition's finish stage does.
+An earlier session on sign-off's own F3 parasitics, before the scan_out budgets changed, failed
+on the same paths, and its other figures were within 6 ps. The constraints were those of the
+work tree, with functional scan_out budgets of 0 ps. The top's hold table and clock report used
+the partition's F3 LEF and timing views.
+
+The six flat sessions ran one after another with four threads. The table gives their times.
+
+===========  =======  =======  =======
+Mode         SS       TT       FF
+===========  =======  =======  =======
+func         75 s     59 s     61 s
+shift        34 s     25 s     25 s
+===========  =======  =======  =======
+
+The level clock reports took 12 s (partition) and 16 s (top) for four sessions, and the hold
+tables 6 s and 17 s.
+
+2 Flat timing
+=============
+
+2.1 Method
+----------
+
+The router links the top with its eight partition copies, reads the top's parasitics and
+each copy's with ``read_spef -path``, marks the trees as built and propagates every clock,
+and then reads the mode's constraints. The helper that the constraints source then takes the
+mean clock arrival over the flattened registers, so every port budget counts from the
+register nearest that mean, as the specification defines it. The check writes the
+constraints as the timer holds them and fails on any port delay without a reference pin.
+The references lie inside the partitions wherever the registers do: the receive lanes of
+port N count from ``u_portN/u_rx_fifo.u_fifo.g_entry[5].entry_q[14]`` and the transmit
+lanes from ``u_port6/u_tx_fifo.u_fifo.u_read_pointer.select[14]``. The functional mode adds
+the partitions' 940 ps bounds on the link clocks' crossings, under the top's clock names.
+
+One corner is loaded per session. Setup is judged at SS, hold at SS, TT and FF. Each path is
+classed by its start and end: inside one partition, inside the top, between the partitions
+and the top in either direction, between two partitions, or by the port group that it starts
+or ends at. Each query has one set of starts, so every endpoint falls in one class and its
+worst path is the worst of that class. A class that the mode times and that holds no path
+fails. The functional mode holds scan_in and scan_en by case analysis, and the resets have no
+hold check.
+
+2.2 Figures
+-----------
+
+The table gives the worst slack in ps of each class.
+
+======================  ========  =======  =======  =======  ========  =======  =======  =======
+Class                   func      func     func     func     shift     shift    shift    shift
+                        SS setup  SS hold  TT hold  FF hold  SS setup  SS hold  TT hold  FF hold
+======================  ========  =======  =======  =======  ========  =======  =======  =======
+inside a partition      148.3     34.3     18.7     7.1      9038.5    -8.6     -17.9    -25.6
+inside the top          21.6      31.8     18.9     12.4     9070.6    21.0     18.9     12.4
+partition to top        352.7     88.2     57.4     39.6     9401.6    88.1     57.4     39.6
+top to partition        155.1     106.5    57.4     29.3     9204.0    106.4    57.4     29.2
+partition to partition  177.6     267.7    171.8    116.9    9226.6    267.7    171.8    116.9
+rx lane inputs          289.1     171.9    114.2    74.1     8998.3    66.6     32.4     6.3
+tx lane outputs         434.0     136.7    84.6     55.8     9116.4    85.6     44.5     19.8
+cfg inputs              4606.2    86.2     57.3     38.1     4583.9    87.4     79.5     71.8
+cfg outputs             4601.2    192.6    125.0    86.4     4529.2    97.1     36.4     1.2
+scan_in                 -         -        -        -        4271.1    32.9     20.9     13.8
+scan_en                 -         -        -        -        2781.8    112.5    79.7     60.9
+scan_out                416.0     144.9    94.7     66.0     4326.8    98.6     37.0     1.6
+resets                  706.0     -        -        -        938.4     -        -        -
+======================  ========  =======  =======  =======  ========  =======  =======  =======
+
+The lanes meet in both modes. The top's sign-off run F5 counts the same budgets from the ideal
+edge and reads -66.5 ps of setup on the transmit lanes and -69.2 ps of hold on the receive
+lanes. Counted from the mean, as the specification does, they have +434.0 ps and +171.9 ps
+at SS in the functional mode. The former misses of the flat check on scan_in (-429.1 ps) and
+cfg_wdata (-376.9 ps) came from the same ideal edge and are gone.
+
+2.3 Failure
+-----------
+
+Shift mode misses hold inside the partitions: 13 endpoints at SS (-8.6 ps, all in u_port4),
+79 at TT (-17.9 ps) and 189 at FF (-25.6 ps, 21 to 27 in every partition). Every failing
+endpoint is the first stage of a synchronizer fed straight from a register of another tree,
+for example ``u_port4/u_tx_underruns_counter.count_gray[9]`` into
+``u_port4/u_tx_underruns_crossing.u_count_sync.stage_q[0][9]``. The table counts them by path.
+
+==========================================================================  =========
+Launch register to synchronizer at FF                                        Endpoints
+==========================================================================  =========
+``u_tx_underruns_counter.count_gray`` to ``u_tx_underruns_crossing``         121
+``u_tx_fifo.u_fifo.u_write_pointer.code`` to its pointer synchronizer        39
+``u_tx_fifo.u_fifo.u_read_pointer.code`` to its pointer synchronizer         21
+``u_rx_fifo.u_fifo.u_read_pointer.code`` to its pointer synchronizer         8
+==========================================================================  =========
+
+In the functional mode these are crossings with no hold check. In shift mode scan_clk drives
+every tree, and the scan flop's hold check on D times them. The partition's shift constraints
+start all three trees together at its pins, and there the partition meets hold (+7.7 ps at
+FF in F3). In the flat view the trees part at the top's root multiplexers, about 175 ps
+before the partition pins at FF, so the 5% derates act on separate branches. At FF the core
+tree also reaches u_port4's core_clk pin 14.1 ps after its tx_clk pin, the widest offset of
+the eight. The shift-mode margin that the partition leaves on these paths does not cover the
+top's part of the trees.
+
+3 Hold-buffer table
+===================
+
+Hold repair names every buffer that it inserts holdN, and the table counts those. A buffer is
+classed by the ends of the repeater chain that holds it: the pins that the chain feeds and
+the pin that drives it. A chain that ends on a stitched SI pin or a scan port is scan, one
+that ends on an SRAM pin is macro, one that ends on a port of the level or a partition pin is
+cross-boundary, in that order, and any other is register to register. The repair ran at all
+scenes together (SS and FF in both modes), so the layout does not record the corner at which
+a buffer was needed. The chain's ends are the same at every corner. No buffer was left
+unclassed at either level.
+
+The table gives the hold buffers of each level against its cell area (6,865.4 um2 at the
+top, 3,324.2 um2 in the partition).
+
+=======================  =========  ========  ======  =========  ========  ======
+Paths fixed              F3 cells   um2       share   F5 cells   um2       share
+=======================  =========  ========  ======  =========  ========  ======
+scan (shift paths)       1,202      87.7      2.64%   1,939      113.3     1.65%
+macro (SRAM pins)        0          0.0       0.00%   271        17.1      0.25%
+cross-boundary           1,195      101.6     3.06%   49         3.0       0.04%
+register to register     48         3.5       0.11%   329        23.5      0.34%
+all hold buffers         2,445      192.7     5.80%   2,588      156.9     2.29%
+limit                                         8%                           10%
+=======================  =========  ========  ======  =========  ========  ======
+
+The top also holds 12 output port buffers that are HB2 delay cells. Hold repair did not insert
+them, and they are not counted.
+
+Hold with these buffers is taken from the sign-off runs of the same layouts (the check
+compares each run's DEF with the layout's). The table gives the worst hold slack in ps of
+each mode and corner. At the top, the lane ports are left to the flat timing, because
+sign-off counts their budgets from the ideal edge (section 2.2).
+
+=====  ======  ==========  ==========  ===============================
+Mode   Corner  F3          F5          F5 lane ports, sign-off / flat
+=====  ======  ==========  ==========  ===============================
+func   SS      +33.9       +31.8       -69.2 / +171.9
+func   TT      +18.7       +18.9       -61.4 / +114.2
+func   FF      +7.7        +12.4       -64.6 / +74.1
+shift  SS      +33.9       +26.2       not listed / +66.6
+shift  TT      +18.7       +18.9       not listed / +32.4
+shift  FF      +7.7        +12.4       not listed / +6.3
+=====  ======  ==========  ==========  ===============================
+
+4 Clock report
+==============
+
+Insertion is the late arrival at each sink, from the chip pin for core_clk and from the
+partition pin for the link clocks. The core tree is judged flat, with the partitions'
+registers and the SRAM clock pins. The SRAM pins are tapped early on purpose, within the
+100 ps core skew, so they are shown on their own row and counted in the total. In shift mode
+every tree is driven by scan_clk, and each row names the tree that it measures.
+
+The table gives the flat figures in ps against the caps.
+
+==========================  =====  =========  =========  =========  =========  =====
+Tree and sinks              Mode   SS min     SS max     FF min     FF max     Cap
+==========================  =====  =========  =========  =========  =========  =====
+core, all registers         func   532.7      563.4      287.2      322.6
+core, SRAM clock pins       func   485.7      519.2      260.9      283.9
+core, all sinks             func   485.7      563.4      260.9      322.6      595
+core, all sinks             shift  494.6      572.3      265.5      327.2      595
+tx, from partition pin      func   244.8      250.5      129.0      136.1      350
+rx, from partition pin      func   279.1      301.8      159.1      178.2      350
+rx, from partition pin      shift  308.2      333.1      183.2      204.2      350
+cfg, top sinks              func   543.2      545.9      274.5      275.8
+==========================  =====  =========  =========  =========  =========  =====
+
+Skew of the core tree across the hierarchy is 77.7 ps at SS and 61.7 ps at FF, against
+100 ps, in both modes. It runs from ``u_route2.u_ram.u_macro/clk``, the earliest SRAM pin,
+to ``u_port4/u_tx_fifo.u_fifo.g_entry[16].entry_q[55]`` (SS) and
+``u_port4/u_tx_fifo.u_fifo.g_entry[2].entry_q[2]`` (FF). Without the SRAM pins the
+registers spread 30.7 ps at SS and 35.4 ps at FF. The latest core sink sets the insertion,
+572.3 ps in shift mode at SS. Within a partition the skew is 12.0 ps on the core tree,
+6.4 ps on the transmit tree and 22.7 ps on the receive tree, against 80 ps. The receive tree
+sets the link figure, 333.1 ps at ``u_port4/u_rx_fifo.u_fifo.g_entry[8].entry_q[65]`` in
+shift mode, where scan_clk enters the partition 0.7 to 22.7 ps ahead of the core tree.
+
+The partition alone (F3, clocks ideal at its pins) and the top alone (F5, partitions as
+blocks) pass as well. The partition's receive tree reaches 330.4 ps in shift mode at SS with
+22.7 ps of skew. The top's own core sinks reach 563.5 ps with 69.3 ps of skew.
+
+5 Running the checks
+====================
+
+The checks run on the layouts that the closure runs end with, after their sign-off runs:
+
+.. code-block:: sh
+
+   make flat-timing clock-report-flat
+   make hold-table-nr_port hold-table-elazig_nr clock-report-nr_port clock-report-elazig_nr
+   make own-checks
+   make own-checks-selftest
+
+Flat timing fails when a level's sign-off run is of another layout, when a session ends
+without its report or runs past 1,800 s, and on any line of a report that it cannot read.
+The self tests (``flat-timing-selftest``, ``hold-table-selftest``,
+``clock-report-selftest``) run each check on its bad cases and expect the failure: a lane
+hold miss and a budget counted from the ideal edge, a hold-buffer share over the cap and a
+sign-off hold miss at FF, and a partition skew of 95 ps and SRAM pins tapped 160 ps early.
+``make own-checks`` was not run in full on F3 and F5, because the work tree's final layouts
+of both levels were being replaced by the closure runs while these checks were written.
