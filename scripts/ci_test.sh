@@ -94,6 +94,8 @@ run_check flow-port        make --no-print-directory ci-flow
 run_check equivalence-port make --no-print-directory equivalence-nr_port
 run_check floorplan-self   make --no-print-directory check-floorplan-selftest
 run_check own-checks-self  make --no-print-directory own-checks-selftest
+run_check stamp-self      make --no-print-directory stamp-selftest
+run_check handoff-self    make --no-print-directory handoff-selftest
 run_check early-port       signoff_check signoff/nr_port.toml build/ci/early_nr_port --early build/nr_port/place.def
 run_check views-port       make --no-print-directory views-nr_port
 run_check synth-top        make --no-print-directory synth-elazig_nr
