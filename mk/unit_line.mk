@@ -6,7 +6,7 @@
 
 UNIT_LINE_DIR   := tests/unit/line
 UNIT_LINE_BUILD := build/line
-UNIT_LINE_TESTS := loopback corrupt header nolock underrun
+UNIT_LINE_TESTS := loopback corrupt header nolock underrun unlock
 UNIT_LINE_SEED  ?= 1
 UNIT_LINE_FLAGS := --timescale 1ns/1ps
 VERILATOR       ?= verilator

@@ -72,3 +72,71 @@ unit-port-verilator:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Mutant copies
+# ============================================================================
+# Each script under tests/cases/mutants changes the RTL file named on its
+# first line. The part of its name before the first dot picks the unit test
+# that must pass on the RTL and fail on the copy: line_NAME runs tb_line with
+# +test=NAME, port runs tb_port, and any other NAME runs tb_NAME. A script
+# named equivalent.* changes no output, so its copy of nr_rx_align must be
+# proved equal to the RTL instead. The same proof runs on every other copy of
+# that file and must find the difference. Each script under
+# tests/cases/mutants/bad, given as MUTANT_CASES, must fail the target.
+
+MUTANT_CASES     := $(sort $(wildcard tests/cases/mutants/*.sed))
+MUTANT_BUILD     := build/mutant_tests
+MUTANT_SEED      ?= 1
+MUTANT_VERILATOR := $(UNIT_PORT_VERILATOR)
+MUTANT_PROOF     := $(UNIT_LINE_DIR)/align_equivalence
+
+.PHONY: unit-mutant-cases
+
+unit-mutant-cases:
+	@mkdir -p $(MUTANT_BUILD)
+	@failed=0; \
+	for script in $(MUTANT_CASES); do \
+	  name=$$(basename $$script .sed); test=$${name%%.*}; \
+	  rtl=$$(sed -n '1s/^# //p' $$script); dir=$(MUTANT_BUILD)/$$name; copy=$$dir/$$(basename $$rtl); \
+	  mkdir -p $$dir; sed -f $$script $$rtl > $$copy; \
+	  if cmp -s $$rtl $$copy; then echo "$$name: FAIL, the script changes nothing"; failed=1; continue; fi; \
+	  \
+	  if [ $$rtl = rtl/port/nr_rx_align.sv ]; then \
+	    mkdir -p $$dir/proof; cp $(MUTANT_PROOF).sv $(MUTANT_PROOF).sby $$dir/proof/; \
+	    sed 's/^module nr_rx_align /module nr_rx_align_reference /' $$rtl > $$dir/proof/reference.sv; \
+	    sed 's/^module nr_rx_align /module nr_rx_align_changed /' $$copy > $$dir/proof/changed.sv; \
+	    (cd $$dir/proof && timeout 900 sby -f align_equivalence.sby > sby.log 2>&1); proof=$$?; \
+	    if [ $$test = equivalent ] && [ $$proof = 0 ]; then echo "$$name: proved equal to the RTL"; \
+	    elif [ $$test != equivalent ] && [ $$proof = 2 ]; then echo "$$name: proof finds the difference"; \
+	    else echo "$$name: FAIL, proof ended with $$proof (see $$dir/proof/sby.log)"; failed=1; fi; \
+	  fi; \
+	  [ $$test = equivalent ] && continue; \
+	  \
+	  flags=; args=; pass=" finished"; \
+	  case $$test in \
+	    line_*) top=tb_line; list=$(UNIT_LINE_DIR)/files.f; flags="$(UNIT_LINE_FLAGS)"; \
+	            args=+test=$${test#line_}; pass="^line test $${test#line_}: .* passed";; \
+	    port)   top=tb_port; list=$(UNIT_PORT_DIR)/port.f;; \
+	    *)      top=tb_$$test; list=$(UNIT_PORT_DIR)/files.f;; \
+	  esac; \
+	  sed "s#^$$rtl\$$#$$copy#" $$list > $$dir/files.f; \
+	  for variant in rtl copy; do \
+	    if [ $$variant = rtl ]; then source=$$list; work=$(MUTANT_BUILD)/rtl/$$test; else source=$$dir/files.f; work=$$dir; fi; \
+	    mkdir -p $$work; \
+	    if ! $(MUTANT_VERILATOR) $$flags --top-module $$top -f $$source --Mdir $$work/obj -o sim > $$work/build.log 2>&1; then \
+	      echo "$$name: FAIL, $$top on the $$variant does not build (see $$work/build.log)"; failed=1; continue 2; \
+	    fi; \
+	    $$work/obj/sim $$args +verilator+seed+$(MUTANT_SEED) > $$work/run.log 2>&1; \
+	    if grep -q "$$pass" $$work/run.log; then result=passes; else result=fails; fi; \
+	    if [ $$variant = rtl ] && [ $$result = fails ]; then \
+	      echo "$$name: FAIL, $$top$${args:+ $$args} fails on the RTL (see $$work/run.log)"; failed=1; continue 2; \
+	    fi; \
+	  done; \
+	  if [ $$result = passes ]; then \
+	    echo "$$name: FAIL, $$top$${args:+ $$args} passes on the copy"; failed=1; \
+	  else \
+	    echo "$$name: caught by $$top$${args:+ $$args} ($$(grep -m1 -o 'Error: .*' $$dir/run.log | cut -c1-100))"; \
+	  fi; \
+	done; \
+	test $$failed = 0

@@ -43,3 +43,99 @@ test reaches them:
   pins, which the top bench cannot see.
 - Receive FIFO ready without the pointer-seen guard (partition, control): needs core_clk
   stopped in reset, which never happens.
+
+Unit tests for the survivors
+----------------------------
+
+The sign-off mutant runs at the frozen RTL left four survivors at the top and six at the
+partition, all in the partition's RTL and out of reach of the top testbench. Each is answered
+in the partition's unit tests, which run in both simulators, or shown to change no output.
+
+The table lists the survivors by run and number in the draw, with the behaviour each changes
+and the case that catches it.
+
+=========  ========================================  ========================================  ==============================
+Mutant     Change                                    Behaviour changed                         Caught by
+=========  ========================================  ========================================  ==============================
+Top 6      ``nr_rx_align.sv`` line 66, bit 5 of the  None (see below)                          Proof ``align_equivalence``
+           window count's next value inverted
+Top 92     ``nr_gray_crossing.sv`` line 40, the      RX_DROPS reads 0 after drops              ``tb_port``, stalled top
+           RX_DROPS crossing never loads
+Top 94     ``nr_rx_align.sv`` line 74, lock kept as  A lane keeps header lock through 16 bad   ``tb_line +test=unlock``
+           the next state while locked               headers in one window
+Top 108    ``nr_elastic_fifo.sv`` line 158, full     A full receive FIFO writes over unread    ``tb_rx_fifo_16``, ``tb_port``
+           compare stuck at 1                        slots and drops nothing
+Part. 5    ``nr_sync.sv`` line 20, receive FIFO      A stale read pointer drops a write that   ``tb_rx_fifo_24``, rewind
+           read pointer stage 0 not reset            fits after a writer reset                 check and half-way reset
+Part. 26   Receive FIFO reader alive, last stage     ``reader_alive`` of the receive FIFO is   ``tb_rx_fifo_24``, alive check
+           resets to 1                               high in a write side reset
+Part. 27   ``nr_elastic_fifo.sv`` line 213, bit 4    Transmit reader may accept a stale write  Open
+           of the ready compare stuck at 0           pointer after a core reset
+Part. 31   ``nr_rx_frame.sv`` line 92, bit 0 of the  Frame lock one frame early after the      ``tb_line +test=unlock``
+           match count inverted                      lanes relock
+Part. 98   ``nr_port_ingress.sv`` line 51,           ``ig_domain`` changes without             ``tb_port_ingress``, hold check
+           ``ig_domain`` loads in every cycle        ``ig_valid``
+Part. 101  ``nr_elastic_fifo.sv`` line 149, receive  Writes taken before the rewound read      ``tb_rx_fifo_24``, rewind check
+           ready without the pointer-seen guard      pointer is seen, core_clk stopped
+=========  ========================================  ========================================  ==============================
+
+Top mutant 6 sits on the output of the reset multiplexer, so it inverts bit 5 of every next
+value of ``window_count_q``, the hold included. The count is read only at line 93, while the
+lane is locked. The lock and unlock edges (lines 83 and 91) load 32 in place of 0, and from
+there the changed count reads 63 exactly when the true count does, so every window still ends
+after 64 headers. An unbounded proof of the copy against the RTL (``align_equivalence``, reset
+for four cycles, then the aligned word, lock and bad-header outputs equal) confirms this in
+under a minute. The same proof finds the difference of top mutant 94 at step 209.
+
+The ``unlock`` line test locks both lanes on generated frames and then makes lane 0 headers
+bad in bursts. 15 bad headers in every 64 keep the lock and give exactly 300 header errors in
+1,280 words. Bursts of 8 in every 32 put 16 in any window, so lane 0 loses its lock, eight
+times in all, while lane 1 never does. After each relock the frame position still matches the
+line, and frame lock must return between 513 and 776 words later (636 to 753 are seen). With
+partition mutant 31 the match count starts from 1 when the lanes relock at an odd distance
+from the next frame start, and lock returns after 435 to 487 words.
+
+The partition testbench ``tb_port`` now ends with the top holding back its ingress credits
+while the egress sends at 90%. The receive FIFO fills and drops, and RX_DROPS must equal the
+words that never reach the top (1,487 at seed 1). The elastic FIFO testbench already failed on
+top mutant 108, but no top test fills port 0's receive FIFO. Its new fill case checks that
+exactly ``DEPTH`` writes enter an empty FIFO whose reader is stopped.
+
+Three more checks in the elastic FIFO testbench cover the partition's FIFO survivors. The
+half-way case resets the receive FIFO's writer while both pointers stand ``DEPTH`` to
+``DEPTH`` + 3 entries past the start, and the next fill must take ``DEPTH`` writes in one run.
+An alive check requires each side to see the other as not alive from the first edge of its
+own reset. Partition mutant 26 changes only the receive FIFO's ``reader_alive`` output, which
+``nr_port.sv`` leaves open (line 122), so at the partition it changes no output. The rewind
+check takes no write after a reader restart until the writer's synchronized read pointer has
+shown the rewound value, which the resets with a stopped reader clock exercise. A new check
+in ``tb_port_ingress`` requires the ``ig_`` slot outputs to hold between words.
+
+Partition mutant 27 remains open. It shows only when the transmit FIFO's writer restarts
+after a reset with core_clk stopped, with the old write pointer at position 27 and its new
+value crossing two edges after the alive level, which only the four-state synchronizer model
+produces. No case sets this up yet.
+
+``make unit-mutant-cases`` applies each script in ``tests/cases/mutants`` to a copy under
+``build/mutant_tests`` and requires the named unit test to pass on the RTL and fail on the
+copy, or the proof to hold for a script named ``equivalent``. Where a mutant lies in one
+instance, its script confines the change to it: top mutant 92 ties that crossing's load
+condition low in ``nr_port.sv``, and the receive FIFO scripts change the 70-bit FIFO alone.
+The table gives the results at seed 1.
+
+=====================================  =============================================================
+Script                                 Result
+=====================================  =============================================================
+``equivalent.window_count_bit5``       Proved equal to the RTL
+``line_unlock.lock_kept``              ``tb_line +test=unlock`` fails, the proof finds a difference
+``line_unlock.match_bit0_inverted``    ``tb_line +test=unlock`` fails, frame lock after 435 words
+``port.rx_drops_held``                 ``tb_port`` fails, RX_DROPS reads 0
+``port_ingress.domain_loads_always``   ``tb_port_ingress`` fails, slot outputs change
+``rx_fifo_16.full_ignored``            ``tb_rx_fifo_16`` fails, an entry is lost
+``rx_fifo_24.alive_stage_set``         ``tb_rx_fifo_24`` fails, ``reader_alive`` high in reset
+``rx_fifo_24.pointer_stage_kept``      ``tb_rx_fifo_24`` fails, a write is taken before the rewind
+``rx_fifo_24.ready_unguarded``         ``tb_rx_fifo_24`` fails, a write is taken before the rewind
+=====================================  =============================================================
+
+The scripts in ``tests/cases/mutants/bad`` each fail the target: one changes nothing, one
+changes only a comment, and one claims equivalence for top mutant 94.

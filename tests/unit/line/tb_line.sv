@@ -87,6 +87,8 @@ module tb_line;
   int          generator_count;
   logic [57:0] generator_state0;
   logic [57:0] generator_state1;
+  int          bad_period;
+  int          bad_burst;
 
   // FIFO model and traffic
   logic [67:0] fifo_queue [$];
@@ -118,6 +120,10 @@ module tb_line;
   int          lock_rises;
   int          lock_falls;
   logic        frame_locked_last;
+  int          lane0_falls;
+  int          lane1_falls;
+  logic        lane0_locked_last;
+  logic        lane1_locked_last;
 
   // --------------------------------------------------------------------------
   // Reference functions, written bit serially from the line format
@@ -314,6 +320,9 @@ module tb_line;
     // Line: lane sources, one corrupted bit, bit offsets and word skew
     if (generator_on) begin
       generate_lanes(source0, source1);
+      if (bad_period > 0 && (generator_count - 1) % bad_period < bad_burst) begin
+        source0 = source0 ^ 40'h1;
+      end
     end else begin
       source0 = tx_lane0;
       source1 = tx_lane1;
@@ -362,6 +371,12 @@ module tb_line;
       if (!frame_locked && frame_locked_last) begin
         lock_falls++;
       end
+      if (!lane0_locked && lane0_locked_last) begin
+        lane0_falls++;
+      end
+      if (!lane1_locked && lane1_locked_last) begin
+        lane1_falls++;
+      end
       // Slots from the lane generator are random and not compared
       if (slot_valid) begin
         slots_received++;
@@ -381,6 +396,8 @@ module tb_line;
       end
     end
     frame_locked_last = frame_locked;
+    lane0_locked_last = lane0_locked;
+    lane1_locked_last = lane1_locked;
 
     // Traffic into the FIFO model
     traffic_cycle++;
@@ -421,6 +438,8 @@ module tb_line;
     corrupt_lane       = 0;
     corrupt_mask       = '0;
     corrupt_drops_slot = 1'b0;
+    bad_period         = 0;
+    bad_burst          = 0;
     generator_count    = 0;
     generator_state0   = '1;
     generator_state1   = '1;
@@ -435,6 +454,8 @@ module tb_line;
     slots_received     = 0;
     lock_rises         = 0;
     lock_falls         = 0;
+    lane0_falls        = 0;
+    lane1_falls        = 0;
     fifo_queue.delete();
     tx_expect.delete();
     rx_expect.delete();
@@ -622,6 +643,89 @@ module tb_line;
     generator_on = 1'b0;
   endtask
 
+  task automatic wait_lane_lock(input string label);
+    int waited;
+    waited = 0;
+    while (!(lane0_locked && lane1_locked) && waited < LOCK_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!lane0_locked || !lane1_locked) begin
+      report_error($sformatf("%s: lanes not locked after %0d words", label, waited));
+    end
+  endtask
+
+  // Lane 0 header lock against bad headers per window of 64
+  task automatic run_unlock();
+    int waited;
+    int bad_sent;
+    start_case(17, 3, 0, 1);
+    generator_on    = 1'b1;
+    generator_mode  = 3;
+    generator_count = 1;
+    wait_lane_lock("unlock");
+    repeat (2 * FRAME_LENGTH) @(negedge clk);
+
+    // 15 bad headers in every 64 keep the lock
+    header_errors = 0;
+    lane0_falls   = 0;
+    lane1_falls   = 0;
+    bad_period    = 64;
+    bad_burst     = 15;
+    repeat (20 * 64) @(negedge clk);
+    bad_period    = 0;
+    repeat (16) @(negedge clk);
+    bad_sent      = 20 * 15;
+    if (lane0_falls != 0 || !lane0_locked) begin
+      report_error($sformatf("unlock: lane 0 lost lock at 15 bad headers per window (%0d falls)", lane0_falls));
+    end
+    if (header_errors != bad_sent) begin
+      report_error($sformatf("unlock: %0d header errors, expected %0d", header_errors, bad_sent));
+    end
+    $display("unlock: 15 of 64 bad, %0d header errors, lane 0 kept lock", header_errors);
+
+    // Bursts of 8 every 32 put 16 bad headers in any window
+    bad_period = 32;
+    bad_burst  = 8;
+    waited     = 0;
+    while (lane0_falls == 0 && waited < 4 * 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    bad_period = 0;
+    if (lane0_falls != 1) begin
+      report_error($sformatf("unlock: lane 0 lost lock %0d times at 16 bad headers per window", lane0_falls));
+    end
+    $display("unlock: 16 of 64 bad, lane 0 lost lock after %0d words", waited);
+
+    // Frame lock returns on the third frame start after the lanes relock
+    for (int round = 0; round < 8; round++) begin
+      if (round > 0) begin
+        bad_period = 32;
+        bad_burst  = 8 + round % 3;
+        waited     = 0;
+        while (lane0_falls == round && waited < 4 * 64) begin
+          @(negedge clk);
+          waited++;
+        end
+        bad_period = 0;
+      end
+      wait_lane_lock("unlock");
+      waited = 0;
+      while (!frame_locked && waited < 4 * FRAME_LENGTH) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited <= 2 * FRAME_LENGTH || waited > 3 * FRAME_LENGTH + 8) begin
+        report_error($sformatf("unlock: frame lock %0d words after the lanes relock", waited));
+      end
+      $display("unlock: round %0d, frame lock %0d words after the lanes relock", round, waited);
+    end
+    if (lane0_falls != 8 || lane1_falls != 0) begin
+      report_error($sformatf("unlock: lock falls %0d and %0d", lane0_falls, lane1_falls));
+    end
+  endtask
+
   // Underruns and long gaps keep the frame at 256 words
   task automatic run_underrun();
     start_case(39, 0, 0, 3);
@@ -657,6 +761,10 @@ module tb_line;
     skew0           = 0;
     skew1           = 0;
     frame_locked_last = 1'b0;
+    lane0_locked_last = 1'b0;
+    lane1_locked_last = 1'b0;
+    bad_period        = 0;
+    bad_burst         = 0;
     for (int k = 0; k < 5; k++) begin
       line0_history[k] = '0;
       line1_history[k] = '0;
@@ -676,6 +784,7 @@ module tb_line;
       "header":   run_header();
       "nolock":   run_nolock();
       "underrun": run_underrun();
+      "unlock":   run_unlock();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
 

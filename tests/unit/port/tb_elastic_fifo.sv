@@ -122,6 +122,7 @@ module tb_elastic_fifo #(
 
   logic [5:0] write_code;
   logic [5:0] read_code;
+  logic [5:0] read_code_seen;
   logic       write_rewind;
   logic       read_rewind;
   logic [5:0] write_code_before;
@@ -131,12 +132,14 @@ module tb_elastic_fifo #(
   int         write_wraps = 0;
 
   if (TRANSMIT) begin : g_tx_probe
-    assign write_code   = g_tx.u_dut.u_fifo.write_code;
+    assign write_code     = g_tx.u_dut.u_fifo.write_code;
+    assign read_code_seen = g_tx.u_dut.u_fifo.read_code_sync;
     assign read_code    = g_tx.u_dut.u_fifo.read_code;
     assign write_rewind = g_tx.u_dut.u_fifo.u_write_pointer.rewind;
     assign read_rewind  = g_tx.u_dut.u_fifo.u_read_pointer.rewind;
   end else begin : g_rx_probe
-    assign write_code   = g_rx.u_dut.u_fifo.write_code;
+    assign write_code     = g_rx.u_dut.u_fifo.write_code;
+    assign read_code_seen = g_rx.u_dut.u_fifo.read_code_sync;
     assign read_code    = g_rx.u_dut.u_fifo.read_code;
     assign write_rewind = g_rx.u_dut.u_fifo.u_write_pointer.rewind;
     assign read_rewind  = g_rx.u_dut.u_fifo.u_read_pointer.rewind;
@@ -180,6 +183,39 @@ module tb_elastic_fifo #(
     read_rewind_before <= read_rewind || !read_rst_n;
   end
 
+  // A restarted reader's old pointer must not let a write in before the
+  // writer has seen the rewound pointer.
+  logic rewound_seen = 1'b0;
+
+  always @(posedge write_clk) begin
+    if (write_valid && !write_dropped && !rewound_seen) begin
+      $error("write %0d taken before the rewound read pointer was seen", write_data[31:0]);
+    end
+    if (!write_rst_n || !reader_alive) begin
+      rewound_seen <= 1'b0;
+    end else if (read_code_seen == (FIRST ^ (FIRST >> 1))) begin
+      rewound_seen <= 1'b1;
+    end
+  end
+
+  // Each side sees the other as not alive from the first edge of its own reset
+  logic write_reset_seen = 1'b0;
+  logic read_reset_seen  = 1'b0;
+
+  always @(posedge write_clk) begin
+    if (write_reset_seen && reader_alive !== 1'b0) begin
+      $error("reader_alive %b in a write side reset", reader_alive);
+    end
+    write_reset_seen <= !write_rst_n;
+  end
+
+  always @(posedge read_clk) begin
+    if (read_reset_seen && writer_alive !== 1'b0) begin
+      $error("writer_alive %b in a read side reset", writer_alive);
+    end
+    read_reset_seen <= !read_rst_n;
+  end
+
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
@@ -198,6 +234,10 @@ module tb_elastic_fifo #(
   int unsigned credits_back    = 0;
   int          write_percent   = 100;
   int          read_percent    = 100;
+  int          write_budget    = -1;
+  bit          order_check     = 1'b0;
+  bit          order_dropped   = 1'b0;
+  bit          order_taken     = 1'b0;
 
   function automatic logic [67:0] next_entry();
     logic [67:0] entry;
@@ -213,9 +253,14 @@ module tb_elastic_fifo #(
     if (write_valid) begin
       if (write_dropped) begin
         writes_dropped++;
+        order_dropped = order_taken;
       end else begin
         model_q.push_back(write_data);
         writes_accepted++;
+        order_taken = 1'b1;
+        if (order_check && order_dropped) begin
+          $error("write %0d taken after a drop in one fill", write_data[31:0]);
+        end
       end
     end
     if (TRANSMIT && credit) begin
@@ -228,9 +273,12 @@ module tb_elastic_fifo #(
     if (TRANSMIT && !write_rst_n) begin
       credits_free = DEPTH;
     end
-    if ((!TRANSMIT || (credits_free > 0 && write_rst_n)) && $urandom_range(99) < write_percent) begin
+    if ((!TRANSMIT || (credits_free > 0 && write_rst_n)) && write_budget != 0 && $urandom_range(99) < write_percent) begin
       write_valid <= 1'b1;
       write_data  <= next_entry();
+      if (write_budget > 0) begin
+        write_budget--;
+      end
       if (TRANSMIT) begin
         credits_free--;
         slots_sent++;
@@ -355,6 +403,68 @@ module tb_elastic_fifo #(
     end
   endtask
 
+  // From empty, with the reader stopped, exactly DEPTH writes are taken
+  task automatic fill();
+    int unsigned accepted_before;
+    int unsigned dropped_before;
+    read_percent = 0;
+    run_cycles(4);
+    accepted_before = writes_accepted;
+    dropped_before  = writes_dropped;
+    write_percent   = 100;
+    run_cycles(4 * DEPTH);
+    write_percent   = 0;
+    run_cycles(4);
+    if (writes_accepted - accepted_before != DEPTH) begin
+      $error("%0d writes taken into a full FIFO of %0d", writes_accepted - accepted_before, DEPTH);
+    end
+    if (!TRANSMIT && writes_dropped - dropped_before < DEPTH) begin
+      $error("only %0d writes dropped at a full FIFO", writes_dropped - dropped_before);
+    end
+    drain();
+  endtask
+
+  // Writer reset with both pointers half way round the range
+  // The read pointer from before the reset must not shorten the next fill.
+  task automatic half_way_reset(input int extra);
+    int unsigned accepted_before;
+    write_percent = 0;
+    read_percent  = 100;
+    resets_asserted++;
+    write_arst_n = 1'b0;
+    run_cycles(12);
+    write_arst_n = 1'b1;
+    resets_released++;
+    run_cycles(12);
+
+    write_budget  = DEPTH + extra;
+    write_percent = 100;
+    run_cycles(4 * DEPTH);
+    write_budget  = -1;
+    drain();
+
+    read_percent = 0;
+    run_cycles(2);
+    resets_asserted++;
+    write_arst_n = 1'b0;
+    run_cycles(12);
+    accepted_before = writes_accepted;
+    order_check     = 1'b1;
+    order_dropped   = 1'b0;
+    order_taken     = 1'b0;
+    write_percent   = 100;
+    write_arst_n    = 1'b1;
+    resets_released++;
+    run_cycles(4 * DEPTH);
+    write_percent = 0;
+    run_cycles(4);
+    order_check = 1'b0;
+    if (writes_accepted - accepted_before != DEPTH) begin
+      $error("%0d writes taken after a writer reset half way round, expected %0d", writes_accepted - accepted_before, DEPTH);
+    end
+    drain();
+  endtask
+
   // Clock pairs: writer faster, reader faster, nearly equal, far apart
   int write_halves [5] = '{470, 640, 640, 300, 900};
   int read_halves  [5] = '{640, 470, 643, 900, 300};
@@ -384,6 +494,12 @@ module tb_elastic_fifo #(
       drain();
       if (reads_done - reads_before < 8 * DEPTH) begin
         $error("only %0d reads in steady traffic", reads_done - reads_before);
+      end
+      fill();
+      if (!TRANSMIT) begin
+        for (int extra = 0; extra < 4; extra++) begin
+          half_way_reset(extra);
+        end
       end
 
       // Resets of one side alone, nearly full

@@ -154,6 +154,9 @@ module tb_port;
 
   int unsigned words_received = 0;
   int          held           = 0;
+  bit          sink_stalled   = 1'b0;
+  bit          drops_expected = 1'b0;
+  int unsigned words_dropped  = 0;
 
   always @(posedge core_clk) begin
     logic [66:0] expected;
@@ -170,6 +173,8 @@ module tb_port;
         expected = sent_q.pop_front();
         if (expected == {ig_domain, ig_word}) begin
           found = 1'b1;
+        end else if (drops_expected) begin
+          words_dropped++;
         end else if (expected[47:32] >= resets_asserted) begin
           $error("word %0d lost without a link reset", expected[31:0]);
         end
@@ -186,7 +191,7 @@ module tb_port;
         $error("top buffer overflow");
       end
     end
-    if (held > 0 && $urandom_range(9) != 0) begin
+    if (held > 0 && !sink_stalled && $urandom_range(9) != 0) begin
       held--;
       ig_credit <= 1'b1;
     end else begin
@@ -284,7 +289,29 @@ module tb_port;
     check_register(5'd4, 32'h0);
     check_register(5'd7, 32'(16'(words_received)));
 
-    $display("tb_port finished: %0d words", words_received);
+    // Top stalled, the receive FIFO fills and drops
+    sink_stalled   = 1'b1;
+    drops_expected = 1'b1;
+    send_percent   = 90;
+    #(2000 * 1280);
+    send_percent   = 0;
+    #(200 * 1280);
+    sink_stalled   = 1'b0;
+    #(200 * 1280);
+    words_dropped += sent_q.size();
+    sent_q.delete();
+    drops_expected = 1'b0;
+    if (words_dropped < 100) begin
+      $error("only %0d words dropped with the top stalled", words_dropped);
+    end
+    if (credits_free != nr_pkg::FIFO_DEPTH) begin
+      $error("egress credits %0d after the stall, expected %0d", credits_free, nr_pkg::FIFO_DEPTH);
+    end
+    check_register(5'd1, 32'h1F);
+    check_register(5'd2, 32'(16'(words_dropped)));
+    check_register(5'd7, 32'(16'(words_received)));
+
+    $display("tb_port finished: %0d words, %0d dropped", words_received, words_dropped);
     $finish;
   end
 

@@ -143,6 +143,26 @@ module tb_port_ingress;
   end
 
   // ==========================================================================
+  // Slot outputs hold between words
+  // ==========================================================================
+
+  logic [69:0] slot_held;
+  bit          slot_sent = 1'b0;
+  int unsigned held_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (ig_valid === 1'b1) begin
+      slot_sent = 1'b1;
+    end else if (slot_sent) begin
+      held_cycles++;
+      if ({ig_port, ig_domain, ig_word} !== slot_held) begin
+        $error("slot outputs changed without ig_valid: %h, held %h", {ig_port, ig_domain, ig_word}, slot_held);
+      end
+    end
+    slot_held = {ig_port, ig_domain, ig_word};
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -201,7 +221,10 @@ module tb_port_ingress;
       $error("traffic did not resume after RX_EN returned to 1");
     end
 
-    $display("tb_port_ingress finished: %0d words", words_received);
+    if (held_cycles < 1000) begin
+      $error("slot outputs held for only %0d cycles", held_cycles);
+    end
+    $display("tb_port_ingress finished: %0d words, %0d cycles held", words_received, held_cycles);
     $finish;
   end
 
