@@ -85,6 +85,7 @@ run_check unit-port        make --no-print-directory unit-port
 run_check unit-ingress     make --no-print-directory unit-ingress
 run_check unit-top         make --no-print-directory unit-top
 run_check queue-cases      make --no-print-directory unit-queue-cases
+run_check mutant-cases     make --no-print-directory unit-mutant-cases
 run_check bench            make --no-print-directory bench-verilator
 
 # ============================================================================
