@@ -72,9 +72,9 @@ wait_for() {
   [ -f "$1" ] || echo "1 timeout" > "$1"
 }
 
-start_check formal-ingress make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3
+start_check formal-ingress make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=2
 start_check signoff-port   signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS" -j 4
-start_check signoff-top    signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 4
+start_check signoff-top    signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 6
 
 # ============================================================================
 # Function
