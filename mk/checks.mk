@@ -70,7 +70,7 @@ check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	CHECK_CLOCK_OUT=$(CHECK_BUILD)/flat/clock_$(1)_$(2).txt CHECK_TIMING_OUT=$(CHECK_BUILD)/flat/timing_$(1)_$(2).txt \
 	timeout $(FLAT_TIMEOUT) $(call layout,flow/common/check_flat.tcl)
 
-.PHONY: own-checks own-checks-selftest flat-timing-selftest hold-table-selftest clock-report-selftest \
+.PHONY: own-checks legal-elazig_nr own-checks-selftest flat-timing-selftest hold-table-selftest clock-report-selftest \
         flat-timing channels-elazig_nr clock-report-flat \
         $(foreach level,$(LEVELS),clock-report-$(level) hold-table-$(level) slvt-$(level) scan-shift-$(level) xsim-$(level))
 
@@ -79,7 +79,7 @@ check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 # ============================================================================
 # Every check runs, and the target fails if any of them failed
 OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level)) flat-timing clock-report-flat \
-              $(foreach level,$(LEVELS),hold-table-$(level) slvt-$(level)) channels-elazig_nr \
+              $(foreach level,$(LEVELS),hold-table-$(level) slvt-$(level)) channels-elazig_nr legal-elazig_nr \
               $(foreach level,$(LEVELS),scan-shift-$(level) xsim-$(level))
 
 own-checks:
@@ -174,6 +174,16 @@ $(addprefix slvt-,$(LEVELS)): slvt-%:
 channels-elazig_nr:
 	python3 scripts/channels.py --def $(CHECK_DEF_elazig_nr) --partition-lef $(PARTITION_LEF) --name $@
 
+# Legal placement of the top, by the router's own placement check. It stands
+# in for the sign-off command's, whose timer session stops with a range error
+# on rows that leave gaps under the partition rows.
+legal-elazig_nr:
+	@mkdir -p $(CHECK_BUILD)/elazig_nr
+	CHECK_DEF=$(CHECK_DEF_elazig_nr) CHECK_PARTITION_LEF=$(PARTITION_LEF) \
+	  $(call layout,flow/common/check_legal.tcl) > $(CHECK_BUILD)/elazig_nr/legal.log 2>&1; status=$$?; \
+	  grep "^legal:" $(CHECK_BUILD)/elazig_nr/legal.log || echo "legal: FAIL no verdict in $(CHECK_BUILD)/elazig_nr/legal.log"; \
+	  [ $$status = 0 ] && grep -q "^legal: PASS" $(CHECK_BUILD)/elazig_nr/legal.log
+
 # ============================================================================
 # Scan shift and four-state reset simulation
 # ============================================================================
@@ -216,6 +226,7 @@ CASES    := tests/cases
 own-checks-selftest: flat-timing-selftest hold-table-selftest clock-report-selftest
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,slvt,python3 scripts/slvt_share.py --def $(CASES)/slvt_bad.def,SLVT share 50.0% is over 32%)
+	@$(call expect_fail,legal,CHECK_DEF=$(CASES)/legal_bad.def $(call layout,flow/common/check_legal.tcl),legal: FAIL)
 	@$(call expect_fail,channels,python3 scripts/channels.py --def $(CASES)/channels_bad.def \
 	  --partition-lef $(CASES)/channels_partition.lef --partition channel_block,channel u_port1 to u_port2 is 20.00 um)
 	@$(call expect_fail,scan,python3 scripts/scan_shift.py --netlist $(CASES)/scan_broken.v --top scan_broken \
