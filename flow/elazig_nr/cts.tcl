@@ -485,10 +485,11 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 # Setup first, then hold with a small margin for the routed wires. The hold
-# buffers stay under the specification's 10% of standard-cell area.
-# Sign-off times no crosstalk, so the router's cures of nets that run into or
-# over blocks are left out. On global routes they took some 12,000 buffers.
-set_signoff_parts -noise_cures 0
+# buffers stay under the specification's 10% of standard-cell area. The
+# router's own settings for the repairs come from its hook, where it has one.
+if {[llength [info commands set_signoff_parts]]} {
+  source tools/hooks/top_cts.tcl
+}
 
 repair_design
 repair_timing -setup -setup_margin 10
