@@ -1,6 +1,6 @@
-==============================================
-Runs T1 to T6 and F4: top to GDS and sign-off
-==============================================
+==================================================
+Runs T1 to T13, F4 and F5: top to GDS and sign-off
+==================================================
 
 The top was taken from placement through scan stitching, clock trees, routing and fill,
 first with the partition's placed views and then with its final views. Six runs decided the
@@ -79,3 +79,122 @@ F5's timing audits of the func and shift modes at SS had not ended after 48 minu
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record`` checks
 gave no verdict in this run. The early constraint check of the top (``--early`` on its
 synthesized netlist) passes, which covers the constraint rules before routing only.
+
+Second pass: runs T7 to T12
+===========================
+
+The second pass gave the top its port buffers, a grid over every SRAM, short trees to the
+partition pins and the shared-queue netlist. The partitions came in at 58% (54.756 x
+107.460 um, final views of the partition's run B7). Every run went from the floorplan to
+the extracted, routed database in one session of the stages.
+
+T7, current netlist. A strip of six rows between each partition row and its die edge now
+holds a buffer for each of the 1,288 lane and link-reset ports, straight beside its
+partition pin, in an exclusive region that keeps other cells out. The core reaches from
+strip to strip, the rows across the partition rows are removed, and so is one row on either
+side of a partition, since a rail on its edge touched the partition's M1 and M2 obstructions
+(32 shorts in the first route). The two route tables of a pair now stand 0.192 um apart,
+which cleared the four M4 spacing markers between them. The clock ports drive SLVT clock
+buffers ahead of their root multiplexers. The tx_clk tree became a trunk to a buffer in the
+middle of the spine and one buffer for each pair of neighbouring partitions, and the
+multiplexer moved to the trunk's far end. The delay taken out of it went back on the
+multiplexer's scan_clk inputs, so that in shift mode the tx_clk pins arrive after the
+core_clk pins. The routed layout had no router marker and met setup by +10.0 ps at SS. Its
+first SRAM grid left the drop at 17.6% on VDD: the SRAMs' M5 straps were 0.12 um wide,
+their vias single cuts, and the M8 and M9 mesh too sparse to spread a bump's current.
+
+T8, shared-queue netlist (81,941 cells, 11,460.8 um2 synthesized). Sized with the growth of
+T7, the spine placed at 48.8%, and the route tables' read paths to the egress missed by
+67 ps at placement. The growth to placement of this netlist (6.9%) replaced the old figure,
+and the run was stopped before its clock trees.
+
+T9. With that growth the spine placed at 50.3%. The M8 and M9 mesh went to 2 um straps,
+M8 every 8 um and M9 every 10 um, and each SRAM got M5 straps of 0.216 um every 1.8 um and
+M6 every 5.4 um. Register paths met at global route. The grid builder joined the strips'
+rails to the mesh with short M8 straps of its own, which broke the spacing of wide metal (19
+router markers), and the core tree ran over its 595 ps cap at the clock-tree stage.
+
+T10. Each strip became 22 rows tall and holds a whole M8 pair, whose pitch is set so that a
+pair lands in both strips (8.072 um), and the builder adds no straps of its own. The core
+and scan clocks got the same trunk as tx_clk, which brought the partitions' core_clk pins
+from 333 to 306 ps. The router left no marker. The drop came to 4.41% on VDD and 3.48% on
+VSS.
+
+T11 and T12. A buffer for each partition row at the centre (T11) and trunks on wires four
+times as wide (T12, which the router laid at the layers' own width) changed the transmit
+lanes by less than 4 ps and were taken out again.
+
+T13, final layout. The spine grid got denser (M9 every 8 um, M8 every 6.026 um, M6 every
+5.4 um, M5 straps of 0.216 um) and the transmit lanes SLVT buffers of size 6. The ECO stage
+measures the shift-mode arrivals on the extracted wires and keeps scan_clk at the tx_clk pins
+later than at the core_clk pins at both corners; it added one SLVT buffer on the tx_clk
+multiplexer's scan_clk inputs. It also gives a buffer again to any input port that meets
+logic directly: repair had taken out the one of cfg_rst_n.
+
+The table below gives the figures of each run of the second pass at the last stage it
+reached. Slack and hold are at SS (hold also at FF) on extracted wires, except T8, whose
+slack is at placement with ideal clocks. A dash marks a figure that the run did not produce.
+
+====  ========  ===============  =======  =======  =================  ====  =========  ======  ========  ==============
+Run   Netlist   Stage reached    WNS ps   TNS ps   Hold ps, SS / FF   DRC   Area um2   Util.   Die um2   IR VDD / VSS
+====  ========  ===============  =======  =======  =================  ====  =========  ======  ========  ==============
+T7    static    final            +10.0    0        -20.1 / -39.8      0     7,257.0    53.1%   75,923    17.6 / 15.4%
+T8    shared    placement        -67.0    -        -                  -     13,721.2   48.8%   91,353    -
+T9    shared    detailed route   -13.9    -        -19.9 / -39.7      19    -          -       90,191    -
+T10   shared    final            -15.1    -        -20.4 / -40.0      0     14,306.4   51.9%   92,257    4.41 / 3.48%
+T11   shared    detailed route   -18.6    -        -20.4 / -40.0      0     -          -       92,257    -
+T12   shared    detailed route   -18.0    -        -20.4 / -40.0      0     -          -       92,257    -
+T13   shared    final            -14.7    -61.0    -20.3 / -39.9      0     14,153.3   51.4%   92,321    3.36 / 3.00%
+====  ========  ===============  =======  =======  =================  ====  =========  ======  ========  ==============
+
+Every miss of T13 is at the link lanes. The transmit lanes meet their 512 ps budget from the
+ideal edge at all but ten ports, by -14.7 ps at worst: the tree reaches the partitions' tx_clk
+pins at 199 to 207 ps (from 310 ps in T6), and the partition's own arc to its slowest lane bit
+is 511 ps. The receive lanes miss hold only because the top counts their zero minimum delay
+from the port's edge, while their registers sit behind the partition's rx tree; no hold
+buffer was put on a lane for this. The flat timing run, in which the mean is taken over the
+lane registers, stands in for both.
+
+The static drop, fed at the 27 VDD and 27 VSS bumps of the integration notes that lie on
+the die (rows 20 to 340 um), fell from 17.6% (T7) to 4.41% (T10) and 3.36% on VDD and 3.00%
+on VSS (T13), against 2%. The worst points are still the domain buffers in the middle of the
+spine, between the bump rows at 180 and 220 um. Cells right under a bump lose 5 to 8 mV of
+the 23.5 mV, so most of the drop lies in the spread from each bump's single feed point over
+the M9 and M8 straps to the points midway between bumps.
+
+The clock report of T13 (``make clock-report-elazig_nr``) gives the latency of each tree in
+both modes, in ps from the clock's top pin, as the following table lists. In shift mode
+scan_clk reaches every partition's tx_clk pin 1.4 to 4.0 ps after its core_clk pin at FF
+and about 15 ps after at SS, and its scan_clk pins within 21 ps of the core_clk pins. The
+worst insertion is 579 ps against the 595 ps cap.
+
+==================================  ===========  ===============  ===========  ===============
+Tree and sinks                      func SS      shift SS         func FF      shift FF
+==================================  ===========  ===============  ===========  ===============
+core_clk, partition core_clk pins   229 to 233   241 to 245       163 to 166   169 to 173
+tx_clk, partition tx_clk pins       199 to 207   254 to 261       144 to 150   171 to 177
+scan_clk, partition scan_clk pins   -            12 to 14 early   -            18 to 21 early
+core_clk, top registers             542 to 567   554 to 579       302 to 317   308 to 324
+core_clk, SRAM clock pins           503 to 528   514 to 540       283 to 293   290 to 300
+cfg_clk, top registers              544 to 547   556 to 558       288 to 291   294 to 298
+==================================  ===========  ===============  ===========  ===============
+
+
+The table gives the figures of the final layout T13, from its stages (extracted wires, SS
+with 5% derates) and the partial sign-off run named in the last column.
+
+==============================  ============================================  ===============
+Figure                          T13                                           From
+==============================  ============================================  ===============
+Setup WNS and TNS, func, SS     -14.7 ps and -61.0 ps, 10 ``pN_tx_lane*``     finish stage
+Setup, register paths           met in both modes at SS                       finish stage
+Worst hold, func, SS and FF     -20.3 and -39.9 ps, ``pN_rx_lane*`` only      finish stage
+Worst hold, shift, SS and FF    +33.0 and +23.9 ps                            finish stage
+Global-route overflow           0 (2 edges over the adjustment only)          route stage
+Router markers                  0                                             ECO stage
+Cells, cell area                99,590, 14,153.3 um2                          finish stage
+Hold buffers, SLVT share        3.1% of cell area, 7.5% of cells              finish stage
+Spine utilization               51.4% (237.060 x 157.680 um)                  finish stage
+Die                             239.112 x 386.100 um, 92,321 um2              floorplan
+Static IR drop, VDD and VSS     3.36% and 3.00%                               ``--only ir``
+==============================  ============================================  ===============

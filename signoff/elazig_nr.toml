@@ -8,10 +8,15 @@ patience = 3
 # ============================================================================
 # Built files
 # ============================================================================
+# A stage's layout can stand in for the final one in a partial run, for
+# example -D layout=build/elazig_nr/place
+[vars]
+layout = "build/elazig_nr/final/elazig_nr"
+
 [files]
 synth = "build/elazig_nr/synth/elazig_nr.v"
-def   = "build/elazig_nr/final/elazig_nr.def"
-gds   = "build/elazig_nr/final/elazig_nr.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # ============================================================================
 # Modes
@@ -118,24 +123,28 @@ reason = "the register map takes word addresses, and the byte address bits below
 # ============================================================================
 # The bumps of the integration notes, section 2: a 40 um grid from 20 um off
 # the die's lower left corner, VDD where column plus row is even and VSS
-# where it is odd. Each bump feeds the M9 strap of its net under its column,
-# 1.3 um east (VDD) or west (VSS) of the column's centre line.
+# where it is odd, on the 239.112 x 386.100 um die 6 columns (20 to 220 um)
+# and 9 rows (20 to 340 um; a row at 380 um would stand 6 um from the edge
+# and is left out). Each bump feeds the M9 strap of its net under
+# its column, 1.3 um east (VDD) or west (VSS) of the column's centre line.
 [power]
 sources.VDD = [
   ["M9", 21.3, 20.0], ["M9", 21.3, 100.0], ["M9", 21.3, 180.0], ["M9", 21.3, 260.0],
-  ["M9", 61.3, 60.0], ["M9", 61.3, 140.0], ["M9", 61.3, 220.0], ["M9", 61.3, 300.0],
-  ["M9", 101.3, 20.0], ["M9", 101.3, 100.0], ["M9", 101.3, 180.0], ["M9", 101.3, 260.0],
-  ["M9", 141.3, 60.0], ["M9", 141.3, 140.0], ["M9", 141.3, 220.0], ["M9", 141.3, 300.0],
-  ["M9", 181.3, 20.0], ["M9", 181.3, 100.0], ["M9", 181.3, 180.0], ["M9", 181.3, 260.0],
-  ["M9", 221.3, 60.0], ["M9", 221.3, 140.0], ["M9", 221.3, 220.0], ["M9", 221.3, 300.0],
+  ["M9", 21.3, 340.0], ["M9", 61.3, 60.0], ["M9", 61.3, 140.0], ["M9", 61.3, 220.0],
+  ["M9", 61.3, 300.0], ["M9", 101.3, 20.0], ["M9", 101.3, 100.0], ["M9", 101.3, 180.0],
+  ["M9", 101.3, 260.0], ["M9", 101.3, 340.0], ["M9", 141.3, 60.0], ["M9", 141.3, 140.0],
+  ["M9", 141.3, 220.0], ["M9", 141.3, 300.0], ["M9", 181.3, 20.0], ["M9", 181.3, 100.0],
+  ["M9", 181.3, 180.0], ["M9", 181.3, 260.0], ["M9", 181.3, 340.0], ["M9", 221.3, 60.0],
+  ["M9", 221.3, 140.0], ["M9", 221.3, 220.0], ["M9", 221.3, 300.0],
 ]
 sources.VSS = [
   ["M9", 18.7, 60.0], ["M9", 18.7, 140.0], ["M9", 18.7, 220.0], ["M9", 18.7, 300.0],
   ["M9", 58.7, 20.0], ["M9", 58.7, 100.0], ["M9", 58.7, 180.0], ["M9", 58.7, 260.0],
-  ["M9", 98.7, 60.0], ["M9", 98.7, 140.0], ["M9", 98.7, 220.0], ["M9", 98.7, 300.0],
-  ["M9", 138.7, 20.0], ["M9", 138.7, 100.0], ["M9", 138.7, 180.0], ["M9", 138.7, 260.0],
-  ["M9", 178.7, 60.0], ["M9", 178.7, 140.0], ["M9", 178.7, 220.0], ["M9", 178.7, 300.0],
-  ["M9", 218.7, 20.0], ["M9", 218.7, 100.0], ["M9", 218.7, 180.0], ["M9", 218.7, 260.0],
+  ["M9", 58.7, 340.0], ["M9", 98.7, 60.0], ["M9", 98.7, 140.0], ["M9", 98.7, 220.0],
+  ["M9", 98.7, 300.0], ["M9", 138.7, 20.0], ["M9", 138.7, 100.0], ["M9", 138.7, 180.0],
+  ["M9", 138.7, 260.0], ["M9", 138.7, 340.0], ["M9", 178.7, 60.0], ["M9", 178.7, 140.0],
+  ["M9", 178.7, 220.0], ["M9", 178.7, 300.0], ["M9", 218.7, 20.0], ["M9", 218.7, 100.0],
+  ["M9", 218.7, 180.0], ["M9", 218.7, 260.0], ["M9", 218.7, 340.0],
 ]
 
 # ============================================================================
@@ -172,8 +181,3 @@ input_ns = [0.0, 5.0]
 name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 0.3]

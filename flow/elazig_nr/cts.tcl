@@ -105,16 +105,30 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Root multiplexers at the clock pins
+# Clock buffers and root multiplexers
 # ============================================================================
-# Each root multiplexer stands at the west end of the spine beside its clock
-# pin, so the port nets stay short and unbuffered and the tree starts there.
+# Each clock port drives one clock buffer beside its pin, and the root
+# multiplexers of core_clk and cfg_clk stand right behind theirs at the west
+# end of the spine. Both are SLVT cells, which keep the insertion of every
+# tree under its cap. The tx_clk multiplexer moves to its trunk below.
 set core [$block getCoreArea]
+proc clock_port_buffer {port cell x y} {
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets $port] -buffer_name ${port}_input -net_name ${port}_input]
+  place_near $buffer $x $y
+  return $buffer
+}
+
 set root_nets {}
+set multiplexers {}
 foreach port {core_clk tx_clk cfg_clk} {
   set bterm [$block findBTerm $port]
   set multiplexer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  place_near $multiplexer [expr {[$core xMin] + round(0.5 * $dbu)}] [[$bterm getBBox] yMin]
+  set y [[$bterm getBBox] yMin]
+  set cell [expr {$port eq "tx_clk" ? "BUFx16f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  clock_port_buffer $port $cell [expr {[$core xMin] + round(0.5 * $dbu)}] $y
+  place_near $multiplexer [expr {[$core xMin] + round(1.5 * $dbu)}] $y
+  $multiplexer swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} [[$multiplexer getMaster] getName] _SL]]
+  dict set multiplexers $port $multiplexer
   foreach iterm [$multiplexer getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set root_nets $port [$iterm getNet]
@@ -123,13 +137,13 @@ foreach port {core_clk tx_clk cfg_clk} {
 }
 
 # ============================================================================
-# scan_clk to the partitions
+# scan_clk to the partitions and multiplexers
 # ============================================================================
-# The partitions' scan_clk pins get a tree of their own behind one buffer at
-# the port, apart from the root multiplexers. The functional constraints hold
-# the port still, so placement may have buffered its net as data: those
-# buffers are taken out first, and for the tree builder the port is made a
-# clock for the time of this stage.
+# The partitions' scan_clk pins get a trunk of their own (below) behind one
+# buffer after the port's clock buffer, apart from the root multiplexers.
+# The functional constraints hold the port still, so placement may have
+# buffered its net as data: those buffers are taken out first, and for the
+# timer the port is made a clock for the time of this stage.
 set scan_bterm [$block findBTerm scan_clk]
 set scan_pins {}
 foreach inst [$block getInsts] {
@@ -156,28 +170,107 @@ proc prune_buffers {net} {
 }
 prune_buffers [$scan_bterm getNet]
 
-set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_clk_partitions_buffer]
+set scan_y [[$scan_bterm getBBox] yMin]
+set scan_input [clock_port_buffer scan_clk BUFx4_ASAP7_75t_SL [expr {[$core xMin] + round(0.5 * $dbu)}] $scan_y]
+set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_clk_partitions_buffer]
 set scan_net [odb::dbNet_create $block scan_clk_partitions]
-[$scan_root findITerm A] connect [$scan_bterm getNet]
+[$scan_root findITerm A] connect [[$scan_input findITerm Y] getNet]
 [$scan_root findITerm Y] connect $scan_net
 foreach iterm $scan_pins {
   $iterm connect $scan_net
 }
 global_connect
-place_near $scan_root [expr {[$core xMin] + round(0.5 * $dbu)}] [[$scan_bterm getBBox] yMin]
-dict set root_nets scan_clk [[$scan_root findITerm Y] getNet]
+place_near $scan_root [expr {[$core xMin] + round(1.0 * $dbu)}] $scan_y
+set scan_partition_net [[$scan_root findITerm Y] getNet]
+
+# The tx_clk multiplexer's scan_clk inputs get a buffer of their own, where
+# the shift mode's delay goes in once the trees stand
+set tx_multiplexer [dict get $multiplexers tx_clk]
+set scan_input_net [[$scan_input findITerm Y] getNet]
+set tx_scan_pins {}
+foreach iterm [$tx_multiplexer getITerms] {
+  if {[$iterm getNet] eq $scan_input_net} {
+    lappend tx_scan_pins "[$tx_multiplexer getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set tx_scan_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $tx_scan_pins] \
+  -buffer_name scan_clk_tx -net_name scan_clk_tx]
+place_near $tx_scan_buffer [expr {[$core xMin] + round(1.0 * $dbu)}] [[[dict get $multiplexers tx_clk] getBBox] yMin]
+set tx_scan_net [[$tx_scan_buffer findITerm Y] getNet]
 detailed_placement
 
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 
 # ============================================================================
+# Trunks to the partition pins
+# ============================================================================
+# The partitions' clock pins sit on both edges of the spine, spread along
+# its length. A tree from the west end reaches them late, which costs the
+# transmit lanes their budget and the core tree its insertion cap. So each
+# of these clocks gets a trunk from the west end to a buffer in the middle
+# of the spine, central to the partitions, which feeds one buffer for each
+# pair of neighbouring partitions at the spine's edge between their pins;
+# their short nets give the pins a sharp edge. All are SLVT cells, and the
+# tree builder leaves these nets alone. Gives the centre's location.
+proc partition_trunk {root_net clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_x [expr {$pin_x + $x}]
+    incr pin_count
+    if {[$inst getOrient] eq "R0"} {
+      set row north
+      set north_edge [[$inst getBBox] yMin]
+    } else {
+      set row south
+      set south_edge [[$inst getBBox] yMax]
+    }
+    dict lappend groups $row [list "[$inst getName]/[[$iterm getMTerm] getName]" $x]
+  }
+  set centre_x [expr {$pin_x / $pin_count / $dbu}]
+  set centre_y [expr {($north_edge + $south_edge) / 2.0 / $dbu}]
+
+  set pair_inputs {}
+  foreach row {north south} {
+    set y [expr {$row eq "north" ? $north_edge / double($dbu) - 1.0 : $south_edge / double($dbu) + 1.0}]
+    foreach half {west east} {
+      set pins {}
+      set sum 0.0
+      foreach item [dict get $groups $row] {
+        lassign $item pin x
+        if {($x < $centre_x * $dbu) == ($half eq "west")} {
+          lappend pins $pin
+          set sum [expr {$sum + $x}]
+        }
+      }
+      set pair [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
+        -buffer_name ${clock}_${row}_$half -net_name ${clock}_${row}_$half \
+        -location [list [expr {$sum / [llength $pins] / $dbu}] $y]]
+      lappend pair_inputs [$pair getName]/A
+    }
+  }
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [get_pins $pair_inputs] \
+    -buffer_name ${clock}_centre -net_name ${clock}_centre -location [list $centre_x $centre_y]
+  list $centre_x $centre_y
+}
+
+# ============================================================================
 # Core tree branches
 # ============================================================================
-# Behind the core multiplexer one buffer feeds the partitions' core_clk pins
-# and another the top's flops. Each branch gets a tree of its own, and the
-# flops' branch is then delayed at its root by the partitions' own insertion.
-# A delay there is common to every flop, so it costs no skew and no hold
+# Behind the core multiplexer one buffer drives the trunk to the partitions'
+# core_clk pins and another the top's flops, whose branch gets a tree of its
+# own and is then delayed at its root by the partitions' own insertion. A
+# delay there is common to every flop, so it costs no skew and no hold
 # pessimism between them.
 set core_root [dict get $root_nets core_clk]
 set core_pins {}
@@ -194,14 +287,30 @@ foreach iterm [$core_root getITerms] {
   }
 }
 set core_bterm [$block findBTerm core_clk]
-foreach {branch pins} [list partitions $core_pins registers $register_pins] {
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pins] \
+foreach {branch pins cell} [list partitions $core_pins BUFx24_ASAP7_75t_SL registers $register_pins BUFx12f_ASAP7_75t_R] {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
     -buffer_name core_clk_$branch -net_name core_clk_$branch]
   place_near $buffer [expr {[$core xMin] + round(1.0 * $dbu)}] [[$core_bterm getBBox] yMin]
   dict set root_nets core_$branch [[$buffer findITerm Y] getNet]
 }
 dict unset root_nets core_clk
+lassign [partition_trunk [dict get $root_nets core_partitions] core_clk] centre_x centre_y
+dict unset root_nets core_partitions
+partition_trunk $scan_partition_net scan_clk
+puts [format "cts: core_clk and scan_clk trunks to (%.1f, %.1f) um" $centre_x $centre_y]
 detailed_placement
+
+# ============================================================================
+# tx_clk trunk
+# ============================================================================
+# The transmit lanes' budget counts from tx_clk's edge at the pin, so here
+# the clock buffer at the pin drives the trunk, and the root multiplexer
+# stands at its far end, beside the centre buffer.
+lassign [partition_trunk [dict get $root_nets tx_clk] tx_clk] centre_x centre_y
+place_near $tx_multiplexer [expr {round(($centre_x - 2.0) * $dbu)}] [expr {round($centre_y * $dbu)}]
+dict unset root_nets tx_clk
+detailed_placement
+puts [format "cts: tx_clk multiplexer and trunk to (%.1f, %.1f) um" $centre_x $centre_y]
 
 # ============================================================================
 # Trees
@@ -220,25 +329,25 @@ estimate_parasitics -placement
 # ============================================================================
 # Arrivals at the partition pins
 # ============================================================================
-# tx_clk and, in shift mode, scan_clk must reach the partition pins with the
-# core tree. A tree that arrives early is delayed by buffers at its root,
-# each placed beside the one before it.
+# In shift mode scan_clk must reach the partition pins with the core tree.
+# A tree that arrives early is delayed by buffers at its root, each placed
+# beside the one before it, until it arrives no more than a margin early.
 proc partition_pins {name} {
   get_pins -of_objects [get_cells -filter "ref_name == nr_port"] -filter "name == $name"
 }
 
-proc pad_root {net_name clock pins target} {
+proc pad_root {net_name clock pins target margin} {
   set block [ord::get_db_block]
   set pads 0
   set arrival [mean_late_arrival $pins $clock]
   set start $arrival
-  while {$arrival < $target - 8.0} {
+  while {$arrival < $target - $margin} {
     set net [$block findNet $net_name]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set box [[[lindex $loads 0] getInst] getBBox]
     set loads [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
-      -buffer_name ${clock}_pad -net_name ${clock}_pad \
+      -buffer_name ${net_name}_pad -net_name ${net_name}_pad \
       -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]]
     detailed_placement
     estimate_parasitics -placement
@@ -252,16 +361,28 @@ set core_pin_arrival [mean_late_arrival [partition_pins core_clk] core_clk]
 set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 puts [format "cts: core_clk at the partition pins %.1f ps, partition sinks at about %.1f ps" \
   $core_pin_arrival [expr {$core_pin_arrival + $partition_insertion}]]
+puts [format "cts: tx_clk at the partition pins %.1f ps" [mean_late_arrival [partition_pins tx_clk] tx_clk]]
 pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
-  [expr {$core_pin_arrival + $partition_insertion}]
-pad_root [[dict get $root_nets tx_clk] getName] tx_clk [partition_pins tx_clk] $core_pin_arrival
-pad_root [[dict get $root_nets scan_clk] getName] scan_clk [partition_pins scan_clk] $core_pin_arrival
+  [expr {$core_pin_arrival + $partition_insertion}] 8.0
+pad_root [$scan_partition_net getName] scan_clk [partition_pins scan_clk] $core_pin_arrival 8.0
 
 # In shift mode the cfg and core flops exchange data on one clock, so the cfg
 # tree is delayed to the core flops' arrival as well
 set cfg_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set cfg_pins [lmap pin $cfg_pins {expr {"cfg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? $pin : [continue]}}]
-pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_arrival $flop_pins core_clk]
+pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_arrival $flop_pins core_clk] 8.0
+
+# In shift mode scan_clk reaches the partitions' tx_clk pins through the
+# short tx_clk tree. The partitions were closed with their transmit sinks no
+# earlier than their core sinks in that mode, so the delay taken out of the
+# tx_clk tree goes back on the multiplexer's scan_clk input, until the
+# tx_clk pins arrive no earlier than the core_clk pins.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {core_clk tx_clk cfg_clk}]
+set shift_core_arrival [mean_late_arrival [partition_pins core_clk] scan_clk]
+pad_root [$tx_scan_net getName] scan_clk [partition_pins tx_clk] $shift_core_arrival 0.0
+unset_case_analysis [get_ports {scan_mode core_clk tx_clk cfg_clk}]
+set_case_analysis 0 [get_ports scan_mode]
 
 
 # ============================================================================

@@ -5,11 +5,7 @@ source flow/elazig_nr/setup.tcl
 source flow/elazig_nr/modes.tcl
 set_thread_count 8
 
-set start_stage route
-if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
-  set start_stage $::env(FINISH_FROM)
-}
-read_db $build_dir/$start_stage.odb
+read_db $build_dir/eco.odb
 read_both_modes $partition_lib
 set_top_wire_values
 
@@ -89,3 +85,4 @@ dict for {vt count} $counts {
 }
 close $mix
 puts "finish: cells\n[exec cat $report_dir/final_cells.rpt]"
+puts [format "finish: %.1f%% of the spine" [report_spine_utilization $report_dir/final_utilization.rpt]]

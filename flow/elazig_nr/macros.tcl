@@ -33,32 +33,6 @@ proc instances_by_number {master_name} {
 }
 
 # ============================================================================
-# Partitions
-# ============================================================================
-# Ports 0 to 3 form the north row, west to east, and stand as drawn, with
-# their link pins up. Ports 4 to 7 form the south row, mirrored about the x
-# axis, so their link pins face the south edge. Every partition's inner edge
-# touches the spine.
-set partition_pitch [expr {$partition_width + $channel}]
-dict for {port inst} [instances_by_number nr_port] {
-  set column [expr {$port % $per_row}]
-  set x [expr {$spine_x1 + $column * $partition_pitch}]
-  if {$port < $per_row} {
-    place_fixed $inst $x $spine_y2 R0
-  } else {
-    place_fixed $inst $x [expr {$spine_y1 - $partition_height}] MX
-  }
-}
-
-# The channels between partitions hold no cells
-for {set column 1} {$column < $per_row} {incr column} {
-  set x1 [expr {$spine_x1 + $column * $partition_pitch - $channel}]
-  set x2 [expr {$x1 + $channel}]
-  blockage $x1 [expr {$spine_y1 - $partition_height}] $x2 $spine_y1
-  blockage $x1 $spine_y2 $x2 [expr {$spine_y2 + $partition_height}]
-}
-
-# ============================================================================
 # SRAMs
 # ============================================================================
 # The SRAMs stand in one row across the spine, in back-to-back pairs, long
@@ -90,8 +64,11 @@ for {set domain 0} {$domain < [dict size $buffers]} {incr domain 2} {
 set pairs [concat $west_pairs $middle_pairs $east_pairs]
 
 # A channel between two pairs serves two pin edges and gets twice the width
-# of a channel at either end of the spine, which serves one.
-set memory_width 0.0
+# of a channel at either end of the spine, which serves one. The two SRAMs
+# of a pair stand a little apart, since the route tables' M4 obstructions
+# break the spacing rule when they abut.
+set pair_gap 0.192
+set memory_width [expr {[llength $pairs] * $pair_gap}]
 foreach pair $pairs {
   foreach inst $pair {
     set memory_width [expr {$memory_width + [[$inst getMaster] getWidth] / double($dbu)}]
@@ -110,9 +87,9 @@ foreach pair $pairs {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [snap_up [expr {$spine_y1 + ($spine_height - $height) / 2.0}] 0.048]
     place_fixed $inst $x $y $orientation
-    set x [expr {[[$inst getBBox] xMax] / double($dbu)}]
+    set x [expr {[[$inst getBBox] xMax] / double($dbu) + $pair_gap}]
   }
-  set x [expr {$x + $gap}]
+  set x [expr {$x - $pair_gap + $gap}]
 }
 
 # Halos keep cells off each SRAM's edges, the pin edge included, which
@@ -124,3 +101,31 @@ foreach pair $pairs {
              [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]
   }
 }
+
+# ============================================================================
+# Taps
+# ============================================================================
+# The taps go in before the partitions are placed, since the row cutting
+# around a placed partition would also take the strip rows beside it.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+# ============================================================================
+# Partitions
+# ============================================================================
+# Ports 0 to 3 form the north row, west to east, and stand as drawn, with
+# their link pins up. Ports 4 to 7 form the south row, mirrored about the x
+# axis, so their link pins face the south edge. Every partition's inner edge
+# touches the spine. No rows cross the partition rows, so the channels
+# between partitions hold no cells.
+set partition_pitch [expr {$partition_width + $channel}]
+dict for {port inst} [instances_by_number nr_port] {
+  set column [expr {$port % $per_row}]
+  set x [expr {$spine_x1 + $column * $partition_pitch}]
+  if {$port < $per_row} {
+    place_fixed $inst $x $spine_y2 R0
+  } else {
+    place_fixed $inst $x [expr {$spine_y1 - $partition_height}] MX
+  }
+}
+

@@ -2,6 +2,7 @@
 # place.tcl: top timing-driven placement and placed timing
 # ----------------------------------------------------------------------------
 source flow/elazig_nr/setup.tcl
+set_thread_count 8
 
 read_db $build_dir/floorplan.odb
 read_sdc $sdc_file
@@ -13,19 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ============================================================================
 # Port buffers
 # ============================================================================
-# Link ports wire straight into their partition across the die margin, where
-# no row lies. Their nets are kept as they are, and every other port gets a
-# buffer in the spine.
-set link_nets 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[regexp {^p\d+_} [$bterm getName]] && [$net getITermCount] == 1} {
-    set_dont_touch [get_nets [$net getName]]
-    incr link_nets
-  }
-}
-puts "place: $link_nets port nets run straight into a partition"
-
+# The link ports have theirs in the strips since the floorplan. Every other
+# data port gets one in the spine; the clock ports get theirs with the trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # The test controls are under case analysis, which buffer_ports passes over
@@ -96,30 +86,6 @@ dict for {class pins} $classes {
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 
-# Utilization as the specification defines it: standard cells, taps
-# included, and SRAMs over the spine rectangle
-set cell_area 0.0
-set memory_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
-  if {[$master getName] eq "nr_port"} {
-    continue
-  } elseif {[$master isBlock]} {
-    set memory_area [expr {$memory_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set spine_area [expr {[$core dx] * [$core dy] / double($dbu) ** 2}]
-set report [open $report_dir/place_utilization.rpt w]
-puts $report [format "standard cells   %10.1f um2" $cell_area]
-puts $report [format "SRAMs            %10.1f um2" $memory_area]
-puts $report [format "spine            %10.1f um2" $spine_area]
-puts $report [format "utilization      %10.1f %%" [expr {100.0 * ($cell_area + $memory_area) / $spine_area}]]
-with_output_to_variable design_area {report_design_area}
-puts $report "tool figure      [string trim $design_area]"
-close $report
+puts [format "place: %.1f%% of the spine" [report_spine_utilization $report_dir/place_utilization.rpt]]
 
 save_stage $build_dir place

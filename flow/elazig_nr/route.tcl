@@ -42,6 +42,12 @@ foreach inst [$block getInsts] {
 }
 puts "route: M5 track over the pins of $obstructed SRAMs obstructed"
 
+# The clock trunks keep to M6 and M7 where the router takes a layer range
+# for single nets
+if {[llength [info commands set_net_routing]]} {
+  source tools/hooks/top_route.tcl
+}
+
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -66,16 +72,20 @@ puts "route: global routes\n[exec cat $report_dir/route_global.rpt]"
 # Detailed routing starts only when setup is within 2% of the core period
 # at global route; a larger miss is mended before the router spends its hour.
 # Paths from a partition's pins straight to the ports (the transmit lanes
-# and scan outputs) carry at most a port buffer of the top, so their budgets
-# are left out of this gate.
+# and scan outputs) carry no more than a port buffer of the top, which
+# repair leaves alone, so they are reported apart and left out of this gate.
 save_stage $build_dir route_global
 set worst_setup 0.0
+set worst_port {}
 set listed 0
 foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 5000 \
     -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path endpoint]]
   set start [get_full_name [get_property $path startpoint]]
   if {[string match u_port*/* $start] && [llength [get_ports -quiet $endpoint]]} {
+    if {$worst_port eq ""} {
+      set worst_port [format "%.1f ps at %s" [get_property $path slack] $endpoint]
+    }
     continue
   }
   if {[incr listed] <= 5} {
@@ -83,12 +93,14 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -gro
     set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
   }
 }
+if {$worst_port ne ""} {
+  puts "route: partition to port paths miss by $worst_port"
+}
 if {$worst_setup < -0.02 * 941.0} {
   error [format "route: setup misses by %.1f ps at global route" [expr {-$worst_setup}]]
 }
 puts [format "route: worst setup %.1f ps at global route, partition to port paths aside" $worst_setup]
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
-  save_stage $build_dir route_global
   exit
 }
 

@@ -48,3 +48,43 @@ read_liberty $partition_lib
 # crowd the pins and slow the long spine wires, and the x4 flops have no
 # scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+# As the specification counts it: standard cells, taps and fill aside, and
+# the SRAMs, over the spine rectangle between the two partition rows
+proc report_spine_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set memory_area 0.0
+  set south_top {}
+  set north_bottom {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
+    if {[$master getName] eq "nr_port"} {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "R0"} {
+        set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+      } else {
+        set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+      }
+    } elseif {[$master isBlock]} {
+      set memory_area [expr {$memory_area + $area}]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set spine_area [expr {[$core dx] * ($north_bottom - $south_top) / double($dbu) ** 2}]
+  set report [open $file w]
+  puts $report [format "%-18s %10.1f um2" "standard cells" $cell_area]
+  puts $report [format "%-18s %10.1f um2" "SRAMs" $memory_area]
+  puts $report [format "%-18s %10.1f um2" "spine" $spine_area]
+  puts $report [format "%-18s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $memory_area) / $spine_area}]]
+  puts $report [format "%-18s %10.1f um2" "die" [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double($dbu) ** 2}]]
+  close $report
+  expr {100.0 * ($cell_area + $memory_area) / $spine_area}
+}
