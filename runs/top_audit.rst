@@ -1,0 +1,56 @@
+=====================================================
+Run D1: why the top's timing audit does not end
+=====================================================
+
+In run F5 the whole sign-off run of the top gave no verdict on ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record``. These wait on the
+timing audit, one session of the timer for each mode at SS, which had run 48 minutes when the
+run was cut. The partition's audit sessions end in about ten minutes.
+
+Run D1 repeated the functional-mode audit session of F5 on F5's layout, parasitics and
+constraints, as the sign-off command had written it, with one line added before each step and
+before each port to print the time. Nothing else in the session was changed. A second session
+timed single searches from chosen ports on the same database.
+
+1 What was seen
+===============
+
+The session spends its time in two places. The census of paths between each pair of clocks
+took 36 minutes (697 s from ``core_clk``, 338 s from ``tx_clk``, 144 s from ``cfg_clk`` and
+126 to 150 s from each receive clock). The census of ports then traces each port alone, with
+one search from it (inputs) or to it (outputs). The sign-off command groups the bits of a bus
+only in its early runs, so the top's 1,409 ports are each searched once before the exceptions
+are applied and once after.
+
+The next table gives the time of single searches on the F5 database (one thread, SS, func).
+
+==========================================  =========  ========================
+Search                                      Paths      Time
+==========================================  =========  ========================
+full timing update                          all        297 s
+from ``p0_rx_lane0[5]``                     2          9.7 s
+from ``p0_rx_lane0[6]``                     2          10.0 s
+from ``cfg_wdata[3]`` (reference pin)       2          10.7 s
+from ``p0_link_rst_n``                      2          10.0 s
+through ``p0_rx_lane0[7]``                  2          12.7 s
+to ``p0_tx_lane0[5]``                       2          0.006 s
+==========================================  =========  ========================
+
+A search from an input costs about 10 s whether or not its input delay has a reference pin,
+so the known case of a clock selected ahead of the reference pin is not the cause here. The
+top has 713 inputs that are not clocks (640 receive lane bits, the register port, scan
+inputs, resets and link resets), which makes about two hours for each of the two port censuses, and about 5.4
+hours for the session with the clock-pair censuses. In D1 the cfg ports and the first 160
+receive lane bits took 10 to 14 s each, as the single searches predicted. The session was
+stopped at the 280th port.
+
+2 Result
+========
+
+The audit of a top with this many input ports does not end within the sign-off command's
+time-out (three hours at ``patience = 3``). No design or constraint causes it: each search
+returns two paths, and its cost follows the size of the timing graph. The items that wait on
+the audit are listed in ``signoff/pending`` as faults of the command, and stand-ins cover
+them: the early run of the sign-off command on the final layout (``sdc``, ``constrained`` and
+``exceptions``, with the bits of a bus traced together) and the project's clock reports (the
+insertion, skew and sinks behind ``clocks``).
