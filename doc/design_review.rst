@@ -12,12 +12,13 @@ per-domain queues and of the clock trees after the first full pass. Rows S1 to S
 plan after the first fixes. Rows M1 and M2 come from the models (the reference and protocol models, section 6).
 
 The test column names the testbench run (selected with ``+test=NAME``), the unit test, the model or the layout run
-that covers each row, with its outcome. The sign-off bench runs all 12 testbench runs, and all pass, with coverage
-at its 90% bars and 7 surviving mutants within the mutation bar. The models are the cycle model and the Murphi
+that covers each row, with its outcome. The sign-off bench runs 12 of the 14 testbench runs (``burst`` and ``flood`` among
+them, while ``random_domains`` and ``fifo_wrap`` run in the project's own bench), and all pass, with coverage above
+its 90% bars and both mutation bars met (runs Q1, Q2 and F9). The models are the cycle model and the Murphi
 models. The message model finds no error in 4,715,573 states and the pipeline model none in 2,058,048 states to a
-depth of 5 cycles. The partition passes sign-off (run F3). The sign-off run of the top is still open, with its misses
-at the link lane ports (no top buffer on the link ports, and hold and output setup on the lane ports) listed among
-the pending sign-off items, and a row that depends on it says "top sign-off open". A row whose run does not exist
+depth of 5 cycles. The partition passes sign-off (run F9). The sign-off run of the top is still open (run F10), with
+the lane ports' budgets counted from the ideal edge and the static IR drop listed among the pending sign-off items,
+and a row that depends on it says "top sign-off open". A row whose run does not exist
 yet says "not run yet".
 
 2 Findings
@@ -97,7 +98,7 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Alive levels are reset synchronizer outputs, which clear without a clock, and pointer paths are one
        stage longer than alive (section 5.3).
      - ``clocks_stopped`` passes in the four-state simulator, and at gate level in the partition's sign-off run
-       F3.
+       F9 and the top's run F10.
    * - R8
      - Modular comparison is not transitive. Heads 1000, 1010 and 33773 (bit 15 flipped) each look older than
        another, so domain 3 grants nothing until a chip reset. Heads exactly 0x8000 apart have no winner either.
@@ -113,18 +114,18 @@ The findings are listed in the following table. Section numbers refer to the spe
      - medium
      - Core and transmit multiplexers stand at the top roots, and scan_clk reaches the partition's receive
        multiplexer with the core arrival (section 11).
-     - Shift-mode hold at SS and FF passes in the partition's sign-off run F3, with hold buffers at 5.80% of
-       cell area (2.64% scan, 3.06% boundary). At the top (run T-final) shift-mode hold passes, hold buffers take
-       2.29% (1.65% scan, 0.25% macro, 0.04% boundary), and scan_clk reaches the partition pins within 18 ps of
-       the core arrival (section 11.4). Flat timing with views: top sign-off open.
+     - Shift-mode hold at SS and FF passes in the partition's sign-off run F9, with hold buffers at 2.41% of
+       cell area (0.80% scan, 1.41% boundary). At the top (runs T13 and F10) shift-mode hold passes, and hold
+       buffers take 3.11% (2.62% scan, 0.12% macro, 0.10% boundary, 0.26% register to register). Flat timing on
+       T13 misses shift-mode hold at FF by 3.0 ps on 14 synchronizer first stages inside the partitions (open).
    * - R10
      - Top utilization taken over the core less the partitions read 34% on a 210 x 270 um die instead of 52%,
        while the sign-off figure read 76%.
      - medium
      - Top utilization is cell and SRAM area over the spine, and the die is the two rows, the spine and the
        margins (section 13).
-     - The project's channels check reads 51.4% on the final top (run T-final), with channels of 5.98 to
-       6.02 um (section 13.1).
+     - The final top reads 51.4% of the spine with taps aside, and the project's channels check 51.9% with
+       taps, with channels of 5.96 to 6.01 um (run T13, section 13.1).
    * - R11
      - Oldest first orders only heads present together. Port 3's timestamp 101 can be written into queue (2, 6)
        before port 0's 100, which arrives later, though the plan claimed timestamp order in each buffer.
@@ -166,8 +167,10 @@ The findings are listed in the following table. Section numbers refer to the spe
        grant (sections 7.3, 7.4 and 7.6).
      - The reference model's queue tests pass, and the cycle model checks every entry in one place every 101
        cycles of its burst and flood runs without a fault. The queue manager unit test (pool exhausted, reads and
-       grants in the same cycles, every word compared) and the bench's entry-ownership assertion on every cycle:
-       not run yet.
+       grants in the same cycles, every word compared) passes, and fails on a copy whose next-free register has no
+       valid bit. The project's bench checks on every cycle of its 14 runs that each entry is in exactly one place
+       and that the lengths add up, and passes; the ``flood`` run's last phase, with all 128 entries of domain 0
+       in use, enables the egress so that reads and grants meet, and compares every word.
    * - R16
      - Admit flags registered from the state after the current write put three more gate levels, about 60 to
        90 ps at SS, behind the final grant, whose margin at placement was +38.4 ps (run P3), and made them depend
@@ -179,8 +182,9 @@ The findings are listed in the following table. Section numbers refer to the spe
        after the grant (sections 7.2 and 7.3).
      - The reference model's tests reach the cap and the reserve with writes in consecutive cycles and stop one
        below with gaps. The queue manager unit test at the admit boundary (a queue at its reserve, the last shared
-       entries taken and freed in adjacent cycles) and the placed timing of the grant and allocation path and of
-       the egress read path at SS with scan flops: not run yet.
+       entries taken and freed in adjacent cycles) passes. At placement (run T8) the route tables' read paths to the
+       egress missed by 67 ps; from T9 on, the register paths, the grant, allocation and egress read paths among
+       them, meet at SS with scan flops, OCV and uncertainty, on the routed layout too (run F10).
    * - R17
      - Nothing limited the share of one queue. A partner 100 ppm fast whose idles all fall on domain 7 grows queue
        (0, 0) by 9,741 words/s to 100 entries in about 10 ms and leaves the other queues of domain 0 their reserve
@@ -191,8 +195,9 @@ The findings are listed in the following table. Section numbers refer to the spe
        specification states what a queue that breaks its margin loses (sections 9.3 and 9.5).
      - Cycle model, seed 1: the burst scenario carries 400.0 Gb/s with no drop, and in the flood scenario the
        flooded queues stop at 31 entries, their 518 excess words are dropped and counted and no other queue drops.
-       Without the cap 2,838 words of other queues are dropped. The bench runs ``burst`` and ``flood``: not run
-       yet.
+       Without the cap 2,838 words of other queues are dropped. The bench run ``burst`` carries 400.0 Gb/s with no
+       drop, and in ``flood`` queue (0, 0) holds 32 entries and drops 331 words, each counted in INGRESS_DROPS,
+       while no other queue loses a word (run Q1).
    * - R18
      - Shortening the top's tx_clk tree to meet the transmit lanes from the ideal edge (about 295 to 229 ps at the
        partition pins) also shortens the path of scan_clk through the tx_clk root multiplexer in shift mode.
@@ -201,8 +206,11 @@ The findings are listed in the following table. Section numbers refer to the spe
      - medium
      - The delay taken out of the functional tx_clk tree is put back on the scan_clk input of the tx_clk root
        multiplexer, so shift mode keeps its balance (section 11).
-     - Shift-mode hold at SS and FF on the partition's transmit-to-core paths, in the partition's run and in flat
-       timing, and clock latency per tree in both modes: not run yet.
+     - The partition's transmit-to-core paths keep +53.7 ps of shift-mode hold at SS and +22.8 ps at FF (run
+       B7). At the top (run T13) each partition's tx_clk pin arrives in shift mode about 15 ps after its core_clk
+       pin at SS and 1.4 to 4.0 ps after at FF, with the latency of every tree in both modes in the top's run
+       record. Flat timing on T13 misses shift-mode hold at FF by 3.0 ps on 14 synchronizer first stages of the
+       transmit FIFO write pointer inside the partitions (open).
    * - S1
      - Each retrain loses transmit credits. Entries written but not yet read when the reader's alive falls are
        rewound without a credit, so the port's credit count sinks with each retrain until it stops consuming
@@ -219,7 +227,8 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Fixed. The 128 entries of a domain are shared by its queues, with a reserve and a cap per queue (sections 7
        and 9.5).
      - The cycle model's burst scenario carried 249 Gb/s with 37.7% of the words dropped at the static queues, and
-       carries 400.0 Gb/s with no drop at the shared queues (seed 1). The bench run ``burst``: not run yet.
+       carries 400.0 Gb/s with no drop at the shared queues (seed 1). The bench run ``burst`` carries 400.0 Gb/s with
+       no drop (run Q1).
    * - S3
      - The idle-slot rule on the link does not protect each queue. A partner 100 ppm fast that leaves its idle
        slots in other traffic fills one queue by one word in 10,000 of its words, and the queue overflows.

@@ -24,8 +24,30 @@ F3      nr_port     sign-off (PASS)   +103.1      0           +7.7        0     
 T6      elazig_nr   final             -66.5       -34,790     -69.2       0         4      6,865      top_backend.rst
 F4      elazig_nr   sign-off, cut     -66.5       -34,790     -69.2       0         0      6,865      top_backend.rst
 F5      elazig_nr   sign-off (open)   -66.5       -34,790     -69.2       0         0      6,865      top_backend.rst
+S4      elazig_nr   synth., queues    -           -           -           -         -      11,460.8   top_backend.rst
+Q1      elazig_nr   bench, coverage   -           -           -           -         -      -          mutants.rst
+Q2      elazig_nr   mutants           -           -           -           -         -      -          mutants.rst
+B4      nr_port     final             +85.8       0           +18.1       0         0      3,391.3    partition_backend.rst
+B5      nr_port     final             +80.6       0           +16.6       0         0      3,205.2    partition_backend.rst
+B6      nr_port     final             +56.7       0           +22.4       0         0      3,355.0    partition_backend.rst
+B7      nr_port     final, ECO        +62.6       0           +20.1       0         0      3,209.1    partition_backend.rst
+F6      nr_port     sign-off (fail)   -           -           -           -         -      3,209.1    partition_backend.rst
+F7      nr_port     sign-off, cut     -           -           -           -         -      3,209.1    partition_backend.rst
+F8      nr_port     sign-off (fail)   +88.2       0           +19.3       0         0      3,209.1    partition_backend.rst
+F9      nr_port     sign-off (PASS)   +88.2       0           +19.3       0         0      3,209.1    partition_backend.rst
+T7      elazig_nr   final (old RTL)   +10.0       0           -39.8       0         0      7,257.0    top_backend.rst
+T8      elazig_nr   placement         -67.0       -           -           -         -      13,721.2   top_backend.rst
+T9      elazig_nr   routed            -13.9       -           -39.7       0         19     -          top_backend.rst
+T10     elazig_nr   final             -15.1       -           -40.0       0         0      14,306.4   top_backend.rst
+T11     elazig_nr   routed            -18.6       -           -40.0       0         0      -          top_backend.rst
+T12     elazig_nr   routed            -18.0       -           -40.0       0         0      -          top_backend.rst
+T13     elazig_nr   final, ECO        -14.7       -61.0       -39.9       0         0      14,153.3   top_backend.rst
+D1      elazig_nr   audit session     -           -           -           -         -      -          top_audit.rst
+F10     elazig_nr   partial sign-off  F10_WNS     F10_TNS     F10_HOLD    0         F10DRC 14,153.3   top_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
-The testbench and mutant runs are recorded in ``mutants.rst``. ``signoff.csv`` holds the
-partition's figures as recorded by its sign-off run F3, and ``signoff_nr_port.txt`` the
-summary lines of that run.
+The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
+``own_checks.rst``. ``signoff.csv`` holds the
+partition's figures as recorded by its sign-off run F9, and ``signoff_nr_port.txt`` the
+summary lines of that run. The top's hold figures in T7 to T13 are the receive lane inputs,
+counted from the ideal edge; register paths meet there.

@@ -139,3 +139,28 @@ Script                                 Result
 
 The scripts in ``tests/cases/mutants/bad`` each fail the target: one changes nothing, one
 changes only a comment, and one claims equivalence for top mutant 94.
+
+Runs Q1 and Q2: the testbench on the shared queues
+==================================================
+
+With the shared queues in the RTL, the bench lists the burst and flood runs in place of
+random_domains and fifo_wrap, which stay in the project's own bench targets. Run Q1 ran the
+sign-off command's design, bench and coverage checks on the top, and Q2 its mutant check.
+The partition's own whole run F9 repeats all three on the same RTL. Mutants were drawn in
+the new logic too: fourteen of the top's draw fell in the queues, the write and read arbiters
+and the egress ports, and every one was caught (by burst, flood, workload, lanes, contention
+or hotspot).
+
+The table gives the figures of both levels.
+
+==========  ===========================  ===================  ===================  ==========
+Level       Coverage, lines / branches   Full draw (bar 85%)  Control (bar 70%)    Run
+==========  ===========================  ===================  ===================  ==========
+nr_port     100.0% / 99.4%               26 of 30             18 of 20             F9
+elazig_nr   99.8% / 99.4%                29 of 30             17 of 20             Q1, Q2
+==========  ===========================  ===================  ===================  ==========
+
+The twelve runs take 41 to 47 s together in the sign-off bench, over the 40 s that the
+sign-off command recommends, because the bench now carries the two longer
+burst and flood runs. The survivors of Q2 and F9 are answered by the unit tests of the section
+above.
