@@ -9,9 +9,8 @@ Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` 
 107.460 um (run B7), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
-ports are on the west edge. The last recorded top outline is 230.040 x 310.770 um (run T6), laid out around the
-earlier partition of run B3. Runs T7 to T12 lay the top out again around the partition of run B7, and the top in
-the hand-off measures 239.112 x 385.830 um in its LEF, from a final database that no record names yet. Ports and registers are listed in the interface
+ports are on the west edge. The top's final layout is that of run T13, laid out around the partition of run B7,
+and its die measures 239.112 x 386.100 um (92,321 um2). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
@@ -24,9 +23,9 @@ hand-off files.
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
 lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
 is VDD where i + j is even and VSS where it is odd. Under each bump column the top has a VDD and a VSS strap on
-M9, 1.3 um east (VDD) and west (VSS) of the column's centre line, and each bump feeds the strap of its net. The
-analysis of the top laid out around the B7 partition counts 6 columns (20 to 220 um) and 9 rows (20 to 340 um),
-which is 27 VDD and 27 VSS bumps.
+M9, 1.3 um east (VDD) and west (VSS) of the column's centre line, and each bump feeds the strap of its net. On
+the die of run T13 the pattern holds 6 columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27
+VSS bumps. A row at 380 um would stand 6 um from the die edge and is left out.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
@@ -48,18 +47,19 @@ The top joins each partition copy from its M8 straps down to the partition's M6 
 table. The top's figure rests on the assumed power of the SRAMs, whose models are typical only, so it is an
 estimate.
 
-===========  ============  ================================================  =====================================
-Level        Share         Measured                                          Run
-===========  ============  ================================================  =====================================
-partition    1.0% (7 mV)   0.37%                                             F3, on the layout of B3
-partition    1.0% (7 mV)   within the share (sign-off ``ir`` passes)         F6, on the layout of B7
-top          2.0% (14 mV)  4.41% on VDD, 3.48% on VSS (est.)                 T10
-all          3%            -                                                 -
-===========  ============  ================================================  =====================================
+===========  ============  ===========================================================  ========================
+Level        Share         Measured                                                     Run
+===========  ============  ===========================================================  ========================
+partition    1.0% (7 mV)   0.32%                                                        F9, on the layout of B7
+top          2.0% (14 mV)  3.36% on VDD (23.5 mV at ``u_buffer5.u_macro``) and 3.00%    T13
+                           on VSS (est.)
+all          3%            -                                                            -
+===========  ============  ===========================================================  ========================
 
-The top's drop is still over its share. Run T10 gave each SRAM its own M5 and M6 straps and widened the M8 and
-M9 mesh, which brought the drop down from 16.7% on VDD in sign-off run F5. Run T12 has a denser spine grid, and
-its drop is not recorded yet.
+The top's drop is over its share, and the item is open. The worst points are the domain buffers in the middle of
+the spine, between the bump rows at 180 and 220 um. Cells right under a bump lose 5 to 8 mV, so most of the drop
+lies in the spread from each bump's single feed point over the M9 and M8 straps to the points midway between
+bumps.
 
 3 Clock arrivals
 ================
@@ -86,26 +86,29 @@ Clock             Top pin                      Partition pin               Tree 
                   N, M5
 ================  ===========================  ==========================  =====================================
 
-Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks of ``tx_clk`` (from run T7 on)
-and of ``core_clk`` and ``scan_clk`` (from run T10 on) run to the middle of the spine, with the multiplexer at the
-far end. Inside the partition, ``rx_clk`` passes a multiplexer fed from the partition's ``scan_clk`` pin.
+Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks of ``tx_clk``, ``core_clk`` and
+``scan_clk`` run to the middle of the spine, with the multiplexer at the far end. Inside the partition,
+``rx_clk`` passes a multiplexer fed from the partition's ``scan_clk`` pin.
 
 3.2 Insertion caps and measured arrivals
 ----------------------------------------
 
-The caps of the specification and the measured arrivals at SS are given in the next table. Figures of run B7 come
-from the partition's final stage (mean over the sinks, and the longest rising arrival with the 5% late derate).
+The caps of the specification and the measured arrivals at SS are given in the next table, in the functional
+mode unless stated. Figures of run T13 come from the top's clock report, and figures of run B7 from the
+partition's final stage (mean over the sinks, and the longest rising arrival with the 5% late derate).
 
 =====================================  ===========  ===================================  ============================
 Path                                   Cap          Measured                             Run
 =====================================  ===========  ===================================  ============================
-``core_clk``, chip pin to any sink,    595 ps       572.3 ps                             flat clock report on the
-partition sinks included                                                                 layouts of F3 and F5
-``core_clk``, worst insertion at the   595 ps       578 ps                               T6
-top
-``core_clk``, top pin to partition     about 300    306 ps                               T10
+``core_clk``, chip pin to any sink,    595 ps       576.9 ps (shift mode)                flat clock report on T13
+partition and SRAM sinks included
+``core_clk`` skew across the           100 ps       62.9 ps                              flat clock report on T13
+hierarchy
+``core_clk``, top pin to top           595 ps       542 to 567 ps, up to 579 ps in       T13
+registers                                           shift mode
+``core_clk``, top pin to partition     about 300    229 to 233 ps                        T13
 pins                                   ps
-``tx_clk``, top pin to partition pins  about 300    293 to 296 ps, before the trunk      T6
+``tx_clk``, top pin to partition pins  about 300    199 to 207 ps                        T13
                                        ps
 ``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.0 ps longest      B7
 ``tx_clk`` inside the partition        350 ps       254.6 ps mean, 273.6 ps longest      B7
@@ -114,9 +117,9 @@ pins                                   ps
 multiplexer, shift mode
 =====================================  ===========  ===================================  ============================
 
-The partition's mean core insertion is 265.9 ps in B7, against 236 ps in sign-off run F2 of B3, on whose layout
-the flat figure of 572.3 ps was measured. The cap from the chip pin is therefore checked again by flat timing once
-the top is laid out around B7. At FF the means of B7 are 140.7 ps (core), 134.2 ps (tx) and 153.1 ps (rx).
+The flat clock report on T13 links the top with the partition of B7, so its worst core insertion of 576.9 ps
+counts both trees. At FF the top's trees reach the partition pins at 163 to 166 ps (core) and 144 to 150 ps (tx)
+in run T13, and the means of B7 are 140.7 ps (core), 134.2 ps (tx) and 153.1 ps (rx).
 
 3.3 Balance of the link partners
 --------------------------------
@@ -127,21 +130,21 @@ logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane
 264.8 ps after the partition pin at SS (153.1 ps at FF, run B7). ``pN_rx_clk`` has no tree at the top, so this is
 also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
 ``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
-the transmit lane registers. That arrival is the top's tree to the partition pin plus the partition's mean of
-254.6 ps (run B7). With the top's tree of run T6 (293 to 296 ps) it was about 550 ps after the ``tx_clk`` chip pin
-at SS. The trunk of run T7 shortens the top's part, and the flat clock report of the top laid out around B7 gives
-the figure to balance to.
+the transmit lane registers. That arrival is the top's tree to the partition pin (199 to 207 ps at SS, run T13)
+plus the partition's mean of 254.6 ps (run B7), which is 453.6 to 461.6 ps after the ``tx_clk`` chip pin at SS.
+At FF it is 278.2 to 284.2 ps (144 to 150 ps in T13 and 134.2 ps in B7).
 
 3.4 Shift mode
 --------------
 
 In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
-arrival of the core tree at that partition's ``core_clk`` pin (within 18 ps in run T6), and through the
-``tx_clk`` root multiplexer no earlier than at the ``core_clk`` pin (from run T7 on). The partition's transmit-to-core paths keep
-+53.7 ps of hold at SS and +22.8 ps at FF in run B7, with its transmit sinks 13 ps ahead of its core sinks at SS,
-and that margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin no earlier than the ``core_clk`` pin. A
-shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the ``scan_clk`` input of its root
-multiplexer (the design review, row R18).
+arrival of the core tree at that partition's ``core_clk`` pin (within 21 ps in run T13), and through the
+``tx_clk`` root multiplexer no earlier than at the ``core_clk`` pin. In run T13 it reaches each ``tx_clk`` pin
+about 15 ps after the ``core_clk`` pin at SS and 1.4 to 4.0 ps after at FF. The partition's transmit-to-core
+paths keep +53.7 ps of hold at SS and +22.8 ps at FF in run B7, with its transmit sinks 13 ps ahead of its core
+sinks at SS, and that margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin no earlier than the
+``core_clk`` pin. A shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the
+``scan_clk`` input of its root multiplexer (the design review, row R18).
 
 4 Scan
 ======
@@ -270,7 +273,7 @@ the same for ports 4 to 7                               south       M5     648  
 ======================================================  ==========  =====  ======  ===================================
 
 The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
-die edge (1,288 buffers from run T7 on). The receive clocks get no buffer.
+die edge (1,288 buffers in run T13). The receive clocks get no buffer.
 
 8 Port budgets
 ==============
@@ -315,13 +318,20 @@ register port (top)                                    scan_clk    5000       0
 The mode constraints take the mean clock arrival from the sign-off command's SDC helper, which they source. A
 timing session without it sets the same budgets against the mean arrivals of section 3.2.
 
+The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
+from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -17.1 ps at 10
+outputs at SS, and the receive lanes miss hold by -39.9 ps at FF (sign-off run F10, open). The flat timing on
+T13 counts the budgets from the mean arrival over the lane registers, as the specification does, and meets them
+with +408.5 ps of setup on the transmit lanes at SS and at least +53.4 ps of hold on the receive lanes at FF. The
+lanes are therefore timed flat at the chip, on the netlists and SPEF files of both levels.
+
 9 Hand-off files
 ================
 
-``make`` writes the hand-off files of both levels into ``build/handoff/nr_port`` and ``build/handoff/elazig_nr``,
-with a manifest (``build/handoff/MANIFEST.rst``) that gives each file's size, sha256, source and layout run, and
-the commit. A run that no record names is given as unrecorded. The target fails if a file is missing or empty. The files of each
-level are given in the next table.
+``make handoff`` writes the hand-off files of both levels into ``build/handoff/nr_port`` and
+``build/handoff/elazig_nr``, with a manifest (``build/handoff/MANIFEST.rst``) that gives each file's size,
+sha256, source and layout run, and the commit. A run that no record names is given as unrecorded. The target
+fails if a file is missing or empty. The files of each level are given in the next table.
 
 ========================================  ==========================================================================
 File                                      Content
@@ -355,8 +365,8 @@ Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
 ======================  ==============  ==========  ==========  ==========
 ``tx_lane0[0]``         B7              394.4       272.8       203.5
 ``ig_valid``            B7              414.9       285.0       211.3
-``p0_tx_lane0[0]``      unrecorded      607.2       443.2       350.7
-``cfg_ack``             unrecorded      834.0       572.5       423.0
+``p0_tx_lane0[0]``      T13             606.8       442.4       349.9
+``cfg_ack``             T13             691.6       477.8       355.3
 ======================  ==============  ==========  ==========  ==========
 
 10 What the views leave out
@@ -383,8 +393,8 @@ Figure                                         Value                            
 domain buffer read to ``eg_`` register         218 ps access, about 480 ps of      specification, section 11.3
                                                911 ps (est.)
 SRAM setup and hold                            50 ps each (est.)                   specification, section 11.3
-top setup and hold into and out of the SRAMs   met in both modes (est.)            T6, F5
+top setup and hold into and out of the SRAMs   met in both modes (est.)            T13, F10
 SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
                                                48 mW in all (est.)
-top static IR drop                             4.41% on VDD, 3.48% on VSS (est.)   T10
+top static IR drop                             3.36% on VDD, 3.00% on VSS (est.)   T13
 =============================================  ==================================  ==============================
