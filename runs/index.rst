@@ -43,7 +43,7 @@ T11     elazig_nr   routed            -18.6       -           -40.0       0     
 T12     elazig_nr   routed            -18.0       -           -40.0       0         0      -          top_backend.rst
 T13     elazig_nr   final, ECO        -14.7       -61.0       -39.9       0         0      14,153.3   top_backend.rst
 D1      elazig_nr   audit session     -           -           -           -         -      -          top_audit.rst
-F10     elazig_nr   partial sign-off  -17.1       -89.7       -39.9       0         -      14,153.3   top_backend.rst
+F10     elazig_nr   partial sign-off  -17.1       -89.7       -39.9       0         0      14,153.3   top_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

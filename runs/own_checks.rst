@@ -229,3 +229,45 @@ hold miss and a budget counted from the ideal edge, a hold-buffer share over the
 sign-off hold miss at FF, and a partition skew of 95 ps and SRAM pins tapped 160 ps early.
 ``make own-checks`` was not run in full on F3 and F5, because the work tree's final layouts
 of both levels were being replaced by the closure runs while these checks were written.
+
+6 Second pass: layouts B7 and T13
+=================================
+
+``make own-checks`` ran in full on the final layouts of the second pass: the partition of run
+B7 (sign-off run F9) and the top of run T13 (partial sign-off run F10, whose export and
+parasitics flat timing reads). The top's layout was taken from a copy of its final files, and
+the sign-off export of it differs from that copy only in the order of the members of its one
+placement group, so flat timing was pointed at the copy (``FLAT_LAYOUT_elazig_nr``) after the
+two were compared with that group sorted. The next table gives each check.
+
+========================  =======  ==============================================================
+Check                     Result   Figures
+========================  =======  ==============================================================
+clock-report-nr_port      PASS     insertion 329 of 350 ps, skew 23 of 80 ps
+clock-report-elazig_nr    PASS     insertion 579 of 595 ps, pin offset 21 of 100 ps, skew 65 of 100 ps
+flat-timing               FAIL     shift FF hold -3.0 ps inside the partitions, 14 endpoints
+clock-report-flat         PASS     core_clk insertion 576.9 of 595 ps (shift, SS), core skew 62.9 of
+                                   100 ps, rx tree 333.7 of 350 ps
+hold-table-nr_port        PASS     2.41% of cell area (0.80% scan, 1.41% cross-boundary)
+hold-table-elazig_nr      PASS     3.11% (2.62% scan, 0.12% macro, 0.10% cross-boundary, 0.26%
+                                   register to register), 7,401 buffers
+slvt-nr_port              PASS     0.3% of 15,875 cells
+slvt-elazig_nr            PASS     7.5% of 99,590 cells
+channels-elazig_nr        PASS     5.96 to 6.01 um, spine 51.9% with taps
+legal-elazig_nr           PASS     the router's check_placement finds the T13 layout legal
+scan-shift-nr_port        PASS     three chains, 0 wrong bits
+xsim-nr_port              PASS     no control output unknown after reset
+scan-shift-elazig_nr      PASS     eleven chains, 0 wrong bits
+xsim-elazig_nr            PASS     no control output unknown after reset
+========================  =======  ==============================================================
+
+Flat timing meets in every class but one. The lanes, which the top's own timing counts from
+the ideal edge, meet from the mean arrival over the flattened lane registers: transmit lane
+outputs +408.5 ps of setup at SS and at least +29.5 ps of hold, receive lane inputs +186.1 ps
+of setup and at least +53.4 ps of hold (shift mode, FF). The miss is shift-mode hold at FF on
+14 synchronizer first stages of the transmit FIFO write pointer, two in each of u_port0 to
+u_port6 (worst ``u_port0/u_tx_fifo.u_fifo.u_write_pointer.code[0]`` to its first sync stage,
+-3.0 ps). In shift mode scan_clk reaches each partition's core and transmit trees through the
+top's separate trunks, and the derates act on each branch, which the partition's own run,
+with all its trees starting together at its pins, does not see. The hold table of the top
+read the sign-off export of T13 for the same reason as flat timing.

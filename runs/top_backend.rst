@@ -198,3 +198,36 @@ Spine utilization               51.4% (237.060 x 157.680 um)                  fi
 Die                             239.112 x 386.100 um, 92,321 um2              floorplan
 Static IR drop, VDD and VSS     3.36% and 3.00%                               ``--only ir``
 ==============================  ============================================  ===============
+
+Run F10: partial sign-off of T13
+================================
+
+Run F10 ran every check of the sign-off command on the final layout of T13 but the four
+that wait on the timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``, run D1)
+and ``record``. Its summary lines are in ``signoff_elazig_nr.txt``. Twenty-one checks passed:
+bench (burst and workload at 400 Gb/s), coverage, mutants, gate-level simulation, size,
+equivalence, RTL match, structure, crossings, macros, grid, routing, power (219.4 mW), DRC,
+LVS, corners, parasitics, levels and the three goals (both throughputs and the die area of
+92,321 um2).
+
+The next table gives what did not pass and what followed.
+
+=============  ==================================================  =====================================
+Check          Finding                                             Follow-up
+=============  ==================================================  =====================================
+electrical     every port buffered; only the pending row for       row removed
+               port buffers had nothing left to cover
+placement      the command's placement session stopped with a      'tool:' row; the router's
+               range error on the rows that leave gaps under the   check_placement finds the layout
+               partition rows                                      legal (own check legal-elazig_nr)
+slack          -17.1 ps at 10 tx lane outputs, rx lane hold        'tool:' rows; flat timing meets on
+               -20.4 / -32.4 / -39.9 ps at SS / TT / FF, both      the lanes
+               from the ideal edge; register paths met
+ir             3.36% on VDD (23.5 mV at u_buffer5.u_macro),        open
+               3.00% on VSS, against 2.0%
+=============  ==================================================  =====================================
+
+The early run of the command on the same layout stands in for ``sdc``, ``constrained`` and
+``exceptions``. Its ``constrained`` and ``exceptions`` checks pass. Its ``sdc`` check fails only
+on the functional-mode scan outputs, which the constraints time with no delay outside from the
+mean arrival and the command refuses (listed in the pending file).

@@ -181,3 +181,11 @@ input_ns = [0.0, 5.0]
 name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
+
+# In the functional mode a scan output carries the last flop of its chain,
+# which nothing samples there, so the constraints give it no budget beyond
+# the period of its chain's clock
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]

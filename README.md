@@ -48,7 +48,7 @@ against its measured figure.
 | Utilization on the final layout | 58% / 52%, each +- 1 | 57.9% | 51.4% of the spine | B7, T13 |
 | Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 92,321 um2 | B7, T13 |
 | Channels between partitions | <= 12 um | | 6.0 um | channels on T13 |
-| Static IR drop per rail | 1.0% / 2.0% | 0.32% | 3.36% VDD, 3.00% VSS | F9, T13 |
+| Static IR drop per rail | 1.0% / 2.0% | 0.32% | 3.36% VDD, 3.00% VSS | F9, F10 |
 | Cells | 27,000 / 128,000 ceilings | 13,303 synthesized, 15,875 final | 81,941 synthesized, 99,590 final | F9, S4, T13 |
 | Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.4% | F9, Q1 |
 | Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | F9, Q2 |
@@ -88,6 +88,9 @@ What is open (each item stands in `signoff/pending`):
   stand in.
 - Release 1.0 is not made: no whole `make signoff` from a clean checkout has been run, since the
   top's whole run cannot end within a session.
+- Functional-mode scan outputs at the top: the specification gives them no budget, and the
+  sign-off command refuses an output delay of 0 counted from the mean clock arrival; counted
+  from the pin edge instead, `scan_out[0]` would miss, since its chain ends in `u_port7`.
 - Partition mutant 27 (transmit FIFO ready compare) survives every test; the mutant record
   says why.
 
