@@ -93,6 +93,13 @@ What is open (each item stands in `signoff/pending`):
   from the pin edge instead, `scan_out[0]` would miss, since its chain ends in `u_port7`.
 - Partition mutant 27 (transmit FIFO ready compare) survives every test; the mutant record
   says why.
+- Weaknesses found and not fixed: the burst run's 400.0 Gb/s holds at its fixed link phases,
+  while with random phases one idle slot appeared in 3 of 9 sets (399.987 to 399.998 Gb/s), and
+  bursts peak at 115 to 118 of a domain's 128 entries; the sign-off bench takes 41 to 47 s,
+  over the command's 40 s guideline; flat timing and the top's hold table compare the sign-off
+  export with the final DEF byte for byte, and the export reorders the top's placement group,
+  so on T13 they were pointed at the final files after a comparison with that group sorted;
+  the shared queues cost 41,416 cells at synthesis against about 25,000 planned.
 
 ## Use
 
