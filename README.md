@@ -116,8 +116,10 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
-installs what it uses and calls `make test`. A clean-clone trial passed 20 of 20 checks in about
-28 minutes on a loaded machine; the top's coverage and mutant runs set its length.
+installs what it uses and calls `make test`. A clean-clone trial of commit 495437e passed 21 of 21
+checks in about 31 minutes, over the 20 minutes aimed at: the sign-off checks of both levels and
+the formal proofs end within 14 minutes side by side, and the serial chain of unit tests, queue and
+mutant cases, the project's bench and the early checks sets the length.
 
 ## Documents
 
