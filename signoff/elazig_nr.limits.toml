@@ -1,10 +1,10 @@
 # Elazig-NR top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 128000                 # ceiling: twice the corrected 64,000 of the top's own logic (40,525 measured, shared queues added)
+cells = 164000                 # ceiling: twice the top's own 81,941 cells synthesized at RTL freeze (shared queues in)
 
 [limits]
-ir_drop_pct = 2.0              # this level's share of the 3% per rail
+ir_drop_pct = 2.5              # this level's share of the 3% per rail; the partition's own drop is 0.32%, so it keeps 0.5%
 
 [routing]
 top_layer = "M7"

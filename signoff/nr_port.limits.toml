@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 27000                  # ceiling: twice the corrected 13,303 cells at FIFO_DEPTH 24
 
 [limits]
-ir_drop_pct = 1.0              # this level's share of the 3% per rail
+ir_drop_pct = 0.5              # this level's share of the 3% per rail, from its measured 0.32%; the top keeps 2.5%
 
 [routing]
 top_layer = "M6"
