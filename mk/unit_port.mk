@@ -11,7 +11,7 @@ UNIT_PORT_BUILD := build/port/unit
 UNIT_PORT_SEEDS ?= 1 2 3
 UNIT_PORT_FIFOS := tb_rx_fifo_16 tb_rx_fifo_24 tb_tx_fifo_16 tb_tx_fifo_24
 UNIT_PORT_RUNS  := $(foreach top,$(UNIT_PORT_FIFOS) tb_port_regs tb_port_ingress,files.f:$(top)) \
-                   $(foreach top,$(UNIT_PORT_FIFOS),jitter.f:$(top)) \
+                   $(foreach top,$(UNIT_PORT_FIFOS) tb_tx_fifo_restart,jitter.f:$(top)) \
                    port.f:tb_port
 
 .PHONY: unit-port unit-port-sim unit-port-verilator
@@ -79,11 +79,13 @@ unit-port-verilator:
 # Each script under tests/cases/mutants changes the RTL file named on its
 # first line. The part of its name before the first dot picks the unit test
 # that must pass on the RTL and fail on the copy: line_NAME runs tb_line with
-# +test=NAME, port runs tb_port, and any other NAME runs tb_NAME. A script
-# named equivalent.* changes no output, so its copy of nr_rx_align must be
-# proved equal to the RTL instead. The same proof runs on every other copy of
-# that file and must find the difference. Each script under
-# tests/cases/mutants/bad, given as MUTANT_CASES, must fail the target.
+# +test=NAME, port runs tb_port, and any other NAME runs tb_NAME. The case of
+# tb_tx_fifo_restart is built with jitter.f, because only a late capture in
+# the synchronizer model reaches it. A script named equivalent.* changes no
+# output, so its copy of nr_rx_align must be proved equal to the RTL instead.
+# The same proof runs on every other copy of that file and must find the
+# difference. Each script under tests/cases/mutants/bad, given as
+# MUTANT_CASES, must fail the target.
 
 MUTANT_CASES     := $(sort $(wildcard tests/cases/mutants/*.sed))
 MUTANT_BUILD     := build/mutant_tests
@@ -118,6 +120,7 @@ unit-mutant-cases:
 	    line_*) top=tb_line; list=$(UNIT_LINE_DIR)/files.f; flags="$(UNIT_LINE_FLAGS)"; \
 	            args=+test=$${test#line_}; pass="^line test $${test#line_}: .* passed";; \
 	    port)   top=tb_port; list=$(UNIT_PORT_DIR)/port.f;; \
+	    tx_fifo_restart) top=tb_tx_fifo_restart; list=$(UNIT_PORT_DIR)/jitter.f;; \
 	    *)      top=tb_$$test; list=$(UNIT_PORT_DIR)/files.f;; \
 	  esac; \
 	  sed "s#^$$rtl\$$#$$copy#" $$list > $$dir/files.f; \

@@ -69,8 +69,8 @@ Part. 5    ``nr_sync.sv`` line 20, receive FIFO      A stale read pointer drops 
            read pointer stage 0 not reset            fits after a writer reset                 check and half-way reset
 Part. 26   Receive FIFO reader alive, last stage     ``reader_alive`` of the receive FIFO is   ``tb_rx_fifo_24``, alive check
            resets to 1                               high in a write side reset
-Part. 27   ``nr_elastic_fifo.sv`` line 213, bit 4    Transmit reader may accept a stale write  Open
-           of the ready compare stuck at 0           pointer after a core reset
+Part. 27   ``nr_elastic_fifo.sv`` line 213, bit 4    Transmit FIFO delivers old slots after a  ``tb_tx_fifo_restart``
+           of the ready compare stuck at 0           writer restart from a stopped core_clk
 Part. 31   ``nr_rx_frame.sv`` line 92, bit 0 of the  Frame lock one frame early after the      ``tb_line +test=unlock``
            match count inverted                      lanes relock
 Part. 98   ``nr_port_ingress.sv`` line 51,           ``ig_domain`` changes without             ``tb_port_ingress``, hold check
@@ -111,16 +111,46 @@ check takes no write after a reader restart until the writer's synchronized read
 shown the rewound value, which the resets with a stopped reader clock exercise. A new check
 in ``tb_port_ingress`` requires the ``ig_`` slot outputs to hold between words.
 
-Partition mutant 27 remains open. It shows only when the transmit FIFO's writer restarts
-after a reset with core_clk stopped, with the old write pointer at position 27 and its new
-value crossing two edges after the alive level, which only the four-state synchronizer model
-produces. No case sets this up yet.
+Partition mutant 27 drops bit 4 of the synchronized write pointer from the compare that
+makes the transmit FIFO's reader count the writer as ready. At depth 24 the rewound pointer has
+the code 001100, and the only other code that passes the changed compare is 011100, which is
+position 23, 15 slots past the first. The copy therefore differs only when the writer comes
+back from a reset with core_clk stopped while its old pointer stands at position 23. If the
+reader then sees the old pointer beside the alive level at two edges in a row, the copy counts
+the writer as ready, finds the FIFO not empty and pops old entries, over 40 per restart.
+
+With exact synchronizers this cannot happen. The restarted clock clears the pointer one core
+edge before the reset synchronizer raises the alive level, and the pointer's synchronizer is
+one stage longer, so the rewound pointer arrives at most one read edge after the alive level.
+The copy then sets its ready register one edge early, when the pointer already shows the
+rewound code, and no output changes. The sign-off bench runs with exact synchronizers and
+cannot catch it. The mutant is not equivalent, however. A second edge opens when the pointer
+bit is captured one edge late while the alive level, which changes after it, is captured on
+time. Both crossings are bounded to 940 ps and the core period is 941 ps, so with a slow
+pointer path and a fast alive path both changes can reach the reader inside the metastable
+window of one read edge.
+
+The synchronizer model of the four-state runs (``jitter.f``) captures a bit that changed
+within 300 ps of an edge one edge late at random. Its window holds both core edges only when
+they are less than 300 ps apart, which stands for a pointer path nearly one core cycle slower
+than the alive path. The new testbench ``tb_tx_fifo_restart`` repeats the restart 40 times.
+Each round sends 15 slots and reads them, stops core_clk, resets the writer and releases the
+reset with the clock stopped. core_clk then restarts at a 200 ps period, its first edge 210
+to 290 ps ahead of a read edge, and returns to 940 ps after its second edge. The FIFO must stay
+empty until new slots are sent, deliver them in order and return every credit. At least one
+round must show the old pointer beside the alive level at two read edges, which 4 of the 40
+rounds do at seed 1 in Verilator and 5, 12 and 10 do at seeds 1 to 3 in the four-state runs.
+On the copy the reader pops an entry with no slot outstanding in the first such round. With
+the exact synchronizer (``tests/cases/tx_fifo_restart_exact.f``) the case fails, because the
+old pointer is never seen beside the alive level. ``make unit-port`` runs the case in the
+four-state simulator, and ``make unit-mutant-cases`` builds it with ``jitter.f`` in Verilator.
 
 ``make unit-mutant-cases`` applies each script in ``tests/cases/mutants`` to a copy under
 ``build/mutant_tests`` and requires the named unit test to pass on the RTL and fail on the
 copy, or the proof to hold for a script named ``equivalent``. Where a mutant lies in one
 instance, its script confines the change to it: top mutant 92 ties that crossing's load
-condition low in ``nr_port.sv``, and the receive FIFO scripts change the 70-bit FIFO alone.
+condition low in ``nr_port.sv``, the receive FIFO scripts change the 70-bit FIFO alone, and
+the transmit FIFO script changes the 68-bit one.
 The table gives the results at seed 1.
 
 =====================================  =============================================================
@@ -135,6 +165,7 @@ Script                                 Result
 ``rx_fifo_24.alive_stage_set``         ``tb_rx_fifo_24`` fails, ``reader_alive`` high in reset
 ``rx_fifo_24.pointer_stage_kept``      ``tb_rx_fifo_24`` fails, a write is taken before the rewind
 ``rx_fifo_24.ready_unguarded``         ``tb_rx_fifo_24`` fails, a write is taken before the rewind
+``tx_fifo_restart.ready_bit4_stuck``   ``tb_tx_fifo_restart`` fails, an old entry is read
 =====================================  =============================================================
 
 The scripts in ``tests/cases/mutants/bad`` each fail the target: one changes nothing, one

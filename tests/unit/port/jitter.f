@@ -20,3 +20,4 @@ tests/unit/port/tb_tx_fifo_16.sv
 tests/unit/port/tb_tx_fifo_24.sv
 tests/unit/port/tb_port_regs.sv
 tests/unit/port/tb_port_ingress.sv
+tests/unit/port/tb_tx_fifo_restart.sv
