@@ -264,6 +264,10 @@ repair_timing -setup -setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 20
+
+# Shift-mode hold between trees, with the top's trunks
+add_top_tree_spread
+repair_timing -hold -hold_margin 20
 set_dont_use $hold_cells
 detailed_placement
 check_placement

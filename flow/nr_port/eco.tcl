@@ -44,6 +44,11 @@ global_route -start_incremental
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 20 -hold_missed_only -skip_size_down
+
+# Shift-mode hold between trees, with the top's trunks. The reports after
+# the route keep them.
+add_top_tree_spread
+repair_timing -hold -hold_margin 20 -hold_missed_only -skip_size_down
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -72,3 +72,29 @@ proc report_scenes {file} {
   puts $report [format "%-16s %8.1f ps" "hold tns" [sta::total_negative_slack_cmd min]]
   close $report
 }
+
+# Shift mode at the top: scan_clk reaches the core_clk, tx_clk and scan_clk
+# pins through three trunks of the top that part at its scan_clk input, so a
+# path between two of the partition's trees sees the top's late arrival at
+# one pin against its early arrival at the other. The arrivals are the top's
+# clock report in shift mode at FF (layout T13), both derates applied, the
+# earliest and the latest over the eight partitions. Hold between the trees
+# is repaired with them. Port paths keep the repair that they had, since the
+# top's budgets cover them.
+proc add_top_tree_spread {} {
+  set_mode shift
+  foreach {port early late} {core_clk 142.5 172.9 tx_clk 145.5 176.9 scan_clk 130.7 154.5} {
+    set_clock_latency -source -early $early [get_ports $port]
+    set_clock_latency -source -late $late [get_ports $port]
+  }
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk tx_clk scan_clk rx_clk}} {
+      lappend data_inputs $port
+    }
+  }
+  set_false_path -hold -from $data_inputs
+  set_false_path -hold -to [all_outputs]
+  set_mode func
+}
+
