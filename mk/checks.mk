@@ -51,14 +51,17 @@ check_level = CHECK_LEVEL=$(1) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_CORNER=
 
 # Flat timing reads each level's netlist and parasitics from its sign-off
 # run, whose export renames nets, so the two are taken together. The run
-# must be of the level's final layout (FLAT_LAYOUT against CHECK_DEF).
-# Before routing, estimates stand in. CORNER in a SPEF path is replaced.
+# must be of the level's final layout: its export (FLAT_LAYOUT) and CHECK_DEF
+# are compared as layouts, since the export writes the top's placement group
+# in another order. Before routing, estimates stand in. CORNER in a SPEF path
+# is replaced.
 SIGNOFF_BUILD ?= build/signoff
 final_stage = $(filter final,$(CHECK_STAGE))
 $(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(if $(final_stage),$(SIGNOFF_BUILD)/$(level)/layout/final.v,$(CHECK_NETLIST_$(level)))))
 $(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $(if $(final_stage),$(SIGNOFF_BUILD)/$(level)/parasitics/CORNER.spef,$(call check_spef,$(level)))))
 $(foreach level,$(LEVELS),$(eval FLAT_LAYOUT_$(level) ?= $(SIGNOFF_BUILD)/$(level)/layout/final.def))
 flat_spef = $(subst CORNER,$(2),$(FLAT_SPEF_$(1)))
+flat_layouts = $(if $(final_stage),$(foreach level,$(LEVELS),--layout $(level) $(FLAT_LAYOUT_$(level)) $(CHECK_DEF_$(level))))
 
 # $(call check_flat,MODE,CORNER): a session of the router on the flat top and its partitions. A
 # session that runs past FLAT_TIMEOUT seconds is stopped, and its check fails.
@@ -70,7 +73,8 @@ check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	CHECK_CLOCK_OUT=$(CHECK_BUILD)/flat/clock_$(1)_$(2).txt CHECK_TIMING_OUT=$(CHECK_BUILD)/flat/timing_$(1)_$(2).txt \
 	timeout $(FLAT_TIMEOUT) $(call layout,flow/common/check_flat.tcl)
 
-.PHONY: own-checks legal-elazig_nr own-checks-selftest flat-timing-selftest hold-table-selftest clock-report-selftest \
+.PHONY: own-checks legal-elazig_nr own-checks-selftest compare-layouts-selftest flat-timing-selftest hold-table-selftest \
+        clock-report-selftest \
         flat-timing channels-elazig_nr clock-report-flat \
         $(foreach level,$(LEVELS),clock-report-$(level) hold-table-$(level) slvt-$(level) scan-shift-$(level) xsim-$(level))
 
@@ -120,7 +124,7 @@ level-session:
 # Sessions that can't run leave no report, and the check fails on that
 flat-timing:
 	-@$(MAKE) --no-print-directory flat-sessions
-	python3 scripts/flat_timing.py --dir $(CHECK_BUILD)/flat --corners $(FLAT_CORNERS) --name $@ \
+	python3 scripts/flat_timing.py --dir $(CHECK_BUILD)/flat --corners $(FLAT_CORNERS) $(flat_layouts) --name $@ \
 	  | tee $(CHECK_BUILD)/flat/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # The flat sessions of flat-timing write the arrivals as well, so that
@@ -133,8 +137,6 @@ clock-report-flat:
 flat-sessions: $(if $(final_stage),,$(foreach level,$(LEVELS),$(call check_spef,$(level))))
 	@mkdir -p $(CHECK_BUILD)/flat
 	@rm -f $(CHECK_BUILD)/flat/timing_*_*.txt $(CHECK_BUILD)/flat/clock_*_*.txt
-	@$(if $(final_stage),$(foreach level,$(LEVELS),cmp -s $(FLAT_LAYOUT_$(level)) $(CHECK_DEF_$(level)) \
-	  || { echo "flat sessions: the parasitics of $(level) are not of $(CHECK_DEF_$(level))"; exit 1; };))
 	@for mode in $(CHECK_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
@@ -223,7 +225,7 @@ $(addprefix xsim-,$(LEVELS)): xsim-%:
 SELFTEST := $(CHECK_BUILD)/selftest
 CASES    := tests/cases
 
-own-checks-selftest: flat-timing-selftest hold-table-selftest clock-report-selftest
+own-checks-selftest: compare-layouts-selftest flat-timing-selftest hold-table-selftest clock-report-selftest
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,slvt,python3 scripts/slvt_share.py --def $(CASES)/slvt_bad.def,SLVT share 50.0% is over 32%)
 	@$(call expect_fail,legal,CHECK_DEF=$(CASES)/legal_bad.def $(call layout,flow/common/check_legal.tcl),legal: FAIL)
@@ -237,25 +239,51 @@ own-checks-selftest: flat-timing-selftest hold-table-selftest clock-report-selft
 	@$(call expect_fail,xsim,python3 scripts/xsim.py judge --log $(SELFTEST)/xsim_simulation.log,ig_valid is unknown)
 	@echo "own-checks-selftest: every check fails on its bad case"
 
-# A lane input that misses hold, and a port budget counted from the ideal edge
+# The same layout written in another order and format, and one cell moved
+# by one site
+MOVED := $(CASES)/layout_moved
+compare-layouts-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_pass,layout_same,python3 scripts/compare_layouts.py $(MOVED)/final.def $(MOVED)/export.def)
+	@$(call expect_fail,layout_moved,python3 scripts/compare_layouts.py $(MOVED)/export.def $(MOVED)/moved.def \
+	  --shown 1,component hold1: place PLACED ( 1944 540 ) N in the first DEF)
+
+# A lane input that misses hold, a port budget counted from the ideal edge,
+# and a sign-off run of another layout
 flat-timing-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,flat,python3 scripts/flat_timing.py --dir $(CASES)/flat_bad --modes func --corners FF,rx lane inputs hold -12.5 ps)
 	@$(call expect_fail,flat_ideal,python3 scripts/flat_timing.py --dir $(CASES)/flat_ideal --modes func --corners FF,port budgets of p3_rx_clk count from the ideal edge)
+	@$(call expect_fail,flat_layout,python3 scripts/flat_timing.py --dir $(MOVED) --modes func --corners FF \
+	  --layout nr_port $(MOVED)/export.def $(MOVED)/final.def \
+	  --layout elazig_nr $(MOVED)/export.def $(MOVED)/moved.def,elazig_nr: component hold1: place PLACED ( 1944 540 ) N)
 
-# Hold buffers over the cap, and a sign-off hold miss at FF
+# Hold buffers over the cap, a sign-off hold miss at FF, and a sign-off run
+# of another layout
 hold-table-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,hold,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 8 \
 	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def,over 8%)
 	@$(call expect_fail,hold_corner,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
 	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def,func FF hold -12.0 ps)
+	@$(call expect_fail,hold_layout,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
+	  --signoff $(CASES)/hold_bad --def $(MOVED)/hold_moved.def,component hold3: place PLACED ( 2000 1080 ) N)
 
 # Skew within a partition, and SRAM clock pins tapped too early
 clock-report-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,clock,python3 scripts/clock_report.py --dir $(CASES)/clock_bad --level nr_port --corners SS,skew 95.0 ps over 80 ps)
 	@$(call expect_fail,clock_flat,python3 scripts/clock_report.py --dir $(CASES)/clock_bad_flat --level flat --corners SS,all core sinks$(comma) total: skew 160.0 ps over 100 ps)
+
+# $(call expect_pass,NAME,COMMAND): the command exits 0 with a pass verdict
+define expect_pass
+$(2) > $(SELFTEST)/$(1).log 2>&1; status=$$?; \
+if [ $$status = 0 ] && tail -1 $(SELFTEST)/$(1).log | grep -q ": PASS"; then \
+  echo "$(1): passed, $$(tail -1 $(SELFTEST)/$(1).log)"; \
+else \
+  echo "$(1): failed on a good case (status $$status), see $(SELFTEST)/$(1).log"; exit 1; \
+fi
+endef
 
 # $(call expect_fail,NAME,COMMAND,TEXT): the command exits 1 and prints TEXT
 define expect_fail

@@ -230,6 +230,20 @@ sign-off hold miss at FF, and a partition skew of 95 ps and SRAM pins tapped 160
 ``make own-checks`` was not run in full on F3 and F5, because the work tree's final layouts
 of both levels were being replaced by the closure runs while these checks were written.
 
+Flat timing and the hold tables accept a sign-off run only if its export and the level's
+final DEF hold the same layout. Both DEF files are read as streams and compared item by item
+under their names. Components are compared by master, placement status, place and
+orientation, and nets and special nets by their sets of instance pins and ports, their use
+and rule, and their sets of wire segments. Pins, regions and the members of groups are
+compared as well. The order of items and of list entries does not count, nor do line breaks,
+spacing or the ``*`` shorthand of wire paths. Rows, tracks, vias and blockages are not
+compared. A check whose layouts differ fails and names the first eight differences, for
+example ``component hold1: place PLACED ( 1944 540 ) N in the sign-off export, PLACED ( 1998
+540 ) N in the final DEF``. ``python3 scripts/compare_layouts.py EXPORT DEF`` runs the
+comparison on its own. Its self test (``compare-layouts-selftest``) passes on one small
+layout written in two orders and formats and fails on it with one cell moved by one site,
+and the flat-timing and hold-table self tests each fail on a sign-off run of such a layout.
+
 6 Second pass: layouts B7 and T13
 =================================
 
@@ -237,8 +251,10 @@ of both levels were being replaced by the closure runs while these checks were w
 B7 (sign-off run F9) and the top of run T13 (partial sign-off run F10, whose export and
 parasitics flat timing reads). The top's layout was taken from a copy of its final files, and
 the sign-off export of it differs from that copy only in the order of the members of its one
-placement group, so flat timing was pointed at the copy (``FLAT_LAYOUT_elazig_nr``) after the
-two were compared with that group sorted. The next table gives each check.
+placement group. The checks then compared the two byte for byte, so flat timing was pointed
+at the copy (``FLAT_LAYOUT_elazig_nr``) after the two were compared with that group sorted.
+The checks now compare layouts (section 5) and find the two the same, as the last table of
+this section shows. The next table gives each check.
 
 ========================  =======  ==============================================================
 Check                     Result   Figures
@@ -271,3 +287,20 @@ u_port6 (worst ``u_port0/u_tx_fifo.u_fifo.u_write_pointer.code[0]`` to its first
 top's separate trunks, and the derates act on each branch, which the partition's own run,
 with all its trees starting together at its pins, does not see. The hold table of the top
 read the sign-off export of T13 for the same reason as flat timing.
+
+The layout comparison was run on both levels with two worker processes. The table gives
+each pair with its run time and the peak memory of one worker.
+
+=========  ============  ================================================  ===========  ======  ======
+Level      Sign-off run  Items of the export                               Result       Time    Memory
+=========  ============  ================================================  ===========  ======  ======
+nr_port    F9            98,392 components, 390 pins, 16,543 nets          same layout  4.4 s   29 MB
+elazig_nr  F10           760,917 components, 1,411 pins, 102,784 nets,     same layout  19.5 s  81 MB
+                         one placement group
+=========  ============  ================================================  ===========  ======  ======
+
+Within the checks, flat timing with both comparisons took 31.6 s on the reports of this
+section and failed only on the hold miss above. The hold tables took 9.9 s (partition) and
+43.1 s (top, 600 MB, most of it for the netlist), with the figures of the table above. A
+copy of the top's final DEF with one component removed, one net pin and one wire segment
+changed and one group member dropped failed in 27.6 s on those four items.

@@ -6,6 +6,7 @@ import argparse
 import os
 import sys
 
+import compare_layouts
 import layout_reader
 
 # Setup is signed off at the slow corner, hold at every corner
@@ -86,10 +87,32 @@ def owners(ends):
     return ", ".join("%s %d" % (owner, count) for owner, count in sorted(counts.items()))
 
 
+def compare_layouts_of_runs(arguments, failures):
+    """Gives the levels whose sign-off run, which gives the netlist and parasitics, is of another layout."""
+    differing = []
+    if not arguments.layout:
+        return differing
+    print("Layouts of the sign-off runs against the final DEFs")
+    for level, export, final in arguments.layout:
+        counts, differences = compare_layouts.compare(export, final, ("sign-off export", "final DEF"))
+        if not differences:
+            print("  %-10s same layout, %s" % (level, compare_layouts.summary(counts)))
+            continue
+        print("  %-10s %s" % (level, differences[0]))
+        for line in differences[1:]:
+            print("  %-10s %s" % ("", line))
+        failures.append("%s: the sign-off export %s is of another layout than %s, %s"
+                        % (level, export, final, differences[0]))
+        failures.extend("%s: %s" % (level, line) for line in differences[1:])
+        differing.append(level)
+    return differing
+
+
 def check(arguments):
     failures = []
     columns = []
     results = {}
+    differing = compare_layouts_of_runs(arguments, failures)
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = os.path.join(arguments.dir, "timing_%s_%s.txt" % (mode, corner))
@@ -141,7 +164,8 @@ def check(arguments):
     for (mode, corner, kind, name), result in results.items():
         if result is not None and (kind not in worst or result[0] < worst[kind]):
             worst[kind] = result[0]
-    figure = ", ".join("%s %.1f ps" % (kind, value) for kind, value in sorted(worst.items()))
+    figure = ", ".join(["layout of %s differs" % level for level in differing]
+                       + ["%s %.1f ps" % (kind, value) for kind, value in sorted(worst.items())])
     return layout_reader.finish(arguments.name, failures, figure)
 
 
@@ -150,6 +174,8 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of timing_MODE_CORNER.txt reports")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(TIMED))
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=sorted(CHECKS))
+    parser.add_argument("--layout", nargs=3, action="append", default=[], metavar=("LEVEL", "EXPORT", "DEF"),
+                        help="sign-off export of a level and the final DEF that it must match")
     parser.add_argument("--name", default="flat-timing")
     arguments = parser.parse_args()
     return layout_reader.run(arguments.name, lambda: check(arguments))

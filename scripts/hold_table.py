@@ -3,11 +3,11 @@
 # hold_table.py: hold-buffer area of a level by path class
 # ----------------------------------------------------------------------------
 import argparse
-import hashlib
 import os
 import re
 import sys
 
+import compare_layouts
 import layout_reader
 
 # Hold repair names every buffer that it inserts holdN, and only those
@@ -99,16 +99,6 @@ def output_bits(instance):
 # ============================================================================
 # Hold at every corner, from the sign-off run of the same layout
 # ============================================================================
-def digest(path):
-    if not os.path.isfile(path):
-        raise layout_reader.CheckError("DEF %s is missing" % path)
-    value = hashlib.md5()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            value.update(block)
-    return value.hexdigest()
-
-
 def read_hold(path):
     """Gives the paths of a hold report as (slack in ps, start, end)."""
     text = layout_reader.read_text(path, "hold report")
@@ -134,10 +124,14 @@ def read_hold(path):
 
 
 def hold_rows(arguments, failures):
-    """Worst hold per mode and corner. At the top, lane ports are judged by the flat timing."""
-    if digest(arguments.def_file) != digest(os.path.join(arguments.signoff, "layout", "final.def")):
-        raise layout_reader.CheckError("the sign-off run in %s is of another layout than %s"
-                                       % (arguments.signoff, arguments.def_file))
+    """Worst hold per mode and corner, or None for a run of another layout. Lane ports at the top go to the flat timing."""
+    export = os.path.join(arguments.signoff, "layout", "final.def")
+    _, differences = compare_layouts.compare(export, arguments.def_file, ("sign-off export", "final DEF"))
+    if differences:
+        failures.append("the sign-off run in %s is of another layout than %s, %s"
+                        % (arguments.signoff, arguments.def_file, differences[0]))
+        failures.extend(differences[1:])
+        return None
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -212,17 +206,20 @@ def check(arguments):
     if sum(counts.values()) + len(unclassed) == 0:
         failures.append("no hold buffer found in %s" % arguments.top)
 
-    if arguments.signoff:
-        rows = hold_rows(arguments, failures)
-        print("Hold with these buffers, worst path of the sign-off run in %s (ps)" % arguments.signoff)
-        print("%-5s %-3s %6s %8s  %s" % ("mode", "cor", "paths", "slack", "path"))
-        for mode, corner, count, worst, lanes in rows:
-            text = "%8.1f  %s -> %s" % worst if worst else "%8s" % "-"
-            print("%-5s %-3s %6d %s" % (mode, corner, count, text))
-            if lanes:
-                print("%-5s %-3s %6s %8.1f  %s -> %s (lane port, judged by the flat timing)" % (("", "", "") + lanes))
-    else:
+    if not arguments.signoff:
         failures.append("no sign-off timing given, so hold at SS, TT and FF is not shown")
+        return layout_reader.finish(arguments.name, failures, "%.2f%%" % share)
+    rows = hold_rows(arguments, failures)
+    if rows is None:
+        print("Hold of the sign-off run in %s is not shown, as the run is of another layout" % arguments.signoff)
+        return layout_reader.finish(arguments.name, failures, "%.2f%%, sign-off run of another layout" % share)
+    print("Hold with these buffers, worst path of the sign-off run in %s (ps)" % arguments.signoff)
+    print("%-5s %-3s %6s %8s  %s" % ("mode", "cor", "paths", "slack", "path"))
+    for mode, corner, count, worst, lanes in rows:
+        text = "%8.1f  %s -> %s" % worst if worst else "%8s" % "-"
+        print("%-5s %-3s %6d %s" % (mode, corner, count, text))
+        if lanes:
+            print("%-5s %-3s %6s %8.1f  %s -> %s (lane port, judged by the flat timing)" % (("", "", "") + lanes))
     return layout_reader.finish(arguments.name, failures, "%.2f%%" % share)
 
 
