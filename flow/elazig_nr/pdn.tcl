@@ -70,15 +70,30 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 # which runs on over the SRAMs. An SRAM draws its 4 mW through these alone,
 # so the M5 straps are wide and close, and M6 comes every 5.4 um, which keeps
 # each M5 run short. The M5 straps keep clear of the pin edge, whose pins
-# leave on M4. An M8 of the SRAM's own would cut the spine's.
+# leave on M4. An M8 of the SRAM's own would cut the spine's. On layout T13
+# the M5 to M7 straps carried 8.6 mV of the worst SRAM's 25.3 mV, so M5 and
+# M6 are as wide as their width tables allow below half their pitch, and M6
+# and M7 come twice as often. Wider straps take more cuts in each via array
+# as well. Over an SRAM, M5 keeps half of its tracks for signals, and M7 a
+# third.
+foreach {name value} {memory_m5_width 0.408 memory_m6_width 0.544 memory_m6_pitch 2.7 memory_m7_pitch 2.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 1.2
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.224 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -spacing 0.096 -pitch 1.8 -offset 1.2
+add_pdn_stripe -grid memories -layer M6 -width $memory_m6_width -spacing 0.096 -pitch $memory_m6_pitch -offset 1.35
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.224 -pitch $memory_m7_pitch -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
+
+# ============================================================================
+# Bump landing pads
+# ============================================================================
+source flow/elazig_nr/bump_pads.tcl
