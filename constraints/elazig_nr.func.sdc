@@ -83,19 +83,8 @@ set_output_delay {*}$outside -min 0.0 $cfg_outputs
 # ============================================================================
 # Scan outputs
 # ============================================================================
-# In this mode each scan output carries the last flop of its chain (0 core,
-# 1 cfg, 2 transmit, 3 + N receive of port N), which nothing samples. The
-# specification gives it no budget, so none is set: each output is timed to
-# its chain's clock with no delay outside, and only the period bounds it.
-set chain_clocks {0 core_clk 1 cfg_clk 2 tx_clk}
-foreach port $ports {
-  lappend chain_clocks [expr {3 + $port}] p${port}_rx_clk
-}
-foreach {bit clock} $chain_clocks {
-  set outside [at_mean_arrival $clock]
-  set_output_delay {*}$outside -max 0.0 [get_ports "scan_out\[$bit\]"]
-  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]
-}
+# Scan outputs are held low by scan_mode in this mode, so they carry no
+# budget.
 
 # ============================================================================
 # Crossings between the asynchronous clocks

@@ -53,7 +53,7 @@ lib  = { slow = "build/nr_port/views/nr_port_SS.lib", typical = "build/nr_port/v
 hold   = { scan_en = 0, scan_mode = 0, "u_port0/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement: chain 0 runs through the top's core flops into u_port0's core chain input, chain 1 through the cfg flops, and each scan input gets a buffer; the RTL declares the ports with outputs tied low. u_port0's scan_in[0] is held, since it now follows the top's last core flop and the partition reads it only while scan_en is 1"
+reason = "scan chains are stitched after placement: chain 0 runs through the top's core flops into u_port0's core chain input, chain 1 through the cfg flops, each scan input gets a buffer, and an AND with scan_mode ahead of each scan output's buffer holds the output low outside test, as the RTL's tie does; the RTL declares the ports with outputs tied low. u_port0's scan_in[0] is held, since it now follows the top's last core flop and the partition reads it only while scan_en is 1"
 
 # ============================================================================
 # Crossings
@@ -182,10 +182,3 @@ name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# In the functional mode a scan output carries the last flop of its chain,
-# which nothing samples there, so the constraints give it no budget beyond
-# the period of its chain's clock
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 0.0]

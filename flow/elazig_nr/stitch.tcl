@@ -144,6 +144,45 @@ foreach iterm [$tie_net getITerms] {
 puts "stitch: chain 1 has [llength $cfg_order] cfg flops, last [[lindex $cfg_order end] getName]"
 
 # ============================================================================
+# Scan outputs held low outside test
+# ============================================================================
+# The RTL ties every scan output low, and outside test the layout keeps it
+# so: an AND with scan_mode stands ahead of each output buffer, next to it.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set scan_mode_net [[$inst findITerm Y] getNet]
+  }
+}
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+for {set chain 0} {$chain < 11} {incr chain} {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_buffer {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+    error "stitch: scan_out\[$chain\] has no output buffer"
+  }
+  set buffer_input [$out_buffer findITerm A]
+  set chain_net [$buffer_input getNet]
+  set gate [odb::dbInst_create $block $and_master scan_out${chain}_hold]
+  set gated_net [odb::dbNet_create $block scan_out${chain}_held]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation {*}[$out_buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+global_connect
+puts "stitch: scan outputs held low by scan_mode, 11 AND gates"
+
+# ============================================================================
 # Scan input buffers
 # ============================================================================
 # The scan inputs are under case analysis in the functional constraints, so
