@@ -6,27 +6,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-rm -f build/ci/*.status
+rm -f build/ci/*.status build/ci/*.status.new build/ci/schedule.log
 CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
-passed=0
-failed=0
-failures=()
-
-# One named check: its output goes to build/ci/NAME.log, its status counts
-run_check() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s)"
-    tail -25 "build/ci/$name.log" | sed 's/^/    /'
-  fi
-}
+CI_CORES=${CI_CORES:-15}
+CHECK_TIMEOUT=6000
 
 # A sign-off run passes on OPEN or PARTIAL with exit 0, and fails otherwise
 signoff_check() {
@@ -37,74 +20,207 @@ signoff_check() {
 }
 
 # ============================================================================
-# Long checks, started in the background
+# Checks
 # ============================================================================
-# Each writes its status to build/ci/NAME.status and its output to the log
-start_check() {
-  local name=$1
-  shift
-  ( started=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then status=0; else status=1; fi
-    echo "$status $((SECONDS - started))" > "build/ci/$name.status" ) &
+# Name, cores and command, in the order of the summary. The cores are the
+# threads that the command is pinned to, and the Verilator builds of the unit
+# tests, cases and bench take 4 from their make includes.
+names=()
+declare -A cores commands
+
+check() {
+  names+=("$1")
+  cores[$1]=$2
+  commands[$1]=$(printf '%q ' "${@:3}")
 }
 
-collect_check() {
+# Function
+check model            1 make --no-print-directory model-test
+check unit-line        4 make --no-print-directory unit-line
+check unit-port        4 make --no-print-directory unit-port
+check unit-ingress     4 make --no-print-directory unit-ingress
+check unit-top         4 make --no-print-directory unit-top
+check queue-cases      4 make --no-print-directory unit-queue-cases
+check mutant-cases     4 make --no-print-directory unit-mutant-cases
+check bench            4 make --no-print-directory bench-verilator
+
+# Flow through placement of the partition
+check flow-port        4 make --no-print-directory ci-flow
+check equivalence-port 4 make --no-print-directory equivalence-nr_port
+check floorplan-self   1 make --no-print-directory check-floorplan-selftest
+check own-checks-self  4 make --no-print-directory own-checks-selftest
+check stamp-self       1 make --no-print-directory stamp-selftest
+check handoff-self     1 make --no-print-directory handoff-selftest
+check early-port       2 signoff_check signoff/nr_port.toml build/ci/early_nr_port --early build/nr_port/place.def -j 2
+check views-port       4 make --no-print-directory views-nr_port
+check synth-top        4 make --no-print-directory synth-elazig_nr
+check early-top        2 signoff_check signoff/elazig_nr.toml build/ci/early_elazig_nr \
+                         --early build/elazig_nr/synth/elazig_nr.v -j 2
+
+# Formal proofs and sign-off
+check formal-ingress   3 make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3
+check signoff-port     4 signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS" -j 4
+check signoff-top      6 signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 6
+
+# ============================================================================
+# Chains
+# ============================================================================
+# A chain runs its checks in order, and chains run side by side, longest
+# first. Checks that read or write the same build folder share a chain:
+# flow-port places the partition for the equivalence, views and early run,
+# and synth-top writes the netlist of early-top.
+chains=(
+  "signoff-top"
+  "signoff-port"
+  "queue-cases mutant-cases"
+  "synth-top early-top"
+  "formal-ingress"
+  "bench"
+  "unit-line unit-port unit-ingress unit-top"
+  "flow-port equivalence-port views-port early-port"
+  "model floorplan-self stamp-self handoff-self own-checks-self"
+)
+
+# ============================================================================
+# Running
+# ============================================================================
+# A check starts once its cores are free, so that the pinned threads of the
+# running checks never exceed CI_CORES. Each check has a process group of its
+# own, so that a time-out or an interrupt ends all that it started.
+set -m
+free=$CI_CORES
+declare -A group began
+position=()
+running=()
+for chain in "${!chains[@]}"; do
+  position[chain]=0
+  running[chain]=
+done
+
+# Cores of a check, at most all of them
+cores_of() {
+  local need=${cores[$1]}
+  echo $((need < CI_CORES ? need : CI_CORES))
+}
+
+# Output goes to build/ci/NAME.log, and exit status and seconds to NAME.status
+start_check() {
   local name=$1
-  wait_for "build/ci/$name.status"
-  read -r status seconds < "build/ci/$name.status"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name ($seconds s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($seconds s)"
-    tail -25 "build/ci/$name.log" | sed 's/^/    /'
-  fi
+  ( started=$SECONDS
+    eval "${commands[$name]}" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - started))" > "build/ci/$name.status.new"
+    mv "build/ci/$name.status.new" "build/ci/$name.status" ) &
+  group[$name]=$!
+  began[$name]=$SECONDS
+  free=$((free - $(cores_of "$name")))
+  printf '%5d s start %-16s %d cores, %d free\n' $SECONDS "$name" "$(cores_of "$name")" $free >> build/ci/schedule.log
+}
+
+stop_check() {
+  kill -TERM -- "-${group[$1]}" 2> /dev/null
 }
 
 # A check that has not ended after 100 minutes is a fail
-wait_for() {
-  local deadline=$((SECONDS + 6000))
-  while [ ! -f "$1" ] && [ $SECONDS -lt $deadline ]; do
-    sleep 5
-  done
-  [ -f "$1" ] || echo "1 timeout" > "$1"
+time_out() {
+  local name=$1
+  stop_check "$name"
+  sleep 10
+  kill -KILL -- "-${group[$name]}" 2> /dev/null
+  echo "timeout $CHECK_TIMEOUT" > "build/ci/$name.status"
 }
 
-start_check formal-ingress make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=2
-start_check signoff-port   signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS" -j 4
-start_check signoff-top    signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 6
+stop_running() {
+  local chain
+  for chain in "${!chains[@]}"; do
+    [ -n "${running[chain]}" ] && stop_check "${running[chain]}"
+  done
+}
+trap stop_running EXIT
+trap 'exit 130' INT TERM
 
 # ============================================================================
-# Function
+# Summary
 # ============================================================================
-run_check model            make --no-print-directory model-test
-run_check unit-line        make --no-print-directory unit-line
-run_check unit-port        make --no-print-directory unit-port
-run_check unit-ingress     make --no-print-directory unit-ingress
-run_check unit-top         make --no-print-directory unit-top
-run_check queue-cases      make --no-print-directory unit-queue-cases
-run_check mutant-cases     make --no-print-directory unit-mutant-cases
-run_check bench            make --no-print-directory bench-verilator
+passed=0
+failed=0
+failures=()
+reported=0
+
+report_check() {
+  local name=$1
+  local status seconds
+  read -r status seconds < "build/ci/$name.status"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+    return
+  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  if [ "$status" = timeout ]; then
+    echo "FAIL $name (timed out after $seconds s)"
+  else
+    echo "FAIL $name ($seconds s)"
+  fi
+  tail -25 "build/ci/$name.log" | sed 's/^/    /'
+}
+
+# Results are printed in the order of the checks, each once all before it ended
+report_ended() {
+  while [ $reported -lt ${#names[@]} ] && [ -f "build/ci/${names[reported]}.status" ]; do
+    report_check "${names[reported]}"
+    reported=$((reported + 1))
+  done
+}
 
 # ============================================================================
-# Flow through placement of the partition
+# Schedule
 # ============================================================================
-run_check flow-port        make --no-print-directory ci-flow
-run_check equivalence-port make --no-print-directory equivalence-nr_port
-run_check floorplan-self   make --no-print-directory check-floorplan-selftest
-run_check own-checks-self  make --no-print-directory own-checks-selftest
-run_check stamp-self      make --no-print-directory stamp-selftest
-run_check handoff-self    make --no-print-directory handoff-selftest
-run_check early-port       signoff_check signoff/nr_port.toml build/ci/early_nr_port --early build/nr_port/place.def
-run_check views-port       make --no-print-directory views-nr_port
-run_check synth-top        make --no-print-directory synth-elazig_nr
-run_check early-top        signoff_check signoff/elazig_nr.toml build/ci/early_elazig_nr --early build/elazig_nr/synth/elazig_nr.v
+while :; do
+  busy=0
+  for chain in "${!chains[@]}"; do
+    read -ra list <<< "${chains[chain]}"
+    name=${running[chain]}
 
-collect_check formal-ingress
-collect_check signoff-port
-collect_check signoff-top
+    # Ended or overdue check
+    if [ -n "$name" ]; then
+      if [ ! -f "build/ci/$name.status" ] && [ $((SECONDS - began[$name])) -ge $CHECK_TIMEOUT ]; then
+        time_out "$name"
+      fi
+      if [ -f "build/ci/$name.status" ]; then
+        free=$((free + $(cores_of "$name")))
+        printf '%5d s end   %-16s %d free\n' $SECONDS "$name" $free >> build/ci/schedule.log
+        running[chain]=
+        position[chain]=$((position[chain] + 1))
+      fi
+    fi
+
+    # Next check of the chain
+    if [ -z "${running[chain]}" ] && [ "${position[chain]}" -lt ${#list[@]} ]; then
+      name=${list[position[chain]]}
+      if [ "$(cores_of "$name")" -le $free ]; then
+        start_check "$name"
+        running[chain]=$name
+      fi
+    fi
+    if [ -n "${running[chain]}" ] || [ "${position[chain]}" -lt ${#list[@]} ]; then
+      busy=1
+    fi
+  done
+  report_ended
+  [ $busy = 0 ] && break
+  sleep 2
+done
+wait
+
+# A check in no chain never ran, and fails
+for name in "${names[@]}"; do
+  if [ ! -f "build/ci/$name.status" ]; then
+    echo "$name is in no chain, so it did not run" > "build/ci/$name.log"
+    echo "1 0" > "build/ci/$name.status"
+  fi
+done
+report_ended
 
 echo
 if [ "$failed" -gt 0 ]; then
