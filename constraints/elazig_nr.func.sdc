@@ -106,9 +106,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
+set resets [get_ports {rst_n cfg_rst_n p*_link_rst_n}]
+
 # rst_n, cfg_rst_n and the link resets reach only the clear pins of the
 # reset synchronizers, here and in the partitions, and what those drive.
 # They are bounded like a crossing, with no hold check.
-set resets [get_ports {rst_n cfg_rst_n p*_link_rst_n}]
 set_max_delay $crossing_bound -from $resets
 set_false_path -hold -from $resets

@@ -74,7 +74,8 @@ set_output_delay {*}$outside -min 0.0 $cfg_outputs
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
-# The resets keep the functional mode's bound, with no hold check
 set resets [get_ports {rst_n cfg_rst_n p*_link_rst_n}]
+
+# The resets keep the functional mode's bound, with no hold check
 set_max_delay 940.0 -from $resets
 set_false_path -hold -from $resets
