@@ -600,6 +600,18 @@ This traffic must be carried at 400 Gb/s with no word dropped. The cycle model (
 because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,731 words in the same run,
 so ``QUEUE_CAP`` = 32 leaves two entries above the smallest cap that carries the case.
 
+A queue that drains to empty between its bursts can miss one slot when the first word of a burst is written too
+late for it, for example when that word loses the write grant of its domain to an older word of the previous burst.
+The queue then holds one word more through every later burst and misses no further slot. When this happens depends
+on the phase of core_clk against the link clocks, which moves by 0.225 core cycles in each round of 256 slots, so it
+may come many rounds after the start.
+
+The testbench carries the case at one fixed and three seeded sets of link and domain phases. Each set starts from
+empty queues, and its rate is measured over 1,024 tx_clk cycles from the time every queue has sent a word. The one
+missed slot of each queue is left out of the measured slots. A second idle slot of any queue is an error, and so is
+a set in which more than 16 of the 64 queues miss a slot. The lowest rate of the four sets is reported as
+``burst_egress_gbps``.
+
 When a burst would take its queue past ``QUEUE_CAP``, or its domain past its 128 entries, the excess is dropped at
 the ingress and counted in ``INGRESS_DROPS``. No word is reordered.
 

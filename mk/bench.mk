@@ -53,3 +53,35 @@ bench-verilator:
 	done; \
 	printf "%-16s      %6.2f s\n" total $$total; \
 	test $$failed = 0
+
+# ============================================================================
+# Broken copies
+# ============================================================================
+# Each script under tests/cases/bench breaks the RTL file named on its first line, and
+# the run named before the first dot of the script's name must fail on that copy
+BENCH_CASES      := $(sort $(wildcard tests/cases/bench/*.sed))
+BENCH_CASE_BUILD := $(BENCH_BUILD)/cases
+
+.PHONY: bench-cases
+
+bench-cases:
+	@mkdir -p $(BENCH_CASE_BUILD)
+	@failed=0; \
+	for script in $(BENCH_CASES); do \
+	  name=$$(basename $$script .sed); run=$${name%%.*}; \
+	  rtl=$$(sed -n '1s/^# //p' $$script); dir=$(BENCH_CASE_BUILD)/$$name; copy=$$dir/$$(basename $$rtl); \
+	  mkdir -p $$dir; sed -f $$script $$rtl > $$copy; \
+	  if cmp -s $$rtl $$copy; then echo "$$name: FAIL, the script changes nothing"; failed=1; continue; fi; \
+	  sed "s#^$$rtl\$$#$$copy#" tb/files.f > $$dir/files.f; \
+	  if ! verilator --binary --timing -j 4 -Wno-fatal --top-module elazig_nr_tb \
+	      -f $$dir/files.f --Mdir $$dir/obj -o bench > $$dir/build.log 2>&1; then \
+	    echo "$$name: FAIL, the copy does not build"; failed=1; continue; \
+	  fi; \
+	  $$dir/obj/bench +verilator+seed+$(BENCH_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $$dir/run.log; then \
+	    echo "$$name: FAIL, the $$run run passes"; failed=1; \
+	  else \
+	    echo "$$name: caught by the $$run run ($$(grep -m1 -o 'BENCH ERROR.*' $$dir/run.log | cut -c1-100))"; \
+	  fi; \
+	done; \
+	test $$failed = 0

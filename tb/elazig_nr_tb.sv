@@ -17,6 +17,7 @@ module elazig_nr_tb;
   real cfg_period  = 10.0;
   real rx_period [PORTS] = '{default: 1.28};
   real rx_phase  [PORTS] = '{default: 0.0};
+  real rx_shift  [PORTS] = '{default: 0.0};
   bit  rx_stop   [PORTS] = '{default: 1'b0};
   bit  cfg_stop          = 1'b0;
   bit  clocks_go         = 1'b0;
@@ -98,6 +99,10 @@ module elazig_nr_tb;
       edge_time = $realtime + rx_phase[n];
       forever begin
         edge_time = edge_time + rx_period[n] / 2.0;
+        if (rx_shift[n] != 0.0) begin
+          edge_time   = edge_time + rx_shift[n];
+          rx_shift[n] = 0.0;
+        end
         #(edge_time - $realtime);
         rx_clk[n] = rx_stop[n] ? 1'b0 : ~rx_clk[n];
       end
@@ -450,15 +455,6 @@ module elazig_nr_tb;
     total = 0;
     for (int n = 0; n < PORTS; n++) begin
       total += decoder[n].data_words;
-    end
-    return total;
-  endfunction
-
-  function automatic longint total_idle();
-    longint total;
-    total = 0;
-    for (int n = 0; n < PORTS; n++) begin
-      total += decoder[n].idle_words;
     end
     return total;
   endfunction
@@ -1341,6 +1337,7 @@ module elazig_nr_tb;
     start_traffic(TRAFFIC_BURST, '1);
     for (int n = 0; n < PORTS; n++) begin
       encoder[n].phase       = domain_phase[n];
+      encoder[n].data_count  = 0;
       encoder[n].burst_count = 0;
       encoder[n].stamp_next  = stamp;
     end
@@ -1368,47 +1365,175 @@ module elazig_nr_tb;
   endtask
 
   // The links run at the tx_clk rate, since a slower partner cannot supply 400 Gb/s and a
-  // faster one must leave idle slots. At some phases the first word of a burst reaches its
-  // queue within a core_clk cycle of the queue's slot, which then goes idle once while the
-  // queue runs a word deeper from then on. The run takes phases at which that does not
-  // happen, and +random_phases draws them instead.
+  // faster one must leave idle slots. The run takes one fixed set of link and domain phases
+  // and three seeded ones, and +random_phases draws all four from the simulator's seed.
   localparam int BURST_LINK_PHASE   [PORTS] = '{476, 1220, 821, 1196, 1224, 240, 1084, 1069};
   localparam int BURST_DOMAIN_PHASE [PORTS] = '{3, 6, 7, 5, 7, 0, 2, 3};
+  localparam int BURST_SEEDS        [3]     = '{1, 2, 3};
+  localparam int BURST_WINDOW               = 1024;
+  localparam int BURST_ROUND                = 8 * 8 * 4;
 
-  task automatic run_burst();
-    int     domain_phase [PORTS];
-    longint idle_before;
-    int     quiet;
-    int     rounds;
+  // Far more queues than random phases give, so that a slot lost by every queue in each set
+  // is not taken for their fill
+  localparam int BURST_FILL_LIMIT           = 16;
 
-    cfg_period = 5.0;
-    use_rates(0, 0, 0, 0, 0, 0, 0, 0);
-    phases_fixed = !$test$plusargs("random_phases");
-    phase_ps     = BURST_LINK_PHASE;
-    domain_phase = BURST_DOMAIN_PHASE;
-    power_up();
-    if (!phases_fixed) begin
-      foreach (domain_phase[n]) begin
-        domain_phase[n] = $urandom_range(7);
+  // Xorshift draws, so that the seeded sets are the same in every simulator
+  function automatic int unsigned next_draw(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  task automatic draw_burst_phases(input int unsigned seed, output int link_phase [PORTS],
+                                   output int domain_phase [PORTS]);
+    int unsigned state;
+    state = seed * 32'h9E37_79B9 + 32'h1;
+    for (int n = 0; n < PORTS; n++) begin
+      link_phase[n]   = int'(next_draw(state) % 1280);
+      domain_phase[n] = int'(next_draw(state) % 8);
+    end
+  endtask
+
+  // A new link phase stretches one half cycle of each link clock while the links send idles
+  task automatic shift_link_phases(input int link_phase [PORTS]);
+    for (int n = 0; n < PORTS; n++) begin
+      rx_shift[n] = real'((link_phase[n] - phase_ps[n] + 1280) % 1280) / 1000.0;
+      rx_phase[n] = real'(link_phase[n]) / 1000.0;
+    end
+    phase_ps = link_phase;
+    #(10.0);
+  endtask
+
+  function automatic longint total_fill();
+    longint total;
+    total = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      total += decoder[n].fill_slots;
+    end
+    return total;
+  endfunction
+
+  function automatic bit every_queue_seen();
+    for (int n = 0; n < PORTS; n++) begin
+      if (decoder[n].domain_seen != 8'hFF) begin
+        return 0;
       end
     end
+    return 1;
+  endfunction
+
+  // One set from empty queues, with its rate in thousandths of a Gb/s. A queue that drains
+  // to empty between its bursts misses one slot when the first word of a burst is written
+  // too late for it, and holds one word more from then on. That can happen many rounds
+  // after the start, so the window opens once every queue has sent a word and leaves out
+  // the one missed slot of each queue. A second idle slot of a queue is an error.
+  task automatic run_burst_set(input int set, input int domain_phase [PORTS], input int window,
+                               output longint rate);
+    longint cycles_start;
+    longint data_start;
+    longint fill_start;
+    longint words;
+    longint fills;
+    longint slots;
+
+    for (int n = 0; n < PORTS; n++) begin
+      decoder[n].watch_fill(1);
+    end
+    start_bursts(domain_phase);
+
+    cycles_start = tx_cycles;
+    while (!every_queue_seen() && tx_cycles - cycles_start < 2 * BURST_ROUND) begin
+      @(posedge tx_clk);
+    end
+    if (!every_queue_seen()) begin
+      report_error($sformatf("set %0d: queues without a word after two rounds", set));
+    end
+
+    cycles_start = tx_cycles;
+    data_start   = total_data();
+    fill_start   = total_fill();
+    wait_tx_cycles(window);
+    words = total_data() - data_start;
+    fills = total_fill() - fill_start;
+    slots = 8 * (tx_cycles - cycles_start) - fills;
+    rate  = (words * 400000) / slots;
+    note($sformatf("set %0d: %0d data words in %0d slots, %0d slots left out (%0d in the set), %0d.%03d Gb/s",
+                   set, words, slots + fills, fills, total_fill(), rate / 1000, rate % 1000));
+
+    if (total_fill() > BURST_FILL_LIMIT) begin
+      report_error($sformatf("set %0d: %0d queues missed a slot, more than %0d", set, total_fill(), BURST_FILL_LIMIT));
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      if (decoder[n].fill_taken != '0) begin
+        note($sformatf("set %0d: port %0d, queues of domains %b missed one slot each and run a word deeper",
+                       set, n, decoder[n].fill_taken));
+      end
+      if (decoder[n].repeated_idles != 0) begin
+        report_error($sformatf("set %0d: port %0d sent %0d idle slots for queues already a word deeper (domain %0d)",
+                               set, n, decoder[n].repeated_idles, decoder[n].repeated_domain));
+      end
+      decoder[n].watch_fill(0);
+    end
+
+    // Every word out before the next set, which starts from empty queues
+    stop_traffic();
+    cycles_start = tx_cycles;
+    while (scoreboard.pending_count() != 0 && tx_cycles - cycles_start < 2 * BURST_ROUND) begin
+      wait_tx_cycles(16);
+    end
+  endtask
+
+  task automatic run_burst();
+    int          link_phase   [PORTS];
+    int          domain_phase [PORTS];
+    bit          random;
+    int          window;
+    int          sets;
+    longint      rate;
+    longint      lowest;
+    longint      under_before [PORTS];
+    longint      under_after  [PORTS];
+
+    if (!$value$plusargs("window=%d", window)) begin
+      window = BURST_WINDOW;
+    end
+    random = $test$plusargs("random_phases");
+    cfg_period = 5.0;
+    use_rates(0, 0, 0, 0, 0, 0, 0, 0);
+    phases_fixed = 1'b1;
+    phase_ps     = BURST_LINK_PHASE;
+    power_up();
     program_rotated(1);
     wait_lock('1);
     enable_schedule_check();
-    start_bursts(domain_phase);
-
-    quiet  = 0;
-    rounds = 0;
-    while (quiet < 4 && rounds < 40) begin
-      idle_before = total_idle();
-      wait_tx_cycles(8 * 8 * 4);
-      rounds++;
-      quiet = (total_idle() == idle_before) ? quiet + 1 : 0;
-    end
-    note($sformatf("no idle slot for four rounds of bursts after %0d rounds", rounds));
+    read_counters(REG_TX_UNDERRUNS, under_before);
     clear_queue_peaks();
 
-    measure_egress("burst_egress_gbps");
+    sets   = $size(BURST_SEEDS) + 1;
+    lowest = -1;
+    for (int set = 0; set < sets; set++) begin
+      if (set == 0 && !random) begin
+        domain_phase = BURST_DOMAIN_PHASE;
+      end else begin
+        draw_burst_phases(random ? $urandom() : BURST_SEEDS[set - 1], link_phase, domain_phase);
+        shift_link_phases(link_phase);
+      end
+      run_burst_set(set, domain_phase, window, rate);
+      lowest = (lowest < 0 || rate < lowest) ? rate : lowest;
+    end
+
+    // Underruns would also break the domain order that names the missed slots
+    read_counters(REG_TX_UNDERRUNS, under_after);
+    for (int n = 0; n < PORTS; n++) begin
+      if (16'(under_after[n] - under_before[n]) != 16'd0) begin
+        report_error($sformatf("port %0d: %0d underruns under bursts", n, 16'(under_after[n] - under_before[n])));
+      end
+    end
+    $display("FIGURE burst_egress_gbps %0d.%03d", lowest / 1000, lowest % 1000);
+    if (lowest < 400000) begin
+      report_error($sformatf("burst_egress_gbps below 400 Gb/s: %0d.%03d", lowest / 1000, lowest % 1000));
+    end
     note_queue_peaks("bursts");
 
     drain(3000.0);

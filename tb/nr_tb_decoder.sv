@@ -48,6 +48,16 @@ class nr_tb_decoder;
   longint longest_gap;
   bit     gap_watch;
 
+  // Standing words under bursts. A queue that runs empty between its bursts may miss one
+  // slot when the first word of a burst comes late, and it holds one word more from then
+  // on, so a second idle slot of the same queue is counted as repeated.
+  bit       fill_watch;
+  bit [7:0] domain_seen;
+  bit [7:0] fill_taken;
+  longint   fill_slots;
+  longint   repeated_idles;
+  int       repeated_domain;
+
   function new(int port_number, nr_tb_scoreboard board);
     port           = port_number;
     scoreboard     = board;
@@ -67,7 +77,17 @@ class nr_tb_decoder;
     last_data_cycle  = -1;
     longest_gap      = 0;
     gap_watch        = 0;
+    watch_fill(0);
     restart();
+  endfunction
+
+  function void watch_fill(bit enable);
+    fill_watch      = enable;
+    domain_seen     = '0;
+    fill_taken      = '0;
+    fill_slots      = 0;
+    repeated_idles  = 0;
+    repeated_domain = -1;
   endfunction
 
   function void watch_gaps(bit enable);
@@ -118,6 +138,7 @@ class nr_tb_decoder;
     logic [63:0] word;
     int          domain;
     int          step_size;
+    int          idle_domain;
 
     cycles++;
     lanes[0] = lane0;
@@ -237,9 +258,22 @@ class nr_tb_decoder;
       domain_known  = 1;
       last_domain   = domain;
       idles_between = 0;
+      if (fill_watch) begin
+        domain_seen[domain] = 1'b1;
+      end
       scoreboard.received(port, domain, word);
     end else begin
       idle_words++;
+      if (fill_watch && domain_known) begin
+        idle_domain = (last_domain + 1 + idles_between) % 8;
+        if (domain_seen[idle_domain] && !fill_taken[idle_domain]) begin
+          fill_taken[idle_domain] = 1'b1;
+          fill_slots++;
+        end else if (domain_seen[idle_domain]) begin
+          repeated_idles++;
+          repeated_domain = idle_domain;
+        end
+      end
       idles_between++;
       if (payload[0][34:0] != '0 || payload[1][34:0] != '0) begin
         fail("idle slot with a word, domain or port");
