@@ -55,7 +55,7 @@ check early-port       2 signoff_check signoff/nr_port.toml build/ci/early_nr_po
 check views-port       4 make --no-print-directory views-nr_port
 check synth-top        4 make --no-print-directory synth-elazig_nr
 check early-top        2 signoff_check signoff/elazig_nr.toml build/ci/early_elazig_nr \
-                         --early build/elazig_nr/synth/elazig_nr.v -j 2
+                         --early build/elazig_nr/synth/elazig_nr.v -D stage=-synth -j 2
 
 # Formal proofs and sign-off
 check formal-ingress   3 make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3

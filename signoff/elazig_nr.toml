@@ -2,16 +2,20 @@
 # elazig_nr.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 include = "signoff/elazig_nr.limits.toml"
+name    = "elazig_nr$stage"
 design  = "design.json"
 patience = 3
 
 # ============================================================================
 # Built files
 # ============================================================================
-# A stage's layout can stand in for the final one in a partial run, for
-# example -D layout=build/elazig_nr/place
+# A stage's layout can stand in for the final one in a partial run (for
+# example -D layout=build/elazig_nr/place). An early run on the synthesized
+# netlist takes -D stage=-synth, which names it apart, since the AND gates
+# that hold the scan outputs low come with the stitching.
 [vars]
 layout = "build/elazig_nr/final/elazig_nr"
+stage  = ""
 
 [files]
 synth = "build/elazig_nr/synth/elazig_nr.v"
