@@ -296,3 +296,28 @@ fi
 endef
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# ============================================================================
+# Static drop by layer
+# ============================================================================
+# The top's worst drop of each supply split into rails, vias, straps and the
+# mesh between bumps, from a sign-off run's voltage, current and instance
+# power files (IR_RUN) and the grid netlist of the final layout.
+IR_RUN   ?= $(SIGNOFF_BUILD)/elazig_nr
+IR_BUILD := $(CHECK_BUILD)/elazig_nr/ir
+
+.PHONY: ir-split-elazig_nr
+
+ir-split-elazig_nr:
+	mkdir -p $(IR_BUILD)/VDD $(IR_BUILD)/VSS
+	set -e; for net in VDD VSS; do \
+	  python3 scripts/ir_inputs.py --script $(IR_RUN)/ir/$$net.tcl --config signoff/elazig_nr.toml \
+	    --net $$net --out $(IR_BUILD)/$$net; \
+	  IR_DB=$(CHECK_DB_elazig_nr) IR_NET=$$net IR_POWER=$(IR_BUILD)/$$net/power.tsv \
+	    IR_SOURCES=$(IR_BUILD)/$$net/sources.txt IR_OHMS="$$(cat $(IR_BUILD)/$$net/ohms.txt)" \
+	    IR_SPICE=$(IR_BUILD)/$$net/grid.sp $(call layout,flow/common/ir_estimate.tcl) > $(IR_BUILD)/$$net/estimate.log 2>&1 \
+	    || { tail -20 $(IR_BUILD)/$$net/estimate.log; exit 1; }; \
+	  python3 scripts/ir_split.py --netlist $(IR_BUILD)/$$net/grid.sp $$([ $$net = VSS ] && echo --ground) \
+	    --voltages $(IR_RUN)/ir/$$net.voltage.csv --currents $(IR_RUN)/ir/$$net.current.csv \
+	    --power $(IR_RUN)/power/instances.tsv | tee $(IR_BUILD)/$$net/split.txt; \
+	done
