@@ -558,13 +558,12 @@ set port0_input [[$block findInst u_port0] findITerm {scan_in[0]}]
 set leaves [reorder_chain [chain_input_net {scan_in[0]}] $port0_input]
 puts "cts: chain 0 taken again over $leaves clock leaves"
 
-set out_net [[$block findBTerm {scan_out[1]}] getNet]
-foreach iterm [$out_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set out_buffer_input [[$iterm getInst] findITerm A]
-  }
+# Chain 1 ends at the AND that holds scan_out[1] low outside test
+set hold_gate [$block findInst scan_out1_hold]
+if {$hold_gate eq "NULL"} {
+  error "cts: scan_out\[1\] has no AND gate ahead of its buffer"
 }
-set leaves [reorder_chain [chain_input_net {scan_in[1]}] $out_buffer_input]
+set leaves [reorder_chain [chain_input_net {scan_in[1]}] [$hold_gate findITerm A]]
 puts "cts: chain 1 taken again over $leaves clock leaves"
 
 # ============================================================================

@@ -148,6 +148,8 @@ puts "stitch: chain 1 has [llength $cfg_order] cfg flops, last [[lindex $cfg_ord
 # ============================================================================
 # The RTL ties every scan output low, and outside test the layout keeps it
 # so: an AND with scan_mode stands ahead of each output buffer, next to it.
+# The gates take scan_mode through a buffer of their own, so that they add
+# no load to the net that reaches the partitions and the clock multiplexers.
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 foreach iterm [$scan_mode_net getITerms] {
   set inst [$iterm getInst]
@@ -155,7 +157,12 @@ foreach iterm [$scan_mode_net getITerms] {
     set scan_mode_net [[$inst findITerm Y] getNet]
   }
 }
+set hold_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_mode_hold_buffer]
+set hold_net [odb::dbNet_create $block scan_mode_held]
+[$hold_buffer findITerm A] connect $scan_mode_net
+[$hold_buffer findITerm Y] connect $hold_net
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set gate_places {}
 for {set chain 0} {$chain < 11} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_buffer {}
@@ -174,11 +181,19 @@ for {set chain 0} {$chain < 11} {incr chain} {
   $buffer_input disconnect
   $buffer_input connect $gated_net
   [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm B] connect $hold_net
   [$gate findITerm Y] connect $gated_net
   $gate setLocation {*}[$out_buffer getLocation]
   $gate setPlacementStatus PLACED
+  lappend gate_places [$out_buffer getLocation]
 }
+
+# The buffer stands at the middle of the gates
+set count [llength $gate_places]
+set buffer_x [expr {round([tcl::mathop::+ {*}[lmap place $gate_places {lindex $place 0}]] / double($count))}]
+set buffer_y [expr {round([tcl::mathop::+ {*}[lmap place $gate_places {lindex $place 1}]] / double($count))}]
+$hold_buffer setLocation $buffer_x $buffer_y
+$hold_buffer setPlacementStatus PLACED
 global_connect
 puts "stitch: scan outputs held low by scan_mode, 11 AND gates"
 
