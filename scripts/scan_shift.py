@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INV\w*_ASAP7")
+AND_GATE = re.compile(r"^AND2x\d+\w*_ASAP7")
 KIT_LIBERTY = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 EXTRA_CYCLES = 64
 
@@ -42,21 +43,39 @@ class Chains:
         self.macros = macros
         self.partition = partition
         self.summaries = {}
+        self.test_modes = {}
 
     def module_chains(self, name):
         if name in self.summaries:
             return self.summaries[name]
         module = self.netlist.module(name)
-        _, loads, resolve = layout_reader.connectivity(module, self.macros)
+        drivers, loads, resolve = layout_reader.connectivity(module, self.macros)
         instances = {instance["name"]: instance for instance in module["instances"]}
         for instance in instances.values():
             instance["bits"] = {pin: [resolve(bit) for bit in layout_reader.split_bits(net, module["widths"])]
                                 for pin, net in instance["pins"].items()}
+        self.test_modes[id(instances)] = self.scan_mode_nets(instances, drivers, loads, module)
         chains = []
         for index, bit in enumerate(reversed(layout_reader.port_bits(module, "scan_in"))):
             chains.append(self.follow(instances, loads, resolve(bit), index))
         self.summaries[name] = chains
         return chains
+
+    def scan_mode_nets(self, instances, drivers, loads, module):
+        """Nets that carry scan_mode through buffers alone, which are 1 in shift mode."""
+        if "scan_mode" not in module["ports"]:
+            return set()
+        found = set()
+        pending = [bit for bit in layout_reader.port_bits(module, "scan_mode")]
+        while pending:
+            net = pending.pop()
+            if net in found:
+                continue
+            found.add(net)
+            for name, pin in loads.get(net, []):
+                if name and BUFFER.match(instances[name]["master"]) and pin == "A":
+                    pending.append(instances[name]["bits"]["Y"][0])
+        return found
 
     def follow(self, instances, loads, net, index):
         """Gives (length, inversions, end) of chain index."""
@@ -103,6 +122,12 @@ class Chains:
             elif BUFFER.match(master) or INVERTER.match(master):
                 output = instance["bits"]["Y"][0]
                 steps.extend(self.next_steps(instances, loads, output, parity + (1 if INVERTER.match(master) else 0)))
+            elif AND_GATE.match(master) and pin in ("A", "B"):
+                # The gates that hold the scan outputs low outside test pass
+                # the chain when their other input is scan_mode
+                other = instance["bits"]["B" if pin == "A" else "A"][0]
+                if other in self.test_modes[id(instances)]:
+                    steps.extend(self.next_steps(instances, loads, instance["bits"]["Y"][0], parity))
         return steps
 
 
