@@ -336,7 +336,9 @@ proc partition_pins {name} {
   get_pins -of_objects [get_cells -filter "ref_name == nr_port"] -filter "name == $name"
 }
 
-proc pad_root {net_name clock pins target margin} {
+# A tree given a ceiling keeps no pad that takes it later than the target by
+# more than the ceiling: that pad's loads go back to its input.
+proc pad_root {net_name clock pins target margin {ceiling ""}} {
   set block [ord::get_db_block]
   set pads 0
   set arrival [mean_late_arrival $pins $clock]
@@ -353,6 +355,22 @@ proc pad_root {net_name clock pins target margin} {
     estimate_parasitics -placement
     set arrival [mean_late_arrival $pins $clock]
     incr pads
+    if {$ceiling ne "" && $arrival > $target + $ceiling} {
+      set input_net [[$pad findITerm A] getNet]
+      set output_net [[$pad findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      set arrival [mean_late_arrival $pins $clock]
+      incr pads -1
+      break
+    }
   }
   puts [format "cts: %s from %.1f to %.1f ps against %.1f ps, %d pad buffers" $clock $start $arrival $target $pads]
 }
@@ -362,8 +380,12 @@ set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filt
 puts [format "cts: core_clk at the partition pins %.1f ps, partition sinks at about %.1f ps" \
   $core_pin_arrival [expr {$core_pin_arrival + $partition_insertion}]]
 puts [format "cts: tx_clk at the partition pins %.1f ps" [mean_late_arrival [partition_pins tx_clk] tx_clk]]
+# The top's flops keep the core insertion cap: a pad that would take them
+# more than 8 ps past the partitions' sinks stays out, and they may then
+# arrive up to one pad early, within the 100 ps skew budget (run T15 went
+# 11 ps past them and 5.5 ps over the cap in shift mode).
 pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
-  [expr {$core_pin_arrival + $partition_insertion}] 8.0
+  [expr {$core_pin_arrival + $partition_insertion}] 8.0 8.0
 pad_root [$scan_partition_net getName] scan_clk [partition_pins scan_clk] $core_pin_arrival 8.0
 
 # In shift mode the cfg and core flops exchange data on one clock, so the cfg
