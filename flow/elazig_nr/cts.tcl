@@ -364,7 +364,7 @@ proc pad_root {net_name clock pins target margin {ceiling ""}} {
           $iterm connect $input_net
         }
       }
-      odb::dbInst_destroy $pad
+      odb::dbInst_destroy [[$pad findITerm A] getInst]
       odb::dbNet_destroy $output_net
       estimate_parasitics -placement
       set arrival [mean_late_arrival $pins $clock]
