@@ -29,19 +29,22 @@ CLASSES = (
 )
 
 # Classes that must hold timed paths in each mode. The functional mode holds
-# scan_in and scan_en by case analysis, and joins partitions only through the
-# chains' SI pins. The resets have no hold check in either mode.
+# scan_in and scan_en by case analysis, and scan_out low through the gates on
+# scan_mode, and joins partitions only through the chains' SI pins. The
+# resets have no hold check in either mode.
 TIMED = {
     "func": ("partition", "top", "partition_top", "top_partition", "rx_lanes", "tx_lanes",
-             "cfg_inputs", "cfg_outputs", "scan_out", "resets"),
+             "cfg_inputs", "cfg_outputs", "resets"),
     "shift": ("partition", "top", "partition_top", "top_partition", "partition_partition", "rx_lanes",
               "tx_lanes", "cfg_inputs", "cfg_outputs", "scan_in", "scan_en", "scan_out", "resets"),
 }
 NO_HOLD = ("resets",)
 
-# Clocks whose port budgets must count from a register near the mean arrival
+# Clocks whose port budgets must count from a register near the mean arrival.
+# core_clk has no port budget at the top, whose scan outputs are held low in
+# the functional mode.
 REFERENCED = {
-    "func": ["p%d_rx_clk" % port for port in range(8)] + ["tx_clk", "cfg_clk", "core_clk"],
+    "func": ["p%d_rx_clk" % port for port in range(8)] + ["tx_clk", "cfg_clk"],
     "shift": ["scan_clk"],
 }
 
