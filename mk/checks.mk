@@ -317,7 +317,9 @@ ir-split-elazig_nr:
 	    IR_SOURCES=$(IR_BUILD)/$$net/sources.txt IR_OHMS="$$(cat $(IR_BUILD)/$$net/ohms.txt)" \
 	    IR_SPICE=$(IR_BUILD)/$$net/grid.sp $(call layout,flow/common/ir_estimate.tcl) > $(IR_BUILD)/$$net/estimate.log 2>&1 \
 	    || { tail -20 $(IR_BUILD)/$$net/estimate.log; exit 1; }; \
-	  python3 scripts/ir_split.py --netlist $(IR_BUILD)/$$net/grid.sp $$([ $$net = VSS ] && echo --ground) \
+	  ground=""; if [ $$net = VSS ]; then ground=--ground; fi; \
+	  python3 scripts/ir_split.py --netlist $(IR_BUILD)/$$net/grid.sp $$ground \
 	    --voltages $(IR_RUN)/ir/$$net.voltage.csv --currents $(IR_RUN)/ir/$$net.current.csv \
-	    --power $(IR_RUN)/power/instances.tsv | tee $(IR_BUILD)/$$net/split.txt; \
+	    --power $(IR_RUN)/power/instances.tsv > $(IR_BUILD)/$$net/split.txt; \
+	  cat $(IR_BUILD)/$$net/split.txt; \
 	done

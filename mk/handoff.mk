@@ -87,14 +87,17 @@ handoff-selftest:
 # Whole sign-off from a clean checkout
 # ============================================================================
 # The partition goes first: its final views feed the top's floorplan, tree
-# and timing. Then both sign-off runs, one at a time, and the own checks.
+# and timing. Then both sign-off runs side by side (four threads each), and
+# the own checks, which read both runs' layout exports and parasitics.
 signoff:
 	$(MAKE) --no-print-directory final-nr_port views-final-nr_port
 	$(MAKE) --no-print-directory final-elazig_nr
 	$(MAKE) --no-print-directory views
 	status=0; \
-	$(MAKE) --no-print-directory signoff-nr_port || status=1; \
-	$(MAKE) --no-print-directory signoff-elazig_nr || status=1; \
+	$(MAKE) --no-print-directory signoff-nr_port & port=$$!; \
+	$(MAKE) --no-print-directory signoff-elazig_nr & top=$$!; \
+	wait $$port || status=1; \
+	wait $$top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
