@@ -51,6 +51,7 @@ $(TOP_VIEWS)/final.done: $(TOP_VIEWS)/inputs.sha
 # level must not run beside those of the other.
 views:
 	$(MAKE) --no-print-directory final-nr_port views-final-nr_port
+	$(MAKE) --no-print-directory synth-elazig_nr
 	$(MAKE) --no-print-directory final-elazig_nr
 	$(MAKE) --no-print-directory handoff
 
@@ -91,6 +92,7 @@ handoff-selftest:
 # the own checks, which read both runs' layout exports and parasitics.
 signoff:
 	$(MAKE) --no-print-directory final-nr_port views-final-nr_port
+	$(MAKE) --no-print-directory synth-elazig_nr
 	$(MAKE) --no-print-directory final-elazig_nr
 	$(MAKE) --no-print-directory views
 	status=0; \
