@@ -85,6 +85,14 @@ foreach bterm [$block getBTerms] {
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+
+# Hold repair at global route strings delay cells of the weakest drive
+# towards the SRAMs' write pins, and the last of a string can stand tens of
+# microns from its pin, over the slew limit. Slew is mended here, once the
+# wires are extracted, and hold is then repaired again on what moved.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
+repair_design
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -100,4 +108,5 @@ save_stage $build_dir eco
 # ============================================================================
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 report_scenes $report_dir/eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
 puts "eco: after\n[exec cat $report_dir/eco_after.rpt]"
