@@ -25,8 +25,9 @@ merge_gds = GDS_ALLOW_EMPTY='$(6)' klayout -zz -rd design_name=$(1) -rd in_def=$
 # Pictures
 # ============================================================================
 # $(call shrink_picture,IN_PNG,OUT_PNG,WIDTH): a routed layout drawn at full
-# detail, scaled down and cut to a few colours for the documents
-shrink_picture = convert $(1) -resize $(3)x -colors 32 $(2)
+# detail, scaled down, cut to a few colours and stripped of its dates for
+# the documents, so that the same layout always gives the same file
+shrink_picture = convert $(1) -resize $(3)x -colors 32 -strip $(2)
 
 # ============================================================================
 # Sign-off
