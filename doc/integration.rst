@@ -23,9 +23,12 @@ hand-off files.
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
 lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
 is VDD where i + j is even and VSS where it is odd. Under each bump column the top has a VDD and a VSS strap on
-M9, 1.3 um east (VDD) and west (VSS) of the column's centre line, and each bump feeds the strap of its net. On
-the die of run T13 the pattern holds 6 columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27
-VSS bumps. A row at 380 um would stand 6 um from the die edge and is left out.
+M9, 1.3 um east (VDD) and west (VSS) of the column's centre line. Each bump lands on a slotted M9 pad of its net,
+8 um wide and 24 um tall: the strap of its net and a finger 3 um to each side, 2 um wide and joined by three bars,
+with via arrays down to every M8 strap of the net that they cross. The other net's M9 straps are cut around the
+pad. The analysis feeds each bump at one point at its centre. On the die of the final layout the pattern holds 6
+columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27 VSS bumps. A row at 380 um would stand
+6 um from the die edge and is left out.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
@@ -38,28 +41,25 @@ Level        Net     Layer   Shape
 ===========  ======  ======  ============================================================================
 partition    VDD     M6      10 horizontal straps across the core (x 1.08 to 53.676 um), 10.8 um pitch
 partition    VSS     M6      10 horizontal straps beside the VDD straps, 10.8 um pitch
-top          VDD     M8, M9  mesh of 1.6 um straps, M9 straps on the bump columns, fed at the VDD bumps
-top          VSS     M8, M9  mesh of 1.6 um straps, M9 straps on the bump columns, fed at the VSS bumps
+top          VDD     M8, M9  mesh of 2 um straps, M9 straps on the bump columns, landing pads at the VDD bumps
+top          VSS     M8, M9  mesh of 2 um straps, M9 straps on the bump columns, landing pads at the VSS bumps
 ===========  ======  ======  ============================================================================
 
 The top joins each partition copy from its M8 straps down to the partition's M6 pins. The two levels share the
-3% static drop per rail that the specification allows. Their shares and the measured drops are given in the next
-table. The top's figure rests on the assumed power of the SRAMs, whose models are typical only, so it is an
-estimate.
+3% static drop per rail that the specification allows, in proportion to their measured drops. The shares and the
+drops are given in the next table. The top's figure rests on the assumed power of the SRAMs, whose models are
+typical only, so it is an estimate.
 
-===========  ============  ===========================================================  ========================
-Level        Share         Measured                                                     Run
-===========  ============  ===========================================================  ========================
-partition    1.0% (7 mV)   0.32%                                                        F9, on the layout of B7
-top          2.0% (14 mV)  3.36% on VDD (23.5 mV at ``u_buffer5.u_macro``) and 3.00%    T13
-                           on VSS (est.)
-all          3%            -                                                            -
-===========  ============  ===========================================================  ========================
+===========  ==============  ===========================================================  ========================
+Level        Share           Measured                                                     Run
+===========  ==============  ===========================================================  ========================
+partition    0.5% (3.5 mV)   0.33%                                                        F11, on the layout of B8
+top          2.5% (17.5 mV)  2.21% on VDD (15.5 mV) and 2.08% on VSS (14.6 mV) (est.)     F12, on the layout of T14
+all          3%              -                                                            -
+===========  ==============  ===========================================================  ========================
 
-The top's drop is over its share, and the item is open. The worst points are the domain buffers in the middle of
-the spine, between the bump rows at 180 and 220 um. Cells right under a bump lose 5 to 8 mV, so most of the drop
-lies in the spread from each bump's single feed point over the M9 and M8 straps to the points midway between
-bumps.
+The worst points of the top are the domain buffers and the cells between them in the middle of the spine,
+between the bump rows at 180 and 220 um.
 
 3 Clock arrivals
 ================

@@ -1026,18 +1026,21 @@ The layers and supply of each level are given in the next table.
 ===========  ===============  ====================================================================  ==============
 Level        Signal layers    Supply                                                                IR budget
 ===========  ===============  ====================================================================  ==============
-partition    M1 to M6         M1 and M2 rails, M5 straps, M6 straps that are the supply pins        1.0% (7 mV)
-top          M2 to M7         M1 and M2 rails, M5, M6 and M7 straps in the spine, a grid over each   2.0% (14 mV)
+partition    M1 to M6         M1 and M2 rails, M5 straps, M6 straps that are the supply pins        0.5% (3.5 mV)
+top          M2 to M7         M1 and M2 rails, M5, M6 and M7 straps in the spine, a grid over each   2.5% (17.5 mV)
                               SRAM, M8 and M9 mesh over the die, vias from M8 down to the
                               partitions' M6 pins
 ===========  ===============  ====================================================================  ==============
 
-At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of run T13 is as follows. The
-spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of 0.216 um every
-1.8 um and M6 straps every 5.4 um over its outline, which join its M4 supply pins to the mesh. The M8 and M9 mesh
-has 2 um straps, M8 every 6.026 um and M9 every 8 um, with a VDD and VSS pair of M9 on each 40 um bump column.
+At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of run T14 is as follows. The
+spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of 0.408 um every
+1.8 um, M6 straps of 0.544 um every 2.7 um and M7 straps every 2.0 um over its outline, which join its M4 supply
+pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.026 um and M9 every 8 um, with a VDD and VSS pair
+of M9 on each 40 um bump column, and each bump lands on a slotted M9 pad of three fingers that reaches down to
+the M8 straps of its net (the integration notes, section 2).
 
-The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V).
+The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V). The
+3% is shared out by the measured drops: the partition, whose own drop is about 0.3%, keeps 0.5%, and the top 2.5%.
 Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
 2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine of 0.0374 mm2 (run T13) that is 1.3 W/mm2
 from the macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its

@@ -44,6 +44,13 @@ T12     elazig_nr   routed            -18.0       -           -40.0       0     
 T13     elazig_nr   final, ECO        -14.7       -61.0       -39.9       0         0      14,153.3   top_backend.rst
 D1      elazig_nr   audit session     -           -           -           -         -      -          top_audit.rst
 F10     elazig_nr   partial sign-off  -17.1       -89.7       -39.9       0         0      14,153.3   top_backend.rst
+B8      nr_port     final, ECO        +77.2       0           +20.1       0         0      3,223.0    partition_backend.rst
+F11     nr_port     sign-off (PASS)   +82.0       0           +19.4       0         0      3,223.0    partition_backend.rst
+T14     elazig_nr   final, ECO        -21.8       -           -39.7       0         0      14,431.5   top_backend.rst
+F12     elazig_nr   partial, cut      -18.2       -           -39.7       0         -      14,431.5   top_backend.rst
+T15     elazig_nr   final, ECO        -13.0       -           -39.7       0         0      14,482.9   top_backend.rst
+F13     elazig_nr   partial, cut      -           -           -           -         -      14,482.9   top_backend.rst
+T16     elazig_nr   final, ECO        -14.5       -           -39.7       0         0      14,348.4   top_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

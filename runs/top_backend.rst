@@ -231,3 +231,127 @@ The early run of the command on the same layout stands in for ``sdc``, ``constra
 ``exceptions``. Its ``constrained`` and ``exceptions`` checks pass. Its ``sdc`` check fails only
 on the functional-mode scan outputs, which the constraints time with no delay outside from the
 mean arrival and the command refuses (listed in the pending file).
+
+Third pass: runs B8, T14, F11 and F12
+=====================================
+
+Where the drop of T13 was lost
+------------------------------
+
+Before the grid was changed again, the worst drop of run F10 was split by layer with
+``make ir-split-elazig_nr IR_RUN=build/signoff/elazig_nr_f10`` on the T13 database. The
+script writes the grid of each supply as a netlist (the router's grid model, with the layer
+resistances, instance powers and bump feed points that F10 used), solves it for every node,
+and follows the worst instance's drop up to its bump along the branch of most current, where
+the drops add up exactly. The router's grid model gives 25.3 mV at the worst VDD pin where
+the sign-off run gives 23.5 mV, and its branch currents match the run's current file only
+roughly (the two models place their nodes differently), so the shares below are the router
+model's. The following table gives them for both supplies.
+
+=========================  ====================================  ====================================
+Share of the worst drop    VDD, u_buffer5.u_macro (25.3 mV)      VSS, u_buffer3.u_macro (25.1 mV)
+=========================  ====================================  ====================================
+M1 and M2 rails            0.0 mV (the SRAM draws at its M4)     0.0 mV
+Via stack, V4 to V8        1.8 mV                                2.6 mV
+M4 to M7 straps            8.7 mV (M5 3.3, M6 3.4, M4 1.1)       9.2 mV (M5 3.5, M7 2.8, M6 2.0)
+M8 and M9 spread           14.9 mV (M9 14.7)                     13.3 mV (M8 7.1, M9 6.2)
+Bump reached               (141.5, 219.0) um, 10 um from the pin (98.5, 219.1) um
+=========================  ====================================  ====================================
+
+Most of the VDD drop is lost on the single 2 um M9 strap that carries a bump's current away
+from its feed point, and most of the rest in the SRAM's own grid between its M4 pins and the
+spine's M8 mesh. The rails play no part at the worst point, which is an SRAM pin.
+
+The per-instance power of F10 within 40 um of the worst pin is 38.7 mW. Six domain-buffer
+SRAMs give 35.5 mW of it (9.9 mW each with the specification's 4 mW added to Liberty's),
+the top's logic 2.0 mW and clock buffers 1.3 mW. The next-entry table's 7,168 flops draw
+9.1 mW over the whole die (4.2% of 219.4 mW), and none of them lies within 40 um of the
+worst pin, nor among the twelve largest groups within 80 um. The flow's drop estimate
+(``flow/common/ir_estimate.tcl``) with the table's flops at a tenth of their power moves
+the worst VDD drop from 25.5 to 25.3 mV. The table is not among the draws around the hot
+spot, so its rows' clocks were not gated, and the RTL stays frozen at b015dcd.
+
+The grid was changed at the two places that the split shows:
+
+- Each bump lands on a slotted M9 pad (``flow/elazig_nr/bump_pads.tcl``): its strap gains a
+  2 um finger on each side, 24 um long and joined by three bars, and each outer finger has a
+  via array to every M8 strap of its net that it crosses. The other net's M9 strap is cut
+  around the pad. The kit allows M9 shapes no wider than 2 um, so the pad is slotted.
+- The SRAM grids take M5 straps of 0.408 um and M6 straps of 0.544 um (from 0.216 and
+  0.288), the widest that the layers' width tables give under half their pitch, with M6
+  every 2.7 um and M7 every 2.0 um (from 5.4 and 4.0 um). Wider straps also take more cuts
+  in each via array.
+
+The flow's estimate on the T13 placement, with F10's powers, judged each step before the
+layout was run again, as the next table shows. Taller pads cut the other net's straps over
+the SRAM row and gained nothing beyond 24 um.
+
+===============================================  ==============  ==============
+Grid on the T13 placement (flow's estimate)      VDD mV          VSS mV
+===============================================  ==============  ==============
+T13 grid                                         25.9            25.3
+Landing pads alone, 32 um tall                   23.2            22.2
+Wider SRAM M5 and M6 straps alone                23.1            21.9
+Both, pads 16 um tall                            21.1            20.2
+Both, pads 24 um tall                            20.8            19.4
+Both, pads 24 um tall, M6 and M7 twice as dense  17.9            18.7
+===============================================  ==============  ==============
+
+Runs T14 and F12: the new grid, the scan-output gates and B8
+------------------------------------------------------------
+
+Run T14 rebuilt the top from its floorplan on commit 2002daa: the new grid, an AND with
+scan_mode ahead of each of the eleven scan-output buffers (``flow/elazig_nr/stitch.tcl``),
+and the views of partition B8. The RTL and the synthesized netlist are those of the freeze.
+Its partial sign-off run F12 left out the checks that wait on the timing audit (``clocks``,
+``sdc``, ``constrained``, ``exceptions``) and ``levels`` and ``record``. It gave the static drop
+as 2.21% on VDD (15.5 mV) and 2.08% on VSS (14.6 mV) against 2.5%, from 3.36% and 3.00% in
+F10, at 220.3 mW against 219.4 mW. Two findings of F12 and of the early run on T14 led to T15:
+
+- The early run found ``scan_out[1]`` unconstrained: the clock tree stage takes chain 1 again
+  in tree order and had reconnected its end straight to the output buffer, past the new AND.
+  The chain now ends at the AND's input.
+- ``electrical`` failed on two pins of the scan_mode net at SS (330 ps at ``u_port1/scan_mode``
+  against 272 ps), loaded by the eleven gates. The gates now take scan_mode through a buffer
+  of their own.
+
+After the grid change the split of the worst drop (``make ir-split-elazig_nr`` on F12's files)
+moved from the SRAM pins to standard cells between the SRAM pairs. The next table gives it.
+
+=========================  ===============================================  =====================================
+Share of the worst drop    VDD, SRAM clock buffer of u_buffer6 (17.4 mV)    VSS, a cell at (123.4, 193.3) um (17.2 mV)
+=========================  ===============================================  =====================================
+M1 and M2 rails            6.9 mV                                           4.0 mV
+Via stack, V1 to V8        1.8 mV                                           1.1 mV
+M3 to M7 straps            4.7 mV (M7 4.1)                                  1.0 mV
+M8 and M9 spread           4.0 mV                                           11.1 mV (M9 7.0, M8 4.1)
+=========================  ===============================================  =====================================
+
+The router's grid model again reads higher than the sign-off run (17.4 against 15.5 mV on
+VDD). The spread between bumps now sets the VSS drop, and the rails between the SRAM pairs
+the VDD drop.
+
+Runs T15, F13 and T16: scan outputs and the insertion ceiling
+--------------------------------------------------------------
+
+Run T15 rebuilt the top from its clock tree stage on commit fdb693a, with chain 1 ending at
+the input of its scan-output AND and a buffer of its own on the gates' scan_mode. The top's
+clock report then gave a core_clk insertion of 600.5 ps in shift mode at SS against 595 ps:
+the pad buffers at the root of the top's own flops, which bring them to the partitions'
+sinks, had put them past the cap. The flow now removes such a pad where the flops' mean
+arrival would stand more than 8 ps past its target (commits 75c81cf and cb68698). Flat
+timing on T15 and B8 passed: shift-mode hold at FF inside the partitions is +19.5 ps where it
+was -3.0 ps on T13 and B7, so the ``flat_timing`` row was removed.
+
+The partial run F13 on T15 was cut when the machine was shut down. Before the cut it passed
+``bench``, ``coverage``, ``crossings``, ``equiv``, ``gatesim``, ``rtl``, ``lvs``, ``power``, ``corners``
+and ``ir`` (the IR row of the pending file then had nothing under it, and was removed), and
+``placement`` stopped as in F10. ``mutants`` and ``drc`` gave no verdict before the cut, and the
+run's files were lost with the machine.
+
+Run T16 rebuilt the top on commit cb68698: setup -14.5 ps at SS on the transmit lane outputs
+and hold -18.2 ps (SS) and -39.7 ps (FF) on the receive lane inputs, both counted from the
+ideal edge, shift-mode hold +27.7 ps (SS) and +22.9 ps (FF), 101,218 cells, 14,348.4 um2 of
+cells, 51.9% of the spine and hold buffers at 3.1% of cell area. Its clock report passed
+(core_clk insertion 576 of 595 ps, skew 64 of 100 ps). Its partial run F14 was cut with the
+machine and left no verdict.
