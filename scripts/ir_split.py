@@ -194,11 +194,20 @@ def main():
     by_index = {index: name for name, index in names.items()}
     source_value = sources[0][1]
 
-    # Worst instance, as the sign-off run gives it
+    # Worst instance, as the sign-off run gives it. Fillers and taps draw no
+    # current and have no sink in the netlist, so the worst instance that
+    # draws is followed, and a worse one without a sink is named
     rows = read_voltages(args.voltages)
     drop = [abs(source_value - float(row["Voltage"])) for row in rows]
-    worst = rows[int(np.argmax(drop))]
-    worst_drop = max(drop)
+    order = sorted(range(len(rows)), key=lambda index: -drop[index])
+    drawing = [index for index in order if owners.get(rows[index]["Instance"].replace("\\", ""))]
+    if not drawing:
+        sys.exit("ir_split: FAIL: no instance of the voltage file has a sink in the netlist")
+    if drawing[0] != order[0]:
+        print("Worst of all        %s at %.2f mV draws no current (no sink); the worst that draws is followed" % (
+            rows[order[0]]["Instance"], drop[order[0]] * 1000))
+    worst = rows[drawing[0]]
+    worst_drop = drop[drawing[0]]
     wx = round(float(worst["X location"]) * 1000)
     wy = round(float(worst["Y location"]) * 1000)
     # A macro's current is drawn at many pin nodes: the lowest one is taken
