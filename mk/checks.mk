@@ -233,6 +233,10 @@ own-checks-selftest: compare-layouts-selftest flat-timing-selftest hold-table-se
 	  --partition-lef $(CASES)/channels_partition.lef --partition channel_block,channel u_port1 to u_port2 is 20.00 um)
 	@$(call expect_fail,scan,python3 scripts/scan_shift.py --netlist $(CASES)/scan_broken.v --top scan_broken \
 	  --clocks core_clk tx_clk scan_clk --build $(SELFTEST)/scan_shift,chain 1 gave)
+	@$(call expect_fail,scan_held,python3 scripts/scan_shift.py --netlist $(CASES)/scan_held.v --top scan_held \
+	  --clocks core_clk --build $(SELFTEST)/scan_held,FAIL 1 of 2 chains broken)
+	@grep -qF "chain 1 does not reach scan_out[1]" $(SELFTEST)/scan_held.log \
+	  || { echo "scan_held: the chain held through one inverter was not the one reported"; exit 1; }
 	@python3 scripts/xsim.py bench --netlist $(CASES)/xsim_bad.v --top xsim_bad --watch ig_valid reg_ack \
 	  --build $(SELFTEST)/xsim > $(SELFTEST)/xsim_bench.log
 	@-$(call simulate,$(SELFTEST)/xsim/files.f,xsim_bench,1) > $(SELFTEST)/xsim_simulation.log 2>&1

@@ -62,20 +62,27 @@ class Chains:
         return chains
 
     def scan_mode_nets(self, instances, drivers, loads, module):
-        """Nets that carry scan_mode through buffers alone, which are 1 in shift mode."""
+        """Nets that carry scan_mode through buffers and inverters with an even
+        number of inversions, which are 1 in shift mode. Repair can put a pair
+        of inverters where a buffer stood."""
         if "scan_mode" not in module["ports"]:
             return set()
-        found = set()
-        pending = [bit for bit in layout_reader.port_bits(module, "scan_mode")]
+        seen = set()
+        pending = [(bit, 0) for bit in layout_reader.port_bits(module, "scan_mode")]
         while pending:
-            net = pending.pop()
-            if net in found:
+            net, parity = pending.pop()
+            if (net, parity) in seen:
                 continue
-            found.add(net)
+            seen.add((net, parity))
             for name, pin in loads.get(net, []):
-                if name and BUFFER.match(instances[name]["master"]) and pin == "A":
-                    pending.append(instances[name]["bits"]["Y"][0])
-        return found
+                if not name or pin != "A":
+                    continue
+                master = instances[name]["master"]
+                if BUFFER.match(master):
+                    pending.append((instances[name]["bits"]["Y"][0], parity))
+                elif INVERTER.match(master):
+                    pending.append((instances[name]["bits"]["Y"][0], 1 - parity))
+        return {net for net, parity in seen if parity == 0}
 
     def follow(self, instances, loads, net, index):
         """Gives (length, inversions, end) of chain index."""
