@@ -55,7 +55,8 @@ check early-port       2 signoff_check signoff/nr_port.toml build/ci/early_nr_po
 check views-port       4 make --no-print-directory views-nr_port
 check synth-top        4 make --no-print-directory synth-elazig_nr
 check early-top        2 signoff_check signoff/elazig_nr.toml build/ci/early_elazig_nr \
-                         --early build/elazig_nr/synth/elazig_nr.v -D stage=-synth -j 2
+                         --early build/elazig_nr/synth/elazig_nr.v -D stage=-synth \
+                         -D port_views=build/nr_port/views_placed -j 2
 
 # Formal proofs and sign-off
 check formal-ingress   3 make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3
@@ -68,16 +69,16 @@ check signoff-top      6 signoff_check signoff/elazig_nr.toml build/ci/signoff_e
 # A chain runs its checks in order, and chains run side by side, longest
 # first. Checks that read or write the same build folder share a chain:
 # flow-port places the partition for the equivalence, views and early run,
-# and synth-top writes the netlist of early-top.
+# views-port writes the placed views that early-top reads, and synth-top
+# writes the netlist of early-top.
 chains=(
   "signoff-top"
+  "flow-port equivalence-port views-port synth-top early-top early-port"
   "signoff-port"
   "queue-cases mutant-cases"
-  "synth-top early-top"
   "formal-ingress"
   "bench"
   "unit-line unit-port unit-ingress unit-top"
-  "flow-port equivalence-port views-port early-port"
   "model floorplan-self stamp-self handoff-self own-checks-self"
 )
 

@@ -13,9 +13,15 @@ patience = 3
 # example -D layout=build/elazig_nr/place). An early run on the synthesized
 # netlist takes -D stage=-synth, which names it apart, since the AND gates
 # that hold the scan outputs low come with the stitching.
+#
+# The partition's views are its final ones. Continuous integration lays the
+# partition out only to placement, and its early run of the top takes the
+# placed views with -D port_views=build/nr_port/views_placed, so that paths
+# through the partitions are judged there too.
 [vars]
-layout = "build/elazig_nr/final/elazig_nr"
-stage  = ""
+layout     = "build/elazig_nr/final/elazig_nr"
+stage      = ""
+port_views = "build/nr_port/views"
 
 [files]
 synth = "build/elazig_nr/synth/elazig_nr.v"
@@ -46,9 +52,9 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "nr_port"
-lef  = "build/nr_port/views/nr_port.lef"
+lef  = "$port_views/nr_port.lef"
 gds  = "build/nr_port/final/nr_port.gds"
-lib  = { slow = "build/nr_port/views/nr_port_SS.lib", typical = "build/nr_port/views/nr_port_TT.lib", fast = "build/nr_port/views/nr_port_FF.lib" }
+lib  = { slow = "$port_views/nr_port_SS.lib", typical = "$port_views/nr_port_TT.lib", fast = "$port_views/nr_port_FF.lib" }
 
 # ============================================================================
 # Inserted test logic
