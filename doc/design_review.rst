@@ -16,10 +16,11 @@ that covers each row, with its outcome. The sign-off bench runs 12 of the 14 tes
 them, while ``random_domains`` and ``fifo_wrap`` run in the project's own bench), and all pass, with coverage above
 its 90% bars and both mutation bars met (runs Q1, Q2 and F9). The models are the cycle model and the Murphi
 models. The message model finds no error in 4,715,573 states and the pipeline model none in 2,058,048 states to a
-depth of 5 cycles. The partition passes sign-off (run F9). The sign-off run of the top is still open (run F10), with
-the lane ports' budgets counted from the ideal edge and the static IR drop listed among the pending sign-off items,
-and a row that depends on it says "top sign-off open". A row whose run does not exist
-yet says "not run yet".
+depth of 5 cycles. In the whole sign-off of release 1.0 (run W3) the partition passes (``SIGNOFF PASS``) and the
+top is open (``SIGNOFF OPEN``): its lane ports' budgets are counted from the ideal edge, its placement session stops
+and its timing audit does not end, each listed among the pending sign-off items as a fault of the sign-off
+command. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
+says "not run yet".
 
 2 Findings
 ==========
@@ -52,7 +53,8 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Comparisons precomputed for heads and next words together, a next-word register per port, and one grant
        per port per cycle (section 6.3).
      - ``contention`` passes. The pipeline model finds no error with head replacement at the grant edge. The top
-       placement (run P3) meets core_clk with +38.4 ps. Routed timing at the top: top sign-off open.
+       placement (run P3) meets core_clk with +38.4 ps. On the routed top (run T17) the register paths meet at SS
+       (+38.2 ps inside the top, flat timing of run W1); the top's sign-off is open on its lane ports only.
    * - R3
      - With domains drawn at random, head-of-line blocking saturates the arbiter at about 0.62 words per port
        per core cycle against the 0.735 needed (about 336 Gb/s), and receive FIFOs overflow.
@@ -97,8 +99,8 @@ The findings are listed in the following table. Section numbers refer to the spe
      - high
      - Alive levels are reset synchronizer outputs, which clear without a clock, and pointer paths are one
        stage longer than alive (section 5.3).
-     - ``clocks_stopped`` passes in the four-state simulator, and at gate level in the partition's sign-off run
-       F9 and the top's run F10.
+     - ``clocks_stopped`` passes in the four-state simulator, and at gate level in both levels' sign-off runs of
+       run W3.
    * - R8
      - Modular comparison is not transitive. Heads 1000, 1010 and 33773 (bit 15 flipped) each look older than
        another, so domain 3 grants nothing until a chip reset. Heads exactly 0x8000 apart have no winner either.
@@ -114,18 +116,19 @@ The findings are listed in the following table. Section numbers refer to the spe
      - medium
      - Core and transmit multiplexers stand at the top roots, and scan_clk reaches the partition's receive
        multiplexer with the core arrival (section 11).
-     - Shift-mode hold at SS and FF passes in the partition's sign-off run F9, with hold buffers at 2.41% of
-       cell area (0.80% scan, 1.41% boundary). At the top (runs T13 and F10) shift-mode hold passes, and hold
-       buffers take 3.11% (2.62% scan, 0.12% macro, 0.10% boundary, 0.26% register to register). Flat timing on
-       T13 misses shift-mode hold at FF by 3.0 ps on 14 synchronizer first stages inside the partitions (open).
+     - Shift-mode hold at SS and FF passes in the partition's sign-off (run W3, layout B9), with hold buffers at
+       2.83% of cell area (0.75% scan, 1.62% boundary, 0.46% register to register). At the top (T17, W3)
+       shift-mode hold passes, and hold buffers take 3.52% (2.58% scan, 0.41% macro, 0.18% boundary, 0.34%
+       register to register). Flat timing on T17 and B9 passes shift-mode hold at FF with +19.5 ps inside the
+       partitions, where T13 and B7 missed by 3.0 ps.
    * - R10
      - Top utilization taken over the core less the partitions read 34% on a 210 x 270 um die instead of 52%,
        while the sign-off figure read 76%.
      - medium
      - Top utilization is cell and SRAM area over the spine, and the die is the two rows, the spine and the
        margins (section 13).
-     - The final top reads 51.4% of the spine with taps aside, and the project's channels check 51.9% with
-       taps, with channels of 5.96 to 6.01 um (run T13, section 13.1).
+     - The final top reads 51.7% of the spine with taps aside, and the project's channels check 52.1% with
+       taps, with channels of 6.01 um (run T17, section 13.1).
    * - R11
      - Oldest first orders only heads present together. Port 3's timestamp 101 can be written into queue (2, 6)
        before port 0's 100, which arrives later, though the plan claimed timestamp order in each buffer.
@@ -184,7 +187,7 @@ The findings are listed in the following table. Section numbers refer to the spe
        below with gaps. The queue manager unit test at the admit boundary (a queue at its reserve, the last shared
        entries taken and freed in adjacent cycles) passes. At placement (run T8) the route tables' read paths to the
        egress missed by 67 ps; from T9 on, the register paths, the grant, allocation and egress read paths among
-       them, meet at SS with scan flops, OCV and uncertainty, on the routed layout too (run F10).
+       them, meet at SS with scan flops, OCV and uncertainty, on the routed layout too (runs F10 and W3).
    * - R17
      - Nothing limited the share of one queue. A partner 100 ppm fast whose idles all fall on domain 7 grows queue
        (0, 0) by 9,741 words/s to 100 entries in about 10 ms and leaves the other queues of domain 0 their reserve
@@ -206,11 +209,12 @@ The findings are listed in the following table. Section numbers refer to the spe
      - medium
      - The delay taken out of the functional tx_clk tree is put back on the scan_clk input of the tx_clk root
        multiplexer, so shift mode keeps its balance (section 11).
-     - The partition's transmit-to-core paths keep +53.7 ps of shift-mode hold at SS and +22.8 ps at FF (run
-       B7). At the top (run T13) each partition's tx_clk pin arrives in shift mode about 15 ps after its core_clk
-       pin at SS and 1.4 to 4.0 ps after at FF, with the latency of every tree in both modes in the top's run
-       record. Flat timing on T13 misses shift-mode hold at FF by 3.0 ps on 14 synchronizer first stages of the
-       transmit FIFO write pointer inside the partitions (open).
+     - The partition's transmit-to-core paths keep +113.7 ps of shift-mode hold at SS and +48.6 ps at FF (run
+       B9), and from run B8 on its shift-mode hold repair allows for the top's spread of arrivals at its clock
+       pins. At the top (run T17) each partition's tx_clk pin arrives in shift mode about 10 ps after its core_clk
+       pin at SS, and at FF the two sets of pins overlap within 5 ps. Flat timing on T17 and B9 passes
+       shift-mode hold at FF with +19.5 ps inside the partitions; on T13 and B7 it had missed by 3.0 ps on 14
+       synchronizer first stages of the transmit FIFO write pointer.
    * - S1
      - Each retrain loses transmit credits. Entries written but not yet read when the reader's alive falls are
        rewound without a credit, so the port's credit count sinks with each retrain until it stops consuming

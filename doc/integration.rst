@@ -6,11 +6,11 @@ Elazig-NR integration notes
 ========
 
 Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` is one block of 54.756 x
-107.460 um (run B7), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
+107.460 um (run B9), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
-ports are on the west edge. The top's final layout is that of run T13, laid out around the partition of run B7,
-and its die measures 239.112 x 386.100 um (92,321 um2). Ports and registers are listed in the interface
+ports are on the west edge. The top's final layout is that of run T17, laid out around the partition of run B9,
+and its die measures 239.112 x 385.830 um (92,257 um2). Both are the layouts of release 1.0 (run W3). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
@@ -53,8 +53,8 @@ typical only, so it is an estimate.
 ===========  ==============  ===========================================================  ========================
 Level        Share           Measured                                                     Run
 ===========  ==============  ===========================================================  ========================
-partition    0.5% (3.5 mV)   0.33%                                                        F11, on the layout of B8
-top          2.5% (17.5 mV)  2.21% on VDD (15.5 mV) and 2.08% on VSS (14.6 mV) (est.)     F12, on the layout of T14
+partition    0.5% (3.5 mV)   0.33%                                                        W3, on the layout of B9
+top          2.5% (17.5 mV)  2.26% on VDD (15.8 mV) and 1.98% on VSS (13.9 mV) (est.)     W3, on the layout of T17
 all          3%              -                                                            -
 ===========  ==============  ===========================================================  ========================
 
@@ -94,32 +94,33 @@ Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks o
 ----------------------------------------
 
 The caps of the specification and the measured arrivals at SS are given in the next table, in the functional
-mode unless stated. Figures of run T13 come from the top's clock report, and figures of run B7 from the
-partition's final stage (mean over the sinks, and the longest rising arrival with the 5% late derate).
+mode unless stated. Figures of run T17 come from the top's clock report, and figures of run B9 from the
+partition's final stage (mean over the sinks) and its clock report (the longest arrival with the 5% late
+derate).
 
 =====================================  ===========  ===================================  ============================
 Path                                   Cap          Measured                             Run
 =====================================  ===========  ===================================  ============================
-``core_clk``, chip pin to any sink,    595 ps       576.9 ps (shift mode)                flat clock report on T13
+``core_clk``, chip pin to any sink,    595 ps       584.5 ps (shift mode)                flat clock report on T17
 partition and SRAM sinks included
-``core_clk`` skew across the           100 ps       62.9 ps                              flat clock report on T13
+``core_clk`` skew across the           100 ps       67.3 ps                              flat clock report on T17
 hierarchy
-``core_clk``, top pin to top           595 ps       542 to 567 ps, up to 579 ps in       T13
+``core_clk``, top pin to top           595 ps       537 to 572 ps, up to 583 ps in       T17
 registers                                           shift mode
-``core_clk``, top pin to partition     about 300    229 to 233 ps                        T13
+``core_clk``, top pin to partition     about 300    229 to 235 ps                        T17
 pins                                   ps
-``tx_clk``, top pin to partition pins  about 300    199 to 207 ps                        T13
+``tx_clk``, top pin to partition pins  about 300    199 to 203 ps                        T17
                                        ps
-``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.0 ps longest      B7
-``tx_clk`` inside the partition        350 ps       254.6 ps mean, 273.6 ps longest      B7
-``rx_clk`` inside the partition        350 ps       264.8 ps mean, 302.6 ps longest      B7
-``scan_clk`` through the receive       350 ps       329.0 ps longest                     B7
+``core_clk`` inside the partition      250 ps aim   266.6 ps mean, 293.1 ps longest      B9
+``tx_clk`` inside the partition        350 ps       254.3 ps mean, 273.1 ps longest      B9
+``rx_clk`` inside the partition        350 ps       265.3 ps mean, 302.7 ps longest      B9
+``scan_clk`` through the receive       350 ps       328.5 ps longest                     B9
 multiplexer, shift mode
 =====================================  ===========  ===================================  ============================
 
-The flat clock report on T13 links the top with the partition of B7, so its worst core insertion of 576.9 ps
-counts both trees. At FF the top's trees reach the partition pins at 163 to 166 ps (core) and 144 to 150 ps (tx)
-in run T13, and the means of B7 are 140.7 ps (core), 134.2 ps (tx) and 153.1 ps (rx).
+The flat clock report on T17 links the top with the partition of B9, so its worst core insertion of 584.5 ps
+counts both trees. At FF the top's trees reach the partition pins at 163 to 168 ps (core) and 144 to 147 ps (tx)
+in run T17, and the means of B9 are 141.0 ps (core), 134.0 ps (tx) and 153.3 ps (rx).
 
 3.3 Balance of the link partners
 --------------------------------
@@ -127,23 +128,25 @@ in run T13, and the means of B7 are 140.7 ps (core), 134.2 ps (tx) and 153.1 ps 
 The lane budgets are counted from the mean clock arrival at the lane registers inside the partition, so the
 logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane0`` and ``pN_rx_lane1`` from
 ``pN_rx_clk``, and its launch edge is balanced to the mean arrival of ``rx_clk`` at the receive lane registers,
-264.8 ps after the partition pin at SS (153.1 ps at FF, run B7). ``pN_rx_clk`` has no tree at the top, so this is
+265.3 ps after the partition pin at SS (153.3 ps at FF, run B9). ``pN_rx_clk`` has no tree at the top, so this is
 also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
 ``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
-the transmit lane registers. That arrival is the top's tree to the partition pin (199 to 207 ps at SS, run T13)
-plus the partition's mean of 254.6 ps (run B7), which is 453.6 to 461.6 ps after the ``tx_clk`` chip pin at SS.
-At FF it is 278.2 to 284.2 ps (144 to 150 ps in T13 and 134.2 ps in B7).
+the transmit lane registers. That arrival is the top's tree to the partition pin (199 to 203 ps at SS, run T17)
+plus the partition's mean of 254.3 ps (run B9), which is 453.7 to 457.2 ps after the ``tx_clk`` chip pin at SS.
+At FF it is 277.7 to 280.9 ps (144 to 147 ps in T17 and 134.0 ps in B9).
 
 3.4 Shift mode
 --------------
 
 In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
-arrival of the core tree at that partition's ``core_clk`` pin (within 21 ps in run T13), and through the
-``tx_clk`` root multiplexer no earlier than at the ``core_clk`` pin. In run T13 it reaches each ``tx_clk`` pin
-about 15 ps after the ``core_clk`` pin at SS and 1.4 to 4.0 ps after at FF. The partition's transmit-to-core
-paths keep +53.7 ps of hold at SS and +22.8 ps at FF in run B7, with its transmit sinks 13 ps ahead of its core
-sinks at SS, and that margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin no earlier than the
-``core_clk`` pin. A shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the
+arrival of the core tree at that partition's ``core_clk`` pin (within 25 ps in run T17), and through the
+``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. In run T17 it reaches each ``tx_clk`` pin
+about 10 ps after the ``core_clk`` pin at SS, and at FF the two sets of pins overlap (168.8 to 172.1 ps against
+169.7 to 174.4 ps). The partition's transmit-to-core paths keep +113.7 ps of hold at SS and +48.6 ps at FF in
+run B9, with its transmit sinks 12 ps ahead of its core sinks at SS, and its shift-mode hold repair allows for
+the spread of the top's arrivals at its three clock pins (run B8), so the flat shift-mode hold inside the
+partitions is +19.5 ps at FF. That margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much
+earlier than the ``core_clk`` pin. A shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the
 ``scan_clk`` input of its root multiplexer (the design review, row R18).
 
 4 Scan
@@ -234,8 +237,9 @@ A shorter link reset can let the receive FIFO's reader keep an entry that the re
 ======
 
 All signal pins of both levels lie on the die edge. The partition's pins are given by edge in the next table
-(run B7, final LEF). The outer edge faces the die edge, and the inner edge faces the spine. Positions are measured
-from the partition's lower-left corner in its drawn orientation, in which the outer edge is the north edge.
+(run B9, final LEF; the partition's floorplan and pins are those of B7). The outer edge faces the die edge,
+and the inner edge faces the spine. Positions are measured from the partition's lower-left corner in its drawn
+orientation, in which the outer edge is the north edge.
 
 ======================================================  ==========  =====  ======  ==========================
 Pins                                                    Edge        Layer  Count   x (um)
@@ -273,7 +277,7 @@ the same for ports 4 to 7                               south       M5     648  
 ======================================================  ==========  =====  ======  ===================================
 
 The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
-die edge (1,288 buffers in run T13). The receive clocks get no buffer.
+die edge (1,288 buffers in run T17). The receive clocks get no buffer.
 
 8 Port budgets
 ==============
@@ -319,10 +323,10 @@ The mode constraints take the mean clock arrival from the sign-off command's SDC
 timing session without it sets the same budgets against the mean arrivals of section 3.2.
 
 The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
-from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -17.1 ps at 10
-outputs at SS, and the receive lanes miss hold by -39.9 ps at FF (sign-off run F10, open). The flat timing on
-T13 counts the budgets from the mean arrival over the lane registers, as the specification does, and meets them
-with +408.5 ps of setup on the transmit lanes at SS and at least +53.4 ps of hold on the receive lanes at FF. The
+from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -7.8 ps at 6
+outputs at SS, and the receive lanes miss hold by -39.7 ps at FF (sign-off in run W3, open). The flat timing on
+T17 counts the budgets from the mean arrival over the lane registers, as the specification does, and meets them
+with +411.1 ps of setup on the transmit lanes at SS and at least +56.3 ps of hold on the receive lanes at FF. The
 lanes are therefore timed flat at the chip, on the netlists and SPEF files of both levels.
 
 9 Hand-off files
@@ -363,10 +367,10 @@ top pin through both trees.
 ======================  ==============  ==========  ==========  ==========
 Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
 ======================  ==============  ==========  ==========  ==========
-``tx_lane0[0]``         B7              394.4       272.8       203.5
-``ig_valid``            B7              414.9       285.0       211.3
-``p0_tx_lane0[0]``      T13             606.8       442.4       349.9
-``cfg_ack``             T13             691.6       477.8       355.3
+``tx_lane0[0]``         B9              393.7       272.3       203.1
+``ig_valid``            B9              404.4       279.3       208.2
+``p0_tx_lane0[0]``      T17             602.6       439.2       347.3
+``cfg_ack``             T17             831.3       569.0       419.3
 ======================  ==============  ==========  ==========  ==========
 
 10 What the views leave out
@@ -393,8 +397,8 @@ Figure                                         Value                            
 domain buffer read to ``eg_`` register         218 ps access, about 480 ps of      specification, section 11.3
                                                911 ps (est.)
 SRAM setup and hold                            50 ps each (est.)                   specification, section 11.3
-top setup and hold into and out of the SRAMs   met in both modes (est.)            T13, F10
+top setup and hold into and out of the SRAMs   met in both modes (est.)            T17, W3
 SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
                                                48 mW in all (est.)
-top static IR drop                             3.36% on VDD, 3.00% on VSS (est.)   T13
+top static IR drop                             2.26% on VDD, 1.98% on VSS (est.)   T17, W3
 =============================================  ==================================  ==============================

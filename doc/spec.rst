@@ -23,12 +23,12 @@ The hierarchy is given in the following table.
 Level         Module                       Cells                        Contents
 ============  ===========================  ===========================  ===========================================
 partition     ``nr_port`` (``u_port0`` to  13,303 each after synthesis  receive path, transmit path, receive and
-              ``u_port7``)                 (run S2), 15,875 after the   transmit elastic FIFOs, port registers
-                                           back end (run B7)
+              ``u_port7``)                 (run S2), 16,113 after the   transmit elastic FIFOs, port registers
+                                           back end (run B9)
 top           ``elazig_nr``                81,941 after synthesis       ingress buffers and write arbiters, 8
-                                           (netlist of run T8), 99,590  domain buffers and their queue managers,
-                                           after the back end (run      egress arbiter, 8 route tables, register
-                                           T13)                         port
+                                           (netlist of run T8),         domain buffers and their queue managers,
+                                           100,076 after the back end   egress arbiter, 8 route tables, register
+                                           (run T17)                    port
 ============  ===========================  ===========================  ===========================================
 
 The partition figures are taken at ``FIFO_DEPTH`` = 24. The back end adds the clock trees, the hold buffers and the
@@ -688,9 +688,10 @@ section 11.3 even where it is counted from the ideal clock edge at the top pin.
 
 The scan flop has an unconditional hold check on D, so all paths between trees and across the boundary are timed
 in shift mode as well. In shift mode ``scan_clk`` reaches the partition's ``tx_clk`` pin through the tx_clk root
-multiplexer and the short functional tree. The partition keeps +53.7 ps of hold at SS and +22.8 ps at FF on its
-transmit-to-core paths in shift mode, with its transmit sinks 13 ps ahead of its core sinks at SS (run B7). That
-margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin no earlier than the ``core_clk`` pin. The delay
+multiplexer and the short functional tree. The partition keeps +113.7 ps of hold at SS and +48.6 ps at FF on its
+transmit-to-core paths in shift mode, with its transmit sinks 12 ps ahead of its core sinks at SS (run B9), and
+from run B8 on its shift-mode hold repair allows for the spread of the top's arrivals at its three clock pins. That
+margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. The delay
 taken out of the functional tx_clk tree is therefore put back on the ``scan_clk`` inputs of the tx_clk root
 multiplexer, so that in shift mode the partitions' ``tx_clk`` pins arrive no earlier than their ``core_clk`` pins
 (the design review, row R18). The ECO stage measures both arrivals on the extracted wires and adds delay there as
@@ -724,46 +725,46 @@ No crossing is declared a false path. Each is bounded by the maximum delay above
 
 In the partition every tree is aimed at about 250 ps after routing, so that the trees stay balanced in shift mode.
 The rx tree uses low-Vt buffers to reach that aim behind the receive clock multiplexer and its port buffer. The
-mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B7, final stage).
+mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B9, final stage).
 
 =========  ============  ================================
 Tree       Mean arrival  Limit
 =========  ============  ================================
-core       265.9 ps      250 ps budget, 595 ps in all
-tx         254.6 ps      350 ps cap
-rx         264.8 ps      350 ps cap
+core       266.6 ps      250 ps budget, 595 ps in all
+tx         254.3 ps      350 ps cap
+rx         265.3 ps      350 ps cap
 =========  ============  ================================
 
-The clock report on the layout of run B7 gives at most 329 ps of insertion against the 350 ps cap, on the rx tree
-in shift mode at SS, and at most 23.1 ps of skew against 80 ps. The core and tx trees are the same in both modes,
-because their multiplexers stand at the top roots.
+The clock report on the layout of run B9 gives at most 328.5 ps of insertion against the 350 ps cap, on the rx
+tree in shift mode at SS, and at most 22.8 ps of skew against 80 ps. The core and tx trees are the same in both
+modes, because their multiplexers stand at the top roots.
 
-The arrivals at the top at SS are given in the next table, from the clock report of run T13. They are measured
-from the top pin of each clock.
+The arrivals at the top at SS are given in the next table, from the clock report of run T17 (own checks of run
+W1, on the layout that W3 rebuilt). They are measured from the top pin of each clock.
 
 ====================================  ============  ================  ================================================
 Sinks                                 Functional    Shift (ps)        Target
                                       (ps)
 ====================================  ============  ================  ================================================
-top ``core_clk`` registers            542 to 567    554 to 579        about 550 ps
-SRAM clock pins                       503 to 528    514 to 540        tapped early, within the 100 ps core skew
-partition ``core_clk`` pins           229 to 233    241 to 245        at most 300 ps
-partition ``tx_clk`` pins             199 to 207    254 to 261        as short as the floorplan allows, and in shift
+top ``core_clk`` registers            537 to 572    548 to 583        about 550 ps
+SRAM clock pins                       508 to 539    520 to 551        tapped early, within the 100 ps core skew
+partition ``core_clk`` pins           229 to 235    241 to 246        at most 300 ps
+partition ``tx_clk`` pins             199 to 203    252 to 255        as short as the floorplan allows, and in shift
                                                                       mode no earlier than the ``core_clk`` pins
-partition ``scan_clk`` pins           -             12 to 14 ahead    the arrival at the partition's ``core_clk`` pin
+partition ``scan_clk`` pins           -             16 to 20 ahead    the arrival at the partition's ``core_clk`` pin
                                                     of ``core_clk``
-top ``cfg_clk`` registers             544 to 547    556 to 558        none
+top ``cfg_clk`` registers             538 to 540    550 to 552        none
 ====================================  ============  ================  ================================================
 
-The worst insertion is 579 ps, against the 595 ps cap. In shift mode ``scan_clk`` reaches each partition's
-``tx_clk`` pin about 15 ps after its ``core_clk`` pin at SS, and 1.4 to 4.0 ps after it at FF, and the
-``scan_clk`` pins lie within 21 ps of the ``core_clk`` pins at both corners.
+The worst insertion at the top is 583 ps, against the 595 ps cap. In shift mode ``scan_clk`` reaches each
+partition's ``tx_clk`` pin about 10 ps after its ``core_clk`` pin at SS; at FF the two sets of pins overlap
+(``tx_clk`` 168.8 to 172.1 ps, ``core_clk`` 169.7 to 174.4 ps), and the partition's own hold repair allows for that
+spread (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 25 ps of the ``core_clk`` pins at both
+corners.
 
-With the partition's mean core insertion of 265.9 ps (run B7) behind 229 to 233 ps at its pins (run T13), the mean
-partition sink lies about 495 to 499 ps from the core_clk pin. The latest core sink of the hierarchy and the core
-skew across it are measured by the flat clock report, whose figures for the second pass are not recorded yet. On
-the first pass (partition of run F3, top of run F5) it read 572.3 ps of insertion and 77.7 ps of skew, against
-595 ps and 100 ps.
+The flat clock report, which follows each clock through the top and the partitions' trees, gives the latest core
+sink of the hierarchy at 584.5 ps (shift mode, SS) against 595 ps, and a core skew of 67.3 ps across the hierarchy
+against 100 ps (T17 and B9).
 
 12 Resets
 =========
@@ -869,8 +870,8 @@ die                core plus a margin of 1.08 um on each side                   
 
 The outline of runs B4 and B5 was sized from the growth of the first pass (1.132, run F3), and run B4 ended at
 59.1%. In run B5 the scan chains were stitched again leaf net by leaf net after the clock trees, which lowered the
-hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B7 is measured in
-the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off run F9).
+hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B9 is measured in
+the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off in run W3).
 
 The top is sized in the same way from its netlist with the shared queues, whose synthesis gave 81,941 cells and
 11,460.8 um2 (run T8). Its spine is sized from the growth of this netlist between synthesis and placement, 6.9%
@@ -885,23 +886,23 @@ route table macro    ``fakeram7_256x32``, pins on one long edge (M4)            
 SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
 synthesized cells    81,941 cells with the shared queues                           11,460.8 um2          run T8
 growth               synthesis to placement                                        6.9%                  run T8
-spine                four partitions and three channels wide, height sized with    237.060 x 157.680 um  run T13
+spine                four partitions and three channels wide, height sized with    237.060 x 157.410 um  run T17
                      that growth
-die                  spine, two partition rows, two buffer strips and margins      239.112 x 386.100 um  run T13
-                                                                                   (92,321 um2)
+die                  spine, two partition rows, two buffer strips and margins      239.112 x 385.830 um  run T17
+                                                                                   (92,257 um2)
 ===================  ============================================================  ====================  ==========
 
-The die of run T13 meets the specification's goal of at most 95,000 um2.
+The die of run T17 meets the specification's goal of at most 95,000 um2.
 
 The measured utilization is given in the next table.
 
 =================  ===================================================================  ==========  ======
 Figure             Definition                                                           Value       Run
 =================  ===================================================================  ==========  ======
-partition, final   15,875 cells, 3,209.1 um2 over the 5,538.4 um2 core                  57.9%       B7
-top, final         99,590 cells, 14,153.3 um2, and 5,056.1 um2 of SRAM over the         51.4%       T13
-                   237.060 x 157.680 um spine
-channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T13
+partition, final   16,113 cells, 3,223.0 um2 over the 5,538.4 um2 core                  58.2%       B9
+top, final         100,076 cells, 14,222.1 um2, and 5,056.1 um2 of SRAM over the        51.7%       T17
+                   237.060 x 157.410 um spine
+channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T17
 =================  ===================================================================  ==========  ======
 
 The top figure is taken from the finish stage of the final layout. Channels between partitions are about 6 um
@@ -972,51 +973,56 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 13.4 Sign-off results
 ---------------------
 
-The partition passes sign-off (run F9, on the database of run B7) with ``SIGNOFF PASS`` in all 27 checks. The
-sign-off of the top is still open. Its last whole run, F5, is of the first layout pass, and no whole sign-off run
-of the final layout of run T13 is recorded yet. The figures of run T13 come from its finish stage, with extracted
-wires and 5% derates. Its remaining misses lie at the link lane ports, whose budgets the top counts from the ideal
-clock edge, while the specification counts them from the mean arrival at the lane registers inside the
-partitions (section 11.3). Flat timing across the hierarchy, which takes that mean over the lane registers, stands
-in for these rows, and its figures for the second pass are not recorded yet. The results of both levels are given
-in the next table.
+Release 1.0 comes from run W3, one whole ``make signoff`` from a clean checkout: the layouts of runs B9
+(partition) and T17 (top), both levels' sign-off runs and the project's own checks. The partition passes
+sign-off with ``SIGNOFF PASS`` in all 28 checks. The top's sign-off is open (``SIGNOFF OPEN``): every check that
+fails stands in the pending list as a fault of the sign-off command. Its lane ports' budgets are counted from
+the ideal clock edge, while the specification counts them from the mean arrival at the lane registers inside
+the partitions (section 11.3); its placement session stops with a range error; and its timing audit does not
+end within the command's time-out, so ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``record`` have no
+verdict. Flat timing across the hierarchy, the command's early run on the final layout and the project's clock
+reports and legality check stand in for them, and all pass. The results of both levels are given in the next
+table.
 
 =================================  ===============================  ================================================
-Figure                             Partition                        Top
+Figure                             Partition (B9, W3)               Top (T17, W3)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 27 checks      open (F5, first pass)
-                                   (F9)
-setup slack, func, SS              +88.2 ps (F9)                    -14.7 ps and -61.0 ps TNS on 10 lane outputs,
-                                                                    register paths met (T13)
-hold slack, func, FF               +19.3 ps (F9)                    -39.9 ps, on the lane inputs only (T13)
-hold slack, shift, FF              +19.3 ps (F9)                    +23.9 ps (T13)
-static IR drop                     0.37% (F3), ``ir`` passes (F9)   4.41% on VDD, 3.48% on VSS (T10, est.)
-power, typical corner              6.89 mW (F9)                     not recorded
-router violations                  0 (B7)                           0 (T13)
-standard cells                     15,875 (B7)                      99,590 (T13)
-SLVT cells                         0.3% (B7)                        7.5% (T13)
-LVT cells                          2.5% (F2, layout of B3)          17.4% (T6, first pass)
+sign-off verdict                   ``SIGNOFF PASS``, 28 checks      ``SIGNOFF OPEN``, every miss a fault of the
+                                                                    command
+setup slack, func, SS              +82.0 ps                         -7.8 ps on 6 tx lane outputs from the ideal
+                                                                    edge; flat: lanes +411.1 ps, top registers
+                                                                    +38.2 ps
+hold slack, func, FF               +19.4 ps                         -39.7 ps on the rx lane inputs from the ideal
+                                                                    edge; register paths +23.2 ps; flat: lanes
+                                                                    +100.9 ps
+hold slack, shift, FF              +19.4 ps                         +23.2 ps; flat: +19.5 ps inside the partitions
+static IR drop                     0.33%                            2.26% on VDD, 1.98% on VSS (est.)
+power, typical corner              6.92 mW                          220.1 mW, the eight partitions included
+router violations                  0                                0
+standard cells                     16,113                           100,076
+SLVT cells                         0.3%                             7.3%
+LVT cells                          2.8%                             9.8%
 =================================  ===============================  ================================================
 
-In run F3 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx). Run B7 has the
-same synthesized netlist, and all three chains shift without a wrong bit on its layout.
+In run F3 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx), and the
+synthesized netlist has not changed since. The project's shift simulation moves every chain of both levels to
+its scan output without a wrong bit on the layouts of W3.
 
 Hold buffers are counted per level and split by the class of path they fix, as the next table shows. Each share is
-of the standard-cell area of its level (3,209.1 um2 in the partition, run B7, and 6,865.4 um2 at the top, run T6).
-Port buffers that hold repair turned into delay cells are not counted (75 cells and 5.1 um2 in run B7).
+of the standard-cell area of its level (3,223.0 um2 in the partition, run B9, and 14,222.1 um2 at the top, run
+T17). Delay cells that hold repair did not place, such as port buffers that repair resized into delay cells, are
+not counted (12 cells in B9, 49 in T17).
 
-=================  ====================  ====================
-Class              Partition (run B7)    Top (run T6)
-=================  ====================  ====================
-scan               0.80%                 1.65%
-macro              (none)                0.25%
-cross-boundary     1.41%                 0.04%
-all                2.41%                 2.29%
-cap                8%                    10%
-=================  ====================  ====================
-
-On the final layout of run T13 hold buffers take 3.1% of the top's cell area. That figure is not yet split by
-class, so the top's column is of the first pass.
+=====================  ====================  ====================
+Class                  Partition (run B9)    Top (run T17)
+=====================  ====================  ====================
+scan                   0.75%                 2.58%
+macro                  (none)                0.41%
+cross-boundary         1.62%                 0.18%
+register to register   0.46%                 0.34%
+all                    2.83%                 3.52%
+cap                    8%                    10%
+=====================  ====================  ====================
 
 14 Power
 ========
@@ -1032,7 +1038,7 @@ top          M2 to M7         M1 and M2 rails, M5, M6 and M7 straps in the spine
                               partitions' M6 pins
 ===========  ===============  ====================================================================  ==============
 
-At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of run T14 is as follows. The
+At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of runs T14 to T17 is as follows. The
 spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of 0.408 um every
 1.8 um, M6 straps of 0.544 um every 2.7 um and M7 straps every 2.0 um over its outline, which join its M4 supply
 pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.026 um and M9 every 8 um, with a VDD and VSS pair
@@ -1046,5 +1052,6 @@ Power is taken at the typical corner from the workload run, with 4 mW for each `
 from the macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its
 integration, whose pattern the integration notes state, and never over every strap.
 
-The measured drops are given in section 13.4. The top's drop of run T10 is still over its 2.0% share, and the drop
-with the denser spine grid of run T13 is not recorded yet.
+The measured drops are given in section 13.4. The top's drop of run T17 (2.26% on VDD, 1.98% on VSS, run W3) is
+within its 2.5% share, and the partition's (0.33%) within its 0.5%. The top's figure rests on the SRAMs' assumed
+power and the bump pattern of the integration notes, so it is an estimate.

@@ -304,3 +304,51 @@ section and failed only on the hold miss above. The hold tables took 9.9 s (part
 43.1 s (top, 600 MB, most of it for the netlist), with the figures of the table above. A
 copy of the top's final DEF with one component removed, one net pin and one wire segment
 changed and one group member dropped failed in 27.6 s on those four items.
+
+7 Release layouts: B9 and T17
+=============================
+
+``make own-checks`` first ran on the layouts B9 and T17 of the whole sign-off W1 (commit
+33e2bd5), with the exports and parasitics of W1's sign-off runs, in 14 minutes 48 seconds.
+Every check passed but ``scan-shift-elazig_nr``, which found 8 of the top's 11 chains broken at
+their ends, while its shift simulation moved every chain's bits to its scan output without a
+wrong bit. On T17, repair at global route had put a pair of inverters on the scan_mode net
+between its port buffer and the scan-output ANDs, and the check took scan_mode through
+buffers alone, so it counted the ANDs as blocking. The check now follows scan_mode through
+buffers and inverters and counts a net as scan_mode with an even number of inversions
+(commit ff8019a). Its self-test case ``scan_held`` has one gate fed through two inverters,
+which must pass, and one fed through a single inverter, which must be reported broken; it
+is. On T17 the fixed check finds all 11 chains whole, with 0 wrong bits.
+
+The next table gives each check on B9 and T17.
+
+========================  =======  ==============================================================
+Check                     Result   Figures
+========================  =======  ==============================================================
+clock-report-nr_port      PASS     insertion 328.5 of 350 ps (rx, shift, SS), skew 22.8 of 80 ps
+clock-report-elazig_nr    PASS     insertion 583 of 595 ps, pin offset 25 of 100 ps, skew 63 of
+                                   100 ps
+flat-timing               PASS     both layouts the same as the exports; worst hold +19.5 ps (FF,
+                                   inside a partition, both modes)
+clock-report-flat         PASS     core_clk insertion 584.5 of 595 ps (shift, SS), core skew 67.3 of
+                                   100 ps, rx tree 332.6 of 350 ps
+hold-table-nr_port        PASS     2.83% of cell area (0.75% scan, 1.62% cross-boundary, 0.46%
+                                   register to register), 1,297 buffers
+hold-table-elazig_nr      PASS     3.52% (2.58% scan, 0.41% macro, 0.18% cross-boundary, 0.34%
+                                   register to register), 8,225 buffers
+slvt-nr_port              PASS     0.3% of 16,113 cells
+slvt-elazig_nr            PASS     7.3% of 100,076 cells
+channels-elazig_nr        PASS     6.01 um, spine 52.1% with taps
+legal-elazig_nr           PASS     the router's check_placement finds the T17 layout legal
+scan-shift-nr_port        PASS     three chains, 0 wrong bits
+xsim-nr_port              PASS     no control output unknown after reset
+scan-shift-elazig_nr      PASS     eleven chains, 0 wrong bits (after the fix above)
+xsim-elazig_nr            PASS     no control output unknown after reset
+========================  =======  ==============================================================
+
+Flat timing meets in every class. The lanes, which the top's own timing counts from the
+ideal edge, meet from the mean arrival over the flattened lane registers: transmit lane
+outputs +411.1 ps of setup at SS and at least +27.0 ps of hold (shift mode, FF), receive
+lane inputs +185.7 ps of setup and at least +56.3 ps of hold (shift mode, FF; +100.9 ps in
+the functional mode). Shift-mode hold inside the partitions is +19.5 ps at FF, where T13 and
+B7 missed by 3.0 ps.

@@ -263,7 +263,7 @@ from its feed point, and most of the rest in the SRAM's own grid between its M4 
 spine's M8 mesh. The rails play no part at the worst point, which is an SRAM pin.
 
 The per-instance power of F10 within 40 um of the worst pin is 38.7 mW. Six domain-buffer
-SRAMs give 35.5 mW of it (9.9 mW each with the specification's 4 mW added to Liberty's),
+SRAMs give 35.5 mW of it (about 5.9 mW each in the run's per-instance power),
 the top's logic 2.0 mW and clock buffers 1.3 mW. The next-entry table's 7,168 flops draw
 9.1 mW over the whole die (4.2% of 219.4 mW), and none of them lies within 40 um of the
 worst pin, nor among the twelve largest groups within 80 um. The flow's drop estimate
@@ -355,3 +355,52 @@ ideal edge, shift-mode hold +27.7 ps (SS) and +22.9 ps (FF), 101,218 cells, 14,3
 cells, 51.9% of the spine and hold buffers at 3.1% of cell area. Its clock report passed
 (core_clk insertion 576 of 595 ps, skew 64 of 100 ps). Its partial run F14 was cut with the
 machine and left no verdict.
+
+Run T17: the top of the whole sign-off
+--------------------------------------
+
+The first whole ``make signoff`` from a clean checkout, of commit 6dd729c, built the top
+from the same flow files as T16 but gave 100,073 cells where T16 had 101,218; T16's
+database was lost with the machine, so the cause was not found. Its final stage showed four
+max-slew misses, the worst 386.7 ps against 320 ps at ``hold17230/Y``: delay cells of the
+weakest drive that hold repair at global route had strung towards SRAM write pins
+(``u_buffer6.u_macro/wdata_in[25]`` and three more), the last of each string 29 to 47 um (Manhattan) from
+its pin. The ECO stage now mends slew after its hold repair and then repairs hold again
+(commit 33e2bd5). The mend resized the four cells, and no max-slew, max-capacitance or
+fanout miss is left. The layout of that commit is T17, which the next table compares with
+T16. Its figures come from the finish stage (extracted wires, 5% derates), and the IR drop
+and power from the sign-off run F16 on it.
+
+===============================  =====================  =====================
+Figure                           T17                    T16
+===============================  =====================  =====================
+Setup slack, func, SS            -9.0 ps (tx lanes)     -14.5 ps (tx lanes)
+Hold slack, func, SS and FF      -18.2, -39.7 ps        -18.2, -39.7 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +34.6, +23.3 ps        +27.7, +22.9 ps
+Cells, cell area                 100,076, 14,222.1 um2  101,218, 14,348.4 um2
+Hold buffers, share of area      3.5%                   3.1%
+SLVT cells                       7.3%                   -
+Utilization of the spine         51.7%                  51.9%
+Static IR drop, VDD and VSS      2.26%, 1.98% (F16)     -
+Power, typical corner            220.1 mW (F16)         -
+===============================  =====================  =====================
+
+The split of F16's worst drops (``make ir-split-elazig_nr`` on its files) is given in the
+next table. The worst VDD point of F16 is a filler cell, which draws nothing; the split
+follows the worst cell that draws, at the same drop. The per-instance power of F16 gives
+each domain-buffer SRAM 5.9 mW, as in F10.
+
+=========================  ==============================================  =====================================
+Share of the worst drop    VDD, SRAM clock buffer of u_buffer2 (15.9 mV)   VSS, u_buffer2.u_macro (13.9 mV)
+=========================  ==============================================  =====================================
+M1 and M2 rails            6.8 mV                                          0.0 mV
+Via stack                  1.2 mV                                          0.7 mV
+M3 to M7 straps            8.0 mV (M7 7.6)                                 1.5 mV
+M8 and M9 spread           3.1 mV                                          14.4 mV (M9 9.8, M8 4.5)
+Power within 40 um         33.8 mW (five SRAMs 29.7 mW)                    39.1 mW (six SRAMs 35.6 mW)
+=========================  ==============================================  =====================================
+
+The router's grid model reads 19.1 and 16.6 mV where the sign-off run reads 15.9 and
+13.9 mV, so the shares are the model's. The static drop is within the top's 2.5% share on
+both rails.
