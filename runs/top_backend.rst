@@ -255,7 +255,7 @@ M1 and M2 rails            0.0 mV (the SRAM draws at its M4)     0.0 mV
 Via stack, V4 to V8        1.8 mV                                2.6 mV
 M4 to M7 straps            8.7 mV (M5 3.3, M6 3.4, M4 1.1)       9.2 mV (M5 3.5, M7 2.8, M6 2.0)
 M8 and M9 spread           14.9 mV (M9 14.7)                     13.3 mV (M8 7.1, M9 6.2)
-Bump reached               (141.5, 219.0) um, 10 um from the pin (98.5, 219.1) um
+Bump reached               (141.5, 219.0) um, 10 um off the pin  (98.5, 219.1) um
 =========================  ====================================  ====================================
 
 Most of the VDD drop is lost on the single 2 um M9 strap that carries a bump's current away
