@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run S1 and S2: partition size and depth
-=====================================
+=======================================
 
 The first synthesis of ``nr_port`` (run S1, ``FIFO_DEPTH`` = 16, slow corner, before scan
 flops) gave 11,599 cells, 4,653 of them registers, and 2,106.8 um2. The plan asks for the
