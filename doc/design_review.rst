@@ -17,9 +17,10 @@ them, while ``random_domains`` and ``fifo_wrap`` run in the project's own bench)
 its 90% bars and both mutation bars met (runs Q1, Q2 and F9). The models are the cycle model and the Murphi
 models. The message model finds no error in 4,715,573 states and the pipeline model none in 2,058,048 states to a
 depth of 5 cycles. In the whole sign-off of release 1.0 (run W3) the partition passes (``SIGNOFF PASS``) and the
-top is open (``SIGNOFF OPEN``): its lane ports' budgets are counted from the ideal edge, its placement session stops
-and its timing audit does not end, each listed among the pending sign-off items as a fault of the sign-off
-command. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
+top is open (``SIGNOFF OPEN``): its lane ports' budgets are counted from the ideal edge and its placement session
+stops, both listed among the pending sign-off items as faults of the sign-off command, and in shift mode eight
+scan outputs are unconstrained through the partition's functional-mode timing view and the top is not yet
+recorded, both listed as the project's open items. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
 says "not run yet".
 
 2 Findings
@@ -54,7 +55,7 @@ The findings are listed in the following table. Section numbers refer to the spe
        per port per cycle (section 6.3).
      - ``contention`` passes. The pipeline model finds no error with head replacement at the grant edge. The top
        placement (run P3) meets core_clk with +38.4 ps. On the routed top (run T17) the register paths meet at SS
-       (+38.2 ps inside the top, flat timing of run W1); the top's sign-off is open on its lane ports only.
+       (+38.2 ps inside the top, flat timing of run W1); the top's register paths pass in its sign-off (run W3).
    * - R3
      - With domains drawn at random, head-of-line blocking saturates the arbiter at about 0.62 words per port
        per core cycle against the 0.735 needed (about 336 Gb/s), and receive FIFOs overflow.

@@ -975,20 +975,19 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 
 Release 1.0 comes from run W3, one whole ``make signoff`` from a clean checkout: the layouts of runs B9
 (partition) and T17 (top), both levels' sign-off runs and the project's own checks. The partition passes
-sign-off with ``SIGNOFF PASS`` in all 28 checks. The top's sign-off is open (``SIGNOFF OPEN``): every check that
-fails stands in the pending list as a fault of the sign-off command. Its lane ports' budgets are counted from
-the ideal clock edge, while the specification counts them from the mean arrival at the lane registers inside
-the partitions (section 11.3); its placement session stops with a range error; and its timing audit does not
-end within the command's time-out, so ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``record`` have no
-verdict. Flat timing across the hierarchy, the command's early run on the final layout and the project's clock
-reports and legality check stand in for them, and all pass. The results of both levels are given in the next
-table.
+sign-off with ``SIGNOFF PASS`` in all 28 checks. The top's sign-off is open (``SIGNOFF OPEN``, 26 checks passed).
+Two of its open checks are faults of the sign-off command: its lane ports' budgets are counted from the ideal
+clock edge, while the specification counts them from the mean arrival at the lane registers inside the
+partitions (section 11.3), and its placement session stops with a range error. Flat timing across the
+hierarchy and the router's legality check stand in for them and pass. The other two are the project's: in
+shift mode ``scan_out[3]`` to ``scan_out[10]`` are unconstrained, since the partition's timing view is written in
+the functional mode only (flat timing times them and meets), and the top's figures have not been recorded for
+``record``. The results of both levels are given in the next table.
 
 =================================  ===============================  ================================================
 Figure                             Partition (B9, W3)               Top (T17, W3)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 28 checks      ``SIGNOFF OPEN``, every miss a fault of the
-                                                                    command
+sign-off verdict                   ``SIGNOFF PASS``, 28 checks      ``SIGNOFF OPEN``, 26 checks passed, 4 open
 setup slack, func, SS              +82.0 ps                         -7.8 ps on 6 tx lane outputs from the ideal
                                                                     edge; flat: lanes +411.1 ps, top registers
                                                                     +38.2 ps

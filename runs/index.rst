@@ -1,6 +1,6 @@
-=============
+==============
 Elazig-NR runs
-=============
+==============
 
 Every run that decided something is listed in the table below, with the stage it reached.
 Slack is at SS with 5% derates and the stated uncertainty (hold also at FF). Figures at
@@ -51,10 +51,18 @@ F12     elazig_nr   partial, cut      -18.2       -           -39.7       0     
 T15     elazig_nr   final, ECO        -13.0       -           -39.7       0         0      14,482.9   top_backend.rst
 F13     elazig_nr   partial, cut      -           -           -           -         -      14,482.9   top_backend.rst
 T16     elazig_nr   final, ECO        -14.5       -           -39.7       0         0      14,348.4   top_backend.rst
+B9      nr_port     final, ECO        +77.2       0           +20.1       0         0      3,223.0    release.rst
+T17     elazig_nr   final, ECO        -9.0        -           -39.7       0         0      14,222.1   top_backend.rst
+W1      both        whole, stopped    -7.8        -29.9       -39.7       0         -      14,222.1   release.rst
+W2      both        whole, stopped    -           -           -           -         -      14,222.1   release.rst
+W3      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
+W3      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0         0      14,222.1   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-partition's figures as recorded by its sign-off run F9, and ``signoff_nr_port.txt`` the
-summary lines of that run. The top's hold figures in T7 to T13 are the receive lane inputs,
-counted from the ideal edge; register paths meet there.
+partition's figures as recorded by its sign-off run F9, which later runs are compared with, and
+``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` the summary lines of both levels' sign-off
+in run W3, the release. The top's hold figures from T7 on are the receive lane inputs, counted
+from the ideal edge; register paths meet there. The W rows give the top's sign-off figures, and
+W1's are those of its top run before it was stopped.

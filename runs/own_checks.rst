@@ -352,3 +352,6 @@ outputs +411.1 ps of setup at SS and at least +27.0 ps of hold (shift mode, FF),
 lane inputs +185.7 ps of setup and at least +56.3 ps of hold (shift mode, FF; +100.9 ps in
 the functional mode). Shift-mode hold inside the partitions is +19.5 ps at FF, where T13 and
 B7 missed by 3.0 ps.
+
+Within run W3 (``release.rst``) the own checks ran again on the same layouts, with W3's
+exports, and all 14 passed with the figures of the table above.

@@ -54,3 +54,14 @@ the audit are listed in ``signoff/pending`` as faults of the command, and stand-
 them: the early run of the sign-off command on the final layout (``sdc``, ``constrained`` and
 ``exceptions``, with the bits of a bus traced together) and the project's clock reports (the
 insertion, skew and sinks behind ``clocks``).
+
+3 In run W3
+===========
+
+In the whole sign-off W3 (version 1.6d of the command, on the machine of that run) the top's
+functional-mode audit session ran from 04:11 to about 06:44 UTC, about 2 hours 32 minutes, and
+the shift-mode one about 2 hours 13 minutes, both within the three-hour time-out. The session
+still searches each port alone (its list of alike ports is empty, as in D1); what made it
+shorter was not looked into. ``clocks``, ``sdc`` and ``exceptions`` passed, and
+``constrained`` gave its first verdict on the top's final layout, with eight shift-mode scan
+outputs unconstrained (``release.rst``).

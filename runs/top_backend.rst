@@ -369,7 +369,7 @@ its pin. The ECO stage now mends slew after its hold repair and then repairs hol
 (commit 33e2bd5). The mend resized the four cells, and no max-slew, max-capacitance or
 fanout miss is left. The layout of that commit is T17, which the next table compares with
 T16. Its figures come from the finish stage (extracted wires, 5% derates), and the IR drop
-and power from the sign-off run F16 on it.
+and power from the top's sign-off run of W1 on it (the same figures in W3).
 
 ===============================  =====================  =====================
 Figure                           T17                    T16
@@ -382,13 +382,13 @@ Cells, cell area                 100,076, 14,222.1 um2  101,218, 14,348.4 um2
 Hold buffers, share of area      3.5%                   3.1%
 SLVT cells                       7.3%                   -
 Utilization of the spine         51.7%                  51.9%
-Static IR drop, VDD and VSS      2.26%, 1.98% (F16)     -
-Power, typical corner            220.1 mW (F16)         -
+Static IR drop, VDD and VSS      2.26%, 1.98% (W1)      -
+Power, typical corner            220.1 mW (W1)          -
 ===============================  =====================  =====================
 
-The split of F16's worst drops (``make ir-split-elazig_nr`` on its files) is given in the
-next table. The worst VDD point of F16 is a filler cell, which draws nothing; the split
-follows the worst cell that draws, at the same drop. The per-instance power of F16 gives
+The split of W1's worst drops (``make ir-split-elazig_nr`` on its files) is given in the
+next table. The worst VDD point of W1 is a filler cell, which draws nothing; the split
+follows the worst cell that draws, at the same drop. The per-instance power of W1 gives
 each domain-buffer SRAM 5.9 mW, as in F10.
 
 =========================  ==============================================  =====================================

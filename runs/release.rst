@@ -1,0 +1,132 @@
+======================================================
+Runs W1 to W3: whole sign-off from a clean checkout
+======================================================
+
+Release 1.0 comes from one whole ``make signoff`` run in a fresh clone of the repository, with
+``build/`` a link to an empty folder. The target synthesizes and lays out the partition and
+writes its final views, synthesizes and lays out the top, builds the hand-off folder with its
+manifest, runs the sign-off command on both levels side by side (four threads each), and then
+the project's own checks, which read both sign-off runs' layout exports and parasitics. Three
+such runs were started; the third, W3, is the release.
+
+1 Runs W1 and W2
+================
+
+W1 ran on commit 6dd729c, whose ``make signoff`` did not synthesize the top first (its first
+attempt, on ea97cbd, stopped at the top's floorplan for want of the netlist). Its top showed four
+max-slew misses at its final stage, and W1 was stopped, the ECO stage changed (run T17 in
+``top_backend.rst``) and W1 started again from an empty folder on commit 33e2bd5. That W1 built
+the layouts B9 and T17, and the partition's sign-off run passed (SIGNOFF PASS, 28 checks). The
+top's run failed ``ir`` only on a stale pending row: the row of the static drop, whose removal
+had not been committed, had nothing failing under it. Its ``ir`` figures are 2.26% on VDD and
+1.98% on VSS. The own checks, run by hand on W1's layouts and exports, found the scan shift
+check's fault described in ``own_checks.rst``, section 7. W1 was stopped while its timing audit
+ran.
+
+W2 ran on commit 1afee2f, with the pending rows brought to the layout. It rebuilt B9 and T17
+with the same figures, and was stopped once W3 had started, since the scan shift check that its
+own checks would have run was known to be wrong.
+
+2 Run W3
+========
+
+W3 ran on commit ff8019a from 03:34 UTC to 06:59 UTC (3 hours 25 minutes, 12,292 s). It rebuilt the partition
+(layout B9: 16,113 cells, 3,223.0 um2, setup +77.2 ps and hold +20.1 ps at its final stage) and
+the top (layout T17: 100,076 cells, 14,222.1 um2, setup -9.0 ps on transmit lane outputs and
+hold -18.2 and -39.7 ps on receive lane inputs at SS and FF, both from the ideal edge), the
+same figures as W1 and W2. The clone's work tree stayed clean through the build, since the
+layout pictures it writes are stripped of their dates, and the manifest records the commit.
+
+The next table gives the verdict of each check at both levels. The summary lines of both runs
+are in ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt``.
+
+===========  =====================  =======================
+Check        nr_port (B9)           elazig_nr (T17)
+===========  =====================  =======================
+rebuilt      N/A                    N/A
+frozen       N/A                    N/A
+lock         PASS, 2 of 2, 0 s      PASS, 2 of 2, 0 s
+size         PASS, 2 of 2, 26 s     PASS, 2 of 2, 51 s
+structure    PASS, 7 of 7, 28 s     PASS, 7 of 7, 76 s
+antenna      N/A                    N/A
+design       PASS, 14 of 14, 46 s   PASS, 14 of 14, 95 s
+placement    PASS, 4 of 4, 282 s    OPEN, 3 of 4, 229 s
+crossings    PASS, 12 of 12, 301 s  PASS, 12 of 12, 266 s
+equiv        PASS, 5 of 5, 101 s    PASS, 6 of 6, 552 s
+bench        PASS, 18 of 18, 532 s  PASS, 26 of 26, 764 s
+grid         PASS, 7 of 7, 298 s    PASS, 7 of 7, 886 s
+lvs          PASS, 7 of 7, 89 s     PASS, 7 of 7, 967 s
+coverage     PASS, 3 of 3, 638 s    PASS, 3 of 3, 1012 s
+rtl          PASS, 6 of 6, 257 s    PASS, 7 of 7, 1526 s
+electrical   PASS, 13 of 13, 217 s  PASS, 13 of 13, 1533 s
+parasitics   PASS, 3 of 3, 217 s    PASS, 3 of 3, 1537 s
+slack        PASS, 36 of 36, 218 s  OPEN, 38 of 42, 1541 s
+corners      PASS, 11 of 11, 218 s  PASS, 11 of 11, 1541 s
+power        PASS, 5 of 5, 586 s    PASS, 13 of 13, 1854 s
+ir           PASS, 2 of 2, 686 s    PASS, 2 of 2, 2154 s
+macros       N/A                    PASS, 15 of 15, 3287 s
+gatesim      PASS, 24 of 24, 978 s  PASS, 24 of 24, 3670 s
+routing      PASS, 6 of 6, 281 s    PASS, 6 of 6, 4351 s
+drc          PASS, 3 of 3, 964 s    PASS, 3 of 3, 7792 s
+mutants      PASS, 2 of 2, 1198 s   PASS, 2 of 2, 8328 s
+exceptions   PASS, 3 of 3, 453 s    PASS, 3 of 3, 10814 s
+clocks       PASS, 16 of 16, 452 s  PASS, 10 of 10, 10814 s
+constrained  PASS, 19 of 19, 452 s  OPEN, 18 of 19, 10814 s
+sdc          PASS, 25 of 25, 453 s  PASS, 33 of 33, 10815 s
+levels       N/A                    PASS, 1 of 1, 0 s
+goals        PASS, 1 of 1, 0 s      PASS, 3 of 3, 0 s
+faults       N/A                    N/A
+record       PASS, 17 of 17, 0 s    OPEN, 0 of 1, 0 s
+===========  =====================  =======================
+
+The build took 9 minutes (03:34 to 03:43), the partition's sign-off 20 minutes and the top's 3
+hours (to 06:44), of which the top's timing audit in the functional mode took about 2 hours 32
+minutes (04:11 to 06:44) and the one in shift mode about 2 hours 13 minutes. Run D1 had predicted 5.4 hours
+for the functional one on the machine of that time; on this machine it ended within the
+command's three-hour time-out, so every check of both levels gave its verdict.
+
+The partition gave SIGNOFF PASS, with the figures of run F9 within 2% (``record``): setup
++82.0 ps and hold +19.4 ps, 6.92 mW, coverage 100.0% of lines and 99.4% of branches, 26 of 30
+mutants and 18 of 20 control mutants caught. The top gave SIGNOFF OPEN: 26 checks passed and
+four were open, each under a pending row:
+
+- ``slack``: -7.8 ps setup at 6 transmit lane outputs (TNS -29.9 ps) and hold down to -39.7 ps
+  at FF on the receive lane inputs, all counted from the ideal edge (rows marked 'tool:').
+- ``placement``: the command's placement session stopped with the range error of F10
+  ('tool:').
+- ``constrained``: in shift mode ``scan_out[3]`` to ``scan_out[10]`` are unconstrained
+  endpoints. The row that the pending file of ff8019a held for ``constrained`` expected a
+  time-out and named another cause; the cause is the partition's functional-mode timing view
+  (the pending file now says so). Every other item of ``constrained`` passed, the functional
+  mode's output delays included.
+- ``record``: ``runs/signoff.csv`` has no row for the top.
+
+The rows of ff8019a for ``clocks``, ``sdc`` and ``exceptions``, which expected a time-out, had
+nothing under them, since the three checks passed; the command did not flag them, and they were
+removed after W3. The top's other figures: coverage 99.8% of lines and 99.4% of branches, 29 of
+30 mutants and 17 of 20 control mutants caught, 400.000 Gb/s in the workload and burst runs,
+220.1 mW, static drop 2.26% on VDD and 1.98% on VSS, die 92,257 um2, 0 routing and DRC
+violations.
+
+3 Hand-off views
+================
+
+The hand-off folder was built within W3 by ``make views`` from the same layouts. The manifest
+check passed: 22 files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF under each corner's name, SDC of both modes) with their sha256, on commit ff8019a with the
+work tree clean, and the partition files equal to those that the top's final stages read. At
+that point the top's layout figures were in no run record, so the manifest names its source run
+as unrecorded; the partition's is named B8, whose figures B9 repeats.
+
+4 Own checks
+============
+
+``make own-checks`` ran last within W3, on the layouts and both sign-off runs' exports of W3,
+and passed: every one of its 14 checks, both levels. Flat timing found both exports the same
+layouts as the final DEFs, and its table of worst slacks per path class is the one of section 7
+of ``own_checks.rst`` line for line. The scan shift check of the top, fixed in ff8019a, found
+all eleven chains whole with no wrong bit. The clock reports give 328 of 350 ps and 23 of 80 ps
+in the partition, 583 of 595 ps, a pin offset of 25 of 100 ps and 63 of 100 ps of skew at the
+top, and 585 of 595 ps, 28 of 100 ps and 67 of 100 ps flat. The hold tables give 2.83% and
+3.52% of cell area, and the SLVT share is 0.3% and 7.3%. The whole ``make signoff`` ended with
+exit status 0.
