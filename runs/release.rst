@@ -116,7 +116,10 @@ check passed: 22 files of both levels (GDS, LEF, Liberty at SS, TT and FF, netli
 SPEF under each corner's name, SDC of both modes) with their sha256, on commit ff8019a with the
 work tree clean, and the partition files equal to those that the top's final stages read. At
 that point the top's layout figures were in no run record, so the manifest names its source run
-as unrecorded; the partition's is named B8, whose figures B9 repeats.
+as unrecorded; the partition's is named B8, whose figures B9 repeats. After the records of W3
+were committed, ``make handoff`` ran again in the same clone on commit 2a7277c, rebuilt nothing,
+and wrote the manifest again with the same files, naming B8 and B9 for the partition and T17 for
+the top; it is kept in ``handoff_manifest.txt``.
 
 4 Own checks
 ============
