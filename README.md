@@ -66,7 +66,7 @@ that run, unless the row names another run.
 | Channels between partitions | <= 12 um | | 6.0 um | W3 channels check |
 | Static IR drop per rail | 0.5% / 2.5% | 0.33% | 2.26% VDD, 1.98% VSS (est.) | W3 |
 | Power, typical corner | | 6.92 mW | 220.1 mW, the partitions included | W3 |
-| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,113 final | 81,941 synthesized, 100,076 final | W3 |
+| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,113 final | 81,941 synthesized (81,821 as the sign-off command counts them), 100,076 final | W3 |
 | Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.4% | W3 |
 | Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W3 |
 
@@ -154,9 +154,10 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
-installs what it uses and calls `make test`. A clean-clone trial of commit d0d8f0d, with an empty
-HOME and the release run W3 going on beside it (two to six busy cores), passed 21 of 21 checks in
-13 minutes 12 seconds, within the 20 minutes aimed at. `make ir-split-elazig_nr`, which splits
+installs what it uses and calls `make test`. A clean-clone trial of commit abcf712 on an otherwise idle
+machine, with an empty HOME and the shared inputs beside the clone, passed 21 of 21 checks in 12
+minutes 40 seconds, package installation included, within the 20 minutes aimed at (an earlier
+trial of d0d8f0d, with run W3 going on beside it, took 13 minutes 12 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
 Commits after ff8019a, the release's, change no flow, RTL or constraint file: they hold the
