@@ -155,7 +155,7 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
 installs what it uses and calls `make test`. A clean-clone trial of commit abcf712 on an otherwise idle
-machine, with an empty HOME and the shared inputs beside the clone, passed 21 of 21 checks in 12
+machine, with an empty HOME, passed 21 of 21 checks in 12
 minutes 40 seconds, package installation included, within the 20 minutes aimed at (an earlier
 trial of d0d8f0d, with run W3 going on beside it, took 13 minutes 12 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
