@@ -32,7 +32,9 @@ shrink_picture = convert $(1) -resize $(3)x -colors 32 -strip $(2)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# $(call sign_off,CONFIG,OUT_DIR,JOBS)
-sign_off = signoff run $(1) --out $(2) -j $(3)
+# $(call sign_off,CONFIG,OUT_DIR,JOBS); SIGNOFF_FLAGS adds options to every
+# whole run, for example SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
+sign_off = signoff run $(1) --out $(2) -j $(3) $(SIGNOFF_FLAGS)
 
 endif
