@@ -128,10 +128,17 @@ $(FINAL_VIEWS)/nr_port.sdc: constraints/nr_port.func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
+# Shift-mode views, for the top's shift mode, from the shift constraints
+# without their port drivers and with one clock for each clock pin
+# (shift_view_sdc in flow.mk)
+$(FINAL_VIEWS)/nr_port.shift.sdc: constraints/nr_port.shift.sdc
+	mkdir -p $(@D)
+	$(call shift_view_sdc,$<,$@)
+
 views-final-nr_port: $(FINAL_VIEWS)/final.done
 
 FINAL_VIEW_INPUTS := $(BACKEND_PORT)/final/nr_port.def flow/nr_port/final_views.tcl flow/nr_port/setup.tcl \
-                     flow/common/stage.tcl $(FINAL_VIEWS)/nr_port.sdc
+                     flow/common/stage.tcl $(FINAL_VIEWS)/nr_port.sdc $(FINAL_VIEWS)/nr_port.shift.sdc
 
 $(BACKEND_STAMPS)/views_final.sha: $(FINAL_VIEW_INPUTS) stage-inputs
 	@$(call content_stamp,$@,$(FINAL_VIEW_INPUTS))
@@ -141,6 +148,8 @@ $(FINAL_VIEWS)/final.done: $(BACKEND_STAMPS)/views_final.sha
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(call layout,flow/nr_port/final_views.tcl) > $(@D)/final_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/final_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_MODE=shift $(call layout,flow/nr_port/final_views.tcl) \
+	    > $(@D)/final_$${corner}_shift.log 2>&1 || { tail -20 $(@D)/final_$${corner}_shift.log; exit 1; }; \
 	done
 	touch $@
 

@@ -117,7 +117,8 @@ $(PORT_BUILD)/place.odb: $(PORT_STAMPS)/place.sha
 # from constraints without the slow corner's port drivers. They have a folder
 # of their own, so that they never replace the views of the final database.
 PORT_PLACED_VIEWS := $(PORT_BUILD)/views_placed
-PORT_VIEWS        := $(PORT_PLACED_VIEWS)/nr_port.lef $(foreach corner,SS TT FF,$(PORT_PLACED_VIEWS)/nr_port_$(corner).lib)
+PORT_VIEWS        := $(PORT_PLACED_VIEWS)/nr_port.lef \
+                     $(foreach corner,SS TT FF,$(PORT_PLACED_VIEWS)/nr_port_$(corner).lib $(PORT_PLACED_VIEWS)/nr_port_$(corner)_shift.lib)
 
 views-nr_port: $(PORT_VIEWS)
 
@@ -125,14 +126,33 @@ $(PORT_PLACED_VIEWS)/nr_port.sdc: constraints/nr_port.func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
+# $(call shift_view_sdc,IN,OUT): the shift constraints for a view session,
+# without port drivers, and with scan_clk split into one clock for each pin
+# that carries it. With the one clock on three ports, the timing model relates
+# every arc to the first of them, the scan_clk pin, while at the top the
+# core_clk and tx_clk pins get scan_clk through the top's root multiplexers at
+# other arrivals. The split clocks have the same period and edges.
+shift_view_sdc = grep -v "^set_driving_cell" $(1) \
+  | sed -e 's/^create_clock -name scan_clk -period \([0-9.]*\) \[get_ports {scan_clk core_clk tx_clk}\]$$/create_clock -name scan_clk -period \1 [get_ports scan_clk]\ncreate_clock -name scan_clk_core -period \1 [get_ports core_clk]\ncreate_clock -name scan_clk_tx -period \1 [get_ports tx_clk]/' > $(2) \
+  && grep -q "^create_clock -name scan_clk_tx " $(2) \
+  || { echo "shift view constraints: the scan_clk definition in $(1) was not split"; rm -f $(2); exit 1; }
+
+$(PORT_PLACED_VIEWS)/nr_port.shift.sdc: constraints/nr_port.shift.sdc
+	mkdir -p $(@D)
+	$(call shift_view_sdc,$<,$@)
+
 PORT_PLACED_VIEW_INPUTS := $(PORT_BUILD)/place.odb flow/nr_port/views.tcl flow/nr_port/setup.tcl \
-                           flow/common/stage.tcl $(PORT_PLACED_VIEWS)/nr_port.sdc
+                           flow/common/stage.tcl $(PORT_PLACED_VIEWS)/nr_port.sdc $(PORT_PLACED_VIEWS)/nr_port.shift.sdc
 
 $(PORT_STAMPS)/views_placed.sha: $(PORT_PLACED_VIEW_INPUTS) stage-inputs
 	@$(call content_stamp,$@,$(PORT_PLACED_VIEW_INPUTS))
 
 $(PORT_PLACED_VIEWS)/nr_port.lef: $(PORT_STAMPS)/views_placed.sha
 	VIEW_CORNER=SS VIEW_LEF=1 $(call layout,flow/nr_port/views.tcl) > $(@D)/lef.log 2>&1 || (tail -20 $(@D)/lef.log; exit 1)
+
+$(PORT_PLACED_VIEWS)/nr_port_%_shift.lib: $(PORT_STAMPS)/views_placed.sha
+	VIEW_CORNER=$* VIEW_MODE=shift $(call layout,flow/nr_port/views.tcl) > $(@D)/$*_shift.log 2>&1 \
+	  || (tail -20 $(@D)/$*_shift.log; exit 1)
 
 $(PORT_PLACED_VIEWS)/nr_port_%.lib: $(PORT_STAMPS)/views_placed.sha
 	VIEW_CORNER=$* $(call layout,flow/nr_port/views.tcl) > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)

@@ -60,6 +60,9 @@ def plan(level):
     files = [(f"{level}.gds", f"{final}/{level}.gds", "layout"),
              (f"{level}.lef", f"{views}/{level}.lef", "view")]
     files += [(f"{level}_{corner}.lib", f"{views}/{level}_{corner}.lib", "view") for corner in CORNERS]
+    # The partition has shift-mode views too, which the top's shift mode reads
+    if level == PARTITION:
+        files += [(f"{level}_{corner}_shift.lib", f"{views}/{level}_{corner}_shift.lib", "view") for corner in CORNERS]
     files.append((f"{level}.v", f"{final}/{level}.v", "layout"))
     # One set of RC rules serves every corner, so each corner's name carries
     # the same extraction
@@ -174,10 +177,13 @@ def recorded_runs(level, records):
 # ============================================================================
 # Checks on the view sessions
 # ============================================================================
-def check_view_session(level, corner, handed_spef, failures):
+def check_view_session(level, corner, handed_spef, failures, suffix=""):
     """One corner's Liberty comes from a session that read that corner alone, an SDC
-    without port drivers and the SPEF handed over."""
-    log = f"build/{level}/views/" + VIEW_LOGS[level].format(corner=corner)
+    without port drivers and the SPEF handed over. A suffix of _shift names the
+    partition's shift-mode view."""
+    log = f"build/{level}/views/" + VIEW_LOGS[level].format(corner=corner).replace(".log", f"{suffix}.log")
+    corner_name = corner
+    corner = f"{corner}{suffix}"
     if not os.path.isfile(log):
         failures.add(level, f"{corner} view: no session log {log}")
         return
@@ -189,7 +195,7 @@ def check_view_session(level, corner, handed_spef, failures):
                 reads.append(match.group(1))
     libraries = [path for path in reads if re.search(r"\.lib(\.gz)?$", path)]
     corners = {match.group(1) for path in libraries for match in CORNER_TOKEN.finditer(os.path.basename(path))}
-    if corners != {corner}:
+    if corners != {corner_name}:
         failures.add(level, f"{corner} view: the session loaded Liberty of {', '.join(sorted(corners)) or 'no corner'}")
     constraints = [path for path in reads if path.endswith(".sdc")]
     if not constraints:
@@ -282,6 +288,8 @@ def hand_off(level, out_dir, records, failures):
     if spef:
         for corner in CORNERS:
             check_view_session(level, corner, spef, failures)
+            if level == PARTITION:
+                check_view_session(level, corner, spef, failures, "_shift")
     netlist = digests.get(f"{level}.v")
     if netlist:
         check_final_log(level, netlist, failures)

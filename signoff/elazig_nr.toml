@@ -32,12 +32,58 @@ gds   = "$layout.gds"
 # Modes
 # ============================================================================
 [[mode]]
-name = "func"
-sdc  = ["constraints/elazig_nr.func.sdc"]
+name    = "func"
+sdc     = ["constraints/elazig_nr.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
+# The shift mode is timed at its own corners, which differ from SS, TT and
+# FF only in the partition's views: they are the partition's shift-mode
+# views, which time its receive chain from its scan_clk pin, as the
+# partition's receive clock multiplexer does in shift mode. The functional
+# views time that chain from the rx_clk pin, and the top's pN_rx_clk ports
+# carry no clock in shift mode. The cells' Liberty is the kit's, in the three
+# threshold voltages, the files that the kit's corners of the same names load;
+# the SRAMs' views come with their macros.
 [[mode]]
-name = "shift"
-sdc  = ["constraints/elazig_nr.shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/elazig_nr.shift.sdc"]
+corners = ["SS_shift", "TT_shift", "FF_shift"]
+
+# ============================================================================
+# Corners
+# ============================================================================
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "SS_shift"
+role = "slow"
+rc   = "max"
+lib  = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_220123.lib"]
+
+[[corner]]
+name = "TT_shift"
+role = "typical"
+rc   = "nom"
+lib  = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_220123.lib"]
+
+[[corner]]
+name = "FF_shift"
+role = "fast"
+rc   = "min"
+lib  = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_220123.lib"]
 
 # ============================================================================
 # Macros
@@ -54,7 +100,7 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "nr_port"
 lef  = "$port_views/nr_port.lef"
 gds  = "build/nr_port/final/nr_port.gds"
-lib  = { slow = "$port_views/nr_port_SS.lib", typical = "$port_views/nr_port_TT.lib", fast = "$port_views/nr_port_FF.lib" }
+lib  = { SS = "$port_views/nr_port_SS.lib", TT = "$port_views/nr_port_TT.lib", FF = "$port_views/nr_port_FF.lib", SS_shift = "$port_views/nr_port_SS_shift.lib", TT_shift = "$port_views/nr_port_TT_shift.lib", FF_shift = "$port_views/nr_port_FF_shift.lib" }
 
 # ============================================================================
 # Inserted test logic
@@ -138,6 +184,7 @@ reason = "the register map takes word addresses, and the byte address bits below
 # and is left out). Each bump feeds the M9 strap of its net under
 # its column, 1.3 um east (VDD) or west (VSS) of the column's centre line.
 [power]
+corner = "TT"
 sources.VDD = [
   ["M9", 21.3, 20.0], ["M9", 21.3, 100.0], ["M9", 21.3, 180.0], ["M9", 21.3, 260.0],
   ["M9", 21.3, 340.0], ["M9", 61.3, 60.0], ["M9", 61.3, 140.0], ["M9", 61.3, 220.0],
