@@ -344,13 +344,20 @@ File                                      Content
                                           its SRAM cells are empty)
 ``LEVEL.lef``                             abstract with pins, obstructions and supply pins
 ``LEVEL_SS.lib``, ``_TT``, ``_FF``        timing model of the functional mode, one corner each
+``nr_port_SS_shift.lib``, ``_TT_shift``,  the partition's timing model of the shift mode, one corner each
+``_FF_shift``
 ``LEVEL.v``                               routed netlist of the final database
 ``LEVEL_SS.spef``, ``_TT``, ``_FF``       parasitics of the final database
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   constraints of each mode
 ========================================  ==========================================================================
 
-Each Liberty view is written in a layout session that loads only its own corner, from the functional constraints
-without the port drivers. With several corners loaded, every view would take the slow corner's clock-to-output and
+Each Liberty view is written in a layout session that loads only its own corner, from the constraints of its mode
+without the port drivers. The partition's shift-mode views come from its shift constraints, with ``scan_clk`` given
+as one clock for each of the three clock pins that carry it (``scan_clk``, ``core_clk`` and ``tx_clk``; same period
+and edges), since the view writer relates every arc of a clock to its first source pin; the receive chain is then
+timed from the ``scan_clk`` pin, through the partition's receive clock multiplexer, and the core and transmit sides
+from their own pins. The top's sign-off times its shift mode at three corners of its own, ``SS_shift``,
+``TT_shift`` and ``FF_shift``, which differ from SS, TT and FF only in reading these views. With several corners loaded, every view would take the slow corner's clock-to-output and
 hide hold at the chip. The port drivers are left out because the chip's own cells drive the block. The manifest
 check reads each session's log and fails if another corner's Liberty was loaded, if the SDC it read sets a driving
 cell, or if the session timed another SPEF than the one handed over.
@@ -382,8 +389,9 @@ The timing views model the block at its pins, and the following is not in them:
   Each level closes them in its own sign-off runs.
 * Path exceptions given with ``-through`` or ``-to``. The view writer drops them, so a view may be tighter than
   the layout. The partition's exceptions with ``-to`` all lie between its own clock domains.
-* Shift mode. The views are of the functional mode, and shift-mode paths across the boundary are checked by flat
-  timing on the netlists and SPEF files.
+* The other mode. Each view is of one mode: a top that times shift mode with the functional views leaves the
+  partitions' receive-chain scan outputs unclocked, since the functional views time them from ``rx_clk``.
+  Shift-mode paths across the boundary are also checked by flat timing on the netlists and SPEF files.
 * Antenna values. The abstract LEF carries no antenna areas. ASAP7 has no antenna rules, so nothing is lost on
   this kit, but a process with such rules needs them added before the chip's router repairs antennas.
 
