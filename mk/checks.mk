@@ -161,8 +161,9 @@ $(CHECK_BUILD)/%/$(CHECK_STAGE)_estimate.spef: FORCE
 # ============================================================================
 # Hold at every corner comes from the sign-off run of the same layout. At
 # the top, sign-off counts the lane budgets from the ideal edge, so the lane
-# ports are judged by the flat timing.
-HOLD_FLAGS_elazig_nr := --lef $(PARTITION_LEF) --flat-lanes
+# ports are judged by the flat timing. The top's sign-off times its shift
+# mode at corners of its own, which read the partition's shift-mode views.
+HOLD_FLAGS_elazig_nr := --lef $(PARTITION_LEF) --flat-lanes --corners shift=SS_shift,TT_shift,FF_shift
 
 $(addprefix hold-table-,$(LEVELS)): hold-table-%:
 	@mkdir -p $(CHECK_BUILD)/$*
@@ -272,6 +273,8 @@ hold-table-selftest:
 	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def,func FF hold -12.0 ps)
 	@$(call expect_fail,hold_layout,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
 	  --signoff $(CASES)/hold_bad --def $(MOVED)/hold_moved.def,component hold3: place PLACED ( 2000 1080 ) N)
+	@$(call expect_fail,hold_missing,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
+	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def --corners shift=SS_shift,hold_bad/timing/shift/SS_shift/hold.rpt is missing)
 
 # Skew within a partition, and SRAM clock pins tapped too early
 clock-report-selftest:

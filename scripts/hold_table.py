@@ -28,8 +28,8 @@ RULE = ("A hold buffer is classed by the ends of the repeater chain that holds i
         "and the pin that drives it. A chain that ends on a stitched SI pin or a scan port is scan, one that ends "
         "on an SRAM pin is macro, one that ends on a port of the level or a partition pin is cross-boundary, in "
         "that order, and any other is register to register.")
-MODES = ("func", "shift")
-CORNERS = ("SS", "TT", "FF")
+# The sign-off run's corners of each mode, as its timing folder names them
+MODE_CORNERS = {"func": ("SS", "TT", "FF"), "shift": ("SS", "TT", "FF")}
 
 
 def is_repeater(instance):
@@ -133,8 +133,8 @@ def hold_rows(arguments, failures):
         failures.extend(differences[1:])
         return None
     rows = []
-    for mode in MODES:
-        for corner in CORNERS:
+    for mode, corners in arguments.corners.items():
+        for corner in corners:
             paths = read_hold(os.path.join(arguments.signoff, "timing", mode, corner, "hold.rpt"))
             lanes = [path for path in paths if arguments.flat_lanes and (LANE_PORT.match(path[1]) or LANE_PORT.match(path[2]))]
             others = [path for path in paths if path not in lanes]
@@ -214,12 +214,12 @@ def check(arguments):
         print("Hold of the sign-off run in %s is not shown, as the run is of another layout" % arguments.signoff)
         return layout_reader.finish(arguments.name, failures, "%.2f%%, sign-off run of another layout" % share)
     print("Hold with these buffers, worst path of the sign-off run in %s (ps)" % arguments.signoff)
-    print("%-5s %-3s %6s %8s  %s" % ("mode", "cor", "paths", "slack", "path"))
+    print("%-5s %-8s %6s %8s  %s" % ("mode", "corner", "paths", "slack", "path"))
     for mode, corner, count, worst, lanes in rows:
         text = "%8.1f  %s -> %s" % worst if worst else "%8s" % "-"
-        print("%-5s %-3s %6d %s" % (mode, corner, count, text))
+        print("%-5s %-8s %6d %s" % (mode, corner, count, text))
         if lanes:
-            print("%-5s %-3s %6s %8.1f  %s -> %s (lane port, judged by the flat timing)" % (("", "", "") + lanes))
+            print("%-5s %-8s %6s %8.1f  %s -> %s (lane port, judged by the flat timing)" % (("", "", "") + lanes))
     return layout_reader.finish(arguments.name, failures, "%.2f%%" % share)
 
 
@@ -234,8 +234,17 @@ def main():
     parser.add_argument("--def", dest="def_file", help="DEF of the layout, matched against the sign-off run's")
     parser.add_argument("--flat-lanes", action="store_true",
                         help="lane-port paths are judged by the flat timing, as at the top")
+    parser.add_argument("--corners", action="append", default=[], metavar="MODE=C1,C2,...",
+                        help="the sign-off run's corners of a mode (default SS, TT and FF in func and shift)")
     parser.add_argument("--name", default="hold-table")
     arguments = parser.parse_args()
+    corners = dict(MODE_CORNERS)
+    for item in arguments.corners:
+        mode, _, names = item.partition("=")
+        if mode not in corners or not names or "" in names.split(","):
+            parser.error("--corners %s: give func= or shift= and a list of corners" % item)
+        corners[mode] = tuple(names.split(","))
+    arguments.corners = corners
     if arguments.signoff and not arguments.def_file:
         parser.error("--signoff needs --def")
     return layout_reader.run(arguments.name, lambda: check(arguments))
