@@ -20,7 +20,9 @@ depth of 5 cycles. In the whole sign-off of release 1.0 (run W3) the partition p
 top is open (``SIGNOFF OPEN``): its lane ports' budgets are counted from the ideal edge and its placement session
 stops, both listed among the pending sign-off items as faults of the sign-off command, and in shift mode eight
 scan outputs are unconstrained through the partition's functional-mode timing view and the top is not yet
-recorded, both listed as the project's open items. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
+recorded. In the whole sign-off of release 1.1 (run W6) the partition passes again, and the top is open on the
+first two items only: the partition's shift-mode timing views constrain every scan output, and W6 recorded the
+top's figures. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
 says "not run yet".
 
 2 Findings

@@ -10,7 +10,7 @@ Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` 
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
 ports are on the west edge. The top's final layout is that of run T17, laid out around the partition of run B9,
-and its die measures 239.112 x 385.830 um (92,257 um2). Both are the layouts of release 1.0 (run W3). Ports and registers are listed in the interface
+and its die measures 239.112 x 385.830 um (92,257 um2). Both are the layouts of releases 1.0 and 1.1 (runs W3 and W6). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,

@@ -973,21 +973,21 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 13.4 Sign-off results
 ---------------------
 
-Release 1.0 comes from run W3, one whole ``make signoff`` from a clean checkout: the layouts of runs B9
-(partition) and T17 (top), both levels' sign-off runs and the project's own checks. The partition passes
-sign-off with ``SIGNOFF PASS`` in all 28 checks. The top's sign-off is open (``SIGNOFF OPEN``, 26 checks passed).
-Two of its open checks are faults of the sign-off command: its lane ports' budgets are counted from the ideal
-clock edge, while the specification counts them from the mean arrival at the lane registers inside the
-partitions (section 11.3), and its placement session stops with a range error. Flat timing across the
-hierarchy and the router's legality check stand in for them and pass. The other two are the project's: in
-shift mode ``scan_out[3]`` to ``scan_out[10]`` are unconstrained, since the partition's timing view is written in
-the functional mode only (flat timing times them and meets), and the top's figures have not been recorded for
-``record``. The results of both levels are given in the next table.
+Release 1.1 comes from run W6, one whole ``make signoff`` from a clean checkout: the layouts of runs B9
+(partition) and T17 (top), which release 1.0 (run W3) had too, the partition's timing views of both modes, both
+levels' sign-off runs with their figures recorded, and the project's own checks. The partition passes sign-off
+with ``SIGNOFF PASS`` (27 checks passed; ``record`` wrote the figures). The top's sign-off is open
+(``SIGNOFF OPEN``, @@TOPPASS@@ checks passed) on two checks, both faults of the sign-off command: its lane
+ports' budgets are counted from the ideal clock edge, while the specification counts them from the mean arrival
+at the lane registers inside the partitions (section 11.3), and its placement session stops with a range error.
+Flat timing across the hierarchy and the router's legality check stand in for them and pass. The top's shift
+mode reads the partition's shift-mode views, so every scan output is timed from the ``scan_clk`` pins. The
+results of both levels are given in the next table.
 
 =================================  ===============================  ================================================
-Figure                             Partition (B9, W3)               Top (T17, W3)
+Figure                             Partition (B9, W6)               Top (T17, W6)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 28 checks      ``SIGNOFF OPEN``, 26 checks passed, 4 open
+sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF OPEN``, @@TOPPASS@@ checks passed, 2 open
 setup slack, func, SS              +82.0 ps                         -7.8 ps on 6 tx lane outputs from the ideal
                                                                     edge; flat: lanes +411.1 ps, top registers
                                                                     +38.2 ps
@@ -1005,7 +1005,7 @@ LVT cells                          2.8%                             9.8%
 
 In run F3 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx), and the
 synthesized netlist has not changed since. The project's shift simulation moves every chain of both levels to
-its scan output without a wrong bit on the layouts of W3.
+its scan output without a wrong bit on the layouts of W3 and W6.
 
 Hold buffers are counted per level and split by the class of path they fix, as the next table shows. Each share is
 of the standard-cell area of its level (3,223.0 um2 in the partition, run B9, and 14,222.1 um2 at the top, run

@@ -57,12 +57,17 @@ W1      both        whole, stopped    -7.8        -29.9       -39.7       0     
 W2      both        whole, stopped    -           -           -           -         -      14,222.1   release.rst
 W3      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
 W3      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0         0      14,222.1   release.rst
+W4      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
+W4      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0         0      14,222.1   release.rst
+W5      both        whole, cut        -           -           -           -         -      -          release.rst
+W6      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
+W6      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0         0      14,222.1   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-partition's figures as recorded by its sign-off run F9, which later runs are compared with, and
+figures of both levels as recorded by run W6, which later runs are compared with, and
 ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` the summary lines of both levels' sign-off
-in run W3, the release. The top's hold figures from T7 on are the receive lane inputs, counted
+in run W6, release 1.1. The top's hold figures from T7 on are the receive lane inputs, counted
 from the ideal edge; register paths meet there. The W rows give the top's sign-off figures, and
 W1's are those of its top run before it was stopped.

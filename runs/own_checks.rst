@@ -355,3 +355,10 @@ B7 missed by 3.0 ps.
 
 Within run W3 (``release.rst``) the own checks ran again on the same layouts, with W3's
 exports, and all 14 passed with the figures of the table above.
+
+Within run W6 (``release.rst``, section 5) 13 of the 14 passed on the same layouts and
+``hold-table-elazig_nr`` failed: it looked for the top's shift-mode hold reports under the
+functional corners' names, while the top's sign-off now times shift mode at ``SS_shift``,
+``TT_shift`` and ``FF_shift``. Once the check took each mode's corners (commit 8f267d9, with a
+self-test case for a corner without a report), ``make own-checks`` ran again on W6's layouts and
+sign-off runs and all 14 passed, with the figures of the table above.

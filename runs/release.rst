@@ -1,13 +1,14 @@
 ======================================================
-Runs W1 to W3: whole sign-off from a clean checkout
+Runs W1 to W6: whole sign-off from a clean checkout
 ======================================================
 
-Release 1.0 comes from one whole ``make signoff`` run in a fresh clone of the repository, with
+Release 1.0 (run W3) and release 1.1 (run W6, section 5) each come from one whole ``make signoff``
+run in a fresh clone of the repository, with
 ``build/`` a link to an empty folder. The target synthesizes and lays out the partition and
 writes its final views, synthesizes and lays out the top, builds the hand-off folder with its
 manifest, runs the sign-off command on both levels side by side (four threads each), and then
 the project's own checks, which read both sign-off runs' layout exports and parasitics. Three
-such runs were started; the third, W3, is the release.
+such runs were started for release 1.0; the third, W3, is that release.
 
 1 Runs W1 and W2
 ================
@@ -133,3 +134,121 @@ in the partition, 583 of 595 ps, a pin offset of 25 of 100 ps and 63 of 100 ps o
 top, and 585 of 595 ps, 28 of 100 ps and 67 of 100 ps flat. The hold tables give 2.83% and
 3.52% of cell area, and the SLVT share is 0.3% and 7.3%. The whole ``make signoff`` ended with
 exit status 0.
+
+5 Runs W4 to W6: release 1.1
+============================
+
+After W3 the partition's timing views were written in shift mode too (commit 267f4ff), so that the
+top's shift mode reads views whose receive chain is clocked from the ``scan_clk`` pin, and the top's
+sign-off configuration times the shift mode at three corners of its own (``SS_shift``,
+``TT_shift``, ``FF_shift``) that read them. A view session relates every arc of a clock to the first
+pin of that clock's source list, so the shift-mode view constraints define one clock for each of the
+partition's three clock pins (``scan_clk``, ``scan_clk_core``, ``scan_clk_tx``, all of the same
+period); the view target fails if that split does not happen. ``make signoff`` takes
+``SIGNOFF_FLAGS``, so that a whole run can record its figures with ``--record``. Each view is
+written in a session with one corner loaded, as before.
+
+W4 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 267f4ff. It rebuilt B9 and T17
+with W3's figures; the partition passed (``SIGNOFF PASS``, 27 checks, ``record`` not applicable
+since it recorded), and the top's shift mode was timed at its three new corners with every scan
+output constrained (``scan_out[3]`` at +4,727.9 ps of setup and +185.6 ps of hold at
+``SS_shift``). Its top run failed ``constrained`` (19 of 20) and ``record`` (0 of 1) only on the
+pending rows of 267f4ff for those two items, which had nothing failing under them any more: the
+command fails a row that matches nothing. The rows were removed (commit 50cc790). W4's records
+and logs were lost with the machine's build folder; only its ``runs/signoff.csv`` survived, and
+its figures are those of W6.
+
+W5, the same run on 50cc790, was cut when the machine was shut down, after the partition's
+sign-off and before the top's ended. W6 is that run again.
+
+W6 ran on commit 50cc790 from 14:24 to 17:27 UTC (3 hours 3 minutes, 10,951 s of make). It rebuilt the partition
+(layout B9: 16,113 cells, 3,223.0 um2, setup +77.2 ps and hold +20.1 ps at its final stage) and
+the top (layout T17: 100,076 cells, 14,222.1 um2), the same layouts as W3, and wrote the
+partition's functional and shift-mode views at SS, TT and FF, one corner a session.
+
+The build took 7 minutes (14:24 to 14:31). Both sign-off runs then started side by side (four
+threads each): the partition's ended after 958 s, and the top's after 9,760 s, at 17:13. The top's
+timing audit took about 2 hours 20 minutes in the functional mode (14:54 to 17:13) and 2 hours 2
+minutes in shift mode (14:55 to 16:56); every check of both levels gave its verdict. The
+verdicts of both levels are given in the next table, and the summary lines of both runs are in
+``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt``.
+
+===========  =====================  ======================
+Check        nr_port (B9)           elazig_nr (T17)
+===========  =====================  ======================
+rebuilt      N/A                    N/A
+frozen       N/A                    N/A
+lock         PASS, 2 of 2, 0 s      PASS, 2 of 2, 0 s
+size         PASS, 2 of 2, 23 s     PASS, 2 of 2, 39 s
+structure    PASS, 7 of 7, 24 s     PASS, 7 of 7, 47 s
+antenna      N/A                    N/A
+design       PASS, 14 of 14, 40 s   PASS, 14 of 14, 127 s
+placement    PASS, 4 of 4, 36 s     OPEN, 3 of 4, 147 s
+crossings    PASS, 12 of 12, 196 s  PASS, 12 of 12, 188 s
+equiv        PASS, 5 of 5, 109 s    PASS, 6 of 6, 196 s
+grid         PASS, 7 of 7, 146 s    PASS, 7 of 7, 394 s
+coverage     PASS, 3 of 3, 591 s    PASS, 3 of 3, 412 s
+rtl          PASS, 6 of 6, 559 s    PASS, 7 of 7, 699 s
+lvs          PASS, 7 of 7, 61 s     PASS, 7 of 7, 725 s
+bench        PASS, 18 of 18, 587 s  PASS, 26 of 26, 1183 s
+macros       N/A                    PASS, 15 of 15, 1348 s
+electrical   PASS, 13 of 13, 222 s  PASS, 13 of 13, 1390 s
+parasitics   PASS, 3 of 3, 222 s    PASS, 6 of 6, 1395 s
+slack        PASS, 36 of 36, 222 s  OPEN, 38 of 42, 1397 s
+corners      PASS, 11 of 11, 222 s  PASS, 14 of 14, 1397 s
+power        PASS, 5 of 5, 380 s    PASS, 13 of 13, 1431 s
+ir           PASS, 2 of 2, 474 s    PASS, 2 of 2, 2221 s
+gatesim      PASS, 24 of 24, 779 s  PASS, 24 of 24, 2312 s
+routing      PASS, 6 of 6, 285 s    PASS, 6 of 6, 3627 s
+drc          PASS, 3 of 3, 799 s    PASS, 3 of 3, 6356 s
+mutants      PASS, 2 of 2, 958 s    PASS, 2 of 2, 6948 s
+exceptions   PASS, 3 of 3, 527 s    PASS, 3 of 3, 9757 s
+clocks       PASS, 16 of 16, 527 s  PASS, 10 of 10, 9758 s
+constrained  PASS, 19 of 19, 527 s  PASS, 19 of 19, 9758 s
+sdc          PASS, 25 of 25, 528 s  PASS, 33 of 33, 9760 s
+levels       N/A                    PASS, 1 of 1, 0 s
+goals        PASS, 1 of 1, 0 s      PASS, 3 of 3, 0 s
+faults       N/A                    N/A
+record       N/A                    N/A
+===========  =====================  ======================
+
+The partition gave ``SIGNOFF PASS`` with 27 checks passed and ``record`` not applicable, since the
+run wrote its figures: setup +82.0 ps and hold +19.4 ps, 6.92 mW, 3,223.0 um2, the figures of W3
+and W4. The top gave ``SIGNOFF OPEN`` with 27 checks passed and two open, each under a 'tool:' row
+of the pending file, both tried again with the command's version 1.6d:
+
+- ``slack``: -7.8 ps setup at 6 transmit lane outputs (TNS -29.9 ps) and hold of -18.2, -30.8 and
+  -39.7 ps at SS, TT and FF on the receive lane inputs, all counted from the ideal edge, as in
+  W3. Every other item of ``slack`` passed; in shift mode, at ``SS_shift``, ``TT_shift`` and
+  ``FF_shift``, setup is at least +741.7 ps, hold at least +23.2 ps (FF_shift) and output hold at
+  least +87.6 ps, and the worst scan output has +4,376.0 ps of setup.
+- ``placement``: the command's placement session stopped with the range error of F10 and W3.
+
+``constrained`` passed all 19 items: in shift mode no endpoint is unconstrained, so the 8 scan
+outputs that W3 reported are closed by the shift-mode views, and the top counts 93,006 timed
+endpoints against W3's 92,326. ``corners`` passed 14 items with the three shift corners, and
+``parasitics`` 6. ``record`` wrote the top's 15 figures to ``signoff.csv`` for the first time.
+The other figures of the top are W3's: coverage 99.8% of lines and 99.4% of branches, 29 of 30
+mutants and 17 of 20 control mutants caught, 400.000 Gb/s in the workload and burst runs (raw
+8,189 to 8,191 words in 8,192 slots in the four burst sets), 220.1 mW, static drop 2.26% on VDD
+and 1.98% on VSS, die 92,257 um2, 0 routing and DRC violations.
+
+The hand-off folder was built within W6 by ``make views`` and its manifest check passed: 25 files
+(the partition's shift-mode Liberty views at SS, TT and FF added to W3's 22), on commit 50cc790
+with the work tree clean, kept in ``handoff_manifest.txt``. Every file but the two GDS files has
+the sha256 of W3's manifest; the GDS writer puts the time of writing into the library header,
+so the GDS files' checksums differ from build to build, and W3's GDS files were no longer on the
+machine to compare.
+
+The own checks ran last. Thirteen of 14 passed; ``hold-table-elazig_nr`` failed with "hold report
+build/signoff/elazig_nr/timing/shift/SS/hold.rpt is missing", since the top's sign-off now names
+its shift corners ``SS_shift``, ``TT_shift`` and ``FF_shift``, and ``make signoff`` ended with exit
+status 2 at 17:27. The check was given each mode's corners in commit 8f267d9, with a self-test
+case that fails on a corner without a report. ``make own-checks`` was then run again on 8f267d9 in
+W6's clone, which rebuilt nothing and read W6's layouts and sign-off runs (17:33 to 17:37): all
+14 passed, both levels. The top's hold table gives 3.52% of cell area in hold buffers and the
+worst hold outside the lane ports of +23.2 ps at FF and at FF_shift; the partition's gives 2.83%.
+Flat timing found both exports the same layouts as the final DEFs, with W3's table of worst slacks
+line for line, and the clock reports give W3's figures (328 of 350 ps and 23 of 80 ps in the
+partition; 583 of 595 ps, 25 of 100 ps and 63 of 100 ps at the top; 585 of 595 ps, 28 of 100 ps and
+67 of 100 ps flat). No whole ``make signoff`` has run on 8f267d9 itself.

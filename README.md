@@ -14,28 +14,37 @@ port.
 
 ## Status
 
-**Release 1.0** is built from commit ff8019a by run W3, one whole `make signoff` from a clean
-checkout with an empty `build/`: both levels to GDS, both sign-off runs, the hand-off views with
-their manifest and the project's own checks. Its record is `runs/release.rst`, and the summary
-lines of both sign-off runs are in `runs/signoff_nr_port.txt` and `runs/signoff_elazig_nr.txt`.
+**Release 1.1** is built from commit 50cc790 by run W6, one whole `make signoff` from a clean
+checkout with an empty `build/`, started with `SIGNOFF_FLAGS=--record`: both levels to GDS, the
+partition's timing views of both modes, both sign-off runs, the hand-off views with their manifest
+and the project's own checks. It supersedes release 1.0 (commit ff8019a, run W3), whose layouts it
+rebuilds unchanged; what it adds are the partition's shift-mode timing views, which the top's shift
+mode reads, and the recorded figures of both levels in `runs/signoff.csv`. Its record is
+`runs/release.rst`, and the summary lines of both sign-off runs are in `runs/signoff_nr_port.txt` and
+`runs/signoff_elazig_nr.txt`.
 
-- The partition `nr_port` is **signed off**: SIGNOFF PASS in all 28 checks, both modes, on the
-  layout of run B9.
-- The top `elazig_nr` is **not signed off**: SIGNOFF OPEN on the layout of run T17, with 26
-  checks passed and four open, each in `signoff/pending`. Two are faults of the sign-off command
-  ('tool:' rows, with stand-ins that pass): the lane ports' budgets, which the command counts from
-  the ideal clock edge (flat timing stands in), and its placement session, which stops with a
-  range error (the router's own legality check stands in). Two are the project's: in shift mode
-  the ends of the partitions' receive chains, `scan_out[3]` to `scan_out[10]`, are unconstrained,
-  because the partition's timing view is written in the functional mode only (flat timing, which
-  times them and meets, stands in); and `record` has no recorded figures of the top to compare
-  with. The command's timing audit ended this time (about 2 hours 32 minutes), so `clocks`, `sdc`,
-  `exceptions`, `levels` and `goals` passed.
-- The project's own checks of both levels pass on the same layouts: clock reports, flat timing
-  across the hierarchy, hold tables, SLVT share, channels, legality, scan shift and the
-  four-state simulation.
+- The partition `nr_port` is **signed off**: SIGNOFF PASS, 27 checks passed in both modes and
+  `record` not applicable since the run recorded, on the layout of run B9.
+- The top `elazig_nr` is **not signed off**: SIGNOFF OPEN on the layout of run T17, with
+  27 checks passed and two open, each under a 'tool:' row of `signoff/pending` with a
+  stand-in that passes: `slack`, where the command counts the lane ports' budgets from the ideal
+  clock edge (the project's flat timing, which counts them from the mean arrival at the lane
+  registers, stands in), and `placement`, whose session stops with a range error (the router's own
+  legality check stands in). Both were tried again with the command's version 1.6d in this run and
+  gave the same result. In shift mode every scan output is now constrained and timed, and every
+  other check passed, `clocks`, `sdc`, `constrained` and `exceptions` after the command's timing
+  audit of about 2 hours 20 minutes.
+- The project's own checks: within W6, 13 of 14 passed and `hold-table-elazig_nr` failed, so
+  the whole `make signoff` ended with exit status 2. The check looked for the top's shift-mode
+  hold reports under the functional corners' names, while the top's sign-off now names its
+  shift corners SS_shift, TT_shift and FF_shift: a fault of the check, not of the layout.
+  Commit 8f267d9 gives the check each mode's corners (with a self-test case for a missing
+  report), and `make own-checks`, run again on that commit in W6's clone on W6's layouts and
+  sign-off runs (nothing was rebuilt), passed all 14: clock reports, flat timing across the
+  hierarchy, hold tables, SLVT share, channels, legality, scan shift and the four-state
+  simulation. No whole `make signoff` has run on 8f267d9 itself.
 
-The release was not cut with `signoff run --release`, since items are open at the top.
+The release was not cut with `signoff run --release`, since two items are open at the top.
 
 RTL freeze: the RTL is frozen at commit b015dcd (shared per-domain queues). No RTL change was
 made after it: the gating of the queues' next-entry table was weighed against the static drop
@@ -43,38 +52,38 @@ and not done, since the per-instance power shows none of its flops near the wors
 (`runs/top_backend.rst`, third pass). Later RTL changes need a reason from a report, a review or
 a failing test.
 
-The figures below come from run W3 on commit ff8019a (layouts B9 and T17) and the own checks of
+The figures below come from run W6 on commit 50cc790 (layouts B9 and T17) and the own checks of
 that run, unless the row names another run.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | OPEN: 26 passed; placement and slack open as 'tool:' rows, constrained (8 shift-mode scan outputs) and record open | W3 |
-| Setup slack, SS, 5% OCV | >= 0 | +82.0 ps | -7.8 ps at 6 tx lane outputs from the ideal edge ('tool:' row); flat +411.1 ps on the lanes, +38.2 ps inside the top | W3 |
-| Hold slack, SS, TT, FF, both modes | >= 0 | +19.4 ps | register paths +23.2 ps; rx lane inputs -39.7 ps from the ideal edge ('tool:' row), flat +56.3 ps | W3 |
-| Flat hold inside the partitions, shift, FF | >= 0 | | +19.5 ps (was -3.0 ps on T13) | W3 own checks |
-| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W3 |
-| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out (raw 8,189 to 8,191 words in 8,192 slots) | W3 |
+| Sign-off verdict | SIGNOFF PASS | PASS (27 checks; record written) | OPEN: 27 passed; placement and slack open as 'tool:' rows | W6 |
+| Setup slack, SS, 5% OCV | >= 0 | +82.0 ps | -7.8 ps at 6 tx lane outputs from the ideal edge ('tool:' row); flat +411.1 ps on the lanes, +38.2 ps inside the top | W6 |
+| Hold slack, SS, TT, FF, both modes | >= 0 | +19.4 ps | register paths +23.2 ps (FF and FF_shift, the shift corners reading the partition's shift-mode views); rx lane inputs -39.7 ps from the ideal edge ('tool:' row), flat +56.3 ps | W6 |
+| Flat hold inside the partitions, shift, FF | >= 0 | | +19.5 ps (was -3.0 ps on T13) | W6 own checks |
+| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W6 |
+| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out (raw 8,189 to 8,191 words in 8,192 slots) | W6 |
 | Partition-to-partition latency | <= 8 core cycles | | 8 (unit tests, edge count) | specification, section 10 |
-| core_clk insertion, chip pin to any sink | <= 595 ps | | 584.5 ps (shift, SS), partition and SRAM sinks included | W3 flat clock report |
-| Link clock insertion from the partition pin | <= 350 ps | 328.5 ps (rx, shift, SS) | 332.6 ps in the flat report | W3 clock reports |
-| Skew within a partition | <= 80 ps | 22.8 ps | | W3 clock report |
-| core_clk skew across the hierarchy | <= 100 ps | | 67.3 ps | W3 flat clock report |
-| Hold buffers, share of cell area | < 8% / < 10% | 2.83% | 3.52% | W3 hold tables |
-| SLVT share of cells | <= 32% | 0.3% | 7.3% | W3 |
+| core_clk insertion, chip pin to any sink | <= 595 ps | | 584.5 ps (shift, SS), partition and SRAM sinks included | W6 flat clock report |
+| Link clock insertion from the partition pin | <= 350 ps | 328.5 ps (rx, shift, SS) | 332.6 ps in the flat report | W6 clock reports |
+| Skew within a partition | <= 80 ps | 22.8 ps | | W6 clock report |
+| core_clk skew across the hierarchy | <= 100 ps | | 67.3 ps | W6 flat clock report |
+| Hold buffers, share of cell area | < 8% / < 10% | 2.83% | 3.52% | W6 hold tables |
+| SLVT share of cells | <= 32% | 0.3% | 7.3% | W6 |
 | Utilization on the final layout | 58% / 52%, each +- 1 | 58.2% | 51.7% of the spine | B9, T17 |
-| Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 92,257 um2 | W3 |
-| Channels between partitions | <= 12 um | | 6.0 um | W3 channels check |
-| Static IR drop per rail | 0.5% / 2.5% | 0.33% | 2.26% VDD, 1.98% VSS (est.) | W3 |
-| Power, typical corner | | 6.92 mW | 220.1 mW, the partitions included | W3 |
-| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,113 final | 81,941 synthesized (81,821 as the sign-off command counts them), 100,076 final | W3 |
-| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.4% | W3 |
-| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W3 |
+| Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 92,257 um2 | W6 |
+| Channels between partitions | <= 12 um | | 6.0 um | W6 channels check |
+| Static IR drop per rail | 0.5% / 2.5% | 0.33% | 2.26% VDD, 1.98% VSS (est.) | W6 |
+| Power, typical corner | | 6.92 mW | 220.1 mW, the partitions included | W6 |
+| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,113 final | 81,941 synthesized (81,821 as the sign-off command counts them), 100,076 final | W6 |
+| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.4% | W6 |
+| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W6 |
 
 ## Open items
 
 What is closed:
 
-- The partition `nr_port`: SIGNOFF PASS in both modes (run W3, layout B9), with its shift-mode
+- The partition `nr_port`: SIGNOFF PASS in both modes (runs W3 and W6, layout B9), with its shift-mode
   hold between its trees repaired against the top's spread of clock arrivals, so that the flat
   shift-mode hold inside the partitions meets (+19.5 ps at FF, from -3.0 ps).
 - The top's static IR drop: 2.26% on VDD and 1.98% on VSS against its 2.5% share (3.36% and
@@ -83,11 +92,10 @@ What is closed:
   under the bumps and wider, denser SRAM straps took it down (`runs/top_backend.rst`).
 - The top's scan outputs: an AND with scan_mode ahead of each holds it at 0 in the functional
   mode, as the RTL does; the functional-mode output delays on them are gone, and in the
-  functional mode every output is constrained (W3's `constrained` and the early run on the final
-  layout).
-- The command's timing audit of the top ends on this machine (about 2 hours 32 minutes in W3, where run
-  D1 had predicted 5.4 hours), and `clocks`, `sdc` and `exceptions` pass; their 'tool:' rows are
-  gone.
+  functional mode every output is constrained (`constrained` in W3 and W6).
+- The command's timing audit of the top ends on this machine (about 2 hours 32 minutes in W3 and
+  2 hours 20 minutes in W6 for the functional mode, where run D1 had predicted 5.4 hours), and
+  `clocks`, `sdc`, `constrained` and `exceptions` pass; their 'tool:' rows are gone.
 - Partition mutant 27 (transmit FIFO ready compare) is killed by the unit test
   `tb_tx_fifo_restart` under the four-state synchronizer model; the sign-off bench, whose
   synchronizers are exact, cannot reach it, so the command's mutant check still lists it among
@@ -95,6 +103,11 @@ What is closed:
 - The burst run measures four link-phase sets (one fixed, three seeded) and reports the lowest.
 - Flat timing and the top's hold table compare layouts (instances, masters, places, orientations,
   nets), and fail on a copy with one cell moved.
+- The top's shift mode with every scan output timed: the partition's timing views are written in
+  shift mode too, and the top's sign-off times that mode at corners of its own that read them, so
+  the receive chains' ends `scan_out[3]` to `scan_out[10]` are clocked from the partitions'
+  `scan_clk` pins (`constrained` passes; the worst scan output has +4,376.0 ps of setup at SS_shift, and the shift mode's worst output hold is +87.6 ps at FF_shift).
+- The top's figures are recorded in `runs/signoff.csv`, with the partition's, by run W6.
 - The top's port buffers, SRAM power grids, clock trunks, hold, SLVT, utilization, die-area and
   channel targets, and every own check of both levels.
 
@@ -109,15 +122,7 @@ What is open (each stands in `signoff/pending`):
 - The command's placement session on the top stops with `vector::_M_range_check` (version
   1.6d, as before) ('tool:'). The router's `check_placement`, run by `make legal-elazig_nr`,
   finds T17 legal.
-- Shift mode at the top: `scan_out[3]` to `scan_out[10]` are unconstrained endpoints, the first
-  verdict of `constrained` on the top since its timing audit now ends. The partition's timing
-  view is written in the functional mode, where its receive chain's end is timed from its rx_clk
-  pin, and the top gives the receive clock ports no clock in shift mode. The fix, shift-mode
-  views given to the top's shift mode through the mode's variables, is not made. Flat timing
-  times all 11 scan outputs in shift mode and meets (+4,279.8 ps setup, +57.4 ps hold at FF).
-- `record`: `runs/signoff.csv` holds no figures of the top, and a recording run is a whole run
-  of about three hours, which did not fit after W3.
-- Release 1.0 is therefore not signed off at the top, and `signoff run --release` was not used.
+- Release 1.1 is therefore not signed off at the top, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
 
@@ -137,6 +142,12 @@ Weaknesses found and not fixed:
 - The command's `bench` figures of the partition rest on exact synchronizers; the four-state
   synchronizer model runs only in the unit tests.
 - `make bench-cases` (the bench's failing cases) does not run in continuous integration.
+- A timing-view session relates every arc of a clock to the first pin in that clock's source list.
+  The shift-mode view constraints therefore give each of the partition's three clock pins a clock
+  of its own, and the view target fails if that split is not made; a view of another block whose
+  clock enters on several pins needs the same split.
+- The top's own hand-off timing views are of the functional mode only; a chip that times its
+  shift mode with the top as one block needs shift-mode views of the top, which are not written.
 - The shared queues cost 41,416 cells at synthesis against about 25,000 planned.
 
 ## Use
@@ -148,21 +159,21 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | Command | What it does |
 |---|---|
 | `make test` | The test command: models, unit tests, the queue and mutant cases, the project's bench with its ownership check, formal proofs, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement with its equivalence proof and floorplan check, the checks' self-tests, and the early constraint checks. It ends with a passed and failed count. |
-| `make` | Builds the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name, SDC of both modes) with a manifest of checksums and source runs. |
-| `make signoff` | Rebuilds every level to GDS, stage by stage as its inputs' content changed, runs the sign-off command on both levels and the project's own checks. |
+| `make` | Builds the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, the partition's also in shift mode, netlist, SPEF under each corner's name, SDC of both modes) with a manifest of checksums and source runs. |
+| `make signoff` | Rebuilds every level to GDS, stage by stage as its inputs' content changed, runs the sign-off command on both levels and the project's own checks. `make signoff SIGNOFF_FLAGS=--record` also writes both levels' figures to `runs/signoff.csv`, as run W6 did. |
 | `make own-checks` | The project's own checks: clock reports, flat timing, hold tables, SLVT share, channels, legal placement of the top, scan shift and the four-state simulation. |
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
-installs what it uses and calls `make test`. A clean-clone trial of commit abcf712 on an otherwise idle
-machine, with an empty HOME, passed 21 of 21 checks in 12
-minutes 40 seconds, package installation included, within the 20 minutes aimed at (an earlier
-trial of d0d8f0d, with run W3 going on beside it, took 13 minutes 12 seconds). `make ir-split-elazig_nr`, which splits
+installs what it uses and calls `make test`. A clean-clone trial of commit e677923, with an empty HOME
+and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of 21 checks in 11 minutes 16
+seconds, package installation included, with run W6's top sign-off going on beside it; within the 20
+minutes aimed at. `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
-Commits after ff8019a, the release's, change no flow, RTL or constraint file: they hold the
-records and documents of W3, the pending rows as W3 left them, the CI chains and a variable in
-the top's sign-off configuration whose default is the path that W3 used.
+Commits after 50cc790, the release's, change no flow, RTL or constraint file: they hold the
+continuous-integration script's package installation, the hold table's corner names (8f267d9,
+above) and the records and documents of W6.
 
 ## Documents
 
