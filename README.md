@@ -165,10 +165,10 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
-installs what it uses and calls `make test`. A clean-clone trial of commit e677923, with an empty HOME
-and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of 21 checks in 11 minutes 16
-seconds, package installation included, with run W6's top sign-off going on beside it; within the 20
-minutes aimed at. `make ir-split-elazig_nr`, which splits
+installs what it uses and calls `make test`. A clean-clone trial of commit 0568bfd on an otherwise idle
+machine, with an empty HOME and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of
+21 checks in 10 minutes 13 seconds, package installation included, within the 20 minutes aimed at
+(a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
 Commits after 50cc790, the release's, change no flow, RTL or constraint file: they hold the
