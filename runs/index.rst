@@ -62,6 +62,9 @@ W4      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0     
 W5      both        whole, cut        -           -           -           -         -      -          release.rst
 W6      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
 W6      elazig_nr   whole (OPEN)      -7.8        -29.9       -39.7       0         0      14,222.1   release.rst
+F14     elazig_nr   partial sign-off  -           -           -           -         -      14,472.3   top_backend.rst
+T18     elazig_nr   final, ECO        -15.1       -           -39.7       0         0      14,492.9   top_backend.rst
+F15     elazig_nr   partial sign-off  -           -           -           -         -      14,492.9   top_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

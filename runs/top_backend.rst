@@ -404,3 +404,50 @@ Power within 40 um         33.8 mW (five SRAMs 29.7 mW)                    39.1 
 The router's grid model reads 19.1 and 16.6 mV where the sign-off run reads 15.9 and
 13.9 mV, so the shares are the model's. The static drop is within the top's 2.5% share on
 both rails.
+
+Layout T18: rows in the channels
+================================
+
+The sign-off command's legality check runs OpenROAD's ``check_placement``, which on T17 (and
+T13 before it) ended with ``vector::_M_range_check: __n (which is 1404) >= this->size()
+(which is 628)`` instead of a verdict. T17's rows stand at 625 distinct heights out of the
+1,425 that the core holds: the rows across the two partition rows had been taken out, so that
+cells stand only in the strips and the spine. A copy of T17's sign-off database with short rows
+added in one channel between partitions, at every missing height, gave ``check_placement`` a
+clean verdict (``RESULT 0``, no violation), so the check indexes rows by height and needs a row
+at each.
+
+The floorplan now puts short rows back in the six channels between partitions (2,400 rows of
+3.78 um, 1.08 um clear of the partitions on either side), each channel's rows under hard
+placement blockages so that they hold no logic; they take the grid's rails like every other
+row, and a tap in the middle of each. A first build without those taps (the blockage over the
+whole channel) passed the sign-off command's legality check, but its early run failed
+``tapped_rows``: 7.2% of the row length lay over 30 um from a tap, against 2%. The layout built from this floorplan is T18. The blockages moved the placer's start, so
+T18 is a new placement, not T17 with rows added; its figures from the finish stage are given
+next to T17's.
+
+===============================  =====================  =====================
+Figure                           T18                    T17
+===============================  =====================  =====================
+Setup slack, func, SS            -15.1 ps (tx lanes)    -9.0 ps (tx lanes)
+Hold slack, func, SS and FF      -18.2, -39.7 ps        -18.2, -39.7 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +24.8, +23.7 ps        +34.6, +23.3 ps
+Setup slack, shift, SS           +791.8 ps              +726.0 ps
+Cells, cell area                 104,981, 14,492.9 um2  100,076, 14,222.1 um2
+Hold buffers, share of area      3.1%                   3.5%
+SLVT cells                       8.0%                   7.3%
+Utilization of the spine         52.4%                  51.7%
+Global route overflow, DRC       0, 0                   0, 0
+===============================  =====================  =====================
+
+Run F14, a partial sign-off of that first build (``--only placement,grid,lvs,macros``), passed
+all four checks: ``placement`` 4 of 4 with ``check_placement`` clean, ``grid`` 7 of 7,
+``macros`` 15 of 15 and ``lvs`` 7 of 7. The table gives T18, the build with the taps; the
+taps moved the placer's start again, so its figures differ from the first build's (setup
+-9.2 ps on the transmit lanes, 104,238 cells). The worst setup path of T18 at SS ends at
+``p5_tx_lane1[29]``, counted from the ideal edge as before. Run F15, a partial sign-off of T18
+(``--only placement,grid``), passed both: ``placement`` 4 of 4, with ``check_placement`` clean,
+and ``grid`` 7 of 7; the command's early run on T18's final DEF passed ``placement``
+(``tapped_rows`` included). The pending row on the placement session was removed. The other
+checks of T18 are left to the whole run that follows.

@@ -120,8 +120,10 @@ What is open (each stands in `signoff/pending`):
   which counts from that mean, passes: +411.1 ps setup on the transmit lanes, at least +56.3 ps
   hold on the receive lanes.
 - The command's placement session on the top stops with `vector::_M_range_check` (version
-  1.6d, as before) ('tool:'). The router's `check_placement`, run by `make legal-elazig_nr`,
-  finds T17 legal.
+  1.6d, as before) ('tool:') on T17, whose rows leave the partition rows' heights empty. The
+  router's `check_placement`, run by `make legal-elazig_nr`, finds T17 legal. The layout T18
+  of the later flow change (below) has a row at every height, and there the command's check
+  passes (partial run F14).
 - Release 1.1 is therefore not signed off at the top, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
@@ -171,9 +173,15 @@ machine, with an empty HOME and a bare PATH (`/usr/local/bin` and the system fol
 (a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
-Commits after 50cc790, the release's, change no flow, RTL or constraint file: they hold the
-continuous-integration script's package installation, the hold table's corner names (8f267d9,
-above) and the records and documents of W6.
+Commits after 50cc790, the release's, hold the continuous-integration script's package
+installation, the hold table's corner names (8f267d9, above), the records and documents of W6,
+and one flow change: the top's floorplan puts short rows, under hard placement blockages, in
+the channels between partitions, so that a row stands at every height of the core. The
+command's legality check needs that (`runs/top_backend.rst`, layout T18), and each row has a
+tap. Partial runs passed `placement` (check_placement clean) and `grid` on T18 (F15), and
+`macros` and `lvs` on its first build without the taps (F14); the pending row on the placement
+session was removed. No whole `make signoff` has run on T18 yet, so the
+release's figures above are still T17's.
 
 ## Documents
 
