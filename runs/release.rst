@@ -252,3 +252,34 @@ Flat timing found both exports the same layouts as the final DEFs, with W3's tab
 line for line, and the clock reports give W3's figures (328 of 350 ps and 23 of 80 ps in the
 partition; 583 of 595 ps, 25 of 100 ps and 63 of 100 ps at the top; 585 of 595 ps, 28 of 100 ps and
 67 of 100 ps flat). No whole ``make signoff`` has run on 8f267d9 itself.
+
+6 Run W7: the channel rows of T18 (not a release)
+=================================================
+
+W7 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 5a9de43 in a fresh clone with
+``build/`` a link to an empty folder, from 20:50 UTC. The commit's floorplan puts short rows,
+each with a tap and under hard placement blockages, in the channels between partitions
+(``top_backend.rst``, layout T18), so that the command's legality check finds a row at every
+height. W7 rebuilt the partition (layout B9, the figures of W3 and W6) and the top (layout T18:
+104,981 cells, 14,492.9 um2; its final DEF is byte for byte the one that the stage-by-stage
+build of T18 wrote), and wrote the partition's views of both modes at SS, TT and FF, one corner
+a session. The build took 11 minutes (20:50 to 21:02), and the hand-off manifest check passed
+(25 files). Both sign-off runs then started side by side (four threads each); a clean-clone
+trial of continuous integration on the same commit ran beside them from 21:11 to 21:33 and
+passed 21 of 21.
+
+The partition's run ended at 21:34 with ``SIGNOFF PASS``, 27 checks passed and ``record`` not
+applicable (setup +82.0 ps, hold +19.4 ps, 6.92 mW, 3,223.0 um2, the figures of W3 and W6). In
+the top's run, ``placement`` passed all 4 items on T18: ``check_placement`` gave a clean verdict
+where on T17 it stops with a range error. ``slack`` stayed open under its 'tool:' rows, with
+-13.7 ps setup at 8 transmit lane outputs (worst ``p6_tx_lane1[29]``, TNS -62.5
+ps) and the receive lanes' hold of -18.2, -30.8 and -39.7 ps at SS, TT and FF from
+the ideal edge. Every other check that had ended by 23:52 passed: lock, size, structure, design,
+crossings, grid, equiv, coverage, bench, lvs, rtl, power, electrical, parasitics, corners, ir,
+macros, gatesim and routing. The top's timing audits of both modes started at 21:54.
+
+The project's flat timing, run on W7's exports while its audit went on, failed on T18: the scan
+link from ``u_port3`` to ``u_port4`` misses setup at SS in the functional mode by 23.8 ps at its
+SI pin (``top_backend.rst``, layout T18). T18 is therefore not released, and the commit after
+5a9de43 takes the channel rows out of the flow again, so that the top builds T17 as in W6.
+Release 1.1 (section 5) stands.

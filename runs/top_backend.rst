@@ -449,5 +449,28 @@ taps moved the placer's start again, so its figures differ from the first build'
 ``p5_tx_lane1[29]``, counted from the ideal edge as before. Run F15, a partial sign-off of T18
 (``--only placement,grid``), passed both: ``placement`` 4 of 4, with ``check_placement`` clean,
 and ``grid`` 7 of 7; the command's early run on T18's final DEF passed ``placement``
-(``tapped_rows`` included). The pending row on the placement session was removed. The other
-checks of T18 are left to the whole run that follows.
+(``tapped_rows`` included). The pending row on the placement session was removed, and the
+whole run W7 was started on T18 (``release.rst``, section 6).
+
+In W7 the command's ``placement`` passed on T18 (4 of 4 items). The project's flat timing,
+run on W7's exports of T18 and B9 while W7's timing audit went on, failed one path class:
+partition to partition, functional mode, SS setup, -23.8 ps at 1 of 14 endpoints (T17: +177.6
+ps). The path is the scan link from ``u_port3``, the north-east partition, to ``u_port4``, the
+south-west one: ``u_port3/eg_word_q[29]`` (QN) through nine top-level ``BUFx2`` repair buffers
+across the spine (about 520 ps) into the SI pin of ``u_port4/u_regs.reg_rdata[6]``, with the
+launch clock at 508.8 ps and the capture clock at 440.9 ps. In the functional mode scan_en holds
+every scan multiplexer on D, and in shift mode the same path has +9,025.2 ps; but the flat check
+times SI pins in both modes and fails it, and flat timing is the stand-in of the lane-budget
+'tool:' rows. Every other own check passed on T18 (clock reports: 576 of 595 ps and 64 of
+100 ps at the top, 333 of 350 ps flat; hold tables; SLVT; channels; legality; scan shift;
+four-state simulation).
+
+T18 is a new placement (the blockages and taps moved the placer's start), and the scan link's
+buffering came out 200 ps slower there; the channel rows do not lie on the path. A layout whose
+own checks fail is no candidate for a release, and no second whole run fitted in the time left,
+so the channel rows were taken out of the flow again: the top builds T17, whose own checks all
+pass, and the placement row is back in ``signoff/pending`` as 'tool:', now with its cause found
+(the check needs a row at every height) and a fix shown. Taking the rows up again needs the
+scan link from ``u_port3`` to ``u_port4`` timed in the top's flow (the partitions' functional
+views carry no check on their scan inputs, so the top's repair does not see the link's SI pin),
+or a chain order without a link across the die.

@@ -44,6 +44,14 @@ mode reads, and the recorded figures of both levels in `runs/signoff.csv`. Its r
   hierarchy, hold tables, SLVT share, channels, legality, scan shift and the four-state
   simulation. No whole `make signoff` has run on 8f267d9 itself.
 
+- Run W7 tried the placement row again on commit 5a9de43, whose floorplan put short rows in
+  the channels between partitions (layout T18), since the command's legality check needs a row
+  at every height of the core: there the command's `placement` passed. The project's flat timing
+  on T18, however, failed the scan link from `u_port3` to `u_port4` in the functional mode at
+  SS (-23.8 ps setup at its SI pin, +177.6 ps on T17), so T18 is not released and the rows were
+  taken out of the flow again (`runs/top_backend.rst`, layout T18; `runs/release.rst`,
+  section 6). The top builds T17 again, and its placement row is back under 'tool:'.
+
 The release was not cut with `signoff run --release`, since two items are open at the top.
 
 RTL freeze: the RTL is frozen at commit b015dcd (shared per-domain queues). No RTL change was
@@ -120,13 +128,18 @@ What is open (each stands in `signoff/pending`):
   which counts from that mean, passes: +411.1 ps setup on the transmit lanes, at least +56.3 ps
   hold on the receive lanes.
 - The command's placement session on the top stops with `vector::_M_range_check` (version
-  1.6d, as before) ('tool:') on T17, whose rows leave the partition rows' heights empty. The
-  router's `check_placement`, run by `make legal-elazig_nr`, finds T17 legal. The layout T18
-  of the later flow change (below) has a row at every height, and there the command's check
-  passes (partial run F14).
+  1.6d, as before) ('tool:'). The router's `check_placement`, run by `make legal-elazig_nr`,
+  finds T17 legal. The cause is known: the check indexes rows by height, and T17 has no row
+  at the partition rows' heights. With short rows in the channels (T18) the check passed, but
+  T18 failed the project's flat timing on a scan link across the die, and was not kept.
 - Release 1.1 is therefore not signed off at the top, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
+
+- The partition's functional-mode timing views carry no check on its scan inputs, so the top's
+  functional-mode timing and repair do not see the scan links between partitions, whose SI pins
+  only flat timing times there: +177.6 ps on T17, -23.8 ps on T18 for the link from `u_port3`
+  to `u_port4`, which crosses the die.
 
 - The burst run leaves each queue's one start-up slot out of its measured slots: a queue that
   drains to empty between bursts can miss one slot when the first word of a burst loses its
@@ -170,18 +183,14 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 installs what it uses and calls `make test`. A clean-clone trial of commit 0568bfd on an otherwise idle
 machine, with an empty HOME and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of
 21 checks in 10 minutes 13 seconds, package installation included, within the 20 minutes aimed at
-(a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds). `make ir-split-elazig_nr`, which splits
+(a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds,
+and one of 5a9de43 beside both of W7's sign-off runs 21 minutes 35 seconds, 21 of 21 passed). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
-Commits after 50cc790, the release's, hold the continuous-integration script's package
-installation, the hold table's corner names (8f267d9, above), the records and documents of W6,
-and one flow change: the top's floorplan puts short rows, under hard placement blockages, in
-the channels between partitions, so that a row stands at every height of the core. The
-command's legality check needs that (`runs/top_backend.rst`, layout T18), and each row has a
-tap. Partial runs passed `placement` (check_placement clean) and `grid` on T18 (F15), and
-`macros` and `lvs` on its first build without the taps (F14); the pending row on the placement
-session was removed. No whole `make signoff` has run on T18 yet, so the
-release's figures above are still T17's.
+Commits after 50cc790, the release's, change no flow, RTL or constraint file in the end: they
+hold the continuous-integration script's package installation, the hold table's corner names
+(8f267d9, above), the records and documents of W6 and W7, and the channel rows of 5a9de43 with
+their removal in the next commit, which gives the top's flow files of 50cc790 back.
 
 ## Documents
 
