@@ -66,7 +66,7 @@ F14     elazig_nr   partial sign-off  -           -           -           -     
 T18     elazig_nr   final, ECO        -15.1       -           -39.7       0         0      14,492.9   top_backend.rst
 F15     elazig_nr   partial sign-off  -           -           -           -         -      14,492.9   top_backend.rst
 W7      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
-W7      elazig_nr   whole, T18        -13.7       -62.5       -39.7       0         -      14,492.9   release.rst
+W7      elazig_nr   whole (FAIL)      -13.7       -62.5       -39.7       0         0      14,492.9   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

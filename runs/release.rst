@@ -274,9 +274,18 @@ the top's run, ``placement`` passed all 4 items on T18: ``check_placement`` gave
 where on T17 it stops with a range error. ``slack`` stayed open under its 'tool:' rows, with
 -13.7 ps setup at 8 transmit lane outputs (worst ``p6_tx_lane1[29]``, TNS -62.5
 ps) and the receive lanes' hold of -18.2, -30.8 and -39.7 ps at SS, TT and FF from
-the ideal edge. Every other check that had ended by 23:52 passed: lock, size, structure, design,
-crossings, grid, equiv, coverage, bench, lvs, rtl, power, electrical, parasitics, corners, ir,
-macros, gatesim and routing. The top's timing audits of both modes started at 21:54.
+the ideal edge. Lock, size, structure, design, crossings, grid, equiv, coverage, bench, lvs, rtl, power,
+electrical, parasitics, corners, ir, macros, gatesim, routing, drc (after 12,641 s), mutants,
+levels and goals passed, 24 checks in all. The top's timing audits of both modes started at
+21:54, and the functional one had not ended when the command's time-out of 180 minutes
+(patience 3) stopped it at 00:54; so ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+gave no verdict, and the top's run ended at 01:03 with ``SIGNOFF FAIL``: 24 passed, those four
+failed, ``slack`` open. In W3 and W6 the same audit took about 2 hours 32 and 2 hours 20
+minutes. In W7 it ran beside two DRC windows throughout, the continuous-integration trial
+(21:11 to 21:33), and the project's own checks and a flat timing session on W7's exports
+(23:37 to 23:49). The top's configuration now sets patience 4 (240 minutes); no run has used
+it yet. W7's ``record`` wrote T18's figures into the clone's
+``runs/signoff.csv``; they are not committed, since T18 is not kept.
 
 The project's flat timing, run on W7's exports while its audit went on, failed on T18: the scan
 link from ``u_port3`` to ``u_port4`` misses setup at SS in the functional mode by 23.8 ps at its

@@ -4,7 +4,11 @@
 include = "signoff/elazig_nr.limits.toml"
 name    = "elazig_nr$stage"
 design  = "design.json"
-patience = 3
+# Every tool's time-out is multiplied by this. The functional-mode timing
+# audit took about 2 hours 32 minutes (W3) and 2 hours 20 minutes (W6) on an
+# otherwise quiet machine, and ran past the 180 minutes of patience 3 in W7,
+# with other runs beside it; 4 gives it 240 minutes.
+patience = 4
 
 # ============================================================================
 # Built files

@@ -50,7 +50,11 @@ mode reads, and the recorded figures of both levels in `runs/signoff.csv`. Its r
   on T18, however, failed the scan link from `u_port3` to `u_port4` in the functional mode at
   SS (-23.8 ps setup at its SI pin, +177.6 ps on T17), so T18 is not released and the rows were
   taken out of the flow again (`runs/top_backend.rst`, layout T18; `runs/release.rst`,
-  section 6). The top builds T17 again, and its placement row is back under 'tool:'.
+  section 6). The top builds T17 again, and its placement row is back under 'tool:'. W7's
+  top run ended SIGNOFF FAIL: its functional-mode timing audit, 2 hours 20 minutes in W6, ran
+  past the command's 180-minute time-out with other runs beside it, so `clocks`, `sdc`,
+  `constrained` and `exceptions` gave no verdict (24 checks passed, `slack` open). The top's
+  patience is now 4, a 240-minute time-out.
 
 The release was not cut with `signoff run --release`, since two items are open at the top.
 
