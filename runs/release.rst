@@ -287,6 +287,11 @@ minutes. In W7 it ran beside two DRC windows throughout, the continuous-integrat
 it yet. W7's ``record`` wrote T18's figures into the clone's
 ``runs/signoff.csv``; they are not committed, since T18 is not kept.
 
+W7's own checks ran last (01:06 to 01:23) and gave ``own-checks: FAIL flat-timing``: 13 of 14
+passed, ``hold-table-elazig_nr`` among them in a whole run for the first time since its corner
+names were fixed, and flat timing failed on the scan link above. ``make signoff`` ended with
+exit status 2 at 01:23, after 4 hours 32 minutes.
+
 The project's flat timing, run on W7's exports while its audit went on, failed on T18: the scan
 link from ``u_port3`` to ``u_port4`` misses setup at SS in the functional mode by 23.8 ps at its
 SI pin (``top_backend.rst``, layout T18). T18 is therefore not released, and the commit after
