@@ -188,7 +188,12 @@ installs what it uses and calls `make test`. A clean-clone trial of commit 0568b
 machine, with an empty HOME and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of
 21 checks in 10 minutes 13 seconds, package installation included, within the 20 minutes aimed at
 (a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds,
-and one of 5a9de43 beside both of W7's sign-off runs 21 minutes 35 seconds, 21 of 21 passed). `make ir-split-elazig_nr`, which splits
+and one of 5a9de43 beside both of W7's sign-off runs 21 minutes 35 seconds, 21 of 21 passed).
+A later trial of e09521c (the same tests; the top's patience, which sets time-outs only, is
+its one configuration change), with no other run going on, passed 21 of 21
+in 20 minutes 22 seconds, over the aim (its longest checks: signoff-top 823 s, signoff-port
+617 s, early-top 610 s); the cause of the difference from 0568bfd's 10 minutes 13 seconds was
+not found. `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
 Commits after 50cc790, the release's, change no flow, RTL or constraint file in the end: they
