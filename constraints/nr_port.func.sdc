@@ -17,9 +17,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks {core_clk tx_clk rx_clk}]
 # The receive tree root multiplexer passes rx_clk, not scan_clk
 set_case_analysis 0 [get_ports scan_mode]
 
-# Chains are not shifted in this mode, and their inputs are held
+# Chains are not shifted in this mode
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Only the receive multiplexer reads scan_clk, and it passes rx_clk here.
 # The port is held still, so no port delay is needed on it.
@@ -74,15 +73,22 @@ set_output_delay {*}$outside -max $core_outside_delay $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # ============================================================================
-# Scan outputs
+# Scan inputs and outputs
 # ============================================================================
-# Each scan output carries the last flop of its chain (0 core, 1 transmit,
-# 2 receive), and nothing samples it in this mode: the next chain input at
-# the top is held by case analysis. It is timed with an output delay of 0
-# against its chain's clock edge at the pin, so only the period bounds it.
+# At the top the chains run from partition to partition: a chain input
+# follows the last flop of the previous partition's chain (0 core, 1
+# transmit, 2 receive), which switches in this mode too. The flops' scan
+# inputs keep their timing checks, so each link is timed as the core-side
+# signals are, registered on both sides of the boundary, with 565 ps outside
+# against its chain clock's mean arrival. The partition's timing views then
+# carry the checks of its scan inputs, and the top times and repairs the
+# links between partitions in this mode as well as in shift mode.
 foreach {bit clock} {0 core_clk 1 tx_clk 2 rx_clk} {
-  set_output_delay -clock $clock -max 0.0 [get_ports "scan_out\[$bit\]"]
-  set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$bit\]"]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $core_outside_delay [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay {*}$outside -max $core_outside_delay [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
 
 # ============================================================================

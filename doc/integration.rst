@@ -296,12 +296,16 @@ Ports                                                  Clock       Max (ps)   Mi
 ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``   cfg_clk     5000       0         4.96 ns
 (top), inputs
 ``cfg_ack``, ``cfg_rdata`` (top), outputs              cfg_clk     5000       0         4.96 ns
-``scan_out``                                           its chain   0          0         the chain clock's period
-                                                       clock
+``scan_in``, ``scan_out`` (partition), both ways      its chain   565        0         346 ps between pin and register
+                                                       clock                                on core_clk
 =====================================================  ==========  =========  ========  ===================================
 
-In the functional mode ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0, and the partition
-times ``scan_out`` against its chain clock's edge at the pin. The resets have a maximum delay of 940 ps and no
+In the functional mode ``scan_mode``, ``scan_en`` and ``scan_clk`` are held at 0, and so are the top's
+``scan_in`` ports. The partition's ``scan_in`` and ``scan_out`` are timed against their chain clock's mean arrival
+(chain 0 ``core_clk``, 1 ``tx_clk``, 2 ``rx_clk``) with the budgets of the core side: at the top a chain input
+follows the last flop of the previous partition's chain, and the first flop's scan input keeps its timing check
+while ``scan_en`` is 0. The partition's functional views therefore carry setup and hold checks on ``scan_in``,
+and the top times the scan links between partitions in both modes (from run B10 and layout T19 on). The resets have a maximum delay of 940 ps and no
 hold check in both modes.
 
 In shift mode ``scan_clk`` (10 ns) drives every tree and the functional clock pins are held at 0. Every flop

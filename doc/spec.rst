@@ -708,6 +708,8 @@ Path                                            Budget
 ==============================================  ==========================================================
 core_clk, within one level                      941 - 30 = 911 ps, less skew
 ``ig_``, ``eg_`` and ``reg_`` boundary          941 - 30 - 100 = 811 ps for clock to Q, wire and setup
+scan links between partitions, functional mode  as the ``ig_`` boundary, on the chain's clock (the scan
+                                                input keeps its check while ``scan_en`` is 0)
 receive lanes (input delay 576 ps)              1279.8 - 576 - 40 = 664 ps from the pin to the register
 transmit lanes (output delay 512 ps)            1280 - 512 - 40 = 728 ps from the register to the pin
 register port (5 ns each way)                   10 - 5 - 0.04 = 4.96 ns

@@ -73,14 +73,18 @@ name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# In the functional mode a scan output carries the last flop of its chain,
-# which no receiver samples there, so the constraints give it no budget
-# beyond the period of its chain's clock, counted from the clock's pin edge
+# In the functional mode a chain input follows, at the top, the previous
+# partition's last flop, whose scan input there keeps its timing check: the
+# scan ports take the budgets of the core side
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
-against   = "pin"
+output_ns = [0.0, 0.300]
 
 # ============================================================================
 # Macros and inserted test logic

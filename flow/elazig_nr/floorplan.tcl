@@ -133,7 +133,8 @@ puts [format "floorplan: spine %.3f x %.3f um, die %.3f x %.3f um, %.0f um2" \
 # The core reaches from strip to strip. The rows across the partition rows
 # are taken out again, so cells stand only in the strips and the spine, and
 # so is one row on either side of each partition: a rail on its edge would
-# touch the partition's obstructions on M1 and M2.
+# touch the partition's obstructions on M1 and M2. Short rows come back in
+# the channels between partitions once these are placed (macros.tcl).
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
@@ -142,10 +143,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set south_band [list [expr {round(($core_y1 + $strip_height) * $dbu)}] [expr {round(($spine_y1 + $row_height) * $dbu)}]]
 set north_band [list [expr {round(($spine_y2 - $row_height) * $dbu)}] [expr {round(($core_y2 - $strip_height) * $dbu)}]]
+set band_rows {}
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
   foreach band [list $south_band $north_band] {
     if {$y >= [lindex $band 0] && $y < [lindex $band 1]} {
+      lappend band_rows [list $y [$row getOrient]]
       odb::dbRow_destroy $row
       break
     }

@@ -129,3 +129,60 @@ dict for {port inst} [instances_by_number nr_port] {
   }
 }
 
+
+# ============================================================================
+# Channel rows
+# ============================================================================
+# OpenROAD's legality check (check_placement) indexes the rows by their
+# height above the core's lower edge, and on a core with no row at some
+# heights it stops with a range error instead of a verdict. Short rows in the
+# channels between partitions, at the heights of the rows taken out across
+# the partition rows, give every height a row. They keep 1.08 um from the
+# partitions, whose edges carry obstructions on M1 and M2, and hold no
+# logic: hard blockages cover them, so the channels stay free for routing.
+# The taps went in before these rows, so each row gets one here, in its
+# middle, and no part of a row lies over 2 um from a tap. The blockages
+# stand on either side of that column of taps, which fills it.
+set channel_clearance 1.08
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$row_site getWidth]
+set core_x1_dbu [[$block getCoreArea] xMin]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_sites [expr {[$tap_master getWidth] / $site_dbu}]
+set channel_rows 0
+foreach first [list 0 $per_row] {
+  for {set column 0} {$column < $per_row - 1} {incr column} {
+    set left  [dict get [instances_by_number nr_port] [expr {$first + $column}]]
+    set right [dict get [instances_by_number nr_port] [expr {$first + $column + 1}]]
+    set x1 [expr {[[$left getBBox] xMax] + round($channel_clearance * $dbu)}]
+    set x1 [expr {$core_x1_dbu + int(ceil(($x1 - $core_x1_dbu) / double($site_dbu))) * $site_dbu}]
+    set x2 [expr {[[$right getBBox] xMin] - round($channel_clearance * $dbu)}]
+    set sites [expr {($x2 - $x1) / $site_dbu}]
+    set low  [[$left getBBox] yMin]
+    set high [[$left getBBox] yMax]
+    set row_dbu [expr {round($row_height * $dbu)}]
+    set ys {}
+    foreach entry $band_rows {
+      lassign $entry y orientation
+      if {$y + $row_dbu <= $low - $row_dbu || $y >= $high + $row_dbu} {
+        continue
+      }
+      odb::dbRow_create $block CHANNEL_ROW_$channel_rows $row_site $x1 $y $orientation HORIZONTAL $sites $site_dbu
+      set tap [odb::dbInst_create $block $tap_master CHANNEL_TAP_$channel_rows]
+      $tap setOrient $orientation
+      $tap setLocation [expr {$x1 + ($sites - $tap_sites) / 2 * $site_dbu}] $y
+      $tap setPlacementStatus FIRM
+      lappend ys $y
+      incr channel_rows
+    }
+    # One blockage on either side of the column of taps
+    set ys [lsort -integer $ys]
+    set tap_x1 [expr {$x1 + ($sites - $tap_sites) / 2 * $site_dbu}]
+    set tap_x2 [expr {$tap_x1 + $tap_sites * $site_dbu}]
+    set y1 [expr {[lindex $ys 0] / double($dbu)}]
+    set y2 [expr {([lindex $ys end] + $row_dbu) / double($dbu)}]
+    blockage [expr {$x1 / double($dbu)}] $y1 [expr {$tap_x1 / double($dbu)}] $y2
+    blockage [expr {$tap_x2 / double($dbu)}] $y1 [expr {($x1 + $sites * $site_dbu) / double($dbu)}] $y2
+  }
+}
+puts "macros: $channel_rows channel rows of [expr {$sites * $site_width}] um between partitions"

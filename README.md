@@ -131,19 +131,22 @@ What is open (each stands in `signoff/pending`):
   specification takes the mean arrival at the lane registers inside the partitions. Flat timing,
   which counts from that mean, passes: +411.1 ps setup on the transmit lanes, at least +56.3 ps
   hold on the receive lanes.
-- The command's placement session on the top stops with `vector::_M_range_check` (version
-  1.6d, as before) ('tool:'). The router's `check_placement`, run by `make legal-elazig_nr`,
-  finds T17 legal. The cause is known: the check indexes rows by height, and T17 has no row
-  at the partition rows' heights. With short rows in the channels (T18) the check passed, but
-  T18 failed the project's flat timing on a scan link across the die, and was not kept.
+- The command's placement session stopped with `vector::_M_range_check` on T17, whose core has
+  no row at the partition rows' heights; release 1.1's top (T17) keeps that miss. From the
+  commit after be583fd the floorplan puts short rows with taps in the channels between
+  partitions again, and on the new layout T19 the command's `placement` passes (4 of 4, run F16,
+  `--only placement`), so its pending row is removed. T19 is not yet through a whole run.
 - Release 1.1 is therefore not signed off at the top, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
 
-- The partition's functional-mode timing views carry no check on its scan inputs, so the top's
-  functional-mode timing and repair do not see the scan links between partitions, whose SI pins
-  only flat timing times there: +177.6 ps on T17, -23.8 ps on T18 for the link from `u_port3`
-  to `u_port4`, which crosses the die.
+- Up to release 1.1 the partition's functional-mode timing views carried no check on its scan
+  inputs, so the top's functional-mode timing and repair did not see the scan links between
+  partitions (+177.6 ps on T17 and -23.8 ps on T18 in flat timing, for the link from `u_port3`
+  to `u_port4` across the die). From the commit after be583fd the partition times `scan_in`
+  and `scan_out` in the functional mode with the core side's budgets (layout B10), its views
+  carry the checks, and the top's flow repairs the links: +173.5 ps on that link in the top's
+  own timing of T19, +173.6 ps in flat timing on the flow's extraction (run F16).
 
 - The burst run leaves each queue's one start-up slot out of its measured slots: a queue that
   drains to empty between bursts can miss one slot when the first word of a burst loses its
