@@ -67,6 +67,10 @@ T18     elazig_nr   final, ECO        -15.1       -           -39.7       0     
 F15     elazig_nr   partial sign-off  -           -           -           -         -      14,492.9   top_backend.rst
 W7      nr_port     whole (PASS)      +82.0       0           +19.4       0         0      3,223.0    release.rst
 W7      elazig_nr   whole (FAIL)      -13.7       -62.5       -39.7       0         0      14,492.9   release.rst
+B10     nr_port     final, ECO        +62.6       0           +20.1       0         0      3,220.0    partition_backend.rst
+T19     elazig_nr   final, ECO        -8.0        -           -39.1       3         0      14,668.0   top_backend.rst
+F16     elazig_nr   partial sign-off  -           -           -           -         -      14,668.0   top_backend.rst
+F17     nr_port     sign-off (fail)   +88.0       0           +19.3       0         0      3,220.0    partition_backend.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

@@ -201,3 +201,40 @@ Signal wire                      96,202 um                            95,949 um
 
 F11 passed ``record`` against the figures of F9 in ``runs/signoff.csv``, all within 2%, so the
 file was not written again.
+
+Run B10: scan ports timed in the functional mode
+================================================
+
+Up to B9 the functional constraints held ``scan_in`` at 0 by case analysis and timed
+``scan_out`` with an output delay of 0 against the chain clock's pin edge, on the ground that
+nothing samples a chain's end in that mode. At the top, however, a chain input follows the
+last flop of the previous partition's chain, and the first flop's SI pin keeps its timing check
+while ``scan_en`` is 0; the functional views carried no check on ``scan_in``, so the top's
+functional-mode timing and repair did not see those links, and only the flat timing timed them
+(``top_backend.rst``, layout T18). From B10 on, ``scan_in`` and ``scan_out`` take the core
+side's budgets in the functional mode: 565 ps outside against the chain clock's mean arrival
+(chain 0 core_clk, 1 tx_clk, 2 rx_clk), and the sign-off configuration bounds them as it does
+the core-side ports (input and output at least 300 ps outside). The functional views of B10 carry
+setup and hold tables on each ``scan_in`` pin (``scan_in[0]`` against core_clk: hold about
+148 ps at SS, first entry).
+
+B10 is the whole partition flow run again from synthesis on commit 1328935, 2 minutes 42
+seconds with the views. Its figures from the finish stage:
+
+===============================  ===================================
+Figure                           B10 (finish stage)
+===============================  ===================================
+Setup slack, func, SS            +62.6 ps (``eg_credit``)
+Hold slack, FF, both modes       +20.1 ps
+Setup slack, shift, SS           +1,048.5 ps
+Cells placed, cell area          16,021, 3,220.0 um2
+Utilization                      58.1%
+Hold buffers, share of area      2.7%
+SLVT cells                       0.3%
+===============================  ===================================
+
+Run F17, a whole sign-off of B10 without ``--record`` (commit 1328935), passed 27 checks and
+failed ``record`` alone: the functional constraints hold one exception fewer (17 against the 18
+recorded by W6), since ``scan_in`` is no longer under case analysis. Its figures: setup +88.0 ps
+at SS, hold +19.3 ps at FF, 6.89 mW, 3,220.0 um2, 29,447 timed endpoints. ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` passed with the scan ports' new budgets.

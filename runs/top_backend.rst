@@ -474,3 +474,41 @@ pass, and the placement row is back in ``signoff/pending`` as 'tool:', now with 
 scan link from ``u_port3`` to ``u_port4`` timed in the top's flow (the partitions' functional
 views carry no check on their scan inputs, so the top's repair does not see the link's SI pin),
 or a chain order without a link across the die.
+
+Layout T19: channel rows with timed scan links
+==============================================
+
+T19 takes up T18's floorplan again (short rows with a tap in each channel between partitions,
+under hard placement blockages), now on the partition layout B10, whose functional views carry
+checks on ``scan_in`` (``partition_backend.rst``, run B10). The top's flow reads those views,
+so its functional-mode timing and repair see every scan link between partitions. T19 was built
+on commit 1328935 in 6 minutes 34 seconds, from synthesis (unchanged) to the final database.
+
+===============================  =====================  =====================
+Figure                           T19                    T18
+===============================  =====================  =====================
+Setup slack, func, SS            -8.0 ps (tx lanes)     -15.1 ps (tx lanes)
+Hold slack, func, SS and FF      -19.2, -39.1 ps        -18.2, -39.7 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +34.9, +23.3 ps        +24.8, +23.7 ps
+Setup slack, shift, SS           +753.6 ps              +791.8 ps
+Cells, cell area                 107,289, 14,668.0 um2  104,981, 14,492.9 um2
+Hold buffers, share of area      4.2%                   3.1%
+SLVT cells                       9.0%                   8.0%
+Utilization of the spine         52.9%                  52.4%
+Global route overflow, DRC       3 edges, 0             0, 0
+===============================  =====================  =====================
+
+The global router left 3 gcell edges one track over their adjusted capacity, each with free
+tracks; the detailed router ended with no violation. In the top's own timing of T19 (flow
+extraction) the 15 timed scan links into partition ``scan_in`` pins have at least +173.5 ps of
+setup at SS in the functional mode (``u_port3`` to ``u_port4``, the link across the die) and
++97.2 ps of hold at FF.
+
+Run F16 is a partial sign-off of T19 (``--only placement``): ``placement`` passed 4 of 4 items,
+with ``check_placement`` clean, and the command noted that nothing failed under the pending row
+on its placement session; the row was removed. The project's flat timing was then run on the
+flow's own extraction of T19 and B10 (not the sign-off exports, which need a sign-off run) and
+passed: partition to partition +173.6 ps setup at SS in the functional mode (the same link,
+-23.8 ps on T18), +6.3 ps setup inside the top, +407.8 ps on the transmit lanes and +102.6 ps
+hold on the receive lanes at FF.
