@@ -22,7 +22,9 @@ stops, both listed among the pending sign-off items as faults of the sign-off co
 scan outputs are unconstrained through the partition's functional-mode timing view and the top is not yet
 recorded. In the whole sign-off of release 1.1 (run W6) the partition passes again, and the top is open on the
 first two items only: the partition's shift-mode timing views constrain every scan output, and W6 recorded the
-top's figures. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
+top's figures. In run W8 (layouts B10 and T19, not a release) the partition passes, the top's placement passes,
+its lane budgets stay open as before, and four of its checks gave no verdict when the command's timing audit
+ran past its time-out. A row that depends on the top's sign-off says "top sign-off open". A row whose run does not exist yet
 says "not run yet".
 
 2 Findings

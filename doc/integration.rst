@@ -327,10 +327,11 @@ The mode constraints take the mean clock arrival from the sign-off command's SDC
 timing session without it sets the same budgets against the mean arrivals of section 3.2.
 
 The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
-from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -7.8 ps at 6
-outputs at SS, and the receive lanes miss hold by -39.7 ps at FF (sign-off in run W3, open). The flat timing on
-T17 counts the budgets from the mean arrival over the lane registers, as the specification does, and meets them
-with +411.1 ps of setup on the transmit lanes at SS and at least +56.3 ps of hold on the receive lanes at FF. The
+from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -5.8 ps at 4
+outputs at SS, and the receive lanes miss hold by -39.2 ps at FF (sign-off in run W8 on T19, open). The flat
+timing on T19 counts the budgets from the mean arrival over the lane registers, as the specification does, and
+meets them with +411.8 ps of setup on the transmit lanes at SS and at least +58.5 ps of hold on the receive
+lanes at FF. The
 lanes are therefore timed flat at the chip, on the netlists and SPEF files of both levels.
 
 9 Hand-off files

@@ -362,3 +362,23 @@ functional corners' names, while the top's sign-off now times shift mode at ``SS
 ``TT_shift`` and ``FF_shift``. Once the check took each mode's corners (commit 8f267d9, with a
 self-test case for a corner without a report), ``make own-checks`` ran again on W6's layouts and
 sign-off runs and all 14 passed, with the figures of the table above.
+
+8 Layouts B10 and T19 (run W8)
+==============================
+
+Within run W8 (``release.rst``, section 7) the own checks ran on B10 and T19 with W8's
+exports, and all 14 passed; both exports are the same layouts as the final DEFs. Flat timing,
+worst slack per class: inside the top +14.8 ps of setup at SS; partition to partition +175.4 ps
+(the scan link from ``u_port3`` to ``u_port4``, -23.8 ps on T18), with its hold at least
++130.6 ps at FF; transmit lane outputs +411.8 ps of setup at SS and at least +26.1 ps of hold
+(shift mode, FF); receive lane inputs +184.4 ps of setup and at least +58.5 ps of hold (shift
+mode, FF; +101.6 ps in the functional mode); shift-mode hold inside the partitions +19.3 ps at
+FF. Clock reports: 330 of 350 ps and 23 of 80 ps in the partition; 591 of 595 ps, 21 of 100 ps
+and 78 of 100 ps at the top; 592 of 595 ps, 22 of 100 ps and 85 of 100 ps flat. Hold buffers:
+2.71% of the partition's cell area and 4.20% of the top's (3.30% on shift paths). SLVT 0.3% and
+9.0%; channels 5.96 to 6.01 um; the top's final DEF legal by the router's ``check_placement``;
+every scan chain of both levels shifts without a wrong bit; no watched output of either level
+is unknown after reset in the four-state simulation.
+
+The same checks, run once more on the stage-by-stage builds of B10 and T19 with W8's exports
+while W8's top sign-off went on, gave the same tables.

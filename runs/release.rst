@@ -297,3 +297,71 @@ link from ``u_port3`` to ``u_port4`` misses setup at SS in the functional mode b
 SI pin (``top_backend.rst``, layout T18). T18 is therefore not released, and the commit after
 5a9de43 takes the channel rows out of the flow again, so that the top builds T17 as in W6.
 Release 1.1 (section 5) stands.
+
+7 Run W8: scan links timed and channel rows (not a release)
+===========================================================
+
+W8 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 1328935 in a fresh clone with ``build/``
+a link to an empty folder, from 02:50 UTC, with nothing else running on the machine after its
+first 20 minutes (a clean-clone trial of continuous integration and a partial sign-off of B10
+ran beside its build). The commit times the partition's scan ports in the functional mode
+(``partition_backend.rst``, run B10) and puts the channel rows back in the top's floorplan
+(``top_backend.rst``, layout T19). W8 rebuilt the partition (layout B10: 16,021 cells, 3,220.0
+um2) and the top (layout T19: 107,289 cells, 14,668.0 um2); both final DEFs are byte for byte
+those of the stage-by-stage builds of B10 and T19. The build took about 10 minutes, the
+hand-off manifest check passed (25 files), and both sign-off runs then started side by side
+(four threads each). The summary lines of both runs are in ``signoff_w8_nr_port.txt`` and
+``signoff_w8_elazig_nr.txt``.
+
+The partition gave ``SIGNOFF PASS`` after 1,702 s, with 27 checks passed and ``record`` not
+applicable since the run recorded: setup +88.0 ps at SS, hold +19.3 ps at FF, 6.89 mW, static
+drop 0.32%, 3,220.0 um2, 29,447 timed endpoints and 17 exceptions (one fewer than B9, the case
+analysis on ``scan_in``). ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` passed with
+the scan ports' budgets.
+
+The top gave ``SIGNOFF FAIL``: 24 checks passed, ``slack`` open under its two 'tool:' rows,
+and ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` without a verdict.
+
+- ``placement`` passed 4 of 4 items on T19, ``check_placement`` clean: the range error of T17
+  is gone with the channel rows.
+- ``slack``: -5.8 ps setup at 4 transmit lane outputs (worst ``p4_tx_lane1[29]``, 15.6 ps in
+  all) and hold of -19.3, -31.7 and -39.2 ps at SS, TT and FF on the receive lane inputs (538,
+  640 and 640 of them), all counted from the ideal edge. The worst register path has +15.1 ps
+  of setup at SS, and every failing hold path starts at a receive lane port. Shift mode: setup
+  at least +771.0 ps, hold at least +22.5 ps (FF_shift).
+- The command's timing audits started at 03:39 (functional) and 03:49 (shift mode). The
+  functional one searches from the top's ports one at a time; at 07:39 it had taken 1,354 of
+  them (the last ``p7_tx_lane1[23]``) when the command's time-out of 240 minutes (patience 4)
+  stopped both, so the four checks that wait on it failed with "openroad had not finished
+  after 240 minutes". On T17 the same audit took 2 hours 20 minutes (W6). The configuration
+  now sets patience 6 (360 minutes); no run has used it yet.
+- Lock, size, design, structure, crossings, equiv, grid, bench, coverage, lvs, rtl, electrical,
+  parasitics, corners, macros, power, ir, gatesim, routing, drc (12,488 s), mutants, levels and
+  goals passed. Power 220.55 mW; static drop 2.16% on VDD and 2.24% on VSS; coverage 99.8% of
+  lines and 99.4% of branches; 29 of 30 mutants and 17 of 20 control mutants caught; 400 Gb/s
+  in the workload and burst runs.
+
+``record`` wrote the top's 11 figures that W8 produced; the four that the audit counts
+(timed endpoints, exceptions, excepted endpoints, longest maximum delay) were not written, and
+``signoff.csv`` keeps W6's values for them.
+
+The command's early run on T19's final DEF (run F18) stands in for ``sdc``, ``constrained``
+and ``exceptions`` (section 8), and the project's clock reports for ``clocks``; each of the four
+has a 'tool:' row in ``signoff/pending`` with what W8 showed.
+
+W8's own checks ran last (07:40 to 08:13) and all 14 passed (``own_checks.rst``, section 8).
+``make signoff`` ended with exit status 2 at 08:13, after 5 hours 23 minutes, from the top's
+sign-off alone. W8 is not a release: its top run ended ``SIGNOFF FAIL``, with four checks
+without a verdict, and release 1.1 (section 5) stands.
+
+8 Run F18: early run on T19's final layout
+==========================================
+
+F18 ran the command's early run (``--early``, ideal clocks and no parasitics) on T19's final
+DEF, on commit 1328935, from 07:41 to 07:55 UTC, while W8's own checks ran. It passed every
+check that it makes: ``sdc`` 33 of 33, ``constrained`` 19 of 19, ``exceptions`` 3 of 3 (after
+816 s) and ``placement`` 2 of 2 (taps, with every one of the 107,289 cells on a row). Its
+figures: 93,021 timed endpoints, 14 exceptions, 244 excepted endpoints and a longest maximum
+delay of 0.94 ns, against 93,006, 14, 244 and 0.94 ns that W6 recorded on T17. It stands in for
+the top's ``sdc``, ``constrained`` and ``exceptions`` of W8, which gave no verdict; it does not
+judge propagated clocks or extracted wires, which only the whole run's audit does.

@@ -1,31 +1,31 @@
 name,figure,value
 elazig_nr,bench_burst_egress_gbps,400
 elazig_nr,bench_egress_gbps,400
-elazig_nr,cell_area_um2,14222.1
+elazig_nr,cell_area_um2,14668
 elazig_nr,core_area_um2,91208.8
 elazig_nr,die_area_um2,92256.6
 elazig_nr,excepted_endpoints,244
 elazig_nr,exceptions,14
-elazig_nr,hold_slack_ns,-0.03968
+elazig_nr,hold_slack_ns,-0.039174
 elazig_nr,max_delays_ns,0.94
 elazig_nr,period_ns,0.941
-elazig_nr,power_mw,220.064
-elazig_nr,setup_slack_ns,-0.007803
+elazig_nr,power_mw,220.55
+elazig_nr,setup_slack_ns,-0.005814
 elazig_nr,synth_cells,81821
 elazig_nr,timed_endpoints,93006
-elazig_nr,wire_length_um,822916
+elazig_nr,wire_length_um,841761
 nr_port,bench_egress_gbps,400
 nr_port,bench_random_egress_gbps,338.037
-nr_port,cell_area_um2,3222.98
+nr_port,cell_area_um2,3219.99
 nr_port,core_area_um2,5538.36
 nr_port,die_area_um2,5884.08
 nr_port,excepted_endpoints,490
-nr_port,exceptions,18
-nr_port,hold_slack_ns,0.019439
+nr_port,exceptions,17
+nr_port,hold_slack_ns,0.019283
 nr_port,max_delays_ns,0.94
 nr_port,period_ns,0.941
-nr_port,power_mw,6.91963
-nr_port,setup_slack_ns,0.081991
+nr_port,power_mw,6.89314
+nr_port,setup_slack_ns,0.088032
 nr_port,synth_cells,13303
-nr_port,timed_endpoints,29444
-nr_port,wire_length_um,96201.9
+nr_port,timed_endpoints,29447
+nr_port,wire_length_um,96100.1

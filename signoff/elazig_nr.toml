@@ -5,10 +5,12 @@ include = "signoff/elazig_nr.limits.toml"
 name    = "elazig_nr$stage"
 design  = "design.json"
 # Every tool's time-out is multiplied by this. The functional-mode timing
-# audit took about 2 hours 32 minutes (W3) and 2 hours 20 minutes (W6) on an
-# otherwise quiet machine, and ran past the 180 minutes of patience 3 in W7,
-# with other runs beside it; 4 gives it 240 minutes.
-patience = 4
+# audit took about 2 hours 32 minutes (W3) and 2 hours 20 minutes (W6) on
+# layout T17, ran past the 180 minutes of patience 3 in W7 (layout T18, with
+# other runs beside it), and past the 240 minutes of patience 4 in W8 (layout
+# T19, beside the command's own DRC only), when it had taken 1,354 ports in
+# turn; 6 gives it 360 minutes.
+patience = 6
 
 # ============================================================================
 # Built files
