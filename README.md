@@ -130,13 +130,15 @@ What is open (each stands in `signoff/pending`):
   partitions. Tried again with version 1.6d in W8, with the same result. Flat timing, which
   counts from that mean, passes: +411.8 ps setup on the transmit lanes, at least +101.6 ps
   (functional) and +58.5 ps (shift) hold on the receive lanes at FF.
-- The top's `clocks`, `sdc`, `constrained` and `exceptions` on T19 ('tool:'): no verdict in W8.
-  The command's functional-mode timing audit, which these wait on, searches from the top's
-  ports one at a time; it took 2 hours 20 minutes on T17 (W6), but on T19 it had taken 1,354
-  ports when the 240-minute time-out stopped it. Stand-ins: the command's early run on T19's
-  final layout (run F18) for `sdc`, `constrained` and `exceptions`, and the project's clock
-  reports for `clocks`. The top's patience is now 6 (360 minutes); a whole run with it is the
-  next step, started at the beginning of a session.
+- The top's `clocks`, `sdc`, `constrained` and `exceptions` on T19: no verdict in W8. The
+  command's functional-mode timing audit, which these wait on, searches from each of the top's
+  1,361 ports twice, once before and once after the exceptions, on one thread; in W8 it had
+  finished the first search and reached port 1,354 of the second when the 240-minute time-out
+  stopped it. Stand-ins on T19: the command's early run on the final layout (run F18) for
+  `sdc`, `constrained` and `exceptions`, and the project's clock reports for `clocks`. The top's
+  patience is now 6 (360 minutes), and their four 'tool:' rows were taken out of
+  `signoff/pending` for the next whole run (W9), since a row with nothing failing under it must
+  be removed; until W9 gives its verdict these four items stay open.
 - The top is therefore not signed off on T19, nor on T17 (release 1.1), and `signoff run
   --release` was not used.
 
