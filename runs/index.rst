@@ -74,6 +74,7 @@ F17     nr_port     sign-off (fail)   +88.0       0           +19.3       0     
 W8      nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
 W8      elazig_nr   whole (FAIL)      -5.8        -15.6       -39.2       3         0      14,668.0   release.rst
 F18     elazig_nr   early, final DEF  -           -           -           -         -      14,668.0   release.rst
+D2      elazig_nr   search probe      -           -           -           -         -      -          top_audit.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in

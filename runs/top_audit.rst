@@ -65,3 +65,31 @@ still searches each port alone (its list of alike ports is empty, as in D1); wha
 shorter was not looked into. ``clocks``, ``sdc`` and ``exceptions`` passed, and
 ``constrained`` gave its first verdict on the top's final layout, with eight shift-mode scan
 outputs unconstrained (``release.rst``).
+
+4 Probe D2 on T19
+=================
+
+W8's functional-mode audit on T19 ran past its 240-minute time-out; its output file shows that
+it had finished the census before the exceptions and reached port 1,354 of 1,361 in the census
+after them. Of those ports, 688 are inputs that are not clocks and 673 are outputs.
+
+D2 timed single searches on W8's database and SS parasitics, with the constraints of commit
+1328935 and every clock propagated, on one thread, with ``scripts/port_search_probe.tcl``
+(11:39 to 11:54 UTC on 2026-12-23, beside the audit session of run W9):
+
+==========================================  =========  ========================
+Search                                      Paths      Time
+==========================================  =========  ========================
+full timing update                          all        251 s
+from each of 32 inputs (receive lanes,      2 each     7.1 s on average
+register port, link resets, a clock)                   (5.6 to 10.0 s)
+to each of 30 outputs                       2 each     3 ms on average
+                                                       (at most 14 ms)
+==========================================  =========  ========================
+
+As in D1, a search from an input costs about a whole arrival update of the graph, whatever the
+input's fan-out, and a search to an output costs almost nothing. With 688 inputs this makes
+about 80 minutes for each of the two port censuses on this machine, and more with other runs
+beside it. The time that the audit takes therefore follows the number of input ports, the size of the timing graph and the load of the
+machine; no single port or constraint dominates it. Why W3 and W6 ended in about 2 hours 30
+minutes was not found.
