@@ -382,3 +382,14 @@ is unknown after reset in the four-state simulation.
 
 The same checks, run once more on the stage-by-stage builds of B10 and T19 with W8's exports
 while W8's top sign-off went on, gave the same tables.
+
+9 Layouts B10 and T19 (run W9)
+==============================
+
+Within run W9 (``release.rst``, section 9) the own checks ran on B10 and T19 with W9's
+exports, and all 14 passed; both exports are the same layouts as the final DEFs. Every table
+(clock reports, flat timing, hold tables, SLVT share, channels, legality, scan shift and the
+four-state simulation) is the one of section 8 line for line: flat timing inside the top
++14.8 ps of setup at SS, partition to partition +175.4 ps, transmit lane outputs +411.8 ps,
+receive lane hold at least +101.6 ps (functional) and +58.5 ps (shift) at FF; clocks 330 of
+350 ps and 23 of 80 ps in the partition, 592 of 595 ps and 85 of 100 ps flat.

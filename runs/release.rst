@@ -1,8 +1,9 @@
 ======================================================
-Runs W1 to W6: whole sign-off from a clean checkout
+Runs W1 to W9: whole sign-off from a clean checkout
 ======================================================
 
-Release 1.0 (run W3) and release 1.1 (run W6, section 5) each come from one whole ``make signoff``
+Release 1.0 (run W3), release 1.1 (run W6, section 5) and release 1.2 (run W9, section 9) each
+come from one whole ``make signoff``
 run in a fresh clone of the repository, with
 ``build/`` a link to an empty folder. The target synthesizes and lays out the partition and
 writes its final views, synthesizes and lays out the top, builds the hand-off folder with its
@@ -365,3 +366,55 @@ figures: 93,021 timed endpoints, 14 exceptions, 244 excepted endpoints and a lon
 delay of 0.94 ns, against 93,006, 14, 244 and 0.94 ns that W6 recorded on T17. It stands in for
 the top's ``sdc``, ``constrained`` and ``exceptions`` of W8, which gave no verdict; it does not
 judge propagated clocks or extracted wires, which only the whole run's audit does.
+
+9 Run W9: release 1.2
+=====================
+
+W9 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit ddef4d6 in a fresh clone with
+``build/`` a link to an empty folder, from 09:01:52 to 15:06:17 UTC on 2026-12-23 (6 hours 4
+minutes; at most 16.6 GB resident in one process), and ended with exit status 0. The commit
+builds the layouts of commit 1328935 and takes the four 'tool:' rows of W8's audit time-out out
+of the pending file; the top's patience is 6 (360 minutes). W9 rebuilt the partition (layout
+B10) and the top (layout T19); both final DEFs are byte for byte those of W8. The build took
+about 16 minutes, and the hand-off manifest check passed: 25 files, on commit ddef4d6 with the
+work tree clean (kept in ``handoff_manifest.txt``). Both sign-off runs then started side by
+side at 09:18 (four threads each). Nothing else ran on the machine but probe D2 (one thread,
+11:39 to 11:54; ``top_audit.rst``, section 4) and, from about 10:00 to 11:30, three sessions
+of an uncommitted first version of that probe, two of which stopped on faults of the script. The summary lines of both runs are in
+``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt``.
+
+The partition gave ``SIGNOFF PASS`` at 09:54, with 27 checks passed and ``record`` not
+applicable since the run recorded; its figures are those of W8 (setup +88.0 ps at SS, hold
++19.3 ps at FF, 6.89 mW, 3,220.0 um2, 29,447 timed endpoints, 17 exceptions).
+
+The top gave ``SIGNOFF OPEN`` at 14:36, with 28 checks passed and ``slack`` open under its two
+'tool:' rows; no check failed.
+
+- The command's timing audits started at 10:21. The shift-mode one ended at 14:10 (3 hours 49
+  minutes) and the functional one at 14:36 (4 hours 15 minutes), which is past the 240 minutes
+  of patience 4 that stopped it in W8 and within the 360 minutes of patience 6. Its first port
+  census ended at about 12:32 and its second at about 14:30.
+- ``clocks`` passed 10 of 10 items, ``sdc`` 33 of 33, ``constrained`` 19 of 19 and
+  ``exceptions`` 3 of 3 on T19, the first verdicts on them since W6 on T17. The audit counts
+  93,021 timed endpoints, 14 exceptions, 244 excepted endpoints and a longest maximum delay of
+  0.94 ns, as the early run F18 did.
+- ``slack``: 38 of 42 items passed; -5.8 ps setup at 4 transmit lane outputs (worst
+  ``p4_tx_lane1[29]``, 15.6 ps in all) and hold of -19.3, -31.7 and -39.2 ps at SS, TT and FF on
+  the receive lane inputs (538, 640 and 640 of them), counted from the ideal edge, as in W8.
+- Lock, size, design, structure, placement (4 of 4), crossings, equiv, bench, grid, lvs,
+  coverage, power, rtl, ir, electrical, parasitics, corners, macros, gatesim, routing, drc
+  (13,818 s), mutants, levels and goals passed, with W8's figures: 220.55 mW, static drop 2.16%
+  on VDD and 2.24% on VSS, coverage 99.8% of lines and 99.4% of branches, 29 of 30 mutants and
+  17 of 20 control mutants caught, 400 Gb/s in the workload and burst runs.
+
+``record`` wrote the top's 15 figures into the clone's ``runs/signoff.csv``; against the
+committed file only the timed endpoints changed (93,006 of W6 to 93,021), and the file is now
+W9's for both levels.
+
+W9's own checks ran last (14:37 to 15:06) and all 14 passed, with W8's tables line for line
+(``own_checks.rst``, section 9).
+
+W9 is release 1.2: one whole ``make signoff`` from a clean checkout in which every check of
+both levels gave its verdict, the partition signed off and the top open only on the two
+'tool:' rows of the lane budgets, whose stand-in, the project's flat timing, passes.
+``signoff run --release`` was not used, since those items are open at the top.

@@ -12,7 +12,7 @@ elazig_nr,period_ns,0.941
 elazig_nr,power_mw,220.55
 elazig_nr,setup_slack_ns,-0.005814
 elazig_nr,synth_cells,81821
-elazig_nr,timed_endpoints,93006
+elazig_nr,timed_endpoints,93021
 elazig_nr,wire_length_um,841761
 nr_port,bench_egress_gbps,400
 nr_port,bench_random_egress_gbps,338.037
