@@ -184,7 +184,9 @@ in 20 minutes 22 seconds, over the aim (its longest checks: signoff-top 823 s, s
 not found. A trial of 1328935, with a whole sign-off of the partition (run F17) going on beside
 it, passed 21 of 21 in 17 minutes 16 seconds, and one of 0a2891f with no other run going on
 passed 21 of 21 in 20 minutes 41 seconds (early-top 549 s, signoff-port 555 s, signoff-top
-793 s), over the aim again. `make ir-split-elazig_nr`, which splits
+793 s), over the aim again. The latest trial, of 221fb27 with no other run going on, passed 21
+of 21 in 18 minutes 14 seconds (early-top 587 s, signoff-port 576 s, signoff-top 788 s), within
+the aim; the trials' times spread from 10 to 21 minutes on the same tests. `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
 Commits after 50cc790, release 1.1's, hold the continuous-integration script's package
