@@ -139,6 +139,12 @@ enable and data cross as held payload and are captured when the synchronized req
 acknowledge level returns through a synchronizer whose reset value is 1, and the cfg side starts a request only
 after it has seen that synchronizer at 0.
 
+At the clocks of the specification, section 11.1, ``cfg_ack`` is seen at 1 at most 7 cfg_clk cycles after the
+cfg_clk edge that launches ``cfg_req``, and a controller can base its time-out on this figure. It rests on the
+3-stage request and 2-stage acknowledge synchronizers with crossings within one core_clk period, on the port-window
+access of 5 core cycles as the longest access (a route-table read takes the table ahead of the egress and never
+waits), and on the return of the previous handshake, which ends before the next request can be captured.
+
 The cfg_clk input registers also hold the payload that crosses. They hold while ``cfg_req`` is 1 and while
 ``cfg_rst_n`` is asserted. ``cfg_rdata`` is payload without a reset and is unknown until the first read.
 
@@ -176,9 +182,10 @@ shows.
 =============================================================  ========================
 Access                                                         Complete after
 =============================================================  ========================
-local register read, unmapped address, and every write         1 core cycle
+local register read or write, route-table write, unmapped      1 core cycle
+address
 route-table read                                               3 core cycles
-port-window read                                               5 core cycles
+port-window read or write                                      5 core cycles
 =============================================================  ========================
 
 6.2 Route-table entry
@@ -212,8 +219,8 @@ W      Name               Access  Reset     Fields
 2      ``RX_DROPS``       RO      0x0       [15:0] words dropped at a full receive FIFO or while the core side
                                             is not usable (rx_clk)
 3      ``CRC_ERRORS``     RO      0x0       [15:0] frames whose CRC did not match (rx_clk)
-4      ``HEADER_ERRORS``  RO      0x0       [15:0] line words with a bad header while locked or with lane
-                                            headers that disagree (rx_clk)
+4      ``HEADER_ERRORS``  RO      0x0       [15:0] line words with a bad header on a locked lane, or, while
+                                            frame locked, with lane headers that disagree (rx_clk)
 5      ``TX_UNDERRUNS``   RO      0x0       [15:0] underrun idles sent (tx_clk)
 6      ``TX_DROPS``       RO      0x0       [15:0] data and idle slots dropped while the transmit side was not
                                             alive (core_clk)

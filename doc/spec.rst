@@ -162,18 +162,20 @@ The delays are set only while frame lock is lost.
 
 Frame lock is gained when frame start is seen on both lanes in the same line word at 256-word spacing three
 times in a row. While the lock is searched, a missing frame start clears the count and a frame start on one lane
-only is ignored. Once locked, a frame start where none is expected, or a missing one at line word 0, counts as a
-miss, and two misses in a row unlock. Loss of header lock on either lane drops frame lock at once. The line word
-that completes the lock is delivered, and the line word that breaks it is dropped.
+only is ignored. Once locked, line word 0 without a frame start on both lanes is a miss, and so is any other line
+word with a frame start on either lane. A frame start on both lanes at line word 0 clears a miss, and a second miss
+before that unlocks. Loss of header lock on either lane drops frame lock at once. The line word that completes the
+lock is delivered, and the line word that breaks it is dropped.
 
 3.3 CRC check and slot parser
 -----------------------------
 
-The receiver computes the CRC of each frame as the framer does and compares it with the CRC carried in line
-words 1 to 8 of the next frame. An idle slot, or a line word whose lanes carry different headers, counts as 71
-zero bits. The comparison is made only when frame lock held over the whole frame and over those 8 words. A
-mismatch adds one to ``CRC_ERRORS`` after line word 8 of the next frame. Words are not held back for the CRC,
-which arrives a frame later.
+The receiver computes the CRC of each frame as the framer does and compares it with the CRC carried in line words 1
+to 8 of the next frame. A line word that is not a data slot on both lanes counts as 71 zero bits. The comparison is
+made only when frame lock held over the whole frame and over those 8 words. A mismatch adds one to ``CRC_ERRORS``
+after line word 8 of the next frame. Words are not held back for the CRC, which arrives a frame later. When the bit
+offset of a locked lane moves on the line, the lane keeps its offset, and its words pass as received until the lane
+or the frame loses lock.
 
 The first frame after a transmit reset carries zeros in line words 1 to 8, so the first CRC check of a receiver
 after a reset of its partner may fail once and add one to ``CRC_ERRORS``.
@@ -188,8 +190,9 @@ count.
 
 A word that arrives while the receive FIFO is full, or while its core side is not usable (section 5.3), is dropped
 and adds one to ``RX_DROPS``, because a link cannot be held back. ``HEADER_ERRORS`` adds one for each line word in
-which a locked lane has a bad header or, while frame locked, the lanes carry different headers. It adds at most one
-per line word. ``RX_DROPS``, ``CRC_ERRORS`` and ``HEADER_ERRORS`` are counted at rx_clk.
+which a locked lane has a bad header or, while frame locked, the lanes carry different headers. It counts line
+words after the deskew and adds at most one per line word. ``RX_DROPS``, ``CRC_ERRORS`` and ``HEADER_ERRORS`` are
+counted at rx_clk.
 
 4 Transmit path
 ===============
@@ -442,9 +445,8 @@ entry at one edge.
 ----------
 
 Only ``rst_n`` resets the queue managers. ``cfg_rst_n`` and the link resets do not flush the queues. The egress of a
-port whose link is in reset keeps consuming its schedule, the partition drops its slots with their credits
-(section 8.3), and its queues drain at the rate of its route table. Words for that port keep being admitted by the
-rule of section 7.3.
+port whose link is in reset keeps consuming its schedule, the partition drops its slots with their credits, and its
+queues drain at the rate given in section 8.3. Words for that port keep being admitted by the rule of section 7.3.
 
 7.6 Rules for verification
 --------------------------
@@ -514,7 +516,8 @@ at the next fetch.
 A scheduled idle slot is sent as an idle slot and is not counted. When a transmit FIFO runs empty the framer
 adds an underrun idle outside the table (section 4). A port whose link is in reset keeps consuming its schedule,
 because the partition drops its slots and returns their credits (section 5.4), so a dead link does not fill the
-domain buffers. Its due words are lost and counted in ``TX_DROPS``.
+domain buffers. Because the partition returns these credits without waiting for tx_clk, such a port takes up to one
+slot per core cycle, and its queues drain at that rate. Its due words are lost and counted in ``TX_DROPS``.
 
 9 Full-rate conditions
 ======================
