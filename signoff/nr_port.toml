@@ -49,17 +49,18 @@ output_ns = [0.0, 0.512]
 against   = "mean"
 
 # Core side: every signal is registered on both sides of the boundary, and
-# the top's flop, its wire across the channel and the partition's input
-# buffer get 300 ps of the 941 ps period
+# the constraints give the outside 565 ps of the 941 ps period against the
+# mean clock arrival (the top's 40%, the skew across the hierarchy and the
+# channel). The partition keeps 346 ps between pin and register.
 [[timing.port]]
 name     = ["ig_credit", "eg_valid", "eg_data", "eg_domain", "eg_word", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
 modes    = ["func", "shift"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.565]
 
 [[timing.port]]
 name      = ["ig_valid", "ig_word", "ig_domain", "ig_port", "eg_credit", "reg_ack", "reg_rdata"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.565]
 
 # Scan ports: the tester launches scan_en and scan_in from scan_clk and takes
 # scan_out half a period later
@@ -79,12 +80,12 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name     = ["scan_in"]
 modes    = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.565]
 
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.565]
 
 # ============================================================================
 # Macros and inserted test logic
