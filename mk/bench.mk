@@ -5,7 +5,8 @@
 # The four-state simulator is called through 'simulate' from the make include in tools/,
 # with the run's plusargs added
 BENCH_RUNS   := workload resets route_access lanes contention random_domains hotspot \
-                fast_partner retrain clocks_stopped fifo_wrap errors burst flood
+                fast_partner retrain clocks_stopped fifo_wrap errors burst flood \
+                domain_limit_egress domain_limit_ingress
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.941
 BENCH_BUILD  := build/tb
@@ -13,9 +14,9 @@ BENCH_BUILD  := build/tb
 # Each run passes when its last line is BENCH PASS; the time of each run is printed
 define bench_verdict
   if grep -q "BENCH FAIL" $(1) || ! grep -v "^- " $(1) | grep -v "^FIGURE" | grep -v "warning" | tail -1 | grep -qx "BENCH PASS"; then \
-    printf "%-16s FAIL %6.2f s (%s)\n" $(2) $(3) $(1); failed=1; \
+    printf "%-20s FAIL %6.2f s (%s)\n" $(2) $(3) $(1); failed=1; \
   else \
-    printf "%-16s pass %6.2f s\n" $(2) $(3); \
+    printf "%-20s pass %6.2f s\n" $(2) $(3); \
   fi
 endef
 
@@ -33,7 +34,7 @@ bench-sim:
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
 	done; \
-	printf "%-16s      %6.2f s\n" total $$total; \
+	printf "%-20s      %6.2f s\n" total $$total; \
 	test $$failed = 0
 
 bench-verilator:
@@ -51,7 +52,41 @@ bench-verilator:
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
 	done; \
-	printf "%-16s      %6.2f s\n" total $$total; \
+	printf "%-20s      %6.2f s\n" total $$total; \
+	test $$failed = 0
+
+# ============================================================================
+# Smallest elastic FIFOs
+# ============================================================================
+# The bench is built again from a copy of the package with FIFO_DEPTH at 16, the smallest
+# depth the specification allows, and runs the full-rate cases on it
+DEPTH16_BUILD := $(BENCH_BUILD)/depth16
+DEPTH16_RUNS  := workload domain_limit_egress domain_limit_ingress
+DEPTH16_PKG   := rtl/common/nr_pkg.sv
+
+.PHONY: bench-depth16
+
+bench-depth16:
+	@mkdir -p $(DEPTH16_BUILD)/verilator
+	@sed 's/^\( *localparam int FIFO_DEPTH *= *\)[0-9][0-9]*;/\116;/' $(DEPTH16_PKG) > $(DEPTH16_BUILD)/nr_pkg.sv
+	@if cmp -s $(DEPTH16_PKG) $(DEPTH16_BUILD)/nr_pkg.sv; then \
+	  echo "bench-depth16: FAIL, the copy of $(DEPTH16_PKG) does not change FIFO_DEPTH"; exit 1; \
+	fi
+	@sed "s#^$(DEPTH16_PKG)\$$#$(DEPTH16_BUILD)/nr_pkg.sv#" tb/files.f > $(DEPTH16_BUILD)/files.f
+	@verilator --binary --timing -j 4 -Wno-fatal --top-module elazig_nr_tb -f $(DEPTH16_BUILD)/files.f \
+	  --Mdir $(DEPTH16_BUILD)/verilator -o bench > $(DEPTH16_BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(DEPTH16_BUILD)/verilator.log; exit 1; }
+	@failed=0; total=0; \
+	for run in $(DEPTH16_RUNS); do \
+	  log=$(DEPTH16_BUILD)/verilator/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(DEPTH16_BUILD)/verilator/bench +verilator+seed+$(BENCH_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	printf "%-20s      %6.2f s\n" total $$total; \
 	test $$failed = 0
 
 # ============================================================================

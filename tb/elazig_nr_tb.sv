@@ -1688,6 +1688,382 @@ module elazig_nr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // domain_limit runs, route tables at the limits of the full-rate conditions
+  // --------------------------------------------------------------------------
+  // Tables, traffic and time stamps meet the specification, sections 9.2 to 9.4, so each
+  // case must run with no underrun and no drop. Every link takes the domain of each word
+  // from the table of its output port, so the eight links together offer each queue exactly
+  // its slots, less one word in 2,048 for the margin at +100 ppm.
+  localparam int LIMIT_LINK_PHASE [PORTS] = '{311, 1043, 87, 702, 1250, 468, 919, 5};
+  localparam int LIMIT_START_WORD [PORTS] = '{0, 5, 2, 7, 4, 1, 6, 3};
+  localparam int LIMIT_PPM        [PORTS] = '{100, -100, 40, -70, 0, 90, -30, 60};
+  localparam int LIMIT_LANE0_SKEW [PORTS] = '{0, 3, 1, 0, 2, 0, 3, 1};
+  localparam int LIMIT_LANE1_SKEW [PORTS] = '{2, 0, 0, 3, 0, 1, 0, 3};
+  localparam int LIMIT_LANE0_BIT  [PORTS] = '{0, 13, 39, 5, 27, 1, 20, 33};
+  localparam int LIMIT_LANE1_BIT  [PORTS] = '{7, 0, 22, 38, 11, 30, 2, 16};
+  localparam int LIMIT_SEEDS      [3]     = '{1, 2, 3};
+  localparam int LIMIT_SETTLE             = 500;
+  localparam int LIMIT_QUEUE_IDLE         = 2048;
+
+  // Enabled slots of the tables in any window of 4,000 to 6,000 slots lie within 2.6 of the
+  // mean, so a port may send that many data words fewer without an idle for an empty queue
+  localparam int LIMIT_WINDOW_EDGE        = 3;
+
+  int limit_frame;
+  int limit_enabled;
+  int limit_slots        [DOMAINS][PORTS];
+  int limit_enabled_port [PORTS];
+
+  // A case must not break the route-table rules of the specification, section 9.2, itself
+  function automatic void check_table_rules(input string tables [PORTS]);
+    int frame;
+    int total [DOMAINS];
+    frame = tables[0].len();
+    for (int d = 0; d < DOMAINS; d++) begin
+      total[d] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (tables[p].len() != frame) begin
+        report_error($sformatf("table %0d has %0d slots, table 0 has %0d", p, tables[p].len(), frame));
+      end
+      for (int d = 0; d < DOMAINS; d++) begin
+        int first;
+        int last;
+        int count;
+        int shortest;
+        int longest;
+        first    = -1;
+        last     = -1;
+        count    = 0;
+        shortest = frame;
+        longest  = 0;
+        for (int s = 0; s < tables[p].len(); s++) begin
+          if (int'(tables[p][s]) - 48 == d) begin
+            if (last >= 0) begin
+              shortest = (s - last < shortest) ? s - last : shortest;
+              longest  = (s - last > longest) ? s - last : longest;
+            end else begin
+              first = s;
+            end
+            last = s;
+            count++;
+          end
+        end
+        if (count > 1) begin
+          shortest = (first + frame - last < shortest) ? first + frame - last : shortest;
+          longest  = (first + frame - last > longest) ? first + frame - last : longest;
+          if (longest - shortest > 1) begin
+            report_error($sformatf("domain %0d is not evenly spaced in table %0d", d, p));
+          end
+        end
+        total[d] += count;
+      end
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (4 * total[d] > 5 * frame) begin
+        report_error($sformatf("domain %0d holds %0d slots, more than 1.25 x %0d", d, total[d], frame));
+      end
+    end
+  endfunction
+
+  // One character per slot from slot 0 up: a digit gives the slot to that domain, a dot
+  // disables it. The partners keep a copy to choose their words from.
+  task automatic load_tables(input string tables [PORTS]);
+    int domain;
+    limit_frame   = tables[0].len();
+    limit_enabled = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      limit_enabled_port[p] = 0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        limit_slots[d][p] = 0;
+      end
+      for (int n = 0; n < PORTS; n++) begin
+        encoder[n].schedule[p].delete();
+      end
+      for (int s = 0; s < limit_frame; s++) begin
+        domain = (tables[p][s] == ".") ? -1 : int'(tables[p][s]) - 48;
+        if (domain < -1 || domain >= DOMAINS) begin
+          report_error($sformatf("table %0d slot %0d holds '%s'", p, s, tables[p].substr(s, s)));
+          domain = -1;
+        end
+        write_route(p, s, (domain < 0) ? 32'h0 : 32'h8 | 32'(domain));
+        for (int n = 0; n < PORTS; n++) begin
+          encoder[n].schedule[p].push_back(domain);
+        end
+        if (domain >= 0) begin
+          limit_slots[domain][p]++;
+          limit_enabled_port[p]++;
+          limit_enabled++;
+        end
+      end
+    end
+    write_reg(ADDR_SCHED_LEN, 32'(limit_frame - 1));
+  endtask
+
+  // Each queue with slots starts 4 + 12 x its share of its table deep, rounded up, so that no
+  // slot finds its queue empty while the first words of the traffic cross the relay. The
+  // words go out on every other line word, well within what the ingress takes.
+  task automatic prefill_queues();
+    int link;
+    int count;
+    link = 0;
+    for (int q = 0; q < PORTS; q++) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (limit_slots[d][q] > 0) begin
+          count = 4 + (12 * limit_slots[d][q] + limit_frame - 1) / limit_frame;
+          for (int j = 0; j < count; j++) begin
+            push_word(link, d, q, 0);
+            link = (link + 1) % PORTS;
+          end
+        end
+      end
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].idle_period = 2;
+      encoder[n].traffic     = TRAFFIC_DIRECTED;
+    end
+    wait_directed_sent();
+    stop_traffic();
+    #(200.0);
+  endtask
+
+  task automatic start_schedule(input int start_word [PORTS]);
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].idle_period   = 0;
+      encoder[n].phase         = start_word[n];
+      encoder[n].schedule_line = 0;
+      for (int q = 0; q < PORTS; q++) begin
+        encoder[n].schedule_words[q] = 0;
+      end
+      encoder[n].traffic = TRAFFIC_SCHEDULE;
+    end
+  endtask
+
+  task automatic read_ingress_drops(output longint values [PORTS]);
+    logic [31:0] data;
+    for (int n = 0; n < PORTS; n++) begin
+      read_reg(ADDR_INGRESS_DROPS + 16'(4 * n), data);
+      values[n] = longint'(data[15:0]);
+    end
+  endtask
+
+  task automatic draw_limit_set(input int unsigned seed, output int link_phase [PORTS],
+                                output int start_word [PORTS], output int ppm [PORTS]);
+    int unsigned state;
+    state = seed * 32'h9E37_79B9 + 32'h1;
+    for (int n = 0; n < PORTS; n++) begin
+      link_phase[n] = int'(next_draw(state) % 1280);
+      start_word[n] = int'(next_draw(state) % 8);
+      ppm[n]        = int'(next_draw(state) % 201) - 100;
+    end
+  endtask
+
+  // Domain d stamps its words every 8 + d line words from a drawn first stamp, and the word
+  // left out of each queue falls at a drawn place in its count
+  task automatic draw_limit_clocks(input int unsigned seed);
+    int unsigned state;
+    real         ticks;
+    state = seed * 32'h85EB_CA6B + 32'h1;
+    for (int d = 0; d < DOMAINS; d++) begin
+      nr_tb_cfg::domain_clock_period[d] = 1.28 * real'(8 + d);
+      ticks = real'(next_draw(state) % 65536);
+      ticks = ticks + real'(next_draw(state) % 1000) / 1000.0;
+      nr_tb_cfg::domain_clock_origin[d] = $realtime - ticks * nr_tb_cfg::domain_clock_period[d];
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        for (int q = 0; q < PORTS; q++) begin
+          encoder[n].queue_words[d][q] = int'(next_draw(state) % LIMIT_QUEUE_IDLE);
+        end
+      end
+    end
+  endtask
+
+  // One set from empty queues, with its egress rate in thousandths of a Gb/s. Underruns are
+  // counted from LIMIT_SETTLE tx_clk cycles after the egress starts to end_cycles after it,
+  // and drops from before the traffic to end_cycles.
+  task automatic run_limit_set(input int set, input int start_word [PORTS], input int end_cycles,
+                               output longint rate, output longint underruns, output longint rx_lost,
+                               output longint ingress_lost);
+    longint rx_before      [PORTS];
+    longint rx_after       [PORTS];
+    longint ingress_before [PORTS];
+    longint ingress_after  [PORTS];
+    longint under_before   [PORTS];
+    longint under_after    [PORTS];
+    longint port_data      [PORTS];
+    int     port_words     [PORTS];
+    int     under_delta    [PORTS];
+    int     rx_delta       [PORTS];
+    int     ingress_delta  [PORTS];
+    longint enabled;
+    longint cycles_start;
+    longint data_start;
+    longint cycles;
+    longint words;
+
+    prefill_queues();
+    read_counters(REG_RX_DROPS, rx_before);
+    read_ingress_drops(ingress_before);
+
+    // The traffic starts with the write that sets EGRESS_EN
+    start_schedule(start_word);
+    write_reg(ADDR_CTRL, 32'd1);
+    enabled = tx_cycles;
+    wait_tx_cycles(enabled + LIMIT_SETTLE - tx_cycles);
+    cycles_start = tx_cycles;
+    data_start   = total_data();
+    for (int n = 0; n < PORTS; n++) begin
+      port_data[n] = decoder[n].data_words;
+    end
+    read_counters(REG_TX_UNDERRUNS, under_before);
+    wait_tx_cycles(enabled + end_cycles - tx_cycles);
+    cycles = tx_cycles - cycles_start;
+    words  = total_data() - data_start;
+    for (int n = 0; n < PORTS; n++) begin
+      port_words[n] = int'(decoder[n].data_words - port_data[n]);
+    end
+    read_counters(REG_TX_UNDERRUNS, under_after);
+    read_counters(REG_RX_DROPS, rx_after);
+    read_ingress_drops(ingress_after);
+
+    // Every word out before the next set, which starts from empty queues at slot 0
+    drain(3000.0);
+    write_reg(ADDR_CTRL, 32'd0);
+
+    underruns    = 0;
+    rx_lost      = 0;
+    ingress_lost = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      under_delta[n]   = int'(16'(under_after[n] - under_before[n]));
+      rx_delta[n]      = int'(16'(rx_after[n] - rx_before[n]));
+      ingress_delta[n] = int'(16'(ingress_after[n] - ingress_before[n]));
+      underruns       += under_delta[n];
+      rx_lost         += rx_delta[n];
+      ingress_lost    += ingress_delta[n];
+      if (under_delta[n] != 0) begin
+        report_error($sformatf("set %0d: port %0d sent %0d underrun idles in %0d tx_clk cycles", set, n,
+                               under_delta[n], cycles));
+      end
+      if (rx_delta[n] != 0) begin
+        report_error($sformatf("set %0d: port %0d dropped %0d words at its receive FIFO", set, n, rx_delta[n]));
+      end
+      if (ingress_delta[n] != 0) begin
+        report_error($sformatf("set %0d: input %0d dropped %0d words at the ingress", set, n, ingress_delta[n]));
+      end
+      if (longint'(port_words[n] + LIMIT_WINDOW_EDGE) * longint'(limit_frame)
+          < cycles * longint'(limit_enabled_port[n])) begin
+        report_error($sformatf("set %0d: port %0d sent %0d data words in %0d cycles with %0d of %0d slots enabled",
+                               set, n, port_words[n], cycles, limit_enabled_port[n], limit_frame));
+      end
+    end
+    rate = (words * 50000) / cycles;
+    note($sformatf("set %0d: %0d data words in %0d tx_clk cycles, %s Gb/s of %s Gb/s scheduled", set, words,
+                   cycles, rate_text(words, cycles), rate_text(limit_enabled, limit_frame)));
+    note($sformatf("set %0d: data words per port %s", set, list_text(port_words)));
+    note($sformatf("set %0d: underrun idles %s (%0d in all), RX_DROPS %s (%0d), INGRESS_DROPS %s (%0d)", set,
+                   list_text(under_delta), underruns, list_text(rx_delta), rx_lost, list_text(ingress_delta),
+                   ingress_lost));
+  endtask
+
+  task automatic run_domain_limit(input string name, input string tables [PORTS], input int end_cycles);
+    int     link_phase [PORTS];
+    int     start_word [PORTS];
+    int     ppm        [PORTS];
+    bit     random;
+    int     sets;
+    longint rate;
+    longint underruns;
+    longint rx_lost;
+    longint ingress_lost;
+    longint lowest;
+    longint most_underruns;
+    longint most_rx_lost;
+    longint most_ingress_lost;
+
+    random = $test$plusargs("random_phases");
+    cfg_period = 2.0;
+    check_table_rules(tables);
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].skew[0]           = LIMIT_LANE0_SKEW[n];
+      encoder[n].skew[1]           = LIMIT_LANE1_SKEW[n];
+      encoder[n].offset[0]         = LIMIT_LANE0_BIT[n];
+      encoder[n].offset[1]         = LIMIT_LANE1_BIT[n];
+      encoder[n].stamp_clocked     = 1;
+      encoder[n].queue_idle_period = LIMIT_QUEUE_IDLE;
+    end
+    draw_limit_clocks(random ? $urandom() : 0);
+    phases_fixed = 1'b1;
+    phase_ps     = LIMIT_LINK_PHASE;
+    set_link_rates(LIMIT_PPM);
+    power_up();
+    load_tables(tables);
+    wait_lock('1);
+
+    sets              = $size(LIMIT_SEEDS) + 1;
+    lowest            = -1;
+    most_underruns    = 0;
+    most_rx_lost      = 0;
+    most_ingress_lost = 0;
+    for (int set = 0; set < sets; set++) begin
+      if (set == 0 && !random) begin
+        start_word = LIMIT_START_WORD;
+        ppm        = LIMIT_PPM;
+      end else begin
+        draw_limit_set(random ? $urandom() : LIMIT_SEEDS[set - 1], link_phase, start_word, ppm);
+        shift_link_phases(link_phase);
+        set_link_rates(ppm);
+      end
+      note($sformatf("set %0d: link phases of %s ps, offsets of %s ppm, first output ports %s", set,
+                     list_text(phase_ps), list_text(ppm), list_text(start_word)));
+      run_limit_set(set, start_word, end_cycles, rate, underruns, rx_lost, ingress_lost);
+      lowest            = (lowest < 0 || rate < lowest) ? rate : lowest;
+      most_underruns    = (underruns > most_underruns) ? underruns : most_underruns;
+      most_rx_lost      = (rx_lost > most_rx_lost) ? rx_lost : most_rx_lost;
+      most_ingress_lost = (ingress_lost > most_ingress_lost) ? ingress_lost : most_ingress_lost;
+    end
+
+    $display("FIGURE %s_gbps %0d.%03d", name, lowest / 1000, lowest % 1000);
+    $display("FIGURE %s_underruns %0d", name, most_underruns);
+    $display("FIGURE %s_rx_drops %0d", name, most_rx_lost);
+    $display("FIGURE %s_ingress_drops %0d", name, most_ingress_lost);
+
+    final_check(1);
+    expect_zero_missing(name);
+    expect_no_drops();
+  endtask
+
+  // Thirty-two slots a frame, with domain 0 at exactly 1.25 x 32 slots over the eight tables.
+  // Underruns are counted over 4,000 tx_clk cycles.
+  task automatic run_domain_limit_egress();
+    string tables [PORTS];
+    tables = '{"4605..1403..64.0...5406..34.07.2",
+               "0463.2.0715.603.24.105.67302..15",
+               "02.465103...2047.13.05.24.01.3.7",
+               ".12430571.6.021...04.1572061...0",
+               "703...160.47.302.16.40753..016.4",
+               "75234065..43025..4035.642053.410",
+               "623.40513270..34620.735.0243..07",
+               "130.42.3.04123.064253104723.04.2"};
+    run_domain_limit("domain_limit_egress", tables, LIMIT_SETTLE + 4000);
+  endtask
+
+  // Twenty-five slots a frame, with domains 2 and 6 at 31 of the 31.25 slots allowed, so
+  // their writes take nearly every core cycle. Drops are counted over 6,000 tx_clk cycles.
+  task automatic run_domain_limit_ingress();
+    string tables [PORTS];
+    tables = '{"44.4.4244645414.4424.4640",
+               "66.6766.6766.676626766167",
+               "30232432.32532023423.23.2",
+               "............6............",
+               "303.303.3031303.33036303.",
+               "36267604616.636.4606.6.64",
+               "522422.224226224222.22422",
+               "7.7727747077577477.771747"};
+    run_domain_limit("domain_limit_ingress", tables, 6000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // hotspot run, a queue that its schedule starves, then block schedules
   // --------------------------------------------------------------------------
   task automatic run_hotspot();
@@ -2238,21 +2614,23 @@ module elazig_nr_tb;
       end
     join_none
     case (test_name)
-      "workload":       run_workload();
-      "resets":         run_resets();
-      "route_access":   run_route_access();
-      "lanes":          run_lanes();
-      "contention":     run_contention();
-      "random_domains": run_random_domains();
-      "hotspot":        run_hotspot();
-      "fast_partner":   run_fast_partner();
-      "retrain":        run_retrain();
-      "clocks_stopped": run_clocks_stopped();
-      "fifo_wrap":      run_fifo_wrap();
-      "errors":         run_errors();
-      "burst":          run_burst();
-      "flood":          run_flood();
-      default:          report_error($sformatf("unknown run %s", test_name));
+      "workload":             run_workload();
+      "resets":               run_resets();
+      "route_access":         run_route_access();
+      "lanes":                run_lanes();
+      "contention":           run_contention();
+      "random_domains":       run_random_domains();
+      "hotspot":              run_hotspot();
+      "fast_partner":         run_fast_partner();
+      "retrain":              run_retrain();
+      "clocks_stopped":       run_clocks_stopped();
+      "fifo_wrap":            run_fifo_wrap();
+      "errors":               run_errors();
+      "burst":                run_burst();
+      "flood":                run_flood();
+      "domain_limit_egress":  run_domain_limit_egress();
+      "domain_limit_ingress": run_domain_limit_ingress();
+      default:                report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
   end

@@ -62,7 +62,8 @@ package nr_tb_cfg;
     TRAFFIC_OWN,
     TRAFFIC_RANDOM,
     TRAFFIC_BURST,
-    TRAFFIC_DIRECTED
+    TRAFFIC_DIRECTED,
+    TRAFFIC_SCHEDULE
   } traffic_e;
 
   typedef struct packed {
@@ -70,6 +71,18 @@ package nr_tb_cfg;
     logic [2:0]  port;
     logic [15:0] stamp;
   } directed_t;
+
+  // ==========================================================================
+  // Domain clocks
+  // ==========================================================================
+  // One user clock per domain, common to all links, for partners that stamp their words
+  // from it. The origin lies before time zero when the first stamp is not zero.
+  real domain_clock_period [DOMAINS] = '{default: 10.24};
+  real domain_clock_origin [DOMAINS] = '{default: 0.0};
+
+  function automatic logic [15:0] domain_stamp(int domain);
+    return 16'($rtoi(($realtime - domain_clock_origin[domain]) / domain_clock_period[domain]));
+  endfunction
 
   // ==========================================================================
   // Error log

@@ -36,6 +36,18 @@ class nr_tb_encoder;
   longint              data_count;
   nr_tb_cfg::directed_t directed [$];
 
+  // Time stamps from the domain clocks in place of stamp_next
+  bit                  stamp_clocked;
+
+  // Route-table traffic, with the domain of each slot per output port (-1 where disabled)
+  int     schedule          [nr_tb_cfg::PORTS][$];
+  longint schedule_line;
+  longint schedule_words    [nr_tb_cfg::PORTS];
+  int     queue_words       [nr_tb_cfg::DOMAINS][nr_tb_cfg::PORTS];
+  int     queue_idle_period;
+  int     scheduled_domain;
+  int     scheduled_port;
+
   // Error injection
   int crc_faults_pending;
   bit crc_fault_active;
@@ -90,6 +102,17 @@ class nr_tb_encoder;
     stamp_next   = '0;
     slot_count   = 0;
     data_count   = 0;
+    stamp_clocked     = 0;
+    schedule_line     = 0;
+    queue_idle_period = 0;
+    scheduled_domain  = 0;
+    scheduled_port    = 0;
+    for (int q = 0; q < nr_tb_cfg::PORTS; q++) begin
+      schedule_words[q] = 0;
+      for (int d = 0; d < nr_tb_cfg::DOMAINS; d++) begin
+        queue_words[d][q] = 0;
+      end
+    end
     crc_faults_pending    = 0;
     crc_fault_active      = 0;
     header_faults_pending = 0;
@@ -118,6 +141,10 @@ class nr_tb_encoder;
     if (traffic == nr_tb_cfg::TRAFFIC_IDLE) begin
       return 0;
     end
+    // Route-table traffic leaves its idle slots per queue, not per link
+    if (traffic == nr_tb_cfg::TRAFFIC_SCHEDULE) begin
+      return next_scheduled();
+    end
     if ((idle_period > 0) && ((slot_count % idle_period) == (idle_period - 1))) begin
       return 0;
     end
@@ -131,6 +158,36 @@ class nr_tb_encoder;
       return 1;
     end
     return $urandom_range(99) < load_percent;
+  endfunction
+
+  // In line word n the link addresses output port (n + phase + port) mod 8. Its k-th word
+  // for port q takes the domain of slot (8k + port) mod frame of table q, so the eight links
+  // together offer each queue its slots, and one word in queue_idle_period of each queue
+  // is left out.
+  function bit next_scheduled();
+    int target;
+    int frame;
+    int slot;
+    int domain;
+    target = int'((schedule_line + longint'(phase + port)) % 8);
+    schedule_line++;
+    frame = schedule[target].size();
+    if (frame == 0) begin
+      return 0;
+    end
+    slot   = int'((8 * schedule_words[target] + longint'(port)) % longint'(frame));
+    domain = schedule[target][slot];
+    schedule_words[target]++;
+    if (domain < 0) begin
+      return 0;
+    end
+    queue_words[domain][target]++;
+    if ((queue_idle_period > 0) && (queue_words[domain][target] % queue_idle_period == 0)) begin
+      return 0;
+    end
+    scheduled_domain = domain;
+    scheduled_port   = target;
+    return 1;
   endfunction
 
   // ==========================================================================
@@ -202,6 +259,10 @@ class nr_tb_encoder;
             output_port = flood_port;
           end
         end
+        nr_tb_cfg::TRAFFIC_SCHEDULE: begin
+          domain      = scheduled_domain;
+          output_port = scheduled_port;
+        end
         default: begin
           domain      = int'(directed[0].domain);
           output_port = int'(directed[0].port);
@@ -209,6 +270,9 @@ class nr_tb_encoder;
           void'(directed.pop_front());
         end
       endcase
+      if (stamp_clocked) begin
+        stamp = nr_tb_cfg::domain_stamp(domain);
+      end
       word            = scoreboard.sent(port, domain, output_port, stamp);
       sequence_number = scoreboard.last_sequence(port);
       data_count++;
