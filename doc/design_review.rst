@@ -12,8 +12,9 @@ per-domain queues and of the clock trees after the first full pass. Rows S1 to S
 plan after the first fixes. Rows M1 and M2 come from the models (the reference and protocol models, section 6).
 
 The test column names the testbench run (selected with ``+test=NAME``), the unit test, the model or the layout run
-that covers each row, with its outcome. The sign-off bench runs 12 of the 14 testbench runs (``burst`` and ``flood`` among
-them, while ``random_domains`` and ``fifo_wrap`` run in the project's own bench), and all pass, with coverage above
+that covers each row, with its outcome. The sign-off bench runs 12 of the 16 testbench runs, the most that it
+takes (``burst`` and ``flood`` among them, while ``random_domains``, ``fifo_wrap``, ``domain_limit_egress`` and
+``domain_limit_ingress`` run in the project's own bench), and all pass, with coverage above
 its 90% bars and both mutation bars met (runs Q1, Q2 and F9). The models are the cycle model and the Murphi
 models. The message model finds no error in 4,715,573 states and the pipeline model none in 2,058,048 states to a
 depth of 5 cycles. In the whole sign-off of release 1.0 (run W3) the partition passes (``SIGNOFF PASS``) and the
@@ -65,10 +66,12 @@ The findings are listed in the following table. Section numbers refer to the spe
        per core cycle against the 0.735 needed (about 336 Gb/s), and receive FIFOs overflow.
      - high
      - Full rate is stated for route-table schedules, and the random case is stated with its excess dropped and
-       counted (section 9.1). A window per port is added only if the cycle model shows scheduled traffic short
-       of full rate.
-     - Cycle model, seed 1: scheduled 0.7351 grants per port per core cycle (399.9 Gb/s), random 0.619 (337 Gb/s).
-       ``workload`` passes with ``egress_gbps`` 400 and ``random_domains`` with 334.5 Gb/s.
+       counted (section 9.1). Tables at the domain limit of section 9.2 load a domain's write port to 0.92, where
+       one head per port falls short of full rate, so each port offers a window of its head and next word
+       (section 6.2).
+     - Cycle model, seed 1: scheduled 0.7351 grants per port per core cycle (399.9 Gb/s), random 0.690 (376 Gb/s).
+       ``workload`` passes with ``egress_gbps`` 400, and ``domain_limit_ingress`` passes at ``FIFO_DEPTH`` 16 and
+       24 with no drop.
    * - R4
      - Block-structured tables (domain d in slots 32d to 32d+31 of all tables) ask one read port for 256 reads
        in 65 core cycles, so at least 191 slots underrun. A FIFO depth of 8 caps a port at about 84% of line
@@ -77,8 +80,10 @@ The findings are listed in the following table. Section numbers refer to the spe
      - Route-table rules and the behaviour when they are broken are stated (section 9.2). ``FIFO_DEPTH`` is at
        least 16.
      - ``workload`` passes with no underrun or drop, and ``hotspot`` passes. The cycle model with block tables
-       (seed 1) counts 18,616 underruns per port in 172 frames at 189.3 Gb/s with the shared queues, with nothing
-       lost or reordered after the write.
+       (seed 1) counts 1,115 underruns per port in 172 frames at 357.8 Gb/s, with nothing lost or reordered after
+       the write. At the limit of the rules the ports, which share tx_clk, lose collisions in runs, so the read
+       grant goes to the port with the most credits (section 8.2), and ``domain_limit_egress`` passes at
+       ``FIFO_DEPTH`` 16 and 24 with no underrun.
        The partition synthesis at depth 16 gave 11,599 cells (run S1), and at depth 24 it gives 13,303 (run S2).
    * - R5
      - A partner 100 ppm fast at full data rate sends 78,125 words a second more than the relay sends. Queues
@@ -203,7 +208,7 @@ The findings are listed in the following table. Section numbers refer to the spe
        specification states what a queue that breaks its margin loses (sections 9.3 and 9.5).
      - Cycle model, seed 1: the burst scenario carries 400.0 Gb/s with no drop, and in the flood scenario the
        flooded queues stop at 31 entries, their 518 excess words are dropped and counted and no other queue drops.
-       Without the cap 2,838 words of other queues are dropped. The bench run ``burst`` carries 400.0 Gb/s with no
+       Without the cap 2,524 words of other queues are dropped. The bench run ``burst`` carries 400.0 Gb/s with no
        drop, and in ``flood`` queue (0, 0) holds 32 entries and drops 331 words, each counted in INGRESS_DROPS,
        while no other queue loses a word (run Q1).
    * - R18

@@ -247,20 +247,23 @@ The outcome wherever two requests meet on one address or resource is given in th
 
    * - Case
      - Outcome
-   * - Two heads for one queue in one cycle
-     - The older head (smaller distance from the domain's reference) is written. The other stays a requester and
-       is written in a later cycle, or is dropped and counted in ``INGRESS_DROPS`` if the first write filled the
-       queue.
-   * - Heads for different queues of one domain in one cycle
-     - One write per domain per cycle. The oldest head wins, as above.
+   * - Two words offered to one queue in one cycle
+     - The older word (smaller distance from the domain's reference) is written. The other stays a requester and
+       is written in a later cycle. If the first write filled the queue, the other is dropped and counted in
+       ``INGRESS_DROPS`` when it is a head, and waits when it is a next word.
+   * - Words offered to different queues of one domain in one cycle
+     - One write per domain per cycle. The oldest word wins, as above.
+   * - Head and next word of one input port for two domains
+     - Both can be written in one cycle, each by its own domain.
    * - Equal timestamps
      - The first of the tied ports at or after the domain's round-robin pointer wins. The pointer moves to the
        port after the winner at each grant of the domain, and starts at port 0 after reset.
    * - Words from different input ports for one queue that reach the top in different cycles
      - Written in arrival order, whatever their timestamps.
    * - Two output ports on one domain's read port
-     - One read per domain per cycle, granted round robin (first requester at or after the pointer, which moves
-       past the winner). The loser requests again in the next cycle, and its schedule keeps its order.
+     - One read per domain per cycle, granted to the port with the most egress credits, and round robin among
+       equal counts (first at or after the pointer, which moves past the winner). The loser requests again in the
+       next cycle, and its schedule keeps its order.
    * - Write and read of one domain buffer entry
      - Never on the same edge. A write precedes each read of its entry, and an entry is rewritten only after it
        has been read.
@@ -401,7 +404,7 @@ specification, section 7.
        queues whose admission length is at most ``QUEUE_RESERVE`` - 2 are admitted, and heads for the other queues
        of the domain are dropped and counted in ``INGRESS_DROPS``.
    * - Two queues competing for the last shared entries
-     - Both may be admitted in the same cycle. The older head is written, as for any two heads of one domain, and
+     - Both may be admitted in the same cycle. The older word is written, as for any two words offered to one domain, and
        the other stays a requester. Whether it is written in a later cycle or dropped depends on the admit flag of
        that cycle, which sees the first write one cycle late. The shared free count never falls below 0.
    * - Entry freed while the pool is empty

@@ -89,73 +89,92 @@ of the receiving clock. The delays used are listed in the table below.
      - Delay
    * - rx FIFO read to top buffer
      - 2 core cycles
-   * - buffer arrival to grant (head arrived into an empty buffer)
+   * - word entering the window to its first offer
      - 1 core cycle
-   * - pop to usable partition ingress credit
-     - 3 core cycles
+   * - word leaving the buffer to usable partition ingress credit
+     - 3 core cycles, at most one credit per cycle
    * - egress read grant to transmit FIFO write
      - 5 core cycles
    * - transmit read seen at the partition to usable top credit
      - 3 core cycles plus the 3-stage synchronizer
 
-The top holds IG_DEPTH = 6 words per port, and each domain grants one port per
-cycle. Each domain has the shared queues of the reference model, with
-``QUEUE_RESERVE`` = 4 and ``QUEUE_CAP`` = 32, admit flags registered with one
-entry of slack, and a read entry that joins the free map one edge after its
-read grant, as the RTL does (``--release-delay 0`` gives the earliest timing).
-A head is dropped when its queue is not admitted. The egress sees a word from
-the second cycle after its write grant, reads route table entries ahead, sends
-an idle slot for a disabled entry or an empty queue, and each domain's read
-port grants one output port per cycle round robin. A port that loses keeps its
-entry. Every transmit FIFO holds FIFO_DEPTH = 16 slots and the credit loop is
-about 10 tx_clk cycles. The burst and flood scenarios check the rules of the
-specification, section 7.6, every 101 cycles.
+The top holds IG_DEPTH = 6 words per port. The head and the next word form the
+port's window. Each port offers each domain its first word of that domain in
+the window, so the next word offers only when the head is of another domain,
+and a word offers from its second cycle in the window. Each domain grants one
+word per cycle, the oldest by the rule of section 1. The head and the next
+word of one port can be written in the same cycle, to two domains. Each domain
+has the shared queues of the reference model, with ``QUEUE_RESERVE`` = 4 and
+``QUEUE_CAP`` = 32, admit flags registered with one entry of slack, and a read
+entry that joins the free map one edge after its read grant, as the RTL does
+(``--release-delay 0`` gives the earliest timing). A head whose queue is not
+admitted is dropped, and a next word whose queue is not admitted waits. The
+partition gets back one ingress credit per word that leaves, at one per cycle.
+
+Route tables may have any length, ``SCHED_LEN`` + 1 entries. The egress sees a
+word from the second cycle after its write grant, reads route table entries
+ahead, and sends an idle slot for a disabled entry or an empty queue. Each
+domain's read port grants the requesting port with the most egress credits,
+round robin among equal counts. A port that loses keeps its entry. Every
+transmit FIFO holds FIFO_DEPTH = 16 slots, against 24 in the design, and the
+credit loop is about 10 tx_clk cycles. The burst and flood scenarios check the
+rules of the specification, section 7.6, every 101 cycles.
+
+The two limit scenarios run route tables at the domain limit of the
+specification, section 9.2. In ``LIMIT_EGRESS_TABLES`` (32 slots) domain 0
+holds 40 slots of the eight tables, and in ``LIMIT_INGRESS_TABLES`` (25 slots)
+domains 2 and 6 hold 31 each. Line word n of link p carries a word for output
+port q = (n + p) mod 8 in the domain of slot (8k + p) mod (``SCHED_LEN`` + 1)
+of table q, where k is n div 8, so the links together offer each queue its
+slots. A disabled slot gives an idle, and so does one word in 2,048 of each link
+and queue. Before the egress and the traffic start, each queue that has slots is filled
+with 4 words plus 12 times its share of the table's slots, rounded up. Underruns are
+counted after the first 500 tx_clk cycles. Each scenario runs four link phase
+sets (seeds S to S + 3) at FIFO_DEPTH 16 and at 24.
+
+The model's transmit credit loop is shorter than the RTL's, so its margins at
+the domain limit are not those of the RTL. The testbench runs
+``domain_limit_egress`` and ``domain_limit_ingress`` carry the evidence for the
+RTL.
 
 The scenarios are run with ``python3 model/cycle_model.py --scenario NAME
 --cycles N --seed S``, and ``--reserve`` and ``--cap`` change the queue sizes.
-Without options all six run at their default sizes (150,000 measured cycles
-for scheduled, 120,000 for fast, 80,000 for flood, 60,000 for the others) in
-about four minutes. The results of the default run with shared queues, and of
-the same run with the static 16-entry queues that they replaced, are given in
-the table below.
+Without options all eight run at their default sizes in about 2.5 minutes. The
+default sizes are 150,000 measured cycles for scheduled, 120,000 for fast,
+80,000 for flood, 32,000 for each limit scenario (a window of 23,525 tx_clk
+cycles per run) and 60,000 for the others. The results of the default run are
+given in the table below.
 
 .. list-table:: Cycle model results (default sizes, seed 1)
    :header-rows: 1
 
    * - Scenario
      - Traffic
-     - Static queues
-     - Shared queues
+     - Measured
      - Bar
      - Result
    * - scheduled
      - domain (k + L) mod 8 on link L, output port rotating, tables rotated per
        port, fast links idle one slot in 4,096
      - 0.7351 grants per port per core cycle, 399.9 Gb/s, no drop, no underrun
-     - 0.7351 grants per port per core cycle, 399.9 Gb/s, no drop, no underrun
      - at least 0.735 grants per port per core cycle, no drop
      - PASS
    * - random
      - domain and output port drawn at random for every word
-     - 0.618 words per port per core cycle (336 Gb/s), 56,062 words dropped at
-       rx FIFOs and 214 at full queues, of 352,837
-     - 0.6186 words per port per core cycle (337 Gb/s), 55,910 words dropped at
-       rx FIFOs and none at the queues, of 352,837
-     - about 0.62 words per port per core cycle
+     - 0.6904 words per port per core cycle (376 Gb/s), 21,013 words dropped at
+       rx FIFOs and 463 at the queues, of 352,837
+     - 0.67 to 0.71 words per port per core cycle, order kept
      - PASS
    * - blocks
      - as scheduled, tables give slots 32d to 32d + 31 to domain d
-     - 767 underruns per port in 172 frames, 243.2 Gb/s, 138,059 words dropped
-       at full queues
-     - 18,616 underruns per port in 172 frames, 189.3 Gb/s, 185,310 words
-       dropped at the queues
+     - 1,115 underruns per port in 172 frames, 357.8 Gb/s, 36,728 words
+       dropped at the queues, of 352,838
      - underruns counted, no word lost or reordered after the write
      - PASS
    * - burst
      - each domain every eighth slot, 4 consecutive words per output port, all
        links on the same output port at once
-     - 249 Gb/s, 37.7% of words dropped at full queues
-     - 400.0 Gb/s (0.7351 grants per port per core cycle), no drop; longest
+     - 400.0 Gb/s (0.7351 grants per port per core cycle), no drop, longest
        queue 29, peak entries in use per domain 117, 115, 117, 117, 117, 117,
        117, 117
      - at least 0.735 grants per port per core cycle, no drop, nothing lost
@@ -163,29 +182,40 @@ the table below.
    * - fast
      - link 0 at +100 ppm sends every domain to port 0, idles replace domain 7
        words only, or are spread over the domains
-     - queue (0, 0) grows 9,741 words/s (9,766 expected) and is full after
-       1.6 ms; with spread idles it peaks at 2 words and nothing is dropped
-     - queue (0, 0) grows 9,741 words/s and reaches its cap after 3.3 ms; with
-       spread idles it peaks at 2 words and nothing is dropped
+     - queue (0, 0) grows 9,741 words/s (9,766 expected) and reaches its cap
+       after 3.3 ms. With spread idles it peaks at 2 words and nothing is
+       dropped
      - growth when idles hit domain 7 only, no drop when spread
      - PASS
    * - flood
      - link 0 as in fast at a scaled 12,800 ppm with one idle in 32, links 1 to
        7 send bursts of 4 words per output port to ports 1 to 7
-     - (not run)
      - queues (0, 0) to (6, 0) stop at 31 entries, 518 of their words dropped,
-       no other drop, every word delivered or counted; peak entries in use per
-       domain 119, 120, 118, 119, 119, 119, 120, 90
+       no other drop, every word delivered or counted. Peak entries in use per
+       domain 119, 119, 119, 118, 119, 120, 119, 90
      - flooded queues stop at the cap or one below, no other drop, nothing lost
      - PASS
+   * - limit_egress
+     - ``LIMIT_EGRESS_TABLES`` with the limit traffic and the prefill
+     - no underrun and no drop in any of the eight runs, four link phase sets
+       (seeds 1 to 4) at FIFO_DEPTH 16 and 24
+     - no underrun after the first 500 tx_clk cycles, no drop
+     - PASS
+   * - limit_ingress
+     - ``LIMIT_INGRESS_TABLES`` with the limit traffic and the prefill
+     - no underrun and no drop in any of the eight runs, four link phase sets
+       (seeds 1 to 4) at FIFO_DEPTH 16 and 24
+     - no underrun after the first 500 tx_clk cycles, no drop
+     - PASS
 
-The static queues were the limit in the burst case. A queue fed in bursts of 4
-words by eight links gains 28 words before its slots come round, and 16 entries
-dropped the excess. The shared queues carry it at full rate. With block tables
-the shared queues hold more words of the over-subscribed domain between its
-blocks, so more slots of each block need a read, and the eight ports collide on
-one read port for the whole run instead of settling as they did with static
-queues. The drops and underruns are counted and no word is lost or reordered.
+At default sizes seeds 2 and 3 give 0.6896 and 0.6902 words per port per core
+cycle in the random scenario. The band lies above what a port reaches when it
+offers its head alone.
+
+With block tables the queues of the over-subscribed domain fill between its
+blocks, so most slots of a block need a read and the eight ports collide on one
+read port. The drops and underruns are counted and no word is lost or
+reordered.
 
 The fast scenario is measured at 2000 ppm with one idle in 205 slots, 20 times
 the stated offset and idle rate, so that the growth shows within a short run.
@@ -193,58 +223,73 @@ The growth is then scaled back. A third run at +100 ppm with spread idles
 confirms that no word is dropped. The flood scenario is scaled further, so that
 the flooded queues reach their cap early in the run.
 
-Runs with ``--release-delay 0`` give the same results within one entry: the
-burst peaks at 116 entries per domain and the flood at 119, and the other
-figures of the table are unchanged except for blocks (18,297 underruns per
-port, 184.5 Gb/s).
+Runs with ``--release-delay 0`` (default sizes, seed 1) give the same verdicts
+and the same figures except those in the table below.
+
+.. list-table:: Figures that change with release delay 0 (default sizes, seed 1)
+   :header-rows: 1
+
+   * - Scenario
+     - Measured
+   * - random
+     - 0.6899 words per port per core cycle (375 Gb/s), 21,203 words dropped at
+       rx FIFOs and 519 at the queues
+   * - blocks
+     - 1,726 underruns per port, 356.2 Gb/s, 38,191 words dropped at the queues
+   * - burst
+     - peak entries in use per domain 116, 115, 116, 116, 116, 116, 116, 116
+   * - flood
+     - peak entries in use per domain 119, 119, 117, 118, 118, 119, 118, 89
 
 2.1 Queue sizes
 ^^^^^^^^^^^^^^^
 
-``QUEUE_RESERVE`` and ``QUEUE_CAP`` were set with the burst and flood
+``QUEUE_RESERVE`` and ``QUEUE_CAP`` are set with the burst and flood
 scenarios, seed 1 and default sizes, as the table below shows. Seeds 2 and 3
 give the same verdicts at 4 and 32, and seeds 2 and 3 pass the burst case at a
 cap of 30.
 
-.. list-table:: Queue sizes (burst and flood scenarios, seed 1)
+.. list-table:: Queue sizes (burst and flood scenarios, default sizes, seed 1)
    :header-rows: 1
 
    * - Reserve, cap
      - Burst
      - Flood
    * - 4, 29
-     - 1,731 words dropped (398.2 Gb/s)
+     - 1,660 words dropped (398.3 Gb/s)
      - pass, flooded queues stop at 28
    * - 4, 30
      - pass, longest queue 29
-     - pass
+     - pass, flooded queues stop at 29
    * - 4, 32
      - pass, longest queue 29, peak 117 entries per domain
      - pass, flooded queues stop at 31, peak 120 entries per domain
    * - 4, 128 (no cap)
      - pass
-     - 2,838 words of other queues dropped, flooded queues reach 43
+     - 2,524 words of other queues dropped, flooded queues reach 43
    * - 2, 32
      - pass
      - pass
    * - 6, 32
      - pass
-     - 7 words of other queues dropped
+     - 2 words of other queues dropped
    * - 8, 32
-     - 1,773 words dropped (398.1 Gb/s)
-     - 1,584 words of other queues dropped
+     - 1,764 words dropped (398.1 Gb/s)
+     - 1,399 words of other queues dropped
 
 The smallest cap that carries the burst case is 30, so a cap of 32 leaves two
 entries of margin, and every queue still stops far below the 96 shared entries.
 A reserve of 6 or more leaves too few shared entries for a flooded queue and the
 bursts together, and a reserve of 2 leaves each queue only one entry that is
-sure to be admitted. The values 4 and 32 are kept.
+sure to be admitted. The sizes are therefore 4 and 32.
 
-``model/tests/test_cycle_model.py`` runs the scheduled case for 60,000 cycles,
-the random case for 20,000 cycles, the burst case for 20,000 cycles at a cap of
-32 and of 29, and the flood case for 45,000 cycles at 4 and 32, without a cap,
-and at a reserve of 8. The runs at 29, without a cap and at 8 must fail their
-bar, so each assertion is seen to fail on a bad size.
+``model/tests/test_cycle_model.py`` runs the scheduled case for 60,000 cycles
+(seed 2), the random case for 20,000 cycles (seed 3), the burst case for 20,000
+cycles at a cap of 32 and of 29, the flood case for 45,000 cycles at 4 and 32,
+without a cap, and at a reserve of 8, and the tables of each limit scenario for
+a window of 6,000 tx_clk cycles at FIFO_DEPTH 16 with seed 1. The runs at 29,
+without a cap and at 8 must fail their bar, so each assertion is seen to fail
+on a bad size. The model tests take about 40 seconds.
 
 3 Message model
 ---------------
@@ -415,7 +460,7 @@ specification. Each has a testbench test. All models are run by ``make model``
        clock
    * - With block tables the shared queues keep the over-subscribed domain's
        queues filled between its blocks, so read collisions and underruns last
-       as long as the tables, where static queues let them settle.
+       as long as the tables.
      - cycle model, blocks scenario
      - hot-spot schedule run: underruns counted, no word lost or reordered
        after the write
@@ -428,8 +473,8 @@ specification. Each has a testbench test. All models are run by ``make model``
    * - A queue needs a cap. Without one, a queue whose partner breaks the
        per-queue margin takes the shared entries of its domain, and bursts for
        the other queues of that domain are dropped.
-     - cycle model, flood scenario without a cap (2,838 words of other queues
-       dropped)
+     - cycle model, flood scenario without a cap (2,524 words of other queues
+       dropped, seed 1)
      - bench run ``flood``: only the flooded queue drops, every drop counted
    * - Four-word port bursts on all links need a cap of at least 30, and a
        flooded queue beside them leaves enough shared entries only with a

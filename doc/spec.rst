@@ -286,20 +286,28 @@ top and are not counted in ``RX_WORDS``.
 -----------------
 
 For each input port the top holds a buffer of ``IG_DEPTH`` words. The oldest word is the head and the second oldest
-is the next word. The ``ig_`` inputs are captured at edge 1 (section 10) in an input register. Its word is compared
-there and stands in for an empty head or next place, so the input register adds no cycle. The partition's
-``IG_DEPTH`` credits cover the input register and the buffer together. ``ig_credit`` pulses once for each word
-popped, whether granted or dropped.
+is the next word, and the two form the port's window. The ``ig_`` inputs are captured at edge 1 (section 10) in an
+input register. Its word is compared there and stands in for an empty head or next place, so the input register
+adds no cycle. The partition's ``IG_DEPTH`` credits cover the input register and the buffer together. A word leaves
+the buffer when it is granted or dropped, and the head and the next word can leave in the same cycle, to two
+domains. The remaining words keep their order. ``ig_credit`` comes from a register and returns one credit for each
+word that left, at most one per cycle, from the cycle after the word left.
 
 6.2 Age order
 -------------
 
-In each cycle and for each domain d, the requesters are the ports whose head is ready, has domain d, and whose
-queue (d, head port) is admitted (section 7.3). The winner is the oldest requester. Age is a total order:
+In each cycle each port offers each domain d at most one word, its first word of domain d in the window. The head
+offers its domain. The next word offers its domain when the head is of another domain, so a domain takes the words
+of one port in their order. A word offers only when it was a head or next word in the previous cycle, because its
+comparisons are made there (section 6.3), so a word that moves up from behind the window offers from its second
+cycle in it. For each domain d, the requesters are the ports whose offered word has domain d and whose queue (d,
+word port) is admitted (section 7.3). The winner is the oldest requester. Age is a total order:
 
 * The distance of a word is ``dist = (timestamp - ref_d) mod 2^16``, and a smaller distance is older.
 * ``ref_d = (last timestamp written into domain d - 2^15) mod 2^16``. Its reset value is 0x8000, as if the last
-  written timestamp were 0. The reference lags one grant, so a grant uses the reference of the cycle before.
+  written timestamp were 0. The reference is loaded at the grant edge and the comparisons are made a cycle ahead
+  of the grant that uses them, so in a run of grants of one domain, grant k orders its requesters by the
+  timestamp of grant k - 2.
 * Among requesters of equal distance (equal timestamps), the winner is the first port at or after the domain's
   round-robin pointer, in port order. The pointer moves to the port after the winner at each grant of the domain,
   and starts at port 0 after reset.
@@ -313,28 +321,30 @@ For each pair of ports, the comparisons head against head, head against next, ne
 against next are computed a cycle ahead and registered. Each uses the reference of the cycle in which it was
 computed, so all comparisons behind one grant use one reference. Each comparison uses a flag per timestamp that
 is set when the timestamp is at or above the reference, which is equivalent to comparing distances (proved
-formally on the ingress). A granted port's next word becomes its head at the grant edge with its comparisons
-already made, so a port can be granted in each cycle. A word that arrives into an empty port buffer was compared
-while it waited in the input register, so it is ready as it is written. The grant and the allocation of the
-entry in the next-free register complete in one cycle. The entry index and the word are registered at the grant
-edge, and the buffer is written at the next edge (section 7.2).
+formally on the ingress). A word that stays the head, and a next word that becomes the head at a grant edge, take
+the comparison made for the place they held, so a port can be granted in each cycle. A word that arrives into an
+empty head or next place was compared while it waited in the input register, so it is ready as it is written.
+The grant and the allocation of the entry in the next-free register complete in one cycle. The entry index and
+the word are registered at the grant edge, and the buffer is written at the next edge (section 7.2).
 
 6.4 Drops and order
 -------------------
 
-A ready head whose queue is not admitted is dropped (popped) in that cycle and adds one to ``INGRESS_DROPS`` of its
-input port. A queue that is not admitted therefore does not hold up the other domains of that input port. The admit
-flags are registered from the state at the start of the previous cycle (section 7.3), so a head is dropped when the
-admission length of its queue was then at least ``QUEUE_CAP`` - 1, or at least ``QUEUE_RESERVE`` - 1 while fewer
-than 2 shared entries were free or the next-free register was not valid. A queue refuses words only in these cases.
-The drop counter of an input port adds at most one per cycle, because a port presents one head.
+A head that offers a word whose queue is not admitted is dropped (popped) in that cycle and adds one to
+``INGRESS_DROPS`` of its input port. A queue that is not admitted therefore does not hold up the other domains of
+that input port. A next word whose queue is not admitted does not request and waits until it becomes the head.
+The admit flags are registered from the state at the start of the previous cycle (section 7.3), so a head is
+dropped when the admission length of its queue was then at least ``QUEUE_CAP`` - 1, or at least ``QUEUE_RESERVE``
+- 1 while fewer than 2 shared entries were free or the next-free register was not valid. A queue refuses words
+only in these cases. The drop counter of an input port adds at most one per cycle, because only heads are dropped.
 
 The order of the words written into a queue is guaranteed as follows:
 
-* Words from one input port keep their order within each queue.
-* Among the heads present in one cycle, the oldest is written first, with equal timestamps served round robin.
-* Words from different input ports that reach the top in different cycles are written in arrival order.
-  Timestamp order across ports is not guaranteed in that case.
+* Words from one input port keep their order within each domain, and so within each queue.
+* Among the words offered to a domain in one cycle, the oldest is written first, with equal timestamps served
+  round robin.
+* Words from different input ports that are offered to a domain in different cycles are written in the order in
+  which they are offered. Timestamp order across ports is not guaranteed in that case.
 
 7 Domain buffers
 ================
@@ -493,10 +503,13 @@ not request.
 
 * If the entry is disabled, or queue (d, p) is empty by its registered length (section 7.4), the slot is a
   scheduled idle slot, with no buffer read.
-* Otherwise the port requests the read port of domain d. Each domain grants one port per cycle, round robin
-  (the first requesting port at or after the pointer, which moves past the winner). The read grant takes the
-  head entry of the granted queue as the buffer read address (section 7.4). A port that loses keeps its route
-  entry and requests again in the next cycle, so the schedule keeps its order.
+* Otherwise the port requests the read port of domain d. Each domain grants one port per cycle, the requesting
+  port with the most egress credits. Among ports with equal credits the first at or after the domain's pointer
+  wins, and the pointer moves past the winner. A port with more credits has fewer slots on their way to its
+  transmit FIFO, so its FIFO runs empty first. The read grant takes the head entry of the granted queue as the
+  buffer read address (section 7.4). A port that loses keeps its route entry and requests again in the next
+  cycle, so the schedule keeps its order. Its credits do not fall while it waits, so it wins once it holds the
+  most credits among the requesters.
 
 The read address is registered, the buffer is read, the egress multiplexer selects the word and the ``eg_``
 register launches it. Idle slots pass through the same stages, so order is kept, and carry ``eg_domain`` 0 and
@@ -525,16 +538,47 @@ slot per core cycle, and its queues drain at that rate. Its due words are lost a
 9.1 Arbiter capacity
 --------------------
 
-One head per port and one write per domain per cycle form an input-queued 8 x 8 arbiter. core_clk is 1.36 times
-tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per core cycle at the ingress and one read per slot at
-the egress. The relay sustains 400 Gb/s when the traffic follows route-table schedules that meet the rules of
-section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4. Under those
-conditions the cycle model grants 0.7351 words per port per core cycle (399.9 Gb/s) with no drop and no underrun
-(the reference and protocol models, section 2).
+The windows of two words per port and one write per domain per cycle form an input-queued 8 x 8 arbiter. core_clk
+is 1.36 times tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per core cycle at the ingress and one read
+per slot at the egress. The relay sustains 400 Gb/s when the traffic follows route-table schedules that meet the
+rules of section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4, with no
+drop and no underrun. Where a table has disabled entries, 400 Gb/s means that no underrun idle is sent.
 
-With domains drawn independently at random for each word, head-of-line blocking limits the ingress to 0.619 words
-per port per core cycle, 337 Gb/s in all (cycle model, seed 1, random scenario). The excess is dropped at the
-receive FIFOs and counted in ``RX_DROPS``, and no queue refuses a word.
+At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and two
+rules carry that load. At the ingress a word that waits for its domain holds up only later words of that domain
+from its port, because the next word offers another domain beside it (section 6.2). At the egress the read grant
+goes to the requesting port with the most credits, whose transmit FIFO runs empty first (section 8.2), so a port
+that lost collisions is served before its FIFO runs dry, although the eight ports run on one tx_clk and start
+their schedules together.
+
+The testbench holds the relay to two sets of tables at that limit, at ``FIFO_DEPTH`` 16 and 24, as the next
+table shows. In line word n, link p sends a word for output port q = (n + p) mod 8, whose domain is that of slot
+(8k + p) mod (``SCHED_LEN`` + 1) of table q for the k-th such word, or an idle when the entry is disabled, so the
+eight links together offer each queue exactly its slots. One word in 2,048 of each link and queue is left out as
+an idle, which keeps the margin of section 9.3 at +100 ppm, and every timestamp comes from one clock per domain.
+Before the egress starts, each queue with slots holds 4 + 12 x (its share of its table's slots) words. Each run
+takes four sets of link phases and offsets.
+
+========================  =============  ============================================  ==========================
+Run                       ``SCHED_LEN``  Load                                          Checked
+========================  =============  ============================================  ==========================
+``domain_limit_egress``   31             domain 0 holds 40 slots (1.25 x 32)           no underrun from 500 to
+                                                                                       4,500 tx_clk cycles after
+                                                                                       the start, no drop
+``domain_limit_ingress``  24             domains 2 and 6 hold 31 slots each (of        no drop in 6,000 tx_clk
+                                         31.25)                                        cycles, no underrun after
+                                                                                       the first 500
+========================  =============  ============================================  ==========================
+
+The cycle model (the reference and protocol models, section 2) runs the same tables with no drop and no
+underrun, and with rotated tables it grants 0.7351 words per port per core cycle (399.9 Gb/s). Its transmit
+credit loop is shorter than the RTL's, so its margins at the limit are not those of the RTL, and the testbench
+runs carry the evidence there.
+
+With domains drawn independently at random for each word, head-of-line blocking within the windows limits the
+ingress to 0.690 words per port per core cycle, 376 Gb/s in all (cycle model, seed 1, random scenario). The excess
+is dropped at the receive FIFOs and counted in ``RX_DROPS`` (21,013 of 352,837 words), and queues that fill in the
+meantime refuse 463 words, counted in ``INGRESS_DROPS``.
 
 9.2 Route-table rules
 ---------------------
@@ -546,13 +590,13 @@ Route tables of the relay and of the upstream relays must follow these rules:
   successive slots of a domain, cyclically, differ by at most one.
 * Summed over the eight tables, a domain holds at most 1.25 x (``SCHED_LEN`` + 1) slots (320 slots when the frame
   has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 absorbs the
-  collisions of eight ports that run at independent phases.
+  collisions of the eight ports, with the read grant of section 8.2.
 
 When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
 ``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for queues that are not admitted are
 dropped at the ingress and counted in ``INGRESS_DROPS``. No word is reordered. With these block tables the cycle
-model (seed 1, blocks scenario) counts 18,616 underruns per port in 172 frames and carries 189.3 Gb/s, and no word
+model (seed 1, blocks scenario) counts 1,115 underruns per port in 172 frames and carries 357.8 Gb/s, and no word
 is lost or reordered after the write. The underruns last as long as the tables, because the queues of each domain
 fill between its blocks, so most slots of a block need a read and the eight ports collide on one read port.
 
@@ -579,7 +623,7 @@ In the cycle model (seed 1, flood scenario), link 0 runs fast with every idle on
 to port 0, at an offset scaled to 12,800 ppm with one idle in 32 so that the queues reach the cap within the run,
 while links 1 to 7 send bursts of four words per output port to ports 1 to 7. Queues (0, 0) to (6, 0)
 stop at 31 entries, 518 words are dropped, all of them words of those queues, and every other word is delivered.
-Without the cap, the flooded queues grow to 43 entries and 2,838 words of the other queues are dropped.
+Without the cap, the flooded queues grow to 43 entries and 2,524 words of the other queues are dropped.
 
 9.4 Timestamps
 --------------
@@ -600,7 +644,7 @@ queues, 84 of them in shared entries.
 
 This traffic must be carried at 400 Gb/s with no word dropped. The cycle model (seed 1, burst scenario) carries
 400.0 Gb/s with no drop. The longest queue reaches 29 entries and a domain uses at most 117 of its 128 entries,
-because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,731 words in the same run,
+because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,660 words in the same run,
 so ``QUEUE_CAP`` = 32 leaves two entries above the smallest cap that carries the case.
 
 A queue that drains to empty between its bursts can miss one slot when the first word of a burst is written too

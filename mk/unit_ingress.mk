@@ -32,10 +32,13 @@ unit-ingress-verilator:
 # Formal proof
 # ============================================================================
 # The ingress tasks prove on the whole ingress, one pair of ports per task,
-# that the comparison rows match the heads in every cycle and that grants go
-# only to eligible heads, whose queues are admitted. The arbiter tasks prove,
-# one domain per task, that rows of any order give exactly one grant, to the
-# oldest head, and that the queue update names that head's queue and tail.
+# that each port offers each domain the word of its window that the
+# specification names, that the row bit each arbiter selects compares the two
+# offered words, that grants and drops go only to offered words of admitted
+# queues, and that credits and order are kept. The arbiter tasks prove, one
+# domain per task, that rows of any order give exactly one grant, to the
+# oldest offered word, and that the queue update names that word's queue and
+# tail.
 
 FORMAL_INGRESS_BUILD := build/ingress/formal
 FORMAL_INGRESS_JOBS  ?= 2

@@ -115,6 +115,29 @@ class Traffic:
         return domain, port
 
 
+class LimitTraffic:
+    """Line word n of link p carries the k-th word for port q = (n + p) mod 8, in the domain of slot
+    (8k + p) mod (SCHED_LEN + 1) of table q, so the links together offer each queue its slots. One word
+    in 2,048 of each (link, queue) is an idle, which keeps the per-queue margin at +100 ppm."""
+
+    def __init__(self, link, route):
+        self.link = link
+        self.route = route
+        self.sent = {}
+
+    def slot(self, n):
+        port = (n + self.link) % PORTS
+        table = self.route[port]
+        enable, domain = table[(PORTS * (n // PORTS) + self.link) % len(table)]
+        if not enable:
+            return None
+        count = self.sent.get((port, domain), 0) + 1
+        self.sent[(port, domain)] = count
+        if count % 2048 == 0:
+            return None
+        return domain, port
+
+
 # ----------------------------------------------------------------------------
 # Relay
 # ----------------------------------------------------------------------------
@@ -138,7 +161,8 @@ class Relay:
         self.ig_credit = [IG_DEPTH] * PORTS
         self.ig_pipe = deque()
         self.credit_pipe = deque()
-        self.buffer = [deque() for _ in range(PORTS)]
+        self.buffer = [[] for _ in range(PORTS)]
+        self.ig_owed = [0] * PORTS
         self.reference = [0x8000] * DOMAINS
         self.write_rr = [0] * DOMAINS
         if release_delay is None:
@@ -219,7 +243,7 @@ class Relay:
             self.tx_fifo[port].write(now, slot)
         while self.ig_pipe and self.ig_pipe[0][0] <= cycle:
             _, port, word = self.ig_pipe.popleft()
-            self.buffer[port].append((word, cycle))
+            self.buffer[port].append((word, cycle, None))
             assert len(self.buffer[port]) <= IG_DEPTH
 
         # egress credit from the transmit side
@@ -238,7 +262,7 @@ class Relay:
                     continue
                 if self.waiting[port] is None:
                     enable, domain = self.route[port][self.slot[port]]
-                    self.slot[port] = (self.slot[port] + 1) % FRAME_LENGTH
+                    self.slot[port] = (self.slot[port] + 1) % len(self.route[port])
                     if not enable or not self.queues[domain].visible(port):
                         self.eg_credit[port] -= 1
                         self.eg_pipe.append((cycle + EG_DELIVERY, port, None))
@@ -248,7 +272,7 @@ class Relay:
         for domain in range(DOMAINS):
             if not requests[domain]:
                 continue
-            port = min(requests[domain], key=lambda p: (p - self.read_rr[domain]) % PORTS)
+            port = min(requests[domain], key=lambda p: (-self.eg_credit[p], (p - self.read_rr[domain]) % PORTS))
             self.read_rr[domain] = (port + 1) % PORTS
             word = self.queues[domain].read(port)
             if (domain, port) == self.watch_queue:
@@ -257,39 +281,56 @@ class Relay:
             self.waiting[port] = None
             self.eg_pipe.append((cycle + EG_DELIVERY, port, word))
 
-        # ingress drops and write grants
+        # ingress window: each port offers each domain its first word of that domain
+        # among head and next, once the word has been compared in a window place
         writers = [[] for _ in range(DOMAINS)]
+        leaving = [[] for _ in range(PORTS)]
         for port in range(PORTS):
-            if not self.buffer[port]:
-                continue
-            word, arrival = self.buffer[port][0]
-            if arrival >= cycle:
-                continue
-            domain, target = word[0], word[1]
-            if not self.queues[domain].flags[target]:
-                self.buffer[port].popleft()
-                self.counters["ig_drops"] += 1
-                self.queue_drops[domain][target] += 1
-                if (domain, target) == self.watch_queue:
-                    self.counters["watch_drops"] += 1
-                self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
-                continue
-            writers[domain].append(port)
+            buffer = self.buffer[port]
+            for index, entry in enumerate(buffer[:2]):
+                if entry[2] is None:
+                    buffer[index] = entry = (entry[0], entry[1], cycle)
+            offered = set()
+            for index, (word, _, compared) in enumerate(buffer[:2]):
+                domain, target = word[0], word[1]
+                if domain in offered:
+                    continue
+                offered.add(domain)
+                if compared >= cycle:
+                    continue
+                if self.queues[domain].flags[target]:
+                    writers[domain].append((port, index))
+                elif index == 0:
+                    leaving[port].append(index)
+                    self.counters["ig_drops"] += 1
+                    self.queue_drops[domain][target] += 1
+                    if (domain, target) == self.watch_queue:
+                        self.counters["watch_drops"] += 1
         for domain in range(DOMAINS):
             if not writers[domain]:
                 continue
             reference = self.reference[domain]
-            port = min(writers[domain], key=lambda p: (((self.buffer[p][0][0][2] - reference) & 0xFFFF),
-                                                       (p - self.write_rr[domain]) % PORTS))
+            port, index = min(writers[domain], key=lambda offer: (
+                (self.buffer[offer[0]][offer[1]][0][2] - reference) & 0xFFFF,
+                (offer[0] - self.write_rr[domain]) % PORTS))
             self.write_rr[domain] = (port + 1) % PORTS
-            word = self.buffer[port].popleft()[0]
+            word = self.buffer[port][index][0]
+            leaving[port].append(index)
             self.reference[domain] = (word[2] - 0x8000) & 0xFFFF
             self.queues[domain].write(word[1], word)
             if (domain, word[1]) == self.watch_queue:
                 self.counters["watch_in"] += 1
                 self.watch_peak = max(self.watch_peak, self.queues[domain].length[word[1]])
             self.counters["grants"] += 1
-            self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
+
+        # one credit per word, at most one per cycle
+        for port in range(PORTS):
+            for index in sorted(leaving[port], reverse=True):
+                del self.buffer[port][index]
+            self.ig_owed[port] += len(leaving[port])
+            if self.ig_owed[port]:
+                self.ig_owed[port] -= 1
+                self.credit_pipe.append((cycle + IG_CREDIT_RETURN, port))
 
         # partitions send words to the top under the ingress credit
         for port in range(PORTS):
@@ -371,9 +412,9 @@ def scenario_random(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
     relay = Relay(traffic, rotated_tables(), ppms, rng, reserve=reserve, cap=cap)
     window = run(relay, cycles, warm=cycles // 10)
     grants = window["grants"] / PORTS / cycles
-    passed = 0.58 <= grants <= 0.66 and window["reorders"] == 0
+    passed = 0.67 <= grants <= 0.71 and window["reorders"] == 0
     return report("random", f"{grants:.4f} words per port per core cycle ({grants * WORD_GBPS:.0f} Gb/s)", passed, [
-        "bar: about 0.62 (0.58 to 0.66), order kept; "
+        "bar: about 0.69 (0.67 to 0.71) with a window of two words per port, order kept; "
         f"rx drops {window['rx_drops']}, ingress drops {window['ig_drops']} of {window['generated']} words"]), grants
 
 
@@ -479,6 +520,85 @@ def scenario_fast(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
         f"{100 * scale} ppm, drops {kept_drops}; at 100 ppm drops {nominal_drops}"]), growth
 
 
+# Tables at the domain limit of the specification, section 9.2, one string per port
+LIMIT_EGRESS_TABLES = [
+    "4605..1403..64.0...5406..34.07.2", "0463.2.0715.603.24.105.67302..15",
+    "02.465103...2047.13.05.24.01.3.7", ".12430571.6.021...04.1572061...0",
+    "703...160.47.302.16.40753..016.4", "75234065..43025..4035.642053.410",
+    "623.40513270..34620.735.0243..07", "130.42.3.04123.064253104723.04.2"]
+LIMIT_INGRESS_TABLES = [
+    "44.4.4244645414.4424.4640", "66.6766.6766.676626766167", "30232432.32532023423.23.2",
+    "............6............", "303.303.3031303.33036303.", "36267604616.636.4606.6.64",
+    "522422.224226224222.22422", "7.7727747077577477.771747"]
+
+
+def parse_tables(rows):
+    return [[(0, 0) if entry == "." else (1, int(entry)) for entry in row] for row in rows]
+
+
+def prefill(relay, route):
+    """Fill each queue with slots with 4 + 12 x its share of the table, before the egress starts."""
+    for port in range(PORTS):
+        table = route[port]
+        for domain in range(DOMAINS):
+            slots = sum(1 for enable, entry in table if enable and entry == domain)
+            if not slots:
+                continue
+            for index in range(4 + -(-12 * slots // len(table))):
+                queues = relay.queues[domain]
+                while not (queues.flags[port] and queues.next_free is not None):
+                    for each in relay.queues:
+                        each.edge()
+                queues.write(port, (domain, port, 0, PORTS, index))
+                for each in relay.queues:
+                    each.edge()
+
+
+def limit_run(rows, seed, depth, window, warm_tx=500):
+    """Egress and traffic start together after the prefill; counts over window tx_clk cycles."""
+    global FIFO_DEPTH
+    saved, FIFO_DEPTH = FIFO_DEPTH, depth
+    rng = random.Random(seed)
+    ppms = [rng.uniform(-100, 100) for _ in range(PORTS)]
+    route = parse_tables(rows)
+    relay = Relay([LimitTraffic(link, route) for link in range(PORTS)], route, ppms, rng)
+    FIFO_DEPTH = saved
+    prefill(relay, route)
+    start_cycle = relay.queues[0].cycle
+    shift = start_cycle * CORE_PERIOD
+    relay.rx_next = [edge + shift for edge in relay.rx_next]
+    relay.tx_next += shift
+    warm = int(warm_tx * TX_PERIOD / CORE_PERIOD)
+    cycles = int(window * TX_PERIOD / CORE_PERIOD)
+    for cycle in range(start_cycle, start_cycle + warm):
+        relay.core_cycle(cycle)
+    start = dict(relay.counters)
+    for cycle in range(start_cycle + warm, start_cycle + warm + cycles):
+        relay.core_cycle(cycle)
+    window_counts = {key: relay.counters[key] - start[key] for key in start}
+    return window_counts["underruns"], relay.counters["rx_drops"], relay.counters["ig_drops"]
+
+
+def limit_scenario(name, rows, cycles, seed):
+    window = int(cycles * CORE_PERIOD / TX_PERIOD)
+    results = {depth: [limit_run(rows, seed + set_index, depth, window) for set_index in range(4)]
+               for depth in (16, 24)}
+    worst = max(max(sum(counts) for counts in runs) for runs in results.values())
+    lines = [f"FIFO_DEPTH {depth}: " + ", ".join(f"{u}/{r}/{i}" for u, r, i in runs) +
+             " (underruns in the window / rx drops / ingress drops, four link phase sets)"
+             for depth, runs in results.items()]
+    return report(name, f"{worst} underruns and drops at most", worst == 0,
+                  ["bar: no underrun after the first 500 tx_clk cycles and no drop"] + lines), results
+
+
+def scenario_limit_egress(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
+    return limit_scenario("limit_egr", LIMIT_EGRESS_TABLES, cycles, seed)
+
+
+def scenario_limit_ingress(cycles, seed, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
+    return limit_scenario("limit_ing", LIMIT_INGRESS_TABLES, cycles, seed)
+
+
 SCENARIOS = {
     "scheduled": (scenario_scheduled, 150000),
     "random": (scenario_random, 60000),
@@ -486,6 +606,8 @@ SCENARIOS = {
     "burst": (scenario_burst, 60000),
     "fast": (scenario_fast, 120000),
     "flood": (scenario_flood, 80000),
+    "limit_egress": (scenario_limit_egress, 32000),
+    "limit_ingress": (scenario_limit_ingress, 32000),
 }
 
 

@@ -43,6 +43,7 @@ check unit-top         4 make --no-print-directory unit-top
 check queue-cases      4 make --no-print-directory unit-queue-cases
 check mutant-cases     4 make --no-print-directory unit-mutant-cases
 check bench            4 make --no-print-directory bench-verilator
+check bench-depth16    4 make --no-print-directory bench-depth16
 
 # Flow through placement of the partition
 check flow-port        4 make --no-print-directory ci-flow
@@ -73,11 +74,11 @@ check signoff-top      6 signoff_check signoff/elazig_nr.toml build/ci/signoff_e
 # writes the netlist of early-top.
 chains=(
   "signoff-top"
+  "formal-ingress"
   "flow-port equivalence-port views-port synth-top early-top early-port"
   "signoff-port"
   "queue-cases mutant-cases"
-  "formal-ingress"
-  "bench"
+  "bench bench-depth16"
   "unit-line unit-port unit-ingress unit-top"
   "model floorplan-self stamp-self handoff-self own-checks-self"
 )

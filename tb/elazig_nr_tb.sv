@@ -2251,11 +2251,13 @@ module elazig_nr_tb;
     core_cycles = core_count - core_cycles;
 
     // The egress sends at most one slot per core cycle, and the rotated schedules of the
-    // other ports leave this port at least two read grants in three cycles
+    // other ports leave this port at least two read grants in three cycles. Slots keep
+    // dropping after the release until it has crossed the transmit reset synchronizer
+    // (2 tx_clk cycles) and the alive synchronizer (2 core cycles), up to 5 core cycles.
     read_reg(port_register(port, REG_TX_DROPS), data);
     drops = longint'(16'(data[15:0] - 16'(drops_before)));
     note($sformatf("port %0d dropped %0d slots in %0d core cycles of link reset", port, drops, core_cycles));
-    if (3 * drops < 2 * core_cycles || drops > core_cycles) begin
+    if (3 * drops < 2 * core_cycles || drops > core_cycles + 5) begin
       report_error($sformatf("port %0d TX_DROPS counted %0d slots in %0d core cycles of link reset", port,
                              drops, core_cycles));
     end

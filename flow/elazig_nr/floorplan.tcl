@@ -105,11 +105,12 @@ set strip_height [expr {$strip_rows * $row_height}]
 # 1 um clear of the partitions, which joins its rails to the mesh: the grid
 # builder would otherwise join them with short straps of its own, whose M8
 # pieces break the spacing of wide metal. The pitch is set so that the
-# pairs land in both strips.
+# pairs land in both strips, and rounds the pair count down to keep the
+# pitch at 6 um or more, the least that wide M8 takes.
 set mesh_row_offset 1.2
 set north_pair_bottom [expr {2 * ($strip_height + ($partition_rows + 1) * $row_height) + $spine_height \
   - $strip_height + 0.8}]
-set mesh_row_pitch [expr {($north_pair_bottom - ($mesh_row_offset - 1.0)) / round(($north_pair_bottom - 0.2) / 6.0)}]
+set mesh_row_pitch [expr {($north_pair_bottom - ($mesh_row_offset - 1.0)) / floor(($north_pair_bottom - 0.2) / 6.0)}]
 set mesh_row_pitch [expr {round($mesh_row_pitch * 500) / 500.0}]
 
 set core_x1 [snap_up $margin $site_width]

@@ -12,9 +12,9 @@ def test_scheduled_traffic_reaches_full_rate():
     assert passed
 
 
-def test_random_domains_saturate_near_062():
+def test_random_domains_saturate_near_069():
     passed, grants = cycle_model.scenario_random(20000, seed=3)
-    assert 0.58 <= grants <= 0.66
+    assert 0.67 <= grants <= 0.71
     assert passed
 
 
@@ -56,3 +56,12 @@ def test_flood_takes_other_queues_share(reserve, cap):
                                                                                           reserve=reserve, cap=cap)
     assert other_drops > 0
     assert not passed
+
+
+@pytest.mark.parametrize("rows", [cycle_model.LIMIT_EGRESS_TABLES, cycle_model.LIMIT_INGRESS_TABLES],
+                         ids=["egress", "ingress"])
+def test_domain_limit_tables_run_without_underrun_or_drop(rows):
+    underruns, rx_drops, ingress_drops = cycle_model.limit_run(rows, seed=1, depth=16, window=6000)
+    assert underruns == 0
+    assert rx_drops == 0
+    assert ingress_drops == 0

@@ -5,15 +5,13 @@ module nr_age_compare
   import nr_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic [7:0][15:0]        head_stamp,
   input  logic [7:0][2:0]         head_domain,
   input  logic [7:0][15:0]        next_stamp,
   input  logic [7:0][2:0]         next_domain,
   input  logic [7:0][15:0]        reference,
-  input  logic [7:0]              replace,
-  output logic [7:0][7:0]         older,
-  output logic [7:0][7:0]         older_or_same
+  output logic [7:0][7:0][3:0]    older,
+  output logic [7:0][7:0][3:0]    older_or_same
 );
 
   // A stamp at or above the reference of its domain lies in the first half
@@ -21,7 +19,6 @@ module nr_age_compare
   // no subtraction sits in front of the comparators.
   logic [7:0]       head_upper;
   logic [7:0]       next_upper;
-  logic [7:0]       head_replaced;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -39,26 +36,17 @@ module nr_age_compare
     return (a_upper == b_upper) ? (a <= b) : a_upper;
   endfunction
 
-  // A port that popped at the last edge now shows its former next word.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_replaced <= '0;
-    end else begin
-      head_replaced <= replace;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Comparison rows, one per pair p < q
   // ---------------------------------------------------------------------------
 
-  // Row bit index: {p takes its next word, q takes its next word}.
+  // Row bit index: {p's word was its next, q's word was its next}. Each
+  // write arbiter picks the bit from the places its requesters held.
   for (genvar p = 0; p < PORTS; p++) begin : g_row
     for (genvar q = 0; q < PORTS; q++) begin : g_column
       if (p < q) begin : g_pair
         logic [3:0] older_row;
         logic [3:0] older_or_same_row;
-        logic [1:0] variant;
 
         always_ff @(posedge clk) begin
           older_row[0]         <= is_older(head_stamp[p], head_upper[p], head_stamp[q], head_upper[q]);
@@ -71,12 +59,11 @@ module nr_age_compare
           older_or_same_row[3] <= is_older_or_same(next_stamp[p], next_upper[p], next_stamp[q], next_upper[q]);
         end
 
-        assign variant             = {head_replaced[p], head_replaced[q]};
-        assign older[p][q]         = older_row[variant];
-        assign older_or_same[p][q] = older_or_same_row[variant];
+        assign older[p][q]         = older_row;
+        assign older_or_same[p][q] = older_or_same_row;
       end else begin : g_unused
-        assign older[p][q]         = 1'b0;
-        assign older_or_same[p][q] = 1'b0;
+        assign older[p][q]         = '0;
+        assign older_or_same[p][q] = '0;
       end
     end
   end

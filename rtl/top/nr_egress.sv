@@ -35,11 +35,14 @@ module nr_egress
   input  logic [PORTS-1:0]                   eg_credit
 );
 
+  localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
+
   // Per-port views [port][domain]
-  logic [PORTS-1:0][DOMAINS-1:0] port_nonempty;
-  logic [PORTS-1:0][DOMAINS-1:0] port_several;
-  logic [PORTS-1:0][DOMAINS-1:0] port_request;
-  logic [PORTS-1:0][DOMAINS-1:0] port_grant;
+  logic [PORTS-1:0][DOMAINS-1:0]  port_nonempty;
+  logic [PORTS-1:0][DOMAINS-1:0]  port_several;
+  logic [PORTS-1:0][DOMAINS-1:0]  port_request;
+  logic [PORTS-1:0][DOMAINS-1:0]  port_grant;
+  logic [PORTS-1:0][CREDIT_W-1:0] port_credit;
 
   // Per-domain views [domain][port]
   logic [DOMAINS-1:0][PORTS-1:0] domain_request;
@@ -68,6 +71,7 @@ module nr_egress
       .queue_nonempty  (port_nonempty[port]),
       .queue_several   (port_several[port]),
       .request         (port_request[port]),
+      .credit_level    (port_credit[port]),
       .grant           (port_grant[port]),
       .buffer_data     (buffer_data),
       .route_request   (route_request[port]),
@@ -89,6 +93,7 @@ module nr_egress
       .clk          (clk),
       .rst_n        (rst_n),
       .request      (domain_request[domain]),
+      .credit       (port_credit),
       .queue_head   (queue_head[domain]),
       .grant        (domain_grant[domain]),
       .read_enable  (buffer_read[domain]),

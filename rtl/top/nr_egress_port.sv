@@ -13,6 +13,7 @@ module nr_egress_port
   input  logic [DOMAINS-1:0]       queue_nonempty,
   input  logic [DOMAINS-1:0]       queue_several,
   output logic [DOMAINS-1:0]       request,
+  output logic [$clog2(FIFO_DEPTH+1)-1:0] credit_level,
   input  logic [DOMAINS-1:0]       grant,
   input  logic [DOMAINS-1:0][63:0] buffer_data,
 
@@ -200,6 +201,8 @@ module nr_egress_port
       credit_q <= pop ? credit_spent : credit_kept;
     end
   end
+
+  assign credit_level = credit_q;
 
   // ---------------------------------------------------------------------------
   // Slot pipeline: buffer address, buffer read, egress register

@@ -26,25 +26,29 @@ module nr_ingress
   logic [7:0][69:0] input_slot;
 
   // Port buffers
-  logic [7:0]       head_ready;
   logic [7:0][69:0] head_slot;
-  logic [7:0][7:0]  head_domain_select;
   logic [7:0][7:0]  head_port_select;
-  logic [7:0]       pop;
+  logic [7:0][7:0]  head_select;
+  logic [7:0][7:0]  role_select;
+  logic [7:0][69:0] next_slot;
+  logic [7:0][7:0]  next_port_select;
+  logic [7:0][7:0]  next_select;
+  logic [7:0]       pop_head;
+  logic [7:0]       pop_next;
 
   // Age comparison
-  logic [7:0][15:0] compare_head_stamp;
-  logic [7:0][2:0]  compare_head_domain;
-  logic [7:0][15:0] compare_next_stamp;
-  logic [7:0][2:0]  compare_next_domain;
-  logic [7:0][15:0] reference;
-  logic [7:0][7:0]  older;
-  logic [7:0][7:0]  older_or_same;
+  logic [7:0][15:0]     compare_head_stamp;
+  logic [7:0][2:0]      compare_head_domain;
+  logic [7:0][15:0]     compare_next_stamp;
+  logic [7:0][2:0]      compare_next_domain;
+  logic [7:0][15:0]     reference;
+  logic [7:0][7:0][3:0] older;
+  logic [7:0][7:0][3:0] older_or_same;
 
   // Arbiters, indexed [domain][port]
-  logic [7:0][7:0]  grant;
+  logic [7:0][7:0]  grant_head;
+  logic [7:0][7:0]  grant_next;
   logic [7:0][7:0]  drop;
-  logic [7:0]       port_grant;
   logic [7:0]       port_drop;
 
   // ---------------------------------------------------------------------------
@@ -75,11 +79,15 @@ module nr_ingress
       .rst_n               (rst_n),
       .push                (input_valid[p]),
       .push_slot           (input_slot[p]),
-      .pop                 (pop[p]),
-      .head_ready          (head_ready[p]),
+      .pop_head            (pop_head[p]),
+      .pop_next            (pop_next[p]),
       .head_slot           (head_slot[p]),
-      .head_domain_select  (head_domain_select[p]),
       .head_port_select    (head_port_select[p]),
+      .head_select         (head_select[p]),
+      .role_select         (role_select[p]),
+      .next_slot           (next_slot[p]),
+      .next_port_select    (next_port_select[p]),
+      .next_select         (next_select[p]),
       .compare_head_stamp  (compare_head_stamp[p]),
       .compare_head_domain (compare_head_domain[p]),
       .compare_next_stamp  (compare_next_stamp[p]),
@@ -94,13 +102,11 @@ module nr_ingress
 
   nr_age_compare u_age_compare (
     .clk           (clk),
-    .rst_n         (rst_n),
     .head_stamp    (compare_head_stamp),
     .head_domain   (compare_head_domain),
     .next_stamp    (compare_next_stamp),
     .next_domain   (compare_next_domain),
     .reference     (reference),
-    .replace       (pop),
     .older         (older),
     .older_or_same (older_or_same)
   );
@@ -115,16 +121,20 @@ module nr_ingress
     ) u_arbiter (
       .clk                (clk),
       .rst_n              (rst_n),
-      .head_ready         (head_ready),
-      .head_domain_select (head_domain_select),
+      .head_select        (head_select),
+      .next_select        (next_select),
+      .role_select        (role_select),
       .head_port_select   (head_port_select),
+      .next_port_select   (next_port_select),
       .head_slot          (head_slot),
+      .next_slot          (next_slot),
       .older              (older),
       .older_or_same      (older_or_same),
       .admit              (admit[d]),
       .next_free          (next_free[d]),
       .queue_tail         (queue_tail[d]),
-      .grant              (grant[d]),
+      .grant_head         (grant_head[d]),
+      .grant_next         (grant_next[d]),
       .drop               (drop[d]),
       .write_request      (write_request[d]),
       .write_queue        (write_queue[d]),
@@ -136,17 +146,18 @@ module nr_ingress
     );
   end
 
-  // A head belongs to one domain, so at most one arbiter grants or drops it.
+  // A word belongs to one domain, so at most one arbiter takes it. A port's
+  // head and next can leave in one cycle, to two domains.
   always_comb begin
-    port_grant = '0;
-    port_drop  = '0;
+    pop_head  = '0;
+    pop_next  = '0;
+    port_drop = '0;
     for (int d = 0; d < DOMAINS; d++) begin
-      port_grant = port_grant | grant[d];
-      port_drop  = port_drop | drop[d];
+      pop_head  = pop_head | grant_head[d] | drop[d];
+      pop_next  = pop_next | grant_next[d];
+      port_drop = port_drop | drop[d];
     end
   end
-
-  assign pop = port_grant | port_drop;
 
   // ---------------------------------------------------------------------------
   // Drop counters

@@ -1,62 +1,72 @@
 // ----------------------------------------------------------------------------
-// nr_read_arbiter.sv: round-robin read grant of one domain buffer
+// nr_read_arbiter.sv: credit-first read grant of one domain buffer
 // ----------------------------------------------------------------------------
 module nr_read_arbiter
   import nr_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [PORTS-1:0]      request,
-  input  logic [PORTS-1:0][6:0] queue_head,
-  output logic [PORTS-1:0]      grant,
-  output logic                  read_enable,
-  output logic [6:0]            read_address
+#(
+  parameter int CREDIT_W = $clog2(FIFO_DEPTH + 1)
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [PORTS-1:0]               request,
+  input  logic [PORTS-1:0][CREDIT_W-1:0] credit,
+  input  logic [PORTS-1:0][6:0]          queue_head,
+  output logic [PORTS-1:0]               grant,
+  output logic                           read_enable,
+  output logic [6:0]                     read_address
 );
 
-  logic [PORTS-1:0] mask_q;
-  logic [PORTS-1:0] masked_request;
-  logic [PORTS-1:0] masked_grant;
-  logic [PORTS-1:0] plain_grant;
-  logic             masked_seen;
-  logic             plain_seen;
-  logic [PORTS-1:0] next_mask;
-  logic [6:0]       winner_head;
+  logic [PORTS-1:0]            tie_behind;
+  logic [PORTS-1:0]            tie_behind_next;
+  logic [PORTS-1:0][PORTS-1:0] beats;
+  logic [6:0]                  winner_head;
 
-  // First requester at or after the pointer, else the first of all
-  assign masked_request = request & mask_q;
+  // ---------------------------------------------------------------------------
+  // Most credits first, round robin on equal counts
+  // ---------------------------------------------------------------------------
 
+  // A port with more credits has fewer slots in flight and its transmit FIFO
+  // runs empty first. tie_behind[i] marks the ports after the last winner,
+  // which come first on equal counts.
   always_comb begin
-    masked_grant = '0;
-    plain_grant = '0;
-    masked_seen = 1'b0;
-    plain_seen = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
-      masked_grant[port] = masked_request[port] & !masked_seen;
-      plain_grant[port] = request[port] & !plain_seen;
-      masked_seen = masked_seen | masked_request[port];
-      plain_seen = plain_seen | request[port];
+      tie_behind_next[port] = |(grant & ((PORTS'(1) << port) - PORTS'(1)));
     end
   end
 
-  assign grant = masked_seen ? masked_grant : plain_grant;
-
-  // Pointer moves past the winner
   always_comb begin
-    next_mask = '0;
-    for (int port = 1; port < PORTS; port++) begin
-      next_mask[port] = next_mask[port-1] | grant[port-1];
+    beats = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = p + 1; q < PORTS; q++) begin
+        beats[p][q] = (tie_behind[p] | ~tie_behind[q]) ? (credit[p] >= credit[q]) : (credit[p] > credit[q]);
+        beats[q][p] = ~beats[p][q];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      grant[p] = request[p];
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p) begin
+          grant[p] = grant[p] & (beats[p][q] | ~request[q]);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask_q <= '0;
+      tie_behind <= '0;
     end else if (|request) begin
-      mask_q <= next_mask;
+      tie_behind <= tie_behind_next;
     end
   end
 
-  // Head entry of the winner's queue is the buffer address
+  // ---------------------------------------------------------------------------
+  // Read address
+  // ---------------------------------------------------------------------------
+
   always_comb begin
     winner_head = '0;
     for (int port = 0; port < PORTS; port++) begin

@@ -6,37 +6,44 @@ module nr_write_arbiter
 #(
   parameter int DOMAIN = 0
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic [7:0]          head_ready,
-  input  logic [7:0][7:0]     head_domain_select,
-  input  logic [7:0][7:0]     head_port_select,
-  input  logic [7:0][69:0]    head_slot,
-  input  logic [7:0][7:0]     older,
-  input  logic [7:0][7:0]     older_or_same,
-  input  logic [7:0]          admit,
-  input  logic [6:0]          next_free,
-  input  logic [7:0][6:0]     queue_tail,
-  output logic [7:0]          grant,
-  output logic [7:0]          drop,
-  output logic                write_request,
-  output logic [7:0]          write_queue,
-  output logic [6:0]          write_tail,
-  output logic [15:0]         reference,
-  output logic                buffer_write,
-  output logic [6:0]          buffer_address,
-  output logic [63:0]         buffer_data
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0][7:0]       head_select,
+  input  logic [7:0][7:0]       next_select,
+  input  logic [7:0][7:0]       role_select,
+  input  logic [7:0][7:0]       head_port_select,
+  input  logic [7:0][7:0]       next_port_select,
+  input  logic [7:0][69:0]      head_slot,
+  input  logic [7:0][69:0]      next_slot,
+  input  logic [7:0][7:0][3:0]  older,
+  input  logic [7:0][7:0][3:0]  older_or_same,
+  input  logic [7:0]            admit,
+  input  logic [6:0]            next_free,
+  input  logic [7:0][6:0]       queue_tail,
+  output logic [7:0]            grant_head,
+  output logic [7:0]            grant_next,
+  output logic [7:0]            drop,
+  output logic                  write_request,
+  output logic [7:0]            write_queue,
+  output logic [6:0]            write_tail,
+  output logic [15:0]           reference,
+  output logic                  buffer_write,
+  output logic [6:0]            buffer_address,
+  output logic [63:0]           buffer_data
 );
 
-  logic [7:0]      candidate;
-  logic [7:0]      head_admitted;
+  logic [7:0]      from_head;
+  logic [7:0]      from_next;
+  logic [7:0][7:0] word_port_select;
+  logic [7:0]      word_role;
+  logic [7:0]      admitted;
   logic [7:0]      request;
+  logic [7:0]      grant;
   logic            any_request;
   logic [7:0]      tie_behind;
   logic [7:0]      tie_behind_next;
   logic [7:0][7:0] beats;
   logic [7:0]      advance;
-  logic [7:0][6:0] head_tail;
   logic [6:0]      winner_tail;
   logic [63:0]     winner_word;
 
@@ -44,13 +51,17 @@ module nr_write_arbiter
   // Requests
   // ---------------------------------------------------------------------------
 
-  // Heads of admitted queues request, the others drop
+  // Each port offers its first word of this domain among head and next. Heads
+  // of queues that are not admitted drop, next words wait.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p]     = head_ready[p] & head_domain_select[p][DOMAIN];
-      head_admitted[p] = |(head_port_select[p] & admit);
-      request[p]       = candidate[p] & head_admitted[p];
-      drop[p]          = candidate[p] & ~head_admitted[p];
+      from_head[p]        = head_select[p][DOMAIN];
+      from_next[p]        = next_select[p][DOMAIN];
+      word_port_select[p] = from_next[p] ? next_port_select[p] : head_port_select[p];
+      word_role[p]        = role_select[p][DOMAIN];
+      admitted[p]         = |(word_port_select[p] & admit);
+      request[p]          = (from_head[p] | from_next[p]) & admitted[p];
+      drop[p]             = from_head[p] & ~admitted[p];
     end
   end
 
@@ -74,7 +85,8 @@ module nr_write_arbiter
     beats = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int q = p + 1; q < PORTS; q++) begin
-        beats[p][q] = (tie_behind[p] | ~tie_behind[q]) ? older_or_same[p][q] : older[p][q];
+        beats[p][q] = (tie_behind[p] | ~tie_behind[q]) ? older_or_same[p][q][{word_role[p], word_role[q]}]
+                                                       : older[p][q][{word_role[p], word_role[q]}];
         beats[q][p] = ~beats[p][q];
       end
     end
@@ -91,6 +103,9 @@ module nr_write_arbiter
       end
     end
   end
+
+  assign grant_head = grant & from_head;
+  assign grant_next = grant & from_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +125,7 @@ module nr_write_arbiter
     for (int o = 0; o < PORTS; o++) begin
       advance[o] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        advance[o] = advance[o] | (grant[p] & head_port_select[p][o]);
+        advance[o] = advance[o] | (grant[p] & word_port_select[p][o]);
       end
     end
   end
@@ -118,19 +133,16 @@ module nr_write_arbiter
   assign write_request = any_request;
   assign write_queue   = advance;
 
-  // Tail of each head's queue, ready before the grant
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      head_tail[p] = queue_tail[head_slot[p][69:67]];
-    end
-  end
-
+  // Winner's word and the tail of its queue
   always_comb begin
     winner_tail = '0;
     winner_word = '0;
+    for (int o = 0; o < PORTS; o++) begin
+      winner_tail = winner_tail | ({7{advance[o]}} & queue_tail[o]);
+    end
     for (int p = 0; p < PORTS; p++) begin
-      winner_tail = winner_tail | ({7{grant[p]}} & head_tail[p]);
-      winner_word = winner_word | ({64{grant[p]}} & head_slot[p][63:0]);
+      winner_word = winner_word | ({64{grant_head[p]}} & head_slot[p][63:0])
+                                | ({64{grant_next[p]}} & next_slot[p][63:0]);
     end
   end
 

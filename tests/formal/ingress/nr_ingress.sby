@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# nr_ingress.sby: comparison rows of the ingress, one pair per task
+# nr_ingress.sby: offers, comparison rows, grants and order of the ingress
+# window, one pair of ports per task
 # ----------------------------------------------------------------------------
 
 [tasks]

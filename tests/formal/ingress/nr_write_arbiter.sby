@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# nr_write_arbiter.sby: write arbiter grant, one domain per task
+# nr_write_arbiter.sby: grant of the oldest offered word, one domain per task
 # ----------------------------------------------------------------------------
 
 [tasks]

@@ -132,6 +132,8 @@ module tb_nr_ingress;
   localparam int QUEUE_LIMIT = 16;
 
   bit hold_queue [DOMAINS][PORTS];
+  // A refused queue is never admitted, whatever its length.
+  bit refuse_queue [DOMAINS][PORTS];
   int drain_percent;
   int queue_length [DOMAINS][PORTS];
   int queue_taken [DOMAINS][PORTS];
@@ -148,7 +150,7 @@ module tb_nr_ingress;
     end else begin
       for (int d = 0; d < DOMAINS; d++) begin
         for (int o = 0; o < PORTS; o++) begin
-          admit[d][o] <= (queue_length[d][o] <= QUEUE_LIMIT - 2);
+          admit[d][o] <= (queue_length[d][o] <= QUEUE_LIMIT - 2) && !refuse_queue[d][o];
           if (!hold_queue[d][o] && queue_length[d][o] > 0 && $urandom_range(99) < drain_percent) begin
             queue_length[d][o] = queue_length[d][o] - 1;
           end
@@ -171,15 +173,27 @@ module tb_nr_ingress;
   // Queue model
   // ---------------------------------------------------------------------------
 
-  // Words in each port buffer, head first, and the input register in front.
-  // A word is compared while it waits in the input register, so every head
-  // in the buffer can be granted.
+  // Words in each port buffer, oldest first, and the input register in front.
+  // Places 0 and 1 are the window (head and next word). Each word in the
+  // window carries the place in which it was compared in the cycle before
+  // (the specification, section 6.3), its role: 0 not compared (it came up from behind the
+  // window, or from the input register while both places were taken), 1 the
+  // head row, 2 the next row. The input register stands in for an empty head
+  // or next place and its word is compared there. A word offers only with a
+  // role (the specification, section 6.2).
+  localparam int ROLE_NONE = 0;
+  localparam int ROLE_HEAD = 1;
+  localparam int ROLE_NEXT = 2;
+
   logic [69:0] model_buffer [PORTS][IG_DEPTH];
+  int          model_role [PORTS][IG_DEPTH];
   int          model_count [PORTS];
   bit          model_input_valid [PORTS];
   logic [69:0] model_input_slot [PORTS];
+  int          model_owed [PORTS];
   logic [15:0] model_reference [DOMAINS];
-  // A grant uses the reference of the cycle before, in which its rows were made.
+  // The rows behind a grant were made a cycle ahead, with the reference of
+  // that cycle.
   logic [15:0] model_reference_used [DOMAINS];
   int          model_pointer [DOMAINS];
   logic [15:0] model_drops [PORTS];
@@ -191,15 +205,34 @@ module tb_nr_ingress;
   logic [7:0]       expect_credit;
   bit               model_valid;
 
+  // Events seen by the model, over the whole run, and the cycle of the last
+  // one of each kind per port (model cycle, that is the cycle before the edge)
+  int cover_both_pops;       // head and next left in one cycle
+  int cover_next_only;       // next word written while the head stayed
+  int cover_next_waits;      // next word offered to a queue not admitted
+  int cover_drop_and_next;   // head dropped and next written in one cycle
+  int cover_head_from_next;  // head written with the comparison of the next row
+  int cover_not_ready;       // a window word that could not offer yet
+  int cover_owed;            // a credit carried into a later cycle
+  int last_both_pops [PORTS];
+
   always @(posedge clk) begin
     int          winner [DOMAINS];
+    int          winner_place [DOMAINS];
     logic [15:0] winner_distance [DOMAINS];
     int          winner_rank [DOMAINS];
-    bit          pop [PORTS];
+    bit          popped [PORTS][2];
     bit          dropped [PORTS];
+    int          offer_place [2];
     logic [69:0] slot;
+    logic [69:0] kept [IG_DEPTH + 1];
+    int          kept_role [IG_DEPTH + 1];
+    int          kept_count;
+    int          pops;
+    int          total;
     int          d;
     int          o;
+    int          place;
     int          rank;
     logic [15:0] distance;
 
@@ -207,6 +240,7 @@ module tb_nr_ingress;
       for (int p = 0; p < PORTS; p++) begin
         model_count[p]       = 0;
         model_input_valid[p] = 0;
+        model_owed[p]        = 0;
         model_drops[p]       = '0;
       end
       for (int i = 0; i < DOMAINS; i++) begin
@@ -218,26 +252,55 @@ module tb_nr_ingress;
       expect_credit = '0;
       model_valid   = 1'b1;
     end else begin
-      // Drops and requests of the ending cycle
+      // Offers, drops and requests of the ending cycle
       for (int i = 0; i < DOMAINS; i++) begin
         winner[i] = -1;
       end
       for (int p = 0; p < PORTS; p++) begin
-        pop[p]     = 0;
-        dropped[p] = 0;
-        if (model_count[p] > 0) begin
-          slot      = model_buffer[p][0];
-          d         = int'(slot[66:64]);
-          o         = int'(slot[69:67]);
-          if (!admit[d][o]) begin
-            dropped[p] = 1;
-          end else begin
-            distance = slot[63:48] - model_reference_used[d];
-            rank     = (p - model_pointer[d]) & 7;
-            if (winner[d] < 0 || distance < winner_distance[d] || (distance == winner_distance[d] && rank < winner_rank[d])) begin
-              winner[d]          = p;
-              winner_distance[d] = distance;
-              winner_rank[d]     = rank;
+        popped[p][0] = 0;
+        popped[p][1] = 0;
+        dropped[p]   = 0;
+        // The head offers its domain. The next word offers its own when the
+        // head is of another domain, so a domain takes a port's words in order.
+        offer_place[0] = -1;
+        offer_place[1] = -1;
+        if (model_count[p] > 0 && model_role[p][0] != ROLE_NONE) begin
+          offer_place[0] = 0;
+        end
+        if (model_count[p] > 1 && model_role[p][1] != ROLE_NONE && model_buffer[p][1][66:64] != model_buffer[p][0][66:64]) begin
+          offer_place[1] = 1;
+        end
+        for (int w = 0; w < 2 && w < model_count[p]; w++) begin
+          if (model_role[p][w] == ROLE_NONE) begin
+            cover_not_ready = cover_not_ready + 1;
+          end
+        end
+        if (model_count[p] > 1 && model_role[p][1] == ROLE_HEAD) begin
+          fail($sformatf("model: next word of port %0d compared in the head row", p));
+        end
+        for (int w = 0; w < 2; w++) begin
+          if (offer_place[w] >= 0) begin
+            place = offer_place[w];
+            slot  = model_buffer[p][place];
+            d     = int'(slot[66:64]);
+            o     = int'(slot[69:67]);
+            if (!admit[d][o]) begin
+              // Heads of queues not admitted drop, next words wait.
+              if (place == 0) begin
+                dropped[p]   = 1;
+                popped[p][0] = 1;
+              end else begin
+                cover_next_waits = cover_next_waits + 1;
+              end
+            end else begin
+              distance = slot[63:48] - model_reference_used[d];
+              rank     = (p - model_pointer[d]) & 7;
+              if (winner[d] < 0 || distance < winner_distance[d] || (distance == winner_distance[d] && rank < winner_rank[d])) begin
+                winner[d]          = p;
+                winner_place[d]    = place;
+                winner_distance[d] = distance;
+                winner_rank[d]     = rank;
+              end
             end
           end
         end
@@ -254,41 +317,75 @@ module tb_nr_ingress;
           fail($sformatf("domain %0d updates queues %b with no grant", i, write_queue[i]));
         end
         if (winner[i] >= 0) begin
-          slot                         = model_buffer[winner[i]][0];
-          o                            = int'(slot[69:67]);
-          expect_address[i]            = next_free[i];
-          expect_data[i]               = slot[63:0];
+          slot              = model_buffer[winner[i]][winner_place[i]];
+          o                 = int'(slot[69:67]);
+          expect_address[i] = next_free[i];
+          expect_data[i]    = slot[63:0];
           if (write_queue[i] !== 8'(1 << o) || write_tail[i] !== queue_tail[i][o]) begin
             fail($sformatf("domain %0d updates queues %b with tail %h, model queue %0d with tail %h",
                            i, write_queue[i], write_tail[i], o, queue_tail[i][o]));
           end
-          model_reference[i]           = slot[63:48] ^ 16'h8000;
-          model_pointer[i]             = (winner[i] + 1) & 7;
-          pop[winner[i]]               = 1;
+          if (winner_place[i] == 0 && model_role[winner[i]][0] == ROLE_NEXT) begin
+            cover_head_from_next = cover_head_from_next + 1;
+          end
+          model_reference[i]               = slot[63:48] ^ 16'h8000;
+          model_pointer[i]                 = (winner[i] + 1) & 7;
+          popped[winner[i]][winner_place[i]] = 1;
         end
       end
 
-      // Port buffers and input registers
+      // Port buffers, credits and input registers
       for (int p = 0; p < PORTS; p++) begin
+        if (u_dut.pop_head[p] !== popped[p][0] || u_dut.pop_next[p] !== popped[p][1]) begin
+          fail($sformatf("port %0d pops head %b next %b, model %b %b", p, u_dut.pop_head[p], u_dut.pop_next[p],
+                         popped[p][0], popped[p][1]));
+        end
         if (dropped[p]) begin
-          pop[p]         = 1;
           model_drops[p] = model_drops[p] + 1'b1;
         end
-        expect_credit[p] = pop[p];
-        if (pop[p]) begin
-          for (int i = 1; i < IG_DEPTH; i++) begin
-            model_buffer[p][i-1] = model_buffer[p][i];
+        pops = int'(popped[p][0]) + int'(popped[p][1]);
+        if (pops == 2) begin
+          cover_both_pops   = cover_both_pops + 1;
+          last_both_pops[p] = cycle;
+        end
+        if (popped[p][1] && !popped[p][0]) begin
+          cover_next_only = cover_next_only + 1;
+        end
+        if (popped[p][1] && dropped[p]) begin
+          cover_drop_and_next = cover_drop_and_next + 1;
+        end
+        // One credit per cycle, the others owed
+        total            = model_owed[p] + pops;
+        expect_credit[p] = (total != 0);
+        model_owed[p]    = (total != 0) ? total - 1 : 0;
+        if (model_owed[p] != 0) begin
+          cover_owed = cover_owed + 1;
+        end
+        // The words that stay keep their order, the input register's word
+        // joins behind them. Each takes as its role the place in which it was
+        // compared in this cycle.
+        kept_count = 0;
+        for (int i = 0; i < model_count[p]; i++) begin
+          if (!(i < 2 && popped[p][i])) begin
+            kept[kept_count]      = model_buffer[p][i];
+            kept_role[kept_count] = (i == 0) ? ROLE_HEAD : (i == 1) ? ROLE_NEXT : ROLE_NONE;
+            kept_count            = kept_count + 1;
           end
-          model_count[p] = model_count[p] - 1;
         end
         if (model_input_valid[p]) begin
-          if (model_count[p] >= IG_DEPTH) begin
-            fail($sformatf("port %0d buffer overflow in the model", p));
-          end else begin
-            model_buffer[p][model_count[p]] = model_input_slot[p];
-            model_count[p]                  = model_count[p] + 1;
-          end
+          kept[kept_count]      = model_input_slot[p];
+          kept_role[kept_count] = (model_count[p] == 0) ? ROLE_HEAD : (model_count[p] == 1) ? ROLE_NEXT : ROLE_NONE;
+          kept_count            = kept_count + 1;
         end
+        if (kept_count > IG_DEPTH) begin
+          fail($sformatf("port %0d buffer overflow in the model", p));
+          kept_count = IG_DEPTH;
+        end
+        for (int i = 0; i < kept_count; i++) begin
+          model_buffer[p][i] = kept[i];
+          model_role[p][i]   = (i < 2) ? kept_role[i] : ROLE_NONE;
+        end
+        model_count[p]       = kept_count;
         model_input_valid[p] = ig_valid[p];
         model_input_slot[p]  = ig_slot[p];
       end
@@ -305,6 +402,9 @@ module tb_nr_ingress;
   int          write_gaps [DOMAINS];
   int          credit_pairs [PORTS];
   logic [7:0]  credit_before;
+  int          credit_cycle [PORTS][MAX_LOG];
+  int          credit_count [PORTS];
+  int          first_drop_cycle [PORTS];
 
   // Only the first mismatches are printed, the final line gives the count.
   task automatic fail(string message);
@@ -348,7 +448,9 @@ module tb_nr_ingress;
         write_gaps[d] = 0;
       end
       for (int p = 0; p < PORTS; p++) begin
-        credit_pairs[p] = 0;
+        credit_pairs[p]     = 0;
+        credit_count[p]     = 0;
+        first_drop_cycle[p] = -1;
       end
     end else begin
       for (int d = 0; d < DOMAINS; d++) begin
@@ -366,6 +468,13 @@ module tb_nr_ingress;
       for (int p = 0; p < PORTS; p++) begin
         if (ig_credit[p] === 1'b1 && credit_before[p] === 1'b1) begin
           credit_pairs[p] = credit_pairs[p] + 1;
+        end
+        if (ig_credit[p] === 1'b1 && credit_count[p] < MAX_LOG) begin
+          credit_cycle[p][credit_count[p]] = cycle;
+          credit_count[p]                  = credit_count[p] + 1;
+        end
+        if (first_drop_cycle[p] < 0 && drop_count[p] != '0) begin
+          first_drop_cycle[p] = cycle;
         end
       end
       credit_before = ig_credit;
@@ -389,8 +498,9 @@ module tb_nr_ingress;
     end
     for (int d = 0; d < DOMAINS; d++) begin
       for (int o = 0; o < PORTS; o++) begin
-        hold_queue[d][o] = 0;
-        sent_to[d][o]    = 0;
+        hold_queue[d][o]   = 0;
+        refuse_queue[d][o] = 0;
+        sent_to[d][o]      = 0;
       end
     end
     send_percent  = 100;
@@ -440,7 +550,7 @@ module tb_nr_ingress;
     int written;
     int dropped;
     int sent;
-    int last_sequence [PORTS][DOMAINS][PORTS];
+    int last_sequence [PORTS][DOMAINS];
     int in_port;
     int out_port;
     written = 0;
@@ -450,9 +560,11 @@ module tb_nr_ingress;
       sent    = sent + source_count[p];
       dropped = dropped + int'(drop_count[p]);
       for (int d = 0; d < DOMAINS; d++) begin
-        for (int o = 0; o < PORTS; o++) begin
-          last_sequence[p][d][o] = -1;
-        end
+        last_sequence[p][d] = -1;
+      end
+      // Every credit has come back once the traffic has drained.
+      if (source_credit[p] != IG_DEPTH) begin
+        fail($sformatf("port %0d source holds %0d credits after the traffic, not %0d", p, source_credit[p], IG_DEPTH));
       end
     end
     for (int d = 0; d < DOMAINS; d++) begin
@@ -466,10 +578,12 @@ module tb_nr_ingress;
         end else if (source_slot[in_port][word_sequence(log_word[d][i])][66:64] !== 3'(d)) begin
           fail($sformatf("domain %0d wrote %h of another domain", d, log_word[d][i]));
         end
-        if (word_sequence(log_word[d][i]) <= last_sequence[in_port][d][out_port]) begin
-          fail($sformatf("queue (%0d, %0d) out of order for input port %0d", d, out_port, in_port));
+        // A domain takes the words of one port in their order (the specification, section 6.4),
+        // so every queue of it does too.
+        if (word_sequence(log_word[d][i]) <= last_sequence[in_port][d]) begin
+          fail($sformatf("domain %0d (queue %0d) out of order for input port %0d", d, out_port, in_port));
         end
-        last_sequence[in_port][d][out_port] = word_sequence(log_word[d][i]);
+        last_sequence[in_port][d] = word_sequence(log_word[d][i]);
       end
     end
     $display("  %0d words sent, %0d written, %0d dropped, %0d model checks", sent, written, dropped, model_checks);
@@ -729,11 +843,253 @@ module tb_nr_ingress;
     check_accounting();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Window tests
+  // ---------------------------------------------------------------------------
+
+  // Cycle in which domain d wrote word serial of input port in_port, or -1
+  function automatic int write_cycle(int d, int in_port, int serial);
+    for (int i = 0; i < log_count[d]; i++) begin
+      if (word_port(log_word[d][i]) == in_port && word_sequence(log_word[d][i]) == serial) begin
+        return log_cycle[d][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Credits of port p seen in cycles first to last
+  function automatic int credits_between(int p, int first, int last);
+    int count;
+    count = 0;
+    for (int i = 0; i < credit_count[p]; i++) begin
+      if (credit_cycle[p][i] >= first && credit_cycle[p][i] <= last) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Port 1 keeps domain 1 busy with three older words, so the head of port 0
+  // (domain 1) waits. Its next word, of domain 2, is written meanwhile, in a
+  // cycle in which the head stays.
+  task automatic test_next_passes();
+    int seen_before;
+    int head_cycle;
+    int next_cycle;
+    start_test("next_passes");
+    seen_before = cover_next_only;
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 100 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head, blocked in domain 1
+    add_word(0, 3, 2, 400);  // serial 1, next word of domain 2
+    enable_ports(8'h03);
+    wait_idle(200);
+    check_accounting();
+    head_cycle = write_cycle(1, 0, 0);
+    next_cycle = write_cycle(2, 0, 1);
+    if (head_cycle < 0 || next_cycle < 0 || next_cycle >= head_cycle) begin
+      fail($sformatf("next word written in cycle %0d, head in cycle %0d", next_cycle, head_cycle));
+    end
+    if (write_cycle(1, 1, 2) != head_cycle - 1) begin
+      fail("head of port 0 did not follow the last older word of port 1");
+    end
+    if (cover_next_only == seen_before) begin
+      fail("no next word was written while its head stayed");
+    end
+  endtask
+
+  // Head (domain 1) and next (domain 2) of port 0 both wait behind older
+  // words and are written in one cycle. Their two credits come back in two
+  // cycles. The words behind them come up from the tail into head and next
+  // together and offer only from their second cycle in the window.
+  task automatic test_both_pops();
+    int pair_cycle;
+    int seen_before;
+    start_test("both_pops");
+    seen_before = cover_both_pops;
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 100 + k);
+      add_word(2, 2, 2, 100 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head
+    add_word(0, 0, 2, 500);  // serial 1, next
+    add_word(0, 0, 3, 500);  // serial 2, tail
+    add_word(0, 1, 3, 501);  // serial 3, tail
+    enable_ports(8'h07);
+    wait_idle(200);
+    check_accounting();
+    pair_cycle = write_cycle(1, 0, 0);
+    if (pair_cycle < 0 || write_cycle(2, 0, 1) != pair_cycle) begin
+      fail($sformatf("head written in cycle %0d, next in cycle %0d", pair_cycle, write_cycle(2, 0, 1)));
+    end
+    if (cover_both_pops == seen_before || last_both_pops[0] != pair_cycle - 1) begin
+      fail("port 0 did not pop head and next in one cycle");
+    end
+    if (credits_between(0, pair_cycle, pair_cycle + 1) != 2) begin
+      fail($sformatf("port 0 returned %0d credits for its two pops in the two cycles after them",
+                     credits_between(0, pair_cycle, pair_cycle + 1)));
+    end
+    if (write_cycle(3, 0, 2) != pair_cycle + 2 || write_cycle(3, 0, 3) != pair_cycle + 3) begin
+      fail($sformatf("words from the tail written %0d and %0d cycles after the pair",
+                     write_cycle(3, 0, 2) - pair_cycle, write_cycle(3, 0, 3) - pair_cycle));
+    end
+  endtask
+
+  // As both_pops, but the first word from the tail is for a refused queue.
+  // Once the two come up and are compared, the head is dropped and the next
+  // word (another domain) is written in the same cycle.
+  task automatic test_drop_with_next();
+    int pair_cycle;
+    int seen_before;
+    start_test("drop_with_next");
+    seen_before        = cover_drop_and_next;
+    refuse_queue[3][0] = 1;
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 100 + k);
+      add_word(2, 2, 2, 100 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head
+    add_word(0, 0, 2, 500);  // serial 1, next
+    add_word(0, 0, 3, 500);  // serial 2, tail, queue (3, 0) refused
+    add_word(0, 1, 4, 501);  // serial 3, tail
+    enable_ports(8'h07);
+    wait_idle(200);
+    check_accounting();
+    pair_cycle = write_cycle(1, 0, 0);
+    if (pair_cycle < 0 || write_cycle(2, 0, 1) != pair_cycle) begin
+      fail($sformatf("head written in cycle %0d, next in cycle %0d", pair_cycle, write_cycle(2, 0, 1)));
+    end
+    if (first_drop_cycle[0] != pair_cycle + 2 || drop_count[0] != 1 || write_cycle(4, 0, 3) != pair_cycle + 2) begin
+      fail($sformatf("drop in cycle %0d and next word written in cycle %0d, pair in cycle %0d",
+                     first_drop_cycle[0], write_cycle(4, 0, 3), pair_cycle));
+    end
+    if (cover_drop_and_next == seen_before) begin
+      fail("no head dropped with its next word written");
+    end
+    if (credits_between(0, pair_cycle, pair_cycle + 3) != 4) begin
+      fail($sformatf("port 0 returned %0d credits for two double pops", credits_between(0, pair_cycle, pair_cycle + 3)));
+    end
+  endtask
+
+  // The next word of port 0 is older than everything but of the head's
+  // domain, so it does not jump the head.
+  task automatic test_next_in_order();
+    int head_cycle;
+    start_test("next_in_order");
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 300 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head
+    add_word(0, 2, 1, 100);  // serial 1, older, same domain
+    enable_ports(8'h03);
+    wait_idle(200);
+    check_accounting();
+    head_cycle = write_cycle(1, 0, 0);
+    if (head_cycle < 0 || write_cycle(1, 1, 2) >= head_cycle || write_cycle(1, 0, 1) != head_cycle + 1) begin
+      fail($sformatf("domain 1 wrote the last word of port 1 in cycle %0d, then port 0 head %0d and next %0d",
+                     write_cycle(1, 1, 2), head_cycle, write_cycle(1, 0, 1)));
+    end
+  endtask
+
+  // The next word of port 0 is for a queue that is not admitted. It waits,
+  // and is dropped only once it is the head. The word behind it moves up.
+  task automatic test_next_waits();
+    int head_cycle;
+    int seen_before;
+    start_test("next_waits");
+    seen_before = cover_next_waits;
+    refuse_queue[2][5] = 1;
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 100 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head, blocked in domain 1
+    add_word(0, 5, 2, 400);  // serial 1, next, queue (2, 5) refused
+    add_word(0, 0, 4, 600);  // serial 2, behind
+    enable_ports(8'h03);
+    wait_idle(200);
+    check_accounting();
+    head_cycle = write_cycle(1, 0, 0);
+    if (head_cycle < 0 || first_drop_cycle[0] != head_cycle + 1 || drop_count[0] != 1) begin
+      fail($sformatf("port 0 head written in cycle %0d, first drop in cycle %0d, %0d drops",
+                     head_cycle, first_drop_cycle[0], drop_count[0]));
+    end
+    if (cover_next_waits - seen_before < 2) begin
+      fail($sformatf("next word waited %0d cycles on its queue", cover_next_waits - seen_before));
+    end
+    if (write_cycle(4, 0, 2) != head_cycle + 2) begin
+      fail($sformatf("word behind the dropped one written %0d cycles after the head", write_cycle(4, 0, 2) - head_cycle));
+    end
+    if (write_cycle(2, 0, 1) >= 0) begin
+      fail("word of the refused queue was written");
+    end
+  endtask
+
+  // A word of domain 2 sits in the tail of port 0 behind two words of
+  // domain 1. When the first leaves it becomes the next word, and it offers
+  // only from its second cycle there, by when it is the head.
+  task automatic test_from_tail();
+    int head_cycle;
+    start_test("from_tail");
+    for (int k = 0; k < 3; k++) begin
+      add_word(1, 1, 1, 100 + k);
+    end
+    add_word(0, 0, 1, 500);  // serial 0, head
+    add_word(0, 1, 1, 501);  // serial 1, next
+    add_word(0, 2, 2, 502);  // serial 2, tail
+    enable_ports(8'h03);
+    wait_idle(200);
+    check_accounting();
+    head_cycle = write_cycle(1, 0, 0);
+    if (head_cycle < 0 || write_cycle(1, 0, 1) != head_cycle + 1 || write_cycle(2, 0, 2) != head_cycle + 2) begin
+      fail($sformatf("port 0 words written in cycles %0d, %0d, %0d", head_cycle, write_cycle(1, 0, 1), write_cycle(2, 0, 2)));
+    end
+  endtask
+
+  // Random words on few domains with refused queues, so heads drop while
+  // next words are written and next words wait.
+  task automatic test_random_window();
+    int stamp [PORTS];
+    start_test("random_window");
+    send_percent       = 90;
+    drain_percent      = 50;
+    refuse_queue[1][3] = 1;
+    refuse_queue[2][0] = 1;
+    hold_queue[0][6]   = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      stamp[p] = $urandom_range(65535);
+    end
+    for (int k = 0; k < 150; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        stamp[p] = stamp[p] + $urandom_range(6);
+        add_word(p, $urandom_range(7), $urandom_range(2), stamp[p] & 16'hffff);
+      end
+    end
+    enable_ports(8'hff);
+    wait_idle(20000);
+    check_accounting();
+  endtask
+
   initial begin
     errors       = 0;
     cycle        = 0;
     model_checks = 0;
     model_valid  = 1'b0;
+    cover_both_pops      = 0;
+    cover_next_only      = 0;
+    cover_next_waits     = 0;
+    cover_drop_and_next  = 0;
+    cover_head_from_next = 0;
+    cover_not_ready      = 0;
+    cover_owed           = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      last_both_pops[p] = -1;
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        refuse_queue[d][o] = 0;
+      end
+    end
     rst_n        = 1'b0;
     ig_valid     = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -752,6 +1108,21 @@ module tb_nr_ingress;
     test_stream();
     test_random();
     test_reset();
+    test_next_passes();
+    test_both_pops();
+    test_drop_with_next();
+    test_next_in_order();
+    test_next_waits();
+    test_from_tail();
+    test_random_window();
+    $display("window events: %0d double pops, %0d next-only writes, %0d next waits, %0d drops with a next write,",
+             cover_both_pops, cover_next_only, cover_next_waits, cover_drop_and_next);
+    $display("               %0d heads written from the next row, %0d words not ready, %0d owed credits",
+             cover_head_from_next, cover_not_ready, cover_owed);
+    if (cover_both_pops == 0 || cover_next_only == 0 || cover_next_waits == 0 || cover_drop_and_next == 0 ||
+        cover_head_from_next == 0 || cover_not_ready == 0 || cover_owed == 0) begin
+      fail("a window event was never seen");
+    end
     if (errors == 0) begin
       $display("PASS tb_nr_ingress");
     end else begin

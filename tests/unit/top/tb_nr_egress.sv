@@ -96,6 +96,13 @@ module tb_nr_egress;
     assign queue_length[domain] = u_queues.length_q;
   end
 
+  // Route entry at the head of each port's prefetch, the one it requests for
+  logic [PORTS-1:0][3:0] head_entry;
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_head
+    assign head_entry[port] = dut.gen_port[port].u_port.entry_q[0];
+  end
+
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_buffer
     nr_domain_ram u_buffer (
       .clk           (clk),
@@ -144,6 +151,7 @@ module tb_nr_egress;
   bit               push_on;
   int unsigned      push_percent;
   bit               push_fill;
+  bit [PORTS-1:0]   push_ports = '1;
   bit               register_traffic;
   bit [PORTS-1:0]   drain_on;
   int unsigned      drain_percent = 74;
@@ -179,6 +187,30 @@ module tb_nr_egress;
   int unsigned      idle_enabled;
   int unsigned      idle_disabled;
   int unsigned      wait_count [DOMAINS][PORTS];
+  int unsigned      leading_wait [DOMAINS][PORTS];
+  int unsigned      longest_wait;
+  int unsigned      longest_leading_wait;
+  int unsigned      credit_wins;
+  int unsigned      pointer_ties;
+  int unsigned      ties_above_lowest;
+
+  // Read grant model: pointer per domain, requests that lost at the last edge
+  int               read_pointer [DOMAINS];
+  int               lost_domain [PORTS];
+  logic [3:0]       lost_entry [PORTS];
+  int               lost_credit [PORTS];
+
+  // Credit level model, two cycles behind the credit level it checks
+  int unsigned      cycles_since_reset;
+  int               credit_model [PORTS];
+  int               credit_seen [2][PORTS];
+  logic [PORTS-1:0] credit_returned [4];
+
+  // First contended grant and first tie on one watched domain
+  int               watch_domain = -1;
+  int               watch_first_winner;
+  int               watch_first_order;
+  int               watch_tie_winner;
 
   // ---------------------------------------------------------------------------
   // Checker of one output slot
@@ -214,6 +246,17 @@ module tb_nr_egress;
       return entry_matches(port, table_old[port][index]);
     end
     return 1'b0;
+  endfunction
+
+  function automatic string request_credits(logic [PORTS-1:0] request);
+    string text;
+    text = "";
+    for (int port = 0; port < PORTS; port++) begin
+      if (request[port]) begin
+        text = {text, $sformatf(" %0d:%0d", port, dut.port_credit[port])};
+      end
+    end
+    return text;
   endfunction
 
   task automatic check_slot(int port);
@@ -290,25 +333,150 @@ module tb_nr_egress;
         end
       end
 
-      // Read grants: round robin bounds every wait to seven cycles
-      for (int domain = 0; domain < DOMAINS; domain++) begin
-        if ($countones(dut.domain_request[domain]) > 1) begin
-          contended_cycles++;
+      // Credit levels against the slots sent and the credits returned. A pop
+      // shows at eg_valid three cycles later and a credit counts two cycles
+      // after eg_credit, so the model checks the level of two cycles ago.
+      cycles_since_reset++;
+      for (int port = 0; port < PORTS; port++) begin
+        if (cycles_since_reset > 3) begin
+          credit_model[port] += int'(credit_returned[3][port]) - int'(eg_valid[port]);
+          if (credit_seen[1][port] != credit_model[port]) begin
+            $error("port %0d cycle %0d: credit level %0d, expected %0d", port, cycle - 2,
+                   credit_seen[1][port], credit_model[port]);
+            errors++;
+          end
         end
-        if ($countones(dut.domain_grant[domain]) > 1) begin
-          $error("domain %0d cycle %0d: several grants", domain, cycle);
+        credit_seen[1][port] = credit_seen[0][port];
+        credit_seen[0][port] = int'(dut.port_credit[port]);
+      end
+
+      // Requests that lost at the last edge stay, with their entry and credits
+      for (int port = 0; port < PORTS; port++) begin
+        if (lost_domain[port] >= 0) begin
+          if (!dut.domain_request[lost_domain[port]][port] || head_entry[port] != lost_entry[port]) begin
+            $error("port %0d cycle %0d: request that lost on domain %0d not kept (entry %h, was %h)",
+                   port, cycle, lost_domain[port], head_entry[port], lost_entry[port]);
+            errors++;
+          end
+          if (int'(dut.port_credit[port]) < lost_credit[port]) begin
+            $error("port %0d cycle %0d: credits fell from %0d to %0d while waiting",
+                   port, cycle, lost_credit[port], dut.port_credit[port]);
+            errors++;
+          end
+        end
+        lost_domain[port] = -1;
+      end
+
+      // Read grants: most credits, then the first at or after the pointer
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        logic [PORTS-1:0] request;
+        logic [PORTS-1:0] grant;
+        int               most;
+        int               expected;
+        int               order;
+        int               lowest;
+        int               tied;
+        int               winner;
+        request = dut.domain_request[domain];
+        grant = dut.domain_grant[domain];
+        most = -1;
+        expected = -1;
+        order = -1;
+        lowest = -1;
+        tied = 0;
+        winner = -1;
+
+        for (int step = 0; step < PORTS; step++) begin
+          int port;
+          port = (read_pointer[domain] + step) % PORTS;
+          if (request[port]) begin
+            if (order < 0) begin
+              order = port;
+            end
+            if (int'(dut.port_credit[port]) > most) begin
+              most = int'(dut.port_credit[port]);
+              expected = port;
+              tied = 1;
+            end else if (int'(dut.port_credit[port]) == most) begin
+              tied++;
+            end
+          end
+        end
+        for (int port = PORTS - 1; port >= 0; port--) begin
+          if (request[port] && int'(dut.port_credit[port]) == most) begin
+            lowest = port;
+          end
+          if (grant[port] && $countones(grant) == 1) begin
+            winner = port;
+          end
+        end
+
+        if ((grant & ~request) != '0) begin
+          $error("domain %0d cycle %0d: grant %b without a request (requests %b)", domain, cycle, grant, request);
           errors++;
         end
+        if (expected >= 0 && grant != (PORTS'(1) << expected)) begin
+          $error("domain %0d cycle %0d: grant %b, expected port %0d (port:credits%s, pointer %0d)",
+                 domain, cycle, grant, expected, request_credits(request), read_pointer[domain]);
+          errors++;
+        end
+
+        // Coverage and the watched domain
+        if ($countones(request) > 1) begin
+          contended_cycles++;
+          if (expected != order) begin
+            credit_wins++;
+          end
+          if (tied > 1) begin
+            pointer_ties++;
+            if (expected != lowest) begin
+              ties_above_lowest++;
+            end
+          end
+          if (domain == watch_domain && watch_first_winner < 0) begin
+            watch_first_winner = winner;
+            watch_first_order = order;
+          end
+          if (domain == watch_domain && tied > 1 && watch_tie_winner < 0) begin
+            watch_tie_winner = winner;
+          end
+        end
+
+        // A loser's credits do not fall, so once it holds the most it is
+        // passed over at most PORTS - 1 times: each grant to another port
+        // with as many credits moves the pointer nearer to it.
         for (int port = 0; port < PORTS; port++) begin
-          if (dut.domain_request[domain][port] && !dut.domain_grant[domain][port]) begin
+          if (request[port] && !grant[port]) begin
             wait_count[domain][port]++;
-            if (wait_count[domain][port] > PORTS - 1) begin
-              $error("domain %0d port %0d cycle %0d: request waits too long", domain, port, cycle);
+            if (int'(dut.port_credit[port]) == most) begin
+              leading_wait[domain][port]++;
+            end else begin
+              leading_wait[domain][port] = 0;
+            end
+            if (leading_wait[domain][port] > PORTS - 1) begin
+              $error("domain %0d port %0d cycle %0d: passed over %0d times in a row with the most credits",
+                     domain, port, cycle, leading_wait[domain][port]);
               errors++;
+            end
+            if (wait_count[domain][port] > longest_wait) begin
+              longest_wait = wait_count[domain][port];
+            end
+            if (leading_wait[domain][port] > longest_leading_wait) begin
+              longest_leading_wait = leading_wait[domain][port];
+            end
+            if (egress_enable) begin
+              lost_domain[port] = domain;
+              lost_entry[port] = head_entry[port];
+              lost_credit[port] = int'(dut.port_credit[port]);
             end
           end else begin
             wait_count[domain][port] = 0;
+            leading_wait[domain][port] = 0;
           end
+        end
+
+        if (winner >= 0) begin
+          read_pointer[domain] = (winner + 1) % PORTS;
         end
       end
 
@@ -365,7 +533,7 @@ module tb_nr_egress;
             int level;
             port = push_fill ? step : int'($urandom_range(PORTS - 1));
             level = int'(queue_length[domain][port]);
-            if (served[domain][port] && admit[domain][port] && level < best) begin
+            if (served[domain][port] && push_ports[port] && admit[domain][port] && level < best) begin
               best = level;
               choice = port;
               if (!push_fill) begin
@@ -430,8 +598,30 @@ module tb_nr_egress;
         end
       end
       eg_credit = credit_pipe[5];
+      for (int stage = 3; stage > 0; stage--) begin
+        credit_returned[stage] = credit_returned[stage-1];
+      end
+      credit_returned[0] = eg_credit;
       if (load_slot < 32) begin
         load_slot++;
+      end
+    end else begin
+
+      // Reset state of the grant and credit models
+      cycles_since_reset = 0;
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        read_pointer[domain] = 0;
+        for (int port = 0; port < PORTS; port++) begin
+          wait_count[domain][port] = 0;
+          leading_wait[domain][port] = 0;
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        lost_domain[port] = -1;
+        credit_model[port] = FIFO_DEPTH;
+      end
+      for (int stage = 0; stage < 4; stage++) begin
+        credit_returned[stage] = '0;
       end
     end
   end
@@ -505,6 +695,55 @@ module tb_nr_egress;
     end
   endtask
 
+  task automatic settle_credits();
+    bit busy;
+    for (int step = 0; step < 400; step++) begin
+      busy = 1'b0;
+      for (int stage = 0; stage < 6; stage++) begin
+        if (credit_pipe[stage] != '0) begin
+          busy = 1'b1;
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (drain_on[port] && outstanding[port] != 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      tick();
+    end
+    repeat (4) tick();
+  endtask
+
+  task automatic expect_credit(input string phase, input int port, input int level);
+    if (int'(dut.port_credit[port]) != level) begin
+      $error("%s: port %0d holds %0d credits before the case, expected %0d", phase, port, dut.port_credit[port], level);
+      errors++;
+    end
+  endtask
+
+  task automatic fill_pair(input int first, input int second, input int words);
+    push_ports = '0;
+    push_ports[first] = 1'b1;
+    push_ports[second] = 1'b1;
+    push_on = 1'b1;
+    push_percent = 100;
+    push_fill = 1'b1;
+    repeat (words) tick();
+    push_on = 1'b0;
+    repeat (4) tick();
+    push_ports = '1;
+  endtask
+
+  task automatic watch(input int domain);
+    watch_domain = domain;
+    watch_first_winner = -1;
+    watch_first_order = -1;
+    watch_tie_winner = -1;
+  endtask
+
   task automatic change_length(input logic [7:0] length);
     tick();
     length_old = schedule_length;
@@ -523,6 +762,10 @@ module tb_nr_egress;
     int base_contended;
     logic [31:0] table_old_first;
     int unsigned base_slots [PORTS];
+    int          low_port;
+    int          high_port;
+    int          first_port;
+    int          last_port;
 
     drain_on = '1;
     pending_write = '0;
@@ -596,13 +839,27 @@ module tb_nr_egress;
       $error("contention: only %0d cycles with several requests on one domain", contended_cycles - base_contended);
       errors++;
     end
+    // Only the stalled ports take words during the stall. The others hold
+    // more credits and would win domain 3 in nearly every cycle, so the
+    // stalled ports would not spend their last credits.
     drain_on[2] = 1'b0;
     drain_on[5] = 1'b0;
-    repeat (150) tick();
+    push_ports = '0;
+    push_ports[2] = 1'b1;
+    push_ports[5] = 1'b1;
+    for (int step = 0; step < 300; step++) begin
+      tick();
+      if (outstanding[2] == FIFO_DEPTH && outstanding[5] == FIFO_DEPTH) begin
+        $display("credit stall: ports 2 and 5 out of credit after %0d cycles", step + 1);
+        break;
+      end
+    end
+    repeat (20) tick();
     if (outstanding[2] != FIFO_DEPTH || outstanding[5] != FIFO_DEPTH) begin
       $error("credit stall: ports 2 and 5 hold %0d and %0d slots, expected %0d", outstanding[2], outstanding[5], FIFO_DEPTH);
       errors++;
     end
+    push_ports = '1;
     drain_on = '1;
     repeat (200) tick();
     drain("contention");
@@ -742,8 +999,80 @@ module tb_nr_egress;
     drain("reset");
     stop_egress();
 
+    // Credit order: the port at the pointer holds 8 credits and the port
+    // four after it holds them all, so credits decide against the pointer
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, 3'd6};
+      end
+    end
+    write_tables(7);
+    schedule_length = 8'd7;
+    low_port = read_pointer[6];
+    high_port = (low_port + 4) % PORTS;
+    drain_percent = 100;
+    drain_on[low_port] = 1'b0;
+    start_egress();
+    repeat (60) tick();
+    stop_egress();
+    drain_on[low_port] = 1'b1;
+    repeat (8) tick();
+    drain_on[low_port] = 1'b0;
+    settle_credits();
+    for (int port = 0; port < PORTS; port++) begin
+      expect_credit("credit order", port, (port == low_port) ? 8 : FIFO_DEPTH);
+    end
+    fill_pair(low_port, high_port, 48);
+    drain_on[high_port] = 1'b0;
+    watch(6);
+    start_egress();
+    repeat (80) tick();
+    if (watch_first_order != low_port || watch_first_winner != high_port) begin
+      $error("credit order: first grant to port %0d, expected port %0d over port %0d at the pointer",
+             watch_first_winner, high_port, watch_first_order);
+      errors++;
+    end
+    if (watch_tie_winner != low_port) begin
+      $error("credit order: equal credits granted to port %0d, expected port %0d, first at or after the pointer",
+             watch_tie_winner, low_port);
+      errors++;
+    end
+    drain_on = '1;
+    drain("credit order");
+    stop_egress();
+
+    // Equal credits: the port at the pointer wins over the port before it
+    settle_credits();
+    first_port = read_pointer[6];
+    last_port = (first_port + PORTS - 1) % PORTS;
+    expect_credit("equal credits", first_port, FIFO_DEPTH);
+    expect_credit("equal credits", last_port, FIFO_DEPTH);
+    fill_pair(first_port, last_port, 32);
+    drain_on[first_port] = 1'b0;
+    drain_on[last_port] = 1'b0;
+    watch(6);
+    start_egress();
+    repeat (60) tick();
+    if (watch_tie_winner != first_port || watch_first_winner != first_port) begin
+      $error("equal credits: first grant to port %0d, tie to port %0d, expected port %0d at the pointer",
+             watch_first_winner, watch_tie_winner, first_port);
+      errors++;
+    end
+    watch(-1);
+    drain_on = '1;
+    drain_percent = 74;
+    drain("equal credits");
+    stop_egress();
+    if (credit_wins == 0 || pointer_ties == 0 || ties_above_lowest == 0) begin
+      $error("read grants: not covered (credit wins %0d, ties %0d, ties past the lowest port %0d)",
+             credit_wins, pointer_ties, ties_above_lowest);
+      errors++;
+    end
+
     $display("cycles %0d, collisions %0d, contended %0d, idle (empty %0d, disabled %0d), peak credit use %p",
              cycle, collisions, contended_cycles, idle_enabled, idle_disabled, peak_outstanding);
+    $display("read grants: %0d won on credits, %0d ties (%0d past the lowest port), longest wait %0d cycles, %0d with the most credits",
+             credit_wins, pointer_ties, ties_above_lowest, longest_wait, longest_leading_wait);
     if (errors == 0) begin
       $display("PASS tb_nr_egress");
     end else begin
