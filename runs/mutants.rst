@@ -195,3 +195,32 @@ The twelve runs take 41 to 47 s together in the sign-off bench, over the 40 s th
 sign-off command recommends, because the bench now carries the two longer
 burst and flood runs. The survivors of Q2 and F9 are answered by the unit tests of the section
 above.
+
+Runs Q3 and Q4: full rate at the domain limit
+=============================================
+
+The runs ``domain_limit_egress`` and ``domain_limit_ingress`` (the specification, section 9.1)
+were added first and run on the RTL of commit 97f7b5f (run Q3), where both failed, and then on
+commit 18e74c4, whose ingress offers each domain the head or the next word of a port and whose
+read ports grant the port with the most egress credits (run Q4). Each run takes four phase
+sets, a fixed one and seeds 1 to 3, and ``make bench-depth16`` builds the bench at
+``FIFO_DEPTH`` 16. The counts in each run's window are given in the next table.
+
+===========================  =====  =========================  =============================  ====
+Run                          Depth  Q3 underrun idles          Q3 drops (receive, ingress)    Q4
+===========================  =====  =========================  =============================  ====
+``domain_limit_egress``      24     136, 86, 101, 139          0, 0                           none
+``domain_limit_egress``      16     505, 729, 639, 681         0, 16 to 123                   none
+``domain_limit_ingress``     24     180 to 403 (ports 1, 6)    0, 118 to 317                  none
+``domain_limit_ingress``     16     141 to 510                 0 to 10, 71 to 376             none
+===========================  =====  =========================  =============================  ====
+
+In Q3 the ingress tables failed at the egress as well: table 6 gives domain 2 17 of its 25
+slots, half a read per core cycle, which the round-robin read port could not give port 6
+against another port that kept requesting. In Q4 the whole bench passes (16 runs, 37.6 s in
+Verilator) and so does its depth-16 build (workload and the two runs, 10.5 s).
+
+The sign-off bench takes at most 12 runs, and a trial with the two runs added to its list (14
+runs) failed the design check on that count while its bench, coverage and mutant checks
+passed. The two runs therefore stay in the project's bench, which continuous integration runs
+at both depths, beside ``random_domains`` and ``fifo_wrap``.

@@ -512,3 +512,42 @@ flow's own extraction of T19 and B10 (not the sign-off exports, which need a sig
 passed: partition to partition +173.6 ps setup at SS in the functional mode (the same link,
 -23.8 ps on T18), +6.3 ps setup inside the top, +407.8 ps on the transmit lanes and +102.6 ps
 hold on the receive lanes at FF.
+
+Layout T20: windows at the ingress, credit-first reads
+======================================================
+
+T20 is the top of commit 18e74c4, whose ingress offers each domain the head or the next word of
+every input port and whose read ports grant the port with the most egress credits. Synthesis
+gives 90,366 cells (81,821 on T19). The floorplan sizes the spine for 52% from the synthesized
+area, so the spine grew from 157.7 to 166.1 um and the die to 239.112 x 394.470 um (94,322 um2,
+against the 95,000 um2 of the outline goal). At that height the M8 pair count of the grid
+rounded up to a pitch of 5.97 um, below the 6 um that wide M8 takes, and the grid stopped the
+floorplan (PDN-0175); the count now rounds down (6.064 um). A first synthesis with a tail lookup
+per offered word gave 93,478 cells and a 95,162 um2 die, over the goal; the write tail now comes
+from the granted queue. T20 was built from a clean clone in about 7 minutes, both levels, on
+the partition of B10, whose netlist and views came out byte for byte as B10's (sha256 in the
+hand-off manifest of W9).
+
+===============================  =====================  =====================
+Figure                           T20                    T19
+===============================  =====================  =====================
+Setup slack, func, SS            -26.7 ps (tx lanes)    -8.0 ps (tx lanes)
+Setup slack inside the top, SS   +45.0 ps               -
+Hold slack, func, SS and FF      -19.2, -39.1 ps        -19.2, -39.1 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +24.1, +23.8 ps        +34.9, +23.3 ps
+Setup slack, shift, SS           +730.6 ps              +753.6 ps
+Cells, cell area                 115,127, 15,607.9 um2  107,289, 14,668.0 um2
+Hold buffers, share of area      3.1%                   4.2%
+SLVT cells                       10.6%                  9.0%
+Utilization of the spine         52.5%                  52.9%
+Global route overflow, DRC       3 edges, 0             3 edges, 0
+===============================  =====================  =====================
+
+The figures are the flow's own timing on its extraction. The transmit lanes lose 18.7 ps
+against T19 because the taller spine lengthens the tx_clk trunk: ``u_port6/tx_clk`` is reached
+at 220.7 ps at SS (about 200 ps on T19), and the lane budget is counted from the ideal edge at
+the top (the 'tool:' row in ``signoff/pending``). The worst register path inside the top runs
+from a head's domain bits (``u_ingress.g_port[2].u_buffer.head_slot[66]``) through the choice of
+its domain's reference to a comparison row (``g_row[2].g_column[4]``), as on the earlier
+layouts; the grant paths of the window are not among the five worst.
