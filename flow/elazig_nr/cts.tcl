@@ -380,12 +380,15 @@ set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filt
 puts [format "cts: core_clk at the partition pins %.1f ps, partition sinks at about %.1f ps" \
   $core_pin_arrival [expr {$core_pin_arrival + $partition_insertion}]]
 puts [format "cts: tx_clk at the partition pins %.1f ps" [mean_late_arrival [partition_pins tx_clk] tx_clk]]
-# The top's flops keep the core insertion cap: a pad that would take them
-# more than 8 ps past the partitions' sinks stays out, and they may then
-# arrive up to one pad early, within the 100 ps skew budget (run T15 went
-# 11 ps past them and 5.5 ps over the cap in shift mode).
+# The top's flops keep the core insertion cap: they are padded to 12 ps
+# before the partitions' sinks, a pad that would take them more than 8 ps
+# past that stays out, and they may then arrive up to one pad early, within
+# the 100 ps skew budget. Their latest sinks come about 22 ps after their
+# mean, and scan_clk reaches the root multiplexers 12 ps after core_clk, so
+# padded to the partitions' sinks they went 8 ps over the cap in shift mode
+# (run T20; T15 went 5.5 ps over).
 pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
-  [expr {$core_pin_arrival + $partition_insertion}] 8.0 8.0
+  [expr {$core_pin_arrival + $partition_insertion - 12.0}] 8.0 8.0
 pad_root [$scan_partition_net getName] scan_clk [partition_pins scan_clk] $core_pin_arrival 8.0
 
 # In shift mode the cfg and core flops exchange data on one clock, so the cfg
