@@ -393,3 +393,38 @@ four-state simulation) is the one of section 8 line for line: flat timing inside
 +14.8 ps of setup at SS, partition to partition +175.4 ps, transmit lane outputs +411.8 ps,
 receive lane hold at least +101.6 ps (functional) and +58.5 ps (shift) at FF; clocks 330 of
 350 ps and 23 of 80 ps in the partition, 592 of 595 ps and 85 of 100 ps flat.
+
+10 Layouts B10 and T20 (run W10)
+================================
+
+Within run W10 (``release.rst``, section 10) the own checks ran on B10 and T20 with the exports
+of W10's partition run and of its top run without DRC and the timing audit; both exports are
+the same layouts as the final DEFs. Twelve of the 14 passed, and both clock reports of the top
+failed on the core_clk insertion cap in shift mode at SS, as the next table shows.
+
+===========================  =======================================  ========================
+Check                        W10 on B10 and T20                       W9 on B10 and T19
+===========================  =======================================  ========================
+clock report, top            FAIL: 603.3 of 595 ps (shift, SS), skew  592 of 595 ps
+                             76 of 100 ps
+clock report, flat           FAIL: 600.2 of 595 ps (shift, SS), skew  592 of 595 ps, 85 of
+                             84 of 100 ps                             100 ps
+clock report, partition      330 of 350 ps, 23 of 80 ps               the same
+flat timing                  inside the top +59.7 ps setup at SS;     +14.8 ps; +175.4 ps;
+                             partition to partition +243.4 ps; tx     +411.8 ps; +101.6 and
+                             lanes +410.9 ps; rx lane hold +101.5     +58.5 ps
+                             (functional) and +48.0 ps (shift) at FF
+hold inside the partitions   +10.8 ps (shift, FF)                     +19.3 ps
+hold tables                  top 3.06% of 15,607.9 um2, partition     top 4.20%
+                             as B10
+SLVT share                   top 10.6%, partition 0.3%                top 9.0%
+channels, legality           pass                                     pass
+scan shift, four-state       pass, both levels                        pass
+===========================  =======================================  ========================
+
+The latest sink of the top in both clock reports is a flop of an ingress window
+(``u_ingress.g_port[6].u_buffer.next_select[6]``). The top's flops were padded at their root to
+the partitions' mean sink arrival, their tree spreads 43.6 ps at SS, and in shift mode scan_clk
+reaches the root multiplexers 11.6 ps after core_clk does, so the functional mode meets (591.7
+ps) and shift mode does not. The next layout pads the top's flops to a 12 ps earlier target
+(``top_backend.rst``, layout T21).

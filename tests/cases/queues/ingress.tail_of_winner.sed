@@ -1,3 +1,3 @@
 # rtl/top/nr_write_arbiter.sv
-# The tail passed on is that of the head's input port, not of its queue.
-s/head_tail\[p\] = queue_tail\[head_slot\[p\]\[69:67\]\];/head_tail[p] = queue_tail[p];/
+# The tail passed on is that of the winner's input port, not of its queue.
+s/winner_tail = winner_tail | ({7{advance\[o\]}} & queue_tail\[o\]);/winner_tail = winner_tail | ({7{grant[o]}} \& queue_tail[o]);/
