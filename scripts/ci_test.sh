@@ -60,7 +60,7 @@ check early-top        2 signoff_check signoff/elazig_nr.toml build/ci/early_ela
                          -D port_views=build/nr_port/views_placed -j 2
 
 # Formal proofs and sign-off
-check formal-ingress   3 make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=3
+check formal-ingress   5 make --no-print-directory formal-ingress FORMAL_INGRESS_JOBS=5
 check signoff-port     4 signoff_check signoff/nr_port.toml build/ci/signoff_nr_port --only "$CI_SIGNOFF_CHECKS" -j 4
 check signoff-top      6 signoff_check signoff/elazig_nr.toml build/ci/signoff_elazig_nr --only "$CI_SIGNOFF_CHECKS" -j 6
 
