@@ -6,11 +6,11 @@ Elazig-NR integration notes
 ========
 
 Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` is one block of 54.756 x
-107.460 um (run B9), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
+107.460 um (run B10), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
-ports are on the west edge. The top's final layout is that of run T17, laid out around the partition of run B9,
-and its die measures 239.112 x 385.830 um (92,257 um2). Both are the layouts of releases 1.0 and 1.1 (runs W3 and W6). Ports and registers are listed in the interface
+ports are on the west edge. The top's final layout is that of run T21, laid out around the partition of run B10,
+and its die measures 239.112 x 394.470 um (94,322 um2). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
@@ -27,8 +27,8 @@ M9, 1.3 um east (VDD) and west (VSS) of the column's centre line. Each bump land
 8 um wide and 24 um tall: the strap of its net and a finger 3 um to each side, 2 um wide and joined by three bars,
 with via arrays down to every M8 strap of the net that they cross. The other net's M9 straps are cut around the
 pad. The analysis feeds each bump at one point at its centre. On the die of the final layout the pattern holds 6
-columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27 VSS bumps. A row at 380 um would stand
-6 um from the die edge and is left out.
+columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27 VSS bumps. A row within 20 um of the
+north edge is left out, and the row at 380 um would stand 14.5 um from it.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
@@ -53,12 +53,13 @@ typical only, so it is an estimate.
 ===========  ==============  ===========================================================  ========================
 Level        Share           Measured                                                     Run
 ===========  ==============  ===========================================================  ========================
-partition    0.5% (3.5 mV)   0.33%                                                        W3, on the layout of B9
-top          2.5% (17.5 mV)  2.26% on VDD (15.8 mV) and 1.98% on VSS (13.9 mV) (est.)     W3, on the layout of T17
+partition    0.5% (3.5 mV)   0.30% on VDD (2.1 mV) and 0.32% on VSS (2.2 mV)              W10, on the layout of B10
+top          2.5% (17.5 mV)  2.20% on VDD (15.4 mV) and 2.06% on VSS (14.4 mV) (est.)     W11, on the layout of T21
 all          3%              -                                                            -
 ===========  ==============  ===========================================================  ========================
 
-The worst points of the top are the domain buffers and the cells between them in the middle of the spine,
+The top's worst point on VDD is the clock buffer of domain buffer 6 at (153.306, 212.49) um, and its worst point
+on VSS is the central ``tx_clk`` buffer at (123.282, 197.1) um (run W11). Both lie in the middle of the spine,
 between the bump rows at 180 and 220 um.
 
 3 Clock arrivals
@@ -94,33 +95,33 @@ Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks o
 ----------------------------------------
 
 The caps of the specification and the measured arrivals at SS are given in the next table, in the functional
-mode unless stated. Figures of run T17 come from the top's clock report, and figures of run B9 from the
-partition's final stage (mean over the sinks) and its clock report (the longest arrival with the 5% late
-derate).
+mode unless stated. Figures of the top's layout T21 come from the top's clock report and the flat clock report of
+run W11. Figures of the partition's layout B10 come from its final stage (mean over the sinks) and from its clock
+report of run W11 (the longest arrival with the 5% late derate).
 
 =====================================  ===========  ===================================  ============================
 Path                                   Cap          Measured                             Run
 =====================================  ===========  ===================================  ============================
-``core_clk``, chip pin to any sink,    595 ps       584.5 ps (shift mode)                flat clock report on T17
+``core_clk``, chip pin to any sink,    595 ps       583.4 ps (shift mode)                flat clock report on T21
 partition and SRAM sinks included
-``core_clk`` skew across the           100 ps       67.3 ps                              flat clock report on T17
+``core_clk`` skew across the           100 ps       80.1 ps                              flat clock report on T21
 hierarchy
-``core_clk``, top pin to top           595 ps       537 to 572 ps, up to 583 ps in       T17
-registers                                           shift mode
-``core_clk``, top pin to partition     about 300    229 to 235 ps                        T17
+``core_clk``, top pin to top           595 ps       521.8 to 572.8 ps, up to 584.5 ps    T21
+registers                                           in shift mode
+``core_clk``, top pin to partition     about 300    233.0 to 237.8 ps                    T21
 pins                                   ps
-``tx_clk``, top pin to partition pins  about 300    199 to 203 ps                        T17
+``tx_clk``, top pin to partition pins  about 300    201.2 to 205.4 ps                    T21
                                        ps
-``core_clk`` inside the partition      250 ps aim   266.6 ps mean, 293.1 ps longest      B9
-``tx_clk`` inside the partition        350 ps       254.3 ps mean, 273.1 ps longest      B9
-``rx_clk`` inside the partition        350 ps       265.3 ps mean, 302.7 ps longest      B9
-``scan_clk`` through the receive       350 ps       328.5 ps longest                     B9
+``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.1 ps longest      B10
+``tx_clk`` inside the partition        350 ps       254.2 ps mean, 273.0 ps longest      B10
+``rx_clk`` inside the partition        350 ps       265.5 ps mean, 303.1 ps longest      B10
+``scan_clk`` through the receive       350 ps       329.7 ps longest                     B10
 multiplexer, shift mode
 =====================================  ===========  ===================================  ============================
 
-The flat clock report on T17 links the top with the partition of B9, so its worst core insertion of 584.5 ps
-counts both trees. At FF the top's trees reach the partition pins at 163 to 168 ps (core) and 144 to 147 ps (tx)
-in run T17, and the means of B9 are 141.0 ps (core), 134.0 ps (tx) and 153.3 ps (rx).
+The flat clock report on T21 links the top with the partition of B10, so its worst core insertion of 583.4 ps
+counts both trees. At FF the top's trees reach the partition pins at 166.2 to 170.8 ps (core) and 145.9 to 149.8
+ps (tx) on T21, and the means of B10 are 140.7 ps (core), 134.0 ps (tx) and 153.6 ps (rx).
 
 3.3 Balance of the link partners
 --------------------------------
@@ -128,26 +129,27 @@ in run T17, and the means of B9 are 141.0 ps (core), 134.0 ps (tx) and 153.3 ps 
 The lane budgets are counted from the mean clock arrival at the lane registers inside the partition, so the
 logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane0`` and ``pN_rx_lane1`` from
 ``pN_rx_clk``, and its launch edge is balanced to the mean arrival of ``rx_clk`` at the receive lane registers,
-265.3 ps after the partition pin at SS (153.3 ps at FF, run B9). ``pN_rx_clk`` has no tree at the top, so this is
+265.5 ps after the partition pin at SS (153.6 ps at FF, run B10). ``pN_rx_clk`` has no tree at the top, so this is
 also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
 ``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
-the transmit lane registers. That arrival is the top's tree to the partition pin (199 to 203 ps at SS, run T17)
-plus the partition's mean of 254.3 ps (run B9), which is 453.7 to 457.2 ps after the ``tx_clk`` chip pin at SS.
-At FF it is 277.7 to 280.9 ps (144 to 147 ps in T17 and 134.0 ps in B9).
+the transmit lane registers. That arrival is the top's tree to the partition pin (201.2 to 205.4 ps at SS, T21)
+plus the partition's mean of 254.2 ps (B10), which is 455.4 to 459.6 ps after the ``tx_clk`` chip pin at SS.
+At FF it is 279.9 to 283.8 ps (145.9 to 149.8 ps on T21 and 134.0 ps in B10).
 
 3.4 Shift mode
 --------------
 
 In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
-arrival of the core tree at that partition's ``core_clk`` pin (within 25 ps in run T17), and through the
-``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. In run T17 it reaches each ``tx_clk`` pin
-about 10 ps after the ``core_clk`` pin at SS, and at FF the two sets of pins overlap (168.8 to 172.1 ps against
-169.7 to 174.4 ps). The partition's transmit-to-core paths keep +113.7 ps of hold at SS and +48.6 ps at FF in
-run B9, with its transmit sinks 12 ps ahead of its core sinks at SS, and its shift-mode hold repair allows for
-the spread of the top's arrivals at its three clock pins (run B8), so the flat shift-mode hold inside the
-partitions is +19.5 ps at FF. That margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much
-earlier than the ``core_clk`` pin. A shorter ``tx_clk`` tree at the top therefore gets the removed delay back on the
-``scan_clk`` input of its root multiplexer (the design review, row R18).
+arrival of the core tree at that partition's ``core_clk`` pin (within 12 ps on T21, run W11), and through the
+``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. On T21 it reaches the ``tx_clk`` pins
+after the ``core_clk`` pins at both corners, at 263.4 to 267.6 ps against 244.7 to 249.5 ps at SS and 184.9 to
+188.8 ps against 173.0 to 177.5 ps at FF. The partition's transmit-to-core paths keep +113.6 ps of hold at SS and
++48.9 ps at FF in run B10, with its transmit sinks 12 ps ahead of its core sinks at SS, and its shift-mode hold
+repair allows for the spread of the top's arrivals at its three clock pins (run B8). The flat shift-mode hold
+inside the partitions is +17.3 ps at FF (run W11 on T21 and B10). That margin holds only while ``scan_clk``
+reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. A shorter ``tx_clk`` tree at the top
+therefore gets the removed delay back on the ``scan_clk`` input of its root multiplexer (the design review, row
+R18).
 
 4 Scan
 ======
@@ -237,7 +239,7 @@ A shorter link reset can let the receive FIFO's reader keep an entry that the re
 ======
 
 All signal pins of both levels lie on the die edge. The partition's pins are given by edge in the next table
-(run B9, final LEF; the partition's floorplan and pins are those of B7). The outer edge faces the die edge,
+(run B10, final LEF; the partition's floorplan and pins are those of B7). The outer edge faces the die edge,
 and the inner edge faces the spine. Positions are measured from the partition's lower-left corner in its drawn
 orientation, in which the outer edge is the north edge.
 
@@ -277,7 +279,7 @@ the same for ports 4 to 7                               south       M5     648  
 ======================================================  ==========  =====  ======  ===================================
 
 The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
-die edge (1,288 buffers in run T17). The receive clocks get no buffer.
+die edge (1,288 buffers in run T21). The receive clocks get no buffer.
 
 8 Port budgets
 ==============
@@ -296,8 +298,8 @@ Ports                                                  Clock       Max (ps)   Mi
 ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``   cfg_clk     5000       0         4.96 ns
 (top), inputs
 ``cfg_ack``, ``cfg_rdata`` (top), outputs              cfg_clk     5000       0         4.96 ns
-``scan_in``, ``scan_out`` (partition), both ways      its chain   565        0         346 ps between pin and register
-                                                       clock                                on core_clk
+``scan_in``, ``scan_out`` (partition), both ways       its chain   565        0         346 ps between pin and register
+                                                       clock                            on core_clk
 =====================================================  ==========  =========  ========  ===================================
 
 In the functional mode ``scan_mode``, ``scan_en`` and ``scan_clk`` are held at 0, and so are the top's
@@ -305,8 +307,8 @@ In the functional mode ``scan_mode``, ``scan_en`` and ``scan_clk`` are held at 0
 (chain 0 ``core_clk``, 1 ``tx_clk``, 2 ``rx_clk``) with the budgets of the core side: at the top a chain input
 follows the last flop of the previous partition's chain, and the first flop's scan input keeps its timing check
 while ``scan_en`` is 0. The partition's functional views therefore carry setup and hold checks on ``scan_in``,
-and the top times the scan links between partitions in both modes (from run B10 and layout T19 on). The resets have a maximum delay of 940 ps and no
-hold check in both modes.
+and the top times the scan links between partitions in both modes. The resets have a maximum delay of 940 ps and
+no hold check in both modes.
 
 In shift mode ``scan_clk`` (10 ns) drives every tree and the functional clock pins are held at 0. Every flop
 shifts, so the functional ports keep their budgets on ``scan_clk``. The budgets of shift mode are given in the
@@ -327,12 +329,12 @@ The mode constraints take the mean clock arrival from the sign-off command's SDC
 timing session without it sets the same budgets against the mean arrivals of section 3.2.
 
 The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
-from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -5.8 ps at 4
-outputs at SS, and the receive lanes miss hold by -39.2 ps at FF (sign-off in run W8 on T19, open). The flat
-timing on T19 counts the budgets from the mean arrival over the lane registers, as the specification does, and
-meets them with +411.8 ps of setup on the transmit lanes at SS and at least +58.5 ps of hold on the receive
-lanes at FF. The
-lanes are therefore timed flat at the chip, on the netlists and SPEF files of both levels.
+from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -10.2 ps at 8
+outputs at SS, and the receive lanes miss hold by -39.2 ps at FF (sign-off in run W11 on T21, open). The flat
+timing of run W11 on T21 and B10 counts the budgets from the mean arrival over the lane registers, as the
+specification does, and meets them with +412.2 ps of setup on the transmit lanes at SS and at least +48.8 ps of
+hold on the receive lanes at FF. The lanes are therefore timed flat at the chip, on the netlists and SPEF files
+of both levels.
 
 9 Hand-off files
 ================
@@ -379,10 +381,10 @@ top pin through both trees.
 ======================  ==============  ==========  ==========  ==========
 Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
 ======================  ==============  ==========  ==========  ==========
-``tx_lane0[0]``         B9              393.7       272.3       203.1
-``ig_valid``            B9              404.4       279.3       208.2
-``p0_tx_lane0[0]``      T17             602.6       439.2       347.3
-``cfg_ack``             T17             831.3       569.0       419.3
+``tx_lane0[0]``         B10             394.0       272.5       203.3
+``ig_valid``            B10             402.8       278.2       207.2
+``p0_tx_lane0[0]``      T21             604.6       441.4       349.8
+``cfg_ack``             T21             756.0       516.7       380.2
 ======================  ==============  ==========  ==========  ==========
 
 10 What the views leave out
@@ -410,8 +412,8 @@ Figure                                         Value                            
 domain buffer read to ``eg_`` register         218 ps access, about 480 ps of      specification, section 11.3
                                                911 ps (est.)
 SRAM setup and hold                            50 ps each (est.)                   specification, section 11.3
-top setup and hold into and out of the SRAMs   met in both modes (est.)            T17, W3
+top setup and hold into and out of the SRAMs   met in both modes (est.)            T21, W11
 SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
                                                48 mW in all (est.)
-top static IR drop                             2.26% on VDD, 1.98% on VSS (est.)   T17, W3
+top static IR drop                             2.20% on VDD, 2.06% on VSS (est.)   T21, W11
 =============================================  ==================================  ==============================

@@ -23,12 +23,12 @@ The hierarchy is given in the following table.
 Level         Module                       Cells                        Contents
 ============  ===========================  ===========================  ===========================================
 partition     ``nr_port`` (``u_port0`` to  13,303 each after synthesis  receive path, transmit path, receive and
-              ``u_port7``)                 (run S2), 16,113 after the   transmit elastic FIFOs, port registers
-                                           back end (run B9)
-top           ``elazig_nr``                81,941 after synthesis       ingress buffers and write arbiters, 8
-                                           (netlist of run T8),         domain buffers and their queue managers,
-                                           100,076 after the back end   egress arbiter, 8 route tables, register
-                                           (run T17)                    port
+              ``u_port7``)                 (run S2), 16,021 after the   transmit elastic FIFOs, port registers
+                                           back end (run B10)
+top           ``elazig_nr``                90,366 after synthesis       ingress buffers and write arbiters, 8
+                                           (commit 18e74c4, run T21),   domain buffers and their queue managers,
+                                           114,434 after the back end   egress arbiter, 8 route tables, register
+                                           (run T21)                    port
 ============  ===========================  ===========================  ===========================================
 
 The partition figures are taken at ``FIFO_DEPTH`` = 24. The back end adds the clock trees, the hold buffers and the
@@ -36,11 +36,12 @@ The partition figures are taken at ``FIFO_DEPTH`` = 24. The back end adds the cl
 queues of 16 entries, one for each domain and output port, gave 40,525 cells (run S3) and 49,747 after the back
 end (run T6). In that synthesis the ingress held about 32,500 cells, in the eight input buffers (13,300), the
 eight write arbiters with the 8 x 64-bit write crossbar (12,500) and the comparison rows (6,100), and the egress
-about 8,600. The shared queues of section 7 raise the synthesized count to 81,941 cells.
+about 8,600. The shared queues of section 7 raise the synthesized count to 81,941 cells, and the windows of
+section 6 raise it from 81,941 to 90,366.
 
-The plan sized the partition at 22,000 cells and the top at 16,000. Both sizes are corrected to the measured
-counts, 13,300 cells for the partition at ``FIFO_DEPTH`` = 24 and 81,941 cells for the top with the shared queues.
-The cell ceilings of the limits are twice the corrected sizes.
+The plan sized the partition at 22,000 cells and the top at 16,000. Both sizes are corrected to the counts
+measured at RTL freeze, 13,300 cells for the partition at ``FIFO_DEPTH`` = 24 and 81,941 cells for the top with the
+shared queues. The cell ceilings of the limits are twice the corrected sizes.
 
 The shared sizes are held in the package ``nr_pkg`` and are listed in the next table.
 
@@ -735,9 +736,9 @@ section 11.3 even where it is counted from the ideal clock edge at the top pin.
 
 The scan flop has an unconditional hold check on D, so all paths between trees and across the boundary are timed
 in shift mode as well. In shift mode ``scan_clk`` reaches the partition's ``tx_clk`` pin through the tx_clk root
-multiplexer and the short functional tree. The partition keeps +113.7 ps of hold at SS and +48.6 ps at FF on its
-transmit-to-core paths in shift mode, with its transmit sinks 12 ps ahead of its core sinks at SS (run B9), and
-from run B8 on its shift-mode hold repair allows for the spread of the top's arrivals at its three clock pins. That
+multiplexer and the short functional tree. The partition keeps +113.6 ps of hold at SS and +48.9 ps at FF on its
+transmit-to-core paths in shift mode, with its transmit sinks 12 ps ahead of its core sinks at SS (run B10), and
+its shift-mode hold repair allows for the spread of the top's arrivals at its three clock pins (run B8). That
 margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. The delay
 taken out of the functional tx_clk tree is therefore put back on the ``scan_clk`` inputs of the tx_clk root
 multiplexer, so that in shift mode the partitions' ``tx_clk`` pins arrive no earlier than their ``core_clk`` pins
@@ -774,46 +775,46 @@ No crossing is declared a false path. Each is bounded by the maximum delay above
 
 In the partition every tree is aimed at about 250 ps after routing, so that the trees stay balanced in shift mode.
 The rx tree uses low-Vt buffers to reach that aim behind the receive clock multiplexer and its port buffer. The
-mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B9, final stage).
+mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B10, final stage).
 
 =========  ============  ================================
 Tree       Mean arrival  Limit
 =========  ============  ================================
-core       266.6 ps      250 ps budget, 595 ps in all
-tx         254.3 ps      350 ps cap
-rx         265.3 ps      350 ps cap
+core       265.9 ps      250 ps budget, 595 ps in all
+tx         254.2 ps      350 ps cap
+rx         265.5 ps      350 ps cap
 =========  ============  ================================
 
-The clock report on the layout of run B9 gives at most 328.5 ps of insertion against the 350 ps cap, on the rx
-tree in shift mode at SS, and at most 22.8 ps of skew against 80 ps. The core and tx trees are the same in both
-modes, because their multiplexers stand at the top roots.
+The clock report of run W11 on the layout of B10 gives at most 329.7 ps of insertion against the 350 ps cap, on
+the rx tree in shift mode at SS, and at most 23.4 ps of skew against 80 ps. The core and tx trees are the same in
+both modes, because their multiplexers stand at the top roots.
 
-The arrivals at the top at SS are given in the next table, from the clock report of run T17 (own checks of run
-W1, on the layout that W3 rebuilt). They are measured from the top pin of each clock.
+The arrivals at the top at SS are given in the next table, from the top's clock report of run W11 on the layout
+of T21. They are measured from the top pin of each clock.
 
-====================================  ============  ================  ================================================
-Sinks                                 Functional    Shift (ps)        Target
-                                      (ps)
-====================================  ============  ================  ================================================
-top ``core_clk`` registers            537 to 572    548 to 583        about 550 ps
-SRAM clock pins                       508 to 539    520 to 551        tapped early, within the 100 ps core skew
-partition ``core_clk`` pins           229 to 235    241 to 246        at most 300 ps
-partition ``tx_clk`` pins             199 to 203    252 to 255        as short as the floorplan allows, and in shift
-                                                                      mode no earlier than the ``core_clk`` pins
-partition ``scan_clk`` pins           -             16 to 20 ahead    the arrival at the partition's ``core_clk`` pin
-                                                    of ``core_clk``
-top ``cfg_clk`` registers             538 to 540    550 to 552        none
-====================================  ============  ================  ================================================
+====================================  ================  ================  ============================================
+Sinks                                 Functional (ps)   Shift (ps)        Target
+====================================  ================  ================  ============================================
+top ``core_clk`` registers            521.8 to 572.8    533.5 to 584.5    about 550 ps
+SRAM clock pins                       493.4 to 535.3    505.1 to 547.0    tapped early, within the 100 ps core skew
+partition ``core_clk`` pins           233.0 to 237.8    244.7 to 249.5    at most 300 ps
+partition ``tx_clk`` pins             201.2 to 205.4    263.4 to 267.6    as short as the floorplan allows, and in
+                                                                          shift mode no earlier than the ``core_clk``
+                                                                          pins
+partition ``scan_clk`` pins           -                 0 to 1.2 ahead    the arrival at the partition's ``core_clk``
+                                                        of ``core_clk``   pin
+top ``cfg_clk`` registers             537.4 to 538.9    549.5 to 551.0    none
+====================================  ================  ================  ============================================
 
-The worst insertion at the top is 583 ps, against the 595 ps cap. In shift mode ``scan_clk`` reaches each
-partition's ``tx_clk`` pin about 10 ps after its ``core_clk`` pin at SS; at FF the two sets of pins overlap
-(``tx_clk`` 168.8 to 172.1 ps, ``core_clk`` 169.7 to 174.4 ps), and the partition's own hold repair allows for that
-spread (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 25 ps of the ``core_clk`` pins at both
-corners.
+The worst insertion at the top is 584.5 ps in shift mode, against the 595 ps cap. In shift mode ``scan_clk``
+reaches the partitions' ``tx_clk`` pins about 18 ps after their ``core_clk`` pins at SS, and about 12 ps after them
+at FF (``tx_clk`` 184.9 to 188.8 ps, ``core_clk`` 173.0 to 177.5 ps). The partition's own hold repair allows for
+the spread of these arrivals (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 12 ps of the
+``core_clk`` pins at both corners.
 
-The flat clock report, which follows each clock through the top and the partitions' trees, gives the latest core
-sink of the hierarchy at 584.5 ps (shift mode, SS) against 595 ps, and a core skew of 67.3 ps across the hierarchy
-against 100 ps (T17 and B9).
+The flat clock report of run W11, which follows each clock through the top and the partitions' trees of T21 and
+B10, gives the latest core sink of the hierarchy at 583.4 ps (shift mode, SS) against 595 ps, and a core skew of
+80.1 ps across the hierarchy against 100 ps.
 
 12 Resets
 =========
@@ -919,50 +920,50 @@ die                core plus a margin of 1.08 um on each side                   
 
 The outline of runs B4 and B5 was sized from the growth of the first pass (1.132, run F3), and run B4 ended at
 59.1%. In run B5 the scan chains were stitched again leaf net by leaf net after the clock trees, which lowered the
-hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B9 is measured in
-the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off in run W3).
+hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B10 is measured in
+the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off in run W10).
 
-The top is sized in the same way from its netlist with the shared queues, whose synthesis gave 81,941 cells and
-11,460.8 um2 (run T8). Its spine is sized from the growth of this netlist between synthesis and placement, 6.9%
-(run T8). Run T8, sized with the growth of the earlier netlist, placed the spine at 48.8%, and run T9, sized with
-the 6.9%, at 50.3%. The sizes of the top are given in the next table.
+The top is sized in the same way. Its synthesized netlist holds 90,366 cells of 12,377.5 um2, or 13,662.5 um2 with
+flops counted at the area of their scan flops (run T21). The top's floorplan script scales that area by a growth of
+1.118 from synthesis to the final layout, made of the shared-queue netlist's 6.9% up to placement (run T8) and
+4.6% after placement (run T7), and adds the 1,288 port buffers. The sizes of the top are given in the next table.
 
-===================  ============================================================  ====================  ==========
+===================  ============================================================  ====================  ===========
 Item                 Derivation                                                    Size                  Source
-===================  ============================================================  ====================  ==========
+===================  ============================================================  ====================  ===========
 domain buffer macro  ``fakeregfile_128x64``, pins on one long edge (M4)            8.36 x 33.6 um        macro view
 route table macro    ``fakeram7_256x32``, pins on one long edge (M4)               8.36 x 42.0 um        macro view
 SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
-synthesized cells    81,941 cells with the shared queues                           11,460.8 um2          run T8
-growth               synthesis to placement                                        6.9%                  run T8
-spine                four partitions and three channels wide, height sized with    237.060 x 157.410 um  run T17
-                     that growth
-die                  spine, two partition rows, two buffer strips and margins      239.112 x 385.830 um  run T17
-                                                                                   (92,257 um2)
-===================  ============================================================  ====================  ==========
+synthesized cells    90,366 cells of commit 18e74c4, 12,377.5 um2, with flops      13,662.5 um2          run T21
+                     counted as scan flops
+growth               1.069 up to placement x 1.046 after it                        1.118                 runs T7, T8
+final cells          13,662.5 um2 x 1.118, plus the 1,288 port buffers             15,415.2 um2          run T21
+spine                four partitions and three channels wide, 615 rows tall for    237.060 x 166.050 um  run T21
+                     52% with the SRAMs
+die                  spine, two partition rows, two buffer strips and margins      239.112 x 394.470 um  run T21
+                                                                                   (94,322 um2)
+===================  ============================================================  ====================  ===========
 
-The die of run T17 meets the specification's goal of at most 95,000 um2.
+The die of run T21 meets the specification's goal of at most 95,000 um2.
 
 The measured utilization is given in the next table.
 
 =================  ===================================================================  ==========  ======
 Figure             Definition                                                           Value       Run
 =================  ===================================================================  ==========  ======
-partition, final   16,113 cells, 3,223.0 um2 over the 5,538.4 um2 core                  58.2%       B9
-top, final         100,076 cells, 14,222.1 um2, and 5,056.1 um2 of SRAM over the        51.7%       T17
-                   237.060 x 157.410 um spine
-channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T17
+partition, final   16,021 cells, 3,220.0 um2 over the 5,538.4 um2 core                  58.1%       B10
+top, final         114,434 cells, 15,619.3 um2, and 5,056.1 um2 of SRAM over the        52.5%       T21
+                   237.060 x 166.050 um spine
+channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T21
 =================  ===================================================================  ==========  ======
 
 The top figure is taken from the finish stage of the final layout. Channels between partitions are about 6 um
 wide, at most 12. Each macro keeps a 2 um halo free of cells. Sizes are rounded to the 0.27 um row height and the
 0.054 um site width.
 
-In the first pass the top's rows lay only in the spine, and the router did not accept a core lower than the
-hardened blocks beside it, so the spine was as tall as a partition (102.87 um in run T6). From run T7 on, the
-top's rows reach from one buffer strip to the other, with no rows across the partition rows, and the spine height
-is set by the 52%. The placement tool's own utilization figure counts another area, so the definition above is
-used.
+The router does not accept a core lower than the hardened blocks beside it, so the top's rows reach from one buffer
+strip to the other. No rows cross the partition rows, and the spine height is set by the 52%. The placement tool's
+own utilization figure counts another area, so the definition above is used.
 
 13.2 Placement and pins
 -----------------------
@@ -1022,53 +1023,66 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 13.4 Sign-off results
 ---------------------
 
-Release 1.1 comes from run W6, one whole ``make signoff`` from a clean checkout: the layouts of runs B9
-(partition) and T17 (top), which release 1.0 (run W3) had too, the partition's timing views of both modes, both
-levels' sign-off runs with their figures recorded, and the project's own checks. The partition passes sign-off
-with ``SIGNOFF PASS`` (27 checks passed; ``record`` wrote the figures). The top's sign-off is open
-(``SIGNOFF OPEN``, @@TOPPASS@@ checks passed) on two checks, both faults of the sign-off command: its lane
-ports' budgets are counted from the ideal clock edge, while the specification counts them from the mean arrival
-at the lane registers inside the partitions (section 11.3), and its placement session stops with a range error.
-Flat timing across the hierarchy and the router's legality check stand in for them and pass. The top's shift
-mode reads the partition's shift-mode views, so every scan output is timed from the ``scan_clk`` pins. The
-results of both levels are given in the next table.
+The partition's layout B10 passes its whole sign-off run within W10, on commit 18e74c4 from a clean checkout, with
+``SIGNOFF PASS`` and 27 checks passed. The top's layout T21 has partial sign-off runs only. Run W11
+covers every check but DRC, the timing audit and the levels check, and its verdict line is the following.
+
+::
+
+   SIGNOFF FAIL elazig_nr (not signed off): 21 passed; failed: electrical; open: slack; not applicable: frozen,
+   antenna, rebuilt, faults, record; not run: drc, clocks, sdc, constrained, exceptions, levels
+
+The electrical check finds 3 pins over the 320 ps slew limit at SS, the worst at 324.3 ps. The slack check is open
+only on its two rows marked 'tool:', the lane ports. Sign-off counts their budgets from the ideal clock edge at the
+top, while the specification counts them from the mean arrival at the lane registers inside the partitions (section
+11.3). Flat timing across the hierarchy stands in for these rows and passes. DRC runs on T21 in a run of its own
+and passes, on 192 of the die's 960 windows (run W11), and a second run of the power, ir and levels checks, which
+counts each partition with the power of its own run, passes. The timing audit (the clocks, sdc, constrained and
+exceptions checks) is not run on T21. The top's shift mode reads the partition's shift-mode views, so every scan
+output is timed from the ``scan_clk`` pins. The results of both levels are given in the next table.
 
 =================================  ===============================  ================================================
-Figure                             Partition (B9, W6)               Top (T17, W6)
+Figure                             Partition (B10, W10)             Top (T21, W11)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF OPEN``, @@TOPPASS@@ checks passed, 2 open
-setup slack, func, SS              +82.0 ps                         -7.8 ps on 6 tx lane outputs from the ideal
-                                                                    edge; flat: lanes +411.1 ps, top registers
-                                                                    +38.2 ps
-hold slack, func, FF               +19.4 ps                         -39.7 ps on the rx lane inputs from the ideal
-                                                                    edge; register paths +23.2 ps; flat: lanes
-                                                                    +100.9 ps
-hold slack, shift, FF              +19.4 ps                         +23.2 ps; flat: +19.5 ps inside the partitions
-static IR drop                     0.33%                            2.26% on VDD, 1.98% on VSS (est.)
-power, typical corner              6.92 mW                          220.1 mW, the eight partitions included
+sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF FAIL``, 21 checks passed, electrical
+                                                                    failed, slack open; power, ir and levels
+                                                                    passed again in a second run
+setup slack, func, SS              +88.0 ps                         -10.2 ps on 8 tx lane outputs from the ideal
+                                                                    edge; register paths +48.2 ps; flat: lanes
+                                                                    +412.2 ps, top registers +45.2 ps
+hold slack, func, FF               +19.3 ps                         -39.2 ps on the rx lane inputs from the ideal
+                                                                    edge; register paths +22.9 ps; flat: lanes
+                                                                    +101.6 ps
+hold slack, shift, FF              +19.3 ps                         +22.9 ps; flat: +17.3 ps inside the partitions
+worst slew, SS                     192.8 ps                         324.3 ps, 3 pins over the 320 ps limit
+static IR drop                     0.30% on VDD, 0.32% on VSS       2.20% on VDD, 2.06% on VSS (est.)
+power, typical corner              6.89 mW                          222.8 mW (est.), the eight partitions
+                                                                    included
 router violations                  0                                0
-standard cells                     16,113                           100,076
-SLVT cells                         0.3%                             7.3%
-LVT cells                          2.8%                             9.8%
+DRC                                0 violations                     0 violations, on 192 of 960 windows
+standard cells                     16,021                           114,434
+SLVT cells                         0.3%                             11.7%
+LVT cells                          1.8%                             11.6%
 =================================  ===============================  ================================================
 
-In run F3 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx), and the
-synthesized netlist has not changed since. The project's shift simulation moves every chain of both levels to
-its scan output without a wrong bit on the layouts of W3 and W6.
+The top's flat figures come from the own checks of run W11 on T21 and B10, and the cell counts and shares of both
+levels from the final stage of each layout. In run B10 the three scan chains of the partition hold 2,261 flops
+(core), 507 (tx) and 3,015 (rx). The project's shift simulation moves every chain of both levels to its scan output
+without a wrong bit on the layouts of B10 and T21 (own checks of run W11).
 
-Hold buffers are counted per level and split by the class of path they fix, as the next table shows. Each share is
-of the standard-cell area of its level (3,223.0 um2 in the partition, run B9, and 14,222.1 um2 at the top, run
-T17). Delay cells that hold repair did not place, such as port buffers that repair resized into delay cells, are
-not counted (12 cells in B9, 49 in T17).
+Hold buffers are counted per level and split by the class of path they fix, as the next table shows (own checks of
+run W11). Each share is of the standard-cell area of its level (3,220.0 um2 in the partition, run B10, and
+15,619.3 um2 at the top, run T21). Delay cells that hold repair did not place, such as port buffers that repair
+resized into delay cells, are not counted (76 cells in B10, 170 in T21).
 
 =====================  ====================  ====================
-Class                  Partition (run B9)    Top (run T17)
+Class                  Partition (run B10)   Top (run T21)
 =====================  ====================  ====================
-scan                   0.75%                 2.58%
-macro                  (none)                0.41%
-cross-boundary         1.62%                 0.18%
-register to register   0.46%                 0.34%
-all                    2.83%                 3.52%
+scan                   0.84%                 2.24%
+macro                  (none)                0.16%
+cross-boundary         1.41%                 0.11%
+register to register   0.46%                 0.17%
+all                    2.71%                 2.69%
 cap                    8%                    10%
 =====================  ====================  ====================
 
@@ -1086,20 +1100,20 @@ top          M2 to M7         M1 and M2 rails, M5, M6 and M7 straps in the spine
                               partitions' M6 pins
 ===========  ===============  ====================================================================  ==============
 
-At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of runs T14 to T17 is as follows. The
-spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of 0.408 um every
-1.8 um, M6 straps of 0.544 um every 2.7 um and M7 straps every 2.0 um over its outline, which join its M4 supply
-pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.026 um and M9 every 8 um, with a VDD and VSS pair
-of M9 on each 40 um bump column, and each bump lands on a slotted M9 pad of three fingers that reaches down to
-the M8 straps of its net (the integration notes, section 2).
+At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of the final layout (run T21) is
+as follows. The spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of
+0.408 um every 1.8 um, M6 straps of 0.544 um every 2.7 um and M7 straps every 2.0 um over its outline, which join
+its M4 supply pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.064 um and M9 every 8 um, with a VDD
+and VSS pair of M9 on each 40 um bump column, and each bump lands on a slotted M9 pad of three fingers that reaches
+down to the M8 straps of its net (the integration notes, section 2).
 
 The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V). The
 3% is shared out by the measured drops: the partition, whose own drop is about 0.3%, keeps 0.5%, and the top 2.5%.
 Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
-2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine of 0.0374 mm2 (run T13) that is 1.3 W/mm2
+2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine of 0.0394 mm2 (run T21) that is 1.2 W/mm2
 from the macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its
 integration, whose pattern the integration notes state, and never over every strap.
 
-The measured drops are given in section 13.4. The top's drop of run T17 (2.26% on VDD, 1.98% on VSS, run W3) is
-within its 2.5% share, and the partition's (0.33%) within its 0.5%. The top's figure rests on the SRAMs' assumed
-power and the bump pattern of the integration notes, so it is an estimate.
+The measured drops are given in section 13.4. The top's drop on T21 (2.20% on VDD, 2.06% on VSS, run W11) is within
+its 2.5% share, and the partition's on B10 (0.32%, run W10) within its 0.5%. The top's figure rests on the SRAMs'
+assumed power and the bump pattern of the integration notes, so it is an estimate.

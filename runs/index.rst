@@ -77,13 +77,22 @@ F18     elazig_nr   early, final DEF  -           -           -           -     
 D2      elazig_nr   search probe      -           -           -           -         -      -          top_audit.rst
 W9      nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
 W9      elazig_nr   whole (OPEN)      -5.8        -15.6       -39.2       3         0      14,668.0   release.rst
+Q3      elazig_nr   bench (fail)      -           -           -           -         -      -          mutants.rst
+Q4      elazig_nr   bench             -           -           -           -         -      -          mutants.rst
+T20     elazig_nr   final, ECO        -26.7       -           -39.1       3         0      15,607.9   top_backend.rst
+W10     nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
+W10     elazig_nr   partial runs      -25.7       -424.1      -39.2       3         0      15,607.9   release.rst
+T21     elazig_nr   final, ECO        -10.2       -           -39.1       3         0      15,619.3   top_backend.rst
+W11     nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
+W11     elazig_nr   partial runs      -10.2       -52.8       -39.2       3         0      15,619.3   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-figures of both levels as recorded by run W9 (release 1.2), which later runs are compared with;
-``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt`` hold the summary lines of both
-levels' sign-off in that run, ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` those of
+figures of both levels as recorded by runs W10 (partition) and W11 (top, on T21), which later
+runs are compared with. ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` hold the summary lines
+of the partial runs of W10 and W11, ``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt``
+those of both levels' sign-off in W9 (release 1.2), ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` those of
 run W6 (release 1.1), and ``signoff_w8_nr_port.txt`` and ``signoff_w8_elazig_nr.txt`` those of
 run W8. The top's hold figures from T7 on are the receive lane inputs, counted
 from the ideal edge; register paths meet there. The W rows give the top's sign-off figures, and

@@ -428,3 +428,34 @@ the partitions' mean sink arrival, their tree spreads 43.6 ps at SS, and in shif
 reaches the root multiplexers 11.6 ps after core_clk does, so the functional mode meets (591.7
 ps) and shift mode does not. The next layout pads the top's flops to a 12 ps earlier target
 (``top_backend.rst``, layout T21).
+
+11 Layouts B10 and T21 (run W11)
+================================
+
+Within run W11 (``release.rst``, section 11) the own checks ran on B10 and T21, with the
+partition's export of W10 (the same layout as this build's B10, DEF byte for byte) and the top's
+export of W11. All 14 passed, as the next table shows.
+
+===========================  =======================================  ========================
+Check                        W11 on B10 and T21                       W10 on B10 and T20
+===========================  =======================================  ========================
+clock report, top            584 of 595 ps (shift, SS), skew 79 of    603.3 of 595 ps (FAIL)
+                             100 ps
+clock report, flat           583.4 of 595 ps (shift, SS), skew 80.1   600.2 of 595 ps (FAIL)
+                             of 100 ps
+clock report, partition      330 of 350 ps, 23 of 80 ps               the same
+flat timing                  inside the top +45.2 ps setup at SS;     +59.7 ps; +243.4 ps;
+                             partition to partition +239.5 ps; tx     +410.9 ps; +101.5 and
+                             lanes +412.2 ps; rx lane hold +101.6     +48.0 ps
+                             (functional) and +48.8 ps (shift) at FF
+hold inside the partitions   +17.3 ps (shift, FF)                     +10.8 ps
+hold tables                  top 2.69% of 15,619.3 um2, partition     top 3.06%
+                             as B10
+SLVT share                   top 11.7%, partition 0.3%                top 10.6%
+channels, legality           pass                                     pass
+scan shift, four-state       pass, both levels                        pass, both levels
+===========================  =======================================  ========================
+
+With the top's flops padded 12 ps earlier, the latest core_clk sink comes 19 ps earlier than on
+T20 in both modes, and the skew across the hierarchy stays within its 100 ps (80.1 ps flat, from
+the clock pin of route table 1's SRAM to ``u_ingress.g_port[3].u_buffer.role_select[3]``).

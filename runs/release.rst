@@ -1,6 +1,6 @@
-======================================================
-Runs W1 to W9: whole sign-off from a clean checkout
-======================================================
+=======================================================
+Runs W1 to W11: sign-off from a clean checkout
+=======================================================
 
 Release 1.0 (run W3), release 1.1 (run W6, section 5) and release 1.2 (run W9, section 9) each
 come from one whole ``make signoff``
@@ -418,3 +418,83 @@ W9 is release 1.2: one whole ``make signoff`` from a clean checkout in which eve
 both levels gave its verdict, the partition signed off and the top open only on the two
 'tool:' rows of the lane budgets, whose stand-in, the project's flat timing, passes.
 ``signoff run --release`` was not used, since those items are open at the top.
+
+10 Run W10: commit 18e74c4 in partial runs
+==========================================
+
+Commit 18e74c4 changes the top's RTL for full rate at the domain limit (ingress windows and
+credit-first read grants) and holds the partition's core-side ports to 565 ps in its sign-off
+configuration. A whole ``make signoff`` takes about six hours, more than was left for it, so W10
+ran the same steps from a fresh clone (``build/`` a link to an empty folder) in parts. The build
+(``final-nr_port``, ``views-final-nr_port``, ``synth-elazig_nr``, ``final-elazig_nr`` and
+``views``) took 7 minutes, from 03:05 to 03:12 UTC on 2026-12-24, and gave B10 again (netlist
+and views byte for byte those of W9) and the new top layout T20 (``top_backend.rst``). The hand-off
+check passed with 25 files; the work tree differed from the commit only in the layout picture,
+which the top's flow writes. Four runs of the command then went side by side:
+
+=====================================================  ==============  ===========================
+Run                                                    Time            Verdict
+=====================================================  ==============  ===========================
+partition, whole (``make signoff-nr_port``, --record)  03:12 to 03:32  ``SIGNOFF PASS``, 27 passed
+top, every check but DRC, the audit and ``levels``     03:13 to 04:02  ``SIGNOFF PARTIAL``, 22
+(--record)                                                             passed, ``slack`` open
+top, ``drc``                                           03:12 to 04:19  passed, 3 of 3 items
+top, ``clocks``, ``sdc``, ``constrained``,             from 03:13      not ended when this was
+``exceptions`` (--record)                                              written
+=====================================================  ==============  ===========================
+
+The partition's figures are those of W9 (setup +88.0 ps at SS, hold +19.3 ps at FF, 6.89 mW,
+3,220.0 um2) but for the random run's 369.6 Gb/s (338.0 in W9), which the ingress windows raise;
+its sign-off configuration now checks the core-side and scan budgets at 565 ps, and they pass.
+On the top ``slack`` is open only under its two 'tool:' rows: -25.7 ps setup at 103 transmit lane
+outputs (worst ``p6_tx_lane1[29]``, 424.1 ps in all; -5.8 ps at 4 in W9) and hold of -19.3,
+-31.7 and -39.2 ps at SS, TT and FF on the receive lane inputs, counted from the ideal edge;
+register paths meet with +63.7 ps of setup at SS and at least +23.6 ps of hold. The other
+checks passed: IR drop 2.20% on VDD and 2.05% on VSS, 222.5 mW, coverage 99.8% and 99.5%, 29 of
+30 and 17 of 20 mutants, 400 Gb/s in the workload and burst runs, die 94,323 um2 within the
+goal. DRC took 66 minutes on 192 of the die's 960 windows. The timing audit had not ended when
+this record was written, so T20 has no verdict on those four checks. The summary lines are in
+``signoff_w10_nr_port.txt`` and ``signoff_w10_elazig_nr.txt``, and ``record`` wrote both levels'
+figures into ``signoff.csv``.
+
+The own checks ran at 04:06 to 04:22 on W10's exports: 12 of 14 passed, and the top's and the
+flat clock reports failed on the 595 ps core_clk insertion cap in shift mode (603.3 ps;
+``own_checks.rst``, section 10). T20 is therefore no candidate for a release; T21 pads the top's
+flops earlier (section 11).
+
+11 Run W11: commit aa72aa6 (layout T21) in partial runs
+=======================================================
+
+Commit aa72aa6 pads the top's flops 12 ps earlier in the clock-tree stage (layout T21,
+``top_backend.rst``). W11 built both levels from a fresh clone in about 7 minutes (04:26 to
+04:33 UTC); the partition came out as B10 again, its final DEF byte for byte that of W10. The
+runs of the command are given in the next table.
+
+=====================================================  ==============  ===========================
+Run                                                    Time            Verdict
+=====================================================  ==============  ===========================
+top, every check but DRC, the audit and ``levels``     04:38 to 05:31  ``SIGNOFF FAIL``: 21
+(--record), with W10's partition run                                   passed, ``electrical``
+                                                                       failed, ``slack`` open
+top, ``drc``                                           04:46 to 05:59  passed, 3 of 3 items
+partition, whole                                       05:31 to 05:55  ``SIGNOFF PASS``, 28 passed
+top, ``power``, ``ir``, ``levels`` (--record), with    05:56 to 06:21  3 passed
+this partition run
+=====================================================  ==============  ===========================
+
+``slack`` is open only under the two 'tool:' rows: -10.2 ps setup at 8 transmit lane outputs
+(52.8 ps in all) and the receive lanes' hold of W10, with register paths at +48.2 ps of setup
+at SS. ``electrical`` failed on slew at SS in both modes: 3 pins over the 320 ps limit, worst
+``rebuffer27448/A`` at 324.3 ps and ``_096877_/B1`` at 321.3 ps, which the flow's own
+extraction had under it; the row now stands in the pending file. Every other check passed, with
+the figures of W10 (coverage, mutants, gatesim, equivalence) and a die of 94,323 um2. The first
+run took the partition's run of W10, whose layout is this build's but whose GDS differs in its
+bytes, so ``power`` counted the partitions by their Liberty alone (167.7 mW); the partition's
+own run of W11 and a second run of ``power``, ``ir`` and ``levels`` followed, which counted
+each partition with the 6.893 mW of that run: 222.8 mW, a static drop of 2.20% on VDD and 2.06%
+on VSS, and ``levels`` passed. ``record`` wrote W11's figures of the top into ``signoff.csv``.
+The timing audit was not run on T21. The summary lines are in ``signoff_w11_elazig_nr.txt``.
+
+The own checks ran at 05:17 to 05:35 on W11's top export and W10's partition export, and all 14
+passed (``own_checks.rst``, section 11): the core_clk insertion is 583.4 ps flat in shift mode
+at SS, within the 595 ps cap.

@@ -551,3 +551,37 @@ the top (the 'tool:' row in ``signoff/pending``). The worst register path inside
 from a head's domain bits (``u_ingress.g_port[2].u_buffer.head_slot[66]``) through the choice of
 its domain's reference to a comparison row (``g_row[2].g_column[4]``), as on the earlier
 layouts; the grant paths of the window are not among the five worst.
+
+Layout T21: the top's flops padded 12 ps earlier
+================================================
+
+On T20 the project's clock report put the top's core_clk insertion at 603.3 ps in shift mode at
+SS, over the 595 ps cap (``own_checks.rst``, section 10). The clock-tree stage pads the top's
+flops at their root until their mean arrival reaches the partitions' mean sink arrival; their
+tree then spreads about 22 ps past that mean, and scan_clk reaches the root multiplexers 11.6
+ps after core_clk. T21 (commit aa72aa6) pads them to a target 12 ps earlier, which takes one
+pad of six away: their mean arrival at the end of the stage is 534.4 ps (559.2 ps on T20). The
+rest of the flow is unchanged, and T21 was built from a clean clone.
+
+===============================  =====================  =====================
+Figure                           T21                    T20
+===============================  =====================  =====================
+core_clk at the top flops, SS    572.8 ps latest        591.7 ps latest
+(flow, functional mode)
+Setup slack, func, SS            -10.2 ps (tx lanes)    -26.7 ps (tx lanes)
+Setup slack inside the top, SS   +43.0 ps               +45.0 ps
+Hold slack, func, SS and FF      -19.2, -39.1 ps        -19.2, -39.1 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +24.2, +23.4 ps        +24.1, +23.8 ps
+Setup slack, shift, SS           +764.4 ps              +730.6 ps
+Cells, cell area                 114,434, 15,619.3 um2  115,127, 15,607.9 um2
+Hold buffers, share of area      2.7%                   3.1%
+SLVT cells                       11.7%                  10.6%
+Utilization of the spine         52.5%                  52.5%
+Global route overflow, DRC       3 edges, 0             3 edges, 0
+===============================  =====================  =====================
+
+The figures are the flow's own timing on its extraction. The die and the floorplan are T20's.
+The transmit lanes' worst output moved from -26.7 to -10.2 ps with the new placement and routing,
+for a cause not looked into, and stays under the 'tool:' row; the repair of hold took fewer
+buffers.

@@ -15,118 +15,135 @@ port.
 ## Status
 
 **Release 1.2** (commit ddef4d6, run W9, layouts B10 and T19) is the last release: one whole
-`make signoff` from a clean checkout with an empty `build/`, started with
-`SIGNOFF_FLAGS=--record`, in which every check of both levels gave its verdict and `make
-signoff` ended with exit status 0 (`runs/release.rst`, section 9; summary lines in
-`runs/signoff_w9_nr_port.txt` and `runs/signoff_w9_elazig_nr.txt`; hand-off manifest in
-`runs/handoff_manifest.txt`). Release 1.1 (commit 50cc790, run W6, layouts B9 and T17) came
-before it.
+`make signoff` from a clean checkout in which every check of both levels gave its verdict, the
+partition signed off and the top open only on its two 'tool:' lane rows (`runs/release.rst`,
+section 9). It does not carry full rate at the domain limit of the route-table rules.
 
-- The partition `nr_port` is **signed off**: SIGNOFF PASS, 27 checks passed in both modes and
-  `record` not applicable since the run recorded, on layout B10.
-- The top `elazig_nr` is **not signed off**: SIGNOFF OPEN on layout T19, with 28 checks passed
-  and none failed. `slack` is open under its two 'tool:' rows (the lane budgets counted from the
-  ideal edge), with the project's flat timing passing in their place. The command's timing audit
-  ended in 4 hours 15 minutes within the top's patience of 6 (360 minutes), so `clocks`, `sdc`,
-  `constrained` and `exceptions` passed on T19.
-- The project's own checks: all 14 passed in W9 (clock reports, flat timing across the
-  hierarchy, hold tables, SLVT share, channels, legality, scan shift and the four-state
-  simulation).
+Since then the RTL of the top has changed. From commit 18e74c4 each input port offers the write
+arbiters a window of its head and next word, and each domain's read port is granted to the
+requesting port with the most egress credits, so that tables and traffic at the domain limit of
+the specification, section 9.2, run at full rate at `FIFO_DEPTH` 16 and 24 (the testbench runs
+`domain_limit_egress` and `domain_limit_ingress`, which fail on the earlier RTL; `runs/mutants.rst`,
+runs Q3 and Q4). Commit aa72aa6 pads the top's flops 12 ps earlier in the clock-tree stage. The
+repository now builds layouts B10 (partition, unchanged) and T21 (top).
 
-No release was cut with `signoff run --release`, since items are open at the top.
+That state has had no whole `make signoff` run yet, so it is **not signed off** and is not a
+release. Its checks ran in partial runs from clean checkouts (`runs/release.rst`, sections 10
+and 11):
 
-RTL freeze: the RTL is frozen at commit b015dcd (shared per-domain queues). No RTL change was
-made after it: the gating of the queues' next-entry table was weighed against the static drop
-and not done, since the per-instance power shows none of its flops near the worst drop
-(`runs/top_backend.rst`, third pass). Later RTL changes need a reason from a report, a review or
-a failing test.
+- The partition `nr_port`: SIGNOFF PASS in its whole run within W10 (commit 18e74c4, layout
+  B10), 27 checks passed, with its core-side port budgets at the 565 ps that its constraints
+  give; no input of the partition has changed since.
+- The top on T21 (run W11, commit aa72aa6): every check but the timing audit. 21 checks passed
+  in the main run, `slack` is open only under its two 'tool:' lane rows, and
+  `electrical` failed on 3 pins 1.3 to 4.3 ps over the 320 ps slew limit at SS, now a pending
+  row. `drc` passed in a run of its own (192 of the die's 960 windows), and the partition's own
+  run of W11 gave SIGNOFF PASS again (28 checks, `record` compared with W10's figures), after
+  which `power`, `ir` and `levels` passed in a run of their own that counted the partitions'
+  own power.
+- The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no verdict on the
+  new RTL: its run on T20 (W10) started at 03:13 UTC and had not ended at 06:25, with only its
+  functional-mode session started; on T19 it took 4 hours 15 minutes (W9).
+- The project's own checks on B10 and T21 (W11): all 14 passed. On T20 (W10) the top's core_clk
+  insertion was 603.3 ps in shift mode against the 595 ps cap, which T21's earlier pads mend.
 
-The figures below come from run W9 on commit ddef4d6 (layouts B10 and T19) and the own checks of
-that run, unless the row names another run; W8 on commit 1328935 built the same layouts byte for
-byte and gave the same figures. Release 1.1's figures (W6, T17) are in `runs/release.rst`,
-section 5.
+The figures below come from W11 on commit aa72aa6 (layouts B10 and T21) and its own checks,
+unless the row names another run. Release 1.2's figures (W9, T19) are in `runs/release.rst`,
+section 9.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks; record written) | OPEN: 28 passed; slack open as 'tool:' rows | W9 |
-| Setup slack, SS, 5% OCV | >= 0 | +88.0 ps | -5.8 ps at 4 tx lane outputs from the ideal edge ('tool:' row), register paths +15.1 ps; flat +411.8 ps on the lanes, +14.8 ps inside the top | W9 |
-| Hold slack, SS, TT, FF, both modes | >= 0 | +19.3 ps | register paths +22.5 ps (FF_shift); rx lane inputs -39.2 ps from the ideal edge ('tool:' row), flat +58.5 ps (shift, FF) | W9 |
-| Scan links between partitions, func, SS | >= 0 | | +175.4 ps flat (u_port3 to u_port4; -23.8 ps on T18) | W9 own checks |
-| Flat hold inside the partitions, shift, FF | >= 0 | | +19.3 ps | W9 own checks |
-| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W9 |
-| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out | W9 |
+| Sign-off verdict | SIGNOFF PASS | PASS (27 checks, whole run) | no whole run; W11 without the audit: 21 passed in the main run, `electrical` failed (3 pins of slew), `slack` open as 'tool:' rows; `drc`, `power`, `ir` and `levels` passed in runs of their own | W10, W11 |
+| Setup slack, SS, 5% OCV | >= 0 | +88.0 ps | -10.2 ps at 8 tx lane outputs from the ideal edge ('tool:' row), register paths +48.2 ps; flat +412.2 ps on the lanes, +45.2 ps inside the top | W10, W11 |
+| Hold slack, SS, TT, FF, both modes | >= 0 | +19.3 ps | register paths +22.9 ps (FF, flat); rx lane inputs -39.2 ps from the ideal edge ('tool:' row), flat +48.8 ps (shift, FF) | W11 |
+| Scan links between partitions, func, SS | >= 0 | | +239.5 ps flat (partition to partition) | W11 own checks |
+| Flat hold inside the partitions, shift, FF | >= 0 | | +17.3 ps | W11 own checks |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | 3 pins over 320 ps slew at SS, up to 324.3 ps (pending row) | W10, W11 |
+| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W11 |
+| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out | W11 |
+| Domain-limit runs, no underrun and no drop | 0 | | 0 at `FIFO_DEPTH` 16 and 24, four phase sets each | Q4 |
 | Partition-to-partition latency | <= 8 core cycles | | 8 (unit tests, edge count) | specification, section 10 |
-| core_clk insertion, chip pin to any sink | <= 595 ps | | 592.0 ps (shift, SS), partition and SRAM sinks included | W9 flat clock report |
-| Link clock insertion from the partition pin | <= 350 ps | 329.7 ps (rx, shift, SS) | 333.7 ps in the flat report | W9 clock reports |
-| Skew within a partition | <= 80 ps | 23.4 ps | | W9 clock report |
-| core_clk skew across the hierarchy | <= 100 ps | | 84.8 ps | W9 flat clock report |
-| Hold buffers, share of cell area | < 8% / < 10% | 2.71% | 4.20% | W9 hold tables |
-| SLVT share of cells | <= 32% | 0.3% | 9.0% | W9 |
-| Utilization on the final layout | 58% / 52%, each +- 1 | 58.1% | 52.9% of the spine | B10, T19 |
-| Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 92,257 um2 | W9 |
-| Channels between partitions | <= 12 um | | 6.0 um | W9 channels check |
-| Static IR drop per rail | 0.5% / 2.5% | 0.32% | 2.16% VDD, 2.24% VSS (est.) | W9 |
-| Power, typical corner | | 6.89 mW | 220.6 mW, the partitions included | W9 |
-| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,021 final | 81,941 synthesized (81,821 as the sign-off command counts them), 107,289 final | W9 |
-| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.4% | W9 |
-| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W9 |
+| core_clk insertion, chip pin to any sink | <= 595 ps | | 583.4 ps flat (shift, SS), partition and SRAM sinks included | W11 flat clock report |
+| Link clock insertion from the partition pin | <= 350 ps | 330 ps (rx, shift, SS) | 334.3 ps in the flat report | W10, W11 clock reports |
+| Skew within a partition | <= 80 ps | 23 ps | | W10 clock report |
+| core_clk skew across the hierarchy | <= 100 ps | | 80.1 ps | W11 flat clock report |
+| Hold buffers, share of cell area | < 8% / < 10% | 2.71% | 2.69% | W10, W11 hold tables |
+| SLVT share of cells | <= 32% | 0.3% | 11.7% | W11 |
+| Utilization on the final layout | 58% / 52%, each +- 1 | 58.1% | 52.5% of the spine | B10, T21 |
+| Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 94,322 um2 | W10, W11 |
+| Channels between partitions | <= 12 um | | 6.0 um | W11 channels check |
+| Static IR drop per rail | 0.5% / 2.5% | 0.32% | 2.20% VDD, 2.06% VSS (est.) | W10, W11 |
+| Power, typical corner | | 6.89 mW | 222.8 mW, the partitions included | W10, W11 |
+| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,021 final | 90,366 synthesized, 114,434 final | W10, W11 |
+| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.5% | W10, W11 |
+| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W10, W11 |
+
+The egress figures count data words on the eight transmit links. The workload run measures
+4,096 tx_clk cycles from 1.2 us after the egress starts, with rotated tables of 8 enabled slots
+each, where 400 Gb/s is 8 data words per tx_clk cycle; it fails on any underrun idle in that
+window. Where a table has disabled entries, as in the domain-limit runs, full rate means no
+underrun idle (the specification, section 9.1), and those runs report their data rate (292.2 and
+308.0 Gb/s) beside their counts of underruns and drops.
 
 ## Open items
 
 What is closed:
 
-- The partition `nr_port`: SIGNOFF PASS in both modes (runs W3 and W6 on layout B9, W8 and W9 on B10),
-  with its shift-mode hold between its trees repaired against the top's spread of clock
-  arrivals, so that the flat shift-mode hold inside the partitions meets (+19.3 ps at FF in W8 and W9,
-  from -3.0 ps on T13).
-- The scan links between partitions in the functional mode: up to release 1.1 the partition's
-  functional views carried no check on `scan_in`, so the top's timing and repair did not see
-  those links (+177.6 ps on T17, -23.8 ps on T18 in flat timing for the link from `u_port3` to
-  `u_port4`, across the die). From commit 1328935 the partition times `scan_in` and `scan_out`
-  with the core side's budgets (B10), its views carry the checks, and the top's flow repairs the
-  links: +175.4 ps flat on that link in W8 and W9.
-- The command's placement check on the top: it stopped with a range error on T17, whose core had
-  no row at the partition rows' heights; with short rows and taps in the channels between
-  partitions it passes on T19 (runs F16, W8 and W9), and its pending row is gone.
-- The top's static IR drop: 2.16% on VDD and 2.24% on VSS against its 2.5% share in W8 and W9 (2.26%
-  and 1.98% on T17 in W6; 3.36% and 3.00% on T13 at 219.4 mW; 220.6 mW now). The split of the worst drop showed most of it in the
-  spread from each bump's feed point over M9 and in the SRAMs' own grids; slotted M9 landing pads
-  under the bumps and wider, denser SRAM straps took it down (`runs/top_backend.rst`).
-- The top's scan outputs: an AND with scan_mode ahead of each holds it at 0 in the functional
-  mode, as the RTL does; the functional-mode output delays on them are gone, and in the
-  functional mode every output is constrained (`constrained` in W3, W6 and W9).
-- Partition mutant 27 (transmit FIFO ready compare) is killed by the unit test
-  `tb_tx_fifo_restart` under the four-state synchronizer model; the sign-off bench, whose
-  synchronizers are exact, cannot reach it, so the command's mutant check still lists it among
-  its survivors while the bar is met.
+- Full rate at the domain limit of the route-table rules: the ingress windows and the
+  credit-first read grants (commit 18e74c4) carry both sets of tables of the specification,
+  section 9.1, with no underrun and no drop at `FIFO_DEPTH` 16 and 24 in four phase sets each
+  (runs Q3 and Q4). The two runs stay in the project's bench, since the sign-off bench takes at
+  most 12 runs; continuous integration runs them at both depths.
+- The partition's sign-off holds its core-side ports, and its scan ports in the functional mode,
+  to the 565 ps outside that its constraints give (`input_ns` and `output_ns` 0.565), and the
+  partition passes with them (W10, +88.0 ps setup).
+- The partition `nr_port`: SIGNOFF PASS in both modes (W3 and W6 on B9, W8, W9 and W10 on B10).
+- The scan links between partitions in the functional mode, timed from the partition's
+  functional views (B10) and repaired by the top's flow: +243.4 ps flat on T20 (W10).
+- The command's placement check on the top, with short rows and taps in the channels between
+  partitions (T19 to T21).
+- The top's static IR drop within its 2.5% share: 2.20% on VDD and 2.06% on VSS on T21 (W11).
+- The top's scan outputs held at 0 by an AND with scan_mode in the functional mode, and every
+  scan output timed in shift mode through the partition's shift-mode views.
+- Partition mutant 27 (transmit FIFO ready compare), killed by the unit test
+  `tb_tx_fifo_restart` under the four-state synchronizer model; the command's mutant check still
+  lists it among its survivors while the bar is met.
 - The burst run measures four link-phase sets (one fixed, three seeded) and reports the lowest.
 - Flat timing and the top's hold table compare layouts (instances, masters, places, orientations,
   nets), and fail on a copy with one cell moved.
-- The top's shift mode with every scan output timed: the partition's timing views are written in
-  shift mode too, and the top's sign-off times that mode at corners of its own that read them, so
-  the receive chains' ends `scan_out[3]` to `scan_out[10]` are clocked from the partitions'
-  `scan_clk` pins (`constrained` passes; the worst scan output has +4,376.0 ps of setup at SS_shift, and the shift mode's worst output hold is +87.6 ps at FF_shift).
-- The top's timing audit on T19: at patience 6 it ended in 4 hours 15 minutes in W9 (it ran
-  past 240 minutes in W8), and `clocks`, `sdc`, `constrained` and `exceptions` passed; their
-  'tool:' rows are gone. Its time follows the 688 input ports, each searched twice at about 7 s
-  a search (probe D2, `runs/top_audit.rst`, section 4).
-- The top's figures are recorded in `runs/signoff.csv`, with the partition's, by run W9.
+- The top's core_clk insertion cap: 603.3 ps in shift mode on T20, 583.4 ps flat on T21, whose flops
+  are padded 12 ps earlier (`runs/own_checks.rst`, sections 10 and 11).
 - The top's port buffers, SRAM power grids, clock trunks, hold, SLVT, utilization, die-area and
-  channel targets, and every own check of both levels.
+  channel targets.
 
-What is open (each stands in `signoff/pending`):
+What is open:
 
-- Lane budgets at the top counted from the ideal edge ('tool:'): -5.8 ps setup at 4 of 640
-  transmit lane outputs, and -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs
-  (W8 and W9, T19). The top has no register on those clocks, so the command takes the port's
-  ideal edge where the specification takes the mean arrival at the lane registers inside the
-  partitions. Tried again with version 1.6d in W8 and W9, with the same result. Flat timing, which
-  counts from that mean, passes: +411.8 ps setup on the transmit lanes, at least +101.6 ps
-  (functional) and +58.5 ps (shift) hold on the receive lanes at FF.
-- The top is therefore not signed off on T19 (release 1.2), nor on T17 (release 1.1), and
-  `signoff run --release` was not used.
+- A whole `make signoff` of the current commit. Its checks have run in partial runs (W10 on T20,
+  W11 on T21). The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no
+  verdict on T20 or T21: on T19 it took 4 hours 15 minutes (W9), and on T20 it was still running
+  after 3 hours 12 minutes when this was written. `levels` passed at the top in W11.
+- Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`):
+  -10.2 ps setup at 8 of 640 transmit lane outputs on T21 (-25.7 ps at 103 on T20), and
+  -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs (W10 and W11). The top has no register on those clocks, so the command takes the port's ideal edge
+  where the specification takes the mean arrival at the lane registers inside the partitions.
+  Flat timing, which counts from that mean, passes: +412.2 ps setup on the transmit lanes, at least +101.6 ps (functional) and +48.8 ps
+  (shift) hold on the receive lanes at FF (W11).
+- Slew at 3 pins of T21 over the 320 ps limit at SS, up to 324.3 ps (`electrical`, pending row):
+  the ECO stage mends slew to the limit by the flow's own extraction, which leaves no margin for
+  the sign-off extraction. A slew margin in that repair needs a new layout and sign-off run.
+- The top is therefore not signed off, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
+
+- Full rate at the domain limit rests on two sets of tables in the testbench and on the cycle
+  model; nothing proves it for every table within the rules of the specification, section 9.2.
+  The cycle model's transmit credit loop is shorter than the RTL's, so its margins there are
+  not the RTL's.
+- The credit-first read grant bounds no wait: a port with fewer credits waits while other
+  requesters hold more (85 cycles at most in the egress unit test), which its transmit FIFO
+  covers because it is the port furthest ahead.
+- The transmit lanes' 'tool:' figure moves with the floorplan: -5.8 ps on T19, -25.7 ps on T20,
+  whose spine is 8.4 um taller for the windows' cells, and -10.2 ps on T21.
 
 - The top's functional-mode timing audit grew from 2 hours 20 minutes on T17 (W6) to more than
   4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9). Probe D2 puts
@@ -141,9 +158,9 @@ Weaknesses found and not fixed:
   reads 15.9 and 13.9 mV, so the split's shares are the model's, not the sign-off run's.
 - The first clean build of the top (commit 6dd729c) differed from run T16 built on the same flow
   files (100,073 against 101,218 cells); T16's database was lost, so the cause is not known.
-- Four max-slew misses at delay cells towards SRAM write pins (up to 386.7 ps against 320 ps)
-  reached the final layout before the ECO stage mended slew; the route stage itself still leaves
-  them to the ECO stage.
+- The route stage leaves max-slew misses at delay cells towards SRAM write pins to the ECO
+  stage, whose repair meets the limit only by the flow's extraction (3 pins over in sign-off on
+  T21).
 - The project's scan shift check missed scan_mode through an inverter pair until run W1 showed
   it (fixed, with a self-test case).
 - The command's `bench` figures of the partition rest on exact synchronizers; the four-state
@@ -172,30 +189,26 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
-installs what it uses and calls `make test`. A clean-clone trial of commit 0568bfd on an otherwise idle
-machine, with an empty HOME and a bare PATH (`/usr/local/bin` and the system folders), passed 21 of
-21 checks in 10 minutes 13 seconds, package installation included, within the 20 minutes aimed at
-(a trial of e677923 with run W6's top sign-off going on beside it took 11 minutes 16 seconds,
-and one of 5a9de43 beside both of W7's sign-off runs 21 minutes 35 seconds, 21 of 21 passed).
-A later trial of e09521c (the same tests; the top's patience, which sets time-outs only, is
-its one configuration change), with no other run going on, passed 21 of 21
-in 20 minutes 22 seconds, over the aim (its longest checks: signoff-top 823 s, signoff-port
-617 s, early-top 610 s); the cause of the difference from 0568bfd's 10 minutes 13 seconds was
-not found. A trial of 1328935, with a whole sign-off of the partition (run F17) going on beside
-it, passed 21 of 21 in 17 minutes 16 seconds, and one of 0a2891f with no other run going on
-passed 21 of 21 in 20 minutes 41 seconds (early-top 549 s, signoff-port 555 s, signoff-top
-793 s), over the aim again. The latest trial, of 221fb27 with no other run going on, passed 21
-of 21 in 18 minutes 14 seconds (early-top 587 s, signoff-port 576 s, signoff-top 788 s), within
-the aim; the trials' times spread from 10 to 21 minutes on the same tests. `make ir-split-elazig_nr`, which splits
+installs what it uses and calls `make test`. A clean-clone trial of 18e74c4, limited to 9 cores
+beside the sign-off runs of W10, passed 21 of 22 checks in 38 minutes: the queue cases failed
+on two ingress cases that no longer changed the RTL, mended in 8da59b6. A trial of 3aa4f0f is
+given below when it ends. Earlier trials, of the tests before
+commit 18e74c4, passed 21 of 21 checks in 10 to 21 minutes on this machine (the latest, of
+221fb27 on an idle machine, in 18 minutes 14 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
 
-Commits after 50cc790, release 1.1's, hold the continuous-integration script's package
-installation, the hold table's corner names (8f267d9), the records of W6 to W8, and, in
-1328935, the partition's functional-mode scan port budgets (constraints and sign-off
-configuration) with the channel rows in the top's floorplan, which W8 and W9 built as B10 and
-T19. Later commits up to ddef4d6, release 1.2's, change the top's patience (time-outs only),
-the pending rows and the records; the commits after ddef4d6 add the probe script of run D2 and
-the records of W9, and change no input of a build or a check.
+RTL freeze: the RTL was frozen at commit b015dcd (shared per-domain queues) up to release 1.2.
+Commit 18e74c4 changes the top's ingress and read grants, because the two domain-limit runs
+failed (`runs/mutants.rst`, run Q3); the partition's RTL is unchanged. No ECO scripts or patches
+are kept for an earlier layout: the flow's ECO stage runs on every build.
+
+Commits after ddef4d6, release 1.2's: the probe script of run D2 and the records of W9; the
+receive-path, register-port and counter rules in the documents (0cd57ef); the partition's
+core-side port budgets in its sign-off configuration (e8c2f79); the domain-limit runs
+(97f7b5f); the ingress windows and credit-first read grants with their tests, proofs, model and
+documents (18e74c4), whose layout T20 run W10 checked; the records of W10 and the top's earlier
+clock-tree pads (aa72aa6), whose layout T21 run W11 checked; then the queue cases of the moved
+arbiter lines, the records of W11 and the documents' layout figures.
 
 ## Documents
 
