@@ -63,7 +63,8 @@ Constant            Value    Meaning
 registers, at SS before scan flops), below the planned 22,000, so the depth was set to the largest accepted value,
 24, which brings the partition nearest 22,000. At 24 it gives 13,303 cells, 5,789 of them registers, and 48 clock
 gates (run S2). A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
-cycles (cycle model) and an 8-way read collision can hold a port for 7 core cycles.
+cycles (cycle model) and the credits beyond the loop must cover the read collisions of section 8.2. The
+domain-limit runs of section 9.1 pass at 16 and at 24.
 
 2 Line format
 =============
