@@ -182,7 +182,7 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: models, unit tests, the queue and mutant cases, the project's bench with its ownership check, formal proofs, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement with its equivalence proof and floorplan check, the checks' self-tests, and the early constraint checks. It ends with a passed and failed count. |
+| `make test` | The test command: models, unit tests, the queue and mutant cases, the project's bench with its ownership check (also built at `FIFO_DEPTH` 16 for the workload and domain-limit runs), formal proofs, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement with its equivalence proof and floorplan check, the checks' self-tests, and the early constraint checks. It ends with a passed and failed count. |
 | `make` | Builds the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, the partition's also in shift mode, netlist, SPEF under each corner's name, SDC of both modes) with a manifest of checksums and source runs. |
 | `make signoff` | Rebuilds every level to GDS, stage by stage as its inputs' content changed, runs the sign-off command on both levels and the project's own checks. `make signoff SIGNOFF_FLAGS=--record` also writes both levels' figures to `runs/signoff.csv`, as runs W6 and W9 did. |
 | `make own-checks` | The project's own checks: clock reports, flat timing, hold tables, SLVT share, channels, legal placement of the top, scan shift and the four-state simulation. |
@@ -191,8 +191,11 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
 installs what it uses and calls `make test`. A clean-clone trial of 18e74c4, limited to 9 cores
 beside the sign-off runs of W10, passed 21 of 22 checks in 38 minutes: the queue cases failed
-on two ingress cases that no longer changed the RTL, mended in 8da59b6. A trial of 3aa4f0f is
-given below when it ends. Earlier trials, of the tests before
+on two ingress cases that no longer changed the RTL, mended in 8da59b6. A trial of 3aa4f0f, the
+last commit that changes a test, limited to 8 cores beside W11's last runs and W10's timing
+audit, passed 22 of 22 in 56 minutes 19 seconds (formal-ingress 1,186 s at 5 threads, bench 507
+s, bench-depth16 441 s), far over the 20 minutes aimed at; no trial on an idle machine with all
+15 cores was made for these tests. Earlier trials, of the tests before
 commit 18e74c4, passed 21 of 21 checks in 10 to 21 minutes on this machine (the latest, of
 221fb27 on an idle machine, in 18 minutes 14 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
