@@ -439,8 +439,8 @@ partition, whole (``make signoff-nr_port``, --record)  03:12 to 03:32  ``SIGNOFF
 top, every check but DRC, the audit and ``levels``     03:13 to 04:02  ``SIGNOFF PARTIAL``, 22
 (--record)                                                             passed, ``slack`` open
 top, ``drc``                                           03:12 to 04:19  passed, 3 of 3 items
-top, ``clocks``, ``sdc``, ``constrained``,             from 03:13      not ended when this was
-``exceptions`` (--record)                                              written
+top, ``clocks``, ``sdc``, ``constrained``,             03:13 to 06:48  stopped, no verdict
+``exceptions`` (--record)
 =====================================================  ==============  ===========================
 
 The partition's figures are those of W9 (setup +88.0 ps at SS, hold +19.3 ps at FF, 6.89 mW,
@@ -452,8 +452,10 @@ outputs (worst ``p6_tx_lane1[29]``, 424.1 ps in all; -5.8 ps at 4 in W9) and hol
 register paths meet with +63.7 ps of setup at SS and at least +23.6 ps of hold. The other
 checks passed: IR drop 2.20% on VDD and 2.05% on VSS, 222.5 mW, coverage 99.8% and 99.5%, 29 of
 30 and 17 of 20 mutants, 400 Gb/s in the workload and burst runs, die 94,323 um2 within the
-goal. DRC took 66 minutes on 192 of the die's 960 windows. The timing audit had not ended when
-this record was written, so T20 has no verdict on those four checks. The summary lines are in
+goal. DRC took 66 minutes on 192 of the die's 960 windows. In the audit run the functional-mode
+session ran from 03:34 to 06:35 (3 hours 1 minute), and only then did the shift-mode session
+start; the run was stopped at 06:48, since the shift-mode session (3 hours 49 minutes on T19 in
+W9) could not end in the time left, so T20 has no verdict on those four checks. The summary lines are in
 ``signoff_w10_nr_port.txt`` and ``signoff_w10_elazig_nr.txt``, and ``record`` wrote both levels'
 figures into ``signoff.csv``.
 

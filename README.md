@@ -42,8 +42,10 @@ and 11):
   which `power`, `ir` and `levels` passed in a run of their own that counted the partitions'
   own power.
 - The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no verdict on the
-  new RTL: its run on T20 (W10) started at 03:13 UTC and had not ended at 06:25, with only its
-  functional-mode session started; on T19 it took 4 hours 15 minutes (W9).
+  new RTL: in its run on T20 (W10) the functional-mode session ran from 03:34 to 06:35 UTC
+  (3 hours 1 minute), and the run was stopped at 06:48, 13 minutes into the shift-mode session,
+  since it could not end before the session did; on T19 the two took 4 hours 15 minutes side by
+  side (W9).
 - The project's own checks on B10 and T21 (W11): all 14 passed. On T20 (W10) the top's core_clk
   insertion was 603.3 ps in shift mode against the 595 ps cap, which T21's earlier pads mend.
 
@@ -120,8 +122,9 @@ What is open:
 
 - A whole `make signoff` of the current commit. Its checks have run in partial runs (W10 on T20,
   W11 on T21). The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no
-  verdict on T20 or T21: on T19 it took 4 hours 15 minutes (W9), and on T20 it was still running
-  after 3 hours 12 minutes when this was written. `levels` passed at the top in W11.
+  verdict on T20 or T21: on T19 it took 4 hours 15 minutes (W9); on T20 its functional-mode
+  session alone took 3 hours 1 minute, its shift-mode session started only after it, and the run
+  was stopped. `levels` passed at the top in W11.
 - Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`):
   -10.2 ps setup at 8 of 640 transmit lane outputs on T21 (-25.7 ps at 103 on T20), and
   -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs (W10 and W11). The top has no register on those clocks, so the command takes the port's ideal edge
@@ -148,8 +151,10 @@ Weaknesses found and not fixed:
 - The top's functional-mode timing audit grew from 2 hours 20 minutes on T17 (W6) to more than
   4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9). Probe D2 puts
   the time in its 1,376 searches from input ports (about 7 s each, a whole arrival update of the
-  graph); why a search took less on T17 was not found. A larger top, or more input ports, would
-  need a higher patience again.
+  graph); why a search took less on T17 was not found. On T20 the functional-mode session took
+  3 hours 1 minute in a run of its own (W10), where the command started the shift-mode session
+  only after it, so a partial audit run takes longer than the two sessions side by side in a
+  whole run. A larger top, or more input ports, would need a higher patience again.
 - The burst run leaves each queue's one start-up slot out of its measured slots: a queue that
   drains to empty between bursts can miss one slot when the first word of a burst loses its
   domain's write grant, with no word waiting for that slot. The raw rate of the sets is about
