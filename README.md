@@ -44,7 +44,7 @@ and 11):
 - The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no verdict on the
   new RTL: in its run on T20 (W10) the functional-mode session ran from 03:34 to 06:35 UTC
   (3 hours 1 minute), and the run was stopped at 06:48, 13 minutes into the shift-mode session,
-  since it could not end before the session did; on T19 the two took 4 hours 15 minutes side by
+  since it could not end in the time left; on T19 the two took 4 hours 15 minutes side by
   side (W9).
 - The project's own checks on B10 and T21 (W11): all 14 passed. On T20 (W10) the top's core_clk
   insertion was 603.3 ps in shift mode against the 595 ps cap, which T21's earlier pads mend.
