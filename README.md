@@ -99,9 +99,9 @@ What is closed:
 - The partition's sign-off holds its core-side ports, and its scan ports in the functional mode,
   to the 565 ps outside that its constraints give (`input_ns` and `output_ns` 0.565), and the
   partition passes with them (W10, +88.0 ps setup).
-- The partition `nr_port`: SIGNOFF PASS in both modes (W3 and W6 on B9, W8, W9 and W10 on B10).
+- The partition `nr_port`: SIGNOFF PASS in both modes (W3 and W6 on B9, W8 to W11 on B10).
 - The scan links between partitions in the functional mode, timed from the partition's
-  functional views (B10) and repaired by the top's flow: +243.4 ps flat on T20 (W10).
+  functional views (B10) and repaired by the top's flow: +239.5 ps flat on T21 (W11).
 - The command's placement check on the top, with short rows and taps in the channels between
   partitions (T19 to T21).
 - The top's static IR drop within its 2.5% share: 2.20% on VDD and 2.06% on VSS on T21 (W11).
@@ -127,10 +127,11 @@ What is open:
   was stopped. `levels` passed at the top in W11.
 - Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`):
   -10.2 ps setup at 8 of 640 transmit lane outputs on T21 (-25.7 ps at 103 on T20), and
-  -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs (W10 and W11). The top has no register on those clocks, so the command takes the port's ideal edge
-  where the specification takes the mean arrival at the lane registers inside the partitions.
-  Flat timing, which counts from that mean, passes: +412.2 ps setup on the transmit lanes, at least +101.6 ps (functional) and +48.8 ps
-  (shift) hold on the receive lanes at FF (W11).
+  -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs (W10 and W11). The top has no
+  register on those clocks, so the command takes the port's ideal edge where the specification
+  takes the mean arrival at the lane registers inside the partitions. Flat timing, which counts
+  from that mean, passes: +412.2 ps setup on the transmit lanes, at least +101.6 ps (functional)
+  and +48.8 ps (shift) hold on the receive lanes at FF (W11).
 - Slew at 3 pins of T21 over the 320 ps limit at SS, up to 324.3 ps (`electrical`, pending row):
   the ECO stage mends slew to the limit by the flow's own extraction, which leaves no margin for
   the sign-off extraction. A slew margin in that repair needs a new layout and sign-off run.
@@ -147,7 +148,6 @@ Weaknesses found and not fixed:
   covers because it is the port furthest ahead.
 - The transmit lanes' 'tool:' figure moves with the floorplan: -5.8 ps on T19, -25.7 ps on T20,
   whose spine is 8.4 um taller for the windows' cells, and -10.2 ps on T21.
-
 - The top's functional-mode timing audit grew from 2 hours 20 minutes on T17 (W6) to more than
   4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9). Probe D2 puts
   the time in its 1,376 searches from input ports (about 7 s each, a whole arrival update of the
