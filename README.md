@@ -199,8 +199,11 @@ beside the sign-off runs of W10, passed 21 of 22 checks in 38 minutes: the queue
 on two ingress cases that no longer changed the RTL, mended in 8da59b6. A trial of 3aa4f0f, the
 last commit that changes a test, limited to 8 cores beside W11's last runs and W10's timing
 audit, passed 22 of 22 in 56 minutes 19 seconds (formal-ingress 1,186 s at 5 threads, bench 507
-s, bench-depth16 441 s), far over the 20 minutes aimed at; no trial on an idle machine with all
-15 cores was made for these tests. Earlier trials, of the tests before
+s, bench-depth16 441 s). A trial of c4d86d7 (the same tests) on an otherwise idle machine with
+all 15 cores, an empty HOME and a bare PATH passed 22 of 22 in 28 minutes 42 seconds, package
+installation included, over the 20 minutes aimed at: the chain of bench (462 s) and
+bench-depth16 ends last, behind formal-ingress (1,107 s) and signoff-top (677 s). Earlier
+trials, of the tests before
 commit 18e74c4, passed 21 of 21 checks in 10 to 21 minutes on this machine (the latest, of
 221fb27 on an idle machine, in 18 minutes 14 seconds). `make ir-split-elazig_nr`, which splits
 the top's worst static drop by layer (outside CI), also needs Python's numpy and scipy.
