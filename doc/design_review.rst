@@ -144,7 +144,7 @@ The findings are listed in the following table. Section numbers refer to the spe
        before port 0's 100, which arrives later, though the plan claimed timestamp order in each buffer.
      - medium
      - The guarantee is stated as it holds, per input port within a queue, oldest first among heads present
-       together and arrival order otherwise (section 6.4).
+       together and the order of offer otherwise (section 6.4).
      - ``contention`` passes with its scoreboard. The message model finds no error in its order property.
    * - R12
      - A plain Gray pointer of depth 24 changes three bits at its wrap, so words are lost or read twice at each wrap.

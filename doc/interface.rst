@@ -258,8 +258,8 @@ The outcome wherever two requests meet on one address or resource is given in th
    * - Equal timestamps
      - The first of the tied ports at or after the domain's round-robin pointer wins. The pointer moves to the
        port after the winner at each grant of the domain, and starts at port 0 after reset.
-   * - Words from different input ports for one queue that reach the top in different cycles
-     - Written in arrival order, whatever their timestamps.
+   * - Words from different input ports offered to one domain in different cycles
+     - Written in the order in which they are offered, whatever their timestamps.
    * - Two output ports on one domain's read port
      - One read per domain per cycle, granted to the port with the most egress credits, and round robin among
        equal counts (first at or after the pointer, which moves past the winner). The loser requests again in the
