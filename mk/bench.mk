@@ -90,6 +90,22 @@ bench-depth16:
 	test $$failed = 0
 
 # ============================================================================
+# Domain limit with upstream schedules
+# ============================================================================
+# Three runs whose links send the schedules of upstream tables, at both depths. The
+# present RTL fails all three (the README's open items), so continuous integration
+# does not run them.
+LIMIT_RUNS := domain_limit_five domain_limit_retrain domain_limit_start
+
+.PHONY: bench-limit
+
+bench-limit:
+	@failed=0; \
+	$(MAKE) --no-print-directory bench-verilator BENCH_RUNS="$(LIMIT_RUNS)" || failed=1; \
+	$(MAKE) --no-print-directory bench-depth16 DEPTH16_RUNS="$(LIMIT_RUNS)" || failed=1; \
+	test $$failed = 0
+
+# ============================================================================
 # Broken copies
 # ============================================================================
 # Each script under tests/cases/bench breaks the RTL file named on its first line, and

@@ -2033,10 +2033,8 @@ module elazig_nr_tb;
     expect_no_drops();
   endtask
 
-  // Thirty-two slots a frame, with domain 0 at exactly 1.25 x 32 slots over the eight tables.
-  // Underruns are counted over 4,000 tx_clk cycles.
-  task automatic run_domain_limit_egress();
-    string tables [PORTS];
+  // Thirty-two slots a frame, with domain 0 at exactly 1.25 x 32 slots over the eight tables
+  function automatic void egress_limit_tables(output string tables [PORTS]);
     tables = '{"4605..1403..64.0...5406..34.07.2",
                "0463.2.0715.603.24.105.67302..15",
                "02.465103...2047.13.05.24.01.3.7",
@@ -2045,6 +2043,12 @@ module elazig_nr_tb;
                "75234065..43025..4035.642053.410",
                "623.40513270..34620.735.0243..07",
                "130.42.3.04123.064253104723.04.2"};
+  endfunction
+
+  // Underruns are counted over 4,000 tx_clk cycles
+  task automatic run_domain_limit_egress();
+    string tables [PORTS];
+    egress_limit_tables(tables);
     run_domain_limit("domain_limit_egress", tables, LIMIT_SETTLE + 4000);
   endtask
 
@@ -2061,6 +2065,455 @@ module elazig_nr_tb;
                "522422.224226224222.22422",
                "7.7727747077577477.771747"};
     run_domain_limit("domain_limit_ingress", tables, 6000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Upstream runs, every link replays the schedule of an upstream relay
+  // --------------------------------------------------------------------------
+  // The places that the upstream tables give a domain, by entry and then by link, take their
+  // output ports in turn from one sequence per domain, in which table q holds as many tokens
+  // as it gives the domain slots. Each queue is then offered its own slots, less one word in
+  // UPSTREAM_QUEUE_IDLE of the queue.
+  typedef enum int {
+    UPSTREAM_FROM_EMPTY,
+    UPSTREAM_PREFILLED,
+    UPSTREAM_RETRAIN
+  } upstream_case_e;
+
+  localparam int UPSTREAM_FRAME_PHASE [PORTS] = '{0, 19, 6, 27, 13, 30, 9, 22};
+  localparam int UPSTREAM_SEEDS       [23]    = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
+                                                  19, 20, 21, 22, 23};
+  localparam int UPSTREAM_QUEUE_IDLE          = 128;
+  localparam int UPSTREAM_RETRAIN_PORT        = 1;
+  localparam int UPSTREAM_RETRAIN_HOLD        = 1500;
+  localparam int UPSTREAM_RETRAIN_AFTER       = 500;
+
+  // Each table's k-th token stands (2k + 1) / (2 x its slots) of the way through the
+  // sequence, and tokens are taken in that order, the lower table first on a tie
+  function automatic void build_port_tokens();
+    int taken [PORTS];
+    int best;
+    for (int d = 0; d < DOMAINS; d++) begin
+      token_count[d] = 0;
+      for (int q = 0; q < PORTS; q++) begin
+        taken[q] = 0;
+      end
+      forever begin
+        best = -1;
+        for (int q = 0; q < PORTS; q++) begin
+          if (taken[q] < limit_slots[d][q]
+              && (best < 0 || (2 * taken[q] + 1) * limit_slots[d][best] < (2 * taken[best] + 1) * limit_slots[d][q]))
+          begin
+            best = q;
+          end
+        end
+        if (best < 0) begin
+          break;
+        end
+        port_tokens[d][token_count[d]] = best;
+        token_count[d]++;
+        taken[best]++;
+      end
+    end
+  endfunction
+
+  // Upstream table p goes to link p, in the format of load_tables. A domain may have fewer
+  // places upstream than slots in the relay tables, and its queues then get fewer words.
+  function automatic void load_upstream(input string tables [PORTS]);
+    int domain;
+    int places [DOMAINS];
+    for (int d = 0; d < DOMAINS; d++) begin
+      places[d] = 0;
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].upstream.delete();
+      encoder[n].upstream_rank.delete();
+      if (tables[n].len() != limit_frame) begin
+        report_error($sformatf("upstream table %0d has %0d slots, the relay tables %0d", n, tables[n].len(),
+                               limit_frame));
+      end
+    end
+    for (int s = 0; s < limit_frame; s++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        domain = (tables[n][s] == ".") ? -1 : int'(tables[n][s]) - 48;
+        if (domain < -1 || domain >= DOMAINS) begin
+          report_error($sformatf("upstream table %0d slot %0d holds '%s'", n, s, tables[n].substr(s, s)));
+          domain = -1;
+        end
+        encoder[n].upstream.push_back(domain);
+        encoder[n].upstream_rank.push_back((domain < 0) ? 0 : places[domain]);
+        if (domain >= 0) begin
+          places[domain]++;
+        end
+      end
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      upstream_places[d] = places[d];
+      if (places[d] > token_count[d]) begin
+        report_error($sformatf("upstream tables give domain %0d %0d places, the relay tables %0d slots", d,
+                               places[d], token_count[d]));
+      end
+    end
+  endfunction
+
+  task automatic draw_upstream_set(input int unsigned seed, output int link_phase [PORTS],
+                                   output int frame_phase [PORTS], output int ppm [PORTS]);
+    int unsigned state;
+    state = seed * 32'h9E37_79B9 + 32'h1;
+    for (int n = 0; n < PORTS; n++) begin
+      link_phase[n]  = int'(next_draw(state) % 1280);
+      frame_phase[n] = int'(next_draw(state) % limit_frame);
+      ppm[n]         = int'(next_draw(state) % 201) - 100;
+    end
+  endtask
+
+  // The word left out of each queue falls at a drawn place in its count
+  function automatic void draw_queue_gaps(input int unsigned seed);
+    int unsigned state;
+    state = seed * 32'h85EB_CA6B + 32'h2;
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        queue_offered[d][q] = int'(next_draw(state) % UPSTREAM_QUEUE_IDLE);
+      end
+    end
+  endfunction
+
+  task automatic start_upstream(input int frame_phase [PORTS]);
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].idle_period   = 0;
+      encoder[n].frame_phase   = frame_phase[n];
+      encoder[n].upstream_line = 0;
+      encoder[n].traffic       = TRAFFIC_UPSTREAM;
+    end
+  endtask
+
+  function automatic void delta_counts(input longint later [PORTS], input longint earlier [PORTS],
+                                       output int delta [PORTS]);
+    for (int n = 0; n < PORTS; n++) begin
+      delta[n] = int'((later[n] - earlier[n]) & 64'hFFFF);
+    end
+  endfunction
+
+  // Every count of a set must be zero
+  function automatic void check_upstream_counts(input int set, input int under_delta [PORTS],
+                                                input int rx_delta [PORTS], input int ingress_delta [PORTS],
+                                                output longint underruns, output longint rx_lost,
+                                                output longint ingress_lost);
+    underruns    = 0;
+    rx_lost      = 0;
+    ingress_lost = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      underruns    += under_delta[n];
+      rx_lost      += rx_delta[n];
+      ingress_lost += ingress_delta[n];
+      if (under_delta[n] != 0) begin
+        report_error($sformatf("set %0d: port %0d sent %0d underrun idles", set, n, under_delta[n]));
+      end
+      if (rx_delta[n] != 0) begin
+        report_error($sformatf("set %0d: port %0d dropped %0d words at its receive FIFO", set, n, rx_delta[n]));
+      end
+      if (ingress_delta[n] != 0) begin
+        report_error($sformatf("set %0d: input %0d dropped %0d words at the ingress", set, n, ingress_delta[n]));
+      end
+    end
+    note($sformatf("set %0d: underrun idles %s (%0d in all), RX_DROPS %s (%0d), INGRESS_DROPS %s (%0d)", set,
+                   list_text(under_delta), underruns, list_text(rx_delta), rx_lost, list_text(ingress_delta),
+                   ingress_lost));
+  endfunction
+
+  // One set. The counters are read before the traffic starts and at each mark, in tx_clk
+  // cycles from the start, and underruns count from the first mark on, or from the start
+  // where the queues start empty. RETRAIN_RESET holds the link reset of UPSTREAM_RETRAIN_PORT
+  // for UPSTREAM_RETRAIN_HOLD cycles and releases it, and RETRAIN_LOCK waits until the link
+  // has locked again and then UPSTREAM_RETRAIN_AFTER cycles more. The retrained port restarts
+  // its counts at zero, and its underruns from the reset on are not checked.
+  localparam int RETRAIN_RESET = -1;
+  localparam int RETRAIN_LOCK  = -2;
+
+  longint retrain_drops = 0;
+
+  task automatic run_upstream_set(input upstream_case_e kind, input int set, input int frame_phase [PORTS],
+                                  input int marks [$], output int under_delta [PORTS],
+                                  output int rx_delta [PORTS], output int ingress_delta [PORTS]);
+    longint      under_read    [PORTS];
+    longint      rx_read       [PORTS];
+    longint      ingress_read  [PORTS];
+    longint      under_last    [PORTS];
+    longint      rx_last       [PORTS];
+    longint      ingress_last  [PORTS];
+    longint      rx_first      [PORTS];
+    longint      ingress_first [PORTS];
+    int          under_part    [PORTS];
+    int          rx_part       [PORTS];
+    int          ingress_part  [PORTS];
+    longint      started;
+    longint      cycles;
+    longint      released;
+    bit          retrained;
+    logic [31:0] data;
+
+    // Empty queues under a running egress, or queues prefilled before the egress starts
+    if (kind == UPSTREAM_FROM_EMPTY) begin
+      write_reg(ADDR_CTRL, 32'd1);
+      wait_lock('1);
+    end else begin
+      prefill_queues();
+    end
+
+    for (int n = 0; n < PORTS; n++) begin
+      under_delta[n] = 0;
+    end
+    retrained = 0;
+    started   = tx_cycles;
+    for (int k = -1; k < marks.size(); k++) begin
+      if (k >= 0 && marks[k] == RETRAIN_RESET) begin
+        assert_link_reset(UPSTREAM_RETRAIN_PORT);
+        retrained                         = 1;
+        under_last[UPSTREAM_RETRAIN_PORT] = 0;
+        rx_last[UPSTREAM_RETRAIN_PORT]    = 0;
+        wait_tx_cycles(UPSTREAM_RETRAIN_HOLD);
+        release_link_reset(UPSTREAM_RETRAIN_PORT);
+        released = tx_cycles;
+      end else if (k >= 0 && marks[k] == RETRAIN_LOCK) begin
+        #(200.0);
+        scoreboard.output_may_lose[UPSTREAM_RETRAIN_PORT] = 0;
+        wait_lock(8'(1 << UPSTREAM_RETRAIN_PORT));
+        note($sformatf("set %0d: port %0d locked %0d tx_clk cycles after its link reset", set,
+                       UPSTREAM_RETRAIN_PORT, tx_cycles - released));
+        wait_tx_cycles(UPSTREAM_RETRAIN_AFTER);
+      end else if (k >= 0) begin
+        wait_tx_cycles(started + marks[k] - tx_cycles);
+      end
+      cycles = tx_cycles - started;
+      read_counters(REG_TX_UNDERRUNS, under_read);
+      read_counters(REG_RX_DROPS, rx_read);
+      read_ingress_drops(ingress_read);
+
+      // The traffic starts after the first reads, with the write that sets EGRESS_EN where
+      // the queues were prefilled
+      if (k < 0) begin
+        rx_first      = rx_read;
+        ingress_first = ingress_read;
+        start_upstream(frame_phase);
+        if (kind != UPSTREAM_FROM_EMPTY) begin
+          write_reg(ADDR_CTRL, 32'd1);
+        end
+        started = tx_cycles;
+      end else begin
+        delta_counts(under_read, under_last, under_part);
+        delta_counts(rx_read, rx_last, rx_part);
+        delta_counts(ingress_read, ingress_last, ingress_part);
+        if (k > 0 || kind == UPSTREAM_FROM_EMPTY) begin
+          for (int n = 0; n < PORTS; n++) begin
+            if (!(retrained && n == UPSTREAM_RETRAIN_PORT)) begin
+              under_delta[n] += under_part[n];
+            end
+          end
+        end
+        note($sformatf("set %0d: %0d tx_clk cycles, underrun idles %s, RX_DROPS %s, INGRESS_DROPS %s", set,
+                       cycles, list_text(under_part), list_text(rx_part), list_text(ingress_part)));
+      end
+      under_last   = under_read;
+      rx_last      = rx_read;
+      ingress_last = ingress_read;
+    end
+    delta_counts(rx_read, rx_first, rx_delta);
+    delta_counts(ingress_read, ingress_first, ingress_delta);
+    if (retrained) begin
+      rx_delta[UPSTREAM_RETRAIN_PORT] = int'(rx_read[UPSTREAM_RETRAIN_PORT]);
+      read_reg(port_register(UPSTREAM_RETRAIN_PORT, REG_TX_DROPS), data);
+      note($sformatf("set %0d: port %0d dropped %0d slots in its link reset", set, UPSTREAM_RETRAIN_PORT,
+                     16'(data[15:0] - 16'(retrain_drops))));
+      retrain_drops = longint'(data[15:0]);
+    end
+
+    // Every word out before the next set, which starts from empty queues at slot 0
+    drain(3000.0);
+    write_reg(ADDR_CTRL, 32'd0);
+  endtask
+
+  // Worst set over all table sets of a run
+  int     upstream_sets      = 0;
+  int     upstream_failing   = 0;
+  longint upstream_underruns = 0;
+  longint upstream_rx_lost   = 0;
+  longint upstream_ingress   = 0;
+
+  task automatic power_up_upstream();
+    cfg_period = 2.0;
+    for (int n = 0; n < PORTS; n++) begin
+      encoder[n].skew[0]           = LIMIT_LANE0_SKEW[n];
+      encoder[n].skew[1]           = LIMIT_LANE1_SKEW[n];
+      encoder[n].offset[0]         = LIMIT_LANE0_BIT[n];
+      encoder[n].offset[1]         = LIMIT_LANE1_BIT[n];
+      encoder[n].stamp_clocked     = 1;
+      encoder[n].queue_idle_period = UPSTREAM_QUEUE_IDLE;
+    end
+    draw_limit_clocks($test$plusargs("random_phases") ? $urandom() : 0);
+    phases_fixed = 1'b1;
+    phase_ps     = LIMIT_LINK_PHASE;
+    set_link_rates(LIMIT_PPM);
+    power_up();
+  endtask
+
+  // One set of relay and upstream tables over its phase sets. The tables are written first,
+  // then EGRESS_EN where the traffic finds the egress running, and the links must then be
+  // locked. Set numbers run on over the table sets of a run.
+  task automatic run_upstream_tables(input string tables [PORTS], input string upstream [PORTS],
+                                     input upstream_case_e kind, input int marks [$], input int sets);
+    int          link_phase    [PORTS];
+    int          frame_phase   [PORTS];
+    int          ppm           [PORTS];
+    int          under_delta   [PORTS];
+    int          rx_delta      [PORTS];
+    int          ingress_delta [PORTS];
+    int          number;
+    bit          random;
+    int unsigned seed;
+    longint      underruns;
+    longint      rx_lost;
+    longint      ingress_lost;
+
+    random = $test$plusargs("random_phases");
+    check_table_rules(tables);
+    check_table_rules(upstream);
+    load_tables(tables);
+    build_port_tokens();
+    load_upstream(upstream);
+    if (kind == UPSTREAM_FROM_EMPTY) begin
+      write_reg(ADDR_CTRL, 32'd1);
+    end
+    wait_lock('1);
+
+    for (int set = 0; set < sets; set++) begin
+      number = upstream_sets;
+      if (set == 0 && !random) begin
+        if (phase_ps != LIMIT_LINK_PHASE) begin
+          shift_link_phases(LIMIT_LINK_PHASE);
+        end
+        set_link_rates(LIMIT_PPM);
+        frame_phase = UPSTREAM_FRAME_PHASE;
+        ppm         = LIMIT_PPM;
+        draw_queue_gaps(0);
+      end else begin
+        seed = random ? $urandom() : UPSTREAM_SEEDS[set - 1];
+        draw_upstream_set(seed, link_phase, frame_phase, ppm);
+        draw_queue_gaps(seed);
+        shift_link_phases(link_phase);
+        set_link_rates(ppm);
+      end
+      note($sformatf("set %0d: link phases of %s ps, offsets of %s ppm, frame phases %s", number,
+                     list_text(phase_ps), list_text(ppm), list_text(frame_phase)));
+      run_upstream_set(kind, number, frame_phase, marks, under_delta, rx_delta, ingress_delta);
+      check_upstream_counts(number, under_delta, rx_delta, ingress_delta, underruns, rx_lost, ingress_lost);
+      upstream_sets++;
+      if (underruns + rx_lost + ingress_lost != 0) begin
+        upstream_failing++;
+      end
+      upstream_underruns = (underruns > upstream_underruns) ? underruns : upstream_underruns;
+      upstream_rx_lost   = (rx_lost > upstream_rx_lost) ? rx_lost : upstream_rx_lost;
+      upstream_ingress   = (ingress_lost > upstream_ingress) ? ingress_lost : upstream_ingress;
+    end
+  endtask
+
+  // The three runs share one body and call each task once, because every call of a task
+  // puts another copy of it into the compiled model and lengthens the build.
+  //   domain_limit_five     every entry enabled and five domains at 38 to 40 of the 40 slots
+  //                         allowed, two sets of tables from empty queues
+  //   domain_limit_retrain  upstream tables that give domains 1, 2, 3 and 6 fewer places
+  //                         than the relay gives them slots, table 1 all domain 0, and a
+  //                         retrain of port 1 in every set
+  //   domain_limit_start    the tables of domain_limit_egress from prefilled queues
+  task automatic run_upstream_limit(input string name);
+    string          relay    [2][PORTS];
+    string          upstream [2][PORTS];
+    upstream_case_e kind;
+    int             marks    [$];
+    int             table_sets;
+    int             sets;
+
+    case (name)
+      "domain_limit_five": begin
+        relay[0]   = '{"02040504020403040204010402040304",
+                       "30373034303730313037303630373031",
+                       "35453565357535653545356535053565",
+                       "60626061606760616065606160676061",
+                       "41714101417141314171410141714161",
+                       "72737275727372707273727572737274",
+                       "47434543474341434743424347434143",
+                       "67606764676067616760676467606763"};
+        relay[1]   = '{"32127212621272123212721242127212",
+                       "73635363736303637363136373630363",
+                       "45652565456505654565256545657565",
+                       "10121015101410151012101510161015",
+                       "16761606167616461676165616761646",
+                       "57073707170737072707370717073707",
+                       "03430373034303130343035303430313",
+                       "65750575657535756575057565751575"};
+        upstream   = relay;
+        kind       = UPSTREAM_FROM_EMPTY;
+        marks      = '{3000, 6000, 9000, 12000};
+        table_sets = 2;
+        sets       = 16;
+      end
+      "domain_limit_retrain": begin
+        relay[0]    = '{"5234075.324.7563427513.47253.467",
+                        "00000000000000000000000000000000",
+                        "3052164352.16375216.35216.352.16",
+                        "2706132756132746.1327.61327.613.",
+                        "340.1234..12374512034..12364.125",
+                        "657342.673012674352.673.24673..2",
+                        "3.15246310.2635142.6317256341.26",
+                        ".5042175.641.35247165..41.257461"};
+        upstream[0] = '{".12.507463.0125.70463.1205.74603",
+                        ".2.710543.602.7150436..207154306",
+                        "07.1650.24370.165.20437.1065.243",
+                        "12605.4.307126504..3710265.403.7",
+                        "130672.504.1360725..401367205.4.",
+                        ".6205.47301.2.504673.102.5.40731",
+                        "71402..630571420..63570142..0635",
+                        "245063..102...603451.20..6.30.1."};
+        kind        = UPSTREAM_RETRAIN;
+        marks       = '{1500, 2500, RETRAIN_RESET, RETRAIN_LOCK};
+        table_sets  = 1;
+        sets        = 16;
+      end
+      default: begin
+        egress_limit_tables(relay[0]);
+        upstream[0] = relay[0];
+        kind        = UPSTREAM_PREFILLED;
+        marks       = '{LIMIT_SETTLE, LIMIT_SETTLE + 4000};
+        table_sets  = 1;
+        sets        = 16;
+      end
+    endcase
+    void'($value$plusargs("sets=%d", sets));
+    if (!$test$plusargs("random_phases") && sets > $size(UPSTREAM_SEEDS) + 1) begin
+      report_error($sformatf("%0d sets asked, %0d seeded", sets, $size(UPSTREAM_SEEDS) + 1));
+      sets = $size(UPSTREAM_SEEDS) + 1;
+    end
+
+    power_up_upstream();
+    for (int k = 0; k < table_sets; k++) begin
+      note($sformatf("tables %0d of %0d", k + 1, table_sets));
+      run_upstream_tables(relay[k], upstream[k], kind, marks, sets);
+    end
+
+    // Words of the retrained port lost while its link is down are allowed, and every other
+    // word must be delivered in order
+    note($sformatf("%s: %0d of %0d sets with underruns or drops", name, upstream_failing, upstream_sets));
+    $display("FIGURE %s_underruns %0d", name, upstream_underruns);
+    $display("FIGURE %s_rx_drops %0d", name, upstream_rx_lost);
+    $display("FIGURE %s_ingress_drops %0d", name, upstream_ingress);
+    words_exact = kind != UPSTREAM_RETRAIN;
+    final_check(words_exact);
+    for (int n = 0; n < PORTS; n++) begin
+      if (scoreboard.missing_strict[n] != 0 || (words_exact && scoreboard.missing_loose[n] != 0)) begin
+        report_error($sformatf("%s: input %0d lost %0d words outside the link resets", name, n,
+                               scoreboard.missing_strict[n] + (words_exact ? scoreboard.missing_loose[n] : 0)));
+      end
+    end
+    expect_no_drops();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2606,6 +3059,11 @@ module elazig_nr_tb;
     if ($value$plusargs("period_ns=%f", period_argument)) begin
       core_period = period_argument;
     end
+    // The upstream runs take 16 to 32 sets of up to 17 us each
+    if (test_name inside {"domain_limit_five", "domain_limit_retrain", "domain_limit_start"}) begin
+      watchdog_ns = 1.0e6;
+    end
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     wait (partners_ready);
     note($sformatf("run %s, core_clk period %0.3f ns", test_name, core_period));
     fork
@@ -2632,6 +3090,8 @@ module elazig_nr_tb;
       "flood":                run_flood();
       "domain_limit_egress":  run_domain_limit_egress();
       "domain_limit_ingress": run_domain_limit_ingress();
+      "domain_limit_five", "domain_limit_retrain", "domain_limit_start":
+                              run_upstream_limit(test_name);
       default:                report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

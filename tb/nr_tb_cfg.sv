@@ -63,7 +63,8 @@ package nr_tb_cfg;
     TRAFFIC_RANDOM,
     TRAFFIC_BURST,
     TRAFFIC_DIRECTED,
-    TRAFFIC_SCHEDULE
+    TRAFFIC_SCHEDULE,
+    TRAFFIC_UPSTREAM
   } traffic_e;
 
   typedef struct packed {
@@ -83,6 +84,17 @@ package nr_tb_cfg;
   function automatic logic [15:0] domain_stamp(int domain);
     return 16'($rtoi(($realtime - domain_clock_origin[domain]) / domain_clock_period[domain]));
   endfunction
+
+  // ==========================================================================
+  // Upstream schedules
+  // ==========================================================================
+  // Output ports for the words of each domain in turn and the places that the upstream
+  // tables give the domain in one frame, common to all links. The words offered to each
+  // queue are counted over all links, so the word left out falls once per period of the queue.
+  int upstream_places [DOMAINS]                     = '{default: 0};
+  int token_count     [DOMAINS]                     = '{default: 0};
+  int port_tokens     [DOMAINS][PORTS * FRAME_LENGTH];
+  int queue_offered   [DOMAINS][PORTS]              = '{default: '{default: 0}};
 
   // ==========================================================================
   // Error log

@@ -48,6 +48,13 @@ class nr_tb_encoder;
   int     scheduled_domain;
   int     scheduled_port;
 
+  // Upstream schedule traffic, with the domain of each entry of the upstream table (-1 where
+  // disabled) and its rank among that domain's places over all upstream tables
+  int     upstream      [$];
+  int     upstream_rank [$];
+  int     frame_phase;
+  longint upstream_line;
+
   // Error injection
   int crc_faults_pending;
   bit crc_fault_active;
@@ -107,6 +114,8 @@ class nr_tb_encoder;
     queue_idle_period = 0;
     scheduled_domain  = 0;
     scheduled_port    = 0;
+    frame_phase       = 0;
+    upstream_line     = 0;
     for (int q = 0; q < nr_tb_cfg::PORTS; q++) begin
       schedule_words[q] = 0;
       for (int d = 0; d < nr_tb_cfg::DOMAINS; d++) begin
@@ -144,6 +153,9 @@ class nr_tb_encoder;
     // Route-table traffic leaves its idle slots per queue, not per link
     if (traffic == nr_tb_cfg::TRAFFIC_SCHEDULE) begin
       return next_scheduled();
+    end
+    if (traffic == nr_tb_cfg::TRAFFIC_UPSTREAM) begin
+      return next_upstream();
     end
     if ((idle_period > 0) && ((slot_count % idle_period) == (idle_period - 1))) begin
       return 0;
@@ -183,6 +195,44 @@ class nr_tb_encoder;
     end
     queue_words[domain][target]++;
     if ((queue_idle_period > 0) && (queue_words[domain][target] % queue_idle_period == 0)) begin
+      return 0;
+    end
+    scheduled_domain = domain;
+    scheduled_port   = target;
+    return 1;
+  endfunction
+
+  // In line word n the link sends entry (n + frame_phase) mod frame of its upstream table.
+  // The j-th place of a domain, counted on over frames, takes its output port from token
+  // j mod token_count of that domain, and one word in queue_idle_period of each queue is left out.
+  function bit next_upstream();
+    longint position;
+    longint place;
+    int     frame;
+    int     entry;
+    int     domain;
+    int     tokens;
+    int     target;
+    frame    = upstream.size();
+    position = upstream_line + longint'(frame_phase);
+    upstream_line++;
+    if (frame == 0) begin
+      return 0;
+    end
+    entry  = int'(position % longint'(frame));
+    domain = upstream[entry];
+    if (domain < 0) begin
+      return 0;
+    end
+    tokens = nr_tb_cfg::token_count[domain];
+    if (tokens == 0) begin
+      return 0;
+    end
+    place  = (position / longint'(frame)) * longint'(nr_tb_cfg::upstream_places[domain])
+             + longint'(upstream_rank[entry]);
+    target = nr_tb_cfg::port_tokens[domain][int'(place % longint'(tokens))];
+    nr_tb_cfg::queue_offered[domain][target]++;
+    if ((queue_idle_period > 0) && (nr_tb_cfg::queue_offered[domain][target] % queue_idle_period == 0)) begin
       return 0;
     end
     scheduled_domain = domain;
@@ -259,7 +309,7 @@ class nr_tb_encoder;
             output_port = flood_port;
           end
         end
-        nr_tb_cfg::TRAFFIC_SCHEDULE: begin
+        nr_tb_cfg::TRAFFIC_SCHEDULE, nr_tb_cfg::TRAFFIC_UPSTREAM: begin
           domain      = scheduled_domain;
           output_port = scheduled_port;
         end
