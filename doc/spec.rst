@@ -64,7 +64,8 @@ registers, at SS before scan flops), below the planned 22,000, so the depth was 
 24, which brings the partition nearest 22,000. At 24 it gives 13,303 cells, 5,789 of them registers, and 48 clock
 gates (run S2). A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
 cycles (cycle model) and the credits beyond the loop must cover the read collisions of section 8.2. The
-domain-limit runs of section 9.1 pass at 16 and at 24.
+first two domain-limit runs of section 9.1 pass at 16 and at 24, and the three runs with upstream schedules fail
+at 16 and two of them at 24.
 
 2 Line format
 =============
@@ -542,9 +543,10 @@ slot per core cycle, and its queues drain at that rate. Its due words are lost a
 
 The windows of two words per port and one write per domain per cycle form an input-queued 8 x 8 arbiter. core_clk
 is 1.36 times tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per core cycle at the ingress and one read
-per slot at the egress. The relay sustains 400 Gb/s when the traffic follows route-table schedules that meet the
-rules of section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4, with no
-drop and no underrun. Where a table has disabled entries, 400 Gb/s means that no underrun idle is sent.
+per slot at the egress. The relay must sustain 400 Gb/s when the traffic follows route-table schedules that meet
+the rules of section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4, with
+no drop and no underrun. Where a table has disabled entries, 400 Gb/s means that no underrun idle is sent. The
+present RTL meets this for the first two runs below and fails the three runs with upstream schedules.
 
 At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and two
 rules carry that load. At the ingress a word that waits for its domain holds up only later words of that domain
@@ -572,6 +574,35 @@ Run                       ``SCHED_LEN``  Load                                   
                                                                                        the first 500
 ========================  =============  ============================================  ==========================
 
+Three further runs send upstream schedules, which the rules of section 9.2 also bind. Link p sends the schedule
+of an upstream table U\ :sub:`p` with the relay's ``SCHED_LEN``: in line word n a word of the domain of entry (n +
+f\ :sub:`p`) mod (``SCHED_LEN`` + 1), or an idle where that entry is disabled, where f\ :sub:`p` is the link's own
+frame phase. For each domain, the places that the upstream tables give it are dealt to the output ports in
+proportion to the slots that the relay tables give it, so each queue gets exactly its slots in each frame. One word
+in 128 of each queue is left out as an idle. Each run takes at least 16 sets of link phases, frame phases and
+offsets, at ``FIFO_DEPTH`` 16 and 24 (``make bench-limit``). The present RTL fails them, as the next table shows
+(run Q5), so the full rate of this section is not met for every table within the rules.
+
+========================  =============================================  ====================================
+Run                       Tables and traffic                             Checked
+========================  =============================================  ====================================
+``domain_limit_five``     every entry enabled, five domains at 38 to 40  no underrun and no drop from an empty
+                          slots, two table sets                          start over 12,000 tx_clk cycles
+``domain_limit_retrain``  table 1 all domain 0 (40 slots in all), the    no underrun on the other seven ports
+                          upstream tables spread domain 0 over all       while link 1 is held in reset for
+                          links, prefilled queues                        1,500 tx_clk cycles and after it
+                                                                         relocks
+``domain_limit_start``    the tables of ``domain_limit_egress``,         no underrun from 500 to 4,500 tx_clk
+                          prefilled queues                               cycles after the start, no drop
+========================  =============================================  ====================================
+
+Three causes are known. Each port takes its slots in order, so a port that waits for one domain also holds
+its later slots of other domains, and with five domains at 0.92 of their read ports the waits chain until the
+transmit FIFOs run empty. A port whose transmit side is not alive takes up to one slot per core cycle (section
+8.3) and holds the most credits, so the credit-first grant gives it every collision while its queues drain. At
+``FIFO_DEPTH`` 16 the transmit credit loop leaves a few slots of lead after the start, which collisions of ports
+on one domain use up.
+
 The cycle model (the reference and protocol models, section 2) runs the same tables with no drop and no
 underrun, and with rotated tables it grants 0.7351 words per port per core cycle (399.9 Gb/s). Its transmit
 credit loop is shorter than the RTL's, so its margins at the limit are not those of the RTL, and the testbench
@@ -591,8 +622,9 @@ Route tables of the relay and of the upstream relays must follow these rules:
 * Within each table, the slots of one domain are evenly spaced around the frame. The distances between
   successive slots of a domain, cyclically, differ by at most one.
 * Summed over the eight tables, a domain holds at most 1.25 x (``SCHED_LEN`` + 1) slots (320 slots when the frame
-  has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 absorbs the
-  collisions of the eight ports, with the read grant of section 8.2.
+  has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 is meant
+  to absorb the collisions of the eight ports, with the read grant of section 8.2. It does not with the present
+  egress when five domains are near the limit (section 9.1).
 
 When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in

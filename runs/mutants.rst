@@ -224,3 +224,37 @@ The sign-off bench takes at most 12 runs, and a trial with the two runs added to
 runs) failed the design check on that count while its bench, coverage and mutant checks
 passed. The two runs therefore stay in the project's bench, which continuous integration runs
 at both depths, beside ``random_domains`` and ``fifo_wrap``.
+
+Run Q5: domain limit with upstream schedules
+============================================
+
+The runs ``domain_limit_five``, ``domain_limit_retrain`` and ``domain_limit_start`` (the
+specification, section 9.1) drive each link with the schedule of an upstream table, at its own
+frame phase, with every queue getting exactly its slots less one word in 128. They were run with
+``make bench-limit`` on the files of commit bb48d49, whose RTL is that of 18e74c4, in Verilator
+with seed 1. ``domain_limit_five`` takes two table sets of 16 phase sets each, the other two runs
+16 phase sets each. The results are given in the next table.
+
+=========================  =====  ============  =========================================  ======
+Run                        Depth  Sets failing  Worst set: underruns, RX_DROPS,             Time
+                                                INGRESS_DROPS
+=========================  =====  ============  =========================================  ======
+``domain_limit_five``      24     32 of 32      5,517, 0, 4,059                            110 s
+``domain_limit_five``      16     32 of 32      5,675, 1, 4,158                            101 s
+``domain_limit_retrain``   24     1 of 16       7, 0, 0                                    32 s
+``domain_limit_retrain``   16     16 of 16      158, 0, 20                                 23 s
+``domain_limit_start``     24     0 of 16       0, 0, 0                                    27 s
+``domain_limit_start``     16     4 of 16       41, 0, 0                                   20 s
+=========================  =====  ============  =========================================  ======
+
+Every word is delivered in order or counted as a drop in all sets. In ``domain_limit_five`` the
+fewest underruns of any set are 122. At depth 24 ``domain_limit_retrain`` fails only in set 4,
+where ports 0, 5 and 7 lose 1, 1 and 5 slots while link 1 is down; the outcome moves with the
+link phases. The upstream tables of that run give domains 1, 2, 3 and 6 fewer places than the
+relay tables give them slots (24 against 27, 32, 31 and 23 against 26), so those queues receive
+that share of their slots, while domain 0 gets exactly its 40. ``domain_limit_start`` fails the
+same 4 sets at depth 16 with 24 sets drawn.
+
+The three runs stay out of continuous integration while they fail. The existing runs pass with
+the new traffic mode in the bench: the whole bench at depth 24 and the workload and two earlier
+domain-limit runs at depth 16.

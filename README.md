@@ -21,11 +21,17 @@ section 9). It does not carry full rate at the domain limit of the route-table r
 
 Since then the RTL of the top has changed. From commit 18e74c4 each input port offers the write
 arbiters a window of its head and next word, and each domain's read port is granted to the
-requesting port with the most egress credits, so that tables and traffic at the domain limit of
-the specification, section 9.2, run at full rate at `FIFO_DEPTH` 16 and 24 (the testbench runs
-`domain_limit_egress` and `domain_limit_ingress`, which fail on the earlier RTL; `runs/mutants.rst`,
+requesting port with the most egress credits. With them the testbench runs `domain_limit_egress`
+and `domain_limit_ingress`, two sets of tables at the domain limit of the specification, section
+9.2, run at full rate at `FIFO_DEPTH` 16 and 24; both fail on the earlier RTL (`runs/mutants.rst`,
 runs Q3 and Q4). Commit aa72aa6 pads the top's flops 12 ps earlier in the clock-tree stage. The
 repository now builds layouts B10 (partition, unchanged) and T21 (top).
+
+Full rate at the domain limit is **not met** for every table within the rules. Three bench runs
+added at commit bb48d49, whose links send the schedules of upstream tables, fail on this RTL
+(`make bench-limit`, run Q5 in `runs/mutants.rst`): five domains near the limit underrun and drop
+at both depths, a port retrained at the limit makes other ports underrun, and the egress start
+underruns at `FIFO_DEPTH` 16. Continuous integration does not run them while they fail.
 
 That state has had no whole `make signoff` run yet, so it is **not signed off** and is not a
 release. Its checks ran in partial runs from clean checkouts (`runs/release.rst`, sections 10
@@ -63,7 +69,8 @@ section 9.
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | 3 pins over 320 ps slew at SS, up to 324.3 ps (pending row) | W10, W11 |
 | Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W11 |
 | Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out | W11 |
-| Domain-limit runs, no underrun and no drop | 0 | | 0 at `FIFO_DEPTH` 16 and 24, four phase sets each | Q4 |
+| Domain-limit runs, no underrun and no drop | 0 | | 0 at `FIFO_DEPTH` 16 and 24 in `domain_limit_egress` and `domain_limit_ingress`, four phase sets each | Q4 |
+| Domain-limit runs with upstream schedules, no underrun and no drop | 0 | | fail: up to 5,675 underrun idles and 4,158 ingress drops in one set of `domain_limit_five`; `domain_limit_retrain` fails 1 of 16 sets at 24 and 16 of 16 at 16; `domain_limit_start` fails 4 of 16 at 16 | Q5 |
 | Partition-to-partition latency | <= 8 core cycles | | 8 (unit tests, edge count) | specification, section 10 |
 | core_clk insertion, chip pin to any sink | <= 595 ps | | 583.4 ps flat (shift, SS), partition and SRAM sinks included | W11 flat clock report |
 | Link clock insertion from the partition pin | <= 350 ps | 330 ps (rx, shift, SS) | 334.3 ps in the flat report | W10, W11 clock reports |
@@ -91,9 +98,9 @@ underrun idle (the specification, section 9.1), and those runs report their data
 
 What is closed:
 
-- Full rate at the domain limit of the route-table rules: the ingress windows and the
-  credit-first read grants (commit 18e74c4) carry both sets of tables of the specification,
-  section 9.1, with no underrun and no drop at `FIFO_DEPTH` 16 and 24 in four phase sets each
+- Full rate for the tables of `domain_limit_egress` and `domain_limit_ingress`: the ingress
+  windows and the credit-first read grants (commit 18e74c4) carry both sets with the bench's
+  earlier traffic, with no underrun and no drop at `FIFO_DEPTH` 16 and 24 in four phase sets each
   (runs Q3 and Q4). The two runs stay in the project's bench, since the sign-off bench takes at
   most 12 runs; continuous integration runs them at both depths.
 - The partition's sign-off holds its core-side ports, and its scan ports in the functional mode,
@@ -120,6 +127,10 @@ What is closed:
 
 What is open:
 
+- Full rate at the domain limit with upstream schedules (the specification, section 9.1).
+  `domain_limit_five`, `domain_limit_retrain` and `domain_limit_start` fail on the present RTL
+  (run Q5 in `runs/mutants.rst`). The egress needs a mend in the RTL, a new layout of the top and
+  sign-off of both levels.
 - A whole `make signoff` of the current commit. Its checks have run in partial runs (W10 on T20,
   W11 on T21). The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no
   verdict on T20 or T21: on T19 it took 4 hours 15 minutes (W9); on T20 its functional-mode
@@ -139,10 +150,8 @@ What is open:
 
 Weaknesses found and not fixed:
 
-- Full rate at the domain limit rests on two sets of tables in the testbench and on the cycle
-  model; nothing proves it for every table within the rules of the specification, section 9.2.
-  The cycle model's transmit credit loop is shorter than the RTL's, so its margins there are
-  not the RTL's.
+- Full rate at the domain limit fails with upstream schedules (open items). The cycle model's
+  transmit credit loop is shorter than the RTL's, so its margins there are not the RTL's.
 - The credit-first read grant bounds no wait: a port with fewer credits waits while other
   requesters hold more (85 cycles at most in the egress unit test), which its transmit FIFO
   covers because it is the port furthest ahead.
@@ -191,6 +200,7 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make` | Builds the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, the partition's also in shift mode, netlist, SPEF under each corner's name, SDC of both modes) with a manifest of checksums and source runs. |
 | `make signoff` | Rebuilds every level to GDS, stage by stage as its inputs' content changed, runs the sign-off command on both levels and the project's own checks. `make signoff SIGNOFF_FLAGS=--record` also writes both levels' figures to `runs/signoff.csv`, as runs W6 and W9 did. |
 | `make own-checks` | The project's own checks: clock reports, flat timing, hold tables, SLVT share, channels, legal placement of the top, scan shift and the four-state simulation. |
+| `make bench-limit` | Runs the three domain-limit runs with upstream schedules at `FIFO_DEPTH` 24 and 16 (outside CI while they fail on the present RTL). |
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
@@ -219,7 +229,10 @@ core-side port budgets in its sign-off configuration (e8c2f79); the domain-limit
 (97f7b5f); the ingress windows and credit-first read grants with their tests, proofs, model and
 documents (18e74c4), whose layout T20 run W10 checked; the records of W10 and the top's earlier
 clock-tree pads (aa72aa6), whose layout T21 run W11 checked; then the queue cases of the moved
-arbiter lines, the records of W11 and the documents' layout figures.
+arbiter lines, the records of W11 and the documents' layout figures; the interface's row on
+words offered in different cycles (86741a7); the runs with upstream schedules (bb48d49) and
+their record Q5. The layout figures above come from T21 (commit aa72aa6); no later commit
+changes the RTL or the flow.
 
 ## Documents
 
