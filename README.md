@@ -212,7 +212,10 @@ audit, passed 22 of 22 in 56 minutes 19 seconds (formal-ingress 1,186 s at 5 thr
 s, bench-depth16 441 s). A trial of c4d86d7 (the same tests) on an otherwise idle machine with
 all 15 cores, an empty HOME and a bare PATH passed 22 of 22 in 28 minutes 42 seconds, package
 installation included, over the 20 minutes aimed at: the chain of bench (462 s) and
-bench-depth16 ends last, behind formal-ingress (1,107 s) and signoff-top (677 s). Earlier
+bench-depth16 ends last, behind formal-ingress (1,107 s) and signoff-top (677 s). A trial of
+bb48d49, which adds the three runs with upstream schedules to the bench (outside the test
+command), limited to 12 cores beside other runs, passed 22 of 22 in 45 minutes 7 seconds: the
+bench's build grew with the new runs (bench 776 s, bench-depth16 701 s). Earlier
 trials, of the tests before
 commit 18e74c4, passed 21 of 21 checks in 10 to 21 minutes on this machine (the latest, of
 221fb27 on an idle machine, in 18 minutes 14 seconds). `make ir-split-elazig_nr`, which splits
