@@ -578,8 +578,9 @@ Three further runs send upstream schedules, which the rules of section 9.2 also 
 of an upstream table U\ :sub:`p` with the relay's ``SCHED_LEN``: in line word n a word of the domain of entry (n +
 f\ :sub:`p`) mod (``SCHED_LEN`` + 1), or an idle where that entry is disabled, where f\ :sub:`p` is the link's own
 frame phase. For each domain, the places that the upstream tables give it are dealt to the output ports in
-proportion to the slots that the relay tables give it, so each queue gets exactly its slots in each frame. One word
-in 128 of each queue is left out as an idle. Each run takes at least 16 sets of link phases, frame phases and
+proportion to the slots that the relay tables give it, so each queue gets at most its slots in each frame, and
+exactly its slots where the upstream tables give the domain as many places as the relay tables give it slots. One
+word in 128 of each queue is left out as an idle. Each run takes at least 16 sets of link phases, frame phases and
 offsets, at ``FIFO_DEPTH`` 16 and 24 (``make bench-limit``). The present RTL fails them, as the next table shows
 (run Q5), so the full rate of this section is not met for every table within the rules.
 

@@ -230,7 +230,9 @@ Run Q5: domain limit with upstream schedules
 
 The runs ``domain_limit_five``, ``domain_limit_retrain`` and ``domain_limit_start`` (the
 specification, section 9.1) drive each link with the schedule of an upstream table, at its own
-frame phase, with every queue getting exactly its slots less one word in 128. They were run in
+frame phase, with every queue getting at most its slots (exactly its slots where the upstream
+tables give the domain as many places as the relay tables give it slots) less one word in 128.
+They were run in
 Verilator with seed 1 on the testbench and RTL files of commit bb48d49 (the RTL of 18e74c4), at
 depth 16 from the same copy of the package that ``make bench-limit`` builds. ``domain_limit_five`` takes two table sets of 16 phase sets each, the other two runs
 16 phase sets each. The results are given in the next table.
