@@ -91,8 +91,8 @@ figure = "bench_burst_egress_gbps"
 min = 400.0
 
 # Outline at the stated utilization, 52% of final standard-cell and SRAM area
-# over the spine, partitions at 58%: about 243 x 374 um projected with the
-# shared queues, plus 5% for the estimate
+# over the spine, partitions at 58%: about 239 x 427 um projected with the
+# top at 15,604 um2 of synthesized cells, plus 5% for the estimate
 [[goal]]
 figure = "die_area_um2"
-max = 95000.0
+max = 107000.0
