@@ -12,6 +12,7 @@ package nr_pkg;
   // Buffers
   localparam int FIFO_DEPTH     = 24;
   localparam int IG_DEPTH       = 6;
+  localparam int EG_SLOTS       = 6;
 
   // Shared domain queues
   localparam int DOMAIN_ENTRIES = 128;

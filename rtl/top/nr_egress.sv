@@ -35,14 +35,14 @@ module nr_egress
   input  logic [PORTS-1:0]                   eg_credit
 );
 
-  localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
+  localparam int URGENCY_W = $clog2(EG_SLOTS + 1);
 
   // Per-port views [port][domain]
   logic [PORTS-1:0][DOMAINS-1:0]  port_nonempty;
   logic [PORTS-1:0][DOMAINS-1:0]  port_several;
   logic [PORTS-1:0][DOMAINS-1:0]  port_request;
   logic [PORTS-1:0][DOMAINS-1:0]  port_grant;
-  logic [PORTS-1:0][CREDIT_W-1:0] port_credit;
+  logic [PORTS-1:0][URGENCY_W-1:0] port_urgency;
 
   // Per-domain views [domain][port]
   logic [DOMAINS-1:0][PORTS-1:0] domain_request;
@@ -71,7 +71,7 @@ module nr_egress
       .queue_nonempty  (port_nonempty[port]),
       .queue_several   (port_several[port]),
       .request         (port_request[port]),
-      .credit_level    (port_credit[port]),
+      .urgency         (port_urgency[port]),
       .grant           (port_grant[port]),
       .buffer_data     (buffer_data),
       .route_request   (route_request[port]),
@@ -89,11 +89,13 @@ module nr_egress
 
   // Domain read ports
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_domain
-    nr_read_arbiter u_arbiter (
+    nr_read_arbiter #(
+      .URGENCY_W (URGENCY_W)
+    ) u_arbiter (
       .clk          (clk),
       .rst_n        (rst_n),
       .request      (domain_request[domain]),
-      .credit       (port_credit),
+      .urgency      (port_urgency),
       .queue_head   (queue_head[domain]),
       .grant        (domain_grant[domain]),
       .read_enable  (buffer_read[domain]),

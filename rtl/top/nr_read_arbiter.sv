@@ -1,15 +1,15 @@
 // ----------------------------------------------------------------------------
-// nr_read_arbiter.sv: credit-first read grant of one domain buffer
+// nr_read_arbiter.sv: most-urgent-first read grant of one domain buffer
 // ----------------------------------------------------------------------------
 module nr_read_arbiter
   import nr_pkg::*;
 #(
-  parameter int CREDIT_W = $clog2(FIFO_DEPTH + 1)
+  parameter int URGENCY_W = $clog2(EG_SLOTS + 1)
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic [PORTS-1:0]               request,
-  input  logic [PORTS-1:0][CREDIT_W-1:0] credit,
+  input  logic [PORTS-1:0][URGENCY_W-1:0] urgency,
   input  logic [PORTS-1:0][6:0]          queue_head,
   output logic [PORTS-1:0]               grant,
   output logic                           read_enable,
@@ -22,12 +22,15 @@ module nr_read_arbiter
   logic [6:0]                  winner_head;
 
   // ---------------------------------------------------------------------------
-  // Most credits first, round robin on equal counts
+  // Most urgent first, round robin on equal urgency
   // ---------------------------------------------------------------------------
 
-  // A port with more credits has fewer slots in flight and its transmit FIFO
-  // runs empty first. tie_behind[i] marks the ports after the last winner,
-  // which come first on equal counts.
+  // A port's urgency (nr_egress_port) is its credits less the slots ahead of
+  // its first requesting slot, counted up to one credit to spare: a port that
+  // must wait for credits anyway ranks below one that can send the word at
+  // once, and ports with a credit to spare, a port whose link is down among
+  // them, rank equal and take turns. tie_behind[i] marks the ports after the
+  // last winner, which come first on equal urgency.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       tie_behind_next[port] = |(grant & ((PORTS'(1) << port) - PORTS'(1)));
@@ -38,7 +41,7 @@ module nr_read_arbiter
     beats = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int q = p + 1; q < PORTS; q++) begin
-        beats[p][q] = (tie_behind[p] | ~tie_behind[q]) ? (credit[p] >= credit[q]) : (credit[p] > credit[q]);
+        beats[p][q] = (tie_behind[p] | ~tie_behind[q]) ? (urgency[p] >= urgency[q]) : (urgency[p] > urgency[q]);
         beats[q][p] = ~beats[p][q];
       end
     end

@@ -96,11 +96,29 @@ module tb_nr_egress;
     assign queue_length[domain] = u_queues.length_q;
   end
 
-  // Route entry at the head of each port's prefetch, the one it requests for
-  logic [PORTS-1:0][3:0] head_entry;
+  // Port internals seen by the model
+  logic [PORTS-1:0][4:0]        credit_level;
+  logic [PORTS-1:0][2:0]        urgency;
+  logic [PORTS-1:0][5:0]        idle_slot;
+  logic [PORTS-1:0][5:0]        waiting_slot;
+  logic [PORTS-1:0][5:0][2:0]   slot_domain;
+  logic [PORTS-1:0][2:0]        first_slot;
+  logic [PORTS-1:0][2:0]        used_slots;
+  logic [PORTS-1:0][1:0]        lane_valid;
+  logic [PORTS-1:0][1:0][2:0]   lane_domain;
+  logic [PORTS-1:0][1:0][2:0]   lane_slot;
 
-  for (genvar port = 0; port < PORTS; port++) begin : gen_head
-    assign head_entry[port] = dut.gen_port[port].u_port.entry_q[0];
+  for (genvar port = 0; port < PORTS; port++) begin : gen_probe
+    assign credit_level[port] = dut.gen_port[port].u_port.credit_q;
+    assign urgency[port]      = dut.port_urgency[port];
+    assign idle_slot[port]    = dut.gen_port[port].u_port.idle_slot;
+    assign waiting_slot[port] = dut.gen_port[port].u_port.waiting_taken;
+    assign slot_domain[port]  = dut.gen_port[port].u_port.domain_taken;
+    assign first_slot[port]   = dut.gen_port[port].u_port.first_q;
+    assign used_slots[port]   = dut.gen_port[port].u_port.used_q;
+    assign lane_valid[port]   = dut.gen_port[port].u_port.lane_valid_q;
+    assign lane_domain[port]  = dut.gen_port[port].u_port.lane_domain_q;
+    assign lane_slot[port]    = dut.gen_port[port].u_port.lane_slot_q;
   end
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_buffer
@@ -137,7 +155,6 @@ module tb_nr_egress;
   int unsigned      cycle;
   int unsigned      errors;
   logic [63:0]      queue_model [DOMAINS][PORTS][$];
-  int unsigned      last_empty [DOMAINS][PORTS];
   logic [31:0]      table_model [PORTS][32];
   logic [31:0]      table_old [PORTS][32];
   int unsigned      table_old_limit [PORTS][32];
@@ -168,6 +185,7 @@ module tb_nr_egress;
   int unsigned      latency;
 
   // Credit return, a fixed delay behind the modelled transmit FIFO
+  int unsigned      credit_gift [PORTS];
   int unsigned      tx_level [PORTS];
   int               outstanding [PORTS];
   int unsigned      peak_outstanding [PORTS];
@@ -191,26 +209,33 @@ module tb_nr_egress;
   int unsigned      longest_wait;
   int unsigned      longest_leading_wait;
   int unsigned      credit_wins;
+  int unsigned      stopped_words;
   int unsigned      pointer_ties;
   int unsigned      ties_above_lowest;
 
   // Read grant model: pointer per domain, requests that lost at the last edge
   int               read_pointer [DOMAINS];
-  int               lost_domain [PORTS];
-  logic [3:0]       lost_entry [PORTS];
-  int               lost_credit [PORTS];
+  logic [PORTS-1:0] lost [DOMAINS];
 
-  // Credit level model, two cycles behind the credit level it checks
-  int unsigned      cycles_since_reset;
+  // Urgency model: credits of the last cycle, slots ahead of lane 0
+  int               credit_last [PORTS];
+
+  // Idle decisions not yet matched by an idle slot at the output
+  int unsigned      idle_owed [DOMAINS][PORTS];
+
+  // Two lanes: cycles where a port's older slot lost and a younger slot won
+  int unsigned      passing_reads [PORTS];
+
+  // Credit level model
   int               credit_model [PORTS];
-  int               credit_seen [2][PORTS];
-  logic [PORTS-1:0] credit_returned [4];
+  logic [PORTS-1:0] credit_returned [2];
 
   // First contended grant and first tie on one watched domain
   int               watch_domain = -1;
   int               watch_first_winner;
   int               watch_first_order;
   int               watch_tie_winner;
+  int               watch_winners [$];
 
   // ---------------------------------------------------------------------------
   // Checker of one output slot
@@ -235,7 +260,7 @@ module tb_nr_egress;
       end
       return eg_word[port] == queue_model[domain][port][0];
     end
-    return (cycle - last_empty[domain][port]) <= 4;
+    return idle_owed[domain][port] > 0;
   endfunction
 
   function automatic bit slot_matches(int port, int index);
@@ -253,7 +278,7 @@ module tb_nr_egress;
     text = "";
     for (int port = 0; port < PORTS; port++) begin
       if (request[port]) begin
-        text = {text, $sformatf(" %0d:%0d", port, dut.port_credit[port])};
+        text = {text, $sformatf(" %0d:%0d", port, urgency[port])};
       end
     end
     return text;
@@ -287,7 +312,19 @@ module tb_nr_egress;
         $error("port %0d cycle %0d: idle slot with domain or word set", port, cycle);
         errors++;
       end
-      if (table_model[port][matched[0]][3]) begin
+      domain = -1;
+      foreach (matched[i]) begin
+        logic [31:0] entry;
+        entry = table_model[port][matched[i]];
+        if (!entry[3] || idle_owed[entry[2:0]][port] == 0) begin
+          entry = table_old[port][matched[i]];
+        end
+        if (domain < 0 && entry[3] && idle_owed[entry[2:0]][port] > 0) begin
+          domain = int'(entry[2:0]);
+        end
+      end
+      if (domain >= 0) begin
+        idle_owed[domain][port]--;
         idle_enabled++;
       end else begin
         idle_disabled++;
@@ -301,6 +338,9 @@ module tb_nr_egress;
     end
     candidate[port] = following.unique();
     slots_seen[port]++;
+    if (eg_data[port] && !egress_enable) begin
+      stopped_words++;
+    end
     if (length_window[port] > 0) begin
       length_window[port]--;
     end
@@ -333,41 +373,47 @@ module tb_nr_egress;
         end
       end
 
-      // Credit levels against the slots sent and the credits returned. A pop
-      // shows at eg_valid three cycles later and a credit counts two cycles
-      // after eg_credit, so the model checks the level of two cycles ago.
-      cycles_since_reset++;
+      // Credit levels against the slots sent and the credits returned. A slot
+      // takes its credit at the edge that raises eg_valid, and a credit counts
+      // two edges after eg_credit.
       for (int port = 0; port < PORTS; port++) begin
-        if (cycles_since_reset > 3) begin
-          credit_model[port] += int'(credit_returned[3][port]) - int'(eg_valid[port]);
-          if (credit_seen[1][port] != credit_model[port]) begin
-            $error("port %0d cycle %0d: credit level %0d, expected %0d", port, cycle - 2,
-                   credit_seen[1][port], credit_model[port]);
+        credit_model[port] += int'(credit_returned[1][port]) - int'(eg_valid[port]);
+        if (int'(credit_level[port]) != credit_model[port]) begin
+          $error("port %0d cycle %0d: credit level %0d, expected %0d", port, cycle,
+                 credit_level[port], credit_model[port]);
+          errors++;
+        end
+      end
+
+      // Requests that lost at the last edge stay
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (lost[domain][port] && !dut.domain_request[domain][port]) begin
+            $error("port %0d cycle %0d: request that lost on domain %0d not kept", port, cycle, domain);
             errors++;
           end
         end
-        credit_seen[1][port] = credit_seen[0][port];
-        credit_seen[0][port] = int'(dut.port_credit[port]);
+        lost[domain] = '0;
       end
 
-      // Requests that lost at the last edge stay, with their entry and credits
+      // Urgency of each requesting port
       for (int port = 0; port < PORTS; port++) begin
-        if (lost_domain[port] >= 0) begin
-          if (!dut.domain_request[lost_domain[port]][port] || head_entry[port] != lost_entry[port]) begin
-            $error("port %0d cycle %0d: request that lost on domain %0d not kept (entry %h, was %h)",
-                   port, cycle, lost_domain[port], head_entry[port], lost_entry[port]);
-            errors++;
-          end
-          if (int'(dut.port_credit[port]) < lost_credit[port]) begin
-            $error("port %0d cycle %0d: credits fell from %0d to %0d while waiting",
-                   port, cycle, lost_credit[port], dut.port_credit[port]);
-            errors++;
-          end
+        int ahead;
+        int expected;
+        ahead = (int'(lane_slot[port][0]) - int'(first_slot[port]) + EG_SLOTS) % EG_SLOTS;
+        expected = credit_last[port] + EG_SLOTS - 1 - ahead;
+        if (expected > EG_SLOTS) begin
+          expected = EG_SLOTS;
         end
-        lost_domain[port] = -1;
+        if (lane_valid[port][0] && int'(urgency[port]) != expected) begin
+          $error("port %0d cycle %0d: urgency %0d, expected %0d (%0d credits, %0d slots ahead)",
+                 port, cycle, urgency[port], expected, credit_last[port], ahead);
+          errors++;
+        end
+        credit_last[port] = int'(credit_level[port]);
       end
 
-      // Read grants: most credits, then the first at or after the pointer
+      // Read grants: highest urgency, then the first at or after the pointer
       for (int domain = 0; domain < DOMAINS; domain++) begin
         logic [PORTS-1:0] request;
         logic [PORTS-1:0] grant;
@@ -393,17 +439,17 @@ module tb_nr_egress;
             if (order < 0) begin
               order = port;
             end
-            if (int'(dut.port_credit[port]) > most) begin
-              most = int'(dut.port_credit[port]);
+            if (int'(urgency[port]) > most) begin
+              most = int'(urgency[port]);
               expected = port;
               tied = 1;
-            end else if (int'(dut.port_credit[port]) == most) begin
+            end else if (int'(urgency[port]) == most) begin
               tied++;
             end
           end
         end
         for (int port = PORTS - 1; port >= 0; port--) begin
-          if (request[port] && int'(dut.port_credit[port]) == most) begin
+          if (request[port] && int'(urgency[port]) == most) begin
             lowest = port;
           end
           if (grant[port] && $countones(grant) == 1) begin
@@ -440,6 +486,9 @@ module tb_nr_egress;
           if (domain == watch_domain && tied > 1 && watch_tie_winner < 0) begin
             watch_tie_winner = winner;
           end
+          if (domain == watch_domain) begin
+            watch_winners.push_back(winner);
+          end
         end
 
         // A loser's credits do not fall, so once it holds the most it is
@@ -448,13 +497,13 @@ module tb_nr_egress;
         for (int port = 0; port < PORTS; port++) begin
           if (request[port] && !grant[port]) begin
             wait_count[domain][port]++;
-            if (int'(dut.port_credit[port]) == most) begin
+            if (int'(urgency[port]) == most) begin
               leading_wait[domain][port]++;
             end else begin
               leading_wait[domain][port] = 0;
             end
             if (leading_wait[domain][port] > PORTS - 1) begin
-              $error("domain %0d port %0d cycle %0d: passed over %0d times in a row with the most credits",
+              $error("domain %0d port %0d cycle %0d: passed over %0d times in a row with the highest urgency",
                      domain, port, cycle, leading_wait[domain][port]);
               errors++;
             end
@@ -465,9 +514,7 @@ module tb_nr_egress;
               longest_leading_wait = leading_wait[domain][port];
             end
             if (egress_enable) begin
-              lost_domain[port] = domain;
-              lost_entry[port] = head_entry[port];
-              lost_credit[port] = int'(dut.port_credit[port]);
+              lost[domain][port] = 1'b1;
             end
           end else begin
             wait_count[domain][port] = 0;
@@ -477,6 +524,14 @@ module tb_nr_egress;
 
         if (winner >= 0) begin
           read_pointer[domain] = (winner + 1) % PORTS;
+        end
+      end
+
+      // Younger slots read past an older slot of another domain
+      for (int port = 0; port < PORTS; port++) begin
+        if (lane_valid[port] == 2'b11 && !dut.domain_grant[lane_domain[port][0]][port] &&
+            dut.domain_grant[lane_domain[port][1]][port]) begin
+          passing_reads[port]++;
         end
       end
 
@@ -494,13 +549,22 @@ module tb_nr_egress;
         end
       end
 
-      // Queue history for the idle check, as the egress sees the queues. A
-      // queue whose last entry is granted now counts as empty, since a word
-      // written in the same cycle shows only after the edge.
-      for (int domain = 0; domain < DOMAINS; domain++) begin
-        for (int port = 0; port < PORTS; port++) begin
-          if (!queue_nonempty[domain][port] || (read_grant[domain][port] && !queue_several[domain][port])) begin
-            last_empty[domain][port] = cycle;
+      // Idle decisions against the queues as the egress sees them. A queue
+      // whose last entry is granted now counts as empty, since a word written
+      // in the same cycle shows only after the edge. With the egress stopped
+      // every waiting slot goes idle.
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < EG_SLOTS; slot++) begin
+          if (idle_slot[port][slot] && waiting_slot[port][slot]) begin
+            int domain;
+            domain = int'(slot_domain[port][slot]);
+            if (egress_enable && queue_nonempty[domain][port] &&
+                !(read_grant[domain][port] && !queue_several[domain][port])) begin
+              $error("port %0d cycle %0d: slot %0d of domain %0d goes idle with %0d words queued",
+                     port, cycle, slot, domain, queue_length[domain][port]);
+              errors++;
+            end
+            idle_owed[domain][port]++;
           end
         end
       end
@@ -592,15 +656,16 @@ module tb_nr_egress;
       end
       credit_pipe[0] = '0;
       for (int port = 0; port < PORTS; port++) begin
-        if (drain_on[port] && tx_level[port] > 0 && ($urandom_range(99) < drain_percent)) begin
+        if (tx_level[port] > 0 && (credit_gift[port] > 0 || (drain_on[port] && ($urandom_range(99) < drain_percent)))) begin
           tx_level[port]--;
           credit_pipe[0][port] = 1'b1;
+          if (!drain_on[port]) begin
+            credit_gift[port]--;
+          end
         end
       end
       eg_credit = credit_pipe[5];
-      for (int stage = 3; stage > 0; stage--) begin
-        credit_returned[stage] = credit_returned[stage-1];
-      end
+      credit_returned[1] = credit_returned[0];
       credit_returned[0] = eg_credit;
       if (load_slot < 32) begin
         load_slot++;
@@ -608,7 +673,6 @@ module tb_nr_egress;
     end else begin
 
       // Reset state of the grant and credit models
-      cycles_since_reset = 0;
       for (int domain = 0; domain < DOMAINS; domain++) begin
         read_pointer[domain] = 0;
         for (int port = 0; port < PORTS; port++) begin
@@ -616,13 +680,15 @@ module tb_nr_egress;
           leading_wait[domain][port] = 0;
         end
       end
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        lost[domain] = '0;
+      end
       for (int port = 0; port < PORTS; port++) begin
-        lost_domain[port] = -1;
         credit_model[port] = FIFO_DEPTH;
+        credit_last[port] = FIFO_DEPTH;
       end
-      for (int stage = 0; stage < 4; stage++) begin
-        credit_returned[stage] = '0;
-      end
+      credit_returned[0] = '0;
+      credit_returned[1] = '0;
     end
   end
 
@@ -658,8 +724,16 @@ module tb_nr_egress;
     end
   endtask
 
+  // Slots of the last run must have left, since the schedule model restarts
   task automatic start_egress();
     tick();
+    for (int step = 0; step < 100 && used_slots != '0; step++) begin
+      tick();
+    end
+    if (used_slots != '0) begin
+      $error("start: slots of the last run still held (%p)", used_slots);
+      errors++;
+    end
     for (int port = 0; port < PORTS; port++) begin
       candidate[port].delete();
       candidate[port].push_back(0);
@@ -718,16 +792,14 @@ module tb_nr_egress;
   endtask
 
   task automatic expect_credit(input string phase, input int port, input int level);
-    if (int'(dut.port_credit[port]) != level) begin
-      $error("%s: port %0d holds %0d credits before the case, expected %0d", phase, port, dut.port_credit[port], level);
+    if (int'(credit_level[port]) != level) begin
+      $error("%s: port %0d holds %0d credits before the case, expected %0d", phase, port, credit_level[port], level);
       errors++;
     end
   endtask
 
-  task automatic fill_pair(input int first, input int second, input int words);
-    push_ports = '0;
-    push_ports[first] = 1'b1;
-    push_ports[second] = 1'b1;
+  task automatic fill_ports(input bit [PORTS-1:0] ports, input int words);
+    push_ports = ports;
     push_on = 1'b1;
     push_percent = 100;
     push_fill = 1'b1;
@@ -737,11 +809,21 @@ module tb_nr_egress;
     push_ports = '1;
   endtask
 
+  // Credits returned to a port whose drain is off
+  task automatic give_credits(input int port, input int count);
+    credit_gift[port] = count;
+    while (credit_gift[port] > 0) begin
+      tick();
+    end
+    settle_credits();
+  endtask
+
   task automatic watch(input int domain);
     watch_domain = domain;
     watch_first_winner = -1;
     watch_first_order = -1;
     watch_tie_winner = -1;
+    watch_winners.delete();
   endtask
 
   task automatic change_length(input logic [7:0] length);
@@ -766,6 +848,11 @@ module tb_nr_egress;
     int          high_port;
     int          first_port;
     int          last_port;
+    int          cap_port;
+    int          broke_port;
+    int          one_port;
+    int unsigned base_passing;
+    int unsigned base_stopped;
 
     drain_on = '1;
     pending_write = '0;
@@ -999,8 +1086,8 @@ module tb_nr_egress;
     drain("reset");
     stop_egress();
 
-    // Credit order: the port at the pointer holds 8 credits and the port
-    // four after it holds them all, so credits decide against the pointer
+    // Urgency order: the port at the pointer holds no credit and the port
+    // four after it holds them all, so urgency decides against the pointer
     for (int port = 0; port < PORTS; port++) begin
       for (int slot = 0; slot < 32; slot++) begin
         table_model[port][slot] = {28'h0, 1'b1, 3'd6};
@@ -1015,54 +1102,117 @@ module tb_nr_egress;
     start_egress();
     repeat (60) tick();
     stop_egress();
-    drain_on[low_port] = 1'b1;
-    repeat (8) tick();
-    drain_on[low_port] = 1'b0;
-    settle_credits();
+    give_credits(low_port, EG_SLOTS);
     for (int port = 0; port < PORTS; port++) begin
-      expect_credit("credit order", port, (port == low_port) ? 8 : FIFO_DEPTH);
+      expect_credit("urgency order", port, (port == low_port) ? 0 : FIFO_DEPTH);
     end
-    fill_pair(low_port, high_port, 48);
+    fill_ports((PORTS'(1) << low_port) | (PORTS'(1) << high_port), 48);
     drain_on[high_port] = 1'b0;
     watch(6);
     start_egress();
-    repeat (80) tick();
+    repeat (10) tick();
+
+    // One credit back lifts the port at the pointer to the cap, level with
+    // the other port, so the round robin passes the next grant to it
+    credit_gift[low_port] = 1;
+    repeat (70) tick();
     if (watch_first_order != low_port || watch_first_winner != high_port) begin
-      $error("credit order: first grant to port %0d, expected port %0d over port %0d at the pointer",
+      $error("urgency order: first grant to port %0d, expected port %0d over port %0d at the pointer",
              watch_first_winner, high_port, watch_first_order);
       errors++;
     end
     if (watch_tie_winner != low_port) begin
-      $error("credit order: equal credits granted to port %0d, expected port %0d, first at or after the pointer",
+      $error("urgency order: equal credits granted to port %0d, expected port %0d, first at or after the pointer",
              watch_tie_winner, low_port);
       errors++;
     end
     drain_on = '1;
-    drain("credit order");
+    drain("urgency order");
     stop_egress();
 
     // Equal credits: the port at the pointer wins over the port before it
     settle_credits();
     first_port = read_pointer[6];
     last_port = (first_port + PORTS - 1) % PORTS;
-    expect_credit("equal credits", first_port, FIFO_DEPTH);
-    expect_credit("equal credits", last_port, FIFO_DEPTH);
-    fill_pair(first_port, last_port, 32);
+    expect_credit("equal urgency", first_port, FIFO_DEPTH);
+    expect_credit("equal urgency", last_port, FIFO_DEPTH);
+    fill_ports((PORTS'(1) << first_port) | (PORTS'(1) << last_port), 32);
     drain_on[first_port] = 1'b0;
     drain_on[last_port] = 1'b0;
     watch(6);
     start_egress();
     repeat (60) tick();
     if (watch_tie_winner != first_port || watch_first_winner != first_port) begin
-      $error("equal credits: first grant to port %0d, tie to port %0d, expected port %0d at the pointer",
+      $error("equal urgency: first grant to port %0d, tie to port %0d, expected port %0d at the pointer",
              watch_first_winner, watch_tie_winner, first_port);
       errors++;
     end
     watch(-1);
     drain_on = '1;
     drain_percent = 74;
-    drain("equal credits");
+    drain("equal urgency");
     stop_egress();
+    // Urgency cap: full credits rank with one credit, no credit ranks below
+    cap_port = read_pointer[6];
+    broke_port = (cap_port + 1) % PORTS;
+    one_port = (cap_port + 2) % PORTS;
+    drain_percent = 100;
+    drain_on[broke_port] = 1'b0;
+    drain_on[one_port] = 1'b0;
+    start_egress();
+    repeat (60) tick();
+    stop_egress();
+    give_credits(broke_port, EG_SLOTS);
+    give_credits(one_port, EG_SLOTS + 1);
+    expect_credit("urgency cap", cap_port, FIFO_DEPTH);
+    expect_credit("urgency cap", broke_port, 0);
+    expect_credit("urgency cap", one_port, 1);
+    fill_ports((PORTS'(1) << cap_port) | (PORTS'(1) << broke_port) | (PORTS'(1) << one_port), 24);
+    watch(6);
+    start_egress();
+    repeat (20) tick();
+    if (watch_winners.size() < 2 || watch_winners[0] != cap_port || watch_winners[1] != one_port) begin
+      $error("urgency cap: contended grants %p, expected port %0d, then port %0d over port %0d at the pointer",
+             watch_winners, cap_port, one_port, broke_port);
+      errors++;
+    end
+    watch(-1);
+    drain_on = '1;
+    drain_percent = 74;
+    drain("urgency cap");
+    stop_egress();
+
+    // Two lanes: slots of domain 5 on port 0 read past a head slot that waits
+    // for domain 4, which every other port reads as well
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        table_model[port][slot] = {28'h0, 1'b1, (port == 0 && slot % 2 == 1) ? 3'd5 : 3'd4};
+      end
+    end
+    write_tables(7);
+    push_on = 1'b1;
+    push_percent = 100;
+    push_fill = 1'b1;
+    repeat (140) tick();
+    base_passing = passing_reads[0];
+    base_stopped = stopped_words;
+    start_egress();
+    repeat (150) tick();
+    if (passing_reads[0] - base_passing < 10) begin
+      $error("two lanes: port 0 read past its waiting slot in only %0d cycles", passing_reads[0] - base_passing);
+      errors++;
+    end
+
+    // Stop with the queues full, then run again to drain them
+    stop_egress();
+    if (stopped_words == base_stopped) begin
+      $error("two lanes: no word already read left after the stop");
+      errors++;
+    end
+    start_egress();
+    drain("two lanes");
+    stop_egress();
+
     if (credit_wins == 0 || pointer_ties == 0 || ties_above_lowest == 0) begin
       $error("read grants: not covered (credit wins %0d, ties %0d, ties past the lowest port %0d)",
              credit_wins, pointer_ties, ties_above_lowest);
@@ -1071,7 +1221,7 @@ module tb_nr_egress;
 
     $display("cycles %0d, collisions %0d, contended %0d, idle (empty %0d, disabled %0d), peak credit use %p",
              cycle, collisions, contended_cycles, idle_enabled, idle_disabled, peak_outstanding);
-    $display("read grants: %0d won on credits, %0d ties (%0d past the lowest port), longest wait %0d cycles, %0d with the most credits",
+    $display("read grants: %0d won on urgency, %0d ties (%0d past the lowest port), longest wait %0d cycles, %0d with the highest urgency",
              credit_wins, pointer_ties, ties_above_lowest, longest_wait, longest_leading_wait);
     if (errors == 0) begin
       $display("PASS tb_nr_egress");
