@@ -6,7 +6,8 @@
 # with the run's plusargs added
 BENCH_RUNS   := workload resets route_access lanes contention random_domains hotspot \
                 fast_partner retrain clocks_stopped fifo_wrap errors burst flood \
-                domain_limit_egress domain_limit_ingress
+                domain_limit_egress domain_limit_ingress domain_limit_five domain_limit_retrain \
+                domain_limit_start
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.941
 BENCH_BUILD  := build/tb
@@ -61,7 +62,8 @@ bench-verilator:
 # The bench is built again from a copy of the package with FIFO_DEPTH at 16, the smallest
 # depth the specification allows, and runs the full-rate cases on it
 DEPTH16_BUILD := $(BENCH_BUILD)/depth16
-DEPTH16_RUNS  := workload domain_limit_egress domain_limit_ingress
+DEPTH16_RUNS  := workload domain_limit_egress domain_limit_ingress domain_limit_five domain_limit_retrain \
+                 domain_limit_start
 DEPTH16_PKG   := rtl/common/nr_pkg.sv
 
 .PHONY: bench-depth16
@@ -92,9 +94,8 @@ bench-depth16:
 # ============================================================================
 # Domain limit with upstream schedules
 # ============================================================================
-# Three runs whose links send the schedules of upstream tables, at both depths. The
-# present RTL fails all three (the README's open items), so continuous integration
-# does not run them.
+# The three runs whose links send the schedules of upstream tables, at both depths alone.
+# The bench runs above include them.
 LIMIT_RUNS := domain_limit_five domain_limit_retrain domain_limit_start
 
 .PHONY: bench-limit

@@ -78,7 +78,8 @@ chains=(
   "flow-port equivalence-port views-port synth-top early-top early-port"
   "signoff-port"
   "queue-cases mutant-cases"
-  "bench bench-depth16"
+  "bench"
+  "bench-depth16"
   "unit-line unit-port unit-ingress unit-top"
   "model floorplan-self stamp-self handoff-self own-checks-self"
 )

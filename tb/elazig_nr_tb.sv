@@ -1706,8 +1706,11 @@ module elazig_nr_tb;
   localparam int LIMIT_QUEUE_IDLE         = 2048;
 
   // Enabled slots of the tables in any window of 4,000 to 6,000 slots lie within 2.6 of the
-  // mean, so a port may send that many data words fewer without an idle for an empty queue
-  localparam int LIMIT_WINDOW_EDGE        = 3;
+  // mean, so a port may send that many data words fewer without an idle for an empty queue.
+  // The egress port decides an idle for an empty queue up to EG_SLOTS - 1 slots before it
+  // is sent, so at the window's end up to that many words that came in meanwhile may
+  // still wait for their queue's next slot.
+  localparam int LIMIT_WINDOW_EDGE        = 3 + nr_pkg::EG_SLOTS - 1;
 
   int limit_frame;
   int limit_enabled;

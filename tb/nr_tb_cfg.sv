@@ -42,10 +42,12 @@ package nr_tb_cfg;
   localparam int REG_RX_WORDS      = 7;
 
   // Line-to-line latency of a single word through the idle relay. The transmit FIFO holds
-  // its credit level of idle slots ahead of the word, and the window covers one core_clk
-  // and one tx_clk period of crossing.
-  localparam real LATENCY_MIN_NS = 9.0 + 1.28 * real'(nr_pkg::FIFO_DEPTH);
-  localparam real LATENCY_MAX_NS = 12.3 + 1.28 * real'(nr_pkg::FIFO_DEPTH);
+  // its credit level of idle slots ahead of the word, and the egress port's slot buffer
+  // holds EG_SLOTS slots, of which all but the newest are idles already decided for the
+  // empty queue, so EG_SLOTS - 1 more slots of one tx_clk period stand ahead of it. The
+  // window covers one core_clk and one tx_clk period of crossing.
+  localparam real LATENCY_MIN_NS = 9.0 + 1.28 * real'(nr_pkg::FIFO_DEPTH + nr_pkg::EG_SLOTS - 1);
+  localparam real LATENCY_MAX_NS = 12.3 + 1.28 * real'(nr_pkg::FIFO_DEPTH + nr_pkg::EG_SLOTS - 1);
 
   // Line cycles from a link reset release just after a tx_clk edge to the first line word
   localparam int TX_FIRST_WORD_CYCLES = 6;
