@@ -213,6 +213,7 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 # pair of neighbouring partitions at the spine's edge between their pins;
 # their short nets give the pins a sharp edge. All are SLVT cells, and the
 # tree builder leaves these nets alone. Gives the centre's location.
+set trunk_net_names {}
 proc partition_trunk {root_net clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -241,6 +242,7 @@ proc partition_trunk {root_net clock} {
   set centre_y [expr {($north_edge + $south_edge) / 2.0 / $dbu}]
 
   set pair_inputs {}
+  set trunk_nets {}
   foreach row {north south} {
     set y [expr {$row eq "north" ? $north_edge / double($dbu) - 1.0 : $south_edge / double($dbu) + 1.0}]
     foreach half {west east} {
@@ -257,10 +259,15 @@ proc partition_trunk {root_net clock} {
         -buffer_name ${clock}_${row}_$half -net_name ${clock}_${row}_$half \
         -location [list [expr {$sum / [llength $pins] / $dbu}] $y]]
       lappend pair_inputs [$pair getName]/A
+      lappend trunk_nets [[$pair findITerm Y] getNet]
     }
   }
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [get_pins $pair_inputs] \
-    -buffer_name ${clock}_centre -net_name ${clock}_centre -location [list $centre_x $centre_y]
+  set centre [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [get_pins $pair_inputs] \
+    -buffer_name ${clock}_centre -net_name ${clock}_centre -location [list $centre_x $centre_y]]
+  lappend trunk_nets [[$centre findITerm Y] getNet]
+  foreach net $trunk_nets {
+    lappend ::trunk_net_names [$net getName]
+  }
   list $centre_x $centre_y
 }
 
@@ -375,27 +382,22 @@ proc pad_root {net_name clock pins target margin {ceiling ""}} {
   puts [format "cts: %s from %.1f to %.1f ps against %.1f ps, %d pad buffers" $clock $start $arrival $target $pads]
 }
 
+# The trunks to the partition pins route on M6 and M7 (the router's hook),
+# so their arrivals are estimated with M7's wire values. The estimator takes
+# the trunk nets, which end at block pins, for signal nets, so both wire
+# values are set. With the plain signal values the partition pins came 86 ps
+# later than in the extraction of the final layout (trial build T22b). The
+# pads that match one trunk to another are set on this estimate, those of
+# the top's own trees on the trees' M5 values.
+set_wire_rc -signal -layer M7
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
 set core_pin_arrival [mean_late_arrival [partition_pins core_clk] core_clk]
 set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 puts [format "cts: core_clk at the partition pins %.1f ps, partition sinks at about %.1f ps" \
   $core_pin_arrival [expr {$core_pin_arrival + $partition_insertion}]]
 puts [format "cts: tx_clk at the partition pins %.1f ps" [mean_late_arrival [partition_pins tx_clk] tx_clk]]
-# The top's flops keep the core insertion cap: they are padded to 12 ps
-# before the partitions' sinks, a pad that would take them more than 8 ps
-# past that stays out, and they may then arrive up to one pad early, within
-# the 100 ps skew budget. Their latest sinks come about 22 ps after their
-# mean, and scan_clk reaches the root multiplexers 12 ps after core_clk, so
-# padded to the partitions' sinks they went 8 ps over the cap in shift mode
-# (run T20; T15 went 5.5 ps over).
-pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
-  [expr {$core_pin_arrival + $partition_insertion - 12.0}] 8.0 8.0
 pad_root [$scan_partition_net getName] scan_clk [partition_pins scan_clk] $core_pin_arrival 8.0
-
-# In shift mode the cfg and core flops exchange data on one clock, so the cfg
-# tree is delayed to the core flops' arrival as well
-set cfg_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
-set cfg_pins [lmap pin $cfg_pins {expr {"cfg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? $pin : [continue]}}]
-pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_arrival $flop_pins core_clk] 8.0
 
 # In shift mode scan_clk reaches the partitions' tx_clk pins through the
 # short tx_clk tree. The partitions were closed with their transmit sinks no
@@ -408,6 +410,24 @@ set shift_core_arrival [mean_late_arrival [partition_pins core_clk] scan_clk]
 pad_root [$tx_scan_net getName] scan_clk [partition_pins tx_clk] $shift_core_arrival 0.0
 unset_case_analysis [get_ports {scan_mode core_clk tx_clk cfg_clk}]
 set_case_analysis 0 [get_ports scan_mode]
+set_top_wire_values
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The top's flops are padded to the partitions' sinks, and a pad that would
+# take them more than 8 ps past those stays out, so they may arrive up to one
+# pad early, within the 100 ps skew budget. The SRAM clock pins hang on
+# their tree about 30 ps before them. Padded 12 ps early, on the M7 estimate
+# of the trunks, the SRAM pins and the top's earliest flops spread 98 ps from
+# the partitions' latest sinks (trial build T22c).
+pad_root [[dict get $root_nets core_registers] getName] core_clk $flop_pins \
+  [expr {$core_pin_arrival + $partition_insertion}] 8.0 8.0
+
+# In shift mode the cfg and core flops exchange data on one clock, so the cfg
+# tree is delayed to the core flops' arrival as well
+set cfg_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set cfg_pins [lmap pin $cfg_pins {expr {"cfg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? $pin : [continue]}}]
+pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_arrival $flop_pins core_clk] 8.0
 
 
 # ============================================================================
@@ -625,6 +645,14 @@ foreach mode {func shift} {
 set_top_wire_values
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# The later repairs leave the trunks from the centre buffers on as they are
+# built. On a long spine the route stage's repair would split each centre net
+# behind two of the weakest buffers, which delays half of the partitions'
+# pins by 30 ps.
+foreach name $trunk_net_names {
+  set_dont_touch [get_nets $name]
+}
 
 # ============================================================================
 # Timing repair

@@ -89,9 +89,11 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 # Hold repair at global route strings delay cells of the weakest drive
 # towards the SRAMs' write pins, and the last of a string can stand tens of
 # microns from its pin, over the slew limit. Slew is mended here, once the
-# wires are extracted, and hold is then repaired again on what moved.
+# wires are extracted, and hold is then repaired again on what moved. The
+# repair aims 5% under the limits: the sign-off extraction read up to 1.3%
+# more slew than this one at the pins that T21 left at the limit.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 detailed_placement
 check_placement
