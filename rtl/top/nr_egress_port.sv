@@ -40,9 +40,13 @@ module nr_egress_port
   localparam int LANES       = 2;
   localparam int URGENCY_TOP = EG_SLOTS;
 
-  // Position of the slot offset places after base, in slot order
+  // Position of the slot offset places after base, in slot order. Positions
+  // and offsets lie below EG_SLOTS, so one subtraction wraps the sum, and no
+  // divider is built for it.
   function automatic logic [SLOT_W-1:0] slot_after(input logic [SLOT_W-1:0] base, input int offset);
-    return SLOT_W'((int'(base) + offset) % EG_SLOTS);
+    logic [SLOT_W:0] sum;
+    sum = {1'b0, base} + (SLOT_W + 1)'(offset);
+    return (sum >= (SLOT_W + 1)'(EG_SLOTS)) ? SLOT_W'(sum - (SLOT_W + 1)'(EG_SLOTS)) : SLOT_W'(sum);
   endfunction
 
   // ---------------------------------------------------------------------------
