@@ -263,8 +263,9 @@ flat-timing-selftest:
 	  --layout nr_port $(MOVED)/export.def $(MOVED)/final.def \
 	  --layout elazig_nr $(MOVED)/export.def $(MOVED)/moved.def,elazig_nr: component hold1: place PLACED ( 1944 540 ) N)
 
-# Hold buffers over the cap, a sign-off hold miss at FF, and a sign-off run
-# of another layout
+# Hold buffers over the cap, a sign-off hold miss at FF, a sign-off run of
+# another layout, and a corner whose listed paths are all lane ports, down to
+# a miss
 hold-table-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,hold,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 8 \
@@ -275,6 +276,8 @@ hold-table-selftest:
 	  --signoff $(CASES)/hold_bad --def $(MOVED)/hold_moved.def,component hold3: place PLACED ( 2000 1080 ) N)
 	@$(call expect_fail,hold_missing,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
 	  --signoff $(CASES)/hold_bad --def $(CASES)/hold_bad.def --corners shift=SS_shift,hold_bad/timing/shift/SS_shift/hold.rpt is missing)
+	@$(call expect_fail,hold_lanes,python3 scripts/hold_table.py --netlist $(CASES)/hold_bad.v --top hold_bad --limit 90 \
+	  --signoff $(CASES)/hold_lanes --def $(CASES)/hold_bad.def --flat-lanes,shift FF: every listed hold path is a lane port$(comma) the others at least -3.0 ps)
 
 # Skew within a partition, and SRAM clock pins tapped too early
 clock-report-selftest:

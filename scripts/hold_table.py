@@ -139,9 +139,18 @@ def hold_rows(arguments, failures):
             lanes = [path for path in paths if arguments.flat_lanes and (LANE_PORT.match(path[1]) or LANE_PORT.match(path[2]))]
             others = [path for path in paths if path not in lanes]
             worst = min(others) if others else None
+            bound = None
+            if worst is None and lanes and [path[0] for path in paths] == sorted(path[0] for path in paths):
+                # The report lists its worst paths in order of slack, so every
+                # path that it leaves out has at least the last listed slack
+                bound = max(path[0] for path in paths)
+                worst = (bound, "every path not listed", "(at least)")
             rows.append((mode, corner, len(paths), worst, min(lanes) if lanes else None))
             if worst is None:
                 failures.append("%s %s: no hold path outside the lane ports" % (mode, corner))
+            elif bound is not None and bound < 0:
+                failures.append("%s %s: every listed hold path is a lane port, the others at least %.1f ps"
+                                % (mode, corner, bound))
             elif worst[0] < 0:
                 failures.append("%s %s hold %.1f ps, %s to %s" % (mode, corner, worst[0], worst[1], worst[2]))
     return rows
