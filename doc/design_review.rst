@@ -81,9 +81,10 @@ The findings are listed in the following table. Section numbers refer to the spe
        least 16.
      - ``workload`` passes with no underrun or drop, and ``hotspot`` passes. The cycle model with block tables
        (seed 1) counts 1,115 underruns per port in 172 frames at 357.8 Gb/s, with nothing lost or reordered after
-       the write. At the limit of the rules the ports, which share tx_clk, lose collisions in runs, so the read
-       grant goes to the port with the most credits (section 8.2), and ``domain_limit_egress`` passes at
-       ``FIFO_DEPTH`` 16 and 24 with no underrun.
+       the write. At the limit of the rules the ports, which share tx_clk, lose collisions in runs, so each port
+       holds its slots in a slot buffer whose two lanes read other domains while one waits, and the read grant
+       ranks ports by urgency (section 8.2); ``domain_limit_egress``, ``domain_limit_five``,
+       ``domain_limit_retrain`` and ``domain_limit_start`` pass at ``FIFO_DEPTH`` 16 and 24 with no underrun.
        The partition synthesis at depth 16 gave 11,599 cells (run S1), and at depth 24 it gives 13,303 (run S2).
    * - R5
      - A partner 100 ppm fast at full data rate sends 78,125 words a second more than the relay sends. Queues

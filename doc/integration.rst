@@ -9,8 +9,8 @@ Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` 
 107.460 um (run B10), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
-ports are on the west edge. The top's final layout is that of run T21, laid out around the partition of run B10,
-and its die measures 239.112 x 394.470 um (94,322 um2). Ports and registers are listed in the interface
+ports are on the west edge. The top's final layout is that of run T23, laid out around the partition of run B10,
+and its die measures 239.112 x 427.140 um (102,134 um2). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
@@ -26,9 +26,9 @@ is VDD where i + j is even and VSS where it is odd. Under each bump column the t
 M9, 1.3 um east (VDD) and west (VSS) of the column's centre line. Each bump lands on a slotted M9 pad of its net,
 8 um wide and 24 um tall: the strap of its net and a finger 3 um to each side, 2 um wide and joined by three bars,
 with via arrays down to every M8 strap of the net that they cross. The other net's M9 straps are cut around the
-pad. The analysis feeds each bump at one point at its centre. On the die of the final layout the pattern holds 6
-columns (20 to 220 um) and 9 rows (20 to 340 um), which is 27 VDD and 27 VSS bumps. A row within 20 um of the
-north edge is left out, and the row at 380 um would stand 14.5 um from it.
+pad. The analysis feeds each bump at one point at its centre. On the die of the final layout (run T23) the pattern
+holds 6 columns (20 to 220 um) and 10 rows (20 to 380 um), which is 30 VDD and 30 VSS bumps. A row within 20 um of
+the north edge is left out, and the row at 420 um would stand 7.1 um from it.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
@@ -95,22 +95,22 @@ Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks o
 ----------------------------------------
 
 The caps of the specification and the measured arrivals at SS are given in the next table, in the functional
-mode unless stated. Figures of the top's layout T21 come from the top's clock report and the flat clock report of
-run W11. Figures of the partition's layout B10 come from its final stage (mean over the sinks) and from its clock
-report of run W11 (the longest arrival with the 5% late derate).
+mode unless stated. Figures of the top's layout T23 come from the top's clock report and the flat clock report of
+run W13. Figures of the partition's layout B10 come from its final stage (mean over the sinks) and from its clock
+report of run W13 (the longest arrival with the 5% late derate).
 
 =====================================  ===========  ===================================  ============================
 Path                                   Cap          Measured                             Run
 =====================================  ===========  ===================================  ============================
-``core_clk``, chip pin to any sink,    595 ps       583.4 ps (shift mode)                flat clock report on T21
+``core_clk``, chip pin to any sink,    595 ps       527.9 ps (shift mode)                flat clock report on T23
 partition and SRAM sinks included
-``core_clk`` skew across the           100 ps       80.1 ps                              flat clock report on T21
+``core_clk`` skew across the           100 ps       95.3 ps                              flat clock report on T23
 hierarchy
-``core_clk``, top pin to top           595 ps       521.8 to 572.8 ps, up to 584.5 ps    T21
+``core_clk``, top pin to top           595 ps       465.0 to 501.9 ps, up to 513.1 ps    T23
 registers                                           in shift mode
-``core_clk``, top pin to partition     about 300    233.0 to 237.8 ps                    T21
+``core_clk``, top pin to partition     about 300    227.3 to 229.3 ps                    T23
 pins                                   ps
-``tx_clk``, top pin to partition pins  about 300    201.2 to 205.4 ps                    T21
+``tx_clk``, top pin to partition pins  about 300    206.9 to 209.8 ps                    T23
                                        ps
 ``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.1 ps longest      B10
 ``tx_clk`` inside the partition        350 ps       254.2 ps mean, 273.0 ps longest      B10
@@ -119,9 +119,9 @@ pins                                   ps
 multiplexer, shift mode
 =====================================  ===========  ===================================  ============================
 
-The flat clock report on T21 links the top with the partition of B10, so its worst core insertion of 583.4 ps
-counts both trees. At FF the top's trees reach the partition pins at 166.2 to 170.8 ps (core) and 145.9 to 149.8
-ps (tx) on T21, and the means of B10 are 140.7 ps (core), 134.0 ps (tx) and 153.6 ps (rx).
+The flat clock report on T23 links the top with the partition of B10, so its worst core insertion of 527.9 ps
+counts both trees. At FF the top's trees reach the partition pins at 161.9 to 163.8 ps (core) and 151.3 to 153.7
+ps (tx) on T23, and the means of B10 are 140.7 ps (core), 134.0 ps (tx) and 153.6 ps (rx).
 
 3.3 Balance of the link partners
 --------------------------------
@@ -132,21 +132,21 @@ logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane
 265.5 ps after the partition pin at SS (153.6 ps at FF, run B10). ``pN_rx_clk`` has no tree at the top, so this is
 also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
 ``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
-the transmit lane registers. That arrival is the top's tree to the partition pin (201.2 to 205.4 ps at SS, T21)
-plus the partition's mean of 254.2 ps (B10), which is 455.4 to 459.6 ps after the ``tx_clk`` chip pin at SS.
-At FF it is 279.9 to 283.8 ps (145.9 to 149.8 ps on T21 and 134.0 ps in B10).
+the transmit lane registers. That arrival is the top's tree to the partition pin (206.9 to 209.8 ps at SS, T23)
+plus the partition's mean of 254.2 ps (B10), which is 461.1 to 464.0 ps after the ``tx_clk`` chip pin at SS.
+At FF it is 285.3 to 287.7 ps (151.3 to 153.7 ps on T23 and 134.0 ps in B10).
 
 3.4 Shift mode
 --------------
 
 In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
-arrival of the core tree at that partition's ``core_clk`` pin (within 12 ps on T21, run W11), and through the
-``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. On T21 it reaches the ``tx_clk`` pins
-after the ``core_clk`` pins at both corners, at 263.4 to 267.6 ps against 244.7 to 249.5 ps at SS and 184.9 to
-188.8 ps against 173.0 to 177.5 ps at FF. The partition's transmit-to-core paths keep +113.6 ps of hold at SS and
+arrival of the core tree at that partition's ``core_clk`` pin (within 13.6 ps on T23, run W13), and through the
+``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. On T23 it reaches the ``tx_clk`` pins
+after the ``core_clk`` pins at both corners, at 258.1 to 261.0 ps against 238.5 to 240.6 ps at SS and 175.2 to
+177.6 ps against 168.4 to 170.2 ps at FF. The partition's transmit-to-core paths keep +113.6 ps of hold at SS and
 +48.9 ps at FF in run B10, with its transmit sinks 12 ps ahead of its core sinks at SS, and its shift-mode hold
 repair allows for the spread of the top's arrivals at its three clock pins (run B8). The flat shift-mode hold
-inside the partitions is +17.3 ps at FF (run W11 on T21 and B10). That margin holds only while ``scan_clk``
+inside the partitions is +19.3 ps at FF (run W13 on T23 and B10). That margin holds only while ``scan_clk``
 reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. A shorter ``tx_clk`` tree at the top
 therefore gets the removed delay back on the ``scan_clk`` input of its root multiplexer (the design review, row
 R18).
@@ -279,7 +279,7 @@ the same for ports 4 to 7                               south       M5     648  
 ======================================================  ==========  =====  ======  ===================================
 
 The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
-die edge (1,288 buffers in run T21). The receive clocks get no buffer.
+die edge (1,288 buffers in run T23). The receive clocks get no buffer.
 
 8 Port budgets
 ==============
@@ -331,8 +331,8 @@ timing session without it sets the same budgets against the mean arrivals of sec
 The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
 from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -10.2 ps at 8
 outputs at SS, and the receive lanes miss hold by -39.2 ps at FF (sign-off in run W11 on T21, open). The flat
-timing of run W11 on T21 and B10 counts the budgets from the mean arrival over the lane registers, as the
-specification does, and meets them with +412.2 ps of setup on the transmit lanes at SS and at least +48.8 ps of
+timing of run W13 on T23 and B10 counts the budgets from the mean arrival over the lane registers, as the
+specification does, and meets them with +410.2 ps of setup on the transmit lanes at SS and at least +40.4 ps of
 hold on the receive lanes at FF. The lanes are therefore timed flat at the chip, on the netlists and SPEF files
 of both levels.
 
@@ -383,8 +383,8 @@ Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
 ======================  ==============  ==========  ==========  ==========
 ``tx_lane0[0]``         B10             394.0       272.5       203.3
 ``ig_valid``            B10             402.8       278.2       207.2
-``p0_tx_lane0[0]``      T21             604.6       441.4       349.8
-``cfg_ack``             T21             756.0       516.7       380.2
+``p0_tx_lane0[0]``      T23             610.2       446.3       354.3
+``cfg_ack``             T23             699.6       478.5       352.8
 ======================  ==============  ==========  ==========  ==========
 
 10 What the views leave out

@@ -261,9 +261,14 @@ The outcome wherever two requests meet on one address or resource is given in th
    * - Words from different input ports offered to one domain in different cycles
      - Written in the order in which they are offered, whatever their timestamps.
    * - Two output ports on one domain's read port
-     - One read per domain per cycle, granted to the port with the most egress credits, and round robin among
-       equal counts (first at or after the pointer, which moves past the winner). The loser requests again in the
-       next cycle, and its schedule keeps its order.
+     - One read per domain per cycle, granted to the requesting port with the highest urgency (specification,
+       section 8.2), and round robin among equal urgency (first at or after the pointer, which moves past the
+       winner). The losing slot requests again in the next cycle, and the port still sends its slots in the order
+       of its schedule.
+   * - Two domains' read ports and one output port
+     - A port requests for its two oldest requesting slots, one in each of its two read lanes, and both can be
+       granted in one cycle. Words of different domains may be read out of slot order, those of one queue are
+       not, and the slots leave in the order of the schedule.
    * - Write and read of one domain buffer entry
      - Never on the same edge. A write precedes each read of its entry, and an entry is rewritten only after it
        has been read.
@@ -283,9 +288,10 @@ The outcome wherever two requests meet on one address or resource is given in th
        the old or the new last slot (free, per port). No word is lost or reordered, and the line frames
        are not affected.
    * - ``CTRL.EGRESS_EN`` cleared mid-frame
-     - Slots already granted complete, and one slot already decided can still go out in the cycle after the
-       clear. The prefetch is emptied and the slot counters are held at 0, so each port starts again at slot 0
-       when the bit is set. Egress credits keep counting.
+     - Slots already granted complete, every other waiting slot in a port's slot buffer becomes an idle slot,
+       and the slots in the buffer still leave in order with their credits. The prefetch is emptied and the slot
+       counters are held at 0, so each port starts again at slot 0 when the bit is set. Egress credits keep
+       counting.
    * - Register read of a counter that is counting
      - The value before or after the count is returned (free).
    * - ``ig_credit`` with ``ig_valid``, or ``eg_credit`` with ``eg_valid``, in one cycle
@@ -395,8 +401,8 @@ specification, section 7.
        slot of the domain that the port decides before then is a scheduled idle slot.
    * - Write and read of one queue in one cycle, queue of one entry
      - Both take place. The read takes the old word, the new word becomes the head, and the length stays 1. If the
-       next slot of the port is for the same domain, it is a scheduled idle slot, because the egress sees the new
-       word only from the next edge.
+       port's next waiting slot is for the same domain, it is a scheduled idle slot, because the egress sees the
+       new word only from the next edge.
    * - Write and read of one queue in one cycle, queue of two or more entries
      - Both take place, and the length is unchanged. The read takes the head and the write appends at the tail.
    * - Last free entry and a reserve

@@ -115,7 +115,9 @@ Route tables may have any length, ``SCHED_LEN`` + 1 entries. The egress sees a
 word from the second cycle after its write grant, reads route table entries
 ahead, and sends an idle slot for a disabled entry or an empty queue. Each
 domain's read port grants the requesting port with the most egress credits,
-round robin among equal counts. A port that loses keeps its entry. Every
+round robin among equal counts. A port that loses keeps its entry. This is the
+egress of the RTL before its slot buffer, which the model does not have (the
+specification, section 8.2), so its egress margins are not the RTL's. Every
 transmit FIFO holds FIFO_DEPTH = 16 slots, against 24 in the design, and the
 credit loop is about 10 tx_clk cycles. The burst and flood scenarios check the
 rules of the specification, section 7.6, every 101 cycles.

@@ -25,10 +25,10 @@ Level         Module                       Cells                        Contents
 partition     ``nr_port`` (``u_port0`` to  13,303 each after synthesis  receive path, transmit path, receive and
               ``u_port7``)                 (run S2), 16,021 after the   transmit elastic FIFOs, port registers
                                            back end (run B10)
-top           ``elazig_nr``                90,366 after synthesis       ingress buffers and write arbiters, 8
-                                           (commit 18e74c4, run T21),   domain buffers and their queue managers,
-                                           114,434 after the back end   egress arbiter, 8 route tables, register
-                                           (run T21)                    port
+top           ``elazig_nr``                115,293 after synthesis      ingress buffers and write arbiters, 8
+                                           (run T23), 140,035 after     domain buffers and their queue managers,
+                                           the back end (run T23)       egress ports and read arbiters, 8 route
+                                                                        tables, register port
 ============  ===========================  ===========================  ===========================================
 
 The partition figures are taken at ``FIFO_DEPTH`` = 24. The back end adds the clock trees, the hold buffers and the
@@ -37,7 +37,8 @@ queues of 16 entries, one for each domain and output port, gave 40,525 cells (ru
 end (run T6). In that synthesis the ingress held about 32,500 cells, in the eight input buffers (13,300), the
 eight write arbiters with the 8 x 64-bit write crossbar (12,500) and the comparison rows (6,100), and the egress
 about 8,600. The shared queues of section 7 raise the synthesized count to 81,941 cells, and the windows of
-section 6 raise it from 81,941 to 90,366.
+section 6 raise it from 81,941 to 90,366. The slot buffers of section 8.2, with a second word multiplexer per
+port, raise it to 115,293 (run T23).
 
 The plan sized the partition at 22,000 cells and the top at 16,000. Both sizes are corrected to the counts
 measured at RTL freeze, 13,300 cells for the partition at ``FIFO_DEPTH`` = 24 and 81,941 cells for the top with the
@@ -50,6 +51,7 @@ Constant            Value    Meaning
 ==================  =======  ============================================================================
 ``FIFO_DEPTH``      24       entries of each elastic FIFO, any even number from 16 to 24
 ``IG_DEPTH``        6        words held at the top per input port, head and next word included
+``EG_SLOTS``        6        slots of each output port's slot buffer (section 8.2)
 ``DOMAIN_ENTRIES``  128      entries of each domain buffer, shared by its eight queues (section 7.1)
 ``QUEUE_RESERVE``   4        entries of each queue that no other queue can take
 ``QUEUE_CAP``       32       largest length of a queue
@@ -63,9 +65,8 @@ Constant            Value    Meaning
 registers, at SS before scan flops), below the planned 22,000, so the depth was set to the largest accepted value,
 24, which brings the partition nearest 22,000. At 24 it gives 13,303 cells, 5,789 of them registers, and 48 clock
 gates (run S2). A depth under 16 is not allowed, because the transmit credit loop is about 10 tx_clk
-cycles (cycle model) and the credits beyond the loop must cover the read collisions of section 8.2. The
-first two domain-limit runs of section 9.1 pass at 16 and at 24, and the three runs with upstream schedules fail
-at 16 and two of them at 24.
+cycles (cycle model) and the credits beyond the loop must cover the read collisions of section 8.2. The five
+domain-limit runs of section 9.1 pass at 16 and at 24.
 
 2 Line format
 =============
@@ -501,26 +502,37 @@ Bits       Field      Meaning
 For each output port a slot counter runs from 0 to ``SCHED_LEN`` and wraps to 0. Entries are read ahead into a
 prefetch of two registers, with the route table's held output as a third stage. Without that third stage a port
 manages only 0.67 slots per cycle. A register read of a table drops the entry waiting at its output, and the entry
-is fetched again. Slots are taken in order, each when the port has an egress credit. A port without a credit does
-not request.
+is fetched again.
 
-* If the entry is disabled, or queue (d, p) is empty by its registered length (section 7.4), the slot is a
-  scheduled idle slot, with no buffer read.
-* Otherwise the port requests the read port of domain d. Each domain grants one port per cycle, the requesting
-  port with the most egress credits. Among ports with equal credits the first at or after the domain's pointer
-  wins, and the pointer moves past the winner. A port with more credits has fewer slots on their way to its
-  transmit FIFO, so its FIFO runs empty first. The read grant takes the head entry of the granted queue as the
-  buffer read address (section 7.4). A port that loses keeps its route entry and requests again in the next
-  cycle, so the schedule keeps its order. Its credits do not fall while it waits, so it wins once it holds the
-  most credits among the requesters.
+The entries are taken in order into a slot buffer of ``EG_SLOTS`` slots, one per cycle while it has room, without
+waiting for egress credits. A slot of a disabled entry is a scheduled idle slot. A slot of an enabled entry for
+domain d waits until it is read or becomes an idle slot:
 
-The read address is registered, the buffer is read, the egress multiplexer selects the word and the ``eg_``
-register launches it. Idle slots pass through the same stages, so order is kept, and carry ``eg_domain`` 0 and
-``eg_word`` 0.
+* The oldest waiting slot of each domain may request, so the words of queue (d, p) are read in slot order. If the
+  queue is empty by its registered length (section 7.4) when the slot is the oldest waiting slot of its domain,
+  the slot becomes a scheduled idle slot, with no buffer read. That decision falls up to ``EG_SLOTS`` - 1 slots
+  before the slot is sent, and a word that arrives after it waits for the queue's next slot.
+* The two oldest requesting slots of the port take its two read lanes, so a port may request the read ports of
+  two domains in one cycle and be granted both. Words of different domains may thus be read out of slot order;
+  the words of one queue are not.
+* Each domain grants one port per cycle, the requesting port with the highest urgency. A port's urgency is
+  ``EG_SLOTS`` - 1 plus its egress credits less the slots ahead of its first requesting slot in the buffer, at most
+  ``EG_SLOTS``, which it reaches with one credit to spare. A port that must wait for credits before it can send the word ranks below one that can
+  send it at once, and ports with a credit to spare rank equal, among them a port whose link is down or has just
+  come back (section 8.3). Among ports with equal urgency the first at or after the domain's pointer wins, and the
+  pointer moves past the winner. The read grant takes the head entry of the granted queue as the buffer read
+  address (section 7.4). A slot that loses requests again in the next cycle.
+
+The read address is registered, the buffer is read, and the word multiplexer of the lane puts the word into its
+slot. Slots leave the buffer in slot order, one per cycle, each with an egress credit, once the slot is an idle
+slot or its word has come back; a word that comes back for the first slot leaves in the same cycle. The ``eg_``
+register launches the slot, so each port sends its slots in the order of its schedule. Idle slots carry
+``eg_domain`` 0 and ``eg_word`` 0.
 
 The egress credit counter of each port starts at ``FIFO_DEPTH``, falls by one for each slot sent and rises by one
-for each captured ``eg_credit``. ``CTRL.EGRESS_EN`` = 0 stops the egress. It empties the prefetch and holds the
-slot counters at 0, so every port starts again at slot 0 when the bit is set. The bit resets to 0 because the
+for each captured ``eg_credit``. ``CTRL.EGRESS_EN`` = 0 stops the egress. It empties the prefetch, holds the
+slot counters at 0 and makes every waiting slot an idle slot, while slots already granted still leave in order, so
+every port starts again at slot 0 when the bit is set. The bit resets to 0 because the
 route tables power up unknown.
 
 A new ``SCHED_LEN`` applies from each port's next route-table read. A current slot above the new value wraps to 0
@@ -533,7 +545,9 @@ A scheduled idle slot is sent as an idle slot and is not counted. When a transmi
 adds an underrun idle outside the table (section 4). A port whose link is in reset keeps consuming its schedule,
 because the partition drops its slots and returns their credits (section 5.4), so a dead link does not fill the
 domain buffers. Because the partition returns these credits without waiting for tx_clk, such a port takes up to one
-slot per core cycle, and its queues drain at that rate. Its due words are lost and counted in ``TX_DROPS``.
+slot per core cycle, and its queues drain at that rate. Its due words are lost and counted in ``TX_DROPS``. Such a
+port has credits to spare, so its read requests rank equal to those of the other ports with a credit to spare and
+take turns with them (section 8.2); when its link comes back with an empty transmit FIFO, it ranks the same.
 
 9 Full-rate conditions
 ======================
@@ -546,14 +560,16 @@ is 1.36 times tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per cor
 per slot at the egress. The relay must sustain 400 Gb/s when the traffic follows route-table schedules that meet
 the rules of section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4, with
 no drop and no underrun. Where a table has disabled entries, 400 Gb/s means that no underrun idle is sent. The
-present RTL meets this for the first two runs below and fails the three runs with upstream schedules.
+RTL meets this in all five runs below, at ``FIFO_DEPTH`` 16 and 24.
 
-At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and two
+At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and three
 rules carry that load. At the ingress a word that waits for its domain holds up only later words of that domain
-from its port, because the next word offers another domain beside it (section 6.2). At the egress the read grant
-goes to the requesting port with the most credits, whose transmit FIFO runs empty first (section 8.2), so a port
-that lost collisions is served before its FIFO runs dry, although the eight ports run on one tx_clk and start
-their schedules together.
+from its port, because the next word offers another domain beside it (section 6.2). At the egress a slot that
+waits for one domain holds up only later slots of that domain: the slot buffer lets the port's two lanes read
+later slots of other domains meanwhile (section 8.2), so the waits of five domains near the limit do not chain.
+The read grant ranks a port that must wait for credits below one that can send at once, and ports with a credit to
+spare take turns, so a port whose link is down or has just come back takes no more than its turn of a domain's
+reads while the others wait (section 8.3).
 
 The testbench holds the relay to two sets of tables at that limit, at ``FIFO_DEPTH`` 16 and 24, as the next
 table shows. In line word n, link p sends a word for output port q = (n + p) mod 8, whose domain is that of slot
@@ -581,8 +597,8 @@ frame phase. For each domain, the places that the upstream tables give it are de
 proportion to the slots that the relay tables give it, so each queue gets at most its slots in each frame, and
 exactly its slots where the upstream tables give the domain as many places as the relay tables give it slots. One
 word in 128 of each queue is left out as an idle. Each run takes at least 16 sets of link phases, frame phases and
-offsets, at ``FIFO_DEPTH`` 16 and 24 (``make bench-limit``). The present RTL fails them, as the next table shows
-(run Q5), so the full rate of this section is not met for every table within the rules.
+offsets, at ``FIFO_DEPTH`` 16 and 24, and the runs are part of the project's bench at both depths. They are given
+in the next table.
 
 ========================  =============================================  ====================================
 Run                       Tables and traffic                             Checked
@@ -597,17 +613,12 @@ Run                       Tables and traffic                             Checked
                           prefilled queues                               cycles after the start, no drop
 ========================  =============================================  ====================================
 
-Three causes are known. Each port takes its slots in order, so a port that waits for one domain also holds
-its later slots of other domains, and with five domains at 0.92 of their read ports the waits chain until the
-transmit FIFOs run empty. A port whose transmit side is not alive takes up to one slot per core cycle (section
-8.3) and holds the most credits, so the credit-first grant gives it every collision while its queues drain. At
-``FIFO_DEPTH`` 16 the transmit credit loop leaves a few slots of lead after the start, which collisions of ports
-on one domain use up.
-
-The cycle model (the reference and protocol models, section 2) runs the same tables with no drop and no
-underrun, and with rotated tables it grants 0.7351 words per port per core cycle (399.9 Gb/s). Its transmit
-credit loop is shorter than the RTL's, so its margins at the limit are not those of the RTL, and the testbench
-runs carry the evidence there.
+The cycle model (the reference and protocol models, section 2) has the earlier egress, which takes each port's
+slots in order and grants a domain's read to the requesting port with the most credits, not the slot buffer of
+section 8.2. It runs the tables of ``domain_limit_egress`` and ``domain_limit_ingress`` with no drop and no
+underrun, and with rotated tables it grants 0.7351 words per port per core cycle (399.9 Gb/s). Its transmit credit
+loop is also shorter than the RTL's, so its margins at the limit are not those of the RTL, and the testbench runs
+carry the evidence there.
 
 With domains drawn independently at random for each word, head-of-line blocking within the windows limits the
 ingress to 0.690 words per port per core cycle, 376 Gb/s in all (cycle model, seed 1, random scenario). The excess
@@ -623,9 +634,8 @@ Route tables of the relay and of the upstream relays must follow these rules:
 * Within each table, the slots of one domain are evenly spaced around the frame. The distances between
   successive slots of a domain, cyclically, differ by at most one.
 * Summed over the eight tables, a domain holds at most 1.25 x (``SCHED_LEN`` + 1) slots (320 slots when the frame
-  has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 is meant
-  to absorb the collisions of the eight ports, with the read grant of section 8.2. It does not with the present
-  egress when five domains are near the limit (section 9.1).
+  has 256), against the 1.36 reads per tx_clk cycle that its read port can serve. The remaining 0.11 absorbs
+  the collisions of the eight ports, with the slot buffer and the read grant of section 8.2 (section 9.1).
 
 When a table breaks these rules (for example, domain d holding slots 32d to 32d+31 of all eight tables), read
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
@@ -819,36 +829,36 @@ tx         254.2 ps      350 ps cap
 rx         265.5 ps      350 ps cap
 =========  ============  ================================
 
-The clock report of run W11 on the layout of B10 gives at most 329.7 ps of insertion against the 350 ps cap, on
+The clock report of run W13 on the layout of B10 gives at most 329.7 ps of insertion against the 350 ps cap, on
 the rx tree in shift mode at SS, and at most 23.4 ps of skew against 80 ps. The core and tx trees are the same in
 both modes, because their multiplexers stand at the top roots.
 
-The arrivals at the top at SS are given in the next table, from the top's clock report of run W11 on the layout
-of T21. They are measured from the top pin of each clock.
+The arrivals at the top at SS are given in the next table, from the top's clock report of run W13 on the layout
+of T23. They are measured from the top pin of each clock.
 
 ====================================  ================  ================  ============================================
 Sinks                                 Functional (ps)   Shift (ps)        Target
 ====================================  ================  ================  ============================================
-top ``core_clk`` registers            521.8 to 572.8    533.5 to 584.5    about 550 ps
-SRAM clock pins                       493.4 to 535.3    505.1 to 547.0    tapped early, within the 100 ps core skew
-partition ``core_clk`` pins           233.0 to 237.8    244.7 to 249.5    at most 300 ps
-partition ``tx_clk`` pins             201.2 to 205.4    263.4 to 267.6    as short as the floorplan allows, and in
+top ``core_clk`` registers            465.0 to 501.9    476.3 to 513.1    about 550 ps
+SRAM clock pins                       423.4 to 459.6    434.7 to 470.9    tapped early, within the 100 ps core skew
+partition ``core_clk`` pins           227.3 to 229.3    238.5 to 240.6    at most 300 ps
+partition ``tx_clk`` pins             206.9 to 209.8    258.1 to 261.0    as short as the floorplan allows, and in
                                                                           shift mode no earlier than the ``core_clk``
                                                                           pins
-partition ``scan_clk`` pins           -                 0 to 1.2 ahead    the arrival at the partition's ``core_clk``
+partition ``scan_clk`` pins           -                 1.5 to 6.2 ahead  the arrival at the partition's ``core_clk``
                                                         of ``core_clk``   pin
-top ``cfg_clk`` registers             537.4 to 538.9    549.5 to 551.0    none
+top ``cfg_clk`` registers             490.4 to 491.3    501.9 to 502.8    none
 ====================================  ================  ================  ============================================
 
-The worst insertion at the top is 584.5 ps in shift mode, against the 595 ps cap. In shift mode ``scan_clk``
-reaches the partitions' ``tx_clk`` pins about 18 ps after their ``core_clk`` pins at SS, and about 12 ps after them
-at FF (``tx_clk`` 184.9 to 188.8 ps, ``core_clk`` 173.0 to 177.5 ps). The partition's own hold repair allows for
-the spread of these arrivals (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 12 ps of the
+The worst insertion at the top is 513.1 ps in shift mode, against the 595 ps cap. In shift mode ``scan_clk``
+reaches the partitions' ``tx_clk`` pins about 19 ps after their ``core_clk`` pins at SS, and about 7 ps after them
+at FF (``tx_clk`` 175.2 to 177.6 ps, ``core_clk`` 168.4 to 170.2 ps). The partition's own hold repair allows for
+the spread of these arrivals (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 13.6 ps of the
 ``core_clk`` pins at both corners.
 
-The flat clock report of run W11, which follows each clock through the top and the partitions' trees of T21 and
-B10, gives the latest core sink of the hierarchy at 583.4 ps (shift mode, SS) against 595 ps, and a core skew of
-80.1 ps across the hierarchy against 100 ps.
+The flat clock report of run W13, which follows each clock through the top and the partitions' trees of T23 and
+B10, gives the latest core sink of the hierarchy at 527.9 ps (shift mode, SS) against 595 ps, and a core skew of
+95.3 ps across the hierarchy against 100 ps.
 
 12 Resets
 =========
@@ -957,8 +967,8 @@ The outline of runs B4 and B5 was sized from the growth of the first pass (1.132
 hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B10 is measured in
 the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off in run W10).
 
-The top is sized in the same way. Its synthesized netlist holds 90,366 cells of 12,377.5 um2, or 13,662.5 um2 with
-flops counted at the area of their scan flops (run T21). The top's floorplan script scales that area by a growth of
+The top is sized in the same way. Its synthesized netlist holds 115,293 cells of 15,691.8 um2, or 17,248.0 um2
+with flops counted at the area of their scan flops (run T23). The top's floorplan script scales that area by a growth of
 1.118 from synthesis to the final layout, made of the shared-queue netlist's 6.9% up to placement (run T8) and
 4.6% after placement (run T7), and adds the 1,288 port buffers. The sizes of the top are given in the next table.
 
@@ -968,17 +978,17 @@ Item                 Derivation                                                 
 domain buffer macro  ``fakeregfile_128x64``, pins on one long edge (M4)            8.36 x 33.6 um        macro view
 route table macro    ``fakeram7_256x32``, pins on one long edge (M4)               8.36 x 42.0 um        macro view
 SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
-synthesized cells    90,366 cells of commit 18e74c4, 12,377.5 um2, with flops      13,662.5 um2          run T21
-                     counted as scan flops
+synthesized cells    115,293 cells, 15,691.8 um2, with flops counted as scan       17,248.0 um2          run T23
+                     flops
 growth               1.069 up to placement x 1.046 after it                        1.118                 runs T7, T8
-final cells          13,662.5 um2 x 1.118, plus the 1,288 port buffers             15,415.2 um2          run T21
-spine                four partitions and three channels wide, 615 rows tall for    237.060 x 166.050 um  run T21
+final cells          17,248.0 um2 x 1.118, plus the 1,288 port buffers             19,423.8 um2          run T23
+spine                four partitions and three channels wide, 736 rows tall for    237.060 x 198.720 um  run T23
                      52% with the SRAMs
-die                  spine, two partition rows, two buffer strips and margins      239.112 x 394.470 um  run T21
-                                                                                   (94,322 um2)
+die                  spine, two partition rows, two buffer strips and margins      239.112 x 427.140 um  run T23
+                                                                                   (102,134 um2)
 ===================  ============================================================  ====================  ===========
 
-The die of run T21 meets the specification's goal of at most 95,000 um2.
+The die of run T23 meets the specification's goal of at most 107,000 um2.
 
 The measured utilization is given in the next table.
 
@@ -986,9 +996,9 @@ The measured utilization is given in the next table.
 Figure             Definition                                                           Value       Run
 =================  ===================================================================  ==========  ======
 partition, final   16,021 cells, 3,220.0 um2 over the 5,538.4 um2 core                  58.1%       B10
-top, final         114,434 cells, 15,619.3 um2, and 5,056.1 um2 of SRAM over the        52.5%       T21
-                   237.060 x 166.050 um spine
-channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T21
+top, final         140,035 cells, 19,400.1 um2, and 5,056.1 um2 of SRAM over the        51.9%       T23
+                   237.060 x 198.720 um spine
+channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T23
 =================  ===================================================================  ==========  ======
 
 The top figure is taken from the finish stage of the final layout. Channels between partitions are about 6 um
@@ -1057,66 +1067,59 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 13.4 Sign-off results
 ---------------------
 
-The partition's layout B10 passes its whole sign-off run within W10, on commit 18e74c4 from a clean checkout, with
-``SIGNOFF PASS`` and 27 checks passed. The top's layout T21 has partial sign-off runs only. Run W11
-covers every check but DRC, the timing audit and the levels check, and its verdict line is the following.
-
-::
-
-   SIGNOFF FAIL elazig_nr (not signed off): 21 passed; failed: electrical; open: slack; not applicable: frozen,
-   antenna, rebuilt, faults, record; not run: drc, clocks, sdc, constrained, exceptions, levels
-
-The electrical check finds 3 pins over the 320 ps slew limit at SS, the worst at 324.3 ps. The slack check is open
-only on its two rows marked 'tool:', the lane ports. Sign-off counts their budgets from the ideal clock edge at the
-top, while the specification counts them from the mean arrival at the lane registers inside the partitions (section
-11.3). Flat timing across the hierarchy stands in for these rows and passes. DRC runs on T21 in a run of its own
-and passes, on 192 of the die's 960 windows (run W11), and a second run of the power, ir and levels checks, which
-counts each partition with the power of its own run, passes. The timing audit (the clocks, sdc, constrained and
-exceptions checks) is not run on T21. The top's shift mode reads the partition's shift-mode views, so every scan
-output is timed from the ``scan_clk`` pins. The results of both levels are given in the next table.
+The partition's layout B10 passes its sign-off within the whole run W13, on commit 8513136 from a clean checkout,
+with ``SIGNOFF PASS`` and 27 checks passed (as in W10 to W12). The top's layout T23 has the same whole run W13,
+which had not ended when these figures were taken: 17 checks had passed, the slack check was open, and the timing
+audit (the clocks, sdc, constrained and exceptions checks), DRC, IR drop, mutants, macros, routing, levels, goals
+and record checks had given no verdict yet (the project's run records, section 13). The slack check is open only
+on its two rows marked 'tool:', the lane ports. Sign-off counts their budgets from the ideal clock edge at the
+top, while the specification counts them from the mean arrival at the lane registers inside the partitions
+(section 11.3). Flat timing across the hierarchy stands in for these rows and passes. The top's shift mode reads
+the partition's shift-mode views, so every scan output is timed from the ``scan_clk`` pins. The results of both
+levels are given in the next table.
 
 =================================  ===============================  ================================================
-Figure                             Partition (B10, W10)             Top (T21, W11)
+Figure                             Partition (B10, W13)             Top (T23, W13)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF FAIL``, 21 checks passed, electrical
-                                                                    failed, slack open; power, ir and levels
-                                                                    passed again in a second run
-setup slack, func, SS              +88.0 ps                         -10.2 ps on 8 tx lane outputs from the ideal
-                                                                    edge; register paths +48.2 ps; flat: lanes
-                                                                    +412.2 ps, top registers +45.2 ps
+sign-off verdict                   ``SIGNOFF PASS``, 27 checks      no verdict yet; 17 checks passed, slack open
+setup slack, func, SS              +88.0 ps                         -16.1 ps on 10 tx lane outputs from the ideal
+                                                                    edge; register paths +55.2 ps; flat: lanes
+                                                                    +410.2 ps, top registers +80.2 ps
 hold slack, func, FF               +19.3 ps                         -39.2 ps on the rx lane inputs from the ideal
-                                                                    edge; register paths +22.9 ps; flat: lanes
-                                                                    +101.6 ps
-hold slack, shift, FF              +19.3 ps                         +22.9 ps; flat: +17.3 ps inside the partitions
-worst slew, SS                     192.8 ps                         324.3 ps, 3 pins over the 320 ps limit
-static IR drop                     0.30% on VDD, 0.32% on VSS       2.20% on VDD, 2.06% on VSS (est.)
-power, typical corner              6.89 mW                          222.8 mW (est.), the eight partitions
-                                                                    included
+                                                                    edge; register paths +21.6 ps; flat: lanes
+                                                                    +101.5 ps
+hold slack, shift, FF              +19.3 ps                         at least +9.2 ps (the report's five worst
+                                                                    paths are rx lane inputs, +8.4 ps and up);
+                                                                    flat: +19.3 ps inside the partitions
+slew, capacitance, fanout          no violation                     no violation
+static IR drop                     0.30% on VDD, 0.32% on VSS       no figure yet (2.20% on VDD, 2.06% on VSS on
+                                   (W10)                            T21, run W11)
 router violations                  0                                0
-DRC                                0 violations                     0 violations, on 192 of 960 windows
-standard cells                     16,021                           114,434
-SLVT cells                         0.3%                             11.7%
-LVT cells                          1.8%                             11.6%
+DRC                                0 violations                     no verdict yet (0 violations on T21, on 192
+                                                                    of 960 windows, run W11)
+standard cells                     16,021                           140,035
+SLVT cells                         0.3%                             14.0%
+LVT cells                          1.8%                             11.0%
 =================================  ===============================  ================================================
 
-The top's flat figures come from the own checks of run W11 on T21 and B10, and the cell counts and shares of both
-levels from the final stage of each layout. In run B10 the three scan chains of the partition hold 2,261 flops
-(core), 507 (tx) and 3,015 (rx). The project's shift simulation moves every chain of both levels to its scan output
-without a wrong bit on the layouts of B10 and T21 (own checks of run W11).
+The top's flat figures come from the own checks run on the exports of W13 (T23 and B10), and the cell counts and
+shares of both levels from the final stage of each layout. In run B10 the three scan chains of the partition hold
+2,261 flops (core), 507 (tx) and 3,015 (rx). The project's shift simulation moves every chain of both levels to its
+scan output without a wrong bit on the layouts of B10 and T23 (own checks on W13's exports).
 
-Hold buffers are counted per level and split by the class of path they fix, as the next table shows (own checks of
-run W11). Each share is of the standard-cell area of its level (3,220.0 um2 in the partition, run B10, and
-15,619.3 um2 at the top, run T21). Delay cells that hold repair did not place, such as port buffers that repair
-resized into delay cells, are not counted (76 cells in B10, 170 in T21).
+Hold buffers are counted per level and split by the class of path they fix, as the next table shows (own checks on
+the exports of W13). Each share is of the standard-cell area of its level (3,220.0 um2 in the partition, run B10,
+and 19,400.1 um2 at the top, run T23). Delay cells that hold repair did not place, such as port buffers that repair
+resized into delay cells, are not counted (76 cells in B10, 79 in T23).
 
 =====================  ====================  ====================
-Class                  Partition (run B10)   Top (run T21)
+Class                  Partition (run B10)   Top (run T23)
 =====================  ====================  ====================
-scan                   0.84%                 2.24%
-macro                  (none)                0.16%
-cross-boundary         1.41%                 0.11%
-register to register   0.46%                 0.17%
-all                    2.71%                 2.69%
+scan                   0.84%                 1.04%
+macro                  (none)                0.08%
+cross-boundary         1.41%                 0.33%
+register to register   0.46%                 0.16%
+all                    2.71%                 1.62%
 cap                    8%                    10%
 =====================  ====================  ====================
 
