@@ -260,3 +260,45 @@ same 4 sets at depth 16 with 24 sets drawn.
 The three runs stay out of continuous integration while they fail. The existing runs pass with
 the new traffic mode in the bench: the whole bench at depth 24 and the workload and two earlier
 domain-limit runs at depth 16.
+
+Run Q6: the egress slot buffer
+==============================
+
+Commit 73e8bfe gives each output port a slot buffer of ``EG_SLOTS`` = 6 slots with two read lanes
+and ranks read requests by urgency (the specification, section 8.2); commit 553adad derives the
+bench's latency window and the domain-limit data-word allowance from it. The whole bench was run
+in Verilator with seed 1 on the files of 553adad, at depth 24 (``make bench-verilator``) and at
+depth 16 (``make bench-depth16``), which both now include the three runs of Q5. Every run passed.
+The three runs of Q5 gave the results in the next table.
+
+=========================  =====  ============  =========================================  ======
+Run                        Depth  Sets failing  Worst set: underruns, RX_DROPS,             Time
+                                                INGRESS_DROPS
+=========================  =====  ============  =========================================  ======
+``domain_limit_five``      24     0 of 32       0, 0, 0                                    105 s
+``domain_limit_five``      16     0 of 32       0, 0, 0                                    83 s
+``domain_limit_retrain``   24     0 of 16       0, 0, 0                                    29 s
+``domain_limit_retrain``   16     0 of 16       0, 0, 0                                    22 s
+``domain_limit_start``     24     0 of 16       0, 0, 0                                    26 s
+``domain_limit_start``     16     0 of 16       0, 0, 0                                    19 s
+=========================  =====  ============  =========================================  ======
+
+The earlier runs moved as follows. ``contention`` measures a line-to-line latency of 47.398 to
+49.229 ns (40.682 to 42.515 ns before), within the window of 46.12 to 49.42 ns that now counts
+``EG_SLOTS`` - 1 more slots ahead of a word. ``domain_limit_ingress`` carries 307.9 Gb/s (308.0
+before) and passes with the allowance of 8 data words; run on the same RTL with the earlier
+allowance of 3, it failed one port in one set at each depth (set 1 port 7 at 24, set 3 port 0 at
+16), one word short, and ``contention`` failed on the earlier window.
+``workload`` and ``burst`` give 400.000 Gb/s, and the burst run's rules of section 9.5 hold.
+
+On the same files the egress unit test passed in the simulator and in Verilator (``make
+unit-top``), the queue and mutant cases were all caught (``make unit-queue-cases``, ``make
+unit-mutant-cases``), and the bench case ``burst.one_word_idle`` was caught by the burst run
+(``make bench-cases``). A partial sign-off run of the top on commit 553adad (``--only
+lock,design,bench,coverage,mutants``) is recorded with the release runs.
+
+Commit 830c692 wraps the slot buffer's position sum by a subtraction instead of a modulo (the
+same function on every reachable value). On its files the whole bench passed again at depth 24
+(``domain_limit_five`` 90 s, ``domain_limit_retrain`` 26 s, ``domain_limit_start`` 21 s) and at
+depth 16 (88, 26 and 18 s), with no underrun and no drop in any set; ``make
+unit-top`` passed in both simulators and every queue case was caught.

@@ -459,3 +459,35 @@ scan shift, four-state       pass, both levels                        pass, both
 With the top's flops padded 12 ps earlier, the latest core_clk sink comes 19 ps earlier than on
 T20 in both modes, and the skew across the hierarchy stays within its 100 ps (80.1 ps flat, from
 the clock pin of route table 1's SRAM to ``u_ingress.g_port[3].u_buffer.role_select[3]``).
+
+12 Own checks on W13's exports (T23 and B10)
+============================================
+
+The own checks ran with ``make own-checks`` in the clone of run W13 (commit 8513136) from 20:35 UTC
+on 2026-12-24, on the sign-off exports of T23 and B10, while W13's timing audit went on. The
+hold table of the top ran again at 21:25 and, with commit aeb5969, at 21:28.
+
+===========================  =======================================
+Check                        W13 (T23 and B10)
+===========================  =======================================
+clock report, top            513.1 of 595 ps (shift, SS)
+clock report, flat           527.9 of 595 ps (shift, SS), skew 95.3
+                             of 100 ps
+clock report, partition      329.7 of 350 ps, 23.4 of 80 ps
+flat timing                  inside the top +80.2 ps setup at SS;
+                             partition to partition +201.0 ps; top
+                             to partition +55.7 ps; tx lanes +410.2
+                             ps; rx lane hold +101.5 (functional)
+                             and +40.4 ps (shift) at FF
+hold inside the partitions   +19.3 ps (shift, FF)
+hold tables                  partition 2.71%; top 1.62% of 19,400.1
+                             um2: failed at 20:45 (TT report not yet
+                             written) and 21:25 (shift FF lists only
+                             lane ports), passed with aeb5969
+SLVT share                   top 14.0%, partition 0.3%
+channels, legality           pass
+scan shift, four-state       pass, both levels
+===========================  =======================================
+
+The skew across the hierarchy runs from an SRAM clock pin, the earliest sink at 432.6 ps in shift
+mode at SS, to the latest partition sink; T21 had 80.1 ps. The margin left is 4.7 ps.

@@ -500,3 +500,63 @@ The timing audit was not run on T21. The summary lines are in ``signoff_w11_elaz
 The own checks ran at 05:17 to 05:35 on W11's top export and W10's partition export, and all 14
 passed (``own_checks.rst``, section 11): the core_clk insertion is 583.4 ps flat in shift mode
 at SS, within the 595 ps cap.
+
+12 Runs W12a and W12: commits e1c393c and 8c8b5a7 (layout T22), stopped
+=========================================================================
+
+W12a ran ``make signoff SIGNOFF_FLAGS=--record`` on commit e1c393c in a fresh clone with
+``build/`` a link to an empty folder, from 18:23 UTC on 2026-12-24, beside a continuous-integration
+trial limited to 6 cores. The build gave B10 and T22 (final DEF byte for byte that of the
+stage-by-stage build). The top's ``rtl`` check ended with an error after 495 s: its Yosys session
+that reads the RTL was stopped by the machine's out-of-memory killer (about 26 GB resident), and
+its second reader cannot parse the SystemVerilog. Two more Yosys sessions of the runs were killed
+in the same minutes. The run and the trial were stopped.
+
+W12 ran the same on commit 8c8b5a7 (the same build inputs, one test case more) from 18:48 UTC,
+with no other run beside it. The top's ``rtl`` check was killed again, after 475 s. The partition
+gave ``SIGNOFF PASS`` (27 checks passed). The top's run was stopped at 19:55 once the cause was
+found (``top_backend.rst``, the end of the T22 section), after these verdicts: ``lock``, ``size``,
+``design``, ``structure``, ``equiv``, ``crossings``, ``bench``, ``coverage``, ``placement``,
+``grid``, ``lvs``, ``gatesim``, ``parasitics``, ``corners`` and ``power`` passed; ``slack`` was
+open only under its two 'tool:' rows (-19.0 ps at 16 transmit lane outputs, receive lane hold
+-19.4 to -39.2 ps); ``electrical`` failed only because nothing failed under its pending slew
+row any more, so the slew of the ECO stage's 5% margin met the limit in sign-off; the timing
+audit, ``drc``, ``mutants``, ``ir``, ``macros``, ``routing``, ``levels`` and ``goals`` had not
+ended. These runs sign off nothing.
+
+13 Run W13: commit 8513136 (layouts B10 and T23), whole run, not ended when recorded
+=====================================================================================
+
+W13 runs ``make signoff SIGNOFF_FLAGS=--record`` on commit 8513136 in a fresh clone with
+``build/`` a link to an empty folder, from 19:56:32 UTC on 2026-12-24, with a
+continuous-integration trial limited to 6 cores beside it until 21:14. The build gave the
+partition B10 (netlist, DEF and GDS byte for byte those of W9 to W12) and the top T23 (final DEF
+byte for byte that of the stage-by-stage build; GDS at 20:04), and both sign-off runs started at
+20:06, four threads each.
+
+- The partition's run ended with ``SIGNOFF PASS nr_port: 27 passed; not applicable: frozen,
+  macros, antenna, rebuilt, levels, faults, record``, with W10's figures (setup +88.0 ps, hold
+  +19.3 ps, 26 of 30 and 18 of 20 mutants, lines 100%, branches 99.4%) but for the random run's
+  369.51 Gb/s and 6.892 mW, which ``record`` wrote into ``signoff.csv``.
+- The top's run had given these verdicts when this record was written (seconds from its start):
+  ``lock``, ``size`` (73), ``design`` (81), ``structure`` (119), ``equiv`` (350), ``crossings``
+  (371), ``coverage`` (761; 99.8% of lines, 99.3% of branches), ``bench`` (859), ``lvs`` (1,182),
+  ``rtl`` (1,189), ``placement`` (1,295), ``power`` (2,034), ``gatesim`` (2,084), ``electrical``
+  (3,457), ``parasitics``, ``corners`` and ``grid`` passed; ``slack`` (3,472) was open only under
+  its two 'tool:' rows: -16.1 ps setup at 10 transmit lane outputs (94.1 ps in all), receive lane
+  hold -19.5 ps at SS (544 inputs), -31.7 ps at TT and -39.2 ps at FF (640 each), with the
+  register paths at +55.2 ps of setup at SS. ``electrical`` passed with the slew row taken out of
+  the pending file, so the slew of T21 is mended.
+- The timing audit's two sessions (functional and shift mode at SS) started at about 21:02. On
+  W10's T20 the functional-mode session took 3 hours 1 minute, and its file of searches held
+  1,361 port searches; on T23 it was still in its first part at 21:15. ``drc``, ``ir``,
+  ``mutants``, ``macros``, ``routing``, ``levels``, ``goals`` and ``record`` had not ended either.
+
+The project's own checks were run by hand (``make own-checks`` in W13's clone) on W13's exports
+from 20:35, while the audit went on, since ``make signoff`` runs them only after both sign-off
+runs. 13 of 14 passed (``own_checks.rst``, section 12). The top's hold table failed, first because
+the sign-off's TT hold report was not yet written and then because at shift FF the report's five
+paths are all receive lane ports; commit aeb5969 gives it the bound of the last listed path, and
+with it the table passes on the same files (1.62%, register paths at least +9.2 ps there). The
+summary lines are in ``signoff_w13_nr_port.txt`` and, as far as written, ``signoff_w13_elazig_nr.txt``.
+W13 is no release and signs off nothing at the top while its run has not ended.

@@ -15,7 +15,7 @@ elazig_nr,synth_cells,90366
 elazig_nr,timed_endpoints,93021
 elazig_nr,wire_length_um,903912
 nr_port,bench_egress_gbps,400
-nr_port,bench_random_egress_gbps,369.555
+nr_port,bench_random_egress_gbps,369.506
 nr_port,cell_area_um2,3219.99
 nr_port,core_area_um2,5538.36
 nr_port,die_area_um2,5884.08
@@ -24,7 +24,7 @@ nr_port,exceptions,17
 nr_port,hold_slack_ns,0.019283
 nr_port,max_delays_ns,0.94
 nr_port,period_ns,0.941
-nr_port,power_mw,6.89314
+nr_port,power_mw,6.89244
 nr_port,setup_slack_ns,0.088032
 nr_port,synth_cells,13303
 nr_port,timed_endpoints,29447

@@ -585,3 +585,102 @@ The figures are the flow's own timing on its extraction. The die and the floorpl
 The transmit lanes' worst output moved from -26.7 to -10.2 ps with the new placement and routing,
 for a cause not looked into, and stays under the 'tool:' row; the repair of hold took fewer
 buffers.
+
+Layout T22: slot buffers on a taller spine
+==========================================
+
+T22 is the top of commit e1c393c, whose output ports each hold a slot buffer of six slots with two
+read lanes (the specification, section 8.2). Synthesis gives 115,446 cells of 15,750.5 um2 (90,366
+and 12,377.5 um2 on T21), 17,306.7 um2 with flops counted as scan flops. The floorplan sizes the
+spine for 52% from that area, so the spine grew from 166.1 to 199.3 um (738 rows) and the die to
+239.112 x 427.680 um (102,263 um2, against the 107,000 um2 of the outline goal); the M8 pair pitch
+is 6.018 um. The partition is B10, rebuilt byte for byte (netlist, DEF, GDS and views). T22 was
+built in about 6 minutes from synthesis to the final database, and built again from a clean clone
+in run W12 with the same final DEF (sha256 86dec460...).
+
+Three trial builds led to the flow of e1c393c; their figures are the flow's own.
+
+- T22a, with the flow of T21: the route stage's repair split each centre net of the core_clk,
+  scan_clk and tx_clk trunks behind two BUFx2 cells, and half of the partitions' tx_clk pins
+  came 89 ps late (``u_port6/tx_clk`` at 293.5 ps), so the transmit lanes missed by 99.8 ps from
+  the ideal edge. The trunk nets are now kept from the repairs (dont_touch) once the clock-tree
+  stage has built them.
+- T22b: the lanes came back to -18.4 ps, but the top's flops reached 591.7 ps (functional) and
+  603.7 ps (shift) at SS in the flat clock report on the flow's extraction, over the 595 ps cap.
+  The clock-tree stage had estimated the partition pins at 328.4 ps, where the extraction gave
+  239.5 to 242.0 ps: the estimator took the trunk nets, which end at block pins, for signal nets
+  with the plain signal wire values. The flops, padded to 12 ps before that estimate of the
+  partitions' sinks, came about 66 ps after the real ones. The trunks are now estimated with
+  M7's wire values, where the router's hook routes them (231.8 ps estimated, 237.9 extracted).
+- T22c: with that estimate and the 12 ps early target, no pad was taken, and the SRAM clock pins
+  and the earliest top flops spread 98.0 ps from the latest partition sinks, against the 100 ps
+  skew cap. The flops are now padded to the partitions' sinks themselves (one pad).
+
+The ECO stage's slew repair aims 5% under the limits, since the sign-off extraction read up to
+1.3% more slew than the flow's at the three pins that T21 left over the limit.
+
+===============================  =====================  =====================
+Figure                           T22                    T21
+===============================  =====================  =====================
+Setup slack, func, SS            -19.4 ps (tx lanes)    -10.2 ps (tx lanes)
+Hold slack, func, SS and FF      -19.3, -39.2 ps        -19.2, -39.1 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +34.3, +21.8 ps        +24.2, +23.4 ps
+Setup slack, shift, SS           +771.4 ps              +764.4 ps
+Cells, cell area                 142,243, 19,435.7 um2  114,434, 15,619.3 um2
+Hold buffers, share of area      2.3%                   2.7%
+SLVT cells                       11.9%                  11.7%
+Utilization of the spine         51.8%                  52.5%
+Slew, capacitance, fanout        no violator            no violator
+(flow extraction)
+Global route overflow, DRC       1 edge, 0              3 edges, 0
+===============================  =====================  =====================
+
+The project's flat timing and flat clock report were run on the flow's own extraction of T22
+and B10 (one SPEF per level, the SS extraction, read at SS and FF; not the sign-off exports) and
+passed: +60.2 ps setup inside the top at SS, +318.6 ps partition to top, +91.0 ps top to partition,
++408.4 ps on the transmit lanes, +102.6 ps hold on the receive lanes at FF in the functional mode
+and +54.8 ps in shift mode; core_clk insertion 535.5 ps (functional) and 547.5 ps (shift) at SS,
+skew across the hierarchy 87.6 ps. The worst register path inside the top at SS runs in the
+ingress, from an input buffer's role select (``u_ingress.g_port[2].u_buffer.role_select[3]``) to
+a write arbiter's word register; in T22c it started in a slot buffer's word multiplexer
+(``u_egress.gen_port[2].u_port.second_select_q``), with +33.6 ps.
+
+The sign-off runs W12a and W12 on T22 (``release.rst``, section 12) ended the top's ``rtl`` check
+with an error: the Yosys session that reads the RTL for the check was stopped by the machine's
+out-of-memory killer at about 26 GB. The slot buffer's position function wrapped its sum with a
+32-bit modulo by ``EG_SLOTS``, and the check maps each of the 32 modulo operators of a port to
+gates before it optimizes: one port came to 980,098 gates in a session of 3.2 GB (the check's
+own commands on that module alone), against 12,994 gates in 96 MB once the sum is wrapped by one
+subtraction. The positions and offsets lie below ``EG_SLOTS``, so the two functions agree on
+every reachable value.
+
+Layout T23: the slot buffer without dividers
+============================================
+
+T23 is the top of the RTL with the position function wrapped by a subtraction, on the flow of
+e1c393c and the partition B10. Synthesis gives 115,293 cells of 15,691.8 um2 (17,248.0 um2 with
+scan flops); the spine is 198.720 um (736 rows) and the die 239.112 x 427.140 um (102,134 um2).
+
+===============================  =====================  =====================
+Figure                           T23                    T22
+===============================  =====================  =====================
+Setup slack, func, SS            -16.0 ps (tx lanes)    -19.4 ps (tx lanes)
+Hold slack, func, SS and FF      -19.4, -39.2 ps        -19.3, -39.2 ps
+                                 (rx lanes)             (rx lanes)
+Hold slack, shift, SS and FF     +28.2, +21.9 ps        +34.3, +21.8 ps
+Setup slack, shift, SS           +765.0 ps              +771.4 ps
+Cells, cell area                 140,035, 19,400.1 um2  142,243, 19,435.7 um2
+Hold buffers, share of area      1.6%                   2.3%
+SLVT cells                       14.0%                  11.9%
+Utilization of the spine         51.9%                  51.8%
+Slew, capacitance, fanout        no violator            no violator
+(flow extraction)
+Global route overflow, DRC       2 edges, 0             1 edge, 0
+===============================  =====================  =====================
+
+The project's flat timing and flat clock report on the flow's own extraction of T23 and B10 (as
+for T22) passed: +65.1 ps setup inside the top at SS (a queue's lookup address register),
++310.3 ps partition to top, +50.3 ps top to partition, +408.0 ps on the transmit lanes, +102.5
+ps hold on the receive lanes at FF in the functional mode and +49.7 ps in shift mode; core_clk
+insertion 513.5 ps (functional) and 524.8 ps (shift) at SS, skew across the hierarchy 90.1 ps.
