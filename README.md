@@ -19,162 +19,167 @@ port.
 partition signed off and the top open only on its two 'tool:' lane rows (`runs/release.rst`,
 section 9). It does not carry full rate at the domain limit of the route-table rules.
 
-Since then the RTL of the top has changed. From commit 18e74c4 each input port offers the write
-arbiters a window of its head and next word, and each domain's read port is granted to the
-requesting port with the most egress credits. With them the testbench runs `domain_limit_egress`
-and `domain_limit_ingress`, two sets of tables at the domain limit of the specification, section
-9.2, run at full rate at `FIFO_DEPTH` 16 and 24; both fail on the earlier RTL (`runs/mutants.rst`,
-runs Q3 and Q4). Commit aa72aa6 pads the top's flops 12 ps earlier in the clock-tree stage. The
-repository now builds layouts B10 (partition, unchanged) and T21 (top).
+Since then the RTL of the top has changed twice. From commit 18e74c4 each input port offers the
+write arbiters a window of its head and next word. From commit 73e8bfe (with 830c692) each output
+port takes its route entries into a slot buffer of `EG_SLOTS` = 6 slots, reads two domains at
+once through two read lanes, and sends its slots in schedule order; each domain's read port is
+granted by urgency, so that ports with a credit to spare, among them a port whose link is down or
+has just come back, take turns (the specification, sections 8.2 and 8.3). With them all five
+domain-limit runs of the bench, among them the three with upstream schedules
+(`domain_limit_five`, `domain_limit_retrain`, `domain_limit_start`), pass at `FIFO_DEPTH` 16 and
+24 with no underrun and no drop, and the test command runs them (`runs/mutants.rst`, runs Q5 and
+Q6). The partition's RTL is unchanged. The slot buffers grow the top by about a quarter, so its
+spine is 198.7 um tall (166.1 before) and its die 239.112 x 427.140 um (102,134 um2), within the
+die-area goal of at most 107,000 um2. The repository builds layouts B10 (partition, unchanged)
+and T23 (top).
 
-Full rate at the domain limit is **not met** for every table within the rules. Three bench runs
-added at commit bb48d49, whose links send the schedules of upstream tables, fail on this RTL
-(`make bench-limit`, run Q5 in `runs/mutants.rst`): five domains near the limit underrun and drop
-at both depths, a port retrained at the limit makes other ports underrun, and the egress start
-underruns at `FIFO_DEPTH` 16. Continuous integration does not run them while they fail.
+That state has had no whole `make signoff` that ended yet, so it is **not signed off** and is
+not a release. Run W13, `make signoff SIGNOFF_FLAGS=--record` on commit 8513136 from a clean
+clone (started 19:56 UTC on 2026-12-24), rebuilt B10 and T23 byte for byte, and at 21:40 UTC,
+when this README was written, had given these verdicts (`runs/release.rst`, section 13):
 
-That state has had no whole `make signoff` run yet, so it is **not signed off** and is not a
-release. Its checks ran in partial runs from clean checkouts (`runs/release.rst`, sections 10
-and 11):
+- The partition `nr_port`: SIGNOFF PASS, 27 checks passed (W13).
+- The top: 17 checks passed, among them `rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `lvs`,
+  `electrical` (the slew of T21 is mended: no pin over the limit), `power` and `grid`; `slack` is
+  open only under its two 'tool:' lane rows. The timing audit (`clocks`, `sdc`, `constrained`,
+  `exceptions`), `drc`, `ir`, `mutants`, `macros`, `routing`, `levels`, `goals` and `record` had
+  not ended: the audit's two sessions started at 21:02 and took about 3 hours (functional mode
+  alone, W10) to 4 hours 15 minutes (both side by side, W9) on earlier layouts, so the run could
+  not end before this README was written. The own checks ran on W13's exports while the audit ran: 13 of 14 passed, and
+  the top's hold table failed, first on the sign-off's TT report, not yet written, then at shift
+  FF, where the report's five paths are all receive lane ports; with the bound of commit aeb5969
+  (register paths at least 9.2 ps there) it passes on the same files.
+- Two earlier whole runs on layout T22 (W12a, W12) were stopped: the top's `rtl` check ran out of
+  memory on the slot buffer's modulo, which commit 830c692 replaces by a subtraction.
 
-- The partition `nr_port`: SIGNOFF PASS in its whole run within W10 (commit 18e74c4, layout
-  B10), 27 checks passed, with its core-side port budgets at the 565 ps that its constraints
-  give; no input of the partition has changed since.
-- The top on T21 (run W11, commit aa72aa6): every check but the timing audit. 21 checks passed
-  in the main run, `slack` is open only under its two 'tool:' lane rows, and
-  `electrical` failed on 3 pins 1.3 to 4.3 ps over the 320 ps slew limit at SS, now a pending
-  row. `drc` passed in a run of its own (192 of the die's 960 windows), and the partition's own
-  run of W11 gave SIGNOFF PASS again (28 checks, `record` compared with W10's figures), after
-  which `power`, `ir` and `levels` passed in a run of their own that counted the partitions'
-  own power.
-- The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no verdict on the
-  new RTL: in its run on T20 (W10) the functional-mode session ran from 03:34 to 06:35 UTC
-  (3 hours 1 minute), and the run was stopped at 06:48, 13 minutes into the shift-mode session,
-  since it could not end in the time left; on T19 the two took 4 hours 15 minutes side by
-  side (W9).
-- The project's own checks on B10 and T21 (W11): all 14 passed. On T20 (W10) the top's core_clk
-  insertion was 603.3 ps in shift mode against the 595 ps cap, which T21's earlier pads mend.
-
-The figures below come from W11 on commit aa72aa6 (layouts B10 and T21) and its own checks,
-unless the row names another run. Release 1.2's figures (W9, T19) are in `runs/release.rst`,
-section 9.
+The figures below come from W13 (commit 8513136, layouts B10 and T23) and its own checks, unless
+the row names another run. Release 1.2's figures (W9, T19) are in `runs/release.rst`, section 9.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks, whole run) | no whole run; W11 without the audit: 21 passed in the main run, `electrical` failed (3 pins of slew), `slack` open as 'tool:' rows; `drc`, `power`, `ir` and `levels` passed in runs of their own | W10, W11 |
-| Setup slack, SS, 5% OCV | >= 0 | +88.0 ps | -10.2 ps at 8 tx lane outputs from the ideal edge ('tool:' row), register paths +48.2 ps; flat +412.2 ps on the lanes, +45.2 ps inside the top | W10, W11 |
-| Hold slack, SS, TT, FF, both modes | >= 0 | +19.3 ps | register paths +22.9 ps (FF, flat); rx lane inputs -39.2 ps from the ideal edge ('tool:' row), flat +48.8 ps (shift, FF) | W11 |
-| Scan links between partitions, func, SS | >= 0 | | +239.5 ps flat (partition to partition) | W11 own checks |
-| Flat hold inside the partitions, shift, FF | >= 0 | | +17.3 ps | W11 own checks |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | 3 pins over 320 ps slew at SS, up to 324.3 ps (pending row) | W10, W11 |
-| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W11 |
-| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out | W11 |
-| Domain-limit runs, no underrun and no drop | 0 | | 0 at `FIFO_DEPTH` 16 and 24 in `domain_limit_egress` and `domain_limit_ingress`, four phase sets each | Q4 |
-| Domain-limit runs with upstream schedules, no underrun and no drop | 0 | | fail: up to 5,675 underrun idles and 4,158 ingress drops in one set of `domain_limit_five`; `domain_limit_retrain` fails 1 of 16 sets at 24 and 16 of 16 at 16; `domain_limit_start` fails 4 of 16 at 16 | Q5 |
+| Sign-off verdict | SIGNOFF PASS | PASS (27 checks, whole run) | no verdict yet: 17 passed, `slack` open as 'tool:' rows, the timing audit and 8 more checks not ended when this README was written | W13 |
+| Setup slack, SS, 5% OCV | >= 0 | +88.0 ps | -16.1 ps at 10 tx lane outputs from the ideal edge ('tool:' row), register paths +55.2 ps; flat +410.2 ps on the lanes, +80.2 ps inside the top | W13 |
+| Hold slack, SS, TT, FF, both modes | >= 0 | +19.3 ps | register paths +21.6 ps (func, FF) and at least +9.2 ps (shift, FF); rx lane inputs -39.2 ps from the ideal edge ('tool:' row), flat +40.4 ps (shift, FF) | W13 |
+| Scan links between partitions, func, SS | >= 0 | | +201.0 ps flat (partition to partition) | W13 own checks |
+| Flat hold inside the partitions, shift, FF | >= 0 | | +19.3 ps | W13 own checks |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | W13 |
+| Egress throughput, workload run | >= 400 Gb/s | | 400.000 Gb/s | W13 |
+| Egress throughput, burst run | >= 400 Gb/s | | 400.000 Gb/s, lowest of four phase sets, with one start-up slot per queue left out | W13 |
+| Domain-limit runs, no underrun and no drop | 0 | | 0 at `FIFO_DEPTH` 16 and 24 in all five runs: `domain_limit_egress` and `domain_limit_ingress` four phase sets each, `domain_limit_five` 32, `domain_limit_retrain` and `domain_limit_start` 16 each | Q6 |
 | Partition-to-partition latency | <= 8 core cycles | | 8 (unit tests, edge count) | specification, section 10 |
-| core_clk insertion, chip pin to any sink | <= 595 ps | | 583.4 ps flat (shift, SS), partition and SRAM sinks included | W11 flat clock report |
-| Link clock insertion from the partition pin | <= 350 ps | 330 ps (rx, shift, SS) | 334.3 ps in the flat report | W10, W11 clock reports |
-| Skew within a partition | <= 80 ps | 23 ps | | W10 clock report |
-| core_clk skew across the hierarchy | <= 100 ps | | 80.1 ps | W11 flat clock report |
-| Hold buffers, share of cell area | < 8% / < 10% | 2.71% | 2.69% | W10, W11 hold tables |
-| SLVT share of cells | <= 32% | 0.3% | 11.7% | W11 |
-| Utilization on the final layout | 58% / 52%, each +- 1 | 58.1% | 52.5% of the spine | B10, T21 |
-| Die area | <= 6,400 / 95,000 um2 | 5,884.1 um2 | 94,322 um2 | W10, W11 |
-| Channels between partitions | <= 12 um | | 6.0 um | W11 channels check |
-| Static IR drop per rail | 0.5% / 2.5% | 0.32% | 2.20% VDD, 2.06% VSS (est.) | W10, W11 |
-| Power, typical corner | | 6.89 mW | 222.8 mW, the partitions included | W10, W11 |
-| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,021 final | 90,366 synthesized, 114,434 final | W10, W11 |
-| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.5% | W10, W11 |
-| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 17/20 | W10, W11 |
+| core_clk insertion, chip pin to any sink | <= 595 ps | | 527.9 ps flat (shift, SS), partition and SRAM sinks included | W13 flat clock report |
+| Link clock insertion from the partition pin | <= 350 ps | 329.7 ps (rx, shift, SS) | 334.1 ps in the flat report | W13 clock reports |
+| Skew within a partition | <= 80 ps | 23.4 ps | | W13 clock report |
+| core_clk skew across the hierarchy | <= 100 ps | | 95.3 ps | W13 flat clock report |
+| Hold buffers, share of cell area | < 8% / < 10% | 2.71% | 1.62% | W13 hold tables |
+| SLVT share of cells | <= 32% | 0.3% | 14.0% | W13 |
+| Utilization on the final layout | 58% / 52%, each +- 1 | 58.1% | 51.9% of the spine | B10, T23 |
+| Die area | <= 6,400 / 107,000 um2 | 5,884.1 um2 | 102,134 um2 | W13, T23 |
+| Channels between partitions | <= 12 um | | 6.0 um | W13 channels check |
+| Static IR drop per rail | 0.5% / 2.5% | 0.32% | no figure yet (`ir` not ended in W13); 2.20% VDD, 2.06% VSS on T21 | W10, W11 |
+| Power, typical corner | | 6.89 mW | `power` passed in W13; its figure is written at the end of the run | W13 |
+| Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,021 final | 115,293 synthesized, 140,035 final | W13, T23 |
+| Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.3% | W13 |
+| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 16/20 (+1 proved equivalent) on commit 553adad, the slot buffer's RTL but for its modulo | W13, partial run of 553adad |
 
 The egress figures count data words on the eight transmit links. The workload run measures
 4,096 tx_clk cycles from 1.2 us after the egress starts, with rotated tables of 8 enabled slots
 each, where 400 Gb/s is 8 data words per tx_clk cycle; it fails on any underrun idle in that
 window. Where a table has disabled entries, as in the domain-limit runs, full rate means no
-underrun idle (the specification, section 9.1), and those runs report their data rate (292.2 and
-308.0 Gb/s) beside their counts of underruns and drops.
+underrun idle (the specification, section 9.1), and those runs report their data rate
+(`domain_limit_egress` 292.2 and `domain_limit_ingress` 307.9 Gb/s in run Q6) beside their counts
+of underruns and drops.
 
 ## Open items
 
 What is closed:
 
-- Full rate for the tables of `domain_limit_egress` and `domain_limit_ingress`: the ingress
-  windows and the credit-first read grants (commit 18e74c4) carry both sets with the bench's
-  earlier traffic, with no underrun and no drop at `FIFO_DEPTH` 16 and 24 in four phase sets each
-  (runs Q3 and Q4). The two runs stay in the project's bench, since the sign-off bench takes at
-  most 12 runs; continuous integration runs them at both depths.
+- Full rate at the domain limit of the route-table rules, with the bench's rotated traffic and
+  with upstream schedules: the ingress windows (commit 18e74c4) and the egress slot buffers with
+  their urgency grant (73e8bfe, 830c692) carry all five domain-limit runs with no underrun and no
+  drop at `FIFO_DEPTH` 16 and 24 (runs Q4 to Q6), from empty queues, from prefilled queues, and
+  while link 1 is held in reset at the limit and after it relocks. The test command runs them at
+  both depths; the sign-off bench takes at most 12 runs, so they run in the project's bench.
+- The line-to-line latency window and the domain-limit data-word allowance of the bench are
+  derived from the slot buffer (commit 553adad); the 8 core cycles from `ig_` to `eg_` hold.
+- The top's slew: the ECO stage repairs slew 5% under the limit, and `electrical` passes on T23
+  (W13); the pending row is gone.
+- The top's core_clk insertion cap on the taller spine: the clock trunks are kept from later
+  repairs, estimated on M7 where they route, and the top's flops padded to the partitions' sinks:
+  527.9 ps flat (shift, SS) on T23 (W13).
 - The partition's sign-off holds its core-side ports, and its scan ports in the functional mode,
   to the 565 ps outside that its constraints give (`input_ns` and `output_ns` 0.565), and the
-  partition passes with them (W10, +88.0 ps setup).
-- The partition `nr_port`: SIGNOFF PASS in both modes (W3 and W6 on B9, W8 to W11 on B10).
+  partition passes with them (W10 to W13, +88.0 ps setup).
+- The partition `nr_port`: SIGNOFF PASS in both modes (W3 and W6 on B9, W8 to W13 on B10).
 - The scan links between partitions in the functional mode, timed from the partition's
-  functional views (B10) and repaired by the top's flow: +239.5 ps flat on T21 (W11).
+  functional views (B10) and repaired by the top's flow: +201.0 ps flat on T23 (W13).
 - The command's placement check on the top, with short rows and taps in the channels between
-  partitions (T19 to T21).
-- The top's static IR drop within its 2.5% share: 2.20% on VDD and 2.06% on VSS on T21 (W11).
+  partitions (T19 to T23).
 - The top's scan outputs held at 0 by an AND with scan_mode in the functional mode, and every
   scan output timed in shift mode through the partition's shift-mode views.
 - Partition mutant 27 (transmit FIFO ready compare), killed by the unit test
   `tb_tx_fifo_restart` under the four-state synchronizer model; the command's mutant check still
-  lists it among its survivors while the bar is met.
+  lists it among its survivors while the bar is met. The top's control survivor in the slot
+  buffer (its data flag cleared at the write position in every cycle) fails the egress unit test
+  (queue case `egress.data_cleared_untaken`).
 - The burst run measures four link-phase sets (one fixed, three seeded) and reports the lowest.
 - Flat timing and the top's hold table compare layouts (instances, masters, places, orientations,
   nets), and fail on a copy with one cell moved.
-- The top's core_clk insertion cap: 603.3 ps in shift mode on T20, 583.4 ps flat on T21, whose flops
-  are padded 12 ps earlier (`runs/own_checks.rst`, sections 10 and 11).
 - The top's port buffers, SRAM power grids, clock trunks, hold, SLVT, utilization, die-area and
   channel targets.
 
 What is open:
 
-- Full rate at the domain limit with upstream schedules (the specification, section 9.1).
-  `domain_limit_five`, `domain_limit_retrain` and `domain_limit_start` fail on the present RTL
-  (run Q5 in `runs/mutants.rst`). The egress needs a mend in the RTL, a new layout of the top and
-  sign-off of both levels.
-- A whole `make signoff` of the current commit. Its checks have run in partial runs (W10 on T20,
-  W11 on T21). The top's timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) has no
-  verdict on T20 or T21: on T19 it took 4 hours 15 minutes (W9); on T20 its functional-mode
-  session alone took 3 hours 1 minute, its shift-mode session started only after it, and the run
-  was stopped. `levels` passed at the top in W11.
-- Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`):
-  -10.2 ps setup at 8 of 640 transmit lane outputs on T21 (-25.7 ps at 103 on T20), and
-  -19.3 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs (W10 and W11). The top has no
-  register on those clocks, so the command takes the port's ideal edge where the specification
-  takes the mean arrival at the lane registers inside the partitions. Flat timing, which counts
-  from that mean, passes: +412.2 ps setup on the transmit lanes, at least +101.6 ps (functional)
-  and +48.8 ps (shift) hold on the receive lanes at FF (W11).
-- Slew at 3 pins of T21 over the 320 ps limit at SS, up to 324.3 ps (`electrical`, pending row):
-  the ECO stage mends slew to the limit by the flow's own extraction, which leaves no margin for
-  the sign-off extraction. A slew margin in that repair needs a new layout and sign-off run.
+- A whole `make signoff` of the current RTL that has ended. W13 had given every verdict but the
+  timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), `drc`, `ir`, `mutants`, `macros`,
+  `routing`, `levels`, `goals` and `record` when this README was written; the audit takes 3 to
+  more than 4 hours on this top. The top's rows of `runs/signoff.csv` are still W11's (T21),
+  since only a run that ends writes them; the partition's rows are W13's.
+- The top's static IR drop on T23: no figure yet (2.20% VDD and 2.06% VSS on T21, within the
+  2.5% share; T23's spine is taller with the same grid pitch).
+- Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`, tried
+  again in W12 and W13 with version 1.6d): -16.1 ps setup at 10 of 640 transmit lane outputs on
+  T23 (-10.2 ps at 8 on T21), and -19.5 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs.
+  The top has no register on those clocks, so the command takes the port's ideal edge where the
+  specification takes the mean arrival at the lane registers inside the partitions. Flat timing,
+  which counts from that mean, passes: +410.2 ps setup on the transmit lanes, at least +101.5 ps
+  (functional) and +40.4 ps (shift) hold on the receive lanes at FF (W13).
 - The top is therefore not signed off, and `signoff run --release` was not used.
 
 Weaknesses found and not fixed:
 
-- Full rate at the domain limit fails with upstream schedules (open items). The cycle model's
-  transmit credit loop is shorter than the RTL's, so its margins there are not the RTL's.
-- The credit-first read grant bounds no wait: a port with fewer credits waits while other
-  requesters hold more (85 cycles at most in the egress unit test), which its transmit FIFO
-  covers because it is the port furthest ahead.
+- The cycle model has the earlier egress (slots in order, most-credits grant), not the slot
+  buffer, and a shorter transmit credit loop than the RTL, so its margins at the domain limit are
+  not the RTL's; the testbench runs carry the evidence there.
+- The urgency grant bounds no wait: a port waits while other requesters rank higher or win the
+  tie (37 cycles at most in the egress unit test).
+- An idle for an empty queue is decided up to `EG_SLOTS` - 1 slots before it is sent, so a word
+  that arrives meanwhile waits for its queue's next slot, and the line-to-line latency of an idle
+  relay grows by about `EG_SLOTS` - 1 slots (47.4 to 49.2 ns, from 40.7 to 42.5 ns).
+- The top's core_clk skew across the hierarchy is 95.3 ps against 100 ps on T23 (80.1 ps on
+  T21): the SRAM clock pins and the earliest top flops lie about 95 ps before the latest
+  partition sinks. The top-to-partition paths keep +55.7 ps of flat setup at SS.
+- The top's `rtl` check needs the whole machine's memory when an RTL operator maps to a large
+  gate array before optimization: with a 32-bit modulo per slot position it was killed at about
+  26 GB (W12a, W12), with other runs beside it or not.
 - The transmit lanes' 'tool:' figure moves with the floorplan: -5.8 ps on T19, -25.7 ps on T20,
-  whose spine is 8.4 um taller for the windows' cells, and -10.2 ps on T21.
+  -10.2 ps on T21, -16.1 ps on T23, whose spine is 32.6 um taller than T21's.
 - The top's functional-mode timing audit grew from 2 hours 20 minutes on T17 (W6) to more than
   4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9). Probe D2 puts
   the time in its 1,376 searches from input ports (about 7 s each, a whole arrival update of the
   graph); why a search took less on T17 was not found. On T20 the functional-mode session took
-  3 hours 1 minute in a run of its own (W10), where the command started the shift-mode session
-  only after it, so a partial audit run takes longer than the two sessions side by side in a
-  whole run. A larger top, or more input ports, would need a higher patience again.
+  3 hours 1 minute in a run of its own (W10). A whole run therefore takes more than six hours.
 - The burst run leaves each queue's one start-up slot out of its measured slots: a queue that
   drains to empty between bursts can miss one slot when the first word of a burst loses its
   domain's write grant, with no word waiting for that slot. The raw rate of the sets is about
   399.85 Gb/s and up.
 - The router's grid model, which the IR split uses, reads 19.1 and 16.6 mV where the sign-off run
-  reads 15.9 and 13.9 mV, so the split's shares are the model's, not the sign-off run's.
+  reads 15.9 and 13.9 mV (T21), so the split's shares are the model's, not the sign-off run's.
 - The first clean build of the top (commit 6dd729c) differed from run T16 built on the same flow
   files (100,073 against 101,218 cells); T16's database was lost, so the cause is not known.
 - The route stage leaves max-slew misses at delay cells towards SRAM write pins to the ECO
-  stage, whose repair meets the limit only by the flow's extraction (3 pins over in sign-off on
-  T21).
+  stage, whose repair now aims 5% under the limit; the margin rests on the gap of 1.3% seen
+  between the flow's extraction and sign-off's on T21.
 - The project's scan shift check missed scan_mode through an inverter pair until run W1 showed
   it (fixed, with a self-test case).
 - The command's `bench` figures of the partition rest on exact synchronizers; the four-state
@@ -186,7 +191,11 @@ Weaknesses found and not fixed:
   clock enters on several pins needs the same split.
 - The top's own hand-off timing views are of the functional mode only; a chip that times its
   shift mode with the top as one block needs shift-mode views of the top, which are not written.
-- The shared queues cost 41,416 cells at synthesis against about 25,000 planned.
+- The shared queues cost 41,416 cells at synthesis against about 25,000 planned, and the slot
+  buffers raise the top from 90,366 to 115,293 synthesized cells.
+- The top's hold table reads at most five paths per shift-mode corner from the sign-off report;
+  at FF all five are receive lane ports (8.4 to 9.2 ps from the ideal edge), so the register paths
+  there are bounded (at least 9.2 ps), not measured.
 
 ## Use
 
@@ -200,7 +209,7 @@ and the hooks), Verilator, Yosys with SymbiYosys, OpenROAD, KLayout and Python 3
 | `make` | Builds the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, the partition's also in shift mode, netlist, SPEF under each corner's name, SDC of both modes) with a manifest of checksums and source runs. |
 | `make signoff` | Rebuilds every level to GDS, stage by stage as its inputs' content changed, runs the sign-off command on both levels and the project's own checks. `make signoff SIGNOFF_FLAGS=--record` also writes both levels' figures to `runs/signoff.csv`, as runs W6 and W9 did. |
 | `make own-checks` | The project's own checks: clock reports, flat timing, hold tables, SLVT share, channels, legal placement of the top, scan shift and the four-state simulation. |
-| `make bench-limit` | Runs the three domain-limit runs with upstream schedules at `FIFO_DEPTH` 24 and 16 (outside CI while they fail on the present RTL). |
+| `make bench-limit` | Runs the three domain-limit runs with upstream schedules alone at `FIFO_DEPTH` 24 and 16 (the test command runs them within the bench). |
 | `make model` | Runs the Murphi models and the cycle model (outside CI; needs the `rumur` package). |
 
 `build/` is a scratch folder and is never committed. Continuous integration runs `.ci/run`, which
@@ -215,7 +224,12 @@ installation included, over the 20 minutes aimed at: the chain of bench (462 s) 
 bench-depth16 ends last, behind formal-ingress (1,107 s) and signoff-top (677 s). A trial of
 bb48d49, which adds the three runs with upstream schedules to the bench (outside the test
 command), limited to 12 cores beside other runs, passed 22 of 22 in 45 minutes 7 seconds: the
-bench's build grew with the new runs (bench 776 s, bench-depth16 701 s). Earlier
+bench's build grew with the new runs (bench 776 s, bench-depth16 701 s). A trial of 8513136,
+whose test command runs the three runs at both depths, limited to 6 cores beside run W13 (empty
+HOME, bare PATH), passed 22 of 22 in 74 minutes 16 seconds (bench 868 s and bench-depth16 782 s,
+now chains of their own, formal-ingress 1,091 s, signoff-top 758 s); no trial on an idle machine
+was made of it, so the 20 minutes aimed at are not shown to hold. Commit aeb5969 adds one case to
+the own checks' self-test, which that trial did not run. Earlier
 trials, of the tests before
 commit 18e74c4, passed 21 of 21 checks in 10 to 21 minutes on this machine (the latest, of
 221fb27 on an idle machine, in 18 minutes 14 seconds). `make ir-split-elazig_nr`, which splits
@@ -223,8 +237,10 @@ the top's worst static drop by layer (outside CI), also needs Python's numpy and
 
 RTL freeze: the RTL was frozen at commit b015dcd (shared per-domain queues) up to release 1.2.
 Commit 18e74c4 changes the top's ingress and read grants, because the two domain-limit runs
-failed (`runs/mutants.rst`, run Q3); the partition's RTL is unchanged. No ECO scripts or patches
-are kept for an earlier layout: the flow's ECO stage runs on every build.
+failed (`runs/mutants.rst`, run Q3). Commits 73e8bfe and 830c692 change the top's egress ports
+and read grants, because the three runs with upstream schedules failed (run Q5). The partition's
+RTL is unchanged. No ECO scripts or patches are kept for an earlier layout: the flow's ECO stage
+runs on every build, T23 included.
 
 Commits after ddef4d6, release 1.2's: the probe script of run D2 and the records of W9; the
 receive-path, register-port and counter rules in the documents (0cd57ef); the partition's
@@ -234,8 +250,14 @@ documents (18e74c4), whose layout T20 run W10 checked; the records of W10 and th
 clock-tree pads (aa72aa6), whose layout T21 run W11 checked; then the queue cases of the moved
 arbiter lines, the records of W11 and the documents' layout figures; the interface's row on
 words offered in different cycles (86741a7); the runs with upstream schedules (bb48d49) and
-their record Q5. The layout figures above come from T21 (commit aa72aa6); no later commit
-changes the RTL or the flow.
+their record Q5; the rule of section 9.1 on each queue's share of slots (d03d359); the top's
+die-area goal of 107,000 um2 (a15b38f); the slot buffers (73e8bfe) and the bench's windows with
+the three runs in the test command (553adad); the flow of the taller top (e1c393c, layout T22);
+the queue case of the slot buffer's survivor (8c8b5a7); the position sum without a modulo
+(830c692) and the slew row out of the pending file (b5df204), with the picture of T23 (8513136),
+the commit of run W13; the hold table's bound (aeb5969); then the records and documents. The
+layout figures above come from T23 (commit 8513136); no later commit changes the RTL or the
+flow.
 
 ## Documents
 
