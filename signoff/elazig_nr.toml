@@ -185,10 +185,11 @@ reason = "the register map takes word addresses, and the byte address bits below
 # ============================================================================
 # The bumps of the integration notes, section 2: a 40 um grid from 20 um off
 # the die's lower left corner, VDD where column plus row is even and VSS
-# where it is odd, on the 239.112 x 386.100 um die 6 columns (20 to 220 um)
-# and 9 rows (20 to 340 um; a row at 380 um would stand 6 um from the edge
-# and is left out). Each bump feeds the M9 strap of its net under
-# its column, 1.3 um east (VDD) or west (VSS) of the column's centre line.
+# where it is odd, on the 239.112 x 427.140 um die 6 columns (20 to 220 um)
+# and 10 rows (20 to 380 um; a row at 420 um would stand 7.1 um from the
+# edge and is left out), as the flow's bump pads place them. Each bump feeds
+# the M9 strap of its net under its column, 1.3 um east (VDD) or west (VSS)
+# of the column's centre line.
 [power]
 corner = "TT"
 sources.VDD = [
@@ -198,7 +199,8 @@ sources.VDD = [
   ["M9", 101.3, 260.0], ["M9", 101.3, 340.0], ["M9", 141.3, 60.0], ["M9", 141.3, 140.0],
   ["M9", 141.3, 220.0], ["M9", 141.3, 300.0], ["M9", 181.3, 20.0], ["M9", 181.3, 100.0],
   ["M9", 181.3, 180.0], ["M9", 181.3, 260.0], ["M9", 181.3, 340.0], ["M9", 221.3, 60.0],
-  ["M9", 221.3, 140.0], ["M9", 221.3, 220.0], ["M9", 221.3, 300.0],
+  ["M9", 221.3, 140.0], ["M9", 221.3, 220.0], ["M9", 221.3, 300.0], ["M9", 61.3, 380.0],
+  ["M9", 141.3, 380.0], ["M9", 221.3, 380.0],
 ]
 sources.VSS = [
   ["M9", 18.7, 60.0], ["M9", 18.7, 140.0], ["M9", 18.7, 220.0], ["M9", 18.7, 300.0],
@@ -207,7 +209,8 @@ sources.VSS = [
   ["M9", 98.7, 300.0], ["M9", 138.7, 20.0], ["M9", 138.7, 100.0], ["M9", 138.7, 180.0],
   ["M9", 138.7, 260.0], ["M9", 138.7, 340.0], ["M9", 178.7, 60.0], ["M9", 178.7, 140.0],
   ["M9", 178.7, 220.0], ["M9", 178.7, 300.0], ["M9", 218.7, 20.0], ["M9", 218.7, 100.0],
-  ["M9", 218.7, 180.0], ["M9", 218.7, 260.0], ["M9", 218.7, 340.0],
+  ["M9", 218.7, 180.0], ["M9", 218.7, 260.0], ["M9", 218.7, 340.0], ["M9", 18.7, 380.0],
+  ["M9", 98.7, 380.0], ["M9", 178.7, 380.0],
 ]
 
 # ============================================================================
