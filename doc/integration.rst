@@ -54,13 +54,15 @@ typical only, so it is an estimate.
 Level        Share           Measured                                                     Run
 ===========  ==============  ===========================================================  ========================
 partition    0.5% (3.5 mV)   0.30% on VDD (2.1 mV) and 0.32% on VSS (2.2 mV)              W10, on the layout of B10
-top          2.5% (17.5 mV)  2.20% on VDD (15.4 mV) and 2.06% on VSS (14.4 mV) (est.)     W11, on the layout of T21
+top          2.5% (17.5 mV)  2.57% on VDD (18.0 mV), over the share, and 2.29% on VSS     W13, on the layout of T23
 all          3%              -                                                            -
 ===========  ==============  ===========================================================  ========================
 
-The top's worst point on VDD is the clock buffer of domain buffer 6 at (153.306, 212.49) um, and its worst point
-on VSS is the central ``tx_clk`` buffer at (123.282, 197.1) um (run W11). Both lie in the middle of the spine,
-between the bump rows at 180 and 220 um.
+The top's worst point on VDD is a flop of domain 2's write arbiter at (93.231, 215.19) um, and its worst point on
+VSS is the central ``core_clk`` buffer at (123.282, 214.38) um (run W13). Both lie in the middle of the spine,
+between the bump rows at 180 and 220 um. The VDD drop is over the top's share: W13 fed the nine bump rows of the
+earlier die, and with all ten rows of T23's die it is 2.56% (run W13b), so the grid over the middle of the spine
+must become denser before the top is signed off (estimates, as above).
 
 3 Clock arrivals
 ================
@@ -415,5 +417,5 @@ SRAM setup and hold                            50 ps each (est.)                
 top setup and hold into and out of the SRAMs   met in both modes (est.)            T21, W11
 SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
                                                48 mW in all (est.)
-top static IR drop                             2.20% on VDD, 2.06% on VSS (est.)   T21, W11
+top static IR drop                             2.57% on VDD, 2.29% on VSS (est.)   T23, W13
 =============================================  ==================================  ==============================

@@ -1069,9 +1069,10 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 
 The partition's layout B10 passes its sign-off within the whole run W13, on commit 8513136 from a clean checkout,
 with ``SIGNOFF PASS`` and 27 checks passed (as in W10 to W12). The top's layout T23 has the same whole run W13,
-which had not ended when these figures were taken: 17 checks had passed, the slack check was open, and the timing
-audit (the clocks, sdc, constrained and exceptions checks), DRC, IR drop, mutants, macros, routing, levels, goals
-and record checks had given no verdict yet (the project's run records, section 13). The slack check is open only
+which gives ``SIGNOFF FAIL``: 27 checks passed, the timing audit among them, the IR drop check failed and the slack
+check was open (the project's run records, section 13). The VDD drop is 2.57% in the middle of the spine, over the
+top's 2.5% share, and 2.56% with the sources of all ten bump rows of T23's die (run W13b), so the grid over the
+middle of the spine must become denser; the miss stands as a pending row. The slack check is open only
 on its two rows marked 'tool:', the lane ports. Sign-off counts their budgets from the ideal clock edge at the
 top, while the specification counts them from the mean arrival at the lane registers inside the partitions
 (section 11.3). Flat timing across the hierarchy stands in for these rows and passes. The top's shift mode reads
@@ -1081,7 +1082,8 @@ levels are given in the next table.
 =================================  ===============================  ================================================
 Figure                             Partition (B10, W13)             Top (T23, W13)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 27 checks      no verdict yet; 17 checks passed, slack open
+sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF FAIL``, 27 checks passed, IR drop
+                                                                    failed, slack open
 setup slack, func, SS              +88.0 ps                         -16.1 ps on 10 tx lane outputs from the ideal
                                                                     edge; register paths +55.2 ps; flat: lanes
                                                                     +410.2 ps, top registers +80.2 ps
@@ -1092,11 +1094,10 @@ hold slack, shift, FF              +19.3 ps                         at least +9.
                                                                     paths are rx lane inputs, +8.4 ps and up);
                                                                     flat: +19.3 ps inside the partitions
 slew, capacitance, fanout          no violation                     no violation
-static IR drop                     0.30% on VDD, 0.32% on VSS       no figure yet (2.20% on VDD, 2.06% on VSS on
-                                   (W10)                            T21, run W11)
+static IR drop                     0.30% on VDD, 0.32% on VSS       2.57% on VDD (over 2.5%), 2.29% on VSS; 2.56%
+                                   (W10)                            on VDD with all ten bump rows (W13b)
 router violations                  0                                0
-DRC                                0 violations                     no verdict yet (0 violations on T21, on 192
-                                                                    of 960 windows, run W11)
+DRC                                0 violations                     0 violations
 standard cells                     16,021                           140,035
 SLVT cells                         0.3%                             14.0%
 LVT cells                          1.8%                             11.0%

@@ -92,13 +92,14 @@ W12a    both        whole (stopped)   -           -           -           -     
 W12     both        whole (stopped)   -19.0       -154.1      -39.2       1         0      19,435.7   release.rst
 T23     elazig_nr   final, ECO        -16.0       -           -39.2       2         0      19,400.1   top_backend.rst
 W13     nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
-W13     elazig_nr   whole (running)   -16.1       -94.1       -39.2       2         -      19,400.1   release.rst
+W13     elazig_nr   whole (FAIL)      -16.1       -94.1       -39.2       2         0      19,400.1   release.rst
+W13b    elazig_nr   power, ir (FAIL)  -           -           -           -         -      19,400.1   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-figures of both levels as recorded by runs W13 (partition) and W11 (top, on T21), which later
-runs are compared with. ``signoff_w13_*.txt`` hold the summary lines of W13 (the top's as far as written when recorded), ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
+figures of both levels as recorded by run W13 (B10 and T23), which later
+runs are compared with. ``signoff_w13_*.txt`` hold the summary lines of W13 and ``signoff_w13b_elazig_nr.txt`` those of W13b, ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
 of the partial runs of W10 and W11, ``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt``
 those of both levels' sign-off in W9 (release 1.2), ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` those of
 run W6 (release 1.1), and ``signoff_w8_nr_port.txt`` and ``signoff_w8_elazig_nr.txt`` those of

@@ -524,39 +524,54 @@ row any more, so the slew of the ECO stage's 5% margin met the limit in sign-off
 audit, ``drc``, ``mutants``, ``ir``, ``macros``, ``routing``, ``levels`` and ``goals`` had not
 ended. These runs sign off nothing.
 
-13 Run W13: commit 8513136 (layouts B10 and T23), whole run, not ended when recorded
-=====================================================================================
+13 Run W13: commit 8513136 (layouts B10 and T23), whole run
+============================================================
 
-W13 runs ``make signoff SIGNOFF_FLAGS=--record`` on commit 8513136 in a fresh clone with
-``build/`` a link to an empty folder, from 19:56:32 UTC on 2026-12-24, with a
-continuous-integration trial limited to 6 cores beside it until 21:14. The build gave the
-partition B10 (netlist, DEF and GDS byte for byte those of W9 to W12) and the top T23 (final DEF
-byte for byte that of the stage-by-stage build; GDS at 20:04), and both sign-off runs started at
-20:06, four threads each.
+W13 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 8513136 in a fresh clone with
+``build/`` a link to an empty folder, from 19:56:32 to 23:41:44 UTC on 2026-12-24 (3 hours 45
+minutes), with a continuous-integration trial limited to 6 cores beside it until 21:14 and
+another from 21:41 to 22:58. The build gave the partition B10 (netlist, DEF and GDS byte for
+byte those of W9 to W12) and the top T23 (final DEF byte for byte that of the stage-by-stage
+build; GDS at 20:04), and both sign-off runs started at 20:06, four threads each. ``make
+signoff`` ended with exit status 2.
 
-- The partition's run ended with ``SIGNOFF PASS nr_port: 27 passed; not applicable: frozen,
-  macros, antenna, rebuilt, levels, faults, record``, with W10's figures (setup +88.0 ps, hold
-  +19.3 ps, 26 of 30 and 18 of 20 mutants, lines 100%, branches 99.4%) but for the random run's
-  369.51 Gb/s and 6.892 mW, which ``record`` wrote into ``signoff.csv``.
-- The top's run had given these verdicts when this record was written (seconds from its start):
-  ``lock``, ``size`` (73), ``design`` (81), ``structure`` (119), ``equiv`` (350), ``crossings``
-  (371), ``coverage`` (761; 99.8% of lines, 99.3% of branches), ``bench`` (859), ``lvs`` (1,182),
-  ``rtl`` (1,189), ``placement`` (1,295), ``power`` (2,034), ``gatesim`` (2,084), ``electrical``
-  (3,457), ``parasitics``, ``corners`` and ``grid`` passed; ``slack`` (3,472) was open only under
-  its two 'tool:' rows: -16.1 ps setup at 10 transmit lane outputs (94.1 ps in all), receive lane
-  hold -19.5 ps at SS (544 inputs), -31.7 ps at TT and -39.2 ps at FF (640 each), with the
-  register paths at +55.2 ps of setup at SS. ``electrical`` passed with the slew row taken out of
-  the pending file, so the slew of T21 is mended.
-- The timing audit's two sessions (functional and shift mode at SS) started at about 21:02. On
-  W10's T20 the functional-mode session took 3 hours 1 minute, and its file of searches held
-  1,361 port searches; on T23 it was still in its first part at 21:15. ``drc``, ``ir``,
-  ``mutants``, ``macros``, ``routing``, ``levels``, ``goals`` and ``record`` had not ended either.
+- The partition: ``SIGNOFF PASS nr_port: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record``, with W10's figures (setup +88.0 ps, hold +19.3 ps, 26 of 30
+  and 18 of 20 mutants, lines 100%, branches 99.4%) but for the random run's 369.51 Gb/s and
+  6.892 mW, which ``record`` wrote into ``signoff.csv``.
+- The top: ``SIGNOFF FAIL elazig_nr (not signed off): 27 passed; failed: ir; open: slack; not
+  applicable: frozen, antenna, rebuilt, faults, record``. Seconds from its start: ``lock``,
+  ``size`` (73), ``design`` (81), ``structure`` (119), ``equiv`` (350), ``crossings`` (371),
+  ``coverage`` (761; 99.8% of lines, 99.3% of branches), ``bench`` (859), ``lvs`` (1,182),
+  ``rtl`` (1,189), ``placement`` (1,295), ``power`` (2,034; 234.2 mW, each partition with the
+  6.892 mW of its own run), ``gatesim`` (2,084), ``electrical`` (3,457), ``parasitics``,
+  ``corners``, ``grid`` (3,554), ``drc`` (7,612, 0 violations), ``mutants`` (7,860; 29 of 30 and
+  16 of 20 control, one more proved equivalent), ``macros`` (11,246), ``exceptions``,
+  ``constrained``, ``clocks`` and ``sdc`` (the timing audit, 11,933), ``routing`` (12,645),
+  ``levels`` and ``goals`` passed. ``slack`` (3,472) was open only under its two 'tool:' rows:
+  -16.1 ps setup at 10 transmit lane outputs (94.1 ps in all), receive lane hold -19.5 ps at SS
+  (544 inputs), -31.7 ps at TT and -39.2 ps at FF (640 each), with the register paths at +55.2
+  ps of setup at SS. ``electrical`` passed with the slew row taken out of the pending file, so
+  the slew of T21 is mended. ``ir`` failed on VDD: 2.5744% (18 mV) at
+  ``u_ingress.g_domain[2].u_arbiter.buffer_data[36]`` (93.2, 215.2 um), against 2.5%; VSS 2.29%.
+  ``record`` wrote the top's figures into ``signoff.csv``.
+- The timing audit's two sessions (functional and shift mode at SS) ran from about 21:02 to
+  23:25, side by side, each with 1,361 port searches before and after its changes (W10's
+  functional session alone took 3 hours 1 minute on T20).
 
-The project's own checks were run by hand (``make own-checks`` in W13's clone) on W13's exports
-from 20:35, while the audit went on, since ``make signoff`` runs them only after both sign-off
-runs. 13 of 14 passed (``own_checks.rst``, section 12). The top's hold table failed, first because
-the sign-off's TT hold report was not yet written and then because at shift FF the report's five
-paths are all receive lane ports; commit aeb5969 gives it the bound of the last listed path, and
-with it the table passes on the same files (1.62%, register paths at least +9.2 ps there). The
-summary lines are in ``signoff_w13_nr_port.txt`` and, as far as written, ``signoff_w13_elazig_nr.txt``.
-W13 is no release and signs off nothing at the top while its run has not ended.
+The configuration's power sources were those of the earlier die, nine bump rows, while T23's
+die carries ten (the integration notes, section 2), so W13's ``ir`` fed 27 points per net of 30.
+Run W13b (``--only power,ir`` on the build of commit 70b27b8, T23, with all ten rows, 23:21 to
+23:45) failed as well: VDD 2.5609% (17.9 mV) at a clock buffer at (93.0, 215.2 um); its
+``power`` counted the partitions by their Liberty alone (179.1 mW). The drop in the middle of
+the spine is a miss of the layout: T23's slot buffers raise the power by 11.4 mW over T21's on
+a spine 32.6 um taller, on the same grid. It stands in the pending file as a design miss, and
+the mend (a denser grid over the middle of the spine) needs a new layout and sign-off run.
+
+``make signoff`` then ran the own checks: 13 of 14 passed, and the top's hold table failed at
+shift FF, where the sign-off report's five paths are all receive lane ports, as in the run by
+hand of section 12 of the own checks' record. Commit aeb5969 gives the table the bound of the
+last listed path, and with it the table passes on W13's files (1.62%, register paths at least
++9.2 ps there). The summary lines are in ``signoff_w13_nr_port.txt``,
+``signoff_w13_elazig_nr.txt`` and ``signoff_w13b_elazig_nr.txt``. W13 signs off the partition;
+the top fails on ``ir`` and is open on the 'tool:' lane rows, so it is no release.

@@ -33,22 +33,22 @@ spine is 198.7 um tall (166.1 before) and its die 239.112 x 427.140 um (102,134 
 die-area goal of at most 107,000 um2. The repository builds layouts B10 (partition, unchanged)
 and T23 (top).
 
-That state has had no whole `make signoff` that ended yet, so it is **not signed off** and is
-not a release. Run W13, `make signoff SIGNOFF_FLAGS=--record` on commit 8513136 from a clean
-clone (started 19:56 UTC on 2026-12-24), rebuilt B10 and T23 byte for byte, and at 21:40 UTC,
-when this README was written, had given these verdicts (`runs/release.rst`, section 13):
+That state is **not signed off** and is not a release. Run W13, `make signoff
+SIGNOFF_FLAGS=--record` on commit 8513136 from a clean clone, ran from 19:56 to 23:42 UTC on
+2026-12-24, rebuilt B10 and T23 byte for byte, and gave every check of both levels its verdict
+(`runs/release.rst`, section 13):
 
-- The partition `nr_port`: SIGNOFF PASS, 27 checks passed (W13).
-- The top: 17 checks passed, among them `rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `lvs`,
-  `electrical` (the slew of T21 is mended: no pin over the limit), `power` and `grid`; `slack` is
-  open only under its two 'tool:' lane rows. The timing audit (`clocks`, `sdc`, `constrained`,
-  `exceptions`), `drc`, `ir`, `mutants`, `macros`, `routing`, `levels`, `goals` and `record` had
-  not ended: the audit's two sessions started at 21:02 and took about 3 hours (functional mode
-  alone, W10) to 4 hours 15 minutes (both side by side, W9) on earlier layouts, so the run could
-  not end before this README was written. The own checks ran on W13's exports while the audit ran: 13 of 14 passed, and
-  the top's hold table failed, first on the sign-off's TT report, not yet written, then at shift
-  FF, where the report's five paths are all receive lane ports; with the bound of commit aeb5969
-  (register paths at least 9.2 ps there) it passes on the same files.
+- The partition `nr_port`: SIGNOFF PASS, 27 checks passed.
+- The top: SIGNOFF FAIL, 27 checks passed, among them the timing audit (`clocks`, `sdc`,
+  `constrained`, `exceptions`, about 2 hours 20 minutes side by side), `rtl`, `equiv`, `gatesim`,
+  `bench`, `mutants`, `drc`, `lvs` and `electrical` (the slew of T21 is mended); `slack` is open
+  only under its two 'tool:' lane rows; `ir` failed: 2.57% VDD drop in the middle of the spine
+  against the top's 2.5% share. The configuration still fed the nine bump rows of the earlier
+  die; with all ten rows of T23's die (commit cea064a, run W13b) the drop is 2.56%, so the miss
+  is the layout's, and it stands in `signoff/pending` as a design miss.
+- The own checks after it: 13 of 14 passed; the top's hold table failed at shift FF, where the
+  sign-off report lists only receive lane ports, and passes on the same files with the bound of
+  commit aeb5969.
 - Two earlier whole runs on layout T22 (W12a, W12) were stopped: the top's `rtl` check ran out of
   memory on the slot buffer's modulo, which commit 830c692 replaces by a subtraction.
 
@@ -57,7 +57,7 @@ the row names another run. Release 1.2's figures (W9, T19) are in `runs/release.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks, whole run) | no verdict yet: 17 passed, `slack` open as 'tool:' rows, the timing audit and 8 more checks not ended when this README was written | W13 |
+| Sign-off verdict | SIGNOFF PASS | PASS (27 checks, whole run) | FAIL: 27 passed, `ir` failed (2.57% VDD), `slack` open as 'tool:' rows | W13 |
 | Setup slack, SS, 5% OCV | >= 0 | +88.0 ps | -16.1 ps at 10 tx lane outputs from the ideal edge ('tool:' row), register paths +55.2 ps; flat +410.2 ps on the lanes, +80.2 ps inside the top | W13 |
 | Hold slack, SS, TT, FF, both modes | >= 0 | +19.3 ps | register paths +21.6 ps (func, FF) and at least +9.2 ps (shift, FF); rx lane inputs -39.2 ps from the ideal edge ('tool:' row), flat +40.4 ps (shift, FF) | W13 |
 | Scan links between partitions, func, SS | >= 0 | | +201.0 ps flat (partition to partition) | W13 own checks |
@@ -76,11 +76,11 @@ the row names another run. Release 1.2's figures (W9, T19) are in `runs/release.
 | Utilization on the final layout | 58% / 52%, each +- 1 | 58.1% | 51.9% of the spine | B10, T23 |
 | Die area | <= 6,400 / 107,000 um2 | 5,884.1 um2 | 102,134 um2 | W13, T23 |
 | Channels between partitions | <= 12 um | | 6.0 um | W13 channels check |
-| Static IR drop per rail | 0.5% / 2.5% | 0.32% | no figure yet (`ir` not ended in W13); 2.20% VDD, 2.06% VSS on T21 | W10, W11 |
-| Power, typical corner | | 6.89 mW | `power` passed in W13; its figure is written at the end of the run | W13 |
+| Static IR drop per rail | 0.5% / 2.5% | 0.32% | 2.57% VDD (fail), 2.29% VSS; 2.56% VDD with all ten bump rows | W10, W13, W13b |
+| Power, typical corner | | 6.89 mW | 234.2 mW, the partitions included | W10, W13 |
 | Cells | 27,000 / 164,000 ceilings | 13,303 synthesized, 16,021 final | 115,293 synthesized, 140,035 final | W13, T23 |
 | Coverage, lines and branches | 90% | 100.0%, 99.4% | 99.8%, 99.3% | W13 |
-| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 16/20 (+1 proved equivalent) on commit 553adad, the slot buffer's RTL but for its modulo | W13, partial run of 553adad |
+| Mutants caught | 85% of 30, 70% of 20 | 26/30, 18/20 | 29/30, 16/20 (+1 proved equivalent) | W13 |
 
 The egress figures count data words on the eight transmit links. The workload run measures
 4,096 tx_clk cycles from 1.2 us after the egress starts, with rotated tables of 8 enabled slots
@@ -103,7 +103,7 @@ What is closed:
 - The line-to-line latency window and the domain-limit data-word allowance of the bench are
   derived from the slot buffer (commit 553adad); the 8 core cycles from `ig_` to `eg_` hold.
 - The top's slew: the ECO stage repairs slew 5% under the limit, and `electrical` passes on T23
-  (W13); the pending row is gone.
+  (W13); the slew row of the pending file is gone.
 - The top's core_clk insertion cap on the taller spine: the clock trunks are kept from later
   repairs, estimated on M7 where they route, and the top's flops padded to the partitions' sinks:
   527.9 ps flat (shift, SS) on T23 (W13).
@@ -130,13 +130,13 @@ What is closed:
 
 What is open:
 
-- A whole `make signoff` of the current RTL that has ended. W13 had given every verdict but the
-  timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), `drc`, `ir`, `mutants`, `macros`,
-  `routing`, `levels`, `goals` and `record` when this README was written; the audit takes 3 to
-  more than 4 hours on this top. The top's rows of `runs/signoff.csv` are still W11's (T21),
-  since only a run that ends writes them; the partition's rows are W13's.
-- The top's static IR drop on T23: no figure yet (2.20% VDD and 2.06% VSS on T21, within the
-  2.5% share; T23's spine is taller with the same grid pitch).
+- The top's static IR drop on T23: 2.57% on VDD in W13 (2.56% in W13b with all ten bump rows)
+  against the top's 2.5% share, in the middle of the spine (93.2, 215.2 um); 2.29% on VSS.
+  T21 had 2.20% on the same grid; the slot buffers add power (234.2 against 222.8 mW) on a
+  taller spine. The mend is a denser grid or more straps over the middle of the spine, then a
+  new layout and a whole sign-off run; the pending row says so.
+- The own checks' hold table of the top failed at the end of W13 with the script of its commit;
+  the bound of commit aeb5969 passes on the same files, and no whole run has used it yet.
 - Lane budgets at the top counted from the ideal edge ('tool:' rows in `signoff/pending`, tried
   again in W12 and W13 with version 1.6d): -16.1 ps setup at 10 of 640 transmit lane outputs on
   T23 (-10.2 ps at 8 on T21), and -19.5 ps (SS) to -39.2 ps (FF) hold on the receive lane inputs.
@@ -165,10 +165,10 @@ Weaknesses found and not fixed:
 - The transmit lanes' 'tool:' figure moves with the floorplan: -5.8 ps on T19, -25.7 ps on T20,
   -10.2 ps on T21, -16.1 ps on T23, whose spine is 32.6 um taller than T21's.
 - The top's functional-mode timing audit grew from 2 hours 20 minutes on T17 (W6) to more than
-  4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9). Probe D2 puts
-  the time in its 1,376 searches from input ports (about 7 s each, a whole arrival update of the
-  graph); why a search took less on T17 was not found. On T20 the functional-mode session took
-  3 hours 1 minute in a run of its own (W10). A whole run therefore takes more than six hours.
+  4 hours on T18 (W7, beside other runs) and T19 (W8; 4 hours 15 minutes in W9), and 3 hours 1
+  minute on T20 in a run of its own (W10). Probe D2 puts the time in its searches from input ports
+  (a whole arrival update of the graph each). On T23 (W13) both sessions took about 2 hours 20
+  minutes side by side; why the time moves this much between runs was not found.
 - The burst run leaves each queue's one start-up slot out of its measured slots: a queue that
   drains to empty between bursts can miss one slot when the first word of a burst loses its
   domain's write grant, with no word waiting for that slot. The raw rate of the sets is about
@@ -255,7 +255,8 @@ die-area goal of 107,000 um2 (a15b38f); the slot buffers (73e8bfe) and the bench
 the three runs in the test command (553adad); the flow of the taller top (e1c393c, layout T22);
 the queue case of the slot buffer's survivor (8c8b5a7); the position sum without a modulo
 (830c692) and the slew row out of the pending file (b5df204), with the picture of T23 (8513136),
-the commit of run W13; the hold table's bound (aeb5969); then the records and documents. The
+the commit of run W13; the hold table's bound (aeb5969); the records and documents; the bump
+rows of the IR analysis and the pending IR row (cea064a); then the records of W13's end. The
 layout figures above come from T23 (commit 8513136); no later commit changes the RTL or the
 flow.
 
