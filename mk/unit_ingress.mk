@@ -38,7 +38,8 @@ unit-ingress-verilator:
 # queues, and that credits and order are kept. The arbiter tasks prove, one
 # domain per task, that rows of any order give exactly one grant, to the
 # oldest offered word, and that the queue update names that word's queue and
-# tail.
+# tail. The age task proves that the rows order words of equal stamps by
+# their waits, which the ingress tasks take in the comparison's own form.
 
 FORMAL_INGRESS_BUILD := build/ingress/formal
 FORMAL_INGRESS_JOBS  ?= 2
@@ -47,3 +48,4 @@ formal-ingress:
 	mkdir -p $(FORMAL_INGRESS_BUILD)
 	sby -f -j $(FORMAL_INGRESS_JOBS) --prefix $(FORMAL_INGRESS_BUILD)/ingress tests/formal/ingress/nr_ingress.sby
 	sby -f -j $(FORMAL_INGRESS_JOBS) --prefix $(FORMAL_INGRESS_BUILD)/arbiter tests/formal/ingress/nr_write_arbiter.sby
+	sby -f --prefix $(FORMAL_INGRESS_BUILD)/age tests/formal/ingress/nr_age_compare.sby

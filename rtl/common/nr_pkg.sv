@@ -12,6 +12,8 @@ package nr_pkg;
   // Buffers
   localparam int FIFO_DEPTH     = 24;
   localparam int IG_DEPTH       = 6;
+  localparam int ARRIVAL_W      = 8;
+  localparam int IG_SLOT_W      = 70 + ARRIVAL_W;
   localparam int EG_SLOTS       = 6;
 
   // Shared domain queues

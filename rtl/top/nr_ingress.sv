@@ -22,34 +22,37 @@ module nr_ingress
 );
 
   // Input registers
-  logic [7:0]       input_valid;
-  logic [7:0][69:0] input_slot;
+  logic [7:0]                      input_valid;
+  logic [7:0][IG_SLOT_W-1:0]       input_slot;
+  logic [ARRIVAL_W-1:0]            arrival;
 
   // Port buffers
-  logic [7:0][69:0] head_slot;
-  logic [7:0][7:0]  head_port_select;
-  logic [7:0][7:0]  head_select;
-  logic [7:0][7:0]  role_select;
-  logic [7:0][69:0] next_slot;
-  logic [7:0][7:0]  next_port_select;
-  logic [7:0][7:0]  next_select;
-  logic [7:0]       pop_head;
-  logic [7:0]       pop_next;
+  logic [7:0][IG_SLOT_W-1:0]       head_slot;
+  logic [7:0][7:0]                 head_port_select;
+  logic [7:0][7:0]                 head_select;
+  logic [7:0][7:0]                 role_select;
+  logic [7:0][IG_SLOT_W-1:0]       next_slot;
+  logic [7:0][7:0]                 next_port_select;
+  logic [7:0][7:0]                 next_select;
+  logic [7:0]                      pop_head;
+  logic [7:0]                      pop_next;
 
   // Age comparison
-  logic [7:0][15:0]     compare_head_stamp;
-  logic [7:0][2:0]      compare_head_domain;
-  logic [7:0][15:0]     compare_next_stamp;
-  logic [7:0][2:0]      compare_next_domain;
-  logic [7:0][15:0]     reference;
-  logic [7:0][7:0][3:0] older;
-  logic [7:0][7:0][3:0] older_or_same;
+  logic [7:0][15:0]                compare_head_stamp;
+  logic [7:0][2:0]                 compare_head_domain;
+  logic [7:0][15:0]                compare_next_stamp;
+  logic [7:0][2:0]                 compare_next_domain;
+  logic [7:0][ARRIVAL_W-1:0]       compare_head_arrival;
+  logic [7:0][ARRIVAL_W-1:0]       compare_next_arrival;
+  logic [7:0][15:0]                reference;
+  logic [7:0][7:0][3:0]            older;
+  logic [7:0][7:0][3:0]            older_or_same;
 
   // Arbiters, indexed [domain][port]
-  logic [7:0][7:0]  grant_head;
-  logic [7:0][7:0]  grant_next;
-  logic [7:0][7:0]  drop;
-  logic [7:0]       port_drop;
+  logic [7:0][7:0]                 grant_head;
+  logic [7:0][7:0]                 grant_next;
+  logic [7:0][7:0]                 drop;
+  logic [7:0]                      port_drop;
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -58,13 +61,18 @@ module nr_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= '0;
+      arrival     <= '0;
     end else begin
       input_valid <= ig_valid;
+      arrival     <= arrival + 1'b1;
     end
   end
 
+  // Each word carries the cycle it arrived in, which orders equal stamps
   always_ff @(posedge clk) begin
-    input_slot <= ig_slot;
+    for (int p = 0; p < PORTS; p++) begin
+      input_slot[p] <= {arrival, ig_slot[p]};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -75,24 +83,26 @@ module nr_ingress
     nr_ingress_buffer #(
       .DEPTH (IG_DEPTH)
     ) u_buffer (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .push                (input_valid[p]),
-      .push_slot           (input_slot[p]),
-      .pop_head            (pop_head[p]),
-      .pop_next            (pop_next[p]),
-      .head_slot           (head_slot[p]),
-      .head_port_select    (head_port_select[p]),
-      .head_select         (head_select[p]),
-      .role_select         (role_select[p]),
-      .next_slot           (next_slot[p]),
-      .next_port_select    (next_port_select[p]),
-      .next_select         (next_select[p]),
-      .compare_head_stamp  (compare_head_stamp[p]),
-      .compare_head_domain (compare_head_domain[p]),
-      .compare_next_stamp  (compare_next_stamp[p]),
-      .compare_next_domain (compare_next_domain[p]),
-      .credit              (ig_credit[p])
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .push                 (input_valid[p]),
+      .push_slot            (input_slot[p]),
+      .pop_head             (pop_head[p]),
+      .pop_next             (pop_next[p]),
+      .head_slot            (head_slot[p]),
+      .head_port_select     (head_port_select[p]),
+      .head_select          (head_select[p]),
+      .role_select          (role_select[p]),
+      .next_slot            (next_slot[p]),
+      .next_port_select     (next_port_select[p]),
+      .next_select          (next_select[p]),
+      .compare_head_stamp   (compare_head_stamp[p]),
+      .compare_head_domain  (compare_head_domain[p]),
+      .compare_next_stamp   (compare_next_stamp[p]),
+      .compare_next_domain  (compare_next_domain[p]),
+      .compare_head_arrival (compare_head_arrival[p]),
+      .compare_next_arrival (compare_next_arrival[p]),
+      .credit               (ig_credit[p])
     );
   end
 
@@ -106,6 +116,9 @@ module nr_ingress
     .head_domain   (compare_head_domain),
     .next_stamp    (compare_next_stamp),
     .next_domain   (compare_next_domain),
+    .head_arrival  (compare_head_arrival),
+    .next_arrival  (compare_next_arrival),
+    .now           (arrival),
     .reference     (reference),
     .older         (older),
     .older_or_same (older_or_same)

@@ -6,24 +6,26 @@ module nr_ingress_buffer
 #(
   parameter int DEPTH = IG_DEPTH
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        push,
-  input  logic [69:0] push_slot,
-  input  logic        pop_head,
-  input  logic        pop_next,
-  output logic [69:0] head_slot,
-  output logic [7:0]  head_port_select,
-  output logic [7:0]  head_select,
-  output logic [7:0]  role_select,
-  output logic [69:0] next_slot,
-  output logic [7:0]  next_port_select,
-  output logic [7:0]  next_select,
-  output logic [15:0] compare_head_stamp,
-  output logic [2:0]  compare_head_domain,
-  output logic [15:0] compare_next_stamp,
-  output logic [2:0]  compare_next_domain,
-  output logic        credit
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 push,
+  input  logic [IG_SLOT_W-1:0] push_slot,
+  input  logic                 pop_head,
+  input  logic                 pop_next,
+  output logic [IG_SLOT_W-1:0] head_slot,
+  output logic [7:0]           head_port_select,
+  output logic [7:0]           head_select,
+  output logic [7:0]           role_select,
+  output logic [IG_SLOT_W-1:0] next_slot,
+  output logic [7:0]           next_port_select,
+  output logic [7:0]           next_select,
+  output logic [15:0]          compare_head_stamp,
+  output logic [2:0]           compare_head_domain,
+  output logic [15:0]          compare_next_stamp,
+  output logic [2:0]           compare_next_domain,
+  output logic [ARRIVAL_W-1:0] compare_head_arrival,
+  output logic [ARRIVAL_W-1:0] compare_next_arrival,
+  output logic                 credit
 );
 
   localparam int TAIL_DEPTH = DEPTH - 2;
@@ -35,15 +37,15 @@ module nr_ingress_buffer
   logic        next_valid;
 
   // Tail storage behind head and next
-  logic [69:0]        tail_slot [TAIL_DEPTH];
+  logic [IG_SLOT_W-1:0]        tail_slot [TAIL_DEPTH];
   logic [INDEX_W-1:0] tail_read;
   logic [INDEX_W-1:0] tail_second_index;
   logic [INDEX_W-1:0] tail_write;
   logic [COUNT_W-1:0] tail_count;
   logic               tail_nonempty;
   logic               tail_several;
-  logic [69:0]        tail_front;
-  logic [69:0]        tail_second;
+  logic [IG_SLOT_W-1:0]        tail_front;
+  logic [IG_SLOT_W-1:0]        tail_second;
   logic [1:0]         tail_taken;
   logic               tail_push;
 
@@ -67,10 +69,10 @@ module nr_ingress_buffer
     logic        head_valid;
     logic        head_ready;
     logic        head_role;
-    logic [69:0] head;
+    logic [IG_SLOT_W-1:0] head;
     logic        next_valid;
     logic        next_ready;
-    logic [69:0] next;
+    logic [IG_SLOT_W-1:0] next;
     logic [1:0]  tail_taken;
     logic        tail_push;
   } place_t;
@@ -203,6 +205,10 @@ module nr_ingress_buffer
   assign compare_head_domain = head_valid ? head_slot[66:64] : push_slot[66:64];
   assign compare_next_stamp  = next_valid ? next_slot[63:48] : push_slot[63:48];
   assign compare_next_domain = next_valid ? next_slot[66:64] : push_slot[66:64];
+
+  // Core cycle in which each word entered the input register
+  assign compare_head_arrival = head_valid ? head_slot[IG_SLOT_W-1:70] : push_slot[IG_SLOT_W-1:70];
+  assign compare_next_arrival = next_valid ? next_slot[IG_SLOT_W-1:70] : push_slot[IG_SLOT_W-1:70];
 
   // ---------------------------------------------------------------------------
   // Head and next

@@ -6,30 +6,30 @@ module nr_write_arbiter
 #(
   parameter int DOMAIN = 0
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [7:0][7:0]       head_select,
-  input  logic [7:0][7:0]       next_select,
-  input  logic [7:0][7:0]       role_select,
-  input  logic [7:0][7:0]       head_port_select,
-  input  logic [7:0][7:0]       next_port_select,
-  input  logic [7:0][69:0]      head_slot,
-  input  logic [7:0][69:0]      next_slot,
-  input  logic [7:0][7:0][3:0]  older,
-  input  logic [7:0][7:0][3:0]  older_or_same,
-  input  logic [7:0]            admit,
-  input  logic [6:0]            next_free,
-  input  logic [7:0][6:0]       queue_tail,
-  output logic [7:0]            grant_head,
-  output logic [7:0]            grant_next,
-  output logic [7:0]            drop,
-  output logic                  write_request,
-  output logic [7:0]            write_queue,
-  output logic [6:0]            write_tail,
-  output logic [15:0]           reference,
-  output logic                  buffer_write,
-  output logic [6:0]            buffer_address,
-  output logic [63:0]           buffer_data
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [7:0][7:0]                 head_select,
+  input  logic [7:0][7:0]                 next_select,
+  input  logic [7:0][7:0]                 role_select,
+  input  logic [7:0][7:0]                 head_port_select,
+  input  logic [7:0][7:0]                 next_port_select,
+  input  logic [7:0][IG_SLOT_W-1:0]       head_slot,
+  input  logic [7:0][IG_SLOT_W-1:0]       next_slot,
+  input  logic [7:0][7:0][3:0]            older,
+  input  logic [7:0][7:0][3:0]            older_or_same,
+  input  logic [7:0]                      admit,
+  input  logic [6:0]                      next_free,
+  input  logic [7:0][6:0]                 queue_tail,
+  output logic [7:0]                      grant_head,
+  output logic [7:0]                      grant_next,
+  output logic [7:0]                      drop,
+  output logic                            write_request,
+  output logic [7:0]                      write_queue,
+  output logic [6:0]                      write_tail,
+  output logic [15:0]                     reference,
+  output logic                            buffer_write,
+  output logic [6:0]                      buffer_address,
+  output logic [63:0]                     buffer_data
 );
 
   logic [7:0]      from_head;
@@ -68,7 +68,7 @@ module nr_write_arbiter
   assign any_request = |request;
 
   // ---------------------------------------------------------------------------
-  // Oldest first, round robin on equal distance
+  // Oldest first, then longest wait, round robin on a full tie
   // ---------------------------------------------------------------------------
 
   // tie_behind[i] is set for ports after the last winner, which come first on
@@ -80,7 +80,9 @@ module nr_write_arbiter
     end
   end
 
-  // The age comparison gives only p < q, and beats[q][p] is its complement.
+  // The age comparison (nr_age_compare) gives only p < q, and beats[q][p] is
+  // its complement. Its rows rank equal stamps by the wait in the input
+  // buffers, so round robin decides only between words that arrived together.
   always_comb begin
     beats = '0;
     for (int p = 0; p < PORTS; p++) begin

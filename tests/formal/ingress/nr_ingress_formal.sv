@@ -68,9 +68,9 @@ module nr_ingress_formal
   // ---------------------------------------------------------------------------
 
   logic [7:0]                  input_valid;
-  logic [7:0][69:0]            input_slot;
-  logic [7:0][69:0]            head_slot;
-  logic [7:0][69:0]            next_slot;
+  logic [7:0][IG_SLOT_W-1:0]   input_slot;
+  logic [7:0][IG_SLOT_W-1:0]   head_slot;
+  logic [7:0][IG_SLOT_W-1:0]   next_slot;
   logic [7:0][7:0]             head_select;
   logic [7:0][7:0]             next_select;
   logic [7:0][7:0]             role_select;
@@ -88,7 +88,7 @@ module nr_ingress_formal
   logic [7:0][1:0]             tail_read;
   logic [7:0][1:0]             tail_write;
   logic [7:0][2:0]             owed;
-  logic [7:0][TAIL_DEPTH-1:0][69:0] tail_slot;
+  logic [7:0][TAIL_DEPTH-1:0][IG_SLOT_W-1:0] tail_slot;
 
   assign input_valid   = u_dut.input_valid;
   assign input_slot    = u_dut.input_slot;
@@ -118,7 +118,7 @@ module nr_ingress_formal
     end
   end
 
-  function automatic logic [15:0] distance(logic [69:0] slot, logic [15:0] base);
+  function automatic logic [15:0] distance(logic [IG_SLOT_W-1:0] slot, logic [15:0] base);
     return slot[63:48] - base;
   endfunction
 
@@ -190,8 +190,23 @@ module nr_ingress_formal
   logic [7:0][1:0] next_place;
   logic [7:0][15:0] reference_before;
 
+  logic [ARRIVAL_W-1:0] arrival_before;
+
+  // Wait order of two words as the rows take it: a tag above the counter
+  // was taken in the counter's previous lap. The proof of nr_age_compare
+  // alone holds this equal to comparing (counter - tag) mod 256, which would
+  // make this proof too slow to finish.
+  function automatic logic waited_longer(logic [IG_SLOT_W-1:0] a, logic [IG_SLOT_W-1:0] b);
+    logic a_lapped;
+    logic b_lapped;
+    a_lapped = a[IG_SLOT_W-1:70] > arrival_before;
+    b_lapped = b[IG_SLOT_W-1:70] > arrival_before;
+    return (a_lapped == b_lapped) ? (a[IG_SLOT_W-1:70] < b[IG_SLOT_W-1:70]) : a_lapped;
+  endfunction
+
   always_ff @(posedge clk) begin
     reference_before <= reference;
+    arrival_before   <= u_dut.arrival;
     was_reset        <= {8{!rst_n}};
     was_head_valid   <= head_valid;
     was_next_valid   <= next_valid;
@@ -224,7 +239,7 @@ module nr_ingress_formal
   logic [7:0][7:0]  offer_head;  // [port][domain]
   logic [7:0][7:0]  offer_next;
   logic [7:0][7:0]  offer_role;
-  logic [7:0][7:0][69:0] offer_word;  // [domain][port]
+  logic [7:0][7:0][IG_SLOT_W-1:0] offer_word;  // [domain][port]
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -362,10 +377,16 @@ module nr_ingress_formal
     if (checking) begin
       for (int d = 0; d < DOMAINS; d++) begin
         if ((offer_head[ROW][d] || offer_next[ROW][d]) && (offer_head[COLUMN][d] || offer_next[COLUMN][d])) begin
-          assert (older[ROW][COLUMN][row_bit[d]]
-                  == (distance(offer_word[d][ROW], reference_before[d]) < distance(offer_word[d][COLUMN], reference_before[d])));
-          assert (older_or_same[ROW][COLUMN][row_bit[d]]
-                  == (distance(offer_word[d][ROW], reference_before[d]) <= distance(offer_word[d][COLUMN], reference_before[d])));
+          if (distance(offer_word[d][ROW], reference_before[d]) != distance(offer_word[d][COLUMN], reference_before[d])) begin
+            assert (older[ROW][COLUMN][row_bit[d]]
+                    == (distance(offer_word[d][ROW], reference_before[d]) < distance(offer_word[d][COLUMN], reference_before[d])));
+            assert (older_or_same[ROW][COLUMN][row_bit[d]] == older[ROW][COLUMN][row_bit[d]]);
+          end else begin
+            assert (older[ROW][COLUMN][row_bit[d]] == waited_longer(offer_word[d][ROW], offer_word[d][COLUMN]));
+            assert (older_or_same[ROW][COLUMN][row_bit[d]]
+                    == (waited_longer(offer_word[d][ROW], offer_word[d][COLUMN])
+                        || offer_word[d][ROW][IG_SLOT_W-1:70] == offer_word[d][COLUMN][IG_SLOT_W-1:70]));
+          end
         end
       end
     end
@@ -385,7 +406,7 @@ module nr_ingress_formal
   // only from the head and next places, and a next word only while the head
   // is of another domain (proved above), each domain takes the port's words
   // in order.
-  function automatic logic [7:0] number(logic [69:0] slot);
+  function automatic logic [7:0] number(logic [IG_SLOT_W-1:0] slot);
     return slot[47:40];
   endfunction
 

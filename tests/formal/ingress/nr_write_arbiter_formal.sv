@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 // The rows are free except for the bit of each pair of offered words at
 // their roles, so the proof shows that the arbiter reads exactly that bit.
+// That bit orders the words by distance, then by the longer wait.
 module nr_write_arbiter_formal
   import nr_pkg::*;
 #(
@@ -13,11 +14,12 @@ module nr_write_arbiter_formal
   input  logic [7:0][7:0]      head_select,
   input  logic [7:0][7:0]      next_select,
   input  logic [7:0][7:0]      role_select,
-  input  logic [7:0][69:0]     head_slot,
-  input  logic [7:0][69:0]     next_slot,
+  input  logic [7:0][IG_SLOT_W-1:0] head_slot,
+  input  logic [7:0][IG_SLOT_W-1:0] next_slot,
   input  logic [7:0][7:0][3:0] older,
   input  logic [7:0][7:0][3:0] older_or_same,
   input  logic [7:0][15:0]     distance,
+  input  logic [7:0][ARRIVAL_W-1:0] wait_cycles,
   input  logic [7:0]           admit,
   input  logic [6:0]           next_free,
   input  logic [7:0][6:0]      queue_tail
@@ -96,7 +98,8 @@ module nr_write_arbiter_formal
   logic [7:0]       offer_head;
   logic [7:0]       offer_next;
   logic [7:0]       offered;
-  logic [7:0][69:0] word;
+  logic [7:0][IG_SLOT_W-1:0] word;
+  logic [7:0][15+ARRIVAL_W:0] age;
   logic [7:0]       role;
   logic [7:0]       requester;
   logic [7:0][2:0]  rank;
@@ -110,6 +113,7 @@ module nr_write_arbiter_formal
       role[p]       = role_select[p][DOMAIN];
       requester[p]  = offered[p] && admit[word[p][69:67]];
       rank[p]       = 3'(p) - pointer;
+      age[p]        = {distance[p], ~wait_cycles[p]};
     end
   end
 
@@ -135,8 +139,8 @@ module nr_write_arbiter_formal
     for (int p = 0; p < PORTS; p++) begin
       for (int q = p + 1; q < PORTS; q++) begin
         if (offered[p] && offered[q]) begin
-          assume (older[p][q][{role[p], role[q]}] == (distance[p] < distance[q]));
-          assume (older_or_same[p][q][{role[p], role[q]}] == (distance[p] <= distance[q]));
+          assume (older[p][q][{role[p], role[q]}] == (age[p] < age[q]));
+          assume (older_or_same[p][q][{role[p], role[q]}] == (age[p] <= age[q]));
         end
       end
     end
@@ -172,11 +176,15 @@ module nr_write_arbiter_formal
 
         if (grant[p]) begin
           assert (requester[p]);
-          // the oldest, ties to the first at or after the pointer
+          // the oldest, then the longest wait, ties to the first at or
+          // after the pointer
           for (int q = 0; q < PORTS; q++) begin
             if (requester[q] && q != p) begin
               assert (distance[p] <= distance[q]);
               if (distance[p] == distance[q]) begin
+                assert (wait_cycles[p] >= wait_cycles[q]);
+              end
+              if (age[p] == age[q]) begin
                 assert (rank[p] < rank[q]);
               end
             end

@@ -185,17 +185,20 @@ module tb_nr_ingress;
   localparam int ROLE_HEAD = 1;
   localparam int ROLE_NEXT = 2;
 
-  logic [69:0] model_buffer [PORTS][IG_DEPTH];
+  logic [IG_SLOT_W-1:0] model_buffer [PORTS][IG_DEPTH];
   int          model_role [PORTS][IG_DEPTH];
   int          model_count [PORTS];
   bit          model_input_valid [PORTS];
-  logic [69:0] model_input_slot [PORTS];
+  logic [IG_SLOT_W-1:0] model_input_slot [PORTS];
   int          model_owed [PORTS];
   logic [15:0] model_reference [DOMAINS];
   // The rows behind a grant were made a cycle ahead, with the reference of
   // that cycle.
   logic [15:0] model_reference_used [DOMAINS];
   int          model_pointer [DOMAINS];
+  // Arrival counter, and its value in the cycle that made the rows
+  logic [ARRIVAL_W-1:0] model_arrival;
+  logic [ARRIVAL_W-1:0] model_arrival_used;
   logic [15:0] model_drops [PORTS];
 
   // Outputs expected after the edge
@@ -220,12 +223,13 @@ module tb_nr_ingress;
     int          winner [DOMAINS];
     int          winner_place [DOMAINS];
     logic [15:0] winner_distance [DOMAINS];
+    logic [ARRIVAL_W-1:0] winner_wait [DOMAINS];
     int          winner_rank [DOMAINS];
     bit          popped [PORTS][2];
     bit          dropped [PORTS];
     int          offer_place [2];
-    logic [69:0] slot;
-    logic [69:0] kept [IG_DEPTH + 1];
+    logic [IG_SLOT_W-1:0] slot;
+    logic [IG_SLOT_W-1:0] kept [IG_DEPTH + 1];
     int          kept_role [IG_DEPTH + 1];
     int          kept_count;
     int          pops;
@@ -235,6 +239,7 @@ module tb_nr_ingress;
     int          place;
     int          rank;
     logic [15:0] distance;
+    logic [ARRIVAL_W-1:0] wait_cycles;
 
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -248,6 +253,8 @@ module tb_nr_ingress;
         model_reference_used[i] = 16'h8000;
         model_pointer[i]        = 0;
       end
+      model_arrival      = '0;
+      model_arrival_used = '0;
       expect_write  = '0;
       expect_credit = '0;
       model_valid   = 1'b1;
@@ -293,12 +300,17 @@ module tb_nr_ingress;
                 cover_next_waits = cover_next_waits + 1;
               end
             end else begin
-              distance = slot[63:48] - model_reference_used[d];
-              rank     = (p - model_pointer[d]) & 7;
-              if (winner[d] < 0 || distance < winner_distance[d] || (distance == winner_distance[d] && rank < winner_rank[d])) begin
+              // Oldest stamp, then the longest wait, then round robin
+              distance    = slot[63:48] - model_reference_used[d];
+              wait_cycles = model_arrival_used - slot[IG_SLOT_W-1:70];
+              rank        = (p - model_pointer[d]) & 7;
+              if (winner[d] < 0 || distance < winner_distance[d]
+                  || (distance == winner_distance[d] && wait_cycles > winner_wait[d])
+                  || (distance == winner_distance[d] && wait_cycles == winner_wait[d] && rank < winner_rank[d])) begin
                 winner[d]          = p;
                 winner_place[d]    = place;
                 winner_distance[d] = distance;
+                winner_wait[d]     = wait_cycles;
                 winner_rank[d]     = rank;
               end
             end
@@ -387,8 +399,10 @@ module tb_nr_ingress;
         end
         model_count[p]       = kept_count;
         model_input_valid[p] = ig_valid[p];
-        model_input_slot[p]  = ig_slot[p];
+        model_input_slot[p]  = {model_arrival, ig_slot[p]};
       end
+      model_arrival_used = model_arrival;
+      model_arrival      = model_arrival + 1'b1;
     end
   end
 
