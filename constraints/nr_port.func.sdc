@@ -64,7 +64,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {tx_lane0[*] tx_lane1[*]}]
 # (about 58 ps after 30 ps of setup uncertainty).
 set core_outside_delay 565.0
 set core_inputs [get_ports {ig_credit eg_valid eg_data eg_domain[*] eg_word[*] reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set core_outputs [get_ports {ig_valid ig_word[*] ig_domain[*] ig_port[*] eg_credit reg_ack reg_rdata[*]}]
+set core_outputs [get_ports {ig_valid ig_word[*] ig_domain[*] ig_port[*] eg_credit eg_alive reg_ack reg_rdata[*]}]
 
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $core_outside_delay $core_inputs

@@ -201,9 +201,9 @@ scan-shift-elazig_nr:
 	  --clocks scan_clk --models $(MEMORY_MODELS) --lef $(PARTITION_LEF) \
 	  --build $(CHECK_BUILD)/elazig_nr/scan_shift --name $@
 
-XSIM_WATCH_nr_port   := ig_valid reg_ack eg_credit "tx_lane0[1:0]" "tx_lane1[1:0]"
+XSIM_WATCH_nr_port   := ig_valid reg_ack eg_credit eg_alive "tx_lane0[1:0]" "tx_lane1[1:0]"
 XSIM_WATCH_elazig_nr := cfg_ack $(foreach port,0 1 2 3 4 5 6 7,"p$(port)_tx_lane0[1:0]" "p$(port)_tx_lane1[1:0]" \
-                          $(foreach pin,ig_valid eg_valid eg_credit reg_req reg_ack,u_port$(port).$(pin)))
+                          $(foreach pin,ig_valid eg_valid eg_credit eg_alive reg_req reg_ack,u_port$(port).$(pin)))
 XSIM_NETLISTS_nr_port   := $(CHECK_SYNTH_nr_port)
 XSIM_NETLISTS_elazig_nr := $(CHECK_SYNTH_elazig_nr) $(CHECK_SYNTH_nr_port)
 XSIM_MODELS_elazig_nr   := $(MEMORY_MODELS)

@@ -58,7 +58,7 @@ modes    = ["func", "shift"]
 input_ns = [0.0, 0.565]
 
 [[timing.port]]
-name      = ["ig_valid", "ig_word", "ig_domain", "ig_port", "eg_credit", "reg_ack", "reg_rdata"]
+name      = ["ig_valid", "ig_word", "ig_domain", "ig_port", "eg_credit", "eg_alive", "reg_ack", "reg_rdata"]
 modes     = ["func", "shift"]
 output_ns = [0.0, 0.565]
 

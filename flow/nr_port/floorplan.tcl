@@ -87,7 +87,7 @@ set east [expr {0.68 * $die_width}]
 pin_group bottom 1.0 $west {ig_valid ig_port[*] ig_domain[*] ig_word[*] ig_credit}
 pin_group bottom $west $middle {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
 pin_group bottom $middle $east {core_clk rst_n scan_clk scan_mode scan_en scan_in[*] scan_out[*] tx_clk}
-pin_group bottom $east [expr {$die_width - 1.0}] {eg_credit eg_valid eg_data eg_domain[*] eg_word[*]}
+pin_group bottom $east [expr {$die_width - 1.0}] {eg_credit eg_alive eg_valid eg_data eg_domain[*] eg_word[*]}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 0.18
 

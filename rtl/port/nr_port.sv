@@ -32,6 +32,7 @@ module nr_port (
   input  logic [2:0]  eg_domain,
   input  logic [63:0] eg_word,
   output logic        eg_credit,
+  output logic        eg_alive,
 
   // Port registers
   input  logic        reg_req,
@@ -175,6 +176,10 @@ module nr_port (
     .writer_alive  (),
     .scan_en       (scan_en)
   );
+
+  // The top ranks this port last for reads while its transmit side is in
+  // reset, since its words are dropped there with credit
+  assign eg_alive = tx_alive;
 
   nr_tx_path u_tx_path (
     .clk        (tx_clk),

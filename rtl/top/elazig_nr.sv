@@ -139,6 +139,7 @@ module elazig_nr
   logic [PORTS-1:0][2:0]         eg_domain;
   logic [PORTS-1:0][63:0]        eg_word;
   logic [PORTS-1:0]              eg_credit;
+  logic [PORTS-1:0]              eg_alive;
   logic [PORTS-1:0]              reg_req;
   logic                          reg_we;
   logic [4:0]                    reg_addr;
@@ -189,6 +190,7 @@ module elazig_nr
     .eg_domain  (eg_domain[0]),
     .eg_word    (eg_word[0]),
     .eg_credit  (eg_credit[0]),
+    .eg_alive   (eg_alive[0]),
     .reg_req    (reg_req[0]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -222,6 +224,7 @@ module elazig_nr
     .eg_domain  (eg_domain[1]),
     .eg_word    (eg_word[1]),
     .eg_credit  (eg_credit[1]),
+    .eg_alive   (eg_alive[1]),
     .reg_req    (reg_req[1]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -255,6 +258,7 @@ module elazig_nr
     .eg_domain  (eg_domain[2]),
     .eg_word    (eg_word[2]),
     .eg_credit  (eg_credit[2]),
+    .eg_alive   (eg_alive[2]),
     .reg_req    (reg_req[2]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -288,6 +292,7 @@ module elazig_nr
     .eg_domain  (eg_domain[3]),
     .eg_word    (eg_word[3]),
     .eg_credit  (eg_credit[3]),
+    .eg_alive   (eg_alive[3]),
     .reg_req    (reg_req[3]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -321,6 +326,7 @@ module elazig_nr
     .eg_domain  (eg_domain[4]),
     .eg_word    (eg_word[4]),
     .eg_credit  (eg_credit[4]),
+    .eg_alive   (eg_alive[4]),
     .reg_req    (reg_req[4]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -354,6 +360,7 @@ module elazig_nr
     .eg_domain  (eg_domain[5]),
     .eg_word    (eg_word[5]),
     .eg_credit  (eg_credit[5]),
+    .eg_alive   (eg_alive[5]),
     .reg_req    (reg_req[5]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -387,6 +394,7 @@ module elazig_nr
     .eg_domain  (eg_domain[6]),
     .eg_word    (eg_word[6]),
     .eg_credit  (eg_credit[6]),
+    .eg_alive   (eg_alive[6]),
     .reg_req    (reg_req[6]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -420,6 +428,7 @@ module elazig_nr
     .eg_domain  (eg_domain[7]),
     .eg_word    (eg_word[7]),
     .eg_credit  (eg_credit[7]),
+    .eg_alive   (eg_alive[7]),
     .reg_req    (reg_req[7]),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -609,7 +618,8 @@ module elazig_nr
     .eg_data         (eg_data),
     .eg_domain       (eg_domain),
     .eg_word         (eg_word),
-    .eg_credit       (eg_credit)
+    .eg_credit       (eg_credit),
+    .eg_alive        (eg_alive)
   );
 
   nr_route_table u_route0 (

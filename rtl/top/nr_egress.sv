@@ -32,10 +32,11 @@ module nr_egress
   output logic [PORTS-1:0]                   eg_data,
   output logic [PORTS-1:0][2:0]              eg_domain,
   output logic [PORTS-1:0][63:0]             eg_word,
-  input  logic [PORTS-1:0]                   eg_credit
+  input  logic [PORTS-1:0]                   eg_credit,
+  input  logic [PORTS-1:0]                   eg_alive
 );
 
-  localparam int URGENCY_W = $clog2(EG_SLOTS + 1);
+  localparam int URGENCY_W = $clog2(EG_SLOTS + 2);
 
   // Per-port views [port][domain]
   logic [PORTS-1:0][DOMAINS-1:0]  port_nonempty;
@@ -83,7 +84,8 @@ module nr_egress
       .eg_data         (eg_data[port]),
       .eg_domain       (eg_domain[port]),
       .eg_word         (eg_word[port]),
-      .eg_credit       (eg_credit[port])
+      .eg_credit       (eg_credit[port]),
+      .eg_alive        (eg_alive[port])
     );
   end
 

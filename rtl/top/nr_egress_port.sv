@@ -4,7 +4,7 @@
 module nr_egress_port
   import nr_pkg::*;
 #(
-  parameter int URGENCY_W = $clog2(EG_SLOTS + 1)
+  parameter int URGENCY_W = $clog2(EG_SLOTS + 2)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -31,7 +31,8 @@ module nr_egress_port
   output logic                     eg_data,
   output logic [2:0]               eg_domain,
   output logic [63:0]              eg_word,
-  input  logic                     eg_credit
+  input  logic                     eg_credit,
+  input  logic                     eg_alive
 );
 
   localparam int CREDIT_W    = $clog2(FIFO_DEPTH + 1);
@@ -410,14 +411,31 @@ module nr_egress_port
   end
 
   // Urgency: the credits less the slots ahead of the first requesting slot,
-  // counted up to one credit. More credits than that rank equal, so a port whose
-  // link is down or has just come back cannot take every read of a domain.
+  // counted up to one credit, plus one. More credits than that rank equal, so
+  // a port that has just come back cannot take every read of a domain. A port
+  // whose transmit side is in reset gets its credits back at once and its
+  // words are dropped, so it takes urgency 0, below every live port.
   logic [CREDIT_W:0] urgency_next;
+  logic              alive_q;
 
   assign urgency_next = (CREDIT_W + 1)'(credit_q) + (CREDIT_W + 1)'(EG_SLOTS - 1) + (CREDIT_W + 1)'(send) - (CREDIT_W + 1)'(ahead);
 
   always_ff @(posedge clk) begin
-    urgency <= (urgency_next > (CREDIT_W + 1)'(URGENCY_TOP)) ? URGENCY_W'(URGENCY_TOP) : URGENCY_W'(urgency_next);
+    if (!rst_n) begin
+      alive_q <= 1'b0;
+    end else begin
+      alive_q <= eg_alive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!alive_q) begin
+      urgency <= '0;
+    end else if (urgency_next > (CREDIT_W + 1)'(URGENCY_TOP)) begin
+      urgency <= URGENCY_W'(URGENCY_TOP + 1);
+    end else begin
+      urgency <= URGENCY_W'(urgency_next + 1'b1);
+    end
   end
 
   // ---------------------------------------------------------------------------

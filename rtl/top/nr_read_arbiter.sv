@@ -4,7 +4,7 @@
 module nr_read_arbiter
   import nr_pkg::*;
 #(
-  parameter int URGENCY_W = $clog2(EG_SLOTS + 1)
+  parameter int URGENCY_W = $clog2(EG_SLOTS + 2)
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -25,12 +25,11 @@ module nr_read_arbiter
   // Most urgent first, round robin on equal urgency
   // ---------------------------------------------------------------------------
 
-  // A port's urgency (nr_egress_port) is its credits less the slots ahead of
-  // its first requesting slot, counted up to one credit to spare: a port that
-  // must wait for credits anyway ranks below one that can send the word at
-  // once, and ports with a credit to spare, a port whose link is down among
-  // them, rank equal and take turns. tie_behind[i] marks the ports after the
-  // last winner, which come first on equal urgency.
+  // A port's urgency (nr_egress_port) ranks a port that must wait for credits
+  // below one that can send the word at once, ports with a credit to spare
+  // equal, and a port whose transmit side is in reset below every live port.
+  // tie_behind[i] marks the ports after the last winner, which come first on
+  // equal urgency.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       tie_behind_next[port] = |(grant & ((PORTS'(1) << port) - PORTS'(1)));

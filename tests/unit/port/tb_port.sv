@@ -50,6 +50,7 @@ module tb_port;
   logic [2:0]  eg_domain = '0;
   logic [63:0] eg_word   = '0;
   logic        eg_credit;
+  logic        eg_alive;
   logic        reg_req   = 1'b0;
   logic        reg_we    = 1'b0;
   logic [4:0]  reg_addr  = '0;
@@ -87,6 +88,7 @@ module tb_port;
     .eg_domain  (eg_domain),
     .eg_word    (eg_word),
     .eg_credit  (eg_credit),
+    .eg_alive   (eg_alive),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -102,7 +104,7 @@ module tb_port;
   bit checking = 1'b0;
 
   always @(posedge core_clk) begin
-    if (checking && $isunknown({ig_valid, eg_credit, reg_ack, scan_out})) begin
+    if (checking && $isunknown({ig_valid, eg_credit, eg_alive, reg_ack, scan_out})) begin
       $error("unknown control output after reset");
     end
   end

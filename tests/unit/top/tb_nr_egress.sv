@@ -51,6 +51,7 @@ module tb_nr_egress;
   logic [PORTS-1:0][2:0]              eg_domain;
   logic [PORTS-1:0][63:0]             eg_word;
   logic [PORTS-1:0]                   eg_credit = '0;
+  logic [PORTS-1:0]                   eg_alive = '1;
 
   nr_egress dut (
     .clk             (clk),
@@ -73,7 +74,8 @@ module tb_nr_egress;
     .eg_data         (eg_data),
     .eg_domain       (eg_domain),
     .eg_word         (eg_word),
-    .eg_credit       (eg_credit)
+    .eg_credit       (eg_credit),
+    .eg_alive        (eg_alive)
   );
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : gen_queues
@@ -99,6 +101,7 @@ module tb_nr_egress;
   // Port internals seen by the model
   logic [PORTS-1:0][4:0]        credit_level;
   logic [PORTS-1:0][2:0]        urgency;
+  logic [PORTS-1:0]             alive_level;
   logic [PORTS-1:0][5:0]        idle_slot;
   logic [PORTS-1:0][5:0]        waiting_slot;
   logic [PORTS-1:0][5:0][2:0]   slot_domain;
@@ -111,6 +114,7 @@ module tb_nr_egress;
   for (genvar port = 0; port < PORTS; port++) begin : gen_probe
     assign credit_level[port] = dut.gen_port[port].u_port.credit_q;
     assign urgency[port]      = dut.port_urgency[port];
+    assign alive_level[port]  = dut.gen_port[port].u_port.alive_q;
     assign idle_slot[port]    = dut.gen_port[port].u_port.idle_slot;
     assign waiting_slot[port] = dut.gen_port[port].u_port.waiting_taken;
     assign slot_domain[port]  = dut.gen_port[port].u_port.domain_taken;
@@ -219,6 +223,7 @@ module tb_nr_egress;
 
   // Urgency model: credits of the last cycle, slots ahead of lane 0
   int               credit_last [PORTS];
+  bit               alive_last  [PORTS];
 
   // Idle decisions not yet matched by an idle slot at the output
   int unsigned      idle_owed [DOMAINS][PORTS];
@@ -405,12 +410,14 @@ module tb_nr_egress;
         if (expected > EG_SLOTS) begin
           expected = EG_SLOTS;
         end
+        expected = alive_last[port] ? expected + 1 : 0;
         if (lane_valid[port][0] && int'(urgency[port]) != expected) begin
           $error("port %0d cycle %0d: urgency %0d, expected %0d (%0d credits, %0d slots ahead)",
                  port, cycle, urgency[port], expected, credit_last[port], ahead);
           errors++;
         end
         credit_last[port] = int'(credit_level[port]);
+        alive_last[port]  = alive_level[port];
       end
 
       // Read grants: highest urgency, then the first at or after the pointer
@@ -851,6 +858,7 @@ module tb_nr_egress;
     int          cap_port;
     int          broke_port;
     int          one_port;
+    int          down_port;
     int unsigned base_passing;
     int unsigned base_stopped;
 
@@ -1180,6 +1188,35 @@ module tb_nr_egress;
     drain_on = '1;
     drain_percent = 74;
     drain("urgency cap");
+    stop_egress();
+
+    // Transmit side in reset: the port at the pointer holds every credit but
+    // ranks below a live port that holds none
+    down_port = read_pointer[6];
+    broke_port = (down_port + 1) % PORTS;
+    drain_percent = 100;
+    drain_on[broke_port] = 1'b0;
+    start_egress();
+    repeat (60) tick();
+    stop_egress();
+    give_credits(broke_port, EG_SLOTS);
+    expect_credit("link down", down_port, FIFO_DEPTH);
+    expect_credit("link down", broke_port, 0);
+    eg_alive[down_port] = 1'b0;
+    fill_ports((PORTS'(1) << down_port) | (PORTS'(1) << broke_port), 24);
+    watch(6);
+    start_egress();
+    repeat (20) tick();
+    if (watch_winners.size() < 1 || watch_winners[0] != broke_port) begin
+      $error("link down: contended grants %p, expected port %0d first over port %0d at the pointer",
+             watch_winners, broke_port, down_port);
+      errors++;
+    end
+    watch(-1);
+    eg_alive = '1;
+    drain_on = '1;
+    drain_percent = 74;
+    drain("link down");
     stop_egress();
 
     // Two lanes: slots of domain 5 on port 0 read past a head slot that waits
