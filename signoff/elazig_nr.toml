@@ -185,8 +185,8 @@ reason = "the register map takes word addresses, and the byte address bits below
 # ============================================================================
 # The bumps of the integration notes, section 2: a 40 um grid from 20 um off
 # the die's lower left corner, VDD where column plus row is even and VSS
-# where it is odd, on the 239.112 x 427.140 um die 6 columns (20 to 220 um)
-# and 10 rows (20 to 380 um; a row at 420 um would stand 7.1 um from the
+# where it is odd, on the 239.004 x 434.430 um die 6 columns (20 to 220 um)
+# and 10 rows (20 to 380 um; a row at 420 um would stand 14.4 um from the
 # edge and is left out), as the flow's bump pads place them. Each bump feeds
 # the M9 strap of its net under its column, 1.3 um east (VDD) or west (VSS)
 # of the column's centre line.

@@ -94,6 +94,13 @@ foreach net $link_nets {
 }
 set final_area [expr {$cell_area * $growth + $buffer_area}]
 
+# The integration's bump grid has a column every 40 um from 20 um off the
+# west edge, and a column needs 19 um to the east edge. The channels widen
+# where the partitions alone would leave the die too narrow for the sixth
+# column, which feeds the east side of the spine.
+set bump_columns 6
+set least_die_width [expr {20.0 + ($bump_columns - 1) * 40.0 + 19.1}]
+set channel [expr {max($channel, ($least_die_width - 2 * $margin - 0.2 - $per_row * $partition_width) / ($per_row - 1))}]
 set spine_width [expr {$per_row * $partition_width + ($per_row - 1) * $channel}]
 set spine_rows [expr {int(round(($final_area + $memory_area) / $utilization / $spine_width / $row_height))}]
 set spine_height [expr {$spine_rows * $row_height}]

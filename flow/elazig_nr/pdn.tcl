@@ -14,15 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Spine
 # ============================================================================
-# Rails on M1 and M2, M5 and M6 straps at the partition's pitches, M7 straps
-# up to the mesh, M8 and M9 across the whole die. The core reaches the port
-# buffer strips, whose rails join the spine through the M5 straps in the
-# channels between partitions. The top is fed at the bumps alone, so the
-# mesh layers, which carry no signal, are dense and as wide as the rules
-# allow (2 um): a bump's current spreads over M9 and M8 before it goes down.
-# M9 pairs, VSS then VDD, stand every 8 um, and one pair is centred under
-# each column of the integration's 40 um bump grid, whose first column is
-# 20 um from the die's west edge.
+# Rails on M1 and M2, M5 to M7 straps, M8 and M9 across the whole die. The
+# drop in the middle of the spine was set by the rails and the M7 straps, so
+# M5 and M7 straps come every 2.7 um, half the partition's pitch: a rail runs
+# half as far to a strap, and each M7 strap carries half the current. M6 keeps
+# the partition's 5.4 um. The core reaches the port buffer strips, whose rails
+# join the spine through the M5 straps in the channels between partitions. The
+# top is fed at the bumps alone, so the mesh layers, which carry no signal,
+# are dense and as wide as the rules allow (2 um): a bump's current spreads
+# over M9 and M8 before it goes down. M9 pairs, VSS then VDD, stand every 8
+# um, and one pair is centred under each column of the integration's 40 um
+# bump grid, whose first column is 20 um from the die's west edge.
 set bump_first   20.0
 set mesh_width   2.0
 set mesh_spacing 1.0
@@ -33,9 +35,9 @@ set mesh_offset [expr {fmod($bump_first - $spine_x1, $mesh_pitch) - ($mesh_width
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid spine -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid spine -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_row_pitch \
   -offset $mesh_row_offset -extend_to_boundary
 add_pdn_stripe -grid spine -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
