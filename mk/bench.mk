@@ -7,7 +7,7 @@
 BENCH_RUNS   := workload resets route_access lanes contention random_domains hotspot \
                 fast_partner retrain clocks_stopped fifo_wrap errors burst flood \
                 domain_limit_egress domain_limit_ingress domain_limit_five domain_limit_retrain \
-                domain_limit_start
+                domain_limit_start domain_limit_slow_clocks domain_limit_collision
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.941
 BENCH_BUILD  := build/tb
@@ -15,9 +15,9 @@ BENCH_BUILD  := build/tb
 # Each run passes when its last line is BENCH PASS; the time of each run is printed
 define bench_verdict
   if grep -q "BENCH FAIL" $(1) || ! grep -v "^- " $(1) | grep -v "^FIGURE" | grep -v "warning" | tail -1 | grep -qx "BENCH PASS"; then \
-    printf "%-20s FAIL %6.2f s (%s)\n" $(2) $(3) $(1); failed=1; \
+    printf "%-24s FAIL %6.2f s (%s)\n" $(2) $(3) $(1); failed=1; \
   else \
-    printf "%-20s pass %6.2f s\n" $(2) $(3); \
+    printf "%-24s pass %6.2f s\n" $(2) $(3); \
   fi
 endef
 
@@ -35,7 +35,7 @@ bench-sim:
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
 	done; \
-	printf "%-20s      %6.2f s\n" total $$total; \
+	printf "%-24s      %6.2f s\n" total $$total; \
 	test $$failed = 0
 
 bench-verilator:
@@ -53,7 +53,7 @@ bench-verilator:
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
 	done; \
-	printf "%-20s      %6.2f s\n" total $$total; \
+	printf "%-24s      %6.2f s\n" total $$total; \
 	test $$failed = 0
 
 # ============================================================================
@@ -63,7 +63,7 @@ bench-verilator:
 # depth the specification allows, and runs the full-rate cases on it
 DEPTH16_BUILD := $(BENCH_BUILD)/depth16
 DEPTH16_RUNS  := workload domain_limit_egress domain_limit_ingress domain_limit_five domain_limit_retrain \
-                 domain_limit_start
+                 domain_limit_start domain_limit_slow_clocks domain_limit_collision
 DEPTH16_PKG   := rtl/common/nr_pkg.sv
 
 .PHONY: bench-depth16
@@ -88,15 +88,16 @@ bench-depth16:
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
 	done; \
-	printf "%-20s      %6.2f s\n" total $$total; \
+	printf "%-24s      %6.2f s\n" total $$total; \
 	test $$failed = 0
 
 # ============================================================================
 # Domain limit with upstream schedules
 # ============================================================================
-# The three runs whose links send the schedules of upstream tables, at both depths alone.
+# The runs whose links send the schedules of upstream tables, at both depths alone.
 # The bench runs above include them.
-LIMIT_RUNS := domain_limit_five domain_limit_retrain domain_limit_start
+LIMIT_RUNS := domain_limit_five domain_limit_retrain domain_limit_start domain_limit_slow_clocks \
+              domain_limit_collision
 
 .PHONY: bench-limit
 

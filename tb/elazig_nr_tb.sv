@@ -2083,13 +2083,37 @@ module elazig_nr_tb;
     UPSTREAM_RETRAIN
   } upstream_case_e;
 
-  localparam int UPSTREAM_FRAME_PHASE [PORTS] = '{0, 19, 6, 27, 13, 30, 9, 22};
-  localparam int UPSTREAM_SEEDS       [23]    = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
-                                                  19, 20, 21, 22, 23};
-  localparam int UPSTREAM_QUEUE_IDLE          = 128;
-  localparam int UPSTREAM_RETRAIN_PORT        = 1;
-  localparam int UPSTREAM_RETRAIN_HOLD        = 1500;
-  localparam int UPSTREAM_RETRAIN_AFTER       = 500;
+  localparam int UPSTREAM_FRAME_PHASE [PORTS]   = '{0, 19, 6, 27, 13, 30, 9, 22};
+  localparam int UPSTREAM_SEEDS       [23]      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
+                                                    19, 20, 21, 22, 23};
+  localparam int UPSTREAM_QUEUE_IDLE            = 128;
+  localparam int UPSTREAM_RETRAIN_PORT          = 1;
+  localparam int UPSTREAM_RETRAIN_HOLD          = 1500;
+  localparam int UPSTREAM_RETRAIN_AFTER         = 500;
+
+  // User clocks of SLOW_CLOCK_SHORTEST to SLOW_CLOCK_LONGEST ns, drawn for each set from its
+  // seed. The fixed set of the third table set takes SLOW_CLOCK_PERIOD.
+  localparam int SLOW_CLOCK_SHORTEST            = 100;
+  localparam int SLOW_CLOCK_LONGEST             = 250;
+  localparam int SLOW_CLOCK_PERIOD    [DOMAINS] = '{122, 110, 154, 108, 124, 176, 244, 187};
+  localparam int SLOW_CLOCK_SETS                = 6;
+
+  // Retrain of the link whose port holds every slot of domain 0. Keep the seeds in this order,
+  // because whether a set meets the collision depends on the clock phases that the sets before
+  // it leave, and a seed moved to another place may miss it.
+  localparam int COLLISION_PORT                 = 4;
+  localparam int COLLISION_SEEDS      [28]      = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
+                                                    18, 19, 20, 21, 22, 23, 24, 25, 26, 27};
+
+  // Choices of the run under way. The first upstream_fixed_sets sets of each table set, none
+  // or one, take the fixed phases, and the others take upstream_seeds in turn. +first_seed=N
+  // seeds set n with N + n instead.
+  int upstream_retrain_port = UPSTREAM_RETRAIN_PORT;
+  int upstream_seeds [$];
+  int upstream_fixed_sets   = 1;
+  int upstream_first_seed   = -1;
+  bit upstream_slow_clocks  = 1'b0;
+  bit upstream_fixed_clocks = 1'b0;
 
   // Each table's k-th token stands (2k + 1) / (2 x its slots) of the way through the
   // sequence, and tokens are taken in that order, the lower table first on a tie
@@ -2170,6 +2194,23 @@ module elazig_nr_tb;
     end
   endtask
 
+  // Whole periods in ns, and the first stamps drawn as in draw_limit_clocks
+  function automatic void draw_slow_clocks(input int unsigned seed, input bit fixed, output int period [DOMAINS]);
+    int unsigned state;
+    real         ticks;
+    state = seed * 32'hC2B2_AE35 + 32'h3;
+    for (int d = 0; d < DOMAINS; d++) begin
+      period[d] = SLOW_CLOCK_SHORTEST + int'(next_draw(state) % (SLOW_CLOCK_LONGEST - SLOW_CLOCK_SHORTEST + 1));
+      if (fixed) begin
+        period[d] = SLOW_CLOCK_PERIOD[d];
+      end
+      ticks = real'(next_draw(state) % 65536);
+      ticks = ticks + real'(next_draw(state) % 1000) / 1000.0;
+      nr_tb_cfg::domain_clock_period[d] = real'(period[d]);
+      nr_tb_cfg::domain_clock_origin[d] = $realtime - ticks * nr_tb_cfg::domain_clock_period[d];
+    end
+  endfunction
+
   // The word left out of each queue falls at a drawn place in its count
   function automatic void draw_queue_gaps(input int unsigned seed);
     int unsigned state;
@@ -2226,7 +2267,7 @@ module elazig_nr_tb;
 
   // One set. The counters are read before the traffic starts and at each mark, in tx_clk
   // cycles from the start, and underruns count from the first mark on, or from the start
-  // where the queues start empty. RETRAIN_RESET holds the link reset of UPSTREAM_RETRAIN_PORT
+  // where the queues start empty. RETRAIN_RESET holds the link reset of upstream_retrain_port
   // for UPSTREAM_RETRAIN_HOLD cycles and releases it, and RETRAIN_LOCK waits until the link
   // has locked again and then UPSTREAM_RETRAIN_AFTER cycles more. The retrained port restarts
   // its counts at zero, and its underruns from the reset on are not checked.
@@ -2270,19 +2311,19 @@ module elazig_nr_tb;
     started   = tx_cycles;
     for (int k = -1; k < marks.size(); k++) begin
       if (k >= 0 && marks[k] == RETRAIN_RESET) begin
-        assert_link_reset(UPSTREAM_RETRAIN_PORT);
+        assert_link_reset(upstream_retrain_port);
         retrained                         = 1;
-        under_last[UPSTREAM_RETRAIN_PORT] = 0;
-        rx_last[UPSTREAM_RETRAIN_PORT]    = 0;
+        under_last[upstream_retrain_port] = 0;
+        rx_last[upstream_retrain_port]    = 0;
         wait_tx_cycles(UPSTREAM_RETRAIN_HOLD);
-        release_link_reset(UPSTREAM_RETRAIN_PORT);
+        release_link_reset(upstream_retrain_port);
         released = tx_cycles;
       end else if (k >= 0 && marks[k] == RETRAIN_LOCK) begin
         #(200.0);
-        scoreboard.output_may_lose[UPSTREAM_RETRAIN_PORT] = 0;
-        wait_lock(8'(1 << UPSTREAM_RETRAIN_PORT));
+        scoreboard.output_may_lose[upstream_retrain_port] = 0;
+        wait_lock(8'(1 << upstream_retrain_port));
         note($sformatf("set %0d: port %0d locked %0d tx_clk cycles after its link reset", set,
-                       UPSTREAM_RETRAIN_PORT, tx_cycles - released));
+                       upstream_retrain_port, tx_cycles - released));
         wait_tx_cycles(UPSTREAM_RETRAIN_AFTER);
       end else if (k >= 0) begin
         wait_tx_cycles(started + marks[k] - tx_cycles);
@@ -2308,7 +2349,7 @@ module elazig_nr_tb;
         delta_counts(ingress_read, ingress_last, ingress_part);
         if (k > 0 || kind == UPSTREAM_FROM_EMPTY) begin
           for (int n = 0; n < PORTS; n++) begin
-            if (!(retrained && n == UPSTREAM_RETRAIN_PORT)) begin
+            if (!(retrained && n == upstream_retrain_port)) begin
               under_delta[n] += under_part[n];
             end
           end
@@ -2323,9 +2364,9 @@ module elazig_nr_tb;
     delta_counts(rx_read, rx_first, rx_delta);
     delta_counts(ingress_read, ingress_first, ingress_delta);
     if (retrained) begin
-      rx_delta[UPSTREAM_RETRAIN_PORT] = int'(rx_read[UPSTREAM_RETRAIN_PORT]);
-      read_reg(port_register(UPSTREAM_RETRAIN_PORT, REG_TX_DROPS), data);
-      note($sformatf("set %0d: port %0d dropped %0d slots in its link reset", set, UPSTREAM_RETRAIN_PORT,
+      rx_delta[upstream_retrain_port] = int'(rx_read[upstream_retrain_port]);
+      read_reg(port_register(upstream_retrain_port, REG_TX_DROPS), data);
+      note($sformatf("set %0d: port %0d dropped %0d slots in its link reset", set, upstream_retrain_port,
                      16'(data[15:0] - 16'(retrain_drops))));
       retrain_drops = longint'(data[15:0]);
     end
@@ -2370,8 +2411,10 @@ module elazig_nr_tb;
     int          under_delta   [PORTS];
     int          rx_delta      [PORTS];
     int          ingress_delta [PORTS];
+    int          clock_period  [DOMAINS];
     int          number;
     bit          random;
+    bit          seeded;
     int unsigned seed;
     longint      underruns;
     longint      rx_lost;
@@ -2390,7 +2433,9 @@ module elazig_nr_tb;
 
     for (int set = 0; set < sets; set++) begin
       number = upstream_sets;
-      if (set == 0 && !random) begin
+      seeded = random || upstream_first_seed >= 0 || set >= upstream_fixed_sets;
+      seed   = 0;
+      if (!seeded) begin
         if (phase_ps != LIMIT_LINK_PHASE) begin
           shift_link_phases(LIMIT_LINK_PHASE);
         end
@@ -2399,14 +2444,25 @@ module elazig_nr_tb;
         ppm         = LIMIT_PPM;
         draw_queue_gaps(0);
       end else begin
-        seed = random ? $urandom() : UPSTREAM_SEEDS[set - 1];
+        if (random) begin
+          seed = $urandom();
+        end else if (upstream_first_seed >= 0) begin
+          seed = upstream_first_seed + number;
+        end else begin
+          seed = upstream_seeds[set - upstream_fixed_sets];
+        end
         draw_upstream_set(seed, link_phase, frame_phase, ppm);
         draw_queue_gaps(seed);
         shift_link_phases(link_phase);
         set_link_rates(ppm);
       end
-      note($sformatf("set %0d: link phases of %s ps, offsets of %s ppm, frame phases %s", number,
-                     list_text(phase_ps), list_text(ppm), list_text(frame_phase)));
+      note($sformatf("set %0d: %s, link phases of %s ps, offsets of %s ppm, frame phases %s", number,
+                     seeded ? $sformatf("seed %0d", seed) : "fixed phases", list_text(phase_ps), list_text(ppm),
+                     list_text(frame_phase)));
+      if (upstream_slow_clocks) begin
+        draw_slow_clocks(seed, !seeded && upstream_fixed_clocks, clock_period);
+        note($sformatf("set %0d: user clock periods of %s ns", number, list_text(clock_period)));
+      end
       run_upstream_set(kind, number, frame_phase, marks, under_delta, rx_delta, ingress_delta);
       check_upstream_counts(number, under_delta, rx_delta, ingress_delta, underruns, rx_lost, ingress_lost);
       upstream_sets++;
@@ -2419,7 +2475,7 @@ module elazig_nr_tb;
     end
   endtask
 
-  // The three runs share one body and call each task once, because every call of a task
+  // The five runs share one body and call each task once, because every call of a task
   // puts another copy of it into the compiled model and lengthens the build.
   //   domain_limit_five     every entry enabled and five domains at 38 to 40 of the 40 slots
   //                         allowed, two sets of tables from empty queues
@@ -2427,16 +2483,25 @@ module elazig_nr_tb;
   //                         than the relay gives them slots, table 1 all domain 0, and a
   //                         retrain of port 1 in every set
   //   domain_limit_start    the tables of domain_limit_egress from prefilled queues
+  //   domain_limit_slow_clocks
+  //                         the tables of domain_limit_five and a third set, with user
+  //                         clocks of 100 to 250 ns drawn for each set
+  //   domain_limit_collision
+  //                         table 4 all domain 0, whose link is retrained while the
+  //                         other ports wait for credits, with slow user clocks
   task automatic run_upstream_limit(input string name);
-    string          relay    [2][PORTS];
-    string          upstream [2][PORTS];
+    string          relay    [3][PORTS];
+    string          upstream [3][PORTS];
     upstream_case_e kind;
     int             marks    [$];
     int             table_sets;
     int             sets;
 
+    foreach (UPSTREAM_SEEDS[k]) begin
+      upstream_seeds.push_back(UPSTREAM_SEEDS[k]);
+    end
     case (name)
-      "domain_limit_five": begin
+      "domain_limit_five", "domain_limit_slow_clocks": begin
         relay[0]   = '{"02040504020403040204010402040304",
                        "30373034303730313037303630373031",
                        "35453565357535653545356535053565",
@@ -2453,11 +2518,26 @@ module elazig_nr_tb;
                        "57073707170737072707370717073707",
                        "03430373034303130343035303430313",
                        "65750575657535756575057565751575"};
-        upstream   = relay;
         kind       = UPSTREAM_FROM_EMPTY;
         marks      = '{3000, 6000, 9000, 12000};
         table_sets = 2;
         sets       = 16;
+
+        // Third table set and slow user clocks
+        if (name == "domain_limit_slow_clocks") begin
+          relay[2]             = '{"54240424542434245424642454243424",
+                                   "10401030105010301040103010201030",
+                                   "70737173707376737073717370737473",
+                                   "54525052545251525452575254525152",
+                                   "06260656062606360626065606260676",
+                                   "45154575451545354515457545154505",
+                                   "03431343034363430343234303436343",
+                                   "23242320232623202321232023262320"};
+          table_sets           = 3;
+          sets                 = SLOW_CLOCK_SETS;
+          upstream_slow_clocks = 1'b1;
+        end
+        upstream   = relay;
       end
       "domain_limit_retrain": begin
         relay[0]    = '{"5234075.324.7563427513.47253.467",
@@ -2481,6 +2561,35 @@ module elazig_nr_tb;
         table_sets  = 1;
         sets        = 16;
       end
+      "domain_limit_collision": begin
+        relay[0]              = '{"2637.4.61374.603754163.74.6.3714",
+                                  "2763.527630527.63512763.5274635.",
+                                  "71236.7410367.143627513467.1.364",
+                                  "63712563701563.71.5637.15634715.",
+                                  "00000000000000000000000000000000",
+                                  "371.5.23165023.1572631.542301562",
+                                  "52341762.3176023176423.176.23176",
+                                  "6271.4627104.627154627134.62714."};
+        upstream[0]           = '{"04635107.2.406351.702.463051.7.2",
+                                  "0236.7041.52036.74105.23607.41.5",
+                                  ".53.20416.703.2.40167..302.41607",
+                                  "613.4052.760134.502.761304.5.207",
+                                  "60347.201.563047.21.05634702.1.5",
+                                  ".7035.16042.7305.16420.735.01642",
+                                  "03.564072.1305.6.7201.3.506.72.1",
+                                  "..10.3.7602.1..03.762.01...30762"};
+        kind                  = UPSTREAM_RETRAIN;
+        marks                 = '{1500, 2500, RETRAIN_RESET, RETRAIN_LOCK};
+        table_sets            = 1;
+        sets                  = $size(COLLISION_SEEDS);
+        upstream_retrain_port = COLLISION_PORT;
+        upstream_fixed_sets   = 0;
+        upstream_slow_clocks  = 1'b1;
+        upstream_seeds.delete();
+        foreach (COLLISION_SEEDS[k]) begin
+          upstream_seeds.push_back(COLLISION_SEEDS[k]);
+        end
+      end
       default: begin
         egress_limit_tables(relay[0]);
         upstream[0] = relay[0];
@@ -2491,14 +2600,17 @@ module elazig_nr_tb;
       end
     endcase
     void'($value$plusargs("sets=%d", sets));
-    if (!$test$plusargs("random_phases") && sets > $size(UPSTREAM_SEEDS) + 1) begin
-      report_error($sformatf("%0d sets asked, %0d seeded", sets, $size(UPSTREAM_SEEDS) + 1));
-      sets = $size(UPSTREAM_SEEDS) + 1;
+    void'($value$plusargs("first_seed=%d", upstream_first_seed));
+    if (!$test$plusargs("random_phases") && upstream_first_seed < 0
+        && sets > upstream_seeds.size() + upstream_fixed_sets) begin
+      report_error($sformatf("%0d sets asked, %0d seeded", sets, upstream_seeds.size() + upstream_fixed_sets));
+      sets = upstream_seeds.size() + upstream_fixed_sets;
     end
 
     power_up_upstream();
     for (int k = 0; k < table_sets; k++) begin
       note($sformatf("tables %0d of %0d", k + 1, table_sets));
+      upstream_fixed_clocks = upstream_slow_clocks && k == 2;
       run_upstream_tables(relay[k], upstream[k], kind, marks, sets);
     end
 
@@ -3063,7 +3175,8 @@ module elazig_nr_tb;
       core_period = period_argument;
     end
     // The upstream runs take 16 to 32 sets of up to 17 us each
-    if (test_name inside {"domain_limit_five", "domain_limit_retrain", "domain_limit_start"}) begin
+    if (test_name inside {"domain_limit_five", "domain_limit_retrain", "domain_limit_start",
+                          "domain_limit_slow_clocks", "domain_limit_collision"}) begin
       watchdog_ns = 1.0e6;
     end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -3093,7 +3206,8 @@ module elazig_nr_tb;
       "flood":                run_flood();
       "domain_limit_egress":  run_domain_limit_egress();
       "domain_limit_ingress": run_domain_limit_ingress();
-      "domain_limit_five", "domain_limit_retrain", "domain_limit_start":
+      "domain_limit_five", "domain_limit_retrain", "domain_limit_start", "domain_limit_slow_clocks",
+      "domain_limit_collision":
                               run_upstream_limit(test_name);
       default:                report_error($sformatf("unknown run %s", test_name));
     endcase
