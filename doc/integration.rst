@@ -188,8 +188,9 @@ following table. The specification, section 9, gives what is dropped and counted
        queue (d, p). The link-level idle slots do not meet this rule by themselves, because they may all fall in
        the traffic of other queues.
    * - Timestamps
-     - All links stamp the words of a domain from the domain's common user clock. A link whose timestamps run
-       ahead of the others loses every collision in its domain and drops words at its receive FIFO.
+     - All links stamp the words of a domain from the domain's common user clock, at any rate. A link whose
+       timestamps run ahead of the others loses every collision in its domain and drops words at its receive
+       FIFO.
    * - Bursts
      - The eight queues of a domain share its 128 entries, and one queue holds at most ``QUEUE_CAP`` (32)
        words. Four words per output port in turn on all eight links are carried with no drop. A burst that takes
@@ -219,8 +220,10 @@ The block is brought up in the following order:
    idles from the release of their reset until the egress sends slots.
 
 A link is retrained by asserting its ``pN_link_rst_n`` while the rest of the relay runs, and then following step 6
-for it. The register controller may assert ``cfg_rst_n`` at any time. An access under way at that moment may or may
-not have been performed, so the controller repeats it after the release. ``SCHED_LEN`` is best changed while
+for it. While the link is in reset, the egress keeps taking the port's schedule and its partition drops the words
+with their credits. Those reads rank below the reads of every live port, so the retrain does not hold back the other
+output ports. The register controller may assert ``cfg_rst_n`` at any time. An access under way at that moment may
+or may not have been performed, so the controller repeats it after the release. ``SCHED_LEN`` is best changed while
 ``CTRL.EGRESS_EN`` is 0.
 
 Each reset is asserted asynchronously and released through a synchronizer in every domain it clears. It must stay
@@ -257,12 +260,14 @@ Pins                                                    Edge        Layer  Count
 ``reg_ack``, ``reg_rdata``
 ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``,   inner       M5     12      34.044 to 36.156
 ``scan_en``, ``scan_in``, ``scan_out``, ``tx_clk``
-``eg_credit``, ``eg_valid``, ``eg_data``,               inner       M5     70      37.308 to 50.556
-``eg_domain``, ``eg_word``
+``eg_credit``, ``eg_alive``, ``eg_valid``,              inner       M5     71      37.308 to 50.556 (B10)
+``eg_data``, ``eg_domain``, ``eg_word``
 ======================================================  ==========  =====  ======  ==========================
 
-Signal pins stand 0.042 um inside the outline on a 0.192 um pitch. Copies 4 to 7 are mirrored about the x axis
-(FS in the top's DEF), so their outer edge faces south.
+The partition's floorplan places the output ``eg_alive`` in the egress group on the inner edge. Layout B10 does not
+have this pin. The count of that row includes it, and its position and those of the egress pins beside it are set by
+the first partition layout that has it. Signal pins stand 0.042 um inside the outline on a 0.192 um pitch. Copies 4
+to 7 are mirrored about the x axis (FS in the top's DEF), so their outer edge faces south.
 
 The top's pins are given by side in the next table. Sides and layers are set by the top's floorplan script,
 and the exact positions follow the outline and are given by the top's LEF in the hand-off.

@@ -36,6 +36,7 @@ Name            Width  Dir    Clock       Description
 ``eg_domain``   3      in     core_clk    domain of the word, 0 in an idle slot
 ``eg_word``     64     in     core_clk    the word, 0 in an idle slot
 ``eg_credit``   1      out    core_clk    one slot credit returned to the top
+``eg_alive``    1      out    core_clk    transmit side alive, the level of ``PORT_STATUS.TX_ALIVE``
 ``reg_req``     1      in     core_clk    one-cycle request pulse
 ``reg_we``      1      in     core_clk    1 write, 0 read, valid with ``reg_req``
 ``reg_addr``    5      in     core_clk    register index, valid with ``reg_req``
@@ -112,6 +113,10 @@ each word that leaves its input buffer, granted or dropped. A credit and a word 
 The top keeps an egress credit counter per port. It starts at ``FIFO_DEPTH``, falls by one for each slot sent with
 ``eg_valid`` and rises by one for each captured ``eg_credit``. The partition returns one credit for each
 slot, whether the slot was written into the transmit FIFO or dropped, and at most one per cycle.
+
+``eg_alive`` is 1 while the core side of the partition sees its transmit side alive. The top registers it once
+more and ranks the read requests of a port whose ``eg_alive`` is 0 below those of every live port (specification,
+section 8.2). It carries no transfer and needs no credit.
 
 4.3 Port register bus
 ---------------------
@@ -215,7 +220,7 @@ W      Name               Access  Reset     Fields
 =====  =================  ======  ========  ====================================================================
 0      ``PORT_CTRL``      RW      0x1       [0] ``RX_EN``, 0 discards received words before the top
 1      ``PORT_STATUS``    RO      0x0       [0] lane 0 header lock, [1] lane 1 header lock, [2] frame lock,
-                                            [3] receive side alive, [4] transmit side alive
+                                            [3] receive side alive, [4] ``TX_ALIVE``, transmit side alive
 2      ``RX_DROPS``       RO      0x0       [15:0] words dropped at a full receive FIFO or while the core side
                                             is not usable (rx_clk)
 3      ``CRC_ERRORS``     RO      0x0       [15:0] frames whose CRC did not match (rx_clk)
@@ -256,6 +261,9 @@ The outcome wherever two requests meet on one address or resource is given in th
    * - Head and next word of one input port for two domains
      - Both can be written in one cycle, each by its own domain.
    * - Equal timestamps
+     - The word that has waited longer since it entered the top's input register wins (specification, section
+       6.2). A wait of 256 core cycles or more wraps and ranks as a short one.
+   * - Equal timestamps and equal waits (words that entered the top in the same core cycle)
      - The first of the tied ports at or after the domain's round-robin pointer wins. The pointer moves to the
        port after the winner at each grant of the domain, and starts at port 0 after reset.
    * - Words from different input ports offered to one domain in different cycles
@@ -265,6 +273,9 @@ The outcome wherever two requests meet on one address or resource is given in th
        section 8.2), and round robin among equal urgency (first at or after the pointer, which moves past the
        winner). The losing slot requests again in the next cycle, and the port still sends its slots in the order
        of its schedule.
+   * - A live output port and a port whose transmit side is not alive on one domain's read port
+     - The live port wins, whatever its credits. The other port is read only in cycles in which no live port
+       requests the domain, and its words are dropped in its partition with their credits.
    * - Two domains' read ports and one output port
      - A port requests for its two oldest requesting slots, one in each of its two read lanes, and both can be
        granted in one cycle. Words of different domains may be read out of slot order, those of one queue are
@@ -425,8 +436,9 @@ specification, section 7.
    * - Link reset of port N and reads of its queues
      - The queues (d, N) are not flushed. The egress keeps reading them in schedule order and sends the words to
        partition N, which drops them with their credits while its transmit side is not alive and counts them in
-       ``TX_DROPS``. Words for port N keep being admitted as before. Which words of a read already under way at the
-       reset fall on either side is given in section 7.2.
+       ``TX_DROPS``. Those reads rank below the reads of every live port (section 7.1). Words for port N keep being
+       admitted as before. Which words of a read already under way at the reset fall on either side is given in
+       section 7.2.
    * - ``CTRL.EGRESS_EN`` falls while reads are in flight
      - Reads granted before the bit falls complete and their slots are sent. One request or idle slot decided in
        the last cycle with the bit at 1 can still be granted and sent in the first cycle with the bit at 0. If that

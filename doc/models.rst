@@ -32,10 +32,15 @@ the earliest timing that the design allows.
 
 The ingress rule is the one used by every model. For domain d the distance of a
 head is (timestamp - ref_d) mod 2^16, where ref_d is the last timestamp written
-into domain d minus 2^15 (0x8000 after reset). The smallest distance wins and
-equal distances go round robin. Because every head is measured against the same
-reference, the order is total: three heads at 1000, 1010 and 33773 still give a
-winner, and so do two heads exactly 0x8000 apart.
+into domain d minus 2^15 (0x8000 after reset). The smallest distance wins. Among
+equal distances the head with the longest wait wins, and equal distances with
+equal waits go round robin. The wait is (counter - tag) mod 256, where the
+counter is the 8-bit arrival counter (``ARRIVAL_W``), which advances at each
+call of ``RelayReference.ingress()``, and the tag is the counter's value in the
+cycle in which the word entered the input register. A head given without a tag
+has a wait of 0. Because every head is measured against the same reference and
+the same counter, the order is total: three heads at 1000, 1010 and 33773 still
+give a winner, and so do two heads exactly 0x8000 apart.
 
 The tests in ``model/tests/test_reference.py`` check the items in the table
 below.
@@ -60,7 +65,11 @@ below.
        FIFO drops
    * - Ordering
      - 1000, 1010, 33773; heads 0x8000 apart; a late word 99 after 100 beats 101;
-       reset reference; round robin on equal timestamps
+       reset reference; round robin on equal timestamps and waits; on equal
+       timestamps the longer wait beats the round-robin pointer, and an older
+       timestamp beats a longer wait; equal waits take turns above a shorter
+       wait; 3,000 random contests against the order of distance, wait and
+       pointer
    * - Queues
      - reset state; 20,000 random cycles of writes and reads with every rule of
        the specification, section 7.6, checked in each cycle; an entry in two places is found;
@@ -70,8 +79,9 @@ below.
        by reads; drop at the cap counted per port and per queue; a flooded queue
        at its cap leaves the other queues their reserves
    * - Relay top
-     - oldest head written first, egress schedule with disabled entries and
-       SCHED_LEN
+     - oldest head written first; of two equal timestamps, the head that entered
+       the top first is written first; a wait of 256 cycles ranks as a wait of 0;
+       egress schedule with disabled entries and SCHED_LEN
 
 2 Cycle model
 -------------
@@ -102,7 +112,10 @@ The top holds IG_DEPTH = 6 words per port. The head and the next word form the
 port's window. Each port offers each domain its first word of that domain in
 the window, so the next word offers only when the head is of another domain,
 and a word offers from its second cycle in the window. Each domain grants one
-word per cycle, the oldest by the rule of section 1. The head and the next
+word per cycle, the oldest by the rule of section 1, with the wait counted from
+the cycle in which the word entered the top's buffer (``write_winner()``). The
+model takes the reference and the counter of the grant cycle, not those of the
+cycle before it. The head and the next
 word of one port can be written in the same cycle, to two domains. Each domain
 has the shared queues of the reference model, with ``QUEUE_RESERVE`` = 4 and
 ``QUEUE_CAP`` = 32, admit flags registered with one entry of slack, and a read
@@ -117,7 +130,8 @@ ahead, and sends an idle slot for a disabled entry or an empty queue. Each
 domain's read port grants the requesting port with the most egress credits,
 round robin among equal counts. A port that loses keeps its entry. This is the
 egress of the RTL before its slot buffer, which the model does not have (the
-specification, section 8.2), so its egress margins are not the RTL's. Every
+specification, section 8.2), so its egress margins are not the RTL's. It has
+no link resets, so every port counts as live. Every
 transmit FIFO holds FIFO_DEPTH = 16 slots, against 24 in the design, and the
 credit loop is about 10 tx_clk cycles. The burst and flood scenarios check the
 rules of the specification, section 7.6, every 101 cycles.
@@ -163,13 +177,13 @@ given in the table below.
      - PASS
    * - random
      - domain and output port drawn at random for every word
-     - 0.6904 words per port per core cycle (376 Gb/s), 21,013 words dropped at
-       rx FIFOs and 463 at the queues, of 352,837
+     - 0.6908 words per port per core cycle (376 Gb/s), 20,751 words dropped at
+       rx FIFOs and 510 at the queues, of 352,837
      - 0.67 to 0.71 words per port per core cycle, order kept
      - PASS
    * - blocks
      - as scheduled, tables give slots 32d to 32d + 31 to domain d
-     - 1,115 underruns per port in 172 frames, 357.8 Gb/s, 36,728 words
+     - 1,380 underruns per port in 172 frames, 350.1 Gb/s, 43,595 words
        dropped at the queues, of 352,838
      - underruns counted, no word lost or reordered after the write
      - PASS
@@ -178,7 +192,7 @@ given in the table below.
        links on the same output port at once
      - 400.0 Gb/s (0.7351 grants per port per core cycle), no drop, longest
        queue 29, peak entries in use per domain 117, 115, 117, 117, 117, 117,
-       117, 117
+       116, 117
      - at least 0.735 grants per port per core cycle, no drop, nothing lost
      - PASS
    * - fast
@@ -194,7 +208,7 @@ given in the table below.
        7 send bursts of 4 words per output port to ports 1 to 7
      - queues (0, 0) to (6, 0) stop at 31 entries, 518 of their words dropped,
        no other drop, every word delivered or counted. Peak entries in use per
-       domain 119, 119, 119, 118, 119, 120, 119, 90
+       domain 120, 119, 118, 118, 119, 119, 119, 90
      - flooded queues stop at the cap or one below, no other drop, nothing lost
      - PASS
    * - limit_egress
@@ -210,7 +224,7 @@ given in the table below.
      - no underrun after the first 500 tx_clk cycles, no drop
      - PASS
 
-At default sizes seeds 2 and 3 give 0.6896 and 0.6902 words per port per core
+At default sizes seeds 2 and 3 give 0.6905 and 0.6911 words per port per core
 cycle in the random scenario. The band lies above what a port reaches when it
 offers its head alone.
 
@@ -234,14 +248,14 @@ and the same figures except those in the table below.
    * - Scenario
      - Measured
    * - random
-     - 0.6899 words per port per core cycle (375 Gb/s), 21,203 words dropped at
-       rx FIFOs and 519 at the queues
+     - 0.6907 words per port per core cycle (376 Gb/s), 20,785 words dropped at
+       rx FIFOs and 524 at the queues
    * - blocks
-     - 1,726 underruns per port, 356.2 Gb/s, 38,191 words dropped at the queues
+     - 841 underruns per port, 364.4 Gb/s, 30,923 words dropped at the queues
    * - burst
-     - peak entries in use per domain 116, 115, 116, 116, 116, 116, 116, 116
+     - peak entries in use per domain 116, 115, 116, 116, 116, 116, 115, 116
    * - flood
-     - peak entries in use per domain 119, 119, 117, 118, 118, 119, 118, 89
+     - peak entries in use per domain 119, 119, 117, 117, 118, 118, 118, 89
 
 2.1 Queue sizes
 ^^^^^^^^^^^^^^^
@@ -258,7 +272,7 @@ cap of 30.
      - Burst
      - Flood
    * - 4, 29
-     - 1,660 words dropped (398.3 Gb/s)
+     - 1,761 words dropped (398.2 Gb/s)
      - pass, flooded queues stop at 28
    * - 4, 30
      - pass, longest queue 29
@@ -268,7 +282,7 @@ cap of 30.
      - pass, flooded queues stop at 31, peak 120 entries per domain
    * - 4, 128 (no cap)
      - pass
-     - 2,524 words of other queues dropped, flooded queues reach 43
+     - 2,520 words of other queues dropped, flooded queues reach 43
    * - 2, 32
      - pass
      - pass
@@ -276,8 +290,8 @@ cap of 30.
      - pass
      - 2 words of other queues dropped
    * - 8, 32
-     - 1,764 words dropped (398.1 Gb/s)
-     - 1,399 words of other queues dropped
+     - 1,684 words dropped (398.2 Gb/s)
+     - 1,749 words of other queues dropped
 
 The smallest cap that carries the burst case is 30, so a cap of 32 leaves two
 entries of margin, and every queue still stops far below the 96 shared entries.
@@ -291,7 +305,9 @@ cycles at a cap of 32 and of 29, the flood case for 45,000 cycles at 4 and 32,
 without a cap, and at a reserve of 8, and the tables of each limit scenario for
 a window of 6,000 tx_clk cycles at FIFO_DEPTH 16 with seed 1. The runs at 29,
 without a cap and at 8 must fail their bar, so each assertion is seen to fail
-on a bad size. The model tests take about 40 seconds.
+on a bad size. Three further tests give ``write_winner()`` equal timestamps
+with different waits, equal waits, and a wait of 256 cycles. The model tests
+take about 50 seconds.
 
 3 Message model
 ---------------
@@ -368,9 +384,14 @@ before the other side has seen it gives the counterexample of section 6.
 ----------------
 
 ``model/murphi/nr_pipeline.m`` steps the top one core cycle at a time. Each
-input port holds a head and a next word. The comparisons of every head and next
-word against every other (head-head, head-next, next-head, next-next) are
-registered with the reference of the cycle in which they were computed. At the
+input port holds a head and a next word. Each word carries its rank in the order
+of the waits of the words held, 0 for the words that arrived last, and words
+that arrived in the same cycle share a rank. All words age together, so the
+ranks stand for the arrival counter without its values, and they never wrap.
+The comparisons of every head and next word against every other (head-head,
+head-next, next-head, next-next) order the timestamps first and the ranks
+second, and are registered with the reference of the cycle in which they were
+computed. At the
 grant edge a popped head is replaced by its next word, and the next cycle
 selects the comparison row by the registered pops. A head that arrived into an
 empty buffer has no row and waits one cycle. The grant and the write pointer
@@ -389,7 +410,9 @@ grant cycle. The read follows two edges later.
    * - queue depth
      - 1
    * - timestamp modulus
-     - 4 (domain 0); domain 1 words carry stamp 0
+     - 4 (domain 0); domain 1 words carry stamp 0, so their waits decide
+   * - wait order
+     - a rank of 0 to 3 for each word held
    * - route tables
      - 2 slots, domain 0 then domain 1 on both output ports
    * - depth explored
@@ -398,17 +421,22 @@ grant cycle. The read follows two edges later.
 Every cycle each input receives a new word or none, chosen freely. Input i
 feeds output i mod 2. The model checks that a domain with requesters grants,
 that the grant is the head with the smallest distance under the reference of
-the comparison cycle, that every comparison used equals a fresh comparison of
-the heads present (no stale row, and no row read for a word that had none),
+the comparison cycle and, among heads of that distance, the longest wait, that
+every comparison used equals a fresh comparison of the heads present (no stale
+row, and no row read for a word that had none),
 that a queue entry is never written while unread nor read before it is
 written, that write and read pointers never pass each other, and that an
-egress port loses a read port at most once in a row. Two deliberate faults
-were used to confirm that these checks fire: selecting the head-head row after
-a pop, and granting a head that arrived into an empty buffer. Both are
-reported within 5 cycles.
+egress port loses a read port at most once in a row. Both output ports have
+credits and live links, so their read requests rank equal and take turns.
+Two deliberate faults were used to confirm that these checks fire: selecting
+the head-head row after a pop, and granting a head that arrived into an empty
+buffer. Both are reported within 5 cycles. Two more faults confirm the checks
+of the wait. Rows registered without the wait are reported as stale, and when
+the fresh comparison leaves out the wait as well, the grant by timestamp alone
+is reported as not the longest wait. Both are reported within 5 cycles.
 
-``make model-pipeline`` runs it. The result was no error in 2,058,048 states
-to a depth of 5 cycles (126 s with 4 threads).
+``make model-pipeline`` runs it. The result was no error in 2,348,548 states
+to a depth of 5 cycles (204 s with 4 threads on a loaded machine).
 
 5 What the models leave out
 ---------------------------
@@ -418,8 +446,11 @@ two ports. Longer sequences, a third port and idle slots (which take the same
 FIFO and credit path as data slots) are left out. The pipeline model has two
 input ports rather than three, so the three-way timestamp contest is covered
 only by the reference tests of the total order, and it is explored to a fixed
-depth because the full state space did not finish in five minutes. It has
-no transmit credit stalls and no register-port accesses to the route table.
+depth because the full state space did not finish in five minutes. Its waits
+are ranks, so the wrap of the arrival counter after 256 cycles is covered only
+by the reference tests. It has no transmit credit stalls, no link resets and no
+register-port accesses to the route table, so the read urgency of the egress
+is not modelled.
 The cycle model uses fixed pipeline delays, takes no metastability into
 account beyond the synchronizer depth, and does not model the register port.
 Its queues link a new entry at once, so the tail link register and the
@@ -475,7 +506,7 @@ specification. Each has a testbench test. All models are run by ``make model``
    * - A queue needs a cap. Without one, a queue whose partner breaks the
        per-queue margin takes the shared entries of its domain, and bursts for
        the other queues of that domain are dropped.
-     - cycle model, flood scenario without a cap (2,524 words of other queues
+     - cycle model, flood scenario without a cap (2,520 words of other queues
        dropped, seed 1)
      - bench run ``flood``: only the flooded queue drops, every drop counted
    * - Four-word port bursts on all links need a cap of at least 30, and a

@@ -51,6 +51,7 @@ Constant            Value    Meaning
 ==================  =======  ============================================================================
 ``FIFO_DEPTH``      24       entries of each elastic FIFO, any even number from 16 to 24
 ``IG_DEPTH``        6        words held at the top per input port, head and next word included
+``ARRIVAL_W``       8        bits of the arrival counter that orders equal timestamps (section 6.2)
 ``EG_SLOTS``        6        slots of each output port's slot buffer (section 8.2)
 ``DOMAIN_ENTRIES``  128      entries of each domain buffer, shared by its eight queues (section 7.1)
 ``QUEUE_RESERVE``   4        entries of each queue that no other queue can take
@@ -275,6 +276,9 @@ about 2 core cycles, and the whole transmit credit loop takes about 10 tx_clk cy
 Slots dropped while the transmit side is not alive add one to ``TX_DROPS`` (core_clk), data and idle slots alike.
 Entries flushed at the fall of alive are credited but not counted.
 
+The core side also gives the top the transmit side's alive level as seen through its synchronizer, on
+``eg_alive``. The top uses it to rank the port's read requests (section 8.2).
+
 5.5 Receive credits
 -------------------
 
@@ -305,31 +309,43 @@ offers its domain. The next word offers its domain when the head is of another d
 of one port in their order. A word offers only when it was a head or next word in the previous cycle, because its
 comparisons are made there (section 6.3), so a word that moves up from behind the window offers from its second
 cycle in it. For each domain d, the requesters are the ports whose offered word has domain d and whose queue (d,
-word port) is admitted (section 7.3). The winner is the oldest requester. Age is a total order:
+word port) is admitted (section 7.3). The winner is the oldest requester. Age is a total order, decided by the
+timestamp first and by the wait second:
 
 * The distance of a word is ``dist = (timestamp - ref_d) mod 2^16``, and a smaller distance is older.
 * ``ref_d = (last timestamp written into domain d - 2^15) mod 2^16``. Its reset value is 0x8000, as if the last
   written timestamp were 0. The reference is loaded at the grant edge and the comparisons are made a cycle ahead
   of the grant that uses them, so in a run of grants of one domain, grant k orders its requesters by the
   timestamp of grant k - 2.
-* Among requesters of equal distance (equal timestamps), the winner is the first port at or after the domain's
+* Among requesters of equal distance (equal timestamps), the word with the longer wait is older.
+* Among requesters of equal distance and equal wait, the winner is the first port at or after the domain's
   round-robin pointer, in port order. The pointer moves to the port after the winner at each grant of the domain,
   and starts at port 0 after reset.
 
-A domain with at least one requester therefore grants in each cycle, whatever the timestamps.
+The wait is counted by an arrival counter of ``ARRIVAL_W`` = 8 bits on core_clk, which is cleared by ``rst_n`` and
+advances in every cycle. Each word is tagged with the counter's value when it enters the input register, and its
+wait is ``(counter - tag) mod 256``. All waits behind one grant are taken with the counter of the cycle in which
+the comparisons are made (section 6.3), so words that entered the input registers in the same core cycle have
+equal waits. A wait of 256 cycles or more wraps and ranks as a short one. This can change the order only among
+equal timestamps, never the order of different timestamps. Every word is ranked by the pair of its distance and
+its wait, both taken against one reference and one counter value, and the order stays transitive.
+
+A domain with at least one requester therefore grants in each cycle, whatever the timestamps and waits.
 
 6.3 Precomputed comparisons
 ---------------------------
 
-For each pair of ports, the comparisons head against head, head against next, next against head and next
-against next are computed a cycle ahead and registered. Each uses the reference of the cycle in which it was
-computed, so all comparisons behind one grant use one reference. Each comparison uses a flag per timestamp that
-is set when the timestamp is at or above the reference, which is equivalent to comparing distances (proved
-formally on the ingress). A word that stays the head, and a next word that becomes the head at a grant edge, take
-the comparison made for the place they held, so a port can be granted in each cycle. A word that arrives into an
-empty head or next place was compared while it waited in the input register, so it is ready as it is written.
-The grant and the allocation of the entry in the next-free register complete in one cycle. The entry index and
-the word are registered at the grant edge, and the buffer is written at the next edge (section 7.2).
+For each pair of ports, the comparisons head against head, head against next, next against head and next against
+next are computed a cycle ahead and registered. Each row holds the age order of section 6.2 for its pair of words,
+the timestamps first and the waits on equal timestamps. Each uses the reference and the arrival counter of the cycle
+in which it was computed, so all comparisons behind one grant use one reference and one counter value. Each
+comparison uses a flag per timestamp that is set when the timestamp is at or above the reference, which is
+equivalent to comparing distances (proved formally on the ingress). A word that stays the head, and a next word that
+becomes the head at a grant edge, take the comparison made for the place they held, so a port can be granted in each
+cycle. A word that arrives into an empty head or next place was compared while it waited in the input register, so
+it is ready as it is written. The grant and the allocation of the entry in the next-free register complete in one
+cycle. The entry index and the word are registered at the grant edge, and the buffer is written at the next edge
+(section 7.2).
 
 6.4 Drops and order
 -------------------
@@ -345,8 +361,9 @@ only in these cases. The drop counter of an input port adds at most one per cycl
 The order of the words written into a queue is guaranteed as follows:
 
 * Words from one input port keep their order within each domain, and so within each queue.
-* Among the words offered to a domain in one cycle, the oldest is written first, with equal timestamps served
-  round robin.
+* Among the words offered to a domain in one cycle, the oldest timestamp is written first. Of equal timestamps,
+  the word that entered the top first is written first, as long as its wait is below 256 cycles, and words
+  that entered in the same core cycle are served round robin.
 * Words from different input ports that are offered to a domain in different cycles are written in the order in
   which they are offered. Timestamp order across ports is not guaranteed in that case.
 
@@ -515,13 +532,28 @@ domain d waits until it is read or becomes an idle slot:
 * The two oldest requesting slots of the port take its two read lanes, so a port may request the read ports of
   two domains in one cycle and be granted both. Words of different domains may thus be read out of slot order;
   the words of one queue are not.
-* Each domain grants one port per cycle, the requesting port with the highest urgency. A port's urgency is
-  ``EG_SLOTS`` - 1 plus its egress credits less the slots ahead of its first requesting slot in the buffer, at most
-  ``EG_SLOTS``, which it reaches with one credit to spare. A port that must wait for credits before it can send the word ranks below one that can
-  send it at once, and ports with a credit to spare rank equal, among them a port whose link is down or has just
-  come back (section 8.3). Among ports with equal urgency the first at or after the domain's pointer wins, and the
-  pointer moves past the winner. The read grant takes the head entry of the granted queue as the buffer read
-  address (section 7.4). A slot that loses requests again in the next cycle.
+* Each domain grants one port per cycle, the requesting port with the highest urgency. Among ports with equal
+  urgency the first at or after the domain's pointer wins, and the pointer moves past the winner. The read grant
+  takes the head entry of the granted queue as the buffer read address (section 7.4). A slot that loses requests
+  again in the next cycle.
+
+The urgency of a port is registered in each cycle from its alive level, its credits and its slot buffer, as the next
+table shows. The alive level is the partition's ``eg_alive``, the transmit FIFO's reader-alive level synchronized
+into core_clk (the level read as ``PORT_STATUS.TX_ALIVE``), registered once more in the top.
+
+===========================  ===================================================================================
+Port state                   Urgency
+===========================  ===================================================================================
+transmit side alive          ``EG_SLOTS`` plus the egress credits less the slots ahead of the first requesting
+                             slot in the buffer, at most ``EG_SLOTS`` + 1 (1 to 7)
+transmit side not alive      0
+===========================  ===================================================================================
+
+A live port reaches the top urgency with one credit to spare. A live port that must wait for credits before it
+can send the word ranks below one that can send it at once, and live ports with a credit to spare rank equal,
+among them a port whose link has just come back. A port whose transmit side is not alive ranks below every live
+port. It still takes a read whenever no live port requests the domain, so its schedule keeps running (section
+8.3).
 
 The read address is registered, the buffer is read, and the word multiplexer of the lane puts the word into its
 slot. Slots leave the buffer in slot order, one per cycle, each with an egress credit, once the slot is an idle
@@ -545,9 +577,11 @@ A scheduled idle slot is sent as an idle slot and is not counted. When a transmi
 adds an underrun idle outside the table (section 4). A port whose link is in reset keeps consuming its schedule,
 because the partition drops its slots and returns their credits (section 5.4), so a dead link does not fill the
 domain buffers. Because the partition returns these credits without waiting for tx_clk, such a port takes up to one
-slot per core cycle, and its queues drain at that rate. Its due words are lost and counted in ``TX_DROPS``. Such a
-port has credits to spare, so its read requests rank equal to those of the other ports with a credit to spare and
-take turns with them (section 8.2); when its link comes back with an empty transmit FIFO, it ranks the same.
+slot per core cycle, and its queues drain at up to that rate. Its due words are lost and counted in ``TX_DROPS``. Its
+read requests have urgency 0 while ``eg_alive`` is low (section 8.2), so it is read only in cycles in which no live
+port requests the same domain, and a live port that waits for credits is never held back by it. When its link
+comes back with an empty transmit FIFO, the port ranks with the other live ports that have a credit to spare and
+takes turns with them.
 
 9 Full-rate conditions
 ======================
@@ -560,16 +594,19 @@ is 1.36 times tx_clk, so full rate needs 1 / 1.36 = 0.735 words per port per cor
 per slot at the egress. The relay must sustain 400 Gb/s when the traffic follows route-table schedules that meet
 the rules of section 9.2, each queue meets the margin of section 9.3, and the timestamps follow section 9.4, with
 no drop and no underrun. Where a table has disabled entries, 400 Gb/s means that no underrun idle is sent. The
-RTL meets this in all five runs below, at ``FIFO_DEPTH`` 16 and 24.
+RTL meets this in all seven runs below, at ``FIFO_DEPTH`` 16 and 24.
 
-At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and three
+At the limit of section 9.2 a domain takes 1.25 / 1.36 = 0.92 of its write port and of its read port, and four
 rules carry that load. At the ingress a word that waits for its domain holds up only later words of that domain
-from its port, because the next word offers another domain beside it (section 6.2). At the egress a slot that
-waits for one domain holds up only later slots of that domain: the slot buffer lets the port's two lanes read
-later slots of other domains meanwhile (section 8.2), so the waits of five domains near the limit do not chain.
-The read grant ranks a port that must wait for credits below one that can send at once, and ports with a credit to
-spare take turns, so a port whose link is down or has just come back takes no more than its turn of a domain's
-reads while the others wait (section 8.3).
+from its port, because the next word offers another domain beside it (section 6.2). Words of equal timestamps are
+written in the order of their wait, so a link that carries more than an equal share of a domain while the
+timestamp stands still is not held to one grant per round (section 9.4). At the egress a slot that waits for one
+domain holds up only later slots of that domain. The slot buffer lets the port's two lanes read later slots of
+other domains meanwhile (section 8.2), so the waits of five domains near the limit do not chain. The read grant
+ranks a port that must wait for credits below one that can send at once, live ports with a credit to spare take
+turns, and a port whose transmit side is not alive ranks below every live port. A port whose link has just come
+back therefore takes no more than its turn of a domain's reads, and a port whose link is in reset takes only the
+reads that no live port requests (section 8.3).
 
 The testbench holds the relay to two sets of tables at that limit, at ``FIFO_DEPTH`` 16 and 24, as the next
 table shows. In line word n, link p sends a word for output port q = (n + p) mod 8, whose domain is that of slot
@@ -613,6 +650,23 @@ Run                       Tables and traffic                             Checked
                           prefilled queues                               cycles after the start, no drop
 ========================  =============================================  ====================================
 
+Two more runs hold the ordering rules of sections 6.2 and 8.2 to the limit. In the first, the user clocks that stamp
+the words have periods of 100 to 250 ns, so each timestamp stands still for over 100 core cycles. In the second,
+a live port that waits for credits contends for a domain's read port with a port whose link is in reset. The runs
+are given in the next table.
+
+============================  ==============  =====================================  ================================
+Run                           ``FIFO_DEPTH``  Traffic                                Checked
+============================  ==============  =====================================  ================================
+``domain_limit_slow_clocks``  16 and 24       the tables of ``domain_limit_five``    no underrun and no drop
+                                              and a third five-domain set, 18 sets
+                                              with user clocks of 100 to 250 ns
+``domain_limit_collision``    16 and 24       prefilled queues, table 4 all domain   no underrun on the live ports,
+                                              0, link 4 held in reset for 1,500      no drop
+                                              tx_clk cycles, 28 sets with slow
+                                              user clocks
+============================  ==============  =====================================  ================================
+
 The cycle model (the reference and protocol models, section 2) has the earlier egress, which takes each port's
 slots in order and grants a domain's read to the requesting port with the most credits, not the slot buffer of
 section 8.2. It runs the tables of ``domain_limit_egress`` and ``domain_limit_ingress`` with no drop and no
@@ -621,9 +675,9 @@ loop is also shorter than the RTL's, so its margins at the limit are not those o
 carry the evidence there.
 
 With domains drawn independently at random for each word, head-of-line blocking within the windows limits the
-ingress to 0.690 words per port per core cycle, 376 Gb/s in all (cycle model, seed 1, random scenario). The excess
-is dropped at the receive FIFOs and counted in ``RX_DROPS`` (21,013 of 352,837 words), and queues that fill in the
-meantime refuse 463 words, counted in ``INGRESS_DROPS``.
+ingress to 0.691 words per port per core cycle, 376 Gb/s in all (cycle model, seed 1, random scenario). The excess
+is dropped at the receive FIFOs and counted in ``RX_DROPS`` (20,751 of 352,837 words), and queues that fill in the
+meantime refuse 510 words, counted in ``INGRESS_DROPS``.
 
 9.2 Route-table rules
 ---------------------
@@ -641,7 +695,7 @@ When a table breaks these rules (for example, domain d holding slots 32d to 32d+
 collisions delay slots, the transmit FIFOs run empty and the framer sends underrun idles, counted in
 ``TX_UNDERRUNS``. The queues of the over-subscribed domain then fill, and words for queues that are not admitted are
 dropped at the ingress and counted in ``INGRESS_DROPS``. No word is reordered. With these block tables the cycle
-model (seed 1, blocks scenario) counts 1,115 underruns per port in 172 frames and carries 357.8 Gb/s, and no word
+model (seed 1, blocks scenario) counts 1,380 underruns per port in 172 frames and carries 350.1 Gb/s, and no word
 is lost or reordered after the write. The underruns last as long as the tables, because the queues of each domain
 fill between its blocks, so most slots of a block need a read and the eight ports collide on one read port.
 
@@ -668,12 +722,16 @@ In the cycle model (seed 1, flood scenario), link 0 runs fast with every idle on
 to port 0, at an offset scaled to 12,800 ppm with one idle in 32 so that the queues reach the cap within the run,
 while links 1 to 7 send bursts of four words per output port to ports 1 to 7. Queues (0, 0) to (6, 0)
 stop at 31 entries, 518 words are dropped, all of them words of those queues, and every other word is delivered.
-Without the cap, the flooded queues grow to 43 entries and 2,524 words of the other queues are dropped.
+Without the cap, the flooded queues grow to 43 entries and 2,520 words of the other queues are dropped.
 
 9.4 Timestamps
 --------------
 
 The full-rate figure of section 9.1 holds for timestamps taken from the domain's user clock, common to all links.
+The rate of the user clock is not bounded. A slow user clock holds its timestamp over many core cycles, and the
+words of a domain that carry one timestamp are ordered by their wait in the input buffers (section 6.2). The
+rate of the user clock therefore does not matter to the full rate.
+
 A younger head loses every collision in its domain, so a link whose timestamps run ahead of the others falls
 below line rate and drops words at its receive FIFO (counted in ``RX_DROPS``). The relay does not correct this.
 
@@ -689,7 +747,7 @@ queues, 84 of them in shared entries.
 
 This traffic must be carried at 400 Gb/s with no word dropped. The cycle model (seed 1, burst scenario) carries
 400.0 Gb/s with no drop. The longest queue reaches 29 entries and a domain uses at most 117 of its 128 entries,
-because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,660 words in the same run,
+because the link phases and offsets add to the arithmetic above. A cap of 29 drops 1,761 words in the same run,
 so ``QUEUE_CAP`` = 32 leaves two entries above the smallest cap that carries the case.
 
 A queue that drains to empty between its bursts can miss one slot when the first word of a burst is written too
@@ -1037,13 +1095,13 @@ The pin sides are given in the next table.
 Pins                          Side                                                                  Count
 ============================  ====================================================================  ========
 partition link pins           outer short edge (lanes, ``rx_clk``, ``link_rst_n``)                  162
-partition core pins           inner short edge (``ig_``, ``eg_``, ``reg_``, clocks, resets, test)   226
+partition core pins           inner short edge (``ig_``, ``eg_``, ``reg_``, clocks, resets, test)   227
 top link pins of port N       die edge beside partition N's outer edge                              162
 top register port             west edge                                                             83
 top clocks, resets, test      west edge                                                             30
 ============================  ====================================================================  ========
 
-A partition's inner edge has about 1,140 M5 tracks (54.756 um at 0.048 um), so its 226 pins fit on one layer.
+A partition's inner edge has about 1,140 M5 tracks (54.756 um at 0.048 um), so its 227 pins fit on one layer.
 
 13.3 Placement results
 ----------------------

@@ -8,7 +8,7 @@ import sys
 import time
 from collections import deque
 
-from nr_reference import QUEUE_CAP, QUEUE_RESERVE, RELEASE_DELAY, DomainQueues
+from nr_reference import QUEUE_CAP, QUEUE_RESERVE, RELEASE_DELAY, DomainQueues, arrival_wait
 
 # ----------------------------------------------------------------------------
 # Sizes and clocks
@@ -136,6 +136,18 @@ class LimitTraffic:
         if count % 2048 == 0:
             return None
         return domain, port
+
+
+# ----------------------------------------------------------------------------
+# Write grant of a domain
+# ----------------------------------------------------------------------------
+def write_winner(offers, reference, pointer, cycle):
+    """offers: list of (port, stamp, arrival cycle). The oldest stamp wins, then the longest wait in the
+    top's buffers, then the first port at or after the pointer."""
+    return min(offers, key=lambda offer: (
+        (offer[1] - reference) & 0xFFFF,
+        -arrival_wait(cycle, offer[2]),
+        (offer[0] - pointer) % PORTS))[0]
 
 
 # ----------------------------------------------------------------------------
@@ -309,10 +321,10 @@ class Relay:
         for domain in range(DOMAINS):
             if not writers[domain]:
                 continue
-            reference = self.reference[domain]
-            port, index = min(writers[domain], key=lambda offer: (
-                (self.buffer[offer[0]][offer[1]][0][2] - reference) & 0xFFFF,
-                (offer[0] - self.write_rr[domain]) % PORTS))
+            offers = [(port, self.buffer[port][index][0][2], self.buffer[port][index][1])
+                      for port, index in writers[domain]]
+            port = write_winner(offers, self.reference[domain], self.write_rr[domain], cycle)
+            index = dict(writers[domain])[port]
             self.write_rr[domain] = (port + 1) % PORTS
             word = self.buffer[port][index][0]
             leaving[port].append(index)

@@ -18,6 +18,8 @@ PAYLOAD_BITS = 38
 FIELD_BITS = 71
 STAMP_MODULUS = 1 << 16
 STAMP_HALF = 1 << 15
+ARRIVAL_W = 8
+ARRIVAL_MODULUS = 1 << ARRIVAL_W
 
 HEADER_DATA = 0b01
 HEADER_IDLE = 0b10
@@ -375,8 +377,13 @@ def age_distance(stamp, reference):
     return (stamp - reference) % STAMP_MODULUS
 
 
+def arrival_wait(now, tag):
+    """Core cycles since the word entered the input register, modulo the arrival counter."""
+    return (now - tag) % ARRIVAL_MODULUS
+
+
 class DomainArbiter:
-    """Oldest head first against one reference per domain, round robin on a tie."""
+    """Oldest head first against one reference per domain, then the longest wait, round robin on a full tie."""
 
     def __init__(self, ports=PORTS, modulus=STAMP_MODULUS):
         self.ports = ports
@@ -387,12 +394,18 @@ class DomainArbiter:
     def written(self, stamp):
         self.reference = (stamp - self.modulus // 2) % self.modulus
 
-    def winner(self, requests):
-        """requests: dict port -> timestamp. Returns the winning port or None."""
+    def age(self, stamp, wait):
+        return (stamp - self.reference) % self.modulus, -wait
+
+    def winner(self, requests, waits=None):
+        """requests: dict port -> timestamp, waits: dict port -> wait in core cycles (0 if absent).
+        Returns the winning port or None."""
         if not requests:
             return None
-        best = min((stamp - self.reference) % self.modulus for stamp in requests.values())
-        tied = [port for port, stamp in requests.items() if (stamp - self.reference) % self.modulus == best]
+        waits = waits or {}
+        ages = {port: self.age(stamp, waits.get(port, 0)) for port, stamp in requests.items()}
+        best = min(ages.values())
+        tied = [port for port, age in ages.items() if age == best]
         chosen = min(tied, key=lambda port: (port - self.pointer) % self.ports)
         self.pointer = (chosen + 1) % self.ports
         return chosen
@@ -578,7 +591,9 @@ class RelayReference:
     """Ingress write order, shared domain queues and egress schedule.
 
     Each call of ingress() is one core cycle and ends with its edge. Reads made
-    by egress() since the previous call belong to that cycle.
+    by egress() since the previous call belong to that cycle. The arrival
+    counter advances at each call, and a head may carry the counter's value
+    from the cycle in which it entered the input register.
     """
 
     def __init__(self, sched_length=FRAME_LENGTH - 1, reserve=QUEUE_RESERVE, cap=QUEUE_CAP):
@@ -590,6 +605,7 @@ class RelayReference:
         self.route = [[0] * FRAME_LENGTH for _ in range(PORTS)]
         self.sched_length = sched_length
         self.slot = [0] * PORTS
+        self.arrival = 0
 
     # register writes
     def write_route(self, port, slot, value):
@@ -608,26 +624,32 @@ class RelayReference:
         return self.domain_queues[domain].flags[out_port]
 
     def ingress(self, heads):
-        """heads: dict input port -> (domain, output port, word). Returns the set of popped ports."""
+        """heads: dict input port -> (domain, output port, word) or (domain, output port, word, arrival tag).
+        A head without a tag has waited 0 cycles. Returns the set of popped ports."""
         popped = set()
         requests = [dict() for _ in range(DOMAINS)]
-        for in_port, (domain, out_port, word) in heads.items():
+        waits = [dict() for _ in range(DOMAINS)]
+        for in_port, head in heads.items():
+            domain, out_port, word = head[:3]
+            tag = head[3] if len(head) > 3 else self.arrival
             if not self.admitted(domain, out_port):
                 self.ingress_drops[in_port] = (self.ingress_drops[in_port] + 1) & 0xFFFF
                 self.queue_drops[domain][out_port] += 1
                 popped.add(in_port)
             else:
                 requests[domain][in_port] = timestamp(word)
+                waits[domain][in_port] = arrival_wait(self.arrival, tag)
         for domain in range(DOMAINS):
-            winner = self.arbiters[domain].winner(requests[domain])
+            winner = self.arbiters[domain].winner(requests[domain], waits[domain])
             if winner is None:
                 continue
-            _, out_port, word = heads[winner]
+            out_port, word = heads[winner][1:3]
             self.domain_queues[domain].write(out_port, word)
             self.arbiters[domain].written(timestamp(word))
             popped.add(winner)
         for queues in self.domain_queues:
             queues.edge()
+        self.arrival = (self.arrival + 1) % ARRIVAL_MODULUS
         return popped
 
     # egress

@@ -24,6 +24,7 @@ type
   Count      : 0..2;
   QueueIndex : 0..QUEUE_DEPTH-1;
   QueuePtr   : 0..2*QUEUE_DEPTH-1;
+  Rank       : 0..2*INPUTS-1;                 -- wait order of the words held, 0 is the latest
   Kind       : 0..STAMPS+1;                   -- none, domain 0 with a stamp, domain 1
   Arrival    : 0..(STAMPS+2)*(STAMPS+2)-1;    -- one kind per input
   Entry      : 0..DOMAINS;                    -- 0 is an idle slot
@@ -37,6 +38,7 @@ type
 
   Buffer: record
     word  : array [Position] of Word;
+    rank  : array [Position] of Rank;
     count : Count;
     fresh : boolean;    -- head not present in the previous cycle
   end;
@@ -88,6 +90,44 @@ begin
   return (s + STAMPS - r) % STAMPS;
 end;
 
+-- Words age together, so the order of their waits is all that the rows need.
+-- The ranks are kept dense, and equal ranks mean the same arrival cycle.
+function age_older(da: Stamp; ra: Rank; db: Stamp; rb: Rank): boolean;
+begin
+  return da < db | (da = db & ra > rb);
+end;
+
+procedure compress_ranks();
+var smaller: 0..2*INPUTS;
+var seen   : boolean;
+var rank   : array [Input] of array [Position] of Rank;
+begin
+  for i: Input do for p: Position do
+    if buffer[i].count > p then
+      smaller := 0;
+      for r: Rank do
+        seen := false;
+        for j: Input do for q: Position do
+          if buffer[j].count > q & buffer[j].rank[q] = r then
+            seen := true;
+          endif;
+        endfor endfor;
+        if seen & r < buffer[i].rank[p] then
+          smaller := smaller + 1;
+        endif;
+      endfor;
+      rank[i][p] := smaller;
+    endif;
+  endfor endfor;
+  for i: Input do for p: Position do
+    if buffer[i].count > p then
+      buffer[i].rank[p] := rank[i][p];
+    else
+      undefine buffer[i].rank[p];
+    endif;
+  endfor endfor;
+end;
+
 function ready(i: Input): boolean;
 begin
   return buffer[i].count > 0 & !buffer[i].fresh;
@@ -123,6 +163,7 @@ begin
   endfor;
   for i: Input do
     undefine buffer[i].word;
+    undefine buffer[i].rank;
     buffer[i].count := 0;
     buffer[i].fresh := false;
     popped[i] := false;
@@ -160,7 +201,8 @@ end;
 -- One core cycle, with a new word or none on each input
 -- ----------------------------------------------------------------------------
 -- Input i feeds output i mod OUTPUTS, and domain 1 words carry stamp 0, to
--- keep states down. Domain 0 holds the timestamp contest.
+-- keep states down. Domain 0 holds the timestamp contest, and domain 1 words
+-- always tie on the stamp, so their waits decide.
 ruleset arrival: Arrival do
   rule "core cycle"
     true
@@ -174,6 +216,7 @@ ruleset arrival: Arrival do
   var next_ref    : array [Domain] of Stamp;
   var new_word    : Word;
   var kind        : Kind;
+  var arrived     : boolean;
   var first_read  : Output;
   var start_write : array [Domain] of array [Output] of QueuePtr;
   begin
@@ -225,8 +268,9 @@ ruleset arrival: Arrival do
           for j: Input do
             if j != i & requests(j, d) then
               assert head_older(i, j)
-                   = (distance(buffer[i].word[HEAD].stamp, compared_ref[d])
-                      < distance(buffer[j].word[HEAD].stamp, compared_ref[d])) "stale comparison row";
+                   = age_older(distance(buffer[i].word[HEAD].stamp, compared_ref[d]), buffer[i].rank[HEAD],
+                               distance(buffer[j].word[HEAD].stamp, compared_ref[d]), buffer[j].rank[HEAD])
+                     "stale comparison row";
             endif;
           endfor;
           if distance(buffer[i].word[HEAD].stamp, compared_ref[d]) <= best then
@@ -236,7 +280,8 @@ ruleset arrival: Arrival do
         endif;
       endfor;
       if found then
-        -- winner from the registered rows: no requester strictly older, round robin
+        -- winner from the registered rows: no requester strictly older by stamp,
+        -- then by wait, and round robin between equal stamps and equal waits
         found := false;
         for k: 0..INPUTS-1 do
           if !found then
@@ -249,6 +294,11 @@ ruleset arrival: Arrival do
         endfor;
         assert found "domain with requesters grants nothing";
         assert distance(buffer[winner].word[HEAD].stamp, compared_ref[d]) = best "grant is not the oldest head";
+        assert !(exists j: Input do
+                   j != winner & requests(j, d)
+                   & distance(buffer[j].word[HEAD].stamp, compared_ref[d]) = best
+                   & buffer[j].rank[HEAD] > buffer[winner].rank[HEAD]
+                 endexists) "grant is not the longest wait among equal stamps";
         pop[winner] := true;
         write_rr[d] := (winner + 1) % INPUTS;
         next_ref[d] := (buffer[winner].word[HEAD].stamp + STAMPS / 2) % STAMPS;
@@ -284,7 +334,8 @@ ruleset arrival: Arrival do
       endif;
     endfor;
 
-    -- egress read grants, one per domain, round robin
+    -- egress read grants, one per domain, round robin: both ports are live
+    -- and never wait for credits, so they rank equal
     for d: Domain do
       found := false;
       for k: 0..OUTPUTS-1 do
@@ -325,8 +376,8 @@ ruleset arrival: Arrival do
     for pa: Position do for a: Input do for pb: Position do for b: Input do
       if a != b & buffer[a].count > pa & buffer[b].count > pb then
         older[pa][a][pb][b] :=
-          distance(buffer[a].word[pa].stamp, reference[buffer[a].word[pa].domain])
-          < distance(buffer[b].word[pb].stamp, reference[buffer[a].word[pa].domain]);
+          age_older(distance(buffer[a].word[pa].stamp, reference[buffer[a].word[pa].domain]), buffer[a].rank[pa],
+                    distance(buffer[b].word[pb].stamp, reference[buffer[a].word[pa].domain]), buffer[b].rank[pb]);
       else
         undefine older[pa][a][pb][b];
       endif;
@@ -348,7 +399,13 @@ ruleset arrival: Arrival do
       popped[i] := pop[i];
       if pop[i] then
         buffer[i].word[HEAD] := buffer[i].word[NEXT];
+        if buffer[i].count > 1 then
+          buffer[i].rank[HEAD] := buffer[i].rank[NEXT];
+        else
+          undefine buffer[i].rank[HEAD];
+        endif;
         undefine buffer[i].word[NEXT];
+        undefine buffer[i].rank[NEXT];
         buffer[i].count := buffer[i].count - 1;
         buffer[i].fresh := false;
       elsif buffer[i].count > 0 then
@@ -357,10 +414,26 @@ ruleset arrival: Arrival do
       if buffer[i].count = 0 then
         buffer[i].fresh := false;
         undefine buffer[i].word;
+        undefine buffer[i].rank;
       endif;
     endfor;
+    compress_ranks();
 
-    -- new words from the ig_ input flops
+    -- new words from the ig_ input flops, which wait less than every word held
+    arrived := false;
+    for i: Input do
+      kind := (i = 0) ? arrival % (STAMPS+2) : arrival / (STAMPS+2);
+      if kind != 0 & buffer[i].count < 2 then
+        arrived := true;
+      endif;
+    endfor;
+    if arrived then
+      for i: Input do for p: Position do
+        if buffer[i].count > p then
+          buffer[i].rank[p] := buffer[i].rank[p] + 1;
+        endif;
+      endfor endfor;
+    endif;
     for i: Input do
       kind := (i = 0) ? arrival % (STAMPS+2) : arrival / (STAMPS+2);
       if kind != 0 & buffer[i].count < 2 then
@@ -373,6 +446,7 @@ ruleset arrival: Arrival do
           new_word.stamp := 0;
         endif;
         buffer[i].word[buffer[i].count] := new_word;
+        buffer[i].rank[buffer[i].count] := 0;
         if buffer[i].count = 0 then
           buffer[i].fresh := true;
         endif;

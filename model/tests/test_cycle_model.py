@@ -65,3 +65,19 @@ def test_domain_limit_tables_run_without_underrun_or_drop(rows):
     assert underruns == 0
     assert rx_drops == 0
     assert ingress_drops == 0
+
+
+def test_write_grant_takes_the_longer_wait_on_equal_stamps():
+    assert cycle_model.write_winner([(0, 100, 40), (3, 100, 37)], reference=0, pointer=0, cycle=41) == 3
+    assert cycle_model.write_winner([(0, 100, 40), (3, 100, 40), (5, 100, 38)], reference=0, pointer=0, cycle=41) == 5
+
+
+def test_write_grant_takes_turns_on_equal_stamps_and_waits():
+    offers = [(0, 100, 40), (3, 100, 40), (5, 100, 44)]
+    assert cycle_model.write_winner(offers, reference=0, pointer=1, cycle=45) == 3
+    assert cycle_model.write_winner(offers, reference=0, pointer=4, cycle=45) == 0
+
+
+def test_write_grant_orders_stamps_before_waits():
+    assert cycle_model.write_winner([(0, 99, 44), (3, 100, 0)], reference=0, pointer=3, cycle=45) == 0
+    assert cycle_model.write_winner([(0, 100, 45 - 256), (3, 100, 40)], reference=0, pointer=0, cycle=45) == 3

@@ -268,6 +268,37 @@ def test_equal_stamps_round_robin():
     assert winners == [1, 4, 6, 1, 4, 6]
 
 
+def test_longer_wait_wins_over_the_pointer():
+    arbiter = ref.DomainArbiter()
+    assert arbiter.winner({0: 50, 1: 50}) == 0
+    assert arbiter.pointer == 1
+    assert arbiter.winner({1: 50, 4: 50}, {1: 2, 4: 7}) == 4
+    assert arbiter.winner({1: 50, 4: 50}, {1: 9, 4: 7}) == 1
+    assert arbiter.winner({1: 51, 4: 50}, {1: 255, 4: 0}) == 4
+
+
+def test_equal_waits_take_turns_above_a_shorter_wait():
+    arbiter = ref.DomainArbiter()
+    waits = {1: 3, 4: 9, 6: 9}
+    winners = [arbiter.winner({1: 50, 4: 50, 6: 50}, waits) for _ in range(4)]
+    assert winners == [4, 6, 4, 6]
+
+
+def test_winner_is_oldest_then_longest_wait():
+    rng = random.Random(11)
+    arbiter = ref.DomainArbiter()
+    for _ in range(3000):
+        arbiter.written(rng.randrange(1 << 16))
+        base = rng.randrange(1 << 16)
+        ports = rng.sample(range(8), rng.randint(2, 8))
+        requests = {port: (base + rng.randrange(3)) % (1 << 16) for port in ports}
+        waits = {port: rng.randrange(4) for port in ports}
+        pointer = arbiter.pointer
+        keys = {port: (ref.age_distance(requests[port], arbiter.reference), -waits[port], (port - pointer) % 8)
+                for port in ports}
+        assert arbiter.winner(requests, waits) == min(ports, key=keys.get)
+
+
 # ----------------------------------------------------------------------------
 # Queues and relay top
 # ----------------------------------------------------------------------------
@@ -430,6 +461,33 @@ def test_oldest_head_written_first():
     relay.ingress(heads)
     queue = relay.queues[2][6]
     assert [queue.pop() & 0xFF for _ in range(2)] == [2, 1]
+
+
+def test_word_that_entered_first_is_written_first():
+    relay = ref.RelayReference()
+    early = relay.arrival
+    relay.ingress({})
+    relay.ingress({})
+    heads = {0: (2, 6, stamped(100, 1), relay.arrival), 3: (2, 6, stamped(100, 2), early)}
+    assert relay.ingress(heads) == {3}
+    del heads[3]
+    relay.ingress(heads)
+    queue = relay.queues[2][6]
+    assert [queue.pop() & 0xFF for _ in range(2)] == [2, 1]
+
+
+def test_wait_of_256_cycles_ranks_as_short():
+    relay = ref.RelayReference()
+    wrapped = relay.arrival
+    for _ in range(ref.ARRIVAL_MODULUS - 5):
+        relay.ingress({})
+    recent = relay.arrival
+    for _ in range(5):
+        relay.ingress({})
+    assert ref.arrival_wait(relay.arrival, wrapped) == 0
+    assert ref.arrival_wait(relay.arrival, recent) == 5
+    heads = {0: (2, 6, stamped(100, 1), wrapped), 3: (2, 6, stamped(100, 2), recent)}
+    assert relay.ingress(heads) == {3}
 
 
 def test_egress_schedule():
