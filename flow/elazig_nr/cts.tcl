@@ -435,9 +435,12 @@ pad_root [[dict get $root_nets cfg_clk] getName] cfg_clk $cfg_pins [mean_late_ar
 # ============================================================================
 # Each SRAM gets a buffer of its own for its clock pins, which load the tree
 # like fifty flops. The buffer taps the branch of the nearest leaf of the
-# register tree where that branch runs about 40 ps ahead of the flops, so the
-# SRAM's edge comes early by part of its hold window, well inside the 100 ps
-# skew budget.
+# register tree where that branch runs about 80 ps ahead of the flops. The
+# branch levels lie some 40 ps apart, so the SRAMs land about as early as the
+# flops, and the earliest SRAM pin stays inside the 100 ps skew budget. An
+# aim of 100 ps ahead left the earliest one 105.7 ps before the partitions'
+# latest sink on layout T24; with this aim T25's SRAM pins arrive at 437 to
+# 510 ps at SS, 90.8 ps of skew in all.
 set leaf_buffers {}
 set pending [list [dict get $root_nets core_registers]]
 while {[llength $pending]} {
@@ -472,7 +475,7 @@ proc net_arrival {net clock} {
 }
 
 set flop_arrival [mean_late_arrival $flop_pins core_clk]
-set tap_target [expr {$flop_arrival - 40.0 - 60.0}]
+set tap_target [expr {$flop_arrival - 80.0}]
 set memory_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set memories [lsort -unique [lmap iterm $memory_clock_pins {$iterm getInst}]]
 foreach memory $memories {
