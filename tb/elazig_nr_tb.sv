@@ -1157,7 +1157,7 @@ module elazig_nr_tb;
       end
       wait_directed_sent();
       wait_delivered(2000.0, $sformatf("domain %0d alone", d));
-      check_round_robin(d);
+      check_equal_stamps(d);
     end
     program_rotated(1);
 
@@ -1252,13 +1252,18 @@ module elazig_nr_tb;
     program_rotated(1);
   endtask
 
-  // With every port backlogged on equal time stamps, the grants of a domain go round
-  // robin, and each word written after the first round comes from the port after the last.
-  // Only the words of this round are counted, found by their time stamp.
-  function automatic void check_round_robin(input int domain);
+  // With every port backlogged on equal time stamps, a domain writes the word that has
+  // waited longest in the top first. A port's next word enters the top once its last one
+  // has left, behind the words of the other ports that are already waiting, so no port's
+  // words of this round lie more than two rounds of eight writes apart, and every port's
+  // first word comes within the first two rounds. Only the words of this round are
+  // counted, found by their time stamp.
+  function automatic void check_equal_stamps(input int domain);
     int     order [$];
     longint arrival [$];
-    int     breaks;
+    int     last [PORTS];
+    int     count [PORTS];
+    int     widest;
     for (int n = 0; n < PORTS; n++) begin
       for (int k = 0; k < scoreboard.records[n].size(); k++) begin
         if (int'(scoreboard.records[n][k].domain) == domain && int'(scoreboard.records[n][k].port) == domain
@@ -1282,15 +1287,29 @@ module elazig_nr_tb;
         end
       end
     end
-    breaks = 0;
-    for (int i = PORTS + 1; i < order.size() - PORTS; i++) begin
-      if (order[i] != (order[i - 1] + 1) % PORTS) begin
-        breaks++;
+    widest = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      last[n]  = -1;
+      count[n] = 0;
+    end
+    for (int i = 0; i < order.size(); i++) begin
+      if (i - last[order[i]] > widest) begin
+        widest = i - last[order[i]];
+      end
+      last[order[i]] = i;
+      count[order[i]]++;
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      if (count[n] != 4) begin
+        report_error($sformatf("queue (%0d, %0d): %0d words of port %0d at equal time stamps, expected 4",
+                               domain, domain, count[n], n));
       end
     end
-    if (breaks != 0) begin
-      report_error($sformatf("queue (%0d, %0d): equal time stamps not served round robin, order %p", domain,
-                             domain, order));
+    note($sformatf("queue (%0d, %0d): equal time stamps written in the order %p, writes of a port at most %0d apart",
+                   domain, domain, order, widest));
+    if (widest > 2 * PORTS) begin
+      report_error($sformatf("queue (%0d, %0d): a port's words at equal time stamps %0d writes apart, order %p",
+                             domain, domain, widest, order));
     end
   endfunction
 
