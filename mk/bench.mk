@@ -107,6 +107,29 @@ bench-limit:
 	$(MAKE) --no-print-directory bench-depth16 DEPTH16_RUNS="$(LIMIT_RUNS)" || failed=1; \
 	test $$failed = 0
 
+# Drawn sets beyond the seeds of the test command, outside continuous integration: 42 sets
+# of domain_limit_slow_clocks from each first seed, and 120 of domain_limit_collision
+DRAWN_RUNS := domain_limit_slow_clocks:2000:14 domain_limit_slow_clocks:3000:14 \
+              domain_limit_collision:1000:120
+
+.PHONY: bench-limit-drawn
+
+bench-limit-drawn:
+	@$(MAKE) --no-print-directory bench-verilator BENCH_RUNS= > /dev/null
+	@$(MAKE) --no-print-directory bench-depth16 DEPTH16_RUNS= > /dev/null
+	@failed=0; \
+	for binary in $(BENCH_BUILD)/verilator/bench $(DEPTH16_BUILD)/verilator/bench; do \
+	  for drawn in $(DRAWN_RUNS); do \
+	    run=$${drawn%%:*}; rest=$${drawn#*:}; first=$${rest%%:*}; sets=$${rest#*:}; \
+	    log=$$(dirname $$binary)/$$run.drawn_$$first.log; start=$$(date +%s.%N); \
+	    $$binary +verilator+seed+$(BENCH_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) +first_seed=$$first \
+	      +sets=$$sets +watchdog_ns=1.0e7 > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    $(call bench_verdict,$$log,$$run:$$first,$$seconds); \
+	  done; \
+	done; \
+	test $$failed = 0
+
 # ============================================================================
 # Broken copies
 # ============================================================================
