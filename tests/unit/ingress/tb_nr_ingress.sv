@@ -715,6 +715,66 @@ module tb_nr_ingress;
     end
   endtask
 
+  // Port 7 keeps domain 3 busy with older stamps while port 5's word and, two cycles
+  // later, port 2's word of one stamp wait. The round-robin pointer then stands after
+  // port 7 and would pick port 2, but port 5's word has waited longer.
+  task automatic test_longer_wait();
+    start_test("longer_wait");
+    for (int k = 0; k < 6; k++) begin
+      add_word(7, k, 3, 600 + k);
+    end
+    add_word(5, 5, 3, 700);
+    add_word(2, 2, 3, 700);
+    enable_ports(8'ha0);
+    repeat (2) @(negedge clk);
+    enable_ports(8'h04);
+    wait_idle(300);
+    check_accounting();
+    if (log_count[3] != 8 || word_port(log_word[3][6]) != 5 || word_port(log_word[3][7]) != 2) begin
+      fail($sformatf("domain 3 wrote %0d words, the tie to port %0d before port %0d", log_count[3],
+                     word_port(log_word[3][6]), word_port(log_word[3][7])));
+    end
+  endtask
+
+  // As above, with 130 older words from port 7 and port 2's word 100 cycles after port
+  // 5's, so port 5's word has waited 128 cycles or more when the two tie, and the order
+  // of the waits holds only on the whole 8-bit arrival counter.
+  task automatic test_long_wait();
+    start_test("long_wait");
+    for (int k = 0; k < 130; k++) begin
+      add_word(7, k % PORTS, 3, 100);
+    end
+    add_word(5, 5, 3, 200);
+    add_word(2, 2, 3, 200);
+    enable_ports(8'ha0);
+    repeat (100) @(negedge clk);
+    enable_ports(8'h04);
+    wait_idle(1000);
+    check_accounting();
+    if (log_count[3] != 132 || word_port(log_word[3][130]) != 5 || word_port(log_word[3][131]) != 2) begin
+      fail($sformatf("domain 3 wrote %0d words, the tie to port %0d before port %0d", log_count[3],
+                     word_port(log_word[3][130]), word_port(log_word[3][131])));
+    end
+  endtask
+
+  // A grant to port 5 moves domain 4's pointer to port 6. Words of one stamp from ports
+  // 1 and 6 then enter in one cycle, and the pointer gives the tie to port 6.
+  task automatic test_full_tie();
+    start_test("full_tie");
+    add_word(5, 0, 4, 300);
+    enable_ports(8'h20);
+    wait_idle(200);
+    add_word(1, 1, 4, 400);
+    add_word(6, 6, 4, 400);
+    enable_ports(8'h42);
+    wait_idle(200);
+    check_accounting();
+    if (log_count[4] != 3 || word_port(log_word[4][1]) != 6 || word_port(log_word[4][2]) != 1) begin
+      fail($sformatf("domain 4 wrote %0d words, the tie to port %0d before port %0d", log_count[4],
+                     word_port(log_word[4][1]), word_port(log_word[4][2])));
+    end
+  endtask
+
   // A queue that is not admitted drops only its own words and counts them
   // per input port. Whether the last of its slack is used depends on how the
   // writes fall, so it holds QUEUE_LIMIT - 1 or QUEUE_LIMIT words.
@@ -1116,6 +1176,9 @@ module tb_nr_ingress;
     test_half_range();
     test_late_word();
     test_equal_stamps();
+    test_longer_wait();
+    test_long_wait();
+    test_full_tie();
     test_full_queue();
     test_wrap();
     test_latency();
