@@ -5,12 +5,12 @@ Elazig-NR integration notes
 1 Design
 ========
 
-Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` is one block of 54.756 x
-107.460 um (run B10), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
+Elazig-NR is handed over as two hardened levels. The link partition ``nr_port`` is one block of 54.648 x
+107.190 um (run B11), placed eight times. The top ``elazig_nr`` holds the eight partition copies, the spine
 between them and the sixteen SRAMs. Ports 0 to 3 stand on the north edge and ports 4 to 7 on the south edge, west
 to east, each with its short side on the die edge. The register port, the clock pins, the chip resets and the scan
-ports are on the west edge. The top's final layout is that of run T23, laid out around the partition of run B10,
-and its die measures 239.112 x 427.140 um (102,134 um2). Ports and registers are listed in the interface
+ports are on the west edge. The top's final layout is that of run T25, laid out around the partition of run B11,
+and its die measures 239.004 x 434.430 um (103,831 um2). Ports and registers are listed in the interface
 specification, and the design is described in the specification.
 
 These notes give what the chip around the block must provide: bumps, clock arrivals, port timing, scan control,
@@ -21,14 +21,14 @@ hand-off files.
 =============================
 
 The static IR-drop analysis of the top assumes a regular pattern of VDD and VSS bumps over the die. Bump centres
-lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j
-is VDD where i + j is even and VSS where it is odd. Under each bump column the top has a VDD and a VSS strap on
-M9, 1.3 um east (VDD) and west (VSS) of the column's centre line. Each bump lands on a slotted M9 pad of its net,
-8 um wide and 24 um tall: the strap of its net and a finger 3 um to each side, 2 um wide and joined by three bars,
-with via arrays down to every M8 strap of the net that they cross. The other net's M9 straps are cut around the
-pad. The analysis feeds each bump at one point at its centre. On the die of the final layout (run T23) the pattern
-holds 6 columns (20 to 220 um) and 10 rows (20 to 380 um), which is 30 VDD and 30 VSS bumps. A row within 20 um of
-the north edge is left out, and the row at 420 um would stand 7.1 um from it.
+lie on a 40 um grid on M9, starting 20 um from the lower-left corner of the die. The bump in column i and row j is
+VDD where i + j is even and VSS where it is odd. Under each bump column the top has a VDD and a VSS strap on M9,
+1.5 um east (VDD) and west (VSS) of the column's centre line (run T25). Each bump lands on a slotted M9 pad of its
+net, 8 um wide and 24 um tall: the strap of its net and a finger 3 um to each side, 2 um wide and joined by three
+bars, with via arrays down to every M8 strap of the net that they cross. The other net's M9 straps are cut around
+the pad. The analysis feeds each bump at one point at its centre. On the die of the final layout (run T25) the
+pattern holds 6 columns (20 to 220 um) and 10 rows (20 to 380 um), which is 30 VDD and 30 VSS bumps. A row within
+20 um of the north edge is left out, and the row at 420 um would stand 14.4 um from it.
 
 The top is fed at these bumps alone, never by a source on every strap. A partition is fed at its M6 supply pins,
 and the partition analysis uses those pins as its sources. A bump pattern of the chip that is sparser than this
@@ -39,7 +39,7 @@ The supply pins of both levels are given in the next table.
 ===========  ======  ======  ============================================================================
 Level        Net     Layer   Shape
 ===========  ======  ======  ============================================================================
-partition    VDD     M6      10 horizontal straps across the core (x 1.08 to 53.676 um), 10.8 um pitch
+partition    VDD     M6      10 horizontal straps across the core (x 1.08 to 53.568 um), 10.8 um pitch
 partition    VSS     M6      10 horizontal straps beside the VDD straps, 10.8 um pitch
 top          VDD     M8, M9  mesh of 2 um straps, M9 straps on the bump columns, landing pads at the VDD bumps
 top          VSS     M8, M9  mesh of 2 um straps, M9 straps on the bump columns, landing pads at the VSS bumps
@@ -53,16 +53,13 @@ typical only, so it is an estimate.
 ===========  ==============  ===========================================================  ========================
 Level        Share           Measured                                                     Run
 ===========  ==============  ===========================================================  ========================
-partition    0.5% (3.5 mV)   0.30% on VDD (2.1 mV) and 0.32% on VSS (2.2 mV)              W10, on the layout of B10
-top          2.5% (17.5 mV)  2.57% on VDD (18.0 mV), over the share, and 2.29% on VSS     W13, on the layout of T23
+partition    0.5% (3.5 mV)   0.30% on VDD (2.1 mV) and 0.32% on VSS (2.2 mV)              W15, on the layout of B11
+top          2.5% (17.5 mV)  14.1 mV (2.0%) on VDD and 14.9 mV (2.1%) on VSS, passed      W15, on the layout of T25
 all          3%              -                                                            -
 ===========  ==============  ===========================================================  ========================
 
-The top's worst point on VDD is a flop of domain 2's write arbiter at (93.231, 215.19) um, and its worst point on
-VSS is the central ``core_clk`` buffer at (123.282, 214.38) um (run W13). Both lie in the middle of the spine,
-between the bump rows at 180 and 220 um. The VDD drop is over the top's share: W13 fed the nine bump rows of the
-earlier die, and with all ten rows of T23's die it is 2.56% (run W13b), so the grid over the middle of the spine
-must become denser before the top is signed off (estimates, as above).
+The top's figures are the worst drops that the analysis logs of run W15 give; the sign-off check passed on both
+rails, and its worst points were not recorded here (estimates, as above).
 
 3 Clock arrivals
 ================
@@ -97,61 +94,61 @@ Each root multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. The trunks o
 ----------------------------------------
 
 The caps of the specification and the measured arrivals at SS are given in the next table, in the functional
-mode unless stated. Figures of the top's layout T23 come from the top's clock report and the flat clock report of
-run W13. Figures of the partition's layout B10 come from its final stage (mean over the sinks) and from its clock
-report of run W13 (the longest arrival with the 5% late derate).
+mode unless stated. Figures of the top's layout T25 come from the flat clock report on T25 and B11, with the flow's
+extraction. Figures of the partition's layout B11 come from its final stage (the mean over the sinks, and the
+longest arrival with the 5% late derate).
 
 =====================================  ===========  ===================================  ============================
 Path                                   Cap          Measured                             Run
 =====================================  ===========  ===================================  ============================
-``core_clk``, chip pin to any sink,    595 ps       527.9 ps (shift mode)                flat clock report on T23
+``core_clk``, chip pin to any sink,    595 ps       539.3 ps (shift mode)                flat clock report on T25
 partition and SRAM sinks included
-``core_clk`` skew across the           100 ps       95.3 ps                              flat clock report on T23
+``core_clk`` skew across the           100 ps       90.8 ps                              flat clock report on T25
 hierarchy
-``core_clk``, top pin to top           595 ps       465.0 to 501.9 ps, up to 513.1 ps    T23
+``core_clk``, top pin to top           595 ps       474.6 to 501.2 ps, up to 512.4 ps    flat clock report on T25
 registers                                           in shift mode
-``core_clk``, top pin to partition     about 300    227.3 to 229.3 ps                    T23
+``core_clk``, top pin to partition     about 300    235.3 to 241.4 ps                    flat clock report on T25
 pins                                   ps
-``tx_clk``, top pin to partition pins  about 300    206.9 to 209.8 ps                    T23
+``tx_clk``, top pin to partition pins  about 300    222.7 to 226.6 ps                    flat clock report on T25
                                        ps
-``core_clk`` inside the partition      250 ps aim   265.9 ps mean, 292.1 ps longest      B10
-``tx_clk`` inside the partition        350 ps       254.2 ps mean, 273.0 ps longest      B10
-``rx_clk`` inside the partition        350 ps       265.5 ps mean, 303.1 ps longest      B10
-``scan_clk`` through the receive       350 ps       329.7 ps longest                     B10
+``core_clk`` inside the partition      250 ps aim   262.7 ps mean, 293.6 ps longest      B11
+``tx_clk`` inside the partition        350 ps       253.1 ps mean, 271.9 ps longest      B11
+``rx_clk`` inside the partition        350 ps       264.2 ps mean, 303.0 ps longest      B11
+``scan_clk`` through the receive       350 ps       331.2 ps longest                     B11
 multiplexer, shift mode
 =====================================  ===========  ===================================  ============================
 
-The flat clock report on T23 links the top with the partition of B10, so its worst core insertion of 527.9 ps
-counts both trees. At FF the top's trees reach the partition pins at 161.9 to 163.8 ps (core) and 151.3 to 153.7
-ps (tx) on T23, and the means of B10 are 140.7 ps (core), 134.0 ps (tx) and 153.6 ps (rx).
+The flat clock report on T25 links the top with the partition of B11, so its worst core insertion of 539.3 ps
+counts both trees. At FF the top's trees reach the partition pins at 168.7 to 174.9 ps (core) and 165.7 to 169.4
+ps (tx) in the same report, and the means of B11 are 139.1 ps (core), 132.3 ps (tx) and 152.2 ps (rx).
 
 3.3 Balance of the link partners
 --------------------------------
 
-The lane budgets are counted from the mean clock arrival at the lane registers inside the partition, so the
-logic outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane0`` and ``pN_rx_lane1`` from
+The lane budgets are counted from the mean clock arrival at the lane registers inside the partition, so the logic
+outside must be balanced to that arrival. The SerDes launches ``pN_rx_lane0`` and ``pN_rx_lane1`` from
 ``pN_rx_clk``, and its launch edge is balanced to the mean arrival of ``rx_clk`` at the receive lane registers,
-265.5 ps after the partition pin at SS (153.6 ps at FF, run B10). ``pN_rx_clk`` has no tree at the top, so this is
+264.2 ps after the partition pin at SS (152.2 ps at FF, run B11). ``pN_rx_clk`` has no tree at the top, so this is
 also the arrival after the die pin, plus the straight wire to the partition. The neighbouring fabric that takes
 ``pN_tx_lane0`` and ``pN_tx_lane1`` samples them on ``tx_clk``, and its clock is balanced to the mean arrival at
-the transmit lane registers. That arrival is the top's tree to the partition pin (206.9 to 209.8 ps at SS, T23)
-plus the partition's mean of 254.2 ps (B10), which is 461.1 to 464.0 ps after the ``tx_clk`` chip pin at SS.
-At FF it is 285.3 to 287.7 ps (151.3 to 153.7 ps on T23 and 134.0 ps in B10).
+the transmit lane registers. That arrival is the top's tree to the partition pin (222.7 to 226.6 ps at SS, flat
+clock report on T25) plus the partition's mean of 253.1 ps (B11), which is 475.8 to 479.7 ps after the ``tx_clk``
+chip pin at SS. At FF it is 298.0 to 301.7 ps (165.7 to 169.4 ps on T25 and 132.3 ps in B11).
 
 3.4 Shift mode
 --------------
 
 In shift mode ``scan_clk`` drives every tree. The top delivers it to each partition's ``scan_clk`` pin at the
-arrival of the core tree at that partition's ``core_clk`` pin (within 13.6 ps on T23, run W13), and through the
-``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. On T23 it reaches the ``tx_clk`` pins
-after the ``core_clk`` pins at both corners, at 258.1 to 261.0 ps against 238.5 to 240.6 ps at SS and 175.2 to
-177.6 ps against 168.4 to 170.2 ps at FF. The partition's transmit-to-core paths keep +113.6 ps of hold at SS and
-+48.9 ps at FF in run B10, with its transmit sinks 12 ps ahead of its core sinks at SS, and its shift-mode hold
-repair allows for the spread of the top's arrivals at its three clock pins (run B8). The flat shift-mode hold
-inside the partitions is +19.3 ps at FF (run W13 on T23 and B10). That margin holds only while ``scan_clk``
-reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. A shorter ``tx_clk`` tree at the top
-therefore gets the removed delay back on the ``scan_clk`` input of its root multiplexer (the design review, row
-R18).
+arrival of the core tree at that partition's ``core_clk`` pin (within 14.6 ps on T25, flat clock report), and
+through the ``tx_clk`` root multiplexer about when it reaches the ``core_clk`` pin. On T25 it reaches the
+``tx_clk`` pins after the ``core_clk`` pins at both corners, at 272.5 to 276.4 ps against 246.5 to 252.6 ps at SS
+and 192.9 to 196.7 ps against 174.9 to 181.1 ps at FF. The partition's transmit-to-core paths keep +118.1 ps of
+hold at SS and +47.7 ps at FF in run B11, with its transmit sinks 10 ps ahead of its core sinks at SS, and its
+shift-mode hold repair allows for the spread of the top's arrivals at its three clock pins (run B8). The flat
+shift-mode hold inside the partitions is +19.1 ps at FF (flat timing on T25 and B11, flow extraction). That margin
+holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. A shorter
+``tx_clk`` tree at the top therefore gets the removed delay back on the ``scan_clk`` input of its root multiplexer
+(the design review, row R18).
 
 4 Scan
 ======
@@ -244,30 +241,28 @@ A shorter link reset can let the receive FIFO's reader keep an entry that the re
 ======
 
 All signal pins of both levels lie on the die edge. The partition's pins are given by edge in the next table
-(run B10, final LEF; the partition's floorplan and pins are those of B7). The outer edge faces the die edge,
-and the inner edge faces the spine. Positions are measured from the partition's lower-left corner in its drawn
-orientation, in which the outer edge is the north edge.
+(run B11, final LEF). The outer edge faces the die edge, and the inner edge faces the spine. Positions are measured
+from the partition's lower-left corner in its drawn orientation, in which the outer edge is the north edge.
 
 ======================================================  ==========  =====  ======  ==========================
 Pins                                                    Edge        Layer  Count   x (um)
 ======================================================  ==========  =====  ======  ==========================
-``rx_lane0[0:39]``, ``rx_lane1[0:39]``                  outer       M5     80      9.084 to 24.252
+``rx_lane0[0:39]``, ``rx_lane1[0:39]``                  outer       M5     80      4.860 to 20.028
 ``link_rst_n``, ``rx_clk``                              outer       M5     2       26.556, 26.748
-``tx_lane1[0:39]``, ``tx_lane0[0:39]``                  outer       M5     80      35.196 to 50.364
-``ig_valid``, ``ig_port``, ``ig_domain``, ``ig_word``,  inner       M5     72      3.324 to 16.956
+``tx_lane1[0:39]``, ``tx_lane0[0:39]``                  outer       M5     80      35.388 to 50.556
+``ig_valid``, ``ig_port``, ``ig_domain``, ``ig_word``,  inner       M5     72      3.132 to 16.764
 ``ig_credit``
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,   inner       M5     72      20.220 to 33.852
 ``reg_ack``, ``reg_rdata``
-``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``,   inner       M5     12      34.044 to 36.156
+``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``,   inner       M5     12      35.004 to 37.116
 ``scan_en``, ``scan_in``, ``scan_out``, ``tx_clk``
-``eg_credit``, ``eg_alive``, ``eg_valid``,              inner       M5     71      37.308 to 50.556 (B10)
+``eg_credit``, ``eg_alive``, ``eg_valid``,              inner       M5     71      37.308 to 50.748
 ``eg_data``, ``eg_domain``, ``eg_word``
 ======================================================  ==========  =====  ======  ==========================
 
-The partition's floorplan places the output ``eg_alive`` in the egress group on the inner edge. Layout B10 does not
-have this pin. The count of that row includes it, and its position and those of the egress pins beside it are set by
-the first partition layout that has it. Signal pins stand 0.042 um inside the outline on a 0.192 um pitch. Copies 4
-to 7 are mirrored about the x axis (FS in the top's DEF), so their outer edge faces south.
+The output ``eg_alive`` stands in the egress group on the inner edge, at 37.500 um between ``eg_credit`` and
+``eg_valid``. Signal pins stand 0.042 um inside the outline on a 0.192 um pitch. Copies 4 to 7 are mirrored about
+the x axis (FS in the top's DEF), so their outer edge faces south.
 
 The top's pins are given by side in the next table. Sides and layers are set by the top's floorplan script,
 and the exact positions follow the outline and are given by the top's LEF in the hand-off.
@@ -286,7 +281,7 @@ the same for ports 4 to 7                               south       M5     648  
 ======================================================  ==========  =====  ======  ===================================
 
 The top's floorplan puts a buffer for each link lane and link reset in the strip between its partition and the
-die edge (1,288 buffers in run T23). The receive clocks get no buffer.
+die edge (1,288 buffers in run T25). The receive clocks get no buffer.
 
 8 Port budgets
 ==============
@@ -336,12 +331,12 @@ The mode constraints take the mean clock arrival from the sign-off command's SDC
 timing session without it sets the same budgets against the mean arrivals of section 3.2.
 
 The top's own timing cannot name the lane registers inside a hardened partition, so it counts the lane budgets
-from the clock's ideal edge at the port. Counted that way the transmit lanes miss setup by -10.2 ps at 8
-outputs at SS, and the receive lanes miss hold by -39.2 ps at FF (sign-off in run W11 on T21, open). The flat
-timing of run W13 on T23 and B10 counts the budgets from the mean arrival over the lane registers, as the
-specification does, and meets them with +410.2 ps of setup on the transmit lanes at SS and at least +40.4 ps of
-hold on the receive lanes at FF. The lanes are therefore timed flat at the chip, on the netlists and SPEF files
-of both levels.
+from the clock's ideal edge at the port. Counted that way, the final stage of T25 misses setup on the transmit
+lanes by 80.4 ps at SS, and hold on the receive lanes by 88.5 ps at SS and 72.9 ps at FF. The flat timing on T25
+and B11 (flow extraction) counts the budgets from the mean arrival over the lane registers, as the specification
+does, and meets them with at least +351.1 ps of setup on the transmit lanes at SS and +67.3 ps of hold on the
+receive lanes at FF in the functional mode (+11.7 ps in shift mode). The lanes are therefore timed flat at the
+chip, on the netlists and SPEF files of both levels.
 
 9 Hand-off files
 ================
@@ -388,10 +383,10 @@ top pin through both trees.
 ======================  ==============  ==========  ==========  ==========
 Pin                     Views of        SS (ps)     TT (ps)     FF (ps)
 ======================  ==============  ==========  ==========  ==========
-``tx_lane0[0]``         B10             394.0       272.5       203.3
-``ig_valid``            B10             402.8       278.2       207.2
-``p0_tx_lane0[0]``      T23             610.2       446.3       354.3
-``cfg_ack``             T23             699.6       478.5       352.8
+``tx_lane0[0]``         B11             442.4       303.2       224.5
+``ig_valid``            B11             427.0       292.7       216.2
+``p0_tx_lane0[0]``      T25, W15        670.4       487.3       384.7
+``cfg_ack``             T25, W15        791.0       538.5       394.9
 ======================  ==============  ==========  ==========  ==========
 
 10 What the views leave out
@@ -419,8 +414,10 @@ Figure                                         Value                            
 domain buffer read to ``eg_`` register         218 ps access, about 480 ps of      specification, section 11.3
                                                911 ps (est.)
 SRAM setup and hold                            50 ps each (est.)                   specification, section 11.3
-top setup and hold into and out of the SRAMs   met in both modes (est.)            T21, W11
+top setup and hold into and out of the SRAMs   met, within the top's register      T25, W15 own checks
+                                               paths (flat +41.0 ps setup, +20.4
+                                               ps hold at FF) (est.)
 SRAM power                                     4 mW per 128x64, 2 mW per 256x32,   specification, section 14
                                                48 mW in all (est.)
-top static IR drop                             2.57% on VDD, 2.29% on VSS (est.)   T23, W13
+top static IR drop                             2.0% on VDD, 2.1% on VSS (est.)     T25, W15
 =============================================  ==================================  ==============================

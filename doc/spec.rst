@@ -22,12 +22,12 @@ The hierarchy is given in the following table.
 ============  ===========================  ===========================  ===========================================
 Level         Module                       Cells                        Contents
 ============  ===========================  ===========================  ===========================================
-partition     ``nr_port`` (``u_port0`` to  13,303 each after synthesis  receive path, transmit path, receive and
-              ``u_port7``)                 (run S2), 16,021 after the   transmit elastic FIFOs, port registers
-                                           back end (run B10)
-top           ``elazig_nr``                115,293 after synthesis      ingress buffers and write arbiters, 8
-                                           (run T23), 140,035 after     domain buffers and their queue managers,
-                                           the back end (run T23)       egress ports and read arbiters, 8 route
+partition     ``nr_port`` (``u_port0`` to  13,100 each after synthesis  receive path, transmit path, receive and
+              ``u_port7``)                 (run B11), 15,595 after the  transmit elastic FIFOs, port registers
+                                           back end (run B11)
+top           ``elazig_nr``                120,884 after synthesis      ingress buffers and write arbiters, 8
+                                           (run T25), 148,049 after     domain buffers and their queue managers,
+                                           the back end (run T25)       egress ports and read arbiters, 8 route
                                                                         tables, register port
 ============  ===========================  ===========================  ===========================================
 
@@ -838,8 +838,8 @@ section 11.3 even where it is counted from the ideal clock edge at the top pin.
 
 The scan flop has an unconditional hold check on D, so all paths between trees and across the boundary are timed
 in shift mode as well. In shift mode ``scan_clk`` reaches the partition's ``tx_clk`` pin through the tx_clk root
-multiplexer and the short functional tree. The partition keeps +113.6 ps of hold at SS and +48.9 ps at FF on its
-transmit-to-core paths in shift mode, with its transmit sinks 12 ps ahead of its core sinks at SS (run B10), and
+multiplexer and the short functional tree. The partition keeps +118.1 ps of hold at SS and +47.7 ps at FF on its
+transmit-to-core paths in shift mode, with its transmit sinks 10 ps ahead of its core sinks at SS (run B11), and
 its shift-mode hold repair allows for the spread of the top's arrivals at its three clock pins (run B8). That
 margin holds only while ``scan_clk`` reaches the ``tx_clk`` pin not much earlier than the ``core_clk`` pin. The delay
 taken out of the functional tx_clk tree is therefore put back on the ``scan_clk`` inputs of the tx_clk root
@@ -877,46 +877,46 @@ No crossing is declared a false path. Each is bounded by the maximum delay above
 
 In the partition every tree is aimed at about 250 ps after routing, so that the trees stay balanced in shift mode.
 The rx tree uses low-Vt buffers to reach that aim behind the receive clock multiplexer and its port buffer. The
-mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B10, final stage).
+mean arrivals at SS, from the partition pin to the sinks, are given in the next table (run B11, final stage).
 
 =========  ============  ================================
 Tree       Mean arrival  Limit
 =========  ============  ================================
-core       265.9 ps      250 ps budget, 595 ps in all
-tx         254.2 ps      350 ps cap
-rx         265.5 ps      350 ps cap
+core       262.7 ps      250 ps budget, 595 ps in all
+tx         253.1 ps      350 ps cap
+rx         264.2 ps      350 ps cap
 =========  ============  ================================
 
-The clock report of run W13 on the layout of B10 gives at most 329.7 ps of insertion against the 350 ps cap, on
-the rx tree in shift mode at SS, and at most 23.4 ps of skew against 80 ps. The core and tx trees are the same in
-both modes, because their multiplexers stand at the top roots.
+The flat clock report on T25 and B11 (flow extraction) gives at most 332.8 ps of insertion inside the partition
+against the 350 ps cap, on the rx tree in shift mode at SS, and at most 25.5 ps of skew against 80 ps. The core and
+tx trees are the same in both modes, because their multiplexers stand at the top roots.
 
-The arrivals at the top at SS are given in the next table, from the top's clock report of run W13 on the layout
-of T23. They are measured from the top pin of each clock.
+The arrivals at the top at SS are given in the next table, from the same flat clock report on T25 and B11. They
+are measured from the top pin of each clock.
 
 ====================================  ================  ================  ============================================
 Sinks                                 Functional (ps)   Shift (ps)        Target
 ====================================  ================  ================  ============================================
-top ``core_clk`` registers            465.0 to 501.9    476.3 to 513.1    about 550 ps
-SRAM clock pins                       423.4 to 459.6    434.7 to 470.9    tapped early, within the 100 ps core skew
-partition ``core_clk`` pins           227.3 to 229.3    238.5 to 240.6    at most 300 ps
-partition ``tx_clk`` pins             206.9 to 209.8    258.1 to 261.0    as short as the floorplan allows, and in
+top ``core_clk`` registers            474.6 to 501.2    485.8 to 512.4    about 550 ps
+SRAM clock pins                       437.3 to 510.1    448.5 to 521.2    tapped early, within the 100 ps core skew
+partition ``core_clk`` pins           235.3 to 241.4    246.5 to 252.6    at most 300 ps
+partition ``tx_clk`` pins             222.7 to 226.6    272.5 to 276.4    as short as the floorplan allows, and in
                                                                           shift mode no earlier than the ``core_clk``
                                                                           pins
-partition ``scan_clk`` pins           -                 1.5 to 6.2 ahead  the arrival at the partition's ``core_clk``
+partition ``scan_clk`` pins           -                 0.0 to 5.2 ahead  the arrival at the partition's ``core_clk``
                                                         of ``core_clk``   pin
-top ``cfg_clk`` registers             490.4 to 491.3    501.9 to 502.8    none
+top ``cfg_clk`` registers             486.0 to 487.7    497.4 to 499.1    none
 ====================================  ================  ================  ============================================
 
-The worst insertion at the top is 513.1 ps in shift mode, against the 595 ps cap. In shift mode ``scan_clk``
-reaches the partitions' ``tx_clk`` pins about 19 ps after their ``core_clk`` pins at SS, and about 7 ps after them
-at FF (``tx_clk`` 175.2 to 177.6 ps, ``core_clk`` 168.4 to 170.2 ps). The partition's own hold repair allows for
-the spread of these arrivals (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within 13.6 ps of the
-``core_clk`` pins at both corners.
+The worst insertion at the top is 521.2 ps, at an SRAM clock pin in shift mode, against the 595 ps cap. In shift
+mode ``scan_clk`` reaches the partitions' ``tx_clk`` pins 21 to 26 ps after their ``core_clk`` pins at SS, and 13
+to 18 ps after them at FF (``tx_clk`` 192.9 to 196.7 ps, ``core_clk`` 174.9 to 181.1 ps). The partition's own hold
+repair allows for the spread of these arrivals (``add_top_tree_spread``, run B8). The ``scan_clk`` pins lie within
+14.6 ps of the ``core_clk`` pins at both corners.
 
-The flat clock report of run W13, which follows each clock through the top and the partitions' trees of T23 and
-B10, gives the latest core sink of the hierarchy at 527.9 ps (shift mode, SS) against 595 ps, and a core skew of
-95.3 ps across the hierarchy against 100 ps.
+The same flat clock report, which follows each clock through the top and the partitions' trees, gives the latest
+core sink of the hierarchy at 539.3 ps (shift mode, SS) against 595 ps, and a core skew of 90.8 ps across the
+hierarchy against 100 ps.
 
 12 Resets
 =========
@@ -1010,23 +1010,23 @@ The partition outline is derived in the next table, and each measured figure nam
 =================  ==============================================================  =====================  ======
 Item               Derivation                                                      Size                   Run
 =================  ==============================================================  =====================  ======
-synthesized cells  13,303 cells at ``FIFO_DEPTH`` = 24, 2,516.0 um2, plus 421.6    2,937.6 um2            S2
+synthesized cells  13,100 cells at ``FIFO_DEPTH`` = 24, 2,507.1 um2, plus 421.6    2,928.7 um2            B11
                    um2 for scan flops
 growth             3,205.2 um2 of cells on the final layout over 2,937.6 um2       1.091                  B5
-final cells        2,937.6 um2 x 1.091                                             3,204.9 um2            -
-core               3,204.9 / 0.58 = 5,525.7 um2 at 2:1, rounded up to 974 sites    52.596 x 105.300 um    B7
-                   and 390 rows
-die                core plus a margin of 1.08 um on each side                      54.756 x 107.460 um    B7
-                                                                                   (5,884.1 um2)
+final cells        2,928.7 um2 x 1.091                                             3,195.2 um2            -
+core               3,195.2 / 0.58 = 5,509.0 um2 at 2:1, rounded up to 972 sites    52.488 x 105.030 um    B11
+                   and 389 rows
+die                core plus a margin of 1.08 um on each side                      54.648 x 107.190 um    B11
+                                                                                   (5,857.7 um2)
 =================  ==============================================================  =====================  ======
 
 The outline of runs B4 and B5 was sized from the growth of the first pass (1.132, run F3), and run B4 ended at
 59.1%. In run B5 the scan chains were stitched again leaf net by leaf net after the clock trees, which lowered the
-hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B10 is measured in
-the utilization table below, and its die meets the specification's goal of at most 6,400 um2 (sign-off in run W10).
+hold buffers, and its growth of 1.091 sizes the outline from run B6 on. The final layout of run B11 is measured in
+the utilization table below, and its die of 5,857.7 um2 meets the specification's goal of at most 6,400 um2.
 
-The top is sized in the same way. Its synthesized netlist holds 115,293 cells of 15,691.8 um2, or 17,248.0 um2
-with flops counted at the area of their scan flops (run T23). The top's floorplan script scales that area by a growth of
+The top is sized in the same way. Its synthesized netlist holds 120,884 cells of 16,512.3 um2, or 18,102.3 um2
+with flops counted at the area of their scan flops (run T25). The top's floorplan script scales that area by a growth of
 1.118 from synthesis to the final layout, made of the shared-queue netlist's 6.9% up to placement (run T8) and
 4.6% after placement (run T7), and adds the 1,288 port buffers. The sizes of the top are given in the next table.
 
@@ -1036,27 +1036,28 @@ Item                 Derivation                                                 
 domain buffer macro  ``fakeregfile_128x64``, pins on one long edge (M4)            8.36 x 33.6 um        macro view
 route table macro    ``fakeram7_256x32``, pins on one long edge (M4)               8.36 x 42.0 um        macro view
 SRAM area            8 x 280.9 + 8 x 351.1 um2                                     5,056.1 um2           macro view
-synthesized cells    115,293 cells, 15,691.8 um2, with flops counted as scan       17,248.0 um2          run T23
+synthesized cells    120,884 cells, 16,512.3 um2, with flops counted as scan       18,102.3 um2          run T25
                      flops
 growth               1.069 up to placement x 1.046 after it                        1.118                 runs T7, T8
-final cells          17,248.0 um2 x 1.118, plus the 1,288 port buffers             19,423.8 um2          run T23
-spine                four partitions and three channels wide, 736 rows tall for    237.060 x 198.720 um  run T23
+final cells          18,102.3 um2 x 1.118, plus the 1,288 port buffers             20,378.9 um2          run T25
+spine                four partitions and three channels wide, 765 rows tall for    236.952 x 206.550 um  run T25
                      52% with the SRAMs
-die                  spine, two partition rows, two buffer strips and margins      239.112 x 427.140 um  run T23
-                                                                                   (102,134 um2)
+die                  spine, two partition rows, two buffer strips and margins      239.004 x 434.430 um  run T25
+                                                                                   (103,831 um2)
 ===================  ============================================================  ====================  ===========
 
-The die of run T23 meets the specification's goal of at most 107,000 um2.
+The die of run T25 meets the specification's goal of at most 107,000 um2.
 
 The measured utilization is given in the next table.
 
 =================  ===================================================================  ==========  ======
 Figure             Definition                                                           Value       Run
 =================  ===================================================================  ==========  ======
-partition, final   16,021 cells, 3,220.0 um2 over the 5,538.4 um2 core                  58.1%       B10
-top, final         140,035 cells, 19,400.1 um2, and 5,056.1 um2 of SRAM over the        51.9%       T23
-                   237.060 x 198.720 um spine
-channels           (237.060 - 4 x 54.756) / 3, between partition outlines               6.012 um    T23
+partition, final   15,595 cells, 3,188.5 um2 over the 5,512.8 um2 core                  57.8%       B11
+top, final         148,049 cells, 20,269.3 um2, and 5,056.1 um2 of SRAM over the        51.7%       T25
+                   236.952 x 206.550 um spine
+channels           gaps between neighbouring partition outlines, as placed              6.072 to    T25
+                                                                                        6.120 um
 =================  ===================================================================  ==========  ======
 
 The top figure is taken from the finish stage of the final layout. Channels between partitions are about 6 um
@@ -1101,7 +1102,7 @@ top register port             west edge                                         
 top clocks, resets, test      west edge                                                             30
 ============================  ====================================================================  ========
 
-A partition's inner edge has about 1,140 M5 tracks (54.756 um at 0.048 um), so its 227 pins fit on one layer.
+A partition's inner edge has about 1,140 M5 tracks (54.648 um at 0.048 um), so its 227 pins fit on one layer.
 
 13.3 Placement results
 ----------------------
@@ -1125,60 +1126,66 @@ paths to the egress by 67 ps (run T8). In run T9 the register paths met at globa
 13.4 Sign-off results
 ---------------------
 
-The partition's layout B10 passes its sign-off within the whole run W13, on commit 8513136 from a clean checkout,
-with ``SIGNOFF PASS`` and 27 checks passed (as in W10 to W12). The top's layout T23 has the same whole run W13,
-which gives ``SIGNOFF FAIL``: 27 checks passed, the timing audit among them, the IR drop check failed and the slack
-check was open (the project's run records, section 13). The VDD drop is 2.57% in the middle of the spine, over the
-top's 2.5% share, and 2.56% with the sources of all ten bump rows of T23's die (run W13b), so the grid over the
-middle of the spine must become denser; the miss stands as a pending row. The slack check is open only
-on its two rows marked 'tool:', the lane ports. Sign-off counts their budgets from the ideal clock edge at the
-top, while the specification counts them from the mean arrival at the lane registers inside the partitions
-(section 11.3). Flat timing across the hierarchy stands in for these rows and passes. The top's shift mode reads
-the partition's shift-mode views, so every scan output is timed from the ``scan_clk`` pins. The results of both
-levels are given in the next table.
+The current sign-off run is the whole run W15, on the partition's layout B11 and the top's layout T25. Sign-off
+counts the budgets of the top's lane ports from the ideal clock edge at the top, while the specification counts
+them from the mean arrival at the lane registers inside the partitions (section 11.3), so flat timing across the
+hierarchy stands in for these ports. The top's shift mode reads the partition's shift-mode views, so every scan
+output is timed from the ``scan_clk`` pins. The results of both levels are given in the next table. The cell counts
+and shares come from the final stage of each layout.
 
 =================================  ===============================  ================================================
-Figure                             Partition (B10, W13)             Top (T23, W13)
+Figure                             Partition (B11, W15)             Top (T25, W15)
 =================================  ===============================  ================================================
-sign-off verdict                   ``SIGNOFF PASS``, 27 checks      ``SIGNOFF FAIL``, 27 checks passed, IR drop
-                                                                    failed, slack open
-setup slack, func, SS              +88.0 ps                         -16.1 ps on 10 tx lane outputs from the ideal
-                                                                    edge; register paths +55.2 ps; flat: lanes
-                                                                    +410.2 ps, top registers +80.2 ps
-hold slack, func, FF               +19.3 ps                         -39.2 ps on the rx lane inputs from the ideal
-                                                                    edge; register paths +21.6 ps; flat: lanes
-                                                                    +101.5 ps
-hold slack, shift, FF              +19.3 ps                         at least +9.2 ps (the report's five worst
-                                                                    paths are rx lane inputs, +8.4 ps and up);
-                                                                    flat: +19.3 ps inside the partitions
-slew, capacitance, fanout          no violation                     no violation
-static IR drop                     0.30% on VDD, 0.32% on VSS       2.57% on VDD (over 2.5%), 2.29% on VSS; 2.56%
-                                   (W10)                            on VDD with all ten bump rows (W13b)
-router violations                  0                                0
-DRC                                0 violations                     0 violations
-standard cells                     16,021                           140,035
-SLVT cells                         0.3%                             14.0%
-LVT cells                          1.8%                             11.0%
+sign-off verdict                   PASS (27 checks)                 FAIL on slack (see below)
+setup slack, func, SS              +79.7 ps                         -79.1 ps (transmit lanes, ideal edge)
+hold slack, func, FF               +19.0 ps                         -73.1 ps (receive lanes, ideal edge)
+hold slack, shift, FF              +19.0 ps                         -25.4 ps (receive lanes), -10.0 ps (scan_in[3])
+slew, capacitance, fanout          no violator                      no violator
+static IR drop                     0.30% on VDD, 0.32% on VSS       2.0% on VDD, 2.1% on VSS (analysis logs)
+router violations                  0                                0 (flow, T25)
+DRC                                0                                pass
+standard cells                     15,595                           148,049
+SLVT cells                         0.3%                             11.7%
+LVT cells                          2.1%                             15.3%
 =================================  ===============================  ================================================
 
-The top's flat figures come from the own checks run on the exports of W13 (T23 and B10), and the cell counts and
-shares of both levels from the final stage of each layout. In run B10 the three scan chains of the partition hold
-2,261 flops (core), 507 (tx) and 3,015 (rx). The project's shift simulation moves every chain of both levels to its
-scan output without a wrong bit on the layouts of B10 and T23 (own checks on W13's exports).
+The top's slack misses are those that the sign-off configuration lists as pending. The lane ports are counted from the ideal clock
+edge, which the flat timing below replaces. The shift-mode hold miss from ``scan_in[3]`` into partition 0's receive
+chain is a design miss: the flow's hold repair leaves the paths from top ports into the partitions out.
+
+The flat timing of the top with its partitions, on T25 and B11 with the flow's extraction, passes in every path
+class of both modes. Its worst slacks on the lane ports, the top's registers and the paths inside the partitions
+are given in the next table.
+
+========================================  ======  =======  ==========
+Paths                                     Check   Corner   Slack (ps)
+========================================  ======  =======  ==========
+receive lane inputs, functional mode      setup   SS       +275.1
+transmit lane outputs, functional mode    setup   SS       +351.1
+top registers, functional mode            setup   SS       +31.6
+receive lane inputs, functional mode      hold    FF       +67.3
+transmit lane outputs, functional mode    hold    FF       +79.4
+receive lane inputs, shift mode           hold    FF       +11.7
+inside the partitions, shift mode         hold    FF       +19.1
+========================================  ======  =======  ==========
+
+In run B11 the three scan chains of the partition hold 2,261 flops (core), 507 (tx) and 3,015 (rx). The project's
+shift simulation, which moves every chain of both levels to its scan output, passes on the layouts of B11 and
+T25 (own checks on the exports of W15).
 
 Hold buffers are counted per level and split by the class of path they fix, as the next table shows (own checks on
-the exports of W13). Each share is of the standard-cell area of its level (3,220.0 um2 in the partition, run B10,
-and 19,400.1 um2 at the top, run T23). Delay cells that hold repair did not place, such as port buffers that repair
-resized into delay cells, are not counted (76 cells in B10, 79 in T23).
+the exports of W15). Each share is of the standard-cell area of its level (3,188.5 um2 in the partition, run B11,
+and 20,269.3 um2 at the top, run T25). Delay cells that hold repair did not place, such as port buffers that repair
+resized into delay cells, are not counted (183 cells in B11, 179 in T25).
 
 =====================  ====================  ====================
-Class                  Partition (run B10)   Top (run T23)
+Class                  Partition (run B11)   Top (run T25)
 =====================  ====================  ====================
-scan                   0.84%                 1.04%
-macro                  (none)                0.08%
-cross-boundary         1.41%                 0.33%
-register to register   0.46%                 0.16%
-all                    2.71%                 1.62%
+scan                   0.52%                 1.19%
+macro                  0.00%                 0.19%
+cross-boundary         1.41%                 0.32%
+register to register   0.41%                 0.16%
+all                    2.34%                 1.86%
 cap                    8%                    10%
 =====================  ====================  ====================
 
@@ -1196,20 +1203,21 @@ top          M2 to M7         M1 and M2 rails, M5, M6 and M7 straps in the spine
                               partitions' M6 pins
 ===========  ===============  ====================================================================  ==============
 
-At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of the final layout (run T21) is
-as follows. The spine has M5 straps of 0.216 um and M6 straps, both at a 5.4 um pitch. Each SRAM has M5 straps of
+At the top, clocks are routed on M4 to M7, and M1 is left to cell pins. The grid of the final layout (run T25) is
+as follows. The spine has M5 straps of 0.216 um and M7 straps of 0.544 um at a 2.7 um pitch, and M6 straps at the
+partition's 5.4 um pitch. Each SRAM has M5 straps of
 0.408 um every 1.8 um, M6 straps of 0.544 um every 2.7 um and M7 straps every 2.0 um over its outline, which join
-its M4 supply pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.064 um and M9 every 8 um, with a VDD
+its M4 supply pins to the mesh. The M8 and M9 mesh has 2 um straps, M8 every 6.028 um and M9 every 8 um, with a VDD
 and VSS pair of M9 on each 40 um bump column, and each bump lands on a slotted M9 pad of three fingers that reaches
 down to the M8 straps of its net (the integration notes, section 2).
 
 The drops of the two levels add, so their budgets make the 3% per rail allowed in all (millivolts at 0.7 V). The
 3% is shared out by the measured drops: the partition, whose own drop is about 0.3%, keeps 0.5%, and the top 2.5%.
 Power is taken at the typical corner from the workload run, with 4 mW for each ``fakeregfile_128x64`` macro and
-2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine of 0.0394 mm2 (run T21) that is 1.2 W/mm2
+2 mW for each ``fakeram7_256x32`` macro, 48 mW in all. Over the spine of 0.0489 mm2 (run T25) that is 1.0 W/mm2
 from the macros alone, so the spine needs bumps close above it. The top is fed at the bumps of its
 integration, whose pattern the integration notes state, and never over every strap.
 
-The measured drops are given in section 13.4. The top's drop on T21 (2.20% on VDD, 2.06% on VSS, run W11) is within
-its 2.5% share, and the partition's on B10 (0.32%, run W10) within its 0.5%. The top's figure rests on the SRAMs'
+The measured drops of the layouts T25 and B11 are given in section 13.4 (run W15). On the earlier layout T21 the
+top's drop was 2.20% on VDD and 2.06% on VSS (run W11), within its 2.5% share. The top's figure rests on the SRAMs'
 assumed power and the bump pattern of the integration notes, so it is an estimate.

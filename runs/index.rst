@@ -94,12 +94,24 @@ T23     elazig_nr   final, ECO        -16.0       -           -39.2       2     
 W13     nr_port     whole (PASS)      +88.0       0           +19.3       0         0      3,220.0    release.rst
 W13     elazig_nr   whole (FAIL)      -16.1       -94.1       -39.2       2         0      19,400.1   release.rst
 W13b    elazig_nr   power, ir (FAIL)  -           -           -           -         -      19,400.1   release.rst
+B11     nr_port     final, ECO        +51.2       0           +20.1       0         0      3,188.5    partition_backend.rst
+T24a    elazig_nr   final, ECO        -79.8       -           -88.8       1         47     20,060.4   top_backend.rst
+F19     elazig_nr   power, ir (FAIL)  -           -           -           -         -      20,060.4   top_backend.rst
+T24b    elazig_nr   final, ECO        -98.5       -           -88.3       1         87     20,041.9   top_backend.rst
+F20     elazig_nr   power, ir         -           -           -           -         -      20,041.9   top_backend.rst
+T24     elazig_nr   final, ECO        -76.2       -           -88.5       -         0      20,315.2   top_backend.rst
+T25     elazig_nr   final, ECO        -80.4       -           -88.5       1         0      20,269.3   top_backend.rst
+Q7      elazig_nr   bench             -           -           -           -         -      -          mutants.rst
+W14     both        whole (stopped)   -           -           -           -         -      -          release.rst
+W15     nr_port     whole (PASS)      +79.7       0           +19.0       0         0      3,188.5    release.rst
+W15     elazig_nr   whole (FAIL, cut) -79.1       -35,010.0   -88.9       -         0      20,269.3   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-figures of both levels as recorded by run W13 (B10 and T23), which later
-runs are compared with. ``signoff_w13_*.txt`` hold the summary lines of W13 and ``signoff_w13b_elazig_nr.txt`` those of W13b, ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
+figures of the partition as recorded by run W15 (B11) and those of the top as recorded by run
+W13 (T23), since W15 ended before the top's figures were written; later runs are compared with
+them. ``signoff_w15_*.txt`` hold the summary lines of W15 as far as it ran, ``signoff_w13_*.txt`` hold the summary lines of W13 and ``signoff_w13b_elazig_nr.txt`` those of W13b, ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
 of the partial runs of W10 and W11, ``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt``
 those of both levels' sign-off in W9 (release 1.2), ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` those of
 run W6 (release 1.1), and ``signoff_w8_nr_port.txt`` and ``signoff_w8_elazig_nr.txt`` those of

@@ -302,3 +302,68 @@ same function on every reachable value). On its files the whole bench passed aga
 (``domain_limit_five`` 90 s, ``domain_limit_retrain`` 26 s, ``domain_limit_start`` 21 s) and at
 depth 16 (88, 26 and 18 s), with no underrun and no drop in any set; ``make
 unit-top`` passed in both simulators and every queue case was caught.
+
+Run Q7: slow user clocks and a retrain at the read grant
+=========================================================
+
+Two runs join the bench and the test command at both depths (commit d6890df).
+``domain_limit_slow_clocks`` takes the tables of ``domain_limit_five`` and a third five-domain
+set, six sets of each, with one user clock per domain drawn from 100 to 250 ns for each set, so
+a domain's timestamp stands still for over 100 core cycles. ``domain_limit_collision`` retrains
+link 4, whose port holds every slot of domain 0, over 28 sets with slow user clocks and
+prefilled queues, while the other ports wait for credits. On the RTL of 4bc7196 both failed:
+
+==============================  =====  ============  ==========================================
+Run                             Depth  Sets failing  Worst
+==============================  =====  ============  ==========================================
+``domain_limit_slow_clocks``    24     6 of 18       RX_DROPS 53 (37 on port 1 in set 16)
+``domain_limit_slow_clocks``    16     15 of 18      RX_DROPS 379
+``domain_limit_collision``      24     0 of 28       none
+``domain_limit_collision``      16     2 of 28       one underrun idle on port 3 (set 1) and on
+                                                     port 1 (set 27) while link 4 is in reset
+==============================  =====  ============  ==========================================
+
+On the RTL of ca4d4b7 (the wait order of commit 3e14f65 and the ``eg_alive`` rank) the five runs
+with upstream schedules passed at depth 24 (``make bench-limit``: ``domain_limit_five`` 97 s,
+``domain_limit_retrain`` 29 s, ``domain_limit_start`` 25 s, ``domain_limit_slow_clocks`` 62 s,
+``domain_limit_collision`` 54 s) and at depth 16 (79, 26, 21, 57 and 49 s), with no underrun and
+no drop in any set. Whether a collision set meets the collision depends on the clock phases that
+the sets before it leave, so the run keeps its seeds in order; a set moved elsewhere may pass on
+the earlier RTL as well.
+
+The ``contention`` run checked that the eight ports' words of one timestamp into queue (d, d)
+are written in strict round robin, which the wait order does not keep: the words are written in
+the order in which they entered the top, as the partitions' credit loops and link phases set
+it. Run W14 failed ``bench`` at both levels on that check alone. From commit 53d0de1 the run
+counts each port's four words and holds the widest distance between two writes of one port to
+two rounds (16 writes); it measures 11 to 14 in the eight queues. The whole bench then passed at
+depth 24 and 16 on the files of 53d0de1.
+
+Drawn sets beyond those of the test command (``make bench-limit-drawn``, outside continuous
+integration) were run on the RTL of ca4d4b7:
+
+=====================================  =====  =====  ==========================================
+Run and first seed                     Depth  Sets   Result
+=====================================  =====  =====  ==========================================
+``domain_limit_collision``, 1000       16     120    no underrun, no drop
+``domain_limit_collision``, 1000       24     60     no underrun, no drop
+``domain_limit_slow_clocks``, 2000     16     42     **fail**: set 38 (third table set, seed
+                                                     2038), 2 words dropped at port 1's receive
+                                                     FIFO between 3,000 and 6,000 tx_clk cycles
+``domain_limit_slow_clocks``, 2000     24     42     no underrun, no drop
+``domain_limit_slow_clocks``, 3000     16     42     no underrun, no drop
+=====================================  =====  =====  ==========================================
+
+A copy of the RTL with a per-cycle print of port 1's input buffer in that window showed that
+the top does not hold port 1 back there: its input buffer kept two words or fewer beyond its
+head and next word in all 4,145 core cycles, and every word offered was granted within 2 to 8
+cycles of entering the input register (3,017 grants for 3,016 words offered). Port 1 offered
+0.728 words per core cycle, a little below what its link brings (about 0.730 with the queues'
+idles left out), so its receive FIFO of 16 entries filled over some 4,000 cycles and dropped
+two words. The limit there is the partition-to-top credit loop, whose ``IG_DEPTH`` = 6 credits
+cover the loop only while the port's words wait a few cycles for their domains, and not the
+order of the write grant. A trial copy of the RTL with ``IG_DEPTH`` = 8 (two more credits in each
+partition and two more places in each top input buffer) ran the same 42 sets at depth 16 with
+no underrun and no drop; that copy was not run through the rest of the bench, laid out or
+signed off. The set stays a miss of the full-rate rule at ``FIFO_DEPTH`` 16; it is not in the
+test command, and the repository's RTL keeps ``IG_DEPTH`` = 6.

@@ -238,3 +238,34 @@ failed ``record`` alone: the functional constraints hold one exception fewer (17
 recorded by W6), since ``scan_in`` is no longer under case analysis. Its figures: setup +88.0 ps
 at SS, hold +19.3 ps at FF, 6.89 mW, 3,220.0 um2, 29,447 timed endpoints. ``clocks``, ``sdc``,
 ``constrained`` and ``exceptions`` passed with the scan ports' new budgets.
+
+Run B11: the eg_alive pin
+=========================
+
+Commit ca4d4b7 adds the output ``eg_alive``, the transmit FIFO's reader-alive level in core_clk,
+which the top reads to rank the port's read requests. It takes ``eg_credit``'s budget (565 ps
+outside against the mean core_clk arrival) and stands in the egress pin group of the inner
+edge. B11 is the whole partition flow run again from synthesis with the pin. The outline shrank from 54.756 x 107.460 um
+to 54.648 x 107.190 um (core 52.49 x 105.03 um), since the floorplan sizes the core from the
+synthesized area. Its figures from the finish stage:
+
+===============================  ===================================  =========================
+Figure                           B11 (finish stage)                   B10
+===============================  ===================================  =========================
+Setup slack, func, SS            +51.2 ps                             +62.6 ps
+Hold slack, FF, both modes       +20.1 ps                             +20.1 ps
+Setup slack, shift, SS           +988.6 ps                            +1,048.5 ps
+Cells placed, cell area          15,595, 3,188.5 um2                  16,021, 3,220.0 um2
+Utilization                      57.8%                                58.1%
+Hold buffers, share of area      2.3%                                 2.7%
+SLVT cells                       0.3%                                 0.3%
+Clock insertion at SS, mean      core 262.7, tx 253.1, rx 264.2 ps    265.9, 254.2, 265.5 ps
+===============================  ===================================  =========================
+
+The partition's timing views of B11 carry a longer arc from ``tx_clk`` to the transmit lanes
+(455.7 to 673.8 ps at SS over the load index, ``tx_lane1[3]``) and a larger hold check on the
+receive lanes (102.8 ps at SS, ``rx_lane1[34]``) than the top's figures on B10 imply, so the
+top's two 'tool:' lane rows, which count from the ideal clock edge, read about 60 ps worse on
+T24 and T25 than on T23. The flat timing, which counts from the lane registers' mean arrival,
+passes on them (``top_backend.rst``, layout T25); the cause in the partition's layout was not
+looked into.

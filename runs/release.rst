@@ -575,3 +575,63 @@ last listed path, and with it the table passes on W13's files (1.62%, register p
 +9.2 ps there). The summary lines are in ``signoff_w13_nr_port.txt``,
 ``signoff_w13_elazig_nr.txt`` and ``signoff_w13b_elazig_nr.txt``. W13 signs off the partition;
 the top fails on ``ir`` and is open on the 'tool:' lane rows, so it is no release.
+
+14 Runs W14 and W15: commits 6786598 and 53d0de1 (layouts B11 and T25), whole runs
+===================================================================================
+
+W14 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 6786598 in a fresh clone from 01:52
+UTC on 2026-12-26 and was stopped at 02:16, after the first checks of both levels: ``bench``
+failed at both levels on one run, ``contention``, whose check of equal timestamps still asked
+for strict round robin ("queue (0, 0): equal time stamps not served round robin, order 3, 6, 7,
+0, 1, 2, 3, 4, ..."), and ``coverage`` gave no verdict on that run. The wait order of commit
+3e14f65 writes such words in the order in which they entered the top, so the check was wrong,
+not the RTL (``mutants.rst``, run Q7). Every other check that had ended passed (the partition's
+``slack``, ``ir``, ``lvs``, ``clocks`` and ``sdc`` among them). Commit 53d0de1 mends the check.
+
+W15 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 53d0de1 in a fresh clone with
+``build/`` a link to an empty folder, from 02:16:21 UTC on 2026-12-26 until the session's stop at about 07:15, with
+continuous-integration trials limited to 4 cores beside it. The build gave the partition B11 and
+the top T25 with final DEFs byte for byte those of the stage-by-stage builds in the working
+tree, and both sign-off runs started at about 02:27, four threads each.
+
+- The partition: ``SIGNOFF PASS nr_port: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record``. Setup +79.7 ps at SS (``reg_rdata[3]``), hold +19.0 ps at
+  FF in both modes, 26 of 30 and 18 of 20 mutants, lines 100%, branches 99.4%, static drop 0.30%
+  on VDD and 0.32% on VSS, 6.868 mW, 3,188.5 um2, 0 DRC and router violations. ``record`` wrote
+  its 15 figures into ``signoff.csv``.
+- The top: ``slack`` failed, so the top's verdict is SIGNOFF FAIL whatever the checks still running
+  give. Seconds from its start: ``lock``, ``size`` (58), ``design`` (76), ``structure`` (114),
+  ``bench`` (277, 26 of 26 items), ``coverage`` (345), ``crossings`` (420), ``equiv`` (598),
+  ``rtl`` (1,010), ``placement`` (1,305), ``gatesim`` (2,421), ``grid`` (2,543), ``power``
+  (2,631), ``lvs`` (3,738), ``electrical`` (4,312), ``parasitics`` (4,329), ``corners`` (4,335),
+  ``ir`` (4,563), ``macros`` (4,612), ``drc`` (8,866) and ``mutants`` (9,212; 27 of 30 and 15 of
+  20 control, one more proved equivalent) passed. ``ir`` passed on both rails, with worst drops of
+  14.1 mV (VDD) and 14.9 mV (VSS) in its analysis logs, about 2.0% and 2.1% against 2.5%.
+  ``slack`` (4,334) failed 5 of 42 items: the two 'tool:' rows' items (-79.1 ps setup at the 640
+  transmit lane outputs; receive lane hold -88.9 ps at SS, -77.6 ps at TT and -73.1 ps at FF,
+  640 inputs each) and ``hold/shift/FF_shift`` at -25.4 ps on 641 endpoints, which no row
+  covered: the 640 receive lane inputs, counted from the ideal edge as in the functional mode,
+  and one path from ``scan_in[3]`` to ``u_port0/scan_in[2]`` at -10.0 ps. W13 on T23 and B10 had
+  no miss in that item (lane ports at +8.4 ps). B11's timing views ask about 103 ps of hold at
+  SS at its receive lane pins and give its transmit lanes a longer clock-to-output arc than B10's
+  did, so every lane figure from the ideal edge reads about 60 ps worse. The scan input path runs
+  from a top port into a partition, a class that the flow's hold repair leaves out, and the
+  project's flat timing gives the scan inputs +22.0 ps there; why the two differ was not found.
+  The pending file now carries the item with both causes, as a design miss.
+  The timing audit (``clocks``, ``sdc``, ``constrained`` and ``exceptions``), ``routing``,
+  ``levels``, ``goals`` and ``record`` had not reported at 07:10 UTC, after about 3 hours 30
+  minutes of the audit (one of its two sessions still running), and the session's stop ended the
+  run, so their verdicts, and the figures that ``record`` would have written, are not known.
+- The own checks, run from a second clone on W15's exports while the audit ran (``make -k
+  own-checks``, 06:14 to 06:55): 13 of 14 passed. Flat timing passed (+41.0 ps setup inside the
+  top at SS, +352.7 ps on the transmit lanes, receive lane hold at least +66.9 ps in the
+  functional mode and +5.8 ps in shift mode at FF, scan inputs +22.0 ps at shift FF), the flat
+  clock report gives 542.9 ps of core_clk insertion and 94.1 ps of skew, the partition's hold
+  table 2.34%, scan shift and the four-state simulation passed at both levels. The top's hold
+  table failed at shift FF (1.86% of cell area): the sign-off report's five paths there are all
+  receive lane ports, so the other paths are bounded at -25.1 ps, and the scan input miss lies
+  among them.
+
+W15 signs off the partition. The top fails on ``slack``, with the lane items under their 'tool:'
+rows and the shift-mode hold item a design miss, so it is no release. Layout and record lines
+are in ``signoff_w15_nr_port.txt`` and ``signoff_w15_elazig_nr.txt``.

@@ -16,16 +16,16 @@ elazig_nr,timed_endpoints,112661
 elazig_nr,wire_length_um,1.1202e+06
 nr_port,bench_egress_gbps,400
 nr_port,bench_random_egress_gbps,369.506
-nr_port,cell_area_um2,3219.99
-nr_port,core_area_um2,5538.36
-nr_port,die_area_um2,5884.08
+nr_port,cell_area_um2,3188.51
+nr_port,core_area_um2,5512.81
+nr_port,die_area_um2,5857.72
 nr_port,excepted_endpoints,490
 nr_port,exceptions,17
-nr_port,hold_slack_ns,0.019283
+nr_port,hold_slack_ns,0.019047
 nr_port,max_delays_ns,0.94
 nr_port,period_ns,0.941
-nr_port,power_mw,6.89244
-nr_port,setup_slack_ns,0.088032
-nr_port,synth_cells,13303
-nr_port,timed_endpoints,29447
-nr_port,wire_length_um,96100.1
+nr_port,power_mw,6.86828
+nr_port,setup_slack_ns,0.079706
+nr_port,synth_cells,13100
+nr_port,timed_endpoints,29449
+nr_port,wire_length_um,95161.5
