@@ -54,12 +54,12 @@ typical only, so it is an estimate.
 Level        Share           Measured                                                     Run
 ===========  ==============  ===========================================================  ========================
 partition    0.5% (3.5 mV)   0.30% on VDD (2.1 mV) and 0.32% on VSS (2.2 mV)              W15, on the layout of B11
-top          2.5% (17.5 mV)  14.1 mV (2.0%) on VDD and 14.9 mV (2.1%) on VSS, passed      W15, on the layout of T25
+top          2.5% (17.5 mV)  2.01% on VDD (14.1 mV) and 2.13% on VSS (14.9 mV)            W15, on the layout of T25
 all          3%              -                                                            -
 ===========  ==============  ===========================================================  ========================
 
-The top's figures are the worst drops that the analysis logs of run W15 give; the sign-off check passed on both
-rails, and its worst points were not recorded here (estimates, as above).
+The top's worst point on both rails is the central ``core_clk`` buffer (``core_clk_centre36792``) at (123.1,
+215.7) um, in the middle of the spine (run W15, estimates as above).
 
 3 Clock arrivals
 ================

@@ -1136,14 +1136,14 @@ and shares come from the final stage of each layout.
 =================================  ===============================  ================================================
 Figure                             Partition (B11, W15)             Top (T25, W15)
 =================================  ===============================  ================================================
-sign-off verdict                   PASS (27 checks)                 FAIL on slack (see below)
+sign-off verdict                   PASS (27 checks)                 FAIL on slack, 28 passed
 setup slack, func, SS              +79.7 ps                         -79.1 ps (transmit lanes, ideal edge)
 hold slack, func, FF               +19.0 ps                         -73.1 ps (receive lanes, ideal edge)
 hold slack, shift, FF              +19.0 ps                         -25.4 ps (receive lanes), -10.0 ps (scan_in[3])
 slew, capacitance, fanout          no violator                      no violator
-static IR drop                     0.30% on VDD, 0.32% on VSS       2.0% on VDD, 2.1% on VSS (analysis logs)
-router violations                  0                                0 (flow, T25)
-DRC                                0                                pass
+static IR drop                     0.30% on VDD, 0.32% on VSS       2.01% on VDD, 2.13% on VSS
+router violations                  0                                0
+DRC                                0                                0
 standard cells                     15,595                           148,049
 SLVT cells                         0.3%                             11.7%
 LVT cells                          2.1%                             15.3%

@@ -104,14 +104,13 @@ T25     elazig_nr   final, ECO        -80.4       -           -88.5       1     
 Q7      elazig_nr   bench             -           -           -           -         -      -          mutants.rst
 W14     both        whole (stopped)   -           -           -           -         -      -          release.rst
 W15     nr_port     whole (PASS)      +79.7       0           +19.0       0         0      3,188.5    release.rst
-W15     elazig_nr   whole (FAIL, cut) -79.1       -35,010.0   -88.9       -         0      20,269.3   release.rst
+W15     elazig_nr   whole (FAIL)      -79.1       -35,010.0   -88.9       -         0      20,269.3   release.rst
 ======  ==========  ================  ==========  ==========  ==========  ========  =====  =========  ==========================
 
 The testbench and mutant runs are recorded in ``mutants.rst``, and the project's own checks in
 ``own_checks.rst``. ``signoff.csv`` holds the
-figures of the partition as recorded by run W15 (B11) and those of the top as recorded by run
-W13 (T23), since W15 ended before the top's figures were written; later runs are compared with
-them. ``signoff_w15_*.txt`` hold the summary lines of W15 as far as it ran, ``signoff_w13_*.txt`` hold the summary lines of W13 and ``signoff_w13b_elazig_nr.txt`` those of W13b, ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
+figures of both levels as recorded by run W15 (B11 and T25), which later runs are compared
+with. ``signoff_w15_*.txt`` hold the summary lines of W15, ``signoff_w13_*.txt`` hold the summary lines of W13 and ``signoff_w13b_elazig_nr.txt`` those of W13b, ``signoff_w12_elazig_nr.txt`` those of the top in W12 up to its stop, ``signoff_w10_*.txt`` and ``signoff_w11_*.txt`` the summary lines
 of the partial runs of W10 and W11, ``signoff_w9_nr_port.txt`` and ``signoff_w9_elazig_nr.txt``
 those of both levels' sign-off in W9 (release 1.2), ``signoff_nr_port.txt`` and ``signoff_elazig_nr.txt`` those of
 run W6 (release 1.1), and ``signoff_w8_nr_port.txt`` and ``signoff_w8_elazig_nr.txt`` those of

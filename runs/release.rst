@@ -589,7 +589,7 @@ not the RTL (``mutants.rst``, run Q7). Every other check that had ended passed (
 ``slack``, ``ir``, ``lvs``, ``clocks`` and ``sdc`` among them). Commit 53d0de1 mends the check.
 
 W15 ran ``make signoff SIGNOFF_FLAGS=--record`` on commit 53d0de1 in a fresh clone with
-``build/`` a link to an empty folder, from 02:16:21 UTC on 2026-12-26 until the session's stop at about 07:15, with
+``build/`` a link to an empty folder, from 02:16:21 UTC on 2026-12-26; the top's sign-off run ended at about 07:26, with
 continuous-integration trials limited to 4 cores beside it. The build gave the partition B11 and
 the top T25 with final DEFs byte for byte those of the stage-by-stage builds in the working
 tree, and both sign-off runs started at about 02:27, four threads each.
@@ -599,14 +599,17 @@ tree, and both sign-off runs started at about 02:27, four threads each.
   FF in both modes, 26 of 30 and 18 of 20 mutants, lines 100%, branches 99.4%, static drop 0.30%
   on VDD and 0.32% on VSS, 6.868 mW, 3,188.5 um2, 0 DRC and router violations. ``record`` wrote
   its 15 figures into ``signoff.csv``.
-- The top: ``slack`` failed, so the top's verdict is SIGNOFF FAIL whatever the checks still running
-  give. Seconds from its start: ``lock``, ``size`` (58), ``design`` (76), ``structure`` (114),
+- The top: ``SIGNOFF FAIL elazig_nr (not signed off): 28 passed; failed: slack; not applicable:
+  frozen, antenna, rebuilt, faults, record``. Seconds from its start: ``lock``, ``size`` (58), ``design`` (76), ``structure`` (114),
   ``bench`` (277, 26 of 26 items), ``coverage`` (345), ``crossings`` (420), ``equiv`` (598),
   ``rtl`` (1,010), ``placement`` (1,305), ``gatesim`` (2,421), ``grid`` (2,543), ``power``
   (2,631), ``lvs`` (3,738), ``electrical`` (4,312), ``parasitics`` (4,329), ``corners`` (4,335),
   ``ir`` (4,563), ``macros`` (4,612), ``drc`` (8,866) and ``mutants`` (9,212; 27 of 30 and 15 of
-  20 control, one more proved equivalent) passed. ``ir`` passed on both rails, with worst drops of
-  14.1 mV (VDD) and 14.9 mV (VSS) in its analysis logs, about 2.0% and 2.1% against 2.5%.
+  20 control, one more proved equivalent) passed, then ``exceptions``, ``clocks``,
+  ``constrained`` and ``sdc`` (the timing audit, 16,659), ``routing`` (17,852), ``levels`` and
+  ``goals``. ``ir`` passed on both rails: 2.0117% on VDD and 2.1269% on VSS (14.1 and 14.9 mV at
+  ``core_clk_centre36792``, 123.1, 215.7 um) against 2.5%. ``coverage`` gave 99.8% of lines and
+  99.3% of branches, ``power`` 235.4 mW with each partition at its own 6.868 mW.
   ``slack`` (4,334) failed 5 of 42 items: the two 'tool:' rows' items (-79.1 ps setup at the 640
   transmit lane outputs; receive lane hold -88.9 ps at SS, -77.6 ps at TT and -73.1 ps at FF,
   640 inputs each) and ``hold/shift/FF_shift`` at -25.4 ps on 641 endpoints, which no row
@@ -618,12 +621,10 @@ tree, and both sign-off runs started at about 02:27, four threads each.
   from a top port into a partition, a class that the flow's hold repair leaves out, and the
   project's flat timing gives the scan inputs +22.0 ps there; why the two differ was not found.
   The pending file now carries the item with both causes, as a design miss.
-  The timing audit (``clocks``, ``sdc``, ``constrained`` and ``exceptions``), ``routing``,
-  ``levels``, ``goals`` and ``record`` had not reported at 07:10 UTC, after about 3 hours 30
-  minutes of the audit (one of its two sessions still running), and the session's stop ended the
-  run, so their verdicts, and the figures that ``record`` would have written, are not known.
+  ``record`` wrote the top's figures into ``signoff.csv``.
 - The own checks, run from a second clone on W15's exports while the audit ran (``make -k
-  own-checks``, 06:14 to 06:55): 13 of 14 passed. Flat timing passed (+41.0 ps setup inside the
+  own-checks``, 06:14 to 06:55; ``make signoff``'s own run of them had not ended when this was
+  written): 13 of 14 passed. Flat timing passed (+41.0 ps setup inside the
   top at SS, +352.7 ps on the transmit lanes, receive lane hold at least +66.9 ps in the
   functional mode and +5.8 ps in shift mode at FF, scan inputs +22.0 ps at shift FF), the flat
   clock report gives 542.9 ps of core_clk insertion and 94.1 ps of skew, the partition's hold

@@ -1,19 +1,19 @@
 name,figure,value
 elazig_nr,bench_burst_egress_gbps,400
 elazig_nr,bench_egress_gbps,400
-elazig_nr,cell_area_um2,19400.1
-elazig_nr,core_area_um2,101002
-elazig_nr,die_area_um2,102134
+elazig_nr,cell_area_um2,20269.3
+elazig_nr,core_area_um2,102683
+elazig_nr,die_area_um2,103831
 elazig_nr,excepted_endpoints,244
 elazig_nr,exceptions,14
-elazig_nr,hold_slack_ns,-0.039234
+elazig_nr,hold_slack_ns,-0.088893
 elazig_nr,max_delays_ns,0.94
 elazig_nr,period_ns,0.941
-elazig_nr,power_mw,234.213
-elazig_nr,setup_slack_ns,-0.016118
-elazig_nr,synth_cells,115293
-elazig_nr,timed_endpoints,112661
-elazig_nr,wire_length_um,1.1202e+06
+elazig_nr,power_mw,235.443
+elazig_nr,setup_slack_ns,-0.079115
+elazig_nr,synth_cells,120884
+elazig_nr,timed_endpoints,114981
+elazig_nr,wire_length_um,1.17164e+06
 nr_port,bench_egress_gbps,400
 nr_port,bench_random_egress_gbps,369.506
 nr_port,cell_area_um2,3188.51
